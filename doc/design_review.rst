@@ -1,0 +1,227 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete case and checked against the plan and the PDK's data. The plan was
+then changed as stated, and no requirement was eased. A finding is serious
+where the block would fail a requirement or a target.
+
+The first table holds the findings of the first review (R1 to R15). The
+second holds the cases of a second reading of the plan (S1 to S6), each
+worked through on the design as it then stood.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The polyphase outputs were rotated on odd frames, which is the
+       even-stacked rule. With odd stacking the kernel changes sign every 32
+       taps, so a tone at the centre of subchannel 0 came out 1, 1, -1, -1
+       and the timing detector was biased.
+     - serious
+     - Odd-k products are subtracted in the MAC lanes, there is no input
+       rotation, and output ``s`` of frame ``m`` is multiplied by
+       ``(-1)^(sm) (-j)^m``.
+     - Model check and bench run ``centre_tones``: a tone at each
+       subchannel's centre gives a constant output.
+   * - R2
+     - At a 50 to 100 ppm offset the base point moves one way and, after two
+       slips, the interpolator window is a whole symbol off the slot
+       schedule. An extra symbol cannot be processed because the tap read
+       port is full at ``EQ_TAPS`` = 14.
+     - serious
+     - ``clk_core``/64 is kept at or above the far end's symbol rate (up to
+       600 ppm). Each subchannel has an elastic buffer of plus or minus two
+       T/2 samples, one idle round follows every second slip (see S2), and a
+       slip the other way drops one T/2 pair and is counted.
+     - Bench runs ``slip_slow`` (600 ppm slow, three or more slips, exact
+       symbols, rate at least 15.99) and ``slip_fast`` (100 ppm fast,
+       counted drops, no corruption).
+   * - R3
+     - With ``sym_ready`` registered at its pin, the merge advances on the
+       previous cycle's ready, so a falling ready loses the symbol shown and
+       a rising ready repeats one.
+     - serious
+     - ``sym_ready`` drives the output registers' load enable and the FIFO
+       read directly. It is the one input that is not registered first.
+     - Bench run ``random_ready``: every symbol once, in order, against the
+       expected file.
+   * - R4
+     - Identical partitions with a common reset and bus pick the same
+       subchannels and slots.
+     - serious
+     - ``eq_index`` is tied per instance, and ``round_start`` reaches all four
+       partitions through equal pipeline depth.
+     - Every bench run compares each symbol's index with the expected
+       order 0 to 15.
+   * - R5
+     - A short acknowledge during a core reset is caught by ``clk_ring`` only
+       sometimes, and a ring reset in mid-handshake leaves a stale
+       acknowledge for the next access.
+     - serious
+     - Core-in-reset flag synchronized into ``clk_ring`` (error answer,
+       abort in flight), ring-side time-out, and each side waits for the
+       other's signal low after its own reset.
+     - Bench runs ``core_reset`` and ``ring_reset``: each reset alone in
+       mid-traffic and mid-access, with an access in the first cycle after
+       it ends.
+   * - R6
+     - AND, OR and MUX2 cells in the clock path make the low phase at the
+       mux output 3.66 to 3.72 ns with no switch at all, against a
+       3.75 ns target.
+     - serious
+     - The mux output stage and the scan bypass are matched NAND2 pairs,
+       and the port-to-mux paths are inverter pairs. The switch run uses one
+       delay per arc, and the static distortion is reported from timing.
+     - Band-switch netlist simulation (200 switches) and the rise and fall
+       report at the mux output, both first-full-pass work.
+   * - R7
+     - During a band switch the ports stay live while the three muxes
+       (ours, the front end's and the demapper's) change at different
+       times, so symbols are lost or doubled and ADC samples are taken
+       mid-change.
+     - serious
+     - From the band write until a guard count after the mux output
+       resumes, ``adc_valid`` is ignored and ``sym_valid`` held low.
+       Adaptation is frozen afterwards (see S3), and old-band symbols are
+       discarded (see S4).
+     - Bench run ``band_switch``.
+   * - R8
+     - With the port registers clocked 1 ns before the neighbours' 5.0 ns,
+       hold on the east interface fails in silicon while sign-off passes.
+     - serious
+     - Every sink between 4.3 and 5.0 ns, the port register groups between
+       4.6 and 4.9 ns.
+     - Flat clock report of the first full pass (insertion of every sink
+       and of the port groups).
+   * - R9
+     - 5% derate on long unshared branches adds 0.38 ns, so 0.5 ns nominal
+       skew becomes 0.88 ns against 0.7 ns.
+     - serious
+     - A shared spine carries most of the latency, branches at most 2.2 ns,
+       nominal skew at most 0.45 ns, measured with derates and common-path
+       pessimism removal.
+     - Same flat clock report, with derates.
+   * - R10
+     - Equalizer tap memories are never initialized, so taps read X in
+       simulation and random values in silicon.
+     - serious
+     - After reset and on a per-band clear, every tap is written (centre
+       1.0, others 0) while input is ignored and the loop holds.
+     - Bench runs from reset (symbols right from the first round) and
+       ``tap_clear``. The four-state reset simulation is first-full-pass
+       work.
+   * - R11
+     - A chain that leaves the mux synchronizers, clocked near the root,
+       into ``clk_core`` registers clocked about 4 ns later fails hold by
+       about 3 ns.
+     - minor
+     - A lockup latch wherever a chain leaves a register that is not on the
+       ``clk_core`` tree.
+     - scan_shift hold at sign-off and the scan shift simulation (first full
+       pass).
+   * - R12
+     - Upright top memories have horizontal Metal4 supply stripes, parallel
+       to Metal5, so Metal5 straps do not connect them.
+     - minor
+     - TopMetal1 straps per memory inside its pin windows, found by query.
+     - Sign-off grid and ir checks at the top.
+   * - R13
+     - At 25 um2 a cell the first-cut partition would be 58% full.
+     - minor
+     - Die and partitions resized from the measured cell area at the first
+       synthesis.
+     - Floorplan check in CI (partition utilization).
+   * - R14
+     - ``mu`` can change between a symbol's two evaluations.
+     - minor
+     - Each subchannel latches the step and ``mu`` once per round.
+     - The slip runs of R2.
+   * - R15
+     - The first slot after a switch can add an old-band update to
+       new-band taps, or write a tap to the other band's words.
+     - minor
+     - The band travels with the tap address, and adaptation is frozen
+       after the switch.
+     - Bench run ``band_switch`` (taps of each band compared through the
+       symbols after a round trip).
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A sample-clock offset leaves a carrier rotation that the interpolator
+       does not remove. At 600 ppm subchannel 15 turns 3.35 degrees a
+       symbol, which LMS with a one-symbol update delay cannot follow
+       within a 256-QAM decision region.
+     - serious
+     - Each subchannel is derotated by ``(2s + 1)`` quarter turns per T/2
+       sample of accumulated delay (all steps less two a round, plus
+       ``mu``), from a sine table and a complex multiplier ahead of the
+       equalizer.
+     - Bench run ``slip_slow`` with exact symbols on every subchannel.
+   * - S2
+     - Idling a whole round at every slip consumes one sample fewer than
+       arrive, so the elastic buffer overruns at the third slip and the
+       rate falls to 15.98.
+     - serious
+     - The buffer absorbs the first slip, and a round is idled only when
+       the base point has moved two T/2 samples, so one idle round follows
+       every second slip.
+     - Bench run ``slip_slow`` (rate figure and exact symbols over three or
+       more slips).
+   * - S3
+     - Nine symbol periods of freeze after a band switch are too short. The
+       prototype, interpolator, feed-forward line, update delay, feedback
+       and buffer lag hold old-band data for about 24 periods.
+     - serious
+     - The freeze is a register (``FREEZE``, 24 rounds after reset), derived
+       in the specification from the memories in series at ``EQ_TAPS`` = 14.
+     - Bench run ``band_switch``.
+   * - S4
+     - With the demapper holding ``sym_ready`` low and the FIFO full, a band
+       switch delivers up to 17 old-band symbols after the demapper has
+       changed band.
+     - serious
+     - The band write discards the output register, the FIFO and the
+       symbols still in flight. The interface specification states that a
+       band switch cancels a pending symbol.
+     - Bench run ``band_switch`` (ready held low at the write).
+   * - S5
+     - After a ring time-out, a late acknowledge of the old access completes
+       the next one, so a write is lost but reported done.
+     - serious
+     - After a time-out the request stays held with its address and data,
+       and new accesses are answered with an error until the old
+       acknowledge has risen and fallen, or a core reset has cleared it.
+     - Control unit bench (late acknowledge) and bench run ``core_reset``.
+   * - S6
+     - In scan capture, ring-domain registers clocked early launch into
+       ``clk_core`` registers through functional logic with no lockup latch,
+       and no analysis times that path.
+     - serious
+     - A capture-mode analysis (``scan_mode`` 1, ``scan_en`` 0, ``clk_scan``
+       on every tree) without the functional hold exceptions, with hold
+       closed on those crossings.
+     - Not built yet. The rule is in the specification, and the capture
+       analysis is first-full-pass work.

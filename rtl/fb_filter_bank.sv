@@ -1,0 +1,208 @@
+// Polyphase filter bank: 12-bit ADC samples in, 16 complex subchannels out.
+module fb_filter_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        run,
+  input  logic        band,
+  input  logic        sample_valid,
+  input  logic [11:0] sample,
+  input  logic        proto_req,
+  input  logic        proto_write,
+  input  logic [8:0]  proto_addr,
+  input  logic [15:0] proto_wdata,
+  output logic        proto_done,
+  output logic [15:0] proto_rdata,
+  output logic        out_valid,
+  output logic [3:0]  out_index,
+  output logic        out_frame_odd,
+  output logic [15:0] out_i,
+  output logic [15:0] out_q,
+  output logic        running
+);
+
+  // STATUS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= run;
+    end
+  end
+
+  // FRAME START
+  // Reads of a frame start four cycles after its last sample, when the write
+  // buffer has surely put the last pair into the sample store.
+  logic       frame_done;
+  logic [2:0] start_delay;
+  logic       read_start;
+  logic       read_active;
+  logic [4:0] read_count;             // {group, tap index}
+  logic [3:0] fill;                   // frames started since run rose, up to 15
+  logic [3:0] frame;
+  logic       frame_band;
+
+  assign read_start = start_delay[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= 3'd0;
+      read_active <= 1'b0;
+      read_count  <= 5'd0;
+      fill        <= 4'd0;
+      frame       <= 4'd0;
+      frame_band  <= 1'b0;
+    end else if (!run) begin
+      start_delay <= 3'd0;
+      read_active <= 1'b0;
+      read_count  <= 5'd0;
+      fill        <= 4'd0;
+      frame       <= 4'd0;
+    end else begin
+      start_delay <= {start_delay[1:0], frame_done};
+      if (read_start) begin
+        read_active <= 1'b1;
+        read_count  <= 5'd0;
+        frame       <= fill;
+        frame_band  <= band;
+        if (fill != 4'd15) begin
+          fill <= fill + 4'd1;
+        end
+      end else if (read_active) begin
+        read_active <= read_count != 5'd31;
+        read_count  <= read_count + 5'd1;
+      end
+    end
+  end
+
+  // Samples 16m+8-8g-32k to 16m+15-8g-32k are read for group g and tap k.
+  // They lie before the first sample when g + 4k > 2m + 1.
+  logic [4:0] read_age;
+  logic       read_zero;
+
+  assign read_age  = 5'(read_count[4:3]) + {read_count[2:0], 2'b00};
+  assign read_zero = read_age > {frame, 1'b1};
+
+  // SAMPLE STORE
+  logic [95:0] lane_samples;
+
+  fb_sample_store u_sample_store (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .run           (run),
+    .sample_valid  (sample_valid),
+    .sample        (sample),
+    .frame_done    (frame_done),
+    .read_start    (read_start),
+    .read_active   (read_active),
+    .read_last_tap (read_count[2:0] == 3'd7),
+    .read_zero     (read_zero),
+    .lane_samples  (lane_samples)
+  );
+
+  // TAP STORE
+  // Taps are read one cycle after the samples, so both reach the lanes
+  // together.
+  logic         tap_read;
+  logic [5:0]   tap_address;
+  logic [127:0] lane_taps;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_read <= 1'b0;
+    end else begin
+      tap_read <= run && read_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_address <= {frame_band, read_count};
+  end
+
+  fb_tap_store u_tap_store (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .read_enable  (tap_read),
+    .read_address (tap_address),
+    .proto_req    (proto_req),
+    .proto_write  (proto_write),
+    .proto_addr   (proto_addr),
+    .proto_wdata  (proto_wdata),
+    .proto_done   (proto_done),
+    .proto_rdata  (proto_rdata),
+    .lane_taps    (lane_taps)
+  );
+
+  // MAC ARRAY
+  logic [2:0] lane_valid;
+  logic [4:0] lane_count [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= 3'd0;
+    end else if (!run) begin
+      lane_valid <= 3'd0;
+    end else begin
+      lane_valid <= {lane_valid[1:0], read_active};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_count[0] <= read_count;
+    lane_count[1] <= lane_count[0];
+    lane_count[2] <= lane_count[1];
+  end
+
+  logic         branch_valid;
+  logic [1:0]   branch_group;
+  logic [143:0] branches;
+
+  fb_mac_array u_mac_array (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .run          (run),
+    .lane_samples (lane_samples),
+    .lane_taps    (lane_taps),
+    .valid        (lane_valid[2]),
+    .group        (lane_count[2][4:3]),
+    .tap_index    (lane_count[2][2:0]),
+    .branch_valid (branch_valid),
+    .branch_group (branch_group),
+    .branches     (branches)
+  );
+
+  // DFT
+  logic         column_write;
+  logic [1:0]   column_index;
+  logic [127:0] column_values;
+
+  fb_dft u_dft (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .run           (run),
+    .branch_valid  (branch_valid),
+    .branch_group  (branch_group),
+    .branches      (branches),
+    .column_write  (column_write),
+    .column_index  (column_index),
+    .column_values (column_values)
+  );
+
+  // OUTPUT
+  fb_output_stage u_output_stage (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .run           (run),
+    .column_write  (column_write),
+    .column_index  (column_index),
+    .column_values (column_values),
+    .out_valid     (out_valid),
+    .out_index     (out_index),
+    .out_frame_odd (out_frame_odd),
+    .out_i         (out_i),
+    .out_q         (out_q)
+  );
+
+endmodule

@@ -1,0 +1,56 @@
+// Eight MAC lanes sharing one control pipeline.
+module fb_mac_array (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         run,
+  input  logic [95:0]  lane_samples,
+  input  logic [127:0] lane_taps,
+  input  logic         valid,         // the lane inputs hold one tap of every lane
+  input  logic [1:0]   group,
+  input  logic [2:0]   tap_index,
+  output logic         branch_valid,  // the eight branches of a group are final
+  output logic [1:0]   branch_group,
+  output logic [143:0] branches       // branch 8g+l in bits 18l+17:18l
+);
+
+  // CONTROL
+  logic       product_valid;
+  logic       product_first;
+  logic       product_negate;
+  logic       product_last;
+  logic [1:0] product_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      branch_valid  <= 1'b0;
+    end else if (!run) begin
+      product_valid <= 1'b0;
+      branch_valid  <= 1'b0;
+    end else begin
+      product_valid <= valid;
+      branch_valid  <= product_valid && product_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_first  <= tap_index == 3'd0;
+    product_negate <= tap_index[0];
+    product_last   <= tap_index == 3'd7;
+    product_group  <= group;
+    branch_group   <= product_group;
+  end
+
+  // LANES
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    fb_mac_lane u_lane (
+      .clk    (clk),
+      .sample (lane_samples[12*l +: 12]),
+      .tap    (lane_taps[16*l +: 16]),
+      .first  (product_first),
+      .negate (product_negate),
+      .branch (branches[18*l +: 18])
+    );
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+// One MAC lane: sample times tap in two halves, eight taps summed per branch.
+module fb_mac_lane (
+  input  logic        clk,
+  input  logic [11:0] sample,
+  input  logic [15:0] tap,
+  input  logic        first,        // with the partial products: tap index 0
+  input  logic        negate,       // with the partial products: odd tap index
+  output logic [17:0] branch        // valid the cycle after the last tap is added
+);
+
+  // PARTIAL PRODUCTS
+  // The tap is split into a signed upper and an unsigned lower byte, so each
+  // multiplier is 12 x 8 bits and the 31-bit sum is kept as two 23-bit parts.
+  logic signed [19:0] product_high;
+  logic signed [19:0] product_low;
+
+  always_ff @(posedge clk) begin
+    product_high <= 20'($signed(sample) * $signed(tap[15:8]));
+    product_low  <= 20'($signed(sample) * $signed({1'b0, tap[7:0]}));
+  end
+
+  // ACCUMULATE
+  // The lower part starts at 2^12, the rounding constant of the branch sum.
+  logic signed [22:0] sum_high;
+  logic signed [22:0] sum_low;
+  logic signed [22:0] term_high;
+  logic signed [22:0] term_low;
+
+  assign term_high = negate ? -23'(product_high) : 23'(product_high);
+  assign term_low  = negate ? -23'(product_low) : 23'(product_low);
+
+  always_ff @(posedge clk) begin
+    sum_high <= (first ? 23'sd0 : sum_high) + term_high;
+    sum_low  <= (first ? 23'sd4096 : sum_low) + term_low;
+  end
+
+  // ROUND
+  logic signed [22:0] total;
+
+  assign total  = sum_high + (sum_low >>> 8);
+  assign branch = total[22:5];
+
+endmodule

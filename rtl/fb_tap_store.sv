@@ -1,0 +1,100 @@
+// Prototype taps in two single-port memories, eight taps a cycle to the MAC array.
+module fb_tap_store (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         read_enable,
+  input  logic [5:0]   read_address,  // {band, group, tap index}
+  input  logic         proto_req,
+  input  logic         proto_write,
+  input  logic [8:0]   proto_addr,
+  input  logic [15:0]  proto_wdata,
+  output logic         proto_done,
+  output logic [15:0]  proto_rdata,
+  output logic [127:0] lane_taps      // lane l in bits 16l+15:16l, two cycles after the read
+);
+
+  // PROTOTYPE ACCESS
+  // h[n] sits in memory n[2], slot n[1:0], word {band, n[4:3], n[7:5]}.
+  logic        access_valid;
+  logic        access_write;
+  logic [8:0]  access_tap;
+  logic [15:0] access_data;
+  logic        access_served;
+  logic [1:0]  answer_pending;
+  logic [1:0]  read_pending;
+  logic [2:0]  slot_pending [2];
+  logic [5:0]  access_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= proto_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (proto_req) begin
+      access_write <= proto_write;
+      access_tap   <= proto_addr;
+      access_data  <= proto_wdata;
+    end
+  end
+
+  // A request that meets a MAC read is answered without touching the memory.
+  assign access_served = access_valid && !read_enable;
+  assign access_word   = {access_tap[8], access_tap[4:3], access_tap[7:5]};
+
+  // MEMORIES
+  logic [127:0] read_data;
+
+  for (genvar j = 0; j < 2; j++) begin : g_memory
+    logic        proto_access;
+    logic        write_enable;
+    logic [63:0] bit_mask;
+
+    assign proto_access = access_served && (access_tap[2] == 1'(j));
+    assign write_enable = proto_access && access_write;
+    assign bit_mask     = {48'd0, 16'hffff} << (16 * access_tap[1:0]);
+
+    sram_sp_64x64 u_sram (
+      .clk          (clk),
+      .enable       (read_enable || proto_access),
+      .write_enable (write_enable),
+      .read_enable  (read_enable || (proto_access && !access_write)),
+      .address      (read_enable ? read_address : access_word),
+      .write_data   ({4{access_data}}),
+      .bit_mask     (bit_mask),
+      .read_data    (read_data[64*j +: 64])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    lane_taps <= read_data;
+  end
+
+  // ANSWER
+  // Every request is answered three cycles after it is taken, read data
+  // straight from the tap capture register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_pending <= 2'd0;
+      read_pending   <= 2'd0;
+      proto_done     <= 1'b0;
+      proto_rdata    <= 16'd0;
+    end else begin
+      answer_pending <= {answer_pending[0], access_valid};
+      read_pending   <= {read_pending[0], access_served && !access_write};
+      proto_done     <= answer_pending[1];
+      if (answer_pending[1]) begin
+        proto_rdata <= read_pending[1] ? lane_taps[16 * slot_pending[1] +: 16] : 16'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_pending[0] <= access_tap[2:0];
+    slot_pending[1] <= slot_pending[0];
+  end
+
+endmodule
