@@ -1,0 +1,216 @@
+// Derotation of the interpolated samples and the Gardner timing error detector.
+module eq_derotator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic [1:0]         eq_index,
+  input  logic               slot_start,
+  input  logic [1:0]         slot,
+  input  logic [11:0]        delay,
+  input  logic [9:0]         round_config,
+  input  logic signed [15:0] early_i,
+  input  logic signed [15:0] early_q,
+  input  logic signed [15:0] late_i,
+  input  logic signed [15:0] late_q,
+  output logic [1:0]         stage_slot,
+  output logic [9:0]         stage_config,
+  output logic signed [11:0] early_rotated_i,   // valid from cycle 21
+  output logic signed [11:0] early_rotated_q,
+  output logic signed [11:0] late_rotated_i,    // valid from cycle 24
+  output logic signed [11:0] late_rotated_q,
+  output logic               ted_valid,
+  output logic signed [15:0] ted_sum,
+  output logic               shared_issue,     // this unit drives the Farrow multiplier pair
+  output logic signed [16:0] shared_a1,
+  output logic signed [16:0] shared_a2,
+  output logic signed [15:0] shared_b1,
+  output logic signed [15:0] shared_b2,
+  input  logic signed [37:0] product_1,
+  input  logic signed [37:0] product_2
+);
+
+  // SLOT TIMING
+  logic [26:1] slot_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_delay <= '0;
+    end else begin
+      slot_delay <= {slot_delay[25:1], slot_start};
+    end
+  end
+
+  // PHASE AND TABLE
+  logic [11:0] phase;
+  logic [8:0]  phase_rounded;
+  logic [1:0]  quadrant;
+  logic [15:0] table_cosine;
+  logic [15:0] table_sine;
+  logic [15:0] cosine;
+  logic [15:0] sine;
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[1]) begin
+      phase <= 12'({slot, eq_index, 1'b1} * delay);
+    end
+  end
+
+  assign phase_rounded = 9'(({1'b0, phase} + 13'd4) >> 3);
+
+  eq_sincos_rom u_table (
+    .index  (phase_rounded[6:0]),
+    .cosine (table_cosine),
+    .sine   (table_sine)
+  );
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[2]) begin
+      quadrant <= phase_rounded[8:7];
+      cosine <= table_cosine;
+      sine <= table_sine;
+    end
+  end
+
+  // STAGE REGISTERS
+  logic [1:0]  stage_quadrant;
+  logic [15:0] stage_cosine;
+  logic [15:0] stage_sine;
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[15]) begin
+      stage_slot <= slot;
+      stage_config <= round_config;
+      stage_quadrant <= quadrant;
+      stage_cosine <= cosine;
+      stage_sine <= sine;
+    end
+  end
+
+  // QUADRANT ROTATION
+  logic               use_late;
+  logic signed [16:0] in_i;
+  logic signed [16:0] in_q;
+  logic signed [16:0] turned_i;
+  logic signed [16:0] turned_q;
+
+  assign use_late = slot_delay[20] || slot_delay[21];
+  assign in_i = use_late ? 17'(late_i) : 17'(early_i);
+  assign in_q = use_late ? 17'(late_q) : 17'(early_q);
+
+  always_comb begin
+    case (stage_quadrant)
+      2'd0: begin
+        turned_i = in_i;
+        turned_q = in_q;
+      end
+      2'd1: begin
+        turned_i = -in_q;
+        turned_q = in_i;
+      end
+      2'd2: begin
+        turned_i = -in_i;
+        turned_q = -in_q;
+      end
+      default: begin
+        turned_i = in_q;
+        turned_q = -in_i;
+      end
+    endcase
+  end
+
+  // OPERANDS FOR THE SHARED MULTIPLIER PAIR
+  // The pair sits in the Farrow unit, which leaves it free in these cycles of the slot.
+  logic               ted_issue;
+  logic               imaginary_issue;
+  logic signed [11:0] previous_i [4];
+  logic signed [11:0] previous_q [4];
+
+  assign ted_issue = slot_delay[24];
+  assign imaginary_issue = slot_delay[19] || slot_delay[21];
+  assign shared_issue = slot_delay[18] || slot_delay[19] || slot_delay[20] || slot_delay[21] || ted_issue;
+
+  always_comb begin
+    if (ted_issue) begin
+      shared_a1 = 17'(late_rotated_i) - 17'(previous_i[stage_slot]);
+      shared_a2 = 17'(late_rotated_q) - 17'(previous_q[stage_slot]);
+      shared_b1 = 16'(early_rotated_i);
+      shared_b2 = 16'(early_rotated_q);
+    end else begin
+      shared_a1 = turned_i;
+      shared_a2 = turned_q;
+      shared_b1 = imaginary_issue ? $signed(stage_sine) : $signed(stage_cosine);
+      shared_b2 = imaginary_issue ? $signed(stage_cosine) : $signed(stage_sine);
+    end
+  end
+
+  // ROTATED SAMPLES
+  logic signed [24:0] part_1;
+  logic signed [24:0] part_2;
+  logic signed [24:0] rotated;
+  logic signed [14:0] rotated_rounded;
+  logic signed [11:0] rotated_saturated;
+
+  assign part_1 = 25'(product_1 >>> 8);
+  assign part_2 = 25'(product_2 >>> 8);
+  assign rotated = (slot_delay[21] || slot_delay[23]) ? part_1 + part_2 : part_1 - part_2;
+  assign rotated_rounded = 15'((rotated + 25'sd512) >>> 10);
+  assign rotated_saturated = (rotated_rounded > 15'sd2047) ? 12'sd2047
+                           : (rotated_rounded < -15'sd2048) ? -12'sd2048
+                           : rotated_rounded[11:0];
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[20]) begin
+      early_rotated_i <= rotated_saturated;
+    end
+    if (slot_delay[21]) begin
+      early_rotated_q <= rotated_saturated;
+    end
+    if (slot_delay[22]) begin
+      late_rotated_i <= rotated_saturated;
+    end
+    if (slot_delay[23]) begin
+      late_rotated_q <= rotated_saturated;
+    end
+  end
+
+  // GARDNER DETECTOR
+  logic signed [25:0] ted_product;
+  logic signed [15:0] ted_term;
+  logic signed [17:0] ted_accumulator;
+  logic signed [17:0] ted_total;
+
+  assign ted_product = 26'(product_1) + 26'(product_2);
+  assign ted_term = 16'((ted_product + 26'sd512) >>> 10);
+  assign ted_total = ted_accumulator + 18'(ted_term);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 4; index++) begin
+        previous_i[index] <= '0;
+        previous_q[index] <= '0;
+      end
+    end else if (ted_issue) begin
+      previous_i[stage_slot] <= late_rotated_i;
+      previous_q[stage_slot] <= late_rotated_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[26]) begin
+      ted_accumulator <= (stage_slot == 2'd0) ? 18'(ted_term) : ted_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ted_valid <= 1'b0;
+      ted_sum <= '0;
+    end else if (slot_delay[26] && stage_slot == 2'd3) begin
+      ted_valid <= 1'b1;
+      ted_sum <= (ted_total > 18'sd32767) ? 16'sd32767 : (ted_total < -18'sd32768) ? -16'sd32768 : ted_total[15:0];
+    end else begin
+      ted_valid <= 1'b0;
+      ted_sum <= '0;
+    end
+  end
+
+endmodule
