@@ -176,9 +176,10 @@ Second reading
        within a 256-QAM decision region.
      - serious
      - Each subchannel is derotated by ``(2s + 1)`` quarter turns per T/2
-       sample of accumulated delay (all steps less two a round, plus
-       ``mu``), from a sine table and a complex multiplier ahead of the
-       equalizer.
+       sample of accumulated timing drift (the slips, plus ``mu``), from a
+       sine table and a complex multiplier ahead of the equalizer. Idle
+       rounds and dropped pairs move the base point with the far end's
+       symbols, so they add no rotation.
      - Bench run ``slip_slow`` with exact symbols on every subchannel.
    * - S2
      - Idling a whole round at every slip consumes one sample fewer than
