@@ -6,7 +6,7 @@ module fb_complex_multiplier (
   input  logic signed [15:0] weight_re,
   input  logic signed [15:0] weight_difference,  // weight_im - weight_re
   input  logic signed [15:0] weight_sum,         // weight_re + weight_im
-  output logic signed [19:0] product_re,
+  output logic signed [19:0] product_re,         // three cycles after the inputs
   output logic signed [19:0] product_im
 );
 
@@ -25,51 +25,28 @@ module fb_complex_multiplier (
     held_sum        <= weight_sum;
   end
 
-  // PARTIAL PRODUCTS
-  // re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c) for (a+jb)(c+jd). Each
-  // weight is split into a signed upper and an unsigned lower byte.
+  // PRODUCTS
+  // re = c(a+b) - b(c+d) and im = c(a+b) + a(d-c) for (a+jb)(c+jd). Products
+  // and sums are kept modulo 2^34, which is exact because every rounded
+  // component fits in 20 bits. The rounding constant 2^13 enters with the
+  // common product.
   logic signed [20:0] data_sum;
-  logic signed [28:0] common_high;
-  logic signed [28:0] common_low;
-  logic signed [28:0] real_part_high;
-  logic signed [28:0] real_part_low;
-  logic signed [28:0] imag_part_high;
-  logic signed [28:0] imag_part_low;
+  logic signed [33:0] common;
+  logic signed [33:0] real_part;
+  logic signed [33:0] imag_part;
 
   assign data_sum = 21'(held_re) + 21'(held_im);
 
   always_ff @(posedge clk) begin
-    common_high    <= 29'(data_sum * $signed(held_weight[15:8]));
-    common_low     <= 29'(data_sum * $signed({1'b0, held_weight[7:0]}));
-    real_part_high <= 29'(held_im * $signed(held_sum[15:8]));
-    real_part_low  <= 29'(held_im * $signed({1'b0, held_sum[7:0]}));
-    imag_part_high <= 29'(held_re * $signed(held_difference[15:8]));
-    imag_part_low  <= 29'(held_re * $signed({1'b0, held_difference[7:0]}));
-  end
-
-  // SUMS
-  // The rounding constant 2^13 enters with the lower bytes.
-  logic signed [29:0] real_high;
-  logic signed [29:0] real_low;
-  logic signed [29:0] imag_high;
-  logic signed [29:0] imag_low;
-
-  always_ff @(posedge clk) begin
-    real_high <= 30'(common_high) - 30'(real_part_high);
-    real_low  <= 30'(common_low) - 30'(real_part_low) + 30'sd8192;
-    imag_high <= 30'(common_high) + 30'(imag_part_high);
-    imag_low  <= 30'(common_low) + 30'(imag_part_low) + 30'sd8192;
+    common    <= 34'(data_sum) * 34'(held_weight) + 34'sd8192;
+    real_part <= 34'(held_im) * 34'(held_sum);
+    imag_part <= 34'(held_re) * 34'(held_difference);
   end
 
   // ROUND
-  // The product is left unregistered and goes straight into the sums of the
-  // FFT stages.
-  logic signed [29:0] real_total;
-  logic signed [29:0] imag_total;
-
-  assign real_total = real_high + (real_low >>> 8);
-  assign imag_total = imag_high + (imag_low >>> 8);
-  assign product_re = real_total[25:6];
-  assign product_im = imag_total[25:6];
+  always_ff @(posedge clk) begin
+    product_re <= 20'((common - real_part) >>> 14);
+    product_im <= 20'((common + imag_part) >>> 14);
+  end
 
 endmodule

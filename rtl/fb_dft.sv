@@ -13,9 +13,10 @@ module fb_dft (
 );
 
   // BRANCH BUFFERS
-  // Groups 0 and 1 wait in branch_low for the groups 2 and 3 that pair with
-  // them. Group 3 replaces group 2 in branch_high once that has been used.
-  logic signed [17:0] branch_low [16];
+  // Groups 0 and 1 wait for the groups 2 and 3 that pair with them. Group 3
+  // replaces group 2 in branch_high once that has been used.
+  logic signed [17:0] branch_first [8];
+  logic signed [17:0] branch_second [8];
   logic signed [17:0] branch_high [8];
   logic [2:0]         branch_clock;
 
@@ -30,13 +31,13 @@ module fb_dft (
 
   always_ff @(posedge branch_clock[0]) begin
     for (int l = 0; l < 8; l++) begin
-      branch_low[l] <= branches[18*l +: 18];
+      branch_first[l] <= branches[18*l +: 18];
     end
   end
 
   always_ff @(posedge branch_clock[1]) begin
     for (int l = 0; l < 8; l++) begin
-      branch_low[l+8] <= branches[18*l +: 18];
+      branch_second[l] <= branches[18*l +: 18];
     end
   end
 
@@ -69,14 +70,15 @@ module fb_dft (
   end
 
   // The second half of the pre-rotation takes q = 8, 12, 9, 13, 10, 14, 11, 15
-  // so that rows 0 to 2 of the first stage are final before the twiddles read
-  // them.
+  // so that g_12 to g_15 are stored before the second stage reads their rows.
   logic               second_stage;
   logic [3:0]         q;
   logic [1:0]         row;
   logic [1:0]         column;
-  logic signed [19:0] y_re [4][4];
-  logic signed [19:0] y_im [4][4];
+  logic signed [17:0] rotated_re [16];
+  logic signed [17:0] rotated_im [16];
+  logic signed [19:0] first_re;
+  logic signed [19:0] first_im;
   logic signed [19:0] data_re;
   logic signed [19:0] data_im;
   logic signed [15:0] weight_re;
@@ -88,12 +90,39 @@ module fb_dft (
   assign row          = sequence_count[1:0];
   assign column       = 2'd0 - sequence_count[3:2];
 
+  // FIRST STAGE
+  // Y_b[c] sums j^(ac) g_{4a+b} over a as the second stage reads it. Turning
+  // by j^t picks the real or imaginary part and a sign.
+  logic signed [19:0] term_re [4];
+  logic signed [19:0] term_im [4];
+  logic [3:0]         term_negate_re;
+  logic [3:0]         term_negate_im;
+
+  for (genvar a = 0; a < 4; a++) begin : g_term
+    logic [1:0]         turns;
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
+
+    assign turns             = 2'(a) * column;
+    assign entry_re          = rotated_re[{2'(a), row}];
+    assign entry_im          = rotated_im[{2'(a), row}];
+    assign term_negate_re[a] = turns[0] ^ turns[1];
+    assign term_negate_im[a] = turns[1];
+    assign term_re[a]        = 20'(turns[0] ? entry_im : entry_re) ^ {20{term_negate_re[a]}};
+    assign term_im[a]        = 20'(turns[0] ? entry_re : entry_im) ^ {20{term_negate_im[a]}};
+  end
+
+  assign first_re = term_re[0] + term_re[1] + term_re[2] + term_re[3]
+                  + 20'(term_negate_re[1]) + 20'(term_negate_re[2]) + 20'(term_negate_re[3]);
+  assign first_im = term_im[0] + term_im[1] + term_im[2] + term_im[3]
+                  + 20'(term_negate_im[1]) + 20'(term_negate_im[2]) + 20'(term_negate_im[3]);
+
   always_comb begin
     if (second_stage) begin
-      data_re = y_re[row][column];
-      data_im = y_im[row][column];
+      data_re = first_re;
+      data_im = first_im;
     end else begin
-      data_re = 20'(branch_low[q]);
+      data_re = 20'(q[3] ? branch_second[q[2:0]] : branch_first[q[2:0]]);
       data_im = 20'(branch_high[q[2:0]]);
     end
   end
@@ -175,54 +204,32 @@ module fb_dft (
     tag_index[2] <= tag_index[1];
   end
 
-  // FIRST STAGE
-  // Y_b[c] sums j^(ac) g_q over a for q = 4a + b. The a = 0 term starts the sum.
-  logic       first_update;
-  logic [1:0] first_a;
-  logic [1:0] first_b;
+  // PRE-ROTATION STORE
+  // Each g_q has its own clock gate because the entries are written one at a
+  // time. The values fit in 18 bits.
+  logic store_write;
 
-  assign first_update = tag_valid[2] && !tag_second[2];
-  assign first_a      = tag_index[2][3:2];
-  assign first_b      = tag_index[2][1:0];
+  assign store_write = tag_valid[2] && !tag_second[2];
 
-  logic signed [19:0] sum_re [4];
-  logic signed [19:0] sum_im [4];
-
-  // Turning by j^t picks the real or imaginary part and a sign, so each
-  // rotation and sum is one add or subtract.
-  for (genvar c = 0; c < 4; c++) begin : g_column
-    logic [1:0]         turns;
-    logic signed [19:0] old_re;
-    logic signed [19:0] old_im;
-    logic signed [19:0] part_re;
-    logic signed [19:0] part_im;
-
-    assign turns   = 2'(first_a * c);
-    assign old_re  = (first_a == 2'd0) ? 20'sd0 : y_re[first_b][c];
-    assign old_im  = (first_a == 2'd0) ? 20'sd0 : y_im[first_b][c];
-    assign part_re = turns[0] ? product_im : product_re;
-    assign part_im = turns[0] ? product_re : product_im;
-
-    assign sum_re[c] = (turns[0] ^ turns[1]) ? old_re - part_re : old_re + part_re;
-    assign sum_im[c] = turns[1] ? old_im - part_im : old_im + part_im;
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_row
-    logic row_clock;
+  for (genvar e = 0; e < 16; e++) begin : g_rotated
+    logic               entry_clock;
+    logic signed [17:0] entry_re;
+    logic signed [17:0] entry_im;
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (first_update && first_b == 2'(b)),
+      .enable      (store_write && tag_index[2] == 4'(e)),
       .test_enable (test_enable),
-      .gated_clk   (row_clock)
+      .gated_clk   (entry_clock)
     );
 
-    always_ff @(posedge row_clock) begin
-      for (int c = 0; c < 4; c++) begin
-        y_re[b][c] <= sum_re[c];
-        y_im[b][c] <= sum_im[c];
-      end
+    always_ff @(posedge entry_clock) begin
+      entry_re <= product_re[17:0];
+      entry_im <= product_im[17:0];
     end
+
+    assign rotated_re[e] = entry_re;
+    assign rotated_im[e] = entry_im;
   end
 
   // SECOND STAGE
@@ -246,20 +253,24 @@ module fb_dft (
 
   for (genvar d = 0; d < 4; d++) begin : g_result
     logic [1:0]         turns;
+    logic               negate_re;
+    logic               negate_im;
     logic signed [21:0] old_re;
     logic signed [21:0] old_im;
     logic signed [21:0] part_re;
     logic signed [21:0] part_im;
 
-    assign turns   = 2'(second_b * d);
-    assign old_re  = (second_b == 2'd0) ? 22'sd0 : g_re[d];
-    assign old_im  = (second_b == 2'd0) ? 22'sd0 : g_im[d];
-    assign part_re = turns[0] ? 22'(product_im) : 22'(product_re);
-    assign part_im = turns[0] ? 22'(product_re) : 22'(product_im);
+    assign turns     = 2'(second_b * d);
+    assign negate_re = turns[0] ^ turns[1];
+    assign negate_im = turns[1];
+    assign old_re    = (second_b == 2'd0) ? 22'sd0 : g_re[d];
+    assign old_im    = (second_b == 2'd0) ? 22'sd0 : g_im[d];
+    assign part_re   = turns[0] ? 22'(product_im) : 22'(product_re);
+    assign part_im   = turns[0] ? 22'(product_re) : 22'(product_im);
 
     always_ff @(posedge second_clock) begin
-      g_re[d] <= (turns[0] ^ turns[1]) ? old_re - part_re : old_re + part_re;
-      g_im[d] <= turns[1] ? old_im - part_im : old_im + part_im;
+      g_re[d] <= old_re + (part_re ^ {22{negate_re}}) + 22'(negate_re);
+      g_im[d] <= old_im + (part_im ^ {22{negate_im}}) + 22'(negate_im);
     end
   end
 

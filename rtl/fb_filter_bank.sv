@@ -122,6 +122,7 @@ module fb_filter_bank (
   fb_tap_store u_tap_store (
     .clk          (clk),
     .rst_n        (rst_n),
+    .run          (run),
     .read_enable  (tap_read),
     .read_address (tap_address),
     .proto_req    (proto_req),

@@ -15,8 +15,6 @@ module fb_mac_array (
 
   // CONTROL
   logic       product_valid;
-  logic       product_first;
-  logic       product_negate;
   logic       product_last;
   logic [1:0] product_group;
 
@@ -34,11 +32,9 @@ module fb_mac_array (
   end
 
   always_ff @(posedge clk) begin
-    product_first  <= tap_index == 3'd0;
-    product_negate <= tap_index[0];
-    product_last   <= tap_index == 3'd7;
-    product_group  <= group;
-    branch_group   <= product_group;
+    product_last  <= tap_index == 3'd7;
+    product_group <= group;
+    branch_group  <= product_group;
   end
 
   // LANES
@@ -47,8 +43,8 @@ module fb_mac_array (
       .clk    (clk),
       .sample (lane_samples[12*l +: 12]),
       .tap    (lane_taps[16*l +: 16]),
-      .first  (product_first),
-      .negate (product_negate),
+      .first  (tap_index == 3'd0),
+      .negate (tap_index[0]),
       .branch (branches[18*l +: 18])
     );
   end

@@ -3,8 +3,8 @@ module fb_mac_lane (
   input  logic        clk,
   input  logic [11:0] sample,
   input  logic [15:0] tap,
-  input  logic        first,        // with the partial products: tap index 0
-  input  logic        negate,       // with the partial products: odd tap index
+  input  logic        first,        // with the inputs: tap index 0
+  input  logic        negate,       // with the inputs: odd tap index
   output logic [17:0] branch        // valid the cycle after the last tap is added
 );
 
@@ -13,31 +13,30 @@ module fb_mac_lane (
   // multiplier is 12 x 8 bits and the 31-bit sum is kept as two 23-bit parts.
   logic signed [19:0] product_high;
   logic signed [19:0] product_low;
+  logic               product_first;
+  logic               product_negate;
 
   always_ff @(posedge clk) begin
-    product_high <= 20'($signed(sample) * $signed(tap[15:8]));
-    product_low  <= 20'($signed(sample) * $signed({1'b0, tap[7:0]}));
+    product_high   <= 20'($signed(sample) * $signed(tap[15:8]));
+    product_low    <= 20'($signed(sample) * $signed({1'b0, tap[7:0]}));
+    product_first  <= first;
+    product_negate <= negate;
   end
 
   // ACCUMULATE
   // The lower part starts at 2^12, the rounding constant of the branch sum.
+  logic [22:0]        negate_mask;
   logic signed [22:0] sum_high;
   logic signed [22:0] sum_low;
-  logic signed [22:0] term_high;
-  logic signed [22:0] term_low;
 
-  assign term_high = negate ? -23'(product_high) : 23'(product_high);
-  assign term_low  = negate ? -23'(product_low) : 23'(product_low);
+  assign negate_mask = {23{product_negate}};
 
   always_ff @(posedge clk) begin
-    sum_high <= (first ? 23'sd0 : sum_high) + term_high;
-    sum_low  <= (first ? 23'sd4096 : sum_low) + term_low;
+    sum_high <= (product_first ? 23'sd0 : sum_high) + (23'(product_high) ^ negate_mask) + 23'(product_negate);
+    sum_low  <= (product_first ? 23'sd4096 : sum_low) + (23'(product_low) ^ negate_mask) + 23'(product_negate);
   end
 
   // ROUND
-  logic signed [22:0] total;
-
-  assign total  = sum_high + (sum_low >>> 8);
-  assign branch = total[22:5];
+  assign branch = 18'((sum_high + (sum_low >>> 8)) >>> 5);
 
 endmodule

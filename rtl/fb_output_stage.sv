@@ -34,7 +34,6 @@ module fb_output_stage (
   end
 
   // One clock gate for each column and bank: 1, 2, then 0 and 3 of each parity.
-  logic [5:0] bank_clock;
   logic [5:0] bank_write;
 
   assign bank_write[0] = column_write && column_index == 2'd1;
@@ -45,24 +44,27 @@ module fb_output_stage (
   assign bank_write[5] = column_write && column_index == 2'd3 && write_odd;
 
   for (genvar k = 0; k < 6; k++) begin : g_bank
+    logic        bank_clock;
+    logic [31:0] bank_value [4];
+
     clock_gate u_gate (
       .clk         (clk),
       .enable      (bank_write[k]),
       .test_enable (test_enable),
-      .gated_clk   (bank_clock[k])
+      .gated_clk   (bank_clock)
     );
 
-    if (k < 2) begin : g_single
-      always_ff @(posedge bank_clock[k]) begin
-        for (int d = 0; d < 4; d++) begin
-          single_bank[4*k + d] <= column_values[32*d +: 32];
-        end
+    always_ff @(posedge bank_clock) begin
+      for (int d = 0; d < 4; d++) begin
+        bank_value[d] <= column_values[32*d +: 32];
       end
-    end else begin : g_double
-      always_ff @(posedge bank_clock[k]) begin
-        for (int d = 0; d < 4; d++) begin
-          double_bank[4*(k-2) + d] <= column_values[32*d +: 32];
-        end
+    end
+
+    for (genvar d = 0; d < 4; d++) begin : g_entry
+      if (k < 2) begin : g_single
+        assign single_bank[4*k + d] = bank_value[d];
+      end else begin : g_double
+        assign double_bank[4*(k-2) + d] = bank_value[d];
       end
     end
   end

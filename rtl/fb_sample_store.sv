@@ -149,6 +149,7 @@ module fb_sample_store (
     logic        enable;
     logic [5:0]  address;
     logic [63:0] read_data;
+    logic [15:0] unused_sign;           // sign extension of the stored samples
 
     // The buffer only goes to a memory that neither read port uses.
     assign read_lower      = read_active && (read_memory == 2'(j));
@@ -167,6 +168,8 @@ module fb_sample_store (
       .bit_mask     (bit_mask),
       .read_data    (read_data)
     );
+
+    assign unused_sign = {read_data[63:60], read_data[47:44], read_data[31:28], read_data[15:12]};
 
     always_ff @(posedge clk) begin
       captured[j] <= {read_data[59:48], read_data[43:32], read_data[27:16], read_data[11:0]};

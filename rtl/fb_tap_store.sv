@@ -2,6 +2,7 @@
 module fb_tap_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         run,
   input  logic         read_enable,
   input  logic [5:0]   read_address,  // {band, group, tap index}
   input  logic         proto_req,
@@ -41,8 +42,9 @@ module fb_tap_store (
     end
   end
 
-  // A request that meets a MAC read is answered without touching the memory.
-  assign access_served = access_valid && !read_enable;
+  // A request while the unit runs is answered without touching the memory,
+  // because the MAC reads leave no fixed free cycle for it.
+  assign access_served = access_valid && !run && !read_enable;
   assign access_word   = {access_tap[8], access_tap[4:3], access_tap[7:5]};
 
   // MEMORIES

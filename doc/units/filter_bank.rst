@@ -99,7 +99,7 @@ Interface
      - out
      - 1, 16
      - one-cycle answer four cycles after ``proto_req``, read data with it
-       (0 for a write)
+       (0 for a write, and 0 for any access while ``run`` is 1)
    * - ``out_valid``, ``out_index``, ``out_frame_odd``
      - out
      - 1, 4, 1
@@ -187,17 +187,22 @@ Tap ``h[n]`` of a band is in memory ``n[2]``, slot ``n[1:0]``, at address
 ``n = 32k + 8g + l``. Memory 0 serves lanes 0 to 3, memory 1 lanes 4 to 7,
 and each band keeps its prototype in 32 words. Taps are read one cycle after
 the samples, so both reach the lanes together. A prototype write uses the
-bit mask of its slot. A prototype access that meets a MAC read would be
-answered without touching the memory, which cannot happen while ``run`` is
-0.
+bit mask of its slot.
+
+A prototype access while ``run`` is 1 is outside the contract, because the
+MAC reads leave no fixed free cycle. It is still answered four cycles after
+the request, with read data 0, and the memories are not touched, so the
+stream is never disturbed.
 
 MAC array
 ^^^^^^^^^
 
 Lane ``l`` computes branch ``p = 8g + l``. The tap is split into a signed
 upper and an unsigned lower byte, and the two 12 x 8 products are registered
-(first stage). Each is added to or subtracted from its own 23-bit sum
-(second stage), the lower one started at :math:`2^{12}`. The two sums stand
+(first stage) together with the lane's own copy of the first-tap and
+odd-tap flags. Each product is added to or subtracted from its own 23-bit sum
+(second stage) by one adder with a carry-in, the lower sum started at
+:math:`2^{12}`. The two sums stand
 for the 31-bit branch sum, and the final ``v_p`` is
 ``(high + (low >>> 8)) >>> 5``, the same value as rounding the 31-bit sum.
 All eight lanes finish a group together every 8 cycles.
@@ -205,17 +210,30 @@ All eight lanes finish a group together every 8 cycles.
 DFT
 ^^^
 
-Groups 0 and 1 wait in a 16-entry buffer and groups 2 and 3 pass through an
-8-entry one. One complex multiplier serves all 32 cycles of a frame: 16
+Groups 0 and 1 wait in two 8-entry buffers and groups 2 and 3 pass through
+a third one. One complex multiplier serves all 32 cycles of a frame: 16
 pre-rotations from the arrival of group 2, then the 16 twiddles of the
-second stage. It forms three real products, ``c(a+b)``, ``b(c+d)`` and
-``a(d-c)``, from a registered input, splits each weight into bytes as in the
-lanes and adds the parts in the next stage. The result is exactly that of
-four products. The pre-rotation takes ``q = 0..7`` and then
-``q = 8, 12, 9, 13, 10, 14, 11, 15``, so that row ``b`` of ``Y`` is final by
-cycle ``16 + b`` of the frame's sequence, when the second stage reads it. The
-second stage takes the columns in the order ``c = 0, 3, 2, 1``, four cycles
-each, and sums ``G`` for the four ``d`` of a column in four accumulators.
+second stage. Its pipeline has three registers:
+
+- the data and the weights ``c``, ``d - c`` and ``c + d``;
+- the three real products ``c(a+b)``, ``b(c+d)`` and ``a(d-c)``, at most
+  21 x 16 bits;
+- the two rounded components of the result.
+
+The products and the two sums are kept modulo :math:`2^{34}`. This is exact,
+because every rounded component fits in 20 bits, and the result equals that
+of four products.
+
+The pre-rotation results ``g_q`` are stored in 16 entries of 18 bits, each
+behind its own clock gate. The first radix-4 stage is not stored. The second
+stage forms ``Y_b[c]`` from the four entries ``g_b``, ``g_{4+b}``,
+``g_{8+b}`` and ``g_{12+b}`` as it reads them, with one four-operand sum for
+each component. The pre-rotation takes ``q = 0..7`` and then
+``q = 8, 12, 9, 13, 10, 14, 11, 15``, so ``g_{12+b}`` is stored in cycle
+``13 + 2b`` of the frame's sequence, before the second stage reads row ``b``
+in cycle ``16 + b``. The second stage takes the columns in the order
+``c = 0, 3, 2, 1``, four cycles each, and sums ``G`` for the four ``d`` of a
+column in four accumulators.
 
 Output stage
 ^^^^^^^^^^^^
@@ -235,11 +253,22 @@ Verification
 ``tests/units/filter_bank/run_unit.py`` builds the testbench with the
 simulator and compares every output with the model. It loads a random
 prototype into band 0 and the low-pass prototype into band 1 and reads both
-back. It then runs random samples at full scale every second cycle, random
-samples with irregular spacing and gaps, a halt with frames in flight, and
-centre tones of subchannels 0, 5, 10 and 15. The testbench also checks the
+back. It then runs these segments:
+
+- random samples at full scale every second cycle;
+- random samples with irregular spacing and gaps;
+- a halt with frames in flight;
+- centre tones of subchannels 0, 5, 10 and 15;
+- a band change in the middle of frame 8 and back in the middle of frame 16,
+  where the model takes the new band from the frame in which it changes;
+- prototype reads and writes while ``run`` is 1, two of them in a pause of
+  the samples when the MAC array is idle, with the taps read back after the
+  halt to show that they are unchanged;
+- drops of ``run`` for one cycle and for two cycles with frames in flight,
+  each followed by a stream that must match the model from frame 0. The testbench also checks the
 subchannel order, the two-cycle spacing, the frame parity, silence while
-halted, and the pair buffer rules above. A centre tone passes when its
+halted, the four-cycle answer of every prototype access, and the pair buffer
+rules above. A centre tone passes when its
 subchannel varies by at most 0.1% after frame 16 and every other subchannel
 is at least 30 times smaller. The script prints one line,
 ``filter bank unit: PASS`` or ``FAIL``.

@@ -82,7 +82,52 @@ def build_cases(rng):
         segments.append(dict(name="centre tone %d" % s, band=1, proto=lowpass,
                              samples=tone(s, 16 * 24, rng.uniform(0, 2 * math.pi)),
                              gaps=None, drain=True, tone=s))
+
+    # band flips in the middle of frames 8 and 16, so frames 8 to 15 use band 1
+    segments.append(dict(name="band change mid-stream", band=0, proto=quiet_proto,
+                         samples=[random_word(rng, 12) for _ in range(16 * 24)],
+                         gaps=None, drain=True,
+                         band_changes={16 * 8 + 7: 1, 16 * 16 + 7: 0}))
+    # prototype reads and writes while running are answered but ignored, also
+    # in a pause of the samples when the MAC array is idle
+    segments.append(dict(name="prototype access running", band=1, proto=lowpass,
+                         samples=[random_word(rng, 12) for _ in range(16 * 16)],
+                         gaps=None, drain=True,
+                         accesses={16 * 3 + 5: ("R", 0x100 | 17, 0, 0),
+                                   16 * 6 + 15: ("W", 0x100 | 100, ~lowpass[100], 80),
+                                   16 * 9 + 2: ("W", 0x000 | 3, ~quiet_proto[3], 0),
+                                   16 * 12 + 9: ("R", 0x000 | 200, 0, 0),
+                                   16 * 13 + 15: ("R", 0x100 | 101, 0, 80)},
+                         check_after=[("R", 0x100 | 100, lowpass[100]),
+                                      ("R", 0x000 | 3, quiet_proto[3])]))
+    # run drops for one cycle, then for two, in the middle of frames in flight
+    segments.append(dict(name="run dropped 1 cycle", band=1, proto=lowpass,
+                         samples=[random_word(rng, 12) for _ in range(16 * 10 + 5)],
+                         gaps=None, drain=False, drop=1))
+    segments.append(dict(name="run dropped 2 cycles", band=1, proto=lowpass,
+                         samples=[random_word(rng, 12) for _ in range(16 * 7 + 12)],
+                         gaps=None, drain=False, drop=2))
+    segments.append(dict(name="after short drops", band=1, proto=lowpass,
+                         samples=[random_word(rng, 12) for _ in range(16 * 12)],
+                         gaps=None, drain=True))
     return random_proto, quiet_proto, lowpass, segments
+
+
+def frame_protos(segment, band_protos):
+    """Prototype of every frame of a segment.
+
+    The band is taken when a frame's MAC pass starts, a few cycles after its
+    last sample, so a change in the middle of frame k applies from frame k.
+    """
+    changes = segment.get("band_changes", {})
+    result = []
+    for m in range(len(segment["samples"]) // 16):
+        band = segment["band"]
+        for n in sorted(changes):
+            if n // 16 <= m:
+                band = changes[n]
+        result.append(band_protos[band])
+    return result
 
 
 def write_commands(path, rng, band_protos, segments):
@@ -93,21 +138,38 @@ def write_commands(path, rng, band_protos, segments):
     for band, proto in enumerate(band_protos):
         for n in range(256):
             lines.append("R %x %x" % ((band << 8) | n, proto[n] & 0xffff))
+    restarted = False
     for segment in segments:
         if segment["proto"] is not band_protos[segment["band"]]:
             for n, h in enumerate(segment["proto"]):
                 lines.append("W %x %x" % ((segment["band"] << 8) | n, h & 0xffff))
             band_protos[segment["band"]] = segment["proto"]
-        lines.append("B %x 0" % segment["band"])
-        lines.append("G 0 0")
-        for x in segment["samples"]:
+        segment["frame_protos"] = frame_protos(segment, band_protos)
+        if not restarted:
+            lines.append("B %x 0" % segment["band"])
+            lines.append("G 0 0")
+        for n, x in enumerate(segment["samples"]):
             gap = 2
             if segment["gaps"] == "random":
                 gap = rng.choice([2, 2, 2, 3, 4, 5]) if rng.random() > 0.02 else rng.randint(20, 60)
             lines.append("S %x %x" % (gap, x & 0xfff))
+            if n in segment.get("band_changes", {}):
+                lines.append("B %x 0" % segment["band_changes"][n])
+            if n in segment.get("accesses", {}):
+                op, address, data, pause = segment["accesses"][n]
+                if pause:
+                    lines.append("D %x 0" % pause)
+                lines.append("%s %x %x" % (op, address, data & 0xffff))
+        if "drop" in segment:
+            lines.append("Q %x 0" % segment["drop"])
+            restarted = True
+            continue
+        restarted = False
         lines.append("D %x 0" % (300 if segment["drain"] else 1))
         lines.append("H 0 0")
         lines.append("D %x 0" % 20)
+        for op, address, data in segment.get("check_after", []):
+            lines.append("%s %x %x" % (op, address, data & 0xffff))
     with open(path, "w") as f:
         f.write("\n".join(lines) + "\n")
 
@@ -173,7 +235,8 @@ def main():
     compared = 0
     saturated = 0
     for number, segment in enumerate(segments, start=1):
-        expected = filter_bank.filter_bank(segment["samples"], segment["proto"])
+        expected = [filter_bank.frame_outputs(segment["samples"], proto, m)
+                    for m, proto in enumerate(segment["frame_protos"])]
         flat = [(s, i, q) for frame in expected for s, (i, q) in enumerate(frame)]
         got = received.get(number, [])
         if segment["drain"] and len(got) != len(flat):

@@ -119,7 +119,9 @@ module tb_filter_bank;
   end
 
   // COMMANDS
+  // Every access must be answered exactly four cycles after its request.
   task automatic prototype_access(input logic write, input int address, input int data);
+    int wait_cycles;
     @(negedge clk);
     proto_req   = 1'b1;
     proto_write = write;
@@ -127,7 +129,15 @@ module tb_filter_bank;
     proto_wdata = 16'(data);
     @(negedge clk);
     proto_req = 1'b0;
-    while (!proto_done) @(negedge clk);
+    wait_cycles = 1;
+    while (!proto_done && wait_cycles < 20) begin
+      @(negedge clk);
+      wait_cycles++;
+    end
+    if (wait_cycles != 4) begin
+      $display("ERROR: prototype access at %h answered after %0d cycles", address, wait_cycles);
+      errors++;
+    end
     if (!write && proto_rdata != 16'(data)) begin
       $display("ERROR: h read back %h at %h, expected %h", proto_rdata, address, 16'(data));
       errors++;
@@ -182,6 +192,13 @@ module tb_filter_bank;
         "H": begin
           run = 1'b0;
           @(negedge clk);
+        end
+        "Q": begin
+          run = 1'b0;
+          repeat (first) @(negedge clk);
+          segment++;
+          samples = 0;
+          run = 1'b1;
         end
         default: $fatal(1, "unknown command %s", op);
       endcase
