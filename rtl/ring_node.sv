@@ -26,4 +26,194 @@ module ring_node (
   input  logic [1:0]  bridge_status
 );
 
+  localparam logic [3:0] NODE    = 4'h3;
+  localparam int         TIMEOUT = 64;     // ring cycles from the accepting slot
+
+  localparam logic [1:0] REJECTED  = 2'd1;
+  localparam logic [1:0] IN_RESET  = 2'd2;
+  localparam logic [1:0] TIMED_OUT = 2'd3;
+
+  logic       core_up_synced;
+  logic [1:0] core_up_delay;
+  logic       core_up;
+  logic       ack_seen;
+  logic       active;                 // an access owns the bridge
+  logic       answered;               // that access was already answered by the time-out
+  logic       draining;               // late acknowledge seen, waiting for it to fall
+  logic [5:0] timer;
+  logic       response_valid;
+  logic       response_write;
+  logic [9:0] response_addr;
+  logic [15:0] response_data;
+  logic [1:0] response_status;
+  logic       for_us;
+  logic       busy;
+  logic       accept;
+  logic       answer_now;
+  logic [1:0] answer_status;
+  logic       slot_free;
+  logic       acknowledged;
+  logic       time_out;
+
+  // CORE RESET FLAG
+  // Asserted at once by the pin and released four edges after it rises,
+  // to leave the core side time to come out of reset and see the request low.
+  cdc_sync u_core_up_sync (
+    .clk      (clk),
+    .rst_n    (core_rst_n_raw),
+    .async_in (1'b1),
+    .sync_out (core_up_synced)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n_raw) begin
+    if (!core_rst_n_raw) begin
+      core_up_delay <= '0;
+    end else begin
+      core_up_delay <= {core_up_delay[0], core_up_synced};
+    end
+  end
+
+  assign core_up = core_up_delay[1];
+
+  // ACKNOWLEDGE
+  // Resets to high so that after a ring reset no request is raised before
+  // the real acknowledge has been seen low.
+  cdc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_ack_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (bridge_ack),
+    .sync_out (ack_seen)
+  );
+
+  // SLOT DECISION
+  assign for_us        = ring_in_valid & ~ring_in_resp & (ring_in_node == NODE);
+  assign busy          = active | draining | response_valid;
+  assign accept        = for_us & core_up & ~busy;
+  assign answer_now    = for_us & ~accept;
+  assign answer_status = core_up ? REJECTED : IN_RESET;
+  assign slot_free     = ~ring_in_valid | accept;
+
+  always_comb begin
+    ring_out_valid  = 1'b0;
+    ring_out_resp   = 1'b0;
+    ring_out_write  = 1'b0;
+    ring_out_node   = '0;
+    ring_out_addr   = '0;
+    ring_out_data   = '0;
+    ring_out_status = '0;
+
+    if (answer_now) begin
+      ring_out_valid  = 1'b1;
+      ring_out_resp   = 1'b1;
+      ring_out_write  = ring_in_write;
+      ring_out_node   = NODE;
+      ring_out_addr   = ring_in_addr;
+      ring_out_data   = ring_in_write ? ring_in_data : 16'h0000;
+      ring_out_status = answer_status;
+    end else if (ring_in_valid & ~for_us) begin
+      ring_out_valid  = 1'b1;
+      ring_out_resp   = ring_in_resp;
+      ring_out_write  = ring_in_write;
+      ring_out_node   = ring_in_node;
+      ring_out_addr   = ring_in_addr;
+      ring_out_data   = ring_in_data;
+      ring_out_status = ring_in_status;
+    end else if (response_valid) begin
+      ring_out_valid  = 1'b1;
+      ring_out_resp   = 1'b1;
+      ring_out_write  = response_write;
+      ring_out_node   = NODE;
+      ring_out_addr   = response_addr;
+      ring_out_data   = response_data;
+      ring_out_status = response_status;
+    end
+  end
+
+  // BRIDGE
+  assign acknowledged = active & bridge_req & ack_seen;
+  assign time_out     = active & ~answered & ~acknowledged & (timer == 6'(TIMEOUT - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active          <= 1'b0;
+      answered        <= 1'b0;
+      draining        <= 1'b0;
+      timer           <= '0;
+      bridge_req      <= 1'b0;
+      bridge_write    <= 1'b0;
+      bridge_addr     <= '0;
+      bridge_wdata    <= '0;
+      response_valid  <= 1'b0;
+      response_write  <= 1'b0;
+      response_addr   <= '0;
+      response_data   <= '0;
+      response_status <= '0;
+    end else begin
+      if (response_valid & slot_free & ~answer_now) begin
+        response_valid <= 1'b0;
+      end
+
+      if (draining & ~ack_seen) begin
+        draining <= 1'b0;
+      end
+
+      if (active & ~answered) begin
+        timer <= timer + 6'd1;
+      end
+
+      if (accept) begin
+        active       <= 1'b1;
+        timer        <= '0;
+        bridge_write <= ring_in_write;
+        bridge_addr  <= ring_in_addr;
+        bridge_wdata <= ring_in_data;
+      end
+
+      if (~core_up) begin
+        active     <= 1'b0;
+        answered   <= 1'b0;
+        draining   <= 1'b0;
+        bridge_req <= 1'b0;
+        if (active & ~answered) begin
+          response_valid  <= 1'b1;
+          response_write  <= bridge_write;
+          response_addr   <= bridge_addr;
+          response_data   <= bridge_write ? bridge_wdata : 16'h0000;
+          response_status <= IN_RESET;
+        end
+      end else if (acknowledged) begin
+        active     <= 1'b0;
+        answered   <= 1'b0;
+        bridge_req <= 1'b0;
+        if (answered) begin
+          draining <= 1'b1;
+        end else begin
+          response_valid  <= 1'b1;
+          response_write  <= bridge_write;
+          response_addr   <= bridge_addr;
+          response_data   <= bridge_write ? bridge_wdata : bridge_rdata;
+          response_status <= bridge_status;
+        end
+      end else if (time_out) begin
+        response_valid  <= 1'b1;
+        response_write  <= bridge_write;
+        response_addr   <= bridge_addr;
+        response_data   <= bridge_write ? bridge_wdata : 16'h0000;
+        response_status <= TIMED_OUT;
+
+        // A request that was never raised is dropped. A raised one stays
+        // up until its late acknowledge has come and gone.
+        if (bridge_req) begin
+          answered <= 1'b1;
+        end else begin
+          active <= 1'b0;
+        end
+      end else if (active & ~bridge_req & ~answered & ~ack_seen) begin
+        bridge_req <= 1'b1;
+      end
+    end
+  end
+
 endmodule

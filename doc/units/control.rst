@@ -1,0 +1,297 @@
+Control
+-------
+
+The control units choose the core clock, carry register accesses from the
+ring into ``clk_core`` and sequence the band switch. The clock mux
+(``clock_mux``) builds ``clk_core`` and the ring domain clock, the ring node
+(``ring_node``) runs on ``clk_ring``, and ``core_ctrl`` holds the registers,
+the core side of the bridge and the band-switch sequencer. What they show
+at the block's ports is in the interface specification. This section gives
+their structure and the choices behind it.
+
+Clock mux
+~~~~~~~~~
+
+The mux gates each PLL output with its own enable and joins the two gated
+clocks. Each enable is made in its own source's domain: the request passes
+two flops (``cdc_sync``) on the rising edge and then a register on the
+falling edge, so an enable changes only while its clock is low. The
+requests are cross-coupled, so a source is only requested while the other
+one's enable is low:
+
+- ``plc_request = !(select & rst_n) & !tp_enable``
+- ``tp_request = (select & rst_n) & !plc_enable``
+
+The old source therefore stops within two rising edges and one falling
+edge of its own clock, and the new one starts the same way after that. In
+the unit bench the output stayed low for at most 42.5 ns during a switch.
+``select_active`` is ``tp_enable`` through two flops on ``clk_core``, so it
+shows the new source from the second edge of the new clock.
+
+The cross-coupling only protects one move at a time. If the select moved
+back before the mux had settled, both synchronizer chains could hold a
+request and both enables could be high together. We therefore let the
+select move only once ``select_active`` has followed the previous move
+(the sequencer rejects a band write inside the window), and a core reset is
+the only other way the select changes.
+
+Reset and the mux
+^^^^^^^^^^^^^^^^^
+
+``rst_core_n`` (the raw pin) forces the request towards ``clk_plc`` and
+clears only the ``clk_tp`` synchronizer. Neither falling-edge register is
+reset. A core reset thus turns into an ordinary switch to ``clk_plc``:
+``tp_enable`` falls at the next falling edge of ``clk_tp``, ``clk_plc`` is
+enabled after that, and ``clk_core`` runs during the reset, so the strip
+pipelines fill with the reset value and the partitions see their
+synchronous reset. Because no enable is cleared asynchronously, a reset
+never cuts a clock phase short. At power-up the enables are unknown until
+the clocks have run for about three cycles with ``rst_core_n`` low.
+
+Duty cycle
+^^^^^^^^^^
+
+Each edge from a clock pin to ``clk_core`` passes three matched pairs of
+cells, each pair giving one rise and one fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - instance
+     - cells
+   * - pin buffer
+     - ``u_plc_buffer``, ``u_tp_buffer``, ``u_scan_buffer``
+     - two ``sg13g2_inv_2``
+   * - glitch-free output stage
+     - ``u_output`` (gates ``u_gate_a``, ``u_gate_b``, join ``u_join``)
+     - three ``sg13g2_nand2_2``
+   * - scan bypass
+     - ``u_scan_bypass`` (``u_or`` inside it)
+     - three ``sg13g2_nand2_2``
+
+The first NAND of each pair drives one input of the join NAND and nothing
+else, so both have equal loads. The join of ``u_scan_bypass`` drives
+``clk_core``. The enables reach ``u_output`` in the low phase of their
+clock, which static timing checks as clock-gating checks on the two gate
+cells. The test muxes ``u_plc_sync_clk``, ``u_tp_sync_clk`` and
+``u_ring_clk`` are built the same way (``clk_mux2``) and put ``clk_scan`` on
+the synchronizers and on ``clk_ring_int`` when ``scan_mode`` is high.
+
+Ring node
+~~~~~~~~~
+
+The pin registers of the ring are in ``top_ring_port``. The node sits
+between them and decides each slot in one cycle, so a passed-on packet
+spends two edges in the block. The node's state is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+   * - ``active``
+     - an access owns the bridge, its request is raised or will be
+   * - ``answered``
+     - that access was already answered by the time-out
+   * - ``draining``
+     - the late acknowledge of a timed-out access has come, waiting for it
+       to fall
+   * - ``response_*``
+     - a response waiting for an empty slot
+   * - ``timer``
+     - ring cycles since the request was taken
+   * - ``bridge_req``, ``bridge_write``, ``bridge_addr``, ``bridge_wdata``
+     - the handshake, held from the request until the acknowledge
+
+The node is busy while ``active``, ``draining`` or a waiting response is
+set. The request is raised only while the synchronized acknowledge is low,
+and that synchronizer resets to high, so after a ring reset the node first
+sees the real acknowledge low. The response data and status are taken from
+the core side in the cycle in which the synchronized acknowledge is first
+high. They have been held for two edges by then.
+
+Core in reset
+^^^^^^^^^^^^^
+
+The flag is a chain of four flops cleared at once by ``rst_core_n`` and
+filled with ones on ``clk_ring``. While it is clear the node answers
+requests with status 2, aborts an access that has not been acknowledged,
+and drops its request. It releases on the fourth edge after the pin rises,
+at least 150 ns later. The core side is ready at most 75 ns after the pin
+rises in the unit bench (this includes a reset that hits while ``clk_tp``
+is selected, after which the mux first returns to ``clk_plc``), which
+leaves at least 75 ns of margin.
+
+Time-out
+^^^^^^^^
+
+A register access is answered 6 or 7 edges after the request. A prototype
+access adds the filter bank's access time, a few ``clk_core`` cycles, and
+the clock gap of a band switch adds at most 42.5 ns, one edge. We set the
+time-out to 64 ring cycles (3.2 us), about eight times the longest normal
+access, which still keeps a ring master that polls a dead ``clk_core`` from
+waiting long. When the request was never raised (the previous acknowledge
+is still high), the access is dropped at the time-out. When it was raised,
+it stays raised, and the node stays busy until the late acknowledge has
+risen and fallen.
+
+Core side
+~~~~~~~~~
+
+``ctrl_bridge`` synchronizes ``bridge_req`` (reset value high) and runs
+four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+   * - ``DISARMED``
+     - after reset, wait until the request is seen low
+   * - ``IDLE``
+     - on a request, capture write, address and data and start the access
+   * - ``BUSY``
+     - wait for the access to finish, then raise the acknowledge with data
+       and status
+   * - ``ACKED``
+     - hold the acknowledge until the request falls
+
+If the request falls while the access is in ``BUSY``, the ring side was
+reset. The access still finishes (a register write takes effect), but no
+acknowledge is raised and the bridge returns to ``IDLE``. The ring side
+keeps its request low for at least four ring cycles after its own reset, so
+the core side always sees it fall.
+
+A register access finishes in the cycle it starts. An access to
+PROTO_DATA issues ``proto_req`` in the next cycle and finishes with
+``proto_done``. It is accepted only while ``fb_run`` and ``fb_running`` are
+both 0, so ``proto_req`` is never issued while the filter bank reads its
+taps. The three status counters are ``ctrl_counter`` instances that stop at
+0xFFFF.
+
+Band-switch sequencer
+^^^^^^^^^^^^^^^^^^^^^
+
+``ctrl_switch`` starts on an accepted CTRL write with a new band and loads
+GUARD and FREEZE into its counters, so a later write of them counts from
+the next switch. With ``w`` the cycle of the write:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``w + 1``
+     - window opens: ``adc_enable`` and ``sym_enable`` low, ``sym_flush``
+       high for one cycle, CTRL.band, ``cfg_band`` and ``fb_band`` new
+   * - ``w + 2``
+     - ``band_select`` follows
+   * - ``m``
+     - first cycle with ``select_active`` equal to the new band
+   * - ``m + GUARD + 1``
+     - window closes: ``adc_enable`` and ``sym_enable`` high
+   * - after the FREEZE-th ``round_start``
+     - ``cfg_adapt`` returns to CTRL.adapt_en
+
+``cfg_adapt`` is low through the window and the freeze. Round starts during
+the window are not counted. A second band write during the window is
+rejected (status 1), because it would move the mux select before the mux
+has settled. A band write during the freeze starts a new switch. Every
+other register access is served as usual during a switch.
+
+Verification
+~~~~~~~~~~~~
+
+Two unit benches in ``tests/units/control`` run in Verilator with the
+kit's cell models, which have no delays. ``run.sh`` builds both and runs
+them for the seeds given (1, 2 and 3 by default). Each run prints one
+``PASS`` or ``FAIL`` line. Build products go to ``$BUILD_DIR``.
+
+``tb_clock_mux`` drives the mux from a ``clk_core`` register, as the
+sequencer does, with the sources at random phase. It checks that the
+enables are known at the end of the power-up reset, makes about 400
+switches with a core reset at a random point in every tenth, measures
+every high and low phase at ``clk_core`` against 3.75 ns, and checks the
+scan bypass and the ring test mux.
+
+``tb_control`` connects the pin registers, the ring node, ``core_ctrl``,
+the mux and both reset synchronizers as in ``fmtrx``, with a stand-in for
+the filter bank's prototype port (1 to 6 cycles per access), random
+status events and round starts. It checks every slot on the ring (passed
+on unchanged, an answer at once, or an empty slot that carries the waiting
+response) and each response against a register model. It covers:
+
+- every register, unknown addresses, writes to read-only registers, the
+  tap clear and its rejection while busy, prototype loads and reads, and
+  their rejection while the filter bank runs
+- a second request 0 to 9 slots behind the first
+- saturation of a counter
+- about 30 band switches, with the window and freeze timing checked cycle
+  by cycle, and a band write, a same-band write and other accesses inside
+  the window
+- the time-out with ``clk_core`` stopped in each band, the exact answer
+  edge, the status 1 answers while the late write is open and the late
+  write taking effect after the clock returns
+- 30 core resets in mid-access, 20 short (1 to 6 ns) core resets right
+  after the request rises, and requests on edges 1 to 6 after a core reset
+- 30 ring resets in mid-access with a request on the first edge after each
+  reset, a request on the edge before that, and a ring reset while the
+  core holds its acknowledge with ``clk_core`` stopped
+- 400 random accesses with 60% background traffic and random core resets,
+  ring resets and band switches
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - seeds
+     - result
+     - figures
+   * - ``tb_clock_mux``
+     - 1 to 40
+     - pass
+     - 392 to 399 switches and 40 core resets per seed, shortest high and
+       low phase 3.75 ns (the ``clk_plc`` half period), longest low phase
+       42.5 ns
+   * - ``tb_control``
+     - 1 to 40
+     - pass
+     - about 1,040 accesses and 33 switches per seed, register access
+       answered in 6 or 7 edges on an idle ring, time-out answer at 66
+       edges, core side ready at most 75.2 ns after ``rst_core_n`` rises
+
+We also ran hand-made faults in a scratch copy of the RTL, 12 in the ring
+node and ``core_ctrl`` and 3 in the mux. The benches failed on 10 of them.
+The five that passed do not change what the ports show while the clocks
+run:
+
+- the ring node's acknowledge synchronizer reset low, and ``draining``
+  cleared without waiting for the acknowledge to fall, which are both
+  covered by the rule that a request is raised only while the synchronized
+  acknowledge is low
+- ``ctrl_bridge`` acknowledging an access whose request fell, because the
+  ring side waits for that acknowledge to fall after its reset
+- the ``clk_tp`` request without its interlock, because ``clk_plc`` is the
+  faster clock and always stops first, and the ``clk_plc`` enable register
+  fed straight from its request, which only shortens the switch in a
+  simulation without metastability
+
+Without the interlock on the ``clk_plc`` side, the phase check failed at
+once with low phases of 0.4 to 3.7 ns.
+
+One case is open by design. If ``clk_core`` stops in the middle of a
+prototype access and the ring side is reset meanwhile, the core side never
+sees the request fall. When the clock returns, it acknowledges the old
+access, and the first access after the ring reset gets the old result. A
+register access is not exposed, because it finishes in the cycle it
+starts.
+
+We also ran each bench once in the four-state simulator, where the mux
+enables start unknown. They were known by the end of the 200 ns power-up
+reset, and both benches passed. ``run.sh`` runs Verilator only.
+
+The benches do not model metastability or cell delays. The duty cycle and
+the phase widths with real delays come from static timing and the
+band-switch run on the routed netlist, which are not part of these
+benches.

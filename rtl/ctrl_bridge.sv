@@ -1,0 +1,110 @@
+// Core side of the ring bridge, a four-phase handshake with held address and data.
+module ctrl_bridge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        bridge_req,
+  input  logic        bridge_write,
+  input  logic [9:0]  bridge_addr,
+  input  logic [15:0] bridge_wdata,
+  output logic        bridge_ack,
+  output logic [15:0] bridge_rdata,
+  output logic [1:0]  bridge_status,
+  output logic        access_start,   // one cycle, the access fields below are held
+  output logic        access_write,
+  output logic [9:0]  access_addr,
+  output logic [15:0] access_wdata,
+  input  logic        access_done,    // can come with access_start
+  input  logic [15:0] access_rdata,
+  input  logic [1:0]  access_status
+);
+
+  typedef enum logic [1:0] {
+    DISARMED,
+    IDLE,
+    BUSY,
+    ACKED
+  } state_t;
+
+  state_t state;
+  logic   req_seen;
+  logic   cancelled;                  // request fell before the access finished
+
+  // REQUEST
+  // Resets to high, so that after a core reset a request is only taken once
+  // it has been seen low.
+  cdc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_req_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (bridge_req),
+    .sync_out (req_seen)
+  );
+
+  // HANDSHAKE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= DISARMED;
+      cancelled     <= 1'b0;
+      access_start  <= 1'b0;
+      access_write  <= 1'b0;
+      access_addr   <= '0;
+      access_wdata  <= '0;
+      bridge_ack    <= 1'b0;
+      bridge_rdata  <= '0;
+      bridge_status <= '0;
+    end else begin
+      access_start <= 1'b0;
+
+      case (state)
+        DISARMED: begin
+          if (!req_seen) begin
+            state <= IDLE;
+          end
+        end
+
+        IDLE: begin
+          if (req_seen) begin
+            state        <= BUSY;
+            cancelled    <= 1'b0;
+            access_start <= 1'b1;
+            access_write <= bridge_write;
+            access_addr  <= bridge_addr;
+            access_wdata <= bridge_wdata;
+          end
+        end
+
+        BUSY: begin
+          if (!req_seen) begin
+            cancelled <= 1'b1;
+          end
+
+          // After a ring reset in mid-access the request has fallen, so the
+          // access ends without an acknowledge.
+          if (access_done) begin
+            if (cancelled || !req_seen) begin
+              state <= IDLE;
+            end else begin
+              state         <= ACKED;
+              bridge_ack    <= 1'b1;
+              bridge_rdata  <= access_rdata;
+              bridge_status <= access_status;
+            end
+          end
+        end
+
+        ACKED: begin
+          if (!req_seen) begin
+            state      <= IDLE;
+            bridge_ack <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= DISARMED;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,17 @@
+// Saturating 16-bit event counter.
+module ctrl_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        event_pulse,
+  output logic [15:0] count
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (event_pulse && count != 16'hFFFF) begin
+      count <= count + 16'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+// Band-switch sequencer: window around the clock change, then the adaptation freeze.
+module ctrl_switch (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,          // accepted CTRL write with a new band
+  input  logic        band,           // the new band, with start
+  input  logic        select_active,
+  input  logic [15:0] guard,          // GUARD, read at start
+  input  logic [15:0] freeze,         // FREEZE, read at start
+  input  logic        round_start,
+  output logic        band_select,
+  output logic        window,         // inputs and outputs held, old symbols discarded
+  output logic        freezing,       // adaptation held after the window
+  output logic        flush
+);
+
+  logic        target;
+  logic [15:0] guard_count;
+  logic [15:0] freeze_count;
+  logic        settled;
+
+  // The select moves one cycle after the flush, and the guard count starts
+  // once the mux reports the new source.
+  assign settled = (select_active == target) && (band_select == target);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target       <= 1'b0;
+      band_select  <= 1'b0;
+      window       <= 1'b0;
+      freezing     <= 1'b0;
+      flush        <= 1'b0;
+      guard_count  <= '0;
+      freeze_count <= '0;
+    end else begin
+      flush       <= start;
+      band_select <= target;
+
+      if (start) begin
+        target       <= band;
+        window       <= 1'b1;
+        freezing     <= 1'b0;
+        guard_count  <= guard;
+        freeze_count <= freeze;
+      end else if (window) begin
+        if (settled) begin
+          if (guard_count == 16'd0) begin
+            window   <= 1'b0;
+            freezing <= (freeze_count != 16'd0);
+          end else begin
+            guard_count <= guard_count - 16'd1;
+          end
+        end
+      end else if (freezing && round_start) begin
+        freeze_count <= freeze_count - 16'd1;
+        if (freeze_count == 16'd1) begin
+          freezing <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
