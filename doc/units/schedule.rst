@@ -1,0 +1,139 @@
+Round schedule
+--------------
+
+The top counts nothing of its own to start a round. The filter bank marks
+the end of a delivery with the last output of an odd frame (``out_valid``,
+``out_index = 15``, ``out_frame_odd = 1``), and the timing loop answers with
+``round_start`` five cycles later, together with the round's ``tl_step`` and
+``tl_mu``. ``round_start`` then travels to the partitions through the same
+strip registers as the samples, so it always arrives after the last sample
+of its delivery. Rounds are at least 64 cycles apart because a delivery is
+32 samples and samples come at most every second cycle. When ``adc_valid``
+stops, deliveries and rounds stop with it.
+
+Round ``r`` is the round that starts after the delivery of frames ``2r`` and
+``2r + 1``. Its two samples per subchannel are therefore in the partitions'
+buffers before its ``round_start``, so the write count of every subchannel
+is ``W = 2r + 2`` at that point.
+
+Cycle table
+~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the filter bank presents the last output of
+frame ``2r + 1``. The symbol columns give the cycle of subchannel ``s``,
+the timing error columns that of partition ``j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last sample of the delivery at the ``adc_sample`` pins
+     - -99
+   * - last subchannel sample at the partitions' pins
+     - 2
+   * - ``round_start`` leaves the timing loop
+     - 5
+   * - ``round_start``, ``tl_step``, ``tl_mu`` at the partitions' pins
+     - 7
+   * - ``eq_sym_valid`` at the partition outputs
+     - 64 + 4s
+   * - symbol at the merge input
+     - 66 + 4s
+   * - ``sym_valid`` at the pins, with an empty FIFO and ``sym_ready`` high
+     - 68 + 4s
+   * - ``ted_valid`` at the partition outputs
+     - 84 + 4j
+   * - ``ted_valid`` at the timing loop
+     - 86 + 4j
+   * - gain terms of the round in the loop's error queue
+     - 102
+   * - earliest decision of round ``r + 2``, which uses them
+     - 128
+
+From the last sample at the pins to the first symbol of its round there are
+167 cycles, and 227 to the last. The margin between the error terms and the
+decision that uses them is 26 cycles at the densest schedule. It shrinks by
+one cycle for every cycle that the partition's ``ted_valid`` latency grows,
+and the loop must be retimed if that latency passes 103 cycles.
+
+Strip pipelines
+~~~~~~~~~~~~~~~
+
+Every signal between the west column, the partitions and the east strip
+crosses about 1 to 2.6 mm of strip, so it is registered at both ends. The
+depths are equal for all four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - registers in the top
+     - where
+   * - ``sub_*``, ``round_start``, ``tl_step``, ``tl_mu``, ``cfg_*``, ``rst_n``
+     - 2
+     - ``u_fwd_launch`` in the west column, ``u_fwd_eq0`` to ``u_fwd_eq3``
+       beside each partition's pin edge
+   * - ``clear_busy``, ``ted_valid``, ``ted_sum``
+     - 2
+     - ``u_ret_eq0`` to ``u_ret_eq3`` beside the partition, ``u_ted_land`` in
+       the west column
+   * - ``eq_sym_*``
+     - 2
+     - ``u_ret_eq0`` to ``u_ret_eq3`` beside the partition, ``u_sym_land`` in
+       the east strip
+
+The partition's own input and output registers come on top of these. The
+synchronous partition reset ``rst_n`` is a constant 1 launched through the
+forward registers, which ``core_rst_n`` resets asynchronously. ``rst_n``
+therefore falls with ``core_rst_n`` and rises two cycles after it.
+
+Ports
+~~~~~
+
+Every input and output of ``fmtrx`` is registered next to its pin, except
+``sym_ready``. ``adc_sample`` and ``adc_valid`` are captured in
+``u_adc_port``, and the filter bank takes ``adc_valid`` from that register
+gated by ``adc_enable``. The ring pins are captured and driven by
+``u_ring_port`` in the ring clock domain, so the ring node sees one more
+cycle of latency in each direction. ``sym_*`` come from the output register
+of the merge. ``scan_out`` carries the partitions' chain outputs, which are
+tied low until the chains are stitched.
+
+Start-up and backlog
+~~~~~~~~~~~~~~~~~~~~
+
+After reset the backlog ``W - B`` is 0. The first rounds are idle (step 0)
+until a step of 2 leaves a backlog of 6, so rounds 0, 1 and 2 are idle and
+round 3 is the first to deliver symbols, with ``B = 2`` and its late sample
+at position 3. These start-up rounds are not counted in IDLE_ROUNDS. A fall
+of ``fb_run`` restarts the fill in the same way. The filter bank restarts
+its frame count, so ``fb_run`` must only fall with the sample stream stopped
+after a whole delivery, or the partitions' write counts part from the
+loop's.
+
+After the fill every round keeps the backlog between 4 and 8, as the
+timing loop section describes. Each processed round delivers 16 symbols in
+subchannel order, one every 4 cycles.
+
+Band switch and tap clear
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sym_flush`` discards the output register and the FIFO, and every symbol
+of a round whose ``round_start`` came before the flush or while
+``sym_enable`` was low. The merge knows the round of an arriving symbol
+from its age. Subchannel ``s`` arrives ``61 + 4s`` cycles after its
+``round_start``, and rounds are at least 64 cycles apart, so a symbol
+belongs to the last round when at least that many cycles have passed since
+it started, and to the round before otherwise.
+
+The timing loop pairs each error set with its round in the same way. A set
+that completes 64 or more cycles after the last ``round_start`` belongs to
+that round, otherwise to the one before. A round that the partitions skip
+during a tap clear therefore brings no symbols and no error and disturbs
+neither count. Its step still applies, as it does in the partitions.
+
+The reference model follows rounds, not cycles. It cannot tell which rounds
+a clear in traffic skips, so the test cases stop the sample stream after a
+whole delivery, wait until every earlier symbol is delivered, and only then
+write CTRL or TAP_CLEAR. The model applies the event before the next round.

@@ -1,0 +1,143 @@
+// Symbol merge: partition symbols into a 16-entry FIFO and out to the valid/ready pins.
+module symbol_merge (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        flush,          // discards output register, FIFO and open rounds
+  input  logic        enable,         // 0 holds sym_valid low
+  input  logic        round_start,    // before the strip
+  input  logic [3:0]  in_valid,
+  input  logic [15:0] in_index,
+  input  logic [47:0] in_i,
+  input  logic [47:0] in_q,
+  input  logic        sym_ready,      // from the pin, not registered
+  output logic        sym_valid,
+  output logic [3:0]  sym_index,
+  output logic [11:0] sym_i,
+  output logic [11:0] sym_q,
+  output logic        fifo_drop
+);
+
+  // INPUT SELECT
+  logic        in_any;
+  logic [27:0] in_word;
+
+  always_comb begin
+    in_word = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (in_valid[j]) begin
+        in_word = in_word | {in_index[4*j +: 4], in_i[12*j +: 12], in_q[12*j +: 12]};
+      end
+    end
+  end
+
+  assign in_any = |in_valid;
+
+  // ROUND TAGS
+  // The symbol of subchannel s reaches the merge exactly 61 + 4s cycles after
+  // the round_start that opened its round, and rounds are at least 64 cycles
+  // apart. A symbol therefore belongs to the last round if that much time has
+  // passed since it started, and to the one before otherwise. A round opened
+  // with the output disabled, or caught by a flush, is discarded.
+  logic [7:0] since_round;
+  logic [7:0] arrival_age;
+  logic       keep_last;
+  logic       keep_previous;
+  logic       keep;
+
+  assign arrival_age = 8'd61 + {2'b00, in_word[27:24], 2'b00};
+  assign keep        = (since_round >= arrival_age) ? keep_last : keep_previous;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_round   <= '1;
+      keep_last     <= 1'b0;
+      keep_previous <= 1'b0;
+    end else begin
+      if (round_start) begin
+        since_round <= 8'd1;
+      end else if (since_round != 8'hFF) begin
+        since_round <= since_round + 8'd1;
+      end
+      if (round_start) begin
+        keep_last     <= enable & ~flush;
+        keep_previous <= keep_last & ~flush;
+      end else if (flush) begin
+        keep_last     <= 1'b0;
+        keep_previous <= 1'b0;
+      end
+    end
+  end
+
+  // FIFO
+  logic [27:0] fifo_word [16];
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic        fifo_empty;
+  logic        fifo_full;
+  logic        push;
+  logic        take;
+  logic        out_full;
+  logic        load;
+
+  assign fifo_empty = write_pointer == read_pointer;
+  assign fifo_full  = (write_pointer[3:0] == read_pointer[3:0]) & (write_pointer[4] != read_pointer[4]);
+  assign push       = in_any & keep & ~flush & ~fifo_full;
+
+  // sym_ready goes straight into the load enable so that a symbol advances
+  // in exactly the cycle in which the demapper takes it.
+  assign take = sym_valid & sym_ready;
+  assign load = ~flush & ~fifo_empty & (~out_full | take);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_word[write_pointer[3:0]] <= in_word;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      fifo_drop     <= 1'b0;
+    end else begin
+      fifo_drop <= in_any & keep & ~flush & fifo_full;
+      if (flush) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 5'd1;
+        end
+        if (load) begin
+          read_pointer <= read_pointer + 5'd1;
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_full  <= 1'b0;
+      sym_valid <= 1'b0;
+      sym_index <= '0;
+      sym_i     <= '0;
+      sym_q     <= '0;
+    end else begin
+      if (flush) begin
+        out_full  <= 1'b0;
+        sym_valid <= 1'b0;
+      end else begin
+        out_full  <= load | (out_full & ~take);
+        sym_valid <= (load | (out_full & ~take)) & enable;
+      end
+      if (load) begin
+        {sym_index, sym_i, sym_q} <= fifo_word[read_pointer[3:0]];
+      end
+    end
+  end
+
+  // CHECKS
+  onehot_inputs : assert property (@(posedge clk) $onehot0(in_valid));
+
+endmodule

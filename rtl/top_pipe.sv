@@ -1,0 +1,29 @@
+// Register stages for the strip buses between the west column, the partitions and the east strip.
+module top_pipe #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [DEPTH];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        stage[k] <= '0;
+      end
+    end else begin
+      stage[0] <= d;
+      for (int k = 1; k < DEPTH; k++) begin
+        stage[k] <= stage[k-1];
+      end
+    end
+  end
+
+  assign q = stage[DEPTH-1];
+
+endmodule
