@@ -345,12 +345,12 @@ table is rejected with status 1, for reads and writes.
    * - 0x007
      - LOOP_KP
      - RW
-     - 0x0200
+     - 0x003C
      - proportional gain of the timing loop
    * - 0x008
      - LOOP_KI
      - RW
-     - 0x0100
+     - 0x0008
      - integral gain of the timing loop
    * - 0x009
      - TAP_CLEAR

@@ -39,8 +39,8 @@ module core_ctrl (
 );
 
   localparam logic [15:0] ID_VALUE      = 16'h4D58;
-  localparam logic [15:0] LOOP_KP_RESET = 16'h0200;
-  localparam logic [15:0] LOOP_KI_RESET = 16'h0100;
+  localparam logic [15:0] LOOP_KP_RESET = 16'h003C;
+  localparam logic [15:0] LOOP_KI_RESET = 16'h0008;
 
   localparam logic [9:0] ADDR_ID          = 10'h000;
   localparam logic [9:0] ADDR_CTRL        = 10'h001;
