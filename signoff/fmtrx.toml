@@ -1,0 +1,31 @@
+include = "signoff/fmtrx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fmtrx/synth/netlist.v"
+def = "build/fmtrx/final.def"
+gds = "build/fmtrx/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "fmtrx_eq"
+lef = "build/fmtrx_eq/views/fmtrx_eq.lef"
+gds = "build/fmtrx_eq/final.gds"
+lib = { slow = "build/fmtrx_eq/views/fmtrx_eq_slow.lib", typical = "build/fmtrx_eq/views/fmtrx_eq_typ.lib", fast = "build/fmtrx_eq/views/fmtrx_eq_fast.lib" }
+
+[[mode]]
+name = "func_plc"
+sdc = ["constraints/fmtrx.func_plc.sdc"]
+
+[[mode]]
+name = "func_tp"
+sdc = ["constraints/fmtrx.func_tp.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fmtrx.scan_shift.sdc"]

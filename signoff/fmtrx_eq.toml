@@ -1,0 +1,22 @@
+include = "signoff/fmtrx_eq.limits.toml"
+design = "designs/fmtrx_eq.json"
+
+[files]
+synth = "build/fmtrx_eq/synth/netlist.v"
+def = "build/fmtrx_eq/final.def"
+gds = "build/fmtrx_eq/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func_plc"
+sdc = ["constraints/fmtrx_eq.func_plc.sdc"]
+
+[[mode]]
+name = "func_tp"
+sdc = ["constraints/fmtrx_eq.func_tp.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fmtrx_eq.scan_shift.sdc"]
