@@ -54,13 +54,13 @@
       "+test=ready_random +case=workload +seed=11",
       "+test=band_switch",
       "+test=core_reset +case=tones",
-      "+test=ring_reset +case=workload",
+      "+test=ring_reset +case=tones",
       "+test=registers +case=tones",
       "+test=slip_slow",
       "+test=slip_fast",
       "+test=tones",
       "+test=tap_clear",
-      "+test=ring_timeout +case=workload"
+      "+test=ring_timeout +case=tones"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,366 @@
+============
+Verification
+============
+
+The top-level testbench ``fmtrx_tb`` drives ``fmtrx`` only at its ports, in
+the roles of the front end, the demapper and the two ring neighbours, and
+compares every symbol with the reference model in delivery order. It was
+written from the interface specification, not from the RTL. The expected
+symbols come from the test cases that ``model/gen_cases.py`` writes, so the
+bench holds no model of its own.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - module
+     - role
+   * - ``tb/fmtrx_tb.sv``
+     - ``fmtrx_tb``
+     - clocks, resets, ADC feed, register sequences and the runs
+   * - ``tb/ring_master.sv``
+     - ``ring_master``
+     - ring neighbours: sends requests and passing packets, matches answers
+       and checks every slot that leaves the block
+   * - ``tb/symbol_sink.sv``
+     - ``symbol_sink``
+     - demapper: drives ``sym_ready``, takes symbols, compares them with
+       ``expect.hex`` and measures the rate
+
+The clocks run free from fixed start offsets: ``clk_plc`` at the period
+given by ``+period_ns`` (7.5 ns), ``clk_tp`` at 14.153 ns, ``clk_ring`` at
+50 ns and ``clk_scan`` at 40 ns. ``scan_mode`` and ``scan_en`` stay low and
+``scan_in`` carries random bits. Both resets are asserted at time 0.
+
+The bench drives ``adc_*`` and ``sym_ready`` and samples ``sym_*`` at the
+falling edge of the source that it has selected for ``clk_core``
+(``clk_plc`` in band 0, ``clk_tp`` in band 1), so it never races the
+design's rising edge. A transfer is counted when ``sym_valid`` and the
+``sym_ready`` just driven are both high at that falling edge. The bench
+changes source only while no symbol can move and no sample is taken, which
+is inside a band-switch window once ``STATUS.select_active`` shows the new
+source, and in a core reset. This relies on ``clk_core`` being in phase
+with its source, as the matched, non-inverting mux gives it. Ring slots are
+driven and sampled at falling edges of ``clk_ring``. Where an input carries
+no meaning (an empty ring slot, ``adc_sample`` without ``adc_valid``), the
+bench drives random values.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` after a line that
+counts the symbols checked, the ring accesses, the simulated time and the
+errors. The first 20 errors of the bench and 10 of each monitor are printed
+(``+errors_shown`` raises this). A watchdog ends a run after 20 ms of
+simulated time (``+watchdog_us``), and a ring access that gets no answer
+within 400 ring cycles fails.
+
+Test cases
+==========
+
+A run reads ``tests/cases/NAME/`` with ``$readmemh`` and ``$fgets``, where
+NAME is the run's name or ``+case``. Each memory is filled with a marker
+bit above the data before its file is read, so a file shorter or longer
+than ``meta.txt`` says fails the run, also in a two-state simulator. The
+bench reads the ``meta.txt`` keys below. Any other event key fails the run,
+so a case never asks for an event that the bench ignores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - use
+   * - ``samples``, ``symbols``
+     - lengths of ``adc.hex`` and ``expect.hex``
+   * - ``idle_rounds``, ``slip_drops``
+     - expected ``IDLE_ROUNDS`` and ``SLIP_DROPS`` at the end
+   * - ``band_switch_after_sample``
+     - the feed stops after this many samples and CTRL changes band
+   * - ``symbols_before_switch``
+     - symbols that the model delivers before that switch
+   * - ``tap_clear_after_sample``, ``tap_clear_band``
+     - the feed stops there and TAP_CLEAR is written with that band
+
+Every run starts the same way. The ring reset is released first and the
+core reset three ring cycles later. ID is read until the core side answers,
+and STATUS is polled until the reset clear of the taps has finished. Then
+the bench writes ``regs.hex``, loads ``proto.hex`` through PROTO_ADDR and
+PROTO_DATA, writes CTRL with ``fb_run`` and ``adapt_en``, waits for
+``STATUS.fb_running`` and feeds ``adc.hex`` with ``adc_valid`` on alternate
+cycles. Until CTRL is written, ``adc_valid`` pulses with random data, which
+the halted filter bank must ignore.
+
+Band 1 gets the prototype only in the runs that use band 1
+(``band_switch`` and ``registers``). Elsewhere its memory stays empty, so a
+filter bank that reads the wrong band gives wrong symbols instead of the
+same ones.
+
+A band switch or a tap clear is applied as the model assumes. The feed
+stops at the round boundary that ``meta.txt`` gives, and the bench waits
+2,000 cycles, by which time every symbol of the earlier rounds has been
+delivered, or has reached the merge when ``sym_ready`` is held low. Then
+CTRL or TAP_CLEAR is written.
+
+Inside a band-switch window the bench keeps ``adc_valid`` pulsing with
+random data and drives ``sym_ready`` at random. The window ends GUARD
+cycles of the new clock after ``select_active`` rises. That is no earlier
+than the answer to the band write, less the path of that answer, and no
+later than the STATUS poll that first shows the new source. The garbage
+stops 64 new-clock cycles before the first bound, and the feed starts 16
+cycles after the second, so a guard that is too short or too long shows as
+wrong symbols.
+
+Checks
+======
+
+Symbols are compared exactly with ``expect.hex``, index, I and Q, in
+delivery order. A missing, repeated or extra symbol shifts the stream and
+fails the next comparison, and the bench waits 512 cycles after the last
+expected symbol for an extra one. The checks at the ports are immediate
+assertions in the monitors, each of which also counts as an error:
+
+- ``sym_index``, ``sym_i`` and ``sym_q`` hold, and ``sym_valid`` stays
+  high, while a symbol waits with ``sym_ready`` low. The flush at a band
+  write and a core reset are the only exceptions.
+- ``sym_valid`` is low from the answer of a band write until the window
+  ends, and every ``sym_`` output is 0 during a core reset.
+- No output of the block is unknown once the resets have been released.
+- Every empty slot on ``ring_out_*`` has all fields 0, and every valid slot
+  is either a passed packet or an answer to an open request.
+- A passing packet (another node, or a response to node 3) leaves
+  unchanged one rising edge after it was taken, whatever the block is
+  doing.
+- An answer carries the request's node, address and direction, the write
+  data for a write, and 0 for a read with a nonzero status.
+- The status of each answer, and its latency where the specification says
+  "at once", match the interface specification.
+- ``FIFO_DROPS``, ``SLIP_DROPS`` and ``IDLE_ROUNDS`` equal the model's
+  counts, or the bench's own count of FIFO drops.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks
+   * - ``workload``
+     - ``workload``
+     - 500 rounds of 256-QAM on all 16 subchannels with an echo and noise,
+       ``sym_ready`` held high. Gives the throughput figure and the activity
+       for power, with ``clk_core`` on ``clk_plc`` at 7.5 ns.
+   * - ``ready_random``
+     - ``workload``
+     - ``sym_ready`` random at 70% with low stretches of up to 40 cycles.
+       Every symbol once and in order, held while it waits, no FIFO drop.
+   * - ``band_switch``
+     - ``band_switch``
+     - Switches to band 1 and back under traffic. The first switch comes
+       with the FIFO drained. Before the second, ``sym_ready`` is held low
+       for four rounds, so the FIFO is full and drops when CTRL is written.
+       The symbols after each switch must go on exactly at the model's first
+       symbol of the new band, which is also checked against
+       ``symbols_before_switch``. ``FIFO_DROPS`` must equal the symbols that
+       were neither delivered nor held. A second band write inside the
+       window is rejected, a CTRL write with the same band is done, the
+       window's length is checked as above, and ``STATUS.switching`` has
+       fallen after the freeze.
+   * - ``core_reset``
+     - ``tones``
+     - A core reset in mid-traffic with a GUARD write in flight, which is
+       answered with status 2 and undone. During the reset, requests are
+       answered at once with status 2, passing traffic goes on and ADC
+       garbage is ignored. A request on the first ring edge after the
+       release gets status 2 and one on the fourth is served. The whole
+       case then runs again from the start and must match exactly. Then a
+       time-out with ``clk_plc`` stopped is cleared by a core reset, and a
+       core reset taken in band 1 leaves STATUS at 0 (``clk_plc``).
+   * - ``ring_reset``
+     - ``tones``
+     - Two ring resets in mid-traffic, one with a write in flight. The ring
+       outputs stay 0 in reset and a request sent then is lost. A write
+       taken on the third ring edge after each release is served and read
+       back. The symbol stream runs through both resets without an error.
+   * - ``registers``
+     - ``tones``
+     - Reset values, unknown addresses, writes to read-only registers,
+       unused bits, one access at a time (the second of two requests in
+       consecutive slots is answered at once with status 1), an answer
+       that waits behind 12 passing packets, and the band 1 prototype
+       written and read back with the auto-increment. PROTO_DATA reads and
+       writes are rejected while the filter bank runs, and PROTO_ADDR keeps
+       its value. The traffic after the rejected write stays exact, and the
+       tap reads back unchanged once ``fb_run`` has fallen.
+   * - ``slip_slow``
+     - ``slip_slow``
+     - Far end 600 ppm slow over 3,000 rounds, which hold three slips of
+       the base point and one idle round. Symbols exact, rate at least
+       15.99, one gap in the stream per idle round, and ``IDLE_ROUNDS`` as
+       the model gives it.
+   * - ``slip_fast``
+     - ``slip_fast``
+     - Far end 100 ppm fast over 1,500 rounds. Symbols exact across the
+       dropped T/2 pair, and ``SLIP_DROPS`` as the model gives it (at least
+       1).
+   * - ``tones``
+     - ``tones``
+     - A constant level pair at the centre of every subchannel, a different
+       pair in each, so that a subchannel or quadrant mix-up shows.
+   * - ``tap_clear``
+     - ``tap_clear``
+     - TAP_CLEAR of band 0 after 200 rounds, a second clear rejected while
+       ``clear_busy`` is high, TAP_CLEAR reading 0, and the symbols after
+       the clear as the model gives them.
+   * - ``ring_timeout``
+     - ``tones``
+     - ``clk_plc`` stops just before a GUARD write is taken. The answer is
+       status 3 after 64 to 67 ring edges, a following request is answered
+       at once with status 1, and passing traffic goes on. Once the clock
+       runs again, the late acknowledge completes the old write, the next
+       read is served and the symbol stream goes on exactly.
+
+The design review's findings are covered as follows:
+
+- ``band_switch``: R7, R15, S3 and S4.
+- ``ready_random``: R3.
+- ``core_reset`` and ``ring_reset``: R5.
+- ``ring_timeout`` and ``core_reset``: S5.
+- ``slip_slow``: R2, R14, S1 and S2, and ``slip_fast`` the other half of R2.
+- ``tones``: R1.
+- Every run: R4 and R10, because every symbol of every subchannel is
+  compared from the first round after reset on.
+
+A partition netlist is checked in place of ``dut.u_eq0`` by the same runs.
+Every partition's four subchannels are compared in every run.
+
+Figures
+=======
+
+The workload run prints ``FIGURE symbols_per_64_cycles``. It counts the
+symbols accepted with ``sym_ready`` held high, from the first symbol on,
+over the whole 64-cycle frames that follow it. The limit is 15.99. The
+slip runs print the same figure for their own case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``symbols_per_64_cycles`` (workload)
+     - 16.0000
+   * - ``slip_slow_symbols_per_64_cycles``
+     - 15.9947
+   * - ``slip_fast_symbols_per_64_cycles``
+     - 16.0000
+
+Running
+=======
+
+``tests/run_bench.sh`` builds the bench with Verilator (4 threads) in
+``build/bench`` and runs every run, printing one line per run and a final
+count. An RTL folder other than ``rtl`` can be given as its argument. The
+build takes about a minute.
+
+All runs together must stay under 40 s, because the gate-level and mutant
+checks repeat them many times. The table gives the simulated time of each
+run and the CPU time that we measured, one run after another, on a machine
+shared with other jobs. The CPU time of one run varied by up to 50% with
+the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated time (us)
+     - CPU time (s)
+   * - ``workload``
+     - 352
+     - 1.4 to 2.0
+   * - ``ready_random``
+     - 352
+     - 1.4 to 2.1
+   * - ``band_switch``
+     - 657
+     - 3.0 to 3.8
+   * - ``core_reset``
+     - 331
+     - 1.5 to 1.9
+   * - ``ring_reset``
+     - 190
+     - 0.8 to 1.2
+   * - ``registers``
+     - 415
+     - 1.6 to 2.9
+   * - ``slip_slow``
+     - 1,553
+     - 6.2 to 9.9
+   * - ``slip_fast``
+     - 833
+     - 3.2 to 4.8
+   * - ``tones``
+     - 190
+     - 1.0 to 1.2
+   * - ``tap_clear``
+     - 321
+     - 1.3 to 1.9
+   * - ``ring_timeout``
+     - 194
+     - 0.7 to 1.1
+   * - all
+     - 5,388
+     - 26 to 33
+
+``slip_slow`` takes about a quarter of the budget. With its first slip
+placed early by the far end's start phase, about 1,800 rounds would hold
+the same three slips and idle round. Note that with one idle round the
+rate stays at or above 15.99 only over 1,600 rounds or more.
+
+Planted faults
+==============
+
+To show that the bench catches faults, we ran all runs against copies of
+the RTL, each with one fault planted, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that failed
+   * - ``sym_ready`` registered before the merge's take
+     - ``ready_random``
+   * - the FIFO read pointer held once in a while, so a symbol is shown
+       twice
+     - all 11
+   * - bit 3 of the index from partition 1 stuck at 0
+     - all 11
+   * - the flush at a band write leaves the FIFO as it is
+     - ``band_switch``
+   * - ring time-out after 48 ring cycles instead of 64
+     - ``ring_timeout``
+   * - GUARD halved
+     - ``band_switch``
+
+Open points
+===========
+
+These are not checked by the bench:
+
+- Counter saturation at 0xFFFF, which no run reaches.
+- A prototype write cut by a core reset, which the specification leaves
+  open ("may have reached the memory").
+- A band write during the freeze after a window, and GUARD or FREEZE
+  written during a switch. GUARD and FREEZE keep their reset values in
+  every case.
+- A tap clear of the band that adapts while symbols flow. The clear comes
+  with the feed stopped, as the model assumes.
+- The reset values of LOOP_KP and LOOP_KI, which the interface
+  specification leaves to the timing loop section of the plan.
+- The exact slot of an answer that waits behind passing traffic. The bench
+  checks only that it comes after the traffic.
+- Whether an unknown address or a write to a read-only register is
+  answered at once. The interface specification does not say, so only the
+  status is checked.
+- Scan mode and the 200 band switches at random phase, which belong to
+  the netlist runs.
