@@ -117,6 +117,11 @@ def derotate(sample, subchannel, delay_fixed):
             saturate((imag + (1 << 9)) >> 10, SAMPLE_BITS))
 
 
+def coarse(sample):
+    """Farrow output at the 12-bit scale, as the timing error detector takes it."""
+    return tuple(saturate((value + 8) >> 4, SAMPLE_BITS) for value in sample)
+
+
 # SLICER
 def slice_axis(y):
     level = max(-8, min(7, y >> 11))
@@ -199,13 +204,16 @@ class Partition:
             subchannel = self.index + 4 * slot
             window = [self.sample(slot, self.base - 1 + m) for m in range(5)]
             interpolated = []
+            rotated = []
             for first in (0, 1):
                 part = window[first:first + 4]
                 value = (farrow([x[0] for x in part], mu),
                          farrow([x[1] for x in part], mu))
-                interpolated.append(derotate(value, subchannel, delay_fixed))
-            early, late = interpolated
-            ted_total += self.gardner(slot, early, late)
+                interpolated.append(value)
+                rotated.append(derotate(value, subchannel, delay_fixed))
+            ted_total += self.gardner(slot, coarse(interpolated[0]),
+                                      coarse(interpolated[1]))
+            early, late = rotated
             symbol = self.taps(slot, band, adapt, step_ff, step_fb, early, late)
             symbols.append((subchannel,) + symbol)
         return symbols, saturate(ted_total, 16)

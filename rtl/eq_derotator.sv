@@ -117,6 +117,23 @@ module eq_derotator (
     endcase
   end
 
+  // DETECTOR INPUTS
+  // The detector takes the Farrow outputs before the derotation, because a change of mu
+  // between rounds would turn the previous late sample against the current ones.
+  logic signed [11:0] early_coarse_i;
+  logic signed [11:0] early_coarse_q;
+  logic signed [11:0] late_coarse_i;
+  logic signed [11:0] late_coarse_q;
+
+  always_ff @(posedge clk) begin
+    if (slot_delay[20]) begin
+      early_coarse_i <= coarse(early_i);
+      early_coarse_q <= coarse(early_q);
+      late_coarse_i <= coarse(late_i);
+      late_coarse_q <= coarse(late_q);
+    end
+  end
+
   // OPERANDS FOR THE SHARED MULTIPLIER PAIR
   // The pair sits in the Farrow unit, which leaves it free in these cycles of the slot.
   logic               ted_issue;
@@ -130,10 +147,10 @@ module eq_derotator (
 
   always_comb begin
     if (ted_issue) begin
-      shared_a1 = 17'(late_rotated_i) - 17'(previous_i[stage_slot]);
-      shared_a2 = 17'(late_rotated_q) - 17'(previous_q[stage_slot]);
-      shared_b1 = 16'(early_rotated_i);
-      shared_b2 = 16'(early_rotated_q);
+      shared_a1 = 17'(late_coarse_i) - 17'(previous_i[stage_slot]);
+      shared_a2 = 17'(late_coarse_q) - 17'(previous_q[stage_slot]);
+      shared_b1 = 16'(early_coarse_i);
+      shared_b2 = 16'(early_coarse_q);
     end else begin
       shared_a1 = turned_i;
       shared_a2 = turned_q;
@@ -189,8 +206,8 @@ module eq_derotator (
         previous_q[index] <= '0;
       end
     end else if (ted_issue) begin
-      previous_i[stage_slot] <= late_rotated_i;
-      previous_q[stage_slot] <= late_rotated_q;
+      previous_i[stage_slot] <= late_coarse_i;
+      previous_q[stage_slot] <= late_coarse_q;
     end
   end
 
@@ -212,5 +229,14 @@ module eq_derotator (
       ted_sum <= '0;
     end
   end
+
+  function automatic logic signed [11:0] coarse(input logic signed [15:0] value);
+    logic signed [12:0] rounded;
+    rounded = 13'((17'(value) + 17'sd8) >>> 4);
+    if (rounded > 13'sd2047) begin
+      return 12'sd2047;
+    end
+    return rounded[11:0];
+  endfunction
 
 endmodule

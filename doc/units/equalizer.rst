@@ -9,7 +9,8 @@ same chain, one subchannel per 16-cycle slot:
   early sample) and ``B + 1 + mu`` (the late sample);
 - derotation by the rotation that the sample-clock offset puts on the
   subchannel;
-- Gardner timing error detector on the derotated samples;
+- Gardner timing error detector on the interpolated samples, before the
+  derotation;
 - ``EQ_TAPS`` feed-forward taps, T/2 spaced, and two decision-feedback taps,
   all adapted by LMS with a delay of one symbol;
 - 256-QAM slicer.
@@ -180,7 +181,8 @@ Timing error
 
 Per subchannel, with the late sample ``y(n)``, the early sample ``y(n -
 1/2)`` and the late sample of the subchannel's previous processed round
-``y(n - 1)``, all derotated::
+``y(n - 1)``, all taken from the Farrow output before the derotation and
+brought to the 12-bit scale (``saturate12(round(x / 16))`` per component)::
 
    t = round((Re{y(n) - y(n - 1)} Re{y(n - 1/2)}
               + Im{y(n) - y(n - 1)} Im{y(n - 1/2)}) / 1024)
@@ -188,6 +190,17 @@ Per subchannel, with the late sample ``y(n)``, the early sample ``y(n -
 ``ted_sum`` is the sum of the four ``t`` of a round, saturated to 16 bits.
 The timing loop locks with the late sample at the symbol centre. ``y(n -
 1)`` is 0 after reset.
+
+The detector must not see derotated samples. The derotation angle follows
+``D``, so a change of ``mu`` between two rounds turns ``y(n - 1)`` against
+``y(n)`` and ``y(n - 1/2)`` by ``(2s + 1) pi / 2`` times the change. That
+adds a term which does not average out and which pushed the loop towards
+earlier positions until it ran away at twice the register defaults. Before
+the derotation, consecutive samples differ only by the rotation of the far
+end's own clock offset, a few degrees per round at ``s = 15`` and 600 ppm.
+The 12-bit inputs are registered in the derotation stage, so the detector
+keeps its widths, its cycle on the shared multiplier pair and its slope
+``K``.
 
 Equalizer
 ---------
@@ -362,6 +375,112 @@ The estimate meets 7.5 ns with 0.08 ns to spare. The latest path is the
 operand selection of the filter multipliers. Static timing of the netlist
 without wires gives 1.48 ns of slack, on the final sum of a Farrow
 multiplier.
+
+Phase accuracy
+--------------
+
+The derotation removes the rotation of the loop's delay ``D``, not of the
+far end's true delay. Any difference between the two turns subchannel ``s``
+by ``(2s + 1)`` quarter turns per T/2 sample, 2,790 degrees per T/2 at
+``s = 15``. The inner 256-QAM points tolerate 45 degrees, so ``s = 14``
+needs ``D`` within about 0.015 T/2 of the truth at every moment, and full
+256-QAM needs ten times better. Once a subchannel is turned past 45
+degrees, the decision-directed LMS settles on the turned constellation and
+keeps it.
+
+We measured the model on the ``slip_slow`` stimulus (600 ppm, inner points
+on the even subchannels, LOOP_KP = 8,000, LOOP_KI = 1,000, 3,000 rounds),
+counting wrong decisions in the last 1,000 rounds. The scatter is the rms
+distance of the late sample's position from a straight line over the same
+rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - detector
+     - scatter, T/2
+     - wrong of 999, ``s`` = 0 to 6
+     - wrong of 999, ``s`` = 8, 10, 12, 14
+   * - 5
+     - derotated samples
+     - 0.0088
+     - 0, 0, 0, 0
+     - 26, 187, 286, 474
+   * - 5
+     - before derotation
+     - 0.0065
+     - 0, 0, 0, 0
+     - 1, 14, 71, 135
+   * - 1
+     - derotated samples
+     - 0.0086
+     - 0, 0, 0, 0
+     - 0, 3, 19, 135
+   * - 1
+     - before derotation
+     - 0.0074
+     - 0, 0, 0, 0
+     - 0, 0, 0, 5
+   * - 2
+     - derotated samples
+     - 0.0159
+     - 0, 0, 29, 730
+     - 787, 798, 818, 835
+   * - 2
+     - before derotation
+     - 0.0173
+     - 0, 0, 0, 169
+     - 371, 502, 424, 481
+   * - 3
+     - derotated samples
+     - 0.0058
+     - 0, 0, 0, 0
+     - 0, 16, 60, 721
+   * - 3
+     - before derotation
+     - 0.0093
+     - 0, 0, 0, 0
+     - 1, 45, 241, 292
+
+The detector before the derotation is better on three seeds of four, but
+it does not make the high subchannels right. The remaining errors come
+from three sources, which we traced in the model:
+
+- The loop's position wanders by 0.01 to 0.05 T/2 over a few hundred
+  rounds, even at 0 ppm. That is tens of degrees at ``s = 14``, and it
+  drifts faster than the LMS can follow at ``cfg_step_ff = 6``. Smaller
+  step shifts (5, 4, 3) made it worse.
+- The loop locks 0.02 to 0.06 T/2 away from the point at which the test far
+  end is calibrated, and it moves there within ten rounds of the start.
+  At 0 ppm, seed 5, subchannels 10 to 14 were wrong in nearly every
+  decision with either detector.
+- At 600 ppm the far end's carriers turn subchannel ``s`` by ``(2s + 1)
+  x 0.108`` degrees a round (3.1 degrees at ``s = 14``) until the loop's
+  integrator has acquired the offset, which takes several hundred rounds.
+
+The 10-bit ``mu`` is not the limit. Its step is 2.7 degrees at ``s = 15``,
+while the scatter above is 6 to 17 steps of ``mu``, so we kept ``tl_mu`` at
+10 bits and the partition boundary unchanged.
+
+Two other remedies were tried in the model and not adopted:
+
+- A loop with a quarter of the gains (LOOP_KP = 4,000, LOOP_KI = 250, seed
+  5, 8,000 rounds) has a scatter of 0.0015 T/2 once settled, but it needs
+  about 3,000 rounds to acquire 600 ppm, and the acquisition turned the
+  constellations of four subchannels, which then stayed wrong.
+- A decision-directed phase tracker per subchannel, added to the
+  derotation angle, kept every subchannel right at 0 ppm (seed 5, 600
+  rounds, two wrong decisions in the first rounds of ``s = 12`` and ``14``).
+  At 600 ppm it did not help, because subchannels 10 and above were already
+  turned within the first ten rounds, before the equalizer had converged.
+
+Full 256-QAM (the ``workload`` stimulus, 500 rounds) gives 90 to 99 percent
+wrong decisions on every subchannel over the last 250 rounds, against 94 to
+100 percent with the detector on derotated samples, as the neighbour
+interference of -17 dB predicts.
+``tests/units/equalizer/check_timing_error.py`` repeats the ``slip_slow``
+rows of the table for the detector in use.
 
 Verification
 ------------

@@ -85,7 +85,8 @@ Interface
    * - ``band``
      - in
      - 1
-     - prototype band, taken at the start of each frame's MAC pass
+     - prototype band, sampled for frame ``m`` four cycles after the cycle
+       in which ``sample_valid`` carries sample ``16m + 15``
    * - ``sample_valid``, ``sample``
      - in
      - 1, 12
@@ -260,7 +261,7 @@ back. It then runs these segments:
 - a halt with frames in flight;
 - centre tones of subchannels 0, 5, 10 and 15;
 - a band change in the middle of frame 8 and back in the middle of frame 16,
-  where the model takes the new band from the frame in which it changes;
+  so that frames 8 to 15 use band 1;
 - prototype reads and writes while ``run`` is 1, two of them in a pause of
   the samples when the MAC array is idle, with the taps read back after the
   halt to show that they are unchanged;

@@ -179,14 +179,42 @@ Both rows give a proportional gain near 0.004 and an integral gain near
 (0x0008), the values for 256-QAM traffic. With these gains the model settles to 600 ppm
 in about 1,000 rounds. The detector's noise is large: its rms over one
 round is about one T/2 sample for the two-level signal and 1.3 for
-256-QAM. Higher gains follow the offset sooner, but above about twice these
-values the loop runs away towards earlier positions, with many steps of 1
-and drops even when the far end is slow. We attribute this to the
-detector's use of derotated samples. When ``mu`` changes between rounds,
-the previous late sample carries a different derotation, which adds a
-positive term that grows with the square of the change. With the base
-point driven at 0.002 T/2 a round in either direction, the detector's mean
-moved towards "late" both times.
+256-QAM.
+
+While the detector took derotated samples, the loop ran away towards
+earlier positions above about twice these gains, with many steps of 1 and
+drops even when the far end was slow. A change of ``mu`` between rounds
+turned the previous late sample against the current ones and added a
+positive term. The partitions now compute the error before the
+derotation. On ``slip_slow`` (seed 5, 3,000 rounds) we measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LOOP_KP, LOOP_KI
+     - detector
+     - drops
+     - steps of 1 and 3
+   * - 16,000 and 2,000
+     - derotated samples
+     - 98
+     - 199 and 3
+   * - 16,000 and 2,000
+     - before derotation
+     - 0
+     - 18 and 21
+   * - 24,000 and 3,000
+     - derotated samples
+     - 372
+     - 744 and 0
+   * - 24,000 and 3,000
+     - before derotation
+     - 0
+     - 15 and 18
+
+Higher gains therefore stay locked but do not help the high subchannels,
+because the position scatter grows with them (0.0143 and 0.0159 T/2 rms
+against 0.0065 at the test gains).
 
 Test far end and prototype
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,19 +289,21 @@ stimuli. The last run printed:
    * - centre tones, soft symbols after round 40
      - constant, all decisions right
    * - slip_slow, 600 ppm over 3,000 rounds
-     - 3 net slips, 1 idle round, 15.9947 symbols per 64 cycles
+     - 3 net slips (13 steps of 3, 10 of 1), 1 idle round, 15.9947 symbols
+       per 64 cycles
    * - slip_slow, decisions in the last 1,000 rounds, subchannels 0 to 6
      - none wrong
    * - slip_slow, same for subchannels 8, 10, 12, 14
-     - 26, 187, 286 and 474 wrong of 999
+     - 1, 14, 71 and 135 wrong of 999
    * - slip_fast, -100 ppm over 1,500 rounds
      - 1 drop, no idle round, 16 symbols in every processed round
 
 The high subchannels fail at 600 ppm because the derotation angle is
-:math:`(2s + 1) \pi / 2` per T/2 sample of ``mu``, so the loop's residual
-jitter of a few hundredths of a sample turns into tens of degrees at
+:math:`(2s + 1) \pi / 2` per T/2 sample of ``D``, so the loop's residual
+wander of a few hundredths of a sample turns into tens of degrees at
 ``s = 14``. With other seeds the equalizer of a high subchannel sometimes
 settled on a turned constellation during acquisition, and then nearly every
-decision of that subchannel was wrong. The fast case starts the far
+decision of that subchannel was wrong. The equalizer unit's notes give the
+figures for four seeds and the remedies that were tried. The fast case starts the far
 end 13.6 samples late, so that the loop locks through one slip and the
 drop comes after about 600 rounds rather than 10,000.
