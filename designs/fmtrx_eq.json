@@ -22,7 +22,32 @@
   "bench": {
     "top": "fmtrx_tb",
     "files": [
-      "rtl/*.sv",
+      "rtl/cdc_sync.sv",
+      "rtl/clk_gated_or.sv",
+      "rtl/clk_inv_pair.sv",
+      "rtl/clk_mux2.sv",
+      "rtl/clock_mux.sv",
+      "rtl/core_ctrl.sv",
+      "rtl/ctrl_bridge.sv",
+      "rtl/ctrl_counter.sv",
+      "rtl/ctrl_switch.sv",
+      "rtl/fb_complex_multiplier.sv",
+      "rtl/fb_dft.sv",
+      "rtl/fb_filter_bank.sv",
+      "rtl/fb_mac_array.sv",
+      "rtl/fb_mac_lane.sv",
+      "rtl/fb_output_stage.sv",
+      "rtl/fb_sample_store.sv",
+      "rtl/fb_tap_store.sv",
+      "rtl/fmtrx.sv",
+      "rtl/reset_sync.sv",
+      "rtl/ring_node.sv",
+      "rtl/sram_sp_64x64.sv",
+      "rtl/symbol_merge.sv",
+      "rtl/timing_loop.sv",
+      "rtl/top_adc_port.sv",
+      "rtl/top_pipe.sv",
+      "rtl/top_ring_port.sv",
       "tb/*.sv"
     ],
     "inc": [],

@@ -20,3 +20,7 @@ sdc = ["constraints/fmtrx_eq.func_tp.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/fmtrx_eq.scan_shift.sdc"]
+
+# the top's memory, which the bench's surrounding RTL instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
