@@ -251,22 +251,33 @@ module fb_dft (
     .gated_clk   (second_clock)
   );
 
+  // The turn, the signs and the clear of each accumulator are decoded from
+  // tag_index[1], one cycle ahead of the product they apply to, so that the
+  // adders start from registers.
   for (genvar d = 0; d < 4; d++) begin : g_result
-    logic [1:0]         turns;
+    logic [1:0]         next_turns;
+    logic               swap;
     logic               negate_re;
     logic               negate_im;
+    logic               clear;
     logic signed [21:0] old_re;
     logic signed [21:0] old_im;
     logic signed [21:0] part_re;
     logic signed [21:0] part_im;
 
-    assign turns     = 2'(second_b * d);
-    assign negate_re = turns[0] ^ turns[1];
-    assign negate_im = turns[1];
-    assign old_re    = (second_b == 2'd0) ? 22'sd0 : g_re[d];
-    assign old_im    = (second_b == 2'd0) ? 22'sd0 : g_im[d];
-    assign part_re   = turns[0] ? 22'(product_im) : 22'(product_re);
-    assign part_im   = turns[0] ? 22'(product_re) : 22'(product_im);
+    assign next_turns = 2'(tag_index[1][1:0] * d);
+
+    always_ff @(posedge clk) begin
+      swap      <= next_turns[0];
+      negate_re <= next_turns[0] ^ next_turns[1];
+      negate_im <= next_turns[1];
+      clear     <= tag_index[1][1:0] == 2'd0;
+    end
+
+    assign old_re  = clear ? 22'sd0 : g_re[d];
+    assign old_im  = clear ? 22'sd0 : g_im[d];
+    assign part_re = swap ? 22'(product_im) : 22'(product_re);
+    assign part_im = swap ? 22'(product_re) : 22'(product_im);
 
     always_ff @(posedge second_clock) begin
       g_re[d] <= old_re + (part_re ^ {22{negate_re}}) + 22'(negate_re);

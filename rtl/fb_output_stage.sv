@@ -76,6 +76,31 @@ module fb_output_stage (
   logic       read_active;
   logic [4:0] read_count;
   logic [1:0] frame;
+  logic       active_next;
+  logic [4:0] count_next;
+  logic [1:0] frame_next;
+
+  always_comb begin
+    active_next = read_active;
+    count_next  = read_count;
+    frame_next  = frame;
+    if (!run) begin
+      active_next = 1'b0;
+      count_next  = 5'd0;
+      frame_next  = 2'd0;
+    end else begin
+      if (start_delay[8]) begin
+        active_next = 1'b1;
+        count_next  = 5'd0;
+      end else if (read_active) begin
+        active_next = read_count != 5'd31;
+        count_next  = read_count + 5'd1;
+      end
+      if (read_active && read_count == 5'd31) begin
+        frame_next = frame + 2'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -83,39 +108,104 @@ module fb_output_stage (
       read_active <= 1'b0;
       read_count  <= 5'd0;
       frame       <= 2'd0;
-    end else if (!run) begin
-      start_delay <= 9'd0;
-      read_active <= 1'b0;
-      read_count  <= 5'd0;
-      frame       <= 2'd0;
     end else begin
-      start_delay <= {start_delay[7:0], column_write && column_index == 2'd0};
-      if (start_delay[8]) begin
-        read_active <= 1'b1;
-        read_count  <= 5'd0;
-      end else if (read_active) begin
-        read_active <= read_count != 5'd31;
-        read_count  <= read_count + 5'd1;
-      end
-      if (read_active && read_count == 5'd31) begin
-        frame <= frame + 2'd1;
-      end
+      start_delay <= run ? {start_delay[7:0], column_write && column_index == 2'd0} : 9'd0;
+      read_active <= active_next;
+      read_count  <= count_next;
+      frame       <= frame_next;
     end
   end
 
   // SELECT
   // X_s is G_{s/2} for even s and the conjugate of G_{(31-s)/2} for odd s.
+  // The entry is decoded from the next count into a one-hot select register,
+  // so that the wide read mux starts from registers.
   logic [3:0]  subchannel;
-  logic [3:0]  result_index;
-  logic [1:0]  c;
-  logic [1:0]  d;
+  logic [3:0]  next_subchannel;
+  logic [3:0]  next_result;
+  logic [1:0]  next_c;
+  logic [1:0]  next_d;
+  logic [7:0]  single_select;
+  logic [15:0] double_select;
   logic [31:0] entry;
 
-  assign subchannel   = read_count[4:1];
-  assign result_index = subchannel[0] ? {1'b1, ~subchannel[3:1]} : {1'b0, subchannel[3:1]};
-  assign c            = result_index[1:0];
-  assign d            = result_index[3:2];
-  assign entry        = (c == 2'd1 || c == 2'd2) ? single_bank[{c == 2'd2, d}] : double_bank[{frame[0], c == 2'd3, d}];
+  assign subchannel      = read_count[4:1];
+  assign next_subchannel = count_next[4:1];
+  assign next_result     = next_subchannel[0] ? {1'b1, ~next_subchannel[3:1]} : {1'b0, next_subchannel[3:1]};
+  assign next_c          = next_result[1:0];
+  assign next_d          = next_result[3:2];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      single_select[k] <= (next_c == 2'd1 || next_c == 2'd2) && 3'(k) == {next_c == 2'd2, next_d};
+    end
+    for (int k = 0; k < 16; k++) begin
+      double_select[k] <= (next_c == 2'd0 || next_c == 2'd3) && 4'(k) == {frame_next[0], next_c == 2'd3, next_d};
+    end
+  end
+
+  always_comb begin
+    entry = 32'd0;
+    for (int k = 0; k < 8; k++) begin
+      entry = entry | (single_bank[k] & {32{single_select[k]}});
+    end
+    for (int k = 0; k < 16; k++) begin
+      entry = entry | (double_bank[k] & {32{double_select[k]}});
+    end
+  end
+
+  // READ REGISTER
+  // The selected entry is registered before the baseband turn, so that the
+  // bank select and the negations fall in separate cycles. This adds one
+  // cycle of latency and moves no read against the bank writes.
+  //
+  // The turn (-j)^m of the conjugate re + j cim, where cim is -im for odd s,
+  // takes each output from re, -re, im, -im or -(-im), the last of which
+  // differs from im only at -32768 because negation saturates. Each output
+  // gets a one-hot choice of these five, decoded here.
+  logic        held_valid;
+  logic [3:0]  held_subchannel;
+  logic        held_odd;
+  logic [31:0] held_entry;
+  logic [4:0]  held_source_i;        // {-(-im), -im, im, -re, re}
+  logic [4:0]  held_source_q;
+  logic        conjugate;
+  logic [1:0]  turns;
+
+  assign conjugate = subchannel[0];
+  assign turns     = 2'(3 * frame) + {conjugate && frame[0], 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= run && read_active && !read_count[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_subchannel <= subchannel;
+    held_odd        <= frame[0];
+    held_entry      <= entry;
+    case (turns)
+      2'd0: begin
+        held_source_i <= 5'b00001;
+        held_source_q <= conjugate ? 5'b01000 : 5'b00100;
+      end
+      2'd1: begin
+        held_source_i <= conjugate ? 5'b10000 : 5'b01000;
+        held_source_q <= 5'b00001;
+      end
+      2'd2: begin
+        held_source_i <= 5'b00010;
+        held_source_q <= conjugate ? 5'b10000 : 5'b01000;
+      end
+      default: begin
+        held_source_i <= conjugate ? 5'b01000 : 5'b00100;
+        held_source_q <= 5'b00010;
+      end
+    endcase
+  end
 
   // BASEBAND
   // Multiply by (-1)^(sm) (-j)^m. Negation saturates, so -32768 gives 32767.
@@ -123,24 +213,26 @@ module fb_output_stage (
     return (value == 16'h8000) ? 16'h7fff : 16'(-value);
   endfunction
 
-  logic [15:0] conjugate_re;
-  logic [15:0] conjugate_im;
-  logic [1:0]  turns;
+  function automatic logic [15:0] pick(input logic [4:0] source, input logic [15:0] candidates [5]);
+    logic [15:0] value;
+    value = 16'd0;
+    for (int k = 0; k < 5; k++) begin
+      value = value | (candidates[k] & {16{source[k]}});
+    end
+    return value;
+  endfunction
+
+  logic [15:0] candidates [5];
   logic [15:0] baseband_i;
   logic [15:0] baseband_q;
 
-  assign conjugate_re = entry[31:16];
-  assign conjugate_im = subchannel[0] ? negate(entry[15:0]) : entry[15:0];
-  assign turns        = 2'(3 * frame) + {subchannel[0] && frame[0], 1'b0};
-
-  always_comb begin
-    case (turns)
-      2'd0:    {baseband_i, baseband_q} = {conjugate_re, conjugate_im};
-      2'd1:    {baseband_i, baseband_q} = {negate(conjugate_im), conjugate_re};
-      2'd2:    {baseband_i, baseband_q} = {negate(conjugate_re), negate(conjugate_im)};
-      default: {baseband_i, baseband_q} = {conjugate_im, negate(conjugate_re)};
-    endcase
-  end
+  assign candidates[0] = held_entry[31:16];
+  assign candidates[1] = negate(held_entry[31:16]);
+  assign candidates[2] = held_entry[15:0];
+  assign candidates[3] = negate(held_entry[15:0]);
+  assign candidates[4] = (held_entry[15:0] == 16'h8000) ? 16'h8001 : held_entry[15:0];
+  assign baseband_i    = pick(held_source_i, candidates);
+  assign baseband_q    = pick(held_source_q, candidates);
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,10 +243,10 @@ module fb_output_stage (
       out_i         <= 16'd0;
       out_q         <= 16'd0;
     end else begin
-      out_valid <= run && read_active && !read_count[0];
-      if (run && read_active && !read_count[0]) begin
-        out_index     <= subchannel;
-        out_frame_odd <= frame[0];
+      out_valid <= run && held_valid;
+      if (run && held_valid) begin
+        out_index     <= held_subchannel;
+        out_frame_odd <= held_odd;
         out_i         <= baseband_i;
         out_q         <= baseband_q;
       end

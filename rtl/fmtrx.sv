@@ -76,6 +76,46 @@ module fmtrx (
     .rst_out_n (ring_rst_n)
   );
 
+  // REGION RESETS
+  // core_rst_n reaches only these registered copies, one for each unit and
+  // strip stage, so that every reset net stays within its region and none
+  // crosses the die in one cycle. Every copy releases one cycle after
+  // core_rst_n, so all regions leave reset together.
+  localparam int COPIES = 15;
+
+  logic [COPIES-1:0] region_rst_n;
+  logic              fb_rst_n;
+  logic              ctrl_rst_n;
+  logic              loop_rst_n;
+  logic              launch_rst_n;
+  logic              ted_land_rst_n;
+  logic              sym_land_rst_n;
+  logic              merge_rst_n;
+  logic              forward_rst_n [4];
+  logic              return_rst_n [4];
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_region_reset
+    reset_pipe u_reset (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (region_rst_n[k])
+    );
+  end
+
+  assign fb_rst_n       = region_rst_n[0];
+  assign ctrl_rst_n     = region_rst_n[1];
+  assign loop_rst_n     = region_rst_n[2];
+  assign launch_rst_n   = region_rst_n[3];
+  assign ted_land_rst_n = region_rst_n[4];
+  assign sym_land_rst_n = region_rst_n[5];
+  assign merge_rst_n    = region_rst_n[6];
+
+  for (genvar j = 0; j < 4; j++) begin : g_strip_reset
+    assign forward_rst_n[j] = region_rst_n[7 + j];
+    assign return_rst_n[j]  = region_rst_n[11 + j];
+  end
+
   // RING NODE
   logic        node_in_valid;
   logic        node_in_resp;
@@ -188,7 +228,7 @@ module fmtrx (
 
   core_ctrl u_core_ctrl (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (ctrl_rst_n),
     .bridge_req     (bridge_req),
     .bridge_write   (bridge_write),
     .bridge_addr    (bridge_addr),
@@ -236,7 +276,7 @@ module fmtrx (
 
   top_adc_port u_adc_port (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (fb_rst_n),
     .adc_valid    (adc_valid),
     .adc_sample   (adc_sample),
     .enable       (adc_enable),
@@ -246,7 +286,7 @@ module fmtrx (
 
   fb_filter_bank u_filter_bank (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (fb_rst_n),
     .test_enable   (scan_en),
     .run           (fb_run),
     .band          (fb_band),
@@ -279,7 +319,7 @@ module fmtrx (
 
   timing_loop u_timing_loop (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (loop_rst_n),
     .run         (fb_run),
     .delivery    (delivery),
     .freeze      (~cfg_adapt | clear_busy),
@@ -297,16 +337,27 @@ module fmtrx (
   // FORWARD STRIP
   // Launch registers in the west column, then one capture register next to
   // each partition, so every partition input is two cycles behind its source.
-  logic [63:0] forward_launch;
-  logic [63:0] forward_eq [4];
+  // Only the valid, strobe, configuration and reset bits are reset. The
+  // samples, index, step and phase travel without one, because the partition
+  // reads them only with sub_valid or round_start.
+  logic [14:0] forward_launch;
+  logic [48:0] forward_launch_data;
+  logic [14:0] forward_eq [4];
+  logic [48:0] forward_data_eq [4];
 
-  top_pipe #(.WIDTH(64), .DEPTH(1)) u_fwd_launch (
+  top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_launch (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({1'b1, round_start, tl_step, tl_mu,
-             fb_out_valid, fb_out_index, fb_out_i, fb_out_q,
+    .rst_n (launch_rst_n),
+    .d     ({1'b1, round_start, fb_out_valid,
              cfg_band, cfg_adapt, cfg_step_ff, cfg_step_fb, cfg_clear, cfg_clear_band}),
     .q     (forward_launch)
+  );
+
+  top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_launch_data (
+    .clk   (clk_core),
+    .rst_n (launch_rst_n),
+    .d     ({tl_step, tl_mu, fb_out_index, fb_out_i, fb_out_q}),
+    .q     (forward_launch_data)
   );
 
   // PARTITION OUTPUTS
@@ -317,27 +368,35 @@ module fmtrx (
   logic [3:0]  eq_sym_index [4];
   logic [11:0] eq_sym_i [4];
   logic [11:0] eq_sym_q [4];
-  logic [46:0] return_eq [4];
+  logic [2:0]  return_eq [4];
+  logic [43:0] return_data_eq [4];
 
   // PARTITION 0
-  top_pipe #(.WIDTH(64), .DEPTH(1)) u_fwd_eq0 (
+  top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq0 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (forward_rst_n[0]),
     .d     (forward_launch),
     .q     (forward_eq[0])
   );
 
+  top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq0 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[0]),
+    .d     (forward_launch_data),
+    .q     (forward_data_eq[0])
+  );
+
   fmtrx_eq u_eq0 (
     .clk_core       (clk_core),
-    .rst_n          (forward_eq[0][63]),
+    .rst_n          (forward_eq[0][14]),
     .eq_index       (2'd0),
-    .round_start    (forward_eq[0][62]),
-    .tl_step        (forward_eq[0][61:59]),
-    .tl_mu          (forward_eq[0][58:49]),
-    .sub_valid      (forward_eq[0][48]),
-    .sub_index      (forward_eq[0][47:44]),
-    .sub_i          (forward_eq[0][43:28]),
-    .sub_q          (forward_eq[0][27:12]),
+    .round_start    (forward_eq[0][13]),
+    .tl_step        (forward_data_eq[0][48:46]),
+    .tl_mu          (forward_data_eq[0][45:36]),
+    .sub_valid      (forward_eq[0][12]),
+    .sub_index      (forward_data_eq[0][35:32]),
+    .sub_i          (forward_data_eq[0][31:16]),
+    .sub_q          (forward_data_eq[0][15:0]),
     .cfg_band       (forward_eq[0][11]),
     .cfg_adapt      (forward_eq[0][10]),
     .cfg_step_ff    (forward_eq[0][9:6]),
@@ -357,32 +416,46 @@ module fmtrx (
     .scan_out       (scan_out[3:0])
   );
 
-  top_pipe #(.WIDTH(47), .DEPTH(1)) u_ret_eq0 (
+  top_pipe #(.WIDTH(3), .DEPTH(1)) u_ret_eq0 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({eq_clear_busy[0], eq_ted_valid[0], eq_ted_sum[0], eq_sym_valid[0], eq_sym_index[0], eq_sym_i[0], eq_sym_q[0]}),
+    .rst_n (return_rst_n[0]),
+    .d     ({eq_clear_busy[0], eq_ted_valid[0], eq_sym_valid[0]}),
     .q     (return_eq[0])
   );
 
-  // PARTITION 1
-  top_pipe #(.WIDTH(64), .DEPTH(1)) u_fwd_eq1 (
+  top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq0 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (return_rst_n[0]),
+    .d     ({eq_ted_sum[0], eq_sym_index[0], eq_sym_i[0], eq_sym_q[0]}),
+    .q     (return_data_eq[0])
+  );
+
+  // PARTITION 1
+  top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq1 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[1]),
     .d     (forward_launch),
     .q     (forward_eq[1])
   );
 
+  top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq1 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[1]),
+    .d     (forward_launch_data),
+    .q     (forward_data_eq[1])
+  );
+
   fmtrx_eq u_eq1 (
     .clk_core       (clk_core),
-    .rst_n          (forward_eq[1][63]),
+    .rst_n          (forward_eq[1][14]),
     .eq_index       (2'd1),
-    .round_start    (forward_eq[1][62]),
-    .tl_step        (forward_eq[1][61:59]),
-    .tl_mu          (forward_eq[1][58:49]),
-    .sub_valid      (forward_eq[1][48]),
-    .sub_index      (forward_eq[1][47:44]),
-    .sub_i          (forward_eq[1][43:28]),
-    .sub_q          (forward_eq[1][27:12]),
+    .round_start    (forward_eq[1][13]),
+    .tl_step        (forward_data_eq[1][48:46]),
+    .tl_mu          (forward_data_eq[1][45:36]),
+    .sub_valid      (forward_eq[1][12]),
+    .sub_index      (forward_data_eq[1][35:32]),
+    .sub_i          (forward_data_eq[1][31:16]),
+    .sub_q          (forward_data_eq[1][15:0]),
     .cfg_band       (forward_eq[1][11]),
     .cfg_adapt      (forward_eq[1][10]),
     .cfg_step_ff    (forward_eq[1][9:6]),
@@ -402,32 +475,46 @@ module fmtrx (
     .scan_out       (scan_out[7:4])
   );
 
-  top_pipe #(.WIDTH(47), .DEPTH(1)) u_ret_eq1 (
+  top_pipe #(.WIDTH(3), .DEPTH(1)) u_ret_eq1 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({eq_clear_busy[1], eq_ted_valid[1], eq_ted_sum[1], eq_sym_valid[1], eq_sym_index[1], eq_sym_i[1], eq_sym_q[1]}),
+    .rst_n (return_rst_n[1]),
+    .d     ({eq_clear_busy[1], eq_ted_valid[1], eq_sym_valid[1]}),
     .q     (return_eq[1])
   );
 
-  // PARTITION 2
-  top_pipe #(.WIDTH(64), .DEPTH(1)) u_fwd_eq2 (
+  top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq1 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (return_rst_n[1]),
+    .d     ({eq_ted_sum[1], eq_sym_index[1], eq_sym_i[1], eq_sym_q[1]}),
+    .q     (return_data_eq[1])
+  );
+
+  // PARTITION 2
+  top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq2 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[2]),
     .d     (forward_launch),
     .q     (forward_eq[2])
   );
 
+  top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq2 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[2]),
+    .d     (forward_launch_data),
+    .q     (forward_data_eq[2])
+  );
+
   fmtrx_eq u_eq2 (
     .clk_core       (clk_core),
-    .rst_n          (forward_eq[2][63]),
+    .rst_n          (forward_eq[2][14]),
     .eq_index       (2'd2),
-    .round_start    (forward_eq[2][62]),
-    .tl_step        (forward_eq[2][61:59]),
-    .tl_mu          (forward_eq[2][58:49]),
-    .sub_valid      (forward_eq[2][48]),
-    .sub_index      (forward_eq[2][47:44]),
-    .sub_i          (forward_eq[2][43:28]),
-    .sub_q          (forward_eq[2][27:12]),
+    .round_start    (forward_eq[2][13]),
+    .tl_step        (forward_data_eq[2][48:46]),
+    .tl_mu          (forward_data_eq[2][45:36]),
+    .sub_valid      (forward_eq[2][12]),
+    .sub_index      (forward_data_eq[2][35:32]),
+    .sub_i          (forward_data_eq[2][31:16]),
+    .sub_q          (forward_data_eq[2][15:0]),
     .cfg_band       (forward_eq[2][11]),
     .cfg_adapt      (forward_eq[2][10]),
     .cfg_step_ff    (forward_eq[2][9:6]),
@@ -447,32 +534,46 @@ module fmtrx (
     .scan_out       (scan_out[11:8])
   );
 
-  top_pipe #(.WIDTH(47), .DEPTH(1)) u_ret_eq2 (
+  top_pipe #(.WIDTH(3), .DEPTH(1)) u_ret_eq2 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({eq_clear_busy[2], eq_ted_valid[2], eq_ted_sum[2], eq_sym_valid[2], eq_sym_index[2], eq_sym_i[2], eq_sym_q[2]}),
+    .rst_n (return_rst_n[2]),
+    .d     ({eq_clear_busy[2], eq_ted_valid[2], eq_sym_valid[2]}),
     .q     (return_eq[2])
   );
 
-  // PARTITION 3
-  top_pipe #(.WIDTH(64), .DEPTH(1)) u_fwd_eq3 (
+  top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq2 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (return_rst_n[2]),
+    .d     ({eq_ted_sum[2], eq_sym_index[2], eq_sym_i[2], eq_sym_q[2]}),
+    .q     (return_data_eq[2])
+  );
+
+  // PARTITION 3
+  top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq3 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[3]),
     .d     (forward_launch),
     .q     (forward_eq[3])
   );
 
+  top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq3 (
+    .clk   (clk_core),
+    .rst_n (forward_rst_n[3]),
+    .d     (forward_launch_data),
+    .q     (forward_data_eq[3])
+  );
+
   fmtrx_eq u_eq3 (
     .clk_core       (clk_core),
-    .rst_n          (forward_eq[3][63]),
+    .rst_n          (forward_eq[3][14]),
     .eq_index       (2'd3),
-    .round_start    (forward_eq[3][62]),
-    .tl_step        (forward_eq[3][61:59]),
-    .tl_mu          (forward_eq[3][58:49]),
-    .sub_valid      (forward_eq[3][48]),
-    .sub_index      (forward_eq[3][47:44]),
-    .sub_i          (forward_eq[3][43:28]),
-    .sub_q          (forward_eq[3][27:12]),
+    .round_start    (forward_eq[3][13]),
+    .tl_step        (forward_data_eq[3][48:46]),
+    .tl_mu          (forward_data_eq[3][45:36]),
+    .sub_valid      (forward_eq[3][12]),
+    .sub_index      (forward_data_eq[3][35:32]),
+    .sub_i          (forward_data_eq[3][31:16]),
+    .sub_q          (forward_data_eq[3][15:0]),
     .cfg_band       (forward_eq[3][11]),
     .cfg_adapt      (forward_eq[3][10]),
     .cfg_step_ff    (forward_eq[3][9:6]),
@@ -492,47 +593,70 @@ module fmtrx (
     .scan_out       (scan_out[15:12])
   );
 
-  top_pipe #(.WIDTH(47), .DEPTH(1)) u_ret_eq3 (
+  top_pipe #(.WIDTH(3), .DEPTH(1)) u_ret_eq3 (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({eq_clear_busy[3], eq_ted_valid[3], eq_ted_sum[3], eq_sym_valid[3], eq_sym_index[3], eq_sym_i[3], eq_sym_q[3]}),
+    .rst_n (return_rst_n[3]),
+    .d     ({eq_clear_busy[3], eq_ted_valid[3], eq_sym_valid[3]}),
     .q     (return_eq[3])
+  );
+
+  top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq3 (
+    .clk   (clk_core),
+    .rst_n (return_rst_n[3]),
+    .d     ({eq_ted_sum[3], eq_sym_index[3], eq_sym_i[3], eq_sym_q[3]}),
+    .q     (return_data_eq[3])
   );
 
   // RETURN LANDING
   // The second return stage sits at the destination: timing errors and
   // clear status in the west column, symbols in the east strip.
-  logic [71:0]  ted_land;
-  logic [115:0] sym_land;
+  logic [7:0]   ted_land;
+  logic [63:0]  ted_land_data;
+  logic [3:0]   sym_land;
+  logic [111:0] sym_land_data;
   logic [3:0]   land_clear_busy;
   logic [3:0]   land_sym_valid;
   logic [15:0]  land_sym_index;
   logic [47:0]  land_sym_i;
   logic [47:0]  land_sym_q;
 
-  top_pipe #(.WIDTH(72), .DEPTH(1)) u_ted_land (
+  top_pipe #(.WIDTH(8), .DEPTH(1)) u_ted_land (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({return_eq[3][46:29], return_eq[2][46:29], return_eq[1][46:29], return_eq[0][46:29]}),
+    .rst_n (ted_land_rst_n),
+    .d     ({return_eq[3][2:1], return_eq[2][2:1], return_eq[1][2:1], return_eq[0][2:1]}),
     .q     (ted_land)
   );
 
-  top_pipe #(.WIDTH(116), .DEPTH(1)) u_sym_land (
+  top_pipe #(.WIDTH(64), .DEPTH(1), .RESET(1'b0)) u_ted_land_data (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
-    .d     ({return_eq[3][28:0], return_eq[2][28:0], return_eq[1][28:0], return_eq[0][28:0]}),
+    .rst_n (ted_land_rst_n),
+    .d     ({return_data_eq[3][43:28], return_data_eq[2][43:28], return_data_eq[1][43:28], return_data_eq[0][43:28]}),
+    .q     (ted_land_data)
+  );
+
+  top_pipe #(.WIDTH(4), .DEPTH(1)) u_sym_land (
+    .clk   (clk_core),
+    .rst_n (sym_land_rst_n),
+    .d     ({return_eq[3][0], return_eq[2][0], return_eq[1][0], return_eq[0][0]}),
     .q     (sym_land)
+  );
+
+  top_pipe #(.WIDTH(112), .DEPTH(1), .RESET(1'b0)) u_sym_land_data (
+    .clk   (clk_core),
+    .rst_n (sym_land_rst_n),
+    .d     ({return_data_eq[3][27:0], return_data_eq[2][27:0], return_data_eq[1][27:0], return_data_eq[0][27:0]}),
+    .q     (sym_land_data)
   );
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      land_clear_busy[j]         = ted_land[18*j + 17];
-      ted_valid[j]               = ted_land[18*j + 16];
-      ted_sum[16*j +: 16]        = ted_land[18*j +: 16];
-      land_sym_valid[j]          = sym_land[29*j + 28];
-      land_sym_index[4*j +: 4]   = sym_land[29*j + 24 +: 4];
-      land_sym_i[12*j +: 12]     = sym_land[29*j + 12 +: 12];
-      land_sym_q[12*j +: 12]     = sym_land[29*j +: 12];
+      land_clear_busy[j]       = ted_land[2*j + 1];
+      ted_valid[j]             = ted_land[2*j];
+      ted_sum[16*j +: 16]      = ted_land_data[16*j +: 16];
+      land_sym_valid[j]        = sym_land[j];
+      land_sym_index[4*j +: 4] = sym_land_data[28*j + 24 +: 4];
+      land_sym_i[12*j +: 12]   = sym_land_data[28*j + 12 +: 12];
+      land_sym_q[12*j +: 12]   = sym_land_data[28*j +: 12];
     end
   end
 
@@ -541,7 +665,7 @@ module fmtrx (
   // SYMBOL MERGE
   symbol_merge u_symbol_merge (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (merge_rst_n),
     .flush       (sym_flush),
     .enable      (sym_enable),
     .round_start (round_start),

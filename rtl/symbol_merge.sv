@@ -38,14 +38,36 @@ module symbol_merge (
   // apart. A symbol therefore belongs to the last round if that much time has
   // passed since it started, and to the one before otherwise. A round opened
   // with the output disabled, or caught by a flush, is discarded.
-  logic [7:0] since_round;
-  logic [7:0] arrival_age;
-  logic       keep_last;
-  logic       keep_previous;
-  logic       keep;
+  logic [7:0]  since_round;
+  logic [7:0]  since_next;
+  logic [15:0] late;                  // per subchannel: its symbol now belongs to the last round
+  logic        keep_last;
+  logic        keep_previous;
+  logic        keep;
 
-  assign arrival_age = 8'd61 + {2'b00, in_word[27:24], 2'b00};
-  assign keep        = (since_round >= arrival_age) ? keep_last : keep_previous;
+  always_comb begin
+    if (round_start) begin
+      since_next = 8'd1;
+    end else if (since_round != 8'hFF) begin
+      since_next = since_round + 8'd1;
+    end else begin
+      since_next = since_round;
+    end
+  end
+
+  // The age compare is made a cycle early for every subchannel, so that the
+  // arriving index only selects a registered bit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late <= '1;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        late[s] <= since_next >= 8'(61 + 4 * s);
+      end
+    end
+  end
+
+  assign keep = late[in_word[27:24]] ? keep_last : keep_previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,11 +75,7 @@ module symbol_merge (
       keep_last     <= 1'b0;
       keep_previous <= 1'b0;
     end else begin
-      if (round_start) begin
-        since_round <= 8'd1;
-      end else if (since_round != 8'hFF) begin
-        since_round <= since_round + 8'd1;
-      end
+      since_round <= since_next;
       if (round_start) begin
         keep_last     <= enable & ~flush;
         keep_previous <= keep_last & ~flush;

@@ -22,24 +22,29 @@ module timing_loop (
 
   // ERROR SUM
   // The error is the negated sum: a positive Gardner output means that the
-  // symbol sample is late, and the base point must move earlier.
+  // symbol sample is late, and the base point must move earlier. The four
+  // inputs are added as a tree and then taken off the accumulator, which is
+  // the same value modulo 2^19 as taking them off one by one.
   logic        [2:0]  ted_count;
   logic signed [18:0] ted_acc;
+  logic signed [18:0] ted_term [4];
+  logic signed [18:0] ted_total;
+  logic        [2:0]  ted_arrivals;
   logic signed [18:0] ted_acc_next;
   logic        [2:0]  ted_count_next;
   logic signed [18:0] error;
   logic               error_valid;
 
   always_comb begin
-    ted_acc_next   = ted_acc;
-    ted_count_next = ted_count;
     for (int j = 0; j < 4; j++) begin
-      if (ted_valid[j]) begin
-        ted_acc_next   = ted_acc_next - 19'(signed'(ted_sum[16*j +: 16]));
-        ted_count_next = ted_count_next + 3'd1;
-      end
+      ted_term[j] = ted_valid[j] ? 19'(signed'(ted_sum[16*j +: 16])) : 19'sd0;
     end
   end
+
+  assign ted_total      = (ted_term[0] + ted_term[1]) + (ted_term[2] + ted_term[3]);
+  assign ted_arrivals   = (3'(ted_valid[0]) + 3'(ted_valid[1])) + (3'(ted_valid[2]) + 3'(ted_valid[3]));
+  assign ted_acc_next   = ted_acc - ted_total;
+  assign ted_count_next = ted_count + ted_arrivals;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

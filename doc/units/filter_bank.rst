@@ -119,7 +119,7 @@ Timing
 
 The outputs of frame ``m`` come every second cycle in the order
 ``s = 0..15``, so frames stream without a gap when samples arrive every
-second cycle. ``out_valid`` for subchannel ``s`` is high ``68 + 2s`` cycles
+second cycle. ``out_valid`` for subchannel ``s`` is high ``69 + 2s`` cycles
 after the cycle in which ``sample_valid`` carries sample ``16m + 15``. The
 latency does not depend on the spacing of the samples. Frames follow the
 samples, so the last frame of a burst still comes out after ``sample_valid``
@@ -217,13 +217,17 @@ pre-rotations from the arrival of group 2, then the 16 twiddles of the
 second stage. Its pipeline has three registers:
 
 - the data and the weights ``c``, ``d - c`` and ``c + d``;
-- the three real products ``c(a+b)``, ``b(c+d)`` and ``a(d-c)``, at most
-  21 x 16 bits;
-- the two rounded components of the result.
+- the three real products ``c(a+b)``, ``b(c+d)`` and ``a(d-c)``, each as
+  two byte partial products (the weight split into a signed upper and an
+  unsigned lower byte), at most 21 x 9 bits;
+- the two rounded components of the result, where the partial products are
+  summed.
 
 The products and the two sums are kept modulo :math:`2^{34}`. This is exact,
 because every rounded component fits in 20 bits, and the result equals that
-of four products.
+of four products. The multiplier's latency of three cycles is fixed by the
+schedule below, which is why a product is split across two stages rather
+than given a fourth register.
 
 The pre-rotation results ``g_q`` are stored in 16 entries of 18 bits, each
 behind its own clock gate. The first radix-4 stage is not stored. The second
@@ -234,7 +238,10 @@ each component. The pre-rotation takes ``q = 0..7`` and then
 ``13 + 2b`` of the frame's sequence, before the second stage reads row ``b``
 in cycle ``16 + b``. The second stage takes the columns in the order
 ``c = 0, 3, 2, 1``, four cycles each, and sums ``G`` for the four ``d`` of a
-column in four accumulators.
+column in four accumulators. Each accumulator has its own registers for the
+exchange of real and imaginary parts, the two signs and the clear at
+``b = 0``. They are decoded from the tag one cycle before the product
+arrives, so the accumulator adders start from registers.
 
 Output stage
 ^^^^^^^^^^^^
@@ -244,6 +251,17 @@ reads start 10 cycles after column 0 is written. Columns 0 and 3 are still
 being read when the next frame writes them, so they have one bank for each
 frame parity. Columns 1 and 2 are read within 32 cycles of their write and
 have one bank.
+
+The read takes two register stages:
+
+- the entry is chosen by a one-hot select, decoded from the next read count,
+  and registered together with a one-hot choice for each output among
+  ``re``, ``-re``, ``im``, ``-im`` and ``-(-im)``;
+- the chosen candidates are registered as ``out_i`` and ``out_q``.
+
+The candidate ``-(-im)`` is needed because negation saturates. It equals
+``im`` except at -32768, where it gives -32767, as the conjugate followed
+by a turn does in the model.
 
 The register banks of the DFT and the output stage load through clock gates
 (``clock_gate``) with ``test_enable`` on their test input.

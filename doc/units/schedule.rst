@@ -29,7 +29,7 @@ the timing error columns that of partition ``j``.
    * - event
      - cycle
    * - last sample of the delivery at the ``adc_sample`` pins
-     - -99
+     - -100
    * - last subchannel sample at the partitions' pins
      - 2
    * - ``round_start`` leaves the timing loop
@@ -52,7 +52,7 @@ the timing error columns that of partition ``j``.
      - 128
 
 From the last sample at the pins to the first symbol of its round there are
-167 cycles, and 227 to the last. The margin between the error terms and the
+168 cycles, and 228 to the last. The margin between the error terms and the
 decision that uses them is 26 cycles at the densest schedule. It shrinks by
 one cycle for every cycle that the partition's ``ted_valid`` latency grows,
 and the loop must be retimed if that latency passes 103 cycles.
@@ -83,10 +83,62 @@ depths are equal for all four partitions.
      - ``u_ret_eq0`` to ``u_ret_eq3`` beside the partition, ``u_sym_land`` in
        the east strip
 
-The partition's own input and output registers come on top of these. The
-synchronous partition reset ``rst_n`` is a constant 1 launched through the
-forward registers, which ``core_rst_n`` resets asynchronously. ``rst_n``
-therefore falls with ``core_rst_n`` and rises two cycles after it.
+The partition's own input and output registers come on top of these. Only
+the valid, strobe, configuration and reset bits of these stages are reset
+(``u_fwd_launch``, ``u_fwd_eqj``, ``u_ret_eqj``, ``u_ted_land``,
+``u_sym_land``). Samples, indices, ``tl_step``, ``tl_mu``, ``ted_sum`` and
+the symbols travel in stages of their own without a reset (the ``_data``
+instances), because every reader takes them only with their valid bit or
+``round_start``. The clock runs during reset, so they hold defined values
+before any valid bit rises.
+
+Resets
+~~~~~~
+
+``core_rst_n`` leaves the reset synchronizer and drives only registered
+copies (``reset_pipe``, instances ``g_region_reset[k].u_reset``), one for
+each unit and each strip stage. Every copy asserts with ``core_rst_n`` and
+releases one cycle after it, so all regions leave reset in the same cycle.
+A copy drives at most a few hundred reset pins of one region, and the net
+from the synchronizer to the copies has about 30 pins, so no reset net
+crosses the die within one cycle with thousands of loads behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - resets
+   * - 0
+     - ``u_filter_bank``, ``u_adc_port``
+   * - 1
+     - ``u_core_ctrl``
+   * - 2
+     - ``u_timing_loop``
+   * - 3
+     - ``u_fwd_launch``
+   * - 4
+     - ``u_ted_land``
+   * - 5
+     - ``u_sym_land``
+   * - 6
+     - ``u_symbol_merge``
+   * - 7 to 10
+     - ``u_fwd_eqj`` of partition ``j = k - 7``
+   * - 11 to 14
+     - ``u_ret_eqj`` of partition ``j = k - 11``
+
+In scan mode each copy passes ``core_rst_n``, which is then the
+``rst_core_n`` pin, so the tester controls every reset pin.
+
+Note that a copy shortens its reset net only if it is placed with its
+region. Placement has no region for the copies, and the global placer can
+leave one beside the synchronizer, far from its loads, so their recovery
+paths still depend on where they land.
+
+The synchronous partition reset ``rst_n`` is a constant 1 launched through
+the forward registers, which the copies reset asynchronously. ``rst_n``
+therefore falls with ``core_rst_n`` and rises three cycles after it, in the
+same cycle for all four partitions.
 
 Ports
 ~~~~~
