@@ -1,0 +1,437 @@
+The layout is built bottom up. ``fmtrx_eq`` is hardened once and placed four
+times in the top as a block with its own LEF and timing views. Each stage is
+a script that saves its database and a DEF: synthesis, floorplan, power
+grid, scan swap, placement with scan stitching, clock tree and routing. The
+partition runs all of them and the top, so far, runs up to placement. The
+scripts use OpenROAD commands only, so the router that runs them can be
+exchanged. The README in ``tools/`` lists the tools, their versions and
+the step that each runs.
+
+All figures below come from one build of the RTL at ``EQ_TAPS`` = 12, and
+the scripts recompute every size from the netlist in hand. The run records
+in ``runs/`` keep the figures of each run.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - registers
+     - cell area (um2)
+     - macros
+   * - ``fmtrx_eq``
+     - 23,073
+     - 3,965
+     - 379,799
+     - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - ``fmtrx`` (own logic)
+     - 33,531
+     - 6,004
+     - 712,923 (placed)
+     - 5 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``, 4 x ``fmtrx_eq``
+   * - whole design
+     - about 125,800
+     - 21,864
+     -
+     - 13 memories
+
+The plan counted on 17,000 cells for each level, about 85,000 in all. The
+partition came out at 1.36 times and the top at 2 times that, so the die
+is larger than the first cut (see the top floorplan).
+
+Partition floorplan
+-------------------
+
+The core is sized from the synthesized netlist. Each flop is counted at the
+area of the scan flop that replaces it, the cells get 12% for repair, the
+tree and hold buffers, and the two memories are added:
+
+.. math::
+
+   A_{core} = \frac{1.12\,A_{cells,scan} + A_{macros}}{0.52}
+            = \frac{1.12 \times 437{,}459 + 192{,}533}{0.52}
+            = 1.312\ \mathrm{mm^2}
+
+The 12% is what the first clock tree stage measured: placement added 5.7%
+to the cell area and the tree with its hold buffers another 4.5%, and the
+rest is left for routing repair.
+
+The core keeps the aspect of the first cut (1,270 by 935 um, 1.36:1),
+because the top's 2 x 2 arrangement and its 1.6:1 die are built around it.
+Rows are 3.78 um, so the core is 1,335.84 x 982.80 um. A margin of 10.08 um
+(a multiple of both track pitches, 0.48 and 0.42 um) gives a die of
+1,356.00 x 1,002.96 um. The placed design fills 50.1% of the core and the
+design with its tree 51.7%.
+
+The two tap memories (702.83 x 136.97 um, all pins on one long edge) are
+stacked in the middle of the core with 150 um between them. The lower one is
+mirrored (MX) so that its pin edge faces up, the upper one is upright (R0)
+so that its pin edge faces down, and the tap datapath and the read
+registers sit in the band between the two pin edges. Both stay about 290 um
+clear of the south and north edges, which carry the pins. Each memory has a
+placement halo of 8 um.
+
+Pins are on Metal4, eight tracks (3.36 um) apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - place
+     - ports
+   * - south
+     - west end
+     - ``ted_valid``, ``ted_sum``, ``clear_busy`` (back to the loop and
+       control in the west column)
+   * - south
+     - middle
+     - ``rst_n``, ``eq_index``, ``round_start``, ``tl_*``, ``cfg_*``,
+       ``sub_*``, then the scan ports
+   * - south
+     - east end
+     - ``eq_sym_*`` (on to the merge in the east strip)
+   * - north
+     - middle
+     - ``clk_core``
+
+In the top the north row is mirrored, so the south edge of every partition
+faces its strip and the north edge faces the central channel.
+
+Top floorplan
+-------------
+
+The die height is set by the partition rows and the die width by the aspect
+ratio. The west column gets what the partitions, the vertical channel and
+the east strip leave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value
+   * - height
+     - 2 x 1,002.96 (rows) + 2 x 80 (strips) + 40 (channel) + 2 x 10.08
+     - 2,226.42 um
+   * - width
+     - 1.6 x height
+     - 3,562.56 um
+   * - east strip
+     - symbol merge, FIFO and ``sym_*`` pins
+     - 60 um
+   * - west column
+     - width - 2 x 1,356.00 - 40 - 60 - 10.08
+     - 740.48 um
+   * - PLL keep-out
+     - a fifth of the height, square, south-west corner
+     - 445.44 um
+
+The keep-out is a placement blockage and a routing obstruction on every
+routing layer, so neither cells nor any wire of this block, supply
+included, enter it. The partitions are placed as blocks: ``u_eq0`` and
+``u_eq1`` upright (R0) in the south row, ``u_eq2`` and ``u_eq3`` mirrored
+(MX) in the north row, with 40 um channels between them in both
+directions. The five top memories stand upright (R90) in a row across the
+west column, just north of the keep-out with 60 um for the clock mux
+between. R90 turns each pin edge to the east, and the gap before the next
+memory is the capture band for its read registers.
+
+The PLL clocks enter on the west edge 10 um north of the keep-out, followed
+by ``rst_core_n`` and ``adc_*``. ``sym_*`` sit in the middle of the east
+edge. The ring, ``clk_ring`` and ``rst_ring_n`` are on the north edge over
+the west column, and the scan ports on the north edge over the north strip.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width / pitch (um)
+   * - partition
+     - Metal1
+     - rails
+     - 0.44
+   * - partition
+     - TopMetal1
+     - straps, the partition's supply pins
+     - 4.0 / 75.6
+   * - partition
+     - Metal5
+     - straps across the memories' Metal4 supply stripes
+     - 2.0 / 12.0
+   * - top
+     - Metal1
+     - rails
+     - 0.44
+   * - top
+     - TopMetal1
+     - straps in the top's own regions
+     - 4.0 / 75.6
+   * - top
+     - TopMetal2
+     - straps over the die but the keep-out, the block's supply pins,
+       joined to each partition's TopMetal1
+     - 10.0 / 100
+   * - top
+     - TopMetal1
+     - per upright memory: VDD and VSS inside the VDD window, one VDD strap
+       inside the VDDARRAY window
+     - 4.0
+
+The memory grid of the partition puts Metal5 straps 12 um apart, so that
+each VDD stripe (47 um long) and each VDDARRAY stripe (84 um long) of a
+memory is crossed several times. In the partition the rails rise straight
+to TopMetal1: Metal5 straps over the cells, which run parallel to the rails
+in this kit, left the rails between them without vias and the grid could
+not be built. The top's own regions follow the same scheme, with TopMetal1
+straps over the rails and no Metal5 straps.
+
+The upright top memories have their Metal4 supply stripes running east to
+west, so they get TopMetal1 straps of their own. The script reads the
+windows from the memory's pins: VDD lies within 0 to 38.8 um of the pin
+edge and VDDARRAY within 45.5 to 64.4 um. The VDD strap is placed a quarter
+into the VDD window, the VSS strap three quarters into it, and a second VDD
+strap in the middle of the VDDARRAY window.
+
+The drop limit of 3% per rail is shared as 1.5% per level. Drop has not
+been analysed yet.
+
+Scan
+----
+
+Synthesis maps to plain flops only. After the floorplan each flop is
+replaced by its scan partner of the same drive, and its scan enable joins
+``scan_en``. Chains are stitched in the placement stage, once global
+placement has given the flops a place: the flops are taken along a
+serpentine of 16 upright bands and cut into chains of equal length. The
+floorplan check traces every chain from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops
+     - chain
+   * - ``fmtrx_eq``
+     - 4
+     - 3,965
+     - 989 to 992 flops
+   * - ``fmtrx``
+     - 16
+     - 6,004
+     - 182 to 188 top flops, the partition's chain of about 990, and 182
+       to 188 top flops again, some 1,365 flops a chain
+
+A top chain runs from ``scan_in[k]`` through half of its top flops into
+``u_eq(k/4)``, and from the partition's ``scan_out`` through the other half
+to ``scan_out[k]``. No scan port is then wired straight across the die to a
+partition in the far row.
+
+In shift every register runs on ``clk_scan``, but the mux's own
+synchronizers and the ring domain are clocked from the test muxes, not
+through the ``clk_core`` tree. The stitching finds each flop's domain from
+the root of its clock and puts these flops at the head of a chain, with a
+lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at
+each change of domain. The ``clk_plc`` and ``clk_tp`` synchronizers (3 and
+3 flops) lead chain 0 and the ring domain (145 flops) leads chain 1. That
+order keeps every crossing that a chain makes in functional mode, through a
+scan input, on a clock pair whose crossing the constraints already bound.
+The top has three lockup latches. A synchronizer's first stage (any
+``*.meta`` register) never ends a chain or the part of it ahead of a
+partition, since a tester would read a value that may be metastable. The
+stitching swaps it with its neighbour.
+
+Timing budgets
+--------------
+
+Both levels are timed at the slow corner with 5% derates early and late on
+cells and nets. Setup uncertainty is 250 ps for ``clk_plc``, ``clk_core``
+in ``func_plc``, ``clk_ring`` and ``clk_scan``, and 450 ps for ``clk_tp``
+and ``clk_core`` in ``func_tp``. Hold uncertainty is 50 ps.
+
+Every partition port is a register at both ends: one at the pin inside the
+partition and one in the top's strip. We therefore give each side half the
+period, in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - input and output budget (max / min)
+   * - ``func_plc``
+     - 7.5 ns
+     - 3.75 / 0 ns
+   * - ``func_tp``
+     - 14.153 ns
+     - 7.0765 / 0 ns
+   * - ``scan_shift``
+     - 40 ns
+     - 20 / 0 ns
+
+A strip register reaches the partition pin through at most 80 um of strip
+and 40 um of channel, well under a nanosecond at the slow corner, so the top
+side keeps most of its half.
+
+The top's port budgets follow the specification and count from the mean
+clock arrival of the registers (sign-off's ``at_mean_arrival``). In
+``func_plc`` and ``func_tp`` no tester drives or samples the scan ports, so
+the outside keeps a nominal 1 ns and the rest of the period is left for the
+wire from the pin to the first or last flop of a chain. In ``scan_shift``
+every data port gets the scan budget of 16 ns, as the tester drives and
+strobes all pins on the shift clock.
+
+Sign-off's early run in CI holds every SDC to the specification's limits
+for its level: periods, uncertainty, derates, the top's port budgets and
+the longest bound on a crossing.
+
+Exceptions are limited to the crossings. Each is a ``set_max_delay
+-ignore_clock_latency`` of 7.5 ns with a ``set_false_path -hold`` in the
+same direction:
+
+- ``rst_core_n`` and ``rst_ring_n`` into the reset synchronizers and the
+  ring's core-in-reset flag;
+- the ring bridge between ``clk_ring`` and ``clk_core``, both ways;
+- the mux enables between ``clk_plc`` and ``clk_tp``, both ways;
+- the band select from ``clk_core`` into the other source's synchronizer,
+  and in ``func_plc`` the ``clk_tp`` enable into ``clk_core``.
+
+Case analysis holds ``scan_mode`` and ``scan_en`` in every mode, stops the
+other source's enable at the mux output stage in each functional mode, and
+holds the clocks that do not run in a mode (``clk_scan`` in the functional
+modes, the PLL clocks and ``clk_ring`` in ``scan_shift``).
+
+Clock tree targets
+------------------
+
+The ``clk_core`` tree is built from the mux output in the top, not by the
+stock builder: a spine of placed buffers on Metal5 and TopMetal1 to a tap
+at each partition's clock pin and at the top's register groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - insertion delay, every sink, slow corner with OCV
+     - 4.3 to 5.0 ns
+   * - insertion delay, ``adc_`` and ``sym_`` port registers
+     - 4.6 to 4.9 ns
+   * - skew, nominal
+     - at most 0.45 ns (0.7 ns with derates on the unshared branches)
+   * - branches below the spine
+     - at most 2.2 ns
+   * - partition internal tree, pin to sink
+     - at most 1.5 ns
+   * - leaf clusters
+     - at most 8 sinks (the kit's fanout limit)
+
+The top balances its own sinks to the latency in the partition's timing
+view.
+
+Placed timing
+-------------
+
+Slow corner, ``func_plc``, ideal clocks, with scan flops, clock gates, OCV
+and uncertainty. The target at placement is a WNS of -0.375 ns (5% of the
+period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - utilization
+   * - ``fmtrx_eq``
+     - +0.290 ns
+     - 0
+     - -0.688 ns
+     - 50.1%
+   * - ``fmtrx``
+     - -3.383 ns
+     - -338.3 ns
+     - -0.543 ns
+     - (no target)
+
+The partition meets the target. Its hold misses are at the tap memories'
+write port, whose library hold time is 0.915 ns at the slow corner, and
+are repaired after the tree.
+
+The top misses the target. Its worst paths, in this build:
+
+- ``u_sym_land_data.stage`` to ``u_symbol_merge.fifo_word``, -3.4 ns: 20
+  gates and 16 buffers, seven of them on loads over 80 fF. The 448 FIFO
+  flops of the symbol merge spread 1.5 mm along the 60 um east strip, so
+  the write data and its select fan out over that length;
+- ``u_filter_bank.u_output_stage.held_entry`` to ``out_i``, -1.5 ns, and
+  ``u_filter_bank.u_dft.sequence_count`` to
+  ``u_dft.u_multiplier.held_im``, -1.3 ns;
+- recovery of the regional reset copies
+  (``g_region_reset[0].u_reset.held`` to ``u_adc_port.sample``), -0.2 ns.
+
+Between builds of a few RTL changes the top's figures have moved by more
+than a nanosecond (see the run records).
+
+The routed partition (Metal2 to Metal5, no router violation) is at 51.9%
+utilization before fill. The tree and route stages repair hold at the slow
+and the fast corner, and loads with a 10% margin. Sign-off's timing on it,
+with extracted parasitics in all three modes at all three corners, passes
+every item:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, slow corner, ``func_plc`` / ``func_tp`` / ``scan_shift``
+     - +0.430 / +4.195 / +17.319 ns
+   * - hold slack, fast / slow corner
+     - +0.077 / +0.200 ns
+   * - clock latency, slow corner
+     - 1.546 ns
+   * - clock skew
+     - 0.154 ns
+
+The tree's latency is over the 1.5 ns that the partition may take.
+
+Flow and checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make fmtrx_eq.synth`` ... ``fmtrx_eq.route``, ``fmtrx_eq.views``
+     - the partition stage by stage, and its LEF and timing views at the
+       slow, typical and fast corners from the database with its tree
+   * - ``make fmtrx.synth`` ... ``fmtrx.place``
+     - the top, with the partition as a block
+   * - ``make ci-flow``
+     - the partition through placement with its checks, and the floorplan
+       check on the placed design and on a bad input
+   * - ``make equivalence``
+     - the partition's placed netlist against its RTL
+   * - ``make early-inputs``, ``make early``
+     - the placed partition DEF and the top netlist, and sign-off's early
+       run on both
+   * - ``make check-floorplan``, ``make check-floorplan-bad``
+     - the floorplan check, and the same check on a copy with one memory
+       turned and one pin moved, which must fail
+
+A stage reruns when the content of its inputs, scripts, settings or tool
+versions changes, and never for a new date alone. The placement stage fails
+on an unconstrained endpoint or unclocked register (``check_setup``), on an
+illegal placement, on a macro that leaves the die, overlaps another or is
+off the 5 nm grid, and on any supply pin without a net. Every stage fails on
+a constraint that matches nothing.

@@ -1,0 +1,194 @@
+# SETTINGS
+BUILD ?= build
+THREADS ?= 4
+CPUS ?= 0-3
+PIN = taskset -c $(CPUS)
+EQ_TAPS ?= 12
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+# LIBRARIES
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STD_LIB = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+STD_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+EQ_MEMORY = RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MEMORY = RM_IHPSG13_1P_64x64_c2_bm_bist
+EQ_MEMORY_LIB = $(KIT)/sg13g2_sram/lib/$(EQ_MEMORY)_slow_1p08V_125C.lib
+EQ_MEMORY_LIB_slow = $(EQ_MEMORY_LIB)
+EQ_MEMORY_LIB_typ = $(KIT)/sg13g2_sram/lib/$(EQ_MEMORY)_typ_1p20V_25C.lib
+EQ_MEMORY_LIB_fast = $(KIT)/sg13g2_sram/lib/$(EQ_MEMORY)_fast_1p32V_m55C.lib
+EQ_MEMORY_LEF = $(KIT)/sg13g2_sram/lef/$(EQ_MEMORY).lef
+TOP_MEMORY_LIB = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib
+TOP_MEMORY_LEF = $(KIT)/sg13g2_sram/lef/$(TOP_MEMORY).lef
+export STD_LIB EQ_MEMORY_LIB EQ_MEMORY_LEF EQ_TAPS THREADS
+
+# SOURCES
+EQ_RTL = rtl/fmtrx_eq.sv $(sort $(wildcard rtl/eq_*.sv)) rtl/sram_tp_256x32.sv rtl/clock_gate.sv
+TOP_RTL = $(filter-out $(EQ_RTL),$(sort $(wildcard rtl/*.sv))) rtl/fmtrx_eq.sv rtl/clock_gate.sv
+FLOW_COMMON = flow/read_design.tcl flow/settings/common.tcl
+
+EQ = $(BUILD)/fmtrx_eq
+TOP = $(BUILD)/fmtrx
+
+.PHONY: all fmtrx_eq fmtrx ci ci-flow equivalence early-inputs early check-floorplan check-floorplan-bad check-floorplan-top \
+        images clean FORCE
+all: fmtrx_eq fmtrx check-floorplan check-floorplan-bad equivalence images
+fmtrx_eq: $(EQ)/tree.odb $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
+fmtrx: $(TOP)/place.odb
+
+# CONTENT HASHES
+# A stage's hash file changes its date only when the content of its inputs, settings or tools changes,
+# so a stage is redone for a new input and never for a new date alone.
+%.hash: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(HASH_TEXT)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUT,SDC,MACRO_LEFS,MACRO_LIBS[,CORNER])
+define pnr_stage
+$(BUILD)/$(1)/$(2).hash: $(3) $(4) $(5) $(FLOW_COMMON) flow/settings/$(1).tcl $(6) $(7)
+$(BUILD)/$(1)/$(2).hash: HASH_TEXT = $(TOOL_VERSIONS) THREADS=$(THREADS) CORNER=$(8)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	@echo "== $(1) $(2)"
+	FLOW_TOP=$(1) FLOW_INPUT=$(4) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) FLOW_SDC=$(5) FLOW_THREADS=$(THREADS) \
+	  FLOW_MACRO_LEFS="$(6)" FLOW_MACRO_LIBS="$(7)" FLOW_CORNER=$(or $(8),slow) $$(STAGE_ENV_$(1)_$(2)) \
+	  $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -h "^$(2):" $(BUILD)/$(1)/$(2).log || true
+endef
+
+# PARTITION SYNTHESIS
+$(EQ)/synth.hash: $(EQ_RTL) tools/synth.tcl constraints/fmtrx_eq.func_plc.sdc
+$(EQ)/synth.hash: HASH_TEXT = $(TOOL_VERSIONS) EQ_TAPS=$(EQ_TAPS) $(STD_LIB) $(EQ_MEMORY_LIB) $(TECH_LEF) $(STD_LEF)
+$(EQ)/synth/netlist.v: $(EQ)/synth.hash
+	@echo "== fmtrx_eq synth"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_TOP=fmtrx_eq SYNTH_RTL="$(EQ_RTL)" SYNTH_PARAMETERS="EQ_TAPS=$(EQ_TAPS)" SYNTH_BLACKBOXES="" \
+	  SYNTH_LIBS="$(STD_LIB) $(EQ_MEMORY_LIB)" SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(EQ_MEMORY_LEF)" \
+	  SYNTH_SDC=constraints/fmtrx_eq.func_plc.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/results.txt
+
+# PARTITION LAYOUT
+EQ_MACROS = $(EQ_MEMORY_LEF)
+EQ_VIEWS = $(EQ_MEMORY_LIB)
+$(eval $(call pnr_stage,fmtrx_eq,floorplan,flow/fmtrx_eq/floorplan.tcl,$(EQ)/synth/netlist.v,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(eval $(call pnr_stage,fmtrx_eq,pdn,flow/fmtrx_eq/pdn.tcl,$(EQ)/floorplan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(eval $(call pnr_stage,fmtrx_eq,scan,flow/scan_swap.tcl,$(EQ)/pdn.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(eval $(call pnr_stage,fmtrx_eq,place,flow/place.tcl,$(EQ)/scan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(EQ)/place.hash: flow/scan_stitch.tcl
+$(EQ)/place.def $(EQ)/place.v: $(EQ)/place.odb
+$(eval $(call pnr_stage,fmtrx_eq,tree,flow/cts.tcl,$(EQ)/place.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(eval $(call pnr_stage,fmtrx_eq,route,flow/route.tcl,$(EQ)/tree.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+# Hold is repaired at the fast corner too once the tree stands.
+$(EQ)/tree.hash $(EQ)/route.hash: $(EQ_MEMORY_LIB_fast)
+STAGE_ENV_fmtrx_eq_tree = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
+STAGE_ENV_fmtrx_eq_route = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
+
+# PARTITION VIEWS
+# One session a corner. The views are written without the ports' driving cell, which would otherwise be
+# counted into every arc.
+$(EQ)/view.sdc: constraints/fmtrx_eq.func_plc.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx_eq,views_$(corner),flow/views.tcl,$(EQ)/tree.odb,$(EQ)/view.sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner))))
+$(EQ)/views/fmtrx_eq.lef: $(EQ)/views_slow.odb
+$(foreach corner,slow typ fast,$(eval $(EQ)/views/fmtrx_eq_$(corner).lib: $(EQ)/views_$(corner).odb))
+
+# TOP SYNTHESIS
+# The partitions are black boxes, timed by the partition's own view.
+TOP_LIBS = $(STD_LIB) $(TOP_MEMORY_LIB) $(EQ)/views/fmtrx_eq_slow.lib
+$(TOP)/synth.hash: $(TOP_RTL) tools/synth.tcl constraints/fmtrx.func_plc.sdc $(EQ)/views/fmtrx_eq_slow.lib
+$(TOP)/synth.hash: HASH_TEXT = $(TOOL_VERSIONS) $(STD_LIB) $(TOP_MEMORY_LIB) $(TECH_LEF) $(STD_LEF)
+$(TOP)/synth/netlist.v: $(TOP)/synth.hash
+	@echo "== fmtrx synth"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_TOP=fmtrx SYNTH_RTL="$(TOP_RTL)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="fmtrx_eq" \
+	  SYNTH_LIBS="$(TOP_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(STD_LEF) $(TOP_MEMORY_LEF) $(EQ)/views/fmtrx_eq.lef" \
+	  SYNTH_SDC=constraints/fmtrx.func_plc.sdc SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) \
+	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/results.txt
+
+# TOP LAYOUT
+TOP_MACROS = $(TOP_MEMORY_LEF) $(EQ)/views/fmtrx_eq.lef
+TOP_VIEWS = $(TOP_MEMORY_LIB) $(EQ)/views/fmtrx_eq_slow.lib
+$(eval $(call pnr_stage,fmtrx,floorplan,flow/fmtrx/floorplan.tcl,$(TOP)/synth/netlist.v,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(eval $(call pnr_stage,fmtrx,pdn,flow/fmtrx/pdn.tcl,$(TOP)/floorplan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(eval $(call pnr_stage,fmtrx,scan,flow/scan_swap.tcl,$(TOP)/pdn.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(eval $(call pnr_stage,fmtrx,place,flow/place.tcl,$(TOP)/scan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/place.hash: flow/scan_stitch.tcl
+$(TOP)/place.def: $(TOP)/place.odb
+
+# LEVEL AND STAGE TARGETS
+fmtrx_eq.synth: $(EQ)/synth/netlist.v
+fmtrx_eq.floorplan: $(EQ)/floorplan.odb
+fmtrx_eq.pdn: $(EQ)/pdn.odb
+fmtrx_eq.scan: $(EQ)/scan.odb
+fmtrx_eq.place: $(EQ)/place.odb
+fmtrx_eq.tree: $(EQ)/tree.odb
+fmtrx_eq.route: $(EQ)/route.odb
+fmtrx_eq.views: $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
+fmtrx.synth: $(TOP)/synth/netlist.v
+fmtrx.floorplan: $(TOP)/floorplan.odb
+fmtrx.pdn: $(TOP)/pdn.odb
+fmtrx.scan: $(TOP)/scan.odb
+fmtrx.place: $(TOP)/place.odb
+.PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.views \
+        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place
+
+# EQUIVALENCE
+$(EQ)/equivalence.hash: $(EQ)/place.odb $(EQ)/synth/netlist.v $(EQ_RTL) tools/equivalence.sh flow/netlist_without_scan.tcl
+$(EQ)/equivalence.hash: HASH_TEXT = $(TOOL_VERSIONS) EQ_TAPS=$(EQ_TAPS)
+$(EQ)/equivalence/passed: $(EQ)/equivalence.hash
+	@echo "== fmtrx_eq equivalence"
+	$(PIN) tools/equivalence.sh $(EQ)/equivalence $(EQ)/place.odb $(EQ)/synth/stages $(EQ_RTL) \
+	  > $(EQ)/equivalence.log 2>&1 || { tail -30 $(EQ)/equivalence.log; exit 1; }
+	@grep -h "Verdict" $(EQ)/equivalence.log
+	@touch $@
+equivalence: $(EQ)/equivalence/passed
+
+# FLOORPLAN CHECK
+# The bad input is the placed partition with one memory turned and one data pin moved to the clock edge,
+# and the check must reject it.
+CHECK_FLOORPLAN = $(PNR_RUN)
+$(EQ)/check_floorplan.ok: $(EQ)/place.def scripts/check_floorplan.tcl flow/settings/fmtrx_eq.tcl
+	LEVEL=fmtrx_eq DEF=$(EQ)/place.def MACRO_LEFS="$(EQ_MACROS)" $(CHECK_FLOORPLAN) scripts/check_floorplan.tcl
+	@touch $@
+$(EQ)/bad/place.def: $(EQ)/place.def scripts/make_bad_floorplan.tcl
+	@mkdir -p $(@D)
+	DEF=$(EQ)/place.def BAD_DEF=$@ MACRO_LEFS="$(EQ_MACROS)" $(CHECK_FLOORPLAN) scripts/make_bad_floorplan.tcl \
+	  > $(@D)/make.log 2>&1 || { tail -20 $(@D)/make.log; exit 1; }
+check-floorplan: $(EQ)/check_floorplan.ok
+check-floorplan-top: $(TOP)/place.def scripts/check_floorplan.tcl flow/settings/fmtrx.tcl
+	LEVEL=fmtrx DEF=$(TOP)/place.def MACRO_LEFS="$(TOP_MACROS)" $(CHECK_FLOORPLAN) scripts/check_floorplan.tcl
+check-floorplan-bad: $(EQ)/bad/place.def
+	@if LEVEL=fmtrx_eq DEF=$< MACRO_LEFS="$(EQ_MACROS)" $(CHECK_FLOORPLAN) scripts/check_floorplan.tcl \
+	  > $(EQ)/bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	else grep "^FAIL" $(EQ)/bad/check.log; echo "check-floorplan-bad: rejected as it must be"; fi
+
+# EARLY SIGN-OFF INPUTS
+early-inputs: $(EQ)/place.def $(TOP)/synth/netlist.v
+early: early-inputs
+	signoff run signoff/fmtrx_eq.toml --early $(EQ)/place.def
+	signoff run signoff/fmtrx.toml --early $(TOP)/synth/netlist.v
+
+# IMAGES
+$(EQ)/place.png: $(EQ)/place.def flow/image.tcl
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(EQ_MACROS)" QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash flow/image.tcl \
+	  > $(EQ)/image.log 2>&1 || { tail -20 $(EQ)/image.log; exit 1; }
+$(TOP)/place.png: $(TOP)/place.def flow/image.tcl
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(TOP_MACROS)" QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash flow/image.tcl \
+	  > $(TOP)/image.log 2>&1 || { tail -20 $(TOP)/image.log; exit 1; }
+images: $(EQ)/place.png $(TOP)/place.png
+
+# CI
+# The partition through placement with its checks, and the floorplan check on it and on a bad copy.
+ci-flow: $(EQ)/place.odb check-floorplan check-floorplan-bad
+ci: ci-flow equivalence early-inputs
+
+clean:
+	rm -rf $(EQ) $(TOP)

@@ -1,0 +1,83 @@
+source flow/read_design.tcl
+set reports [file dirname $stage_output]
+
+# CELLS
+# Scan flops are already in, and delay cells wait for hold repair after the tree.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
+
+# GLOBAL PLACEMENT
+set_placement_padding -global -left $place_padding -right $place_padding
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+# Chains are stitched by location once the flops have a place.
+if {$stitch_chains} { source flow/scan_stitch.tcl }
+
+# PORT BUFFERS
+# Each buffer is put at its port. A further global placement would spread the cells again without the
+# timing weights of the first one.
+buffer_ports -inputs -outputs
+
+# REPAIR
+estimate_parasitics -placement
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+global_connect
+
+# PLACED TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+stage_figures place
+
+# The database is saved ahead of the checks, so that a failing one leaves it to be read.
+save_stage
+write_verilog $stage_output.v
+
+# CHECKS
+# Each of these stops the flow, so that CI fails on it.
+with_output_to_variable setup_messages { check_setup -verbose }
+if {[string length [string trim $setup_messages]]} {
+  puts $setup_messages
+  error "check_setup: unconstrained or unclocked objects"
+}
+
+check_placement -verbose
+
+set overlaps {}
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set die [$block getDieArea]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend overlaps "[$macro getName] leaves the die"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} { lappend overlaps "[$macro getName] is off the 5 nm grid" }
+  foreach other $macros {
+    if {$other eq $macro || [$other getName] < [$macro getName]} continue
+    set near [$other getBBox]
+    if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      lappend overlaps "[$macro getName] overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $overlaps]} { error "macros: [join $overlaps {; }]" }
+
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend floating "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+if {[llength $floating]} { error "supply: [llength $floating] supply pins on no net, such as [lrange $floating 0 4]" }
+check_power_grid -net VDD
+check_power_grid -net VSS
+

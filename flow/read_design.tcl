@@ -1,0 +1,81 @@
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The flow platform's views, which sign-off reads too.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef $::env(FLOW_MACRO_LEFS) { read_lef $lef }
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+if {[info exists ::env(FLOW_MACRO_LIBS_FAST)]} {
+  # Stages that repair hold see the fast corner beside the slow one, where hold binds.
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  foreach lib $::env(FLOW_MACRO_LIBS) { read_liberty -corner slow $lib }
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach lib $::env(FLOW_MACRO_LIBS_FAST) { read_liberty -corner fast $lib }
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach lib $::env(FLOW_MACRO_LIBS) { read_liberty $lib }
+}
+
+# DESIGN
+if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
+  read_verilog $::env(FLOW_INPUT)
+  link_design $::env(FLOW_TOP)
+} else {
+  read_db $::env(FLOW_INPUT)
+}
+# A pattern that matches nothing is only a warning to the timer, so it stops the stage here.
+with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
+puts -nonewline $sdc_messages
+if {[regexp {not found} $sdc_messages]} { error "constraints: a pattern in $::env(FLOW_SDC) matches nothing" }
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_thread_count $::env(FLOW_THREADS)
+source flow/settings/common.tcl
+source flow/settings/$::env(FLOW_TOP).tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[llength [$block getTrackGrids]]} { set_routing_layers -signal $signal_layers }
+set stage_output $::env(FLOW_OUTPUT)
+
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}
+}
+
+proc snap {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+proc save_stage {} {
+  write_db $::stage_output.odb
+  write_def $::stage_output.def
+}
+
+proc stage_figures {stage} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set core [$::block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($::dbu * $::dbu)}]
+  set figures [dict create stage $stage instances [llength [$::block getInsts]] \
+    cell_area_um2 [format %.0f $cell_area] macro_area_um2 [format %.0f $macro_area] \
+    core_area_um2 [format %.0f $core_area] \
+    utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+    setup_wns_ns [format %.3f [sta::worst_slack -max]] setup_tns_ns [format %.3f [total_negative_slack -max]] \
+    hold_wns_ns [format %.3f [sta::worst_slack -min]]]
+  set file [open [file dirname $::stage_output]/${stage}_figures.txt w]
+  dict for {key value} $figures { puts $file "$key $value" }
+  close $file
+  puts [format "%s: setup WNS %s ns, TNS %s ns, hold WNS %s ns, utilization %s%%" $stage \
+    [dict get $figures setup_wns_ns] [dict get $figures setup_tns_ns] [dict get $figures hold_wns_ns] \
+    [dict get $figures utilization_pct]]
+}

@@ -1,0 +1,49 @@
+# FLOORPLAN
+set die_aspect 1.6                ;# width over height
+set pll_side_fraction 0.2         ;# keep-out side over die height
+set strip_width 80.0              ;# north and south strips along the partitions
+set channel_width 40.0            ;# between partitions, both ways
+set east_strip_width 60.0         ;# symbol merge and FIFO
+set core_margin 10.08
+set partition_master fmtrx_eq
+set top_memory_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set memory_band 60.0              ;# capture band east of each upright memory's pin edge
+set memory_row_lift 60.0          ;# room for the clock mux between the keep-out and the memory row
+set memory_halo 8.0
+set partition_halo 2.0
+set side_pin_layer Metal3
+set north_pin_layer Metal4
+set pin_pitch 3.36
+set pin_size_side {1.2 0.28}
+set pin_size_north {0.28 1.2}
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+
+# POWER GRID
+set rail_width 0.44
+set top1_strap_width 4.0
+set top1_strap_pitch 75.6
+set top2_strap_width 10.0
+set top2_strap_pitch 100.0
+set memory_top1_width 4.0
+
+# PLACEMENT
+set place_density 0.55
+set place_padding 1
+
+# SCAN CHAINS
+set stitch_chains 1
+set scan_chains 16
+set scan_bands 16                 ;# upright bands of the scan order
+set scan_not_last {*.meta$*}      ;# synchronizer first stages
+# Chains led by the flops of the other clock domains, by the cell at the root of their clock. The clk_plc
+# and clk_tp synchronizers share a chain, the ring domain has its own.
+set scan_chain_heads {
+  {u_clock_mux.u_plc_sync_clk.* u_clock_mux.u_tp_sync_clk.*}
+  {u_clock_mux.u_ring_clk.*}
+}
+
+# CHECKS
+set top_signal_layer TopMetal1    ;# specification
+set top_supply_layer TopMetal2    ;# specification

@@ -1,0 +1,50 @@
+# FLOORPLAN
+set utilization 0.52              ;# cells and macros over the core, routed
+set later_cell_growth 0.12        ;# repair, tree and hold buffers, measured after the tree
+set core_aspect 1.36              ;# width over height, from the top's 2 x 2 arrangement
+set core_margin 10.08             ;# die edge to core, a multiple of both track pitches
+set memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set memory_gap 150.0              ;# tap datapath between the two pin edges
+set memory_halo 8.0
+set pin_layer Metal4
+set pin_pitch 3.36                ;# eight Metal4 tracks
+set pin_size {0.28 1.2}
+
+# ROUTING
+set signal_layers Metal2-Metal5
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 75.6
+set memory_strap_width 2.0
+set memory_strap_pitch 12.0
+
+# PLACEMENT
+set place_density 0.60
+set place_padding 1
+
+# SCAN CHAINS
+set stitch_chains 1
+set scan_chains 4
+set scan_bands 16                 ;# upright bands of the scan order
+set scan_chain_heads {}           ;# one clock domain
+set scan_not_last {*.meta$*}      ;# synchronizer first stages
+
+# CHECKS
+set top_signal_layer Metal5       ;# specification
+set top_supply_layer TopMetal1    ;# specification
+set placed_utilization_margin 4.0 ;# room left for tree, hold and repair buffers
+set memory_edge_room 20.0
+
+# CLOCK TREE
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_diameter 60
+set tree_max_skew 0.15            ;# of the 0.45 ns nominal budget, the rest for the top's branches
+set hold_margin 0.1
+
+# ROUTE
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_cap_margin 10           ;# percent

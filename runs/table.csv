@@ -1,0 +1,17 @@
+run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count,cell area um2,core area um2,utilization %,record
+01,fmtrx_eq,place,28942,-0.161,-0.452,-0.678,not routed,not routed,540283,1436134,51.0,01_partition_first_placement.rst
+02,fmtrx_eq,pdn (failed),23031,,,,,,,1266796,,02_partition_grid_channels.rst
+03,fmtrx_eq,place,23031,-0.053,-0.089,-0.693,not routed,not routed,459461,1266796,51.5,03_partition_scan_stitch.rst
+04,fmtrx_eq,place,23031,-0.655,-18.969,-0.695,not routed,not routed,,1266796,,03_partition_scan_stitch.rst
+05,fmtrx_eq,place,23031,0.457,0.000,-0.674,not routed,not routed,,1266796,51.4,03_partition_scan_stitch.rst
+06,fmtrx,pdn,34445,,,,,,,,,06_top_memory_straps.rst
+07,fmtrx,place,32584,-6.136,-685.500,-0.536,not routed,not routed,695732,7594035,81.9,07_top_first_placement.rst
+08,fmtrx_eq,tree,23031,0.534,0.000,0.100,not routed,not routed,,1271784,53.5,08_partition_tree.rst
+09,fmtrx_eq,tree,23031,0.573,0.000,0.101,not routed,not routed,478087,1300295,51.6,08_partition_tree.rst
+10,fmtrx,place,32506,-5.010,-233.327,-0.552,not routed,not routed,692041,7806529,81.4,07_top_first_placement.rst
+11,fmtrx,place,32462,-3.281,-161.442,-0.544,not routed,not routed,692322,7806529,81.8,11_top_scan_chains.rst
+12,fmtrx_eq,tree,23073,0.494,0.000,0.102,not routed,not routed,484000,1307814,51.7,08_partition_tree.rst
+13,fmtrx_eq,route,23073,0.659,0.000,0.009,1 (2 gcells),0,484439,1307814,51.8,13_partition_route.rst
+14,fmtrx_eq,route,23073,0.349,0.000,0.079,1 (4 gcells),0,485610,1307814,51.9,13_partition_route.rst
+15,fmtrx_eq,route,23073,0.430,0.000,0.077,1 (2 gcells),0,485991,1307814,51.9,13_partition_route.rst
+16,fmtrx,place,33540,-3.383,-338.328,-0.543,not routed,not routed,712923,7806529,82.1,16_clean_build.rst
