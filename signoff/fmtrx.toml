@@ -29,3 +29,66 @@ sdc = ["constraints/fmtrx.func_tp.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/fmtrx.scan_shift.sdc"]
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_plc"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_plc"]
+output_ns = [0.0, 1.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func_tp"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func_tp"]
+output_ns = [0.0, 1.0]
+load_ff = 20
+
+[[timing.port]]
+name = "adc_*"
+modes = ["scan_shift"]
+input_ns = [0.5, 16.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "sym_*"
+modes = ["scan_shift"]
+input_ns = [0.5, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_*"
+modes = ["scan_shift"]
+input_ns = [0.5, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"

@@ -24,3 +24,30 @@ sdc = ["constraints/fmtrx_eq.scan_shift.sdc"]
 # the top's memory, which the bench's surrounding RTL instantiates
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# PORT BUDGETS
+# Every partition port is registered on both sides, so each side of the strip
+# takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func_plc"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func_tp"]
+input_ns = [0.0, 7.0765]
+output_ns = [0.0, 7.0765]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
