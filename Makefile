@@ -171,7 +171,7 @@ check-floorplan-bad: $(EQ)/bad/place.def
 	else grep "^FAIL" $(EQ)/bad/check.log; echo "check-floorplan-bad: rejected as it must be"; fi
 
 # EARLY SIGN-OFF INPUTS
-early-inputs: $(EQ)/place.def $(TOP)/synth/netlist.v
+early-inputs: $(EQ)/place.def $(TOP)/synth/netlist.v $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
 early: early-inputs
 	signoff run signoff/fmtrx_eq.toml --early $(EQ)/place.def
 	signoff run signoff/fmtrx.toml --early $(TOP)/synth/netlist.v
