@@ -284,8 +284,9 @@ back. It then runs these segments:
   the samples when the MAC array is idle, with the taps read back after the
   halt to show that they are unchanged;
 - drops of ``run`` for one cycle and for two cycles with frames in flight,
-  each followed by a stream that must match the model from frame 0. The testbench also checks the
-subchannel order, the two-cycle spacing, the frame parity, silence while
+  each followed by a stream that must match the model from frame 0.
+
+The testbench also checks the subchannel order, the two-cycle spacing, the frame parity, silence while
 halted, the four-cycle answer of every prototype access, and the pair buffer
 rules above. A centre tone passes when its
 subchannel varies by at most 0.1% after frame 16 and every other subchannel
