@@ -236,6 +236,30 @@ Equalizer partition
 
 .. include:: units/equalizer.rst
 
+Scan
+====
+
+The design is full scan. Every flop is swapped for a scan flop after the
+floorplan and stitched by location after a first placement. A partition has
+four chains and the top 16, each made of one partition chain and a segment
+of top registers, balanced within 10%. In test mode ``clk_scan`` reaches
+every register through the clock mux, but the ring-domain registers and the
+mux's own synchronizers sit on trees of their own, so a chain that leaves
+them into ``clk_core`` registers passes a lockup latch. No chain ends, or
+enters a partition, on a synchronizer's first stage.
+
+Shift is timed in the ``scan_shift`` mode. Capture is a separate case,
+because ``scan_en`` is 0 there and the functional logic between the early
+ring-domain registers and the late ``clk_core`` registers carries data in
+the capture cycle with no lockup latch. The functional modes put a false
+hold path on those crossings, so they do not see it. The rule is therefore:
+
+- capture is analysed in its own mode (``scan_mode`` 1, ``scan_en`` 0,
+  ``clk_scan`` on every tree) without the functional hold exceptions;
+- hold must be met there on every path from the ring domain and the mux
+  synchronizers into ``clk_core`` registers, by delay on the path or by a
+  test-mode latch where the difference in insertion is too large.
+
 Implementation
 ==============
 
