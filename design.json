@@ -53,12 +53,12 @@
       "+test=workload",
       "+test=ready_random +case=workload +seed=11",
       "+test=band_switch",
-      "+test=core_reset +case=tones",
+      "+test=core_reset +case=workload",
       "+test=ring_reset +case=tones",
       "+test=registers +case=tones",
       "+test=slip_slow",
       "+test=slip_fast",
-      "+test=tones",
+      "+test=scan_capture +case=tones",
       "+test=tap_clear",
       "+test=ring_timeout +case=tones"
     ]

@@ -40,6 +40,7 @@
       "rtl/fb_sample_store.sv",
       "rtl/fb_tap_store.sv",
       "rtl/fmtrx.sv",
+      "rtl/reset_pipe.sv",
       "rtl/reset_sync.sv",
       "rtl/ring_node.sv",
       "rtl/sram_sp_64x64.sv",
@@ -61,12 +62,12 @@
       "+test=workload",
       "+test=ready_random +case=workload +seed=11",
       "+test=band_switch",
-      "+test=core_reset +case=tones",
+      "+test=core_reset +case=workload",
       "+test=ring_reset +case=tones",
       "+test=registers +case=tones",
       "+test=slip_slow",
       "+test=slip_fast",
-      "+test=tones",
+      "+test=scan_capture +case=tones",
       "+test=tap_clear",
       "+test=ring_timeout +case=tones"
     ]

@@ -33,7 +33,7 @@ First review
      - Odd-k products are subtracted in the MAC lanes, there is no input
        rotation, and output ``s`` of frame ``m`` is multiplied by
        ``(-1)^(sm) (-j)^m``.
-     - Model check and bench run ``centre_tones``: a tone at each
+     - Model check and bench runs on the ``tones`` case (``scan_capture``, ``registers``): a tone at each
        subchannel's centre gives a constant output.
    * - R2
      - At a 50 to 100 ppm offset the base point moves one way and, after two
@@ -55,7 +55,7 @@ First review
      - serious
      - ``sym_ready`` drives the output registers' load enable and the FIFO
        read directly. It is the one input that is not registered first.
-     - Bench run ``random_ready``: every symbol once, in order, against the
+     - Bench run ``ready_random``: every symbol once, in order, against the
        expected file.
    * - R4
      - Identical partitions with a common reset and bus pick the same

@@ -32,12 +32,14 @@ Testbench
 
 The clocks run free from fixed start offsets: ``clk_plc`` at the period
 given by ``+period_ns`` (7.5 ns), ``clk_tp`` at 14.153 ns, ``clk_ring`` at
-50 ns and ``clk_scan`` at 40 ns. ``scan_mode`` and ``scan_en`` stay low and
-``scan_in`` carries random bits. Both resets are asserted at time 0.
+50 ns and ``clk_scan`` at 40 ns. ``scan_en`` stays low and ``scan_in``
+carries random bits. ``scan_mode`` is low in every run but ``scan_capture``,
+where it is high from time 0. Both resets are asserted at time 0.
 
 The bench drives ``adc_*`` and ``sym_ready`` and samples ``sym_*`` at the
 falling edge of the source that it has selected for ``clk_core``
-(``clk_plc`` in band 0, ``clk_tp`` in band 1), so it never races the
+(``clk_plc`` in band 0, ``clk_tp`` in band 1, ``clk_scan`` in scan mode,
+which also replaces ``clk_ring`` for the ring ports), so it never races the
 design's rising edge. A transfer is counted when ``sym_valid`` and the
 ``sym_ready`` just driven are both high at that falling edge. The bench
 changes source only while no symbol can move and no sample is taken, which
@@ -137,6 +139,31 @@ assertions in the monitors, each of which also counts as an error:
 - ``FIFO_DROPS``, ``SLIP_DROPS`` and ``IDLE_ROUNDS`` equal the model's
   counts, or the bench's own count of FIFO drops.
 
+Flush sweep
+-----------
+
+A band write whose flush falls in the same cycle as a round start must
+discard that round and the rest of the round before it. The model cannot
+place a write on a cycle, so ``band_switch`` ends with a sweep that needs
+no expected symbols:
+
+- GUARD is set to 32, and 64 attempts are made in band 0 with
+  ``sym_ready`` held high.
+- Each attempt feeds four rounds of random samples and writes CTRL with
+  band 1 on a fixed ring edge. The feed starts one cycle later in each
+  attempt. Three ring cycles are exactly 20 ``clk_plc`` cycles, so the flush
+  meets every cycle of a round once over the sweep.
+- The flush comes after the last sample, so the design takes every sample
+  and the rounds stay aligned to the feed.
+- When the window has ended, CTRL is written back to band 0.
+
+Symbols are checked for subchannel order only. Indices must run 0 to 15,
+and the first symbol after the answer to each band write must have index 0.
+A symbol that the flush should have discarded shows as an index above 0.
+The write edge is set so that the flush meets the last round start near
+attempt 32 (attempt 35 with the present RTL), which leaves about 30 cycles
+of margin for a change in the pipeline's depth either way.
+
 Runs
 ====
 
@@ -166,17 +193,20 @@ Runs
        were neither delivered nor held. A second band write inside the
        window is rejected, a CTRL write with the same band is done, the
        window's length is checked as above, and ``STATUS.switching`` has
-       fallen after the freeze.
+       fallen after the freeze. A flush sweep follows the case (see below).
    * - ``core_reset``
-     - ``tones``
+     - ``workload``
      - A core reset in mid-traffic with a GUARD write in flight, which is
        answered with status 2 and undone. During the reset, requests are
        answered at once with status 2, passing traffic goes on and ADC
        garbage is ignored. A request on the first ring edge after the
        release gets status 2 and one on the fourth is served. The whole
-       case then runs again from the start and must match exactly. Then a
-       time-out with ``clk_plc`` stopped is cleared by a core reset, and a
-       core reset taken in band 1 leaves STATUS at 0 (``clk_plc``).
+       case then runs again from the start and must match exactly. The
+       equalizers adapt in all 16 subchannels in this case, so a register
+       that the reset leaves with a value from before (the LMS error, for
+       instance) changes the symbols. Then a time-out with ``clk_plc``
+       stopped is cleared by a core reset, and a core reset taken in band 1
+       leaves STATUS at 0 (``clk_plc``).
    * - ``ring_reset``
      - ``tones``
      - Two ring resets in mid-traffic, one with a write in flight. The ring
@@ -204,10 +234,13 @@ Runs
      - Far end 100 ppm fast over 1,500 rounds. Symbols exact across the
        dropped T/2 pair, and ``SLIP_DROPS`` as the model gives it (at least
        1).
-   * - ``tones``
+   * - ``scan_capture``
      - ``tones``
      - A constant level pair at the centre of every subchannel, a different
-       pair in each, so that a subchannel or quadrant mix-up shows.
+       pair in each, so that a subchannel or quadrant mix-up shows. The
+       whole run is made with ``scan_mode`` high and ``scan_en`` low, so
+       ``clk_scan`` clocks every register. ``clk_plc`` and ``clk_tp`` keep
+       running, and an edge of either on ``clk_core`` spoils the symbols.
    * - ``tap_clear``
      - ``tap_clear``
      - TAP_CLEAR of band 0 after 200 rounds, a second clear rejected while
@@ -219,7 +252,15 @@ Runs
        status 3 after 64 to 67 ring edges, a following request is answered
        at once with status 1, and passing traffic goes on. Once the clock
        runs again, the late acknowledge completes the old write, the next
-       read is served and the symbol stream goes on exactly.
+       read is served and the symbol stream goes on exactly. Before that,
+       the clock runs for only 75 ns and stops again. This is long enough
+       for the core to take the write and raise its acknowledge, but the
+       ring side needs two synchronizer edges and one more edge before it
+       drops its request, so the late handshake is still open and a request
+       must be answered at once with status 1. Last, the clock stops three
+       ring cycles after a read is sent, while the core holds its
+       acknowledge. A write sent next must time out with status 3, or be
+       answered at once with status 1 if the read itself timed out.
 
 The design review's findings are covered as follows:
 
@@ -228,7 +269,7 @@ The design review's findings are covered as follows:
 - ``core_reset`` and ``ring_reset``: R5.
 - ``ring_timeout`` and ``core_reset``: S5.
 - ``slip_slow``: R2, R14, S1 and S2, and ``slip_fast`` the other half of R2.
-- ``tones``: R1.
+- ``scan_capture``: R1.
 - Every run: R4 and R10, because every symbol of every subchannel is
   compared from the first round after reset on.
 
@@ -277,16 +318,16 @@ the load.
      - CPU time (s)
    * - ``workload``
      - 352
-     - 1.4 to 2.0
+     - 1.4 to 2.3
    * - ``ready_random``
      - 352
-     - 1.4 to 2.1
+     - 1.4 to 2.3
    * - ``band_switch``
-     - 657
-     - 3.0 to 3.8
+     - 1,001
+     - 5.4 to 5.9
    * - ``core_reset``
-     - 331
-     - 1.5 to 1.9
+     - 508
+     - 3.0
    * - ``ring_reset``
      - 190
      - 0.8 to 1.2
@@ -298,19 +339,23 @@ the load.
      - 6.2 to 9.9
    * - ``slip_fast``
      - 833
-     - 3.2 to 4.8
-   * - ``tones``
-     - 190
-     - 1.0 to 1.2
+     - 3.2 to 5.0
+   * - ``scan_capture``
+     - 635
+     - 2.9 to 3.3
    * - ``tap_clear``
      - 321
-     - 1.3 to 1.9
+     - 1.3 to 2.0
    * - ``ring_timeout``
-     - 194
-     - 0.7 to 1.1
+     - 198
+     - 1.4 to 1.6
    * - all
-     - 5,388
-     - 26 to 33
+     - 6,358
+     - 35.3
+
+The total of 35.3 s was measured once, one run after another, with a load
+of about 10 on the machine. ``scan_capture`` has the tones case's cycle count at 40 ns, so
+its simulated time is three times that of a tones run.
 
 ``slip_slow`` takes about a quarter of the budget. With its first slip
 placed early by the far end's start phase, about 1,800 rounds would hold
@@ -341,6 +386,63 @@ the RTL, each with one fault planted, outside the repository.
      - ``ring_timeout``
    * - GUARD halved
      - ``band_switch``
+   * - the LMS error register of partition 0, or of partition 2, left out
+       of the reset
+     - ``core_reset``
+   * - the ring node raising its request while the synchronized
+       acknowledge is high
+     - ``ring_timeout``
+   * - the ring node clearing ``draining`` in the cycle after it was set
+     - ``ring_timeout``
+   * - the scan bypass letting the PLL mux output through in scan mode
+     - ``scan_capture``
+   * - the merge keeping the rest of the round before when the flush meets
+       a round start
+     - ``band_switch`` (flush sweep, attempt 35)
+   * - the previous late sample of partition 1's timing detector left out
+       of the reset
+     - none
+
+For the last six faults we ran only the run named, and ``core_reset`` for
+the last one. The reason why it passes is given below.
+
+The sign-off's mutant check draws its own faults. The table gives its
+result before and after ``core_reset`` moved to the workload case, the
+tones run moved to scan mode, and the held acknowledges and the flush sweep
+were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+   * - all modules (85% needed)
+     - 25 of 30
+     - 28 of 30
+   * - control logic (70% needed)
+     - 15 of 20
+     - 17 of 20
+
+Every run passes with each of the five survivors. Reading the RTL, we
+found that they change nothing that the ports show:
+
+- ``round_config[4]`` of partition 3 inverted at the register's output.
+  The register keeps its value through that output, so the bit toggles in
+  every cycle between loads, and its only reader takes it an odd number of
+  cycles after each load, where the two inversions cancel.
+- ``run`` stuck at 1 in the filter bank's tap read enable. This gives one
+  more tap read in the cycle after ``fb_run`` falls. No prototype access
+  can reach the memory then, and the lanes restart their sums with the
+  first tap, so the data is never used.
+- The derotator's table register loaded in every cycle but the one after
+  the phase update. The phase holds for the whole slot, so the register has
+  the right value from the next cycle on and is read 12 cycles later.
+- The reset of partition 1's previous late sample (see the open points).
+- One region reset copy stuck released. The forward registers of partition
+  1 then take the reset one cycle later from the launch stage before them,
+  and partition 1 is reset before anything it does in that cycle can leave
+  it.
 
 Open points
 ===========
@@ -350,9 +452,10 @@ These are not checked by the bench:
 - Counter saturation at 0xFFFF, which no run reaches.
 - A prototype write cut by a core reset, which the specification leaves
   open ("may have reached the memory").
-- A band write during the freeze after a window, and GUARD or FREEZE
-  written during a switch. GUARD and FREEZE keep their reset values in
-  every case.
+- The symbols after a band write during the freeze after a window, and
+  GUARD or FREEZE written during a switch. The flush sweep makes band
+  writes during the freeze but checks only their status and the order of
+  the symbols. Every case keeps GUARD and FREEZE at their reset values.
 - A tap clear of the band that adapts while symbols flow. The clear comes
   with the feed stopped, as the model assumes.
 - The reset values of LOOP_KP and LOOP_KI, which the interface
@@ -362,5 +465,17 @@ These are not checked by the bench:
 - Whether an unknown address or a write to a read-only register is
   answered at once. The interface specification does not say, so only the
   status is checked.
-- Scan mode and the 200 band switches at random phase, which belong to
-  the netlist runs.
+- Symbol values after a band write in traffic. The flush sweep checks
+  only the order. With GUARD below the pipeline's depth (about 230 cycles
+  from the last sample of a round to its last symbol), a round whose
+  samples were taken before the write can start after the window, and its
+  symbols are then delivered. We saw this with GUARD = 16 while setting up
+  the sweep. The interface specification gives no lower limit for GUARD,
+  and the sweep accepts such a round as long as it is in order.
+- The reset of the timing detector's previous late sample. After a core
+  reset the first processed round takes its early sample from the filter
+  bank's start-up frames, which is 0 at the detector's 12-bit scale (we
+  checked this in the model for the workload case). A value left from
+  before the reset is multiplied by 0 and cannot change the error.
+- Scan shifting (``scan_en`` high) and the 200 band switches at random
+  phase, which belong to the netlist runs.

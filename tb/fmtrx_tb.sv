@@ -78,10 +78,15 @@ module fmtrx_tb;
   end
 
   // The bench follows the band that it has programmed. It changes source only
-  // while no symbol can move and no sample is offered.
+  // while no symbol can move and no sample is offered. In scan mode clk_scan
+  // drives the core and the ring node, so the bench follows it on both sides.
   bit   core_band;
   logic core_clk;
-  assign core_clk = core_band ? clk_tp : clk_plc;
+  logic ring_clk;
+  logic scan_mode;
+
+  assign core_clk = scan_mode ? clk_scan : core_band ? clk_tp : clk_plc;
+  assign ring_clk = scan_mode ? clk_scan : clk_ring;
 
   // DESIGN
   logic        rst_core_n;
@@ -107,7 +112,6 @@ module fmtrx_tb;
   logic [9:0]  ring_out_addr;
   logic [15:0] ring_out_data;
   logic [1:0]  ring_out_status;
-  logic        scan_mode;
   logic        scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
@@ -147,7 +151,7 @@ module fmtrx_tb;
   );
 
   ring_master u_ring (
-    .clk        (clk_ring),
+    .clk        (ring_clk),
     .in_valid   (ring_in_valid),
     .in_resp    (ring_in_resp),
     .in_write   (ring_in_write),
@@ -174,9 +178,8 @@ module fmtrx_tb;
   );
 
   initial begin
-    scan_mode = 1'b0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
   end
 
   always @(negedge clk_scan)
@@ -200,7 +203,7 @@ module fmtrx_tb;
   // RING SILENCE IN RESET
   bit ring_quiet;
 
-  always @(negedge clk_ring) begin
+  always @(negedge ring_clk) begin
     if (ring_quiet && ring_out_valid === 1'b1)
       error("ring_out_valid high while the ring node is in reset");
   end
@@ -343,6 +346,8 @@ module fmtrx_tb;
   int  adc_stop;
   bit  adc_garbage;
   bit  adc_phase;
+  int  burst_delay;   // cycles before a burst of random samples starts
+  int  burst_left;    // cycles of the burst, a sample on every odd count
 
   initial begin
     adc_valid  = 1'b0;
@@ -351,7 +356,15 @@ module fmtrx_tb;
 
   always @(negedge core_clk) begin
     adc_phase = !adc_phase;
-    if (adc_phase && adc_next < adc_stop) begin
+    if (burst_delay > 0) begin
+      adc_valid  = 1'b0;
+      adc_sample = 12'($urandom);
+      burst_delay--;
+    end else if (burst_left > 0) begin
+      adc_valid  = burst_left[0];
+      adc_sample = 12'($urandom);
+      burst_left--;
+    end else if (adc_phase && adc_next < adc_stop) begin
       adc_valid  = 1'b1;
       adc_sample = adc_mem[adc_next][11:0];
       adc_next++;
@@ -369,7 +382,7 @@ module fmtrx_tb;
   endtask
 
   task automatic ring_cycles(input int count);
-    repeat (count) @(negedge clk_ring);
+    repeat (count) @(negedge ring_clk);
   endtask
 
   task automatic feed_until(input int sample);
@@ -448,6 +461,20 @@ module fmtrx_tb;
         error($sformatf("read of ID after reset answered status %0d", status));
     end
     error("core side never answered after reset");
+  endtask
+
+  // Retries a read of ID until the late handshake of a timed-out access is over.
+  task automatic wait_served(input string after, input int limit = 20);
+    logic [15:0] data;
+    logic [1:0]  status;
+    int          tries;
+    tries = 0;
+    do begin
+      u_ring.access(1'b0, REG_ID, '0, data, status);
+      tries++;
+    end while (status == RING_REJECTED && tries < limit);
+    expect_equal({"status of a read after ", after}, status, RING_OK);
+    expect_equal({"ID after ", after}, data, ID_VALUE);
   endtask
 
   // SET-UP
@@ -691,6 +718,58 @@ module fmtrx_tb;
 
     reg_check(REG_STATUS, STATUS_RUNNING | {15'd0, ctrl_value[0]}, "STATUS after the freeze");
     check_counters();
+    flush_sweep();
+  endtask
+
+  // FLUSH SWEEP
+  // A band write whose flush meets a round start must also discard the rest
+  // of the round before. Each attempt feeds four rounds of random samples in
+  // band 0 and writes CTRL on a fixed ring edge, and the feed starts one
+  // cycle later from one attempt to the next. Because 3 ring cycles are
+  // exactly 20 clk_plc cycles, the 64 attempts put the flush on every cycle
+  // of a round. Symbols are checked only for subchannel order, and the first
+  // one after each write must open a round.
+  localparam int SWEEP_GUARD = 32;
+  localparam int SWEEP_WRITE_EDGE = 57;   // flush on the last round start near step 32
+
+  task automatic flush_sweep();
+    logic [15:0] data;
+    logic [1:0]  status;
+    longint      aligned;
+    int          taken_before;
+
+    if (ctrl_value[0] || plc_period != 7.5)
+      error("the flush sweep needs band 0 and clk_plc at 7.5 ns");
+    reg_write(REG_GUARD, 16'(SWEEP_GUARD));
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+    u_sink.ready_percent = 100;
+    taken_before = u_sink.accepted;
+
+    for (int step = 0; step < 64; step++) begin
+      do
+        @(negedge clk_ring);
+      while (u_ring.edges % 3 != 0);
+      aligned     = u_ring.edges;
+      burst_delay = step;
+      burst_left  = 255;
+      u_ring.send(1'b1, REG_CTRL, ctrl_value | CTRL_BAND, aligned + SWEEP_WRITE_EDGE);
+      u_ring.wait_response(1'b1, REG_CTRL, data, status);
+      expect_equal("status of a band write in the flush sweep", status, RING_OK);
+      if (burst_left > 0)
+        error("the flush sweep wrote CTRL before its samples were fed");
+      u_sink.order_restart = 1'b1;
+
+      wait_status(STATUS_SELECT, STATUS_SELECT, "clk_tp selected in the flush sweep");
+      core_band = 1'b1;
+      core_cycles(SWEEP_GUARD + 16);
+      reg_write(REG_CTRL, ctrl_value);
+      u_sink.order_restart = 1'b1;
+      wait_status(STATUS_SELECT, '0, "clk_plc selected in the flush sweep");
+      core_band = 1'b0;
+      core_cycles(SWEEP_GUARD + 16);
+    end
+    $display("flush sweep: %0d symbols in order", u_sink.accepted - taken_before);
   endtask
 
   task automatic test_slip();
@@ -752,7 +831,7 @@ module fmtrx_tb;
 
     accept_events("");
     start_traffic();
-    feed_until(case_samples / 3);
+    feed_until(case_samples / 6);
 
     u_ring.send(1'b1, REG_GUARD, 16'h0200);
     ring_cycles(2);
@@ -850,8 +929,9 @@ module fmtrx_tb;
 
   task automatic test_ring_timeout();
     logic [15:0] data;
+    logic [15:0] guard;
     logic [1:0]  status;
-    int          tries;
+    bit          served;
 
     accept_events("");
     start_traffic();
@@ -873,19 +953,54 @@ module fmtrx_tb;
     expect_at_once("read behind a time-out");
     u_ring.pass(4'h1, 1'b0, 1'b0, 10'h011, 16'h0000, 2'd0);
     ring_cycles(8);
+
+    // The clock comes back for 75 ns, long enough for the core to take the
+    // write and raise its acknowledge, then stops again. The ring side needs
+    // two synchronizer edges and one more edge before it drops the request,
+    // so the late handshake is still open and the node must refuse requests.
+    plc_stopped = 1'b0;
+    #75;
+    plc_stopped = 1'b1;
+    ring_cycles(4);
+    u_ring.access(1'b0, REG_ID, '0, data, status);
+    expect_equal("status of a read while the late acknowledge is held", status, RING_REJECTED);
+    expect_at_once("read while the late acknowledge is held");
+    ring_cycles(2);
     plc_stopped = 1'b0;
 
-    tries = 0;
-    do begin
-      u_ring.access(1'b0, REG_ID, '0, data, status);
-      tries++;
-    end while (status == RING_REJECTED && tries < 20);
-    expect_equal("status of a read after the late acknowledge", status, RING_OK);
-    expect_equal("ID after the late acknowledge", data, ID_VALUE);
+    wait_served("the late acknowledge");
     reg_read(REG_GUARD, data);
     if (data != 16'h0155 && data != 16'h0400)
       error($sformatf("GUARD is 0x%04h after a timed-out write of 0x0155", data));
     $display("the timed-out write %s", data == 16'h0155 ? "took effect" : "was lost");
+    guard = data;
+
+    // The clock stops while the core holds the acknowledge of a read. A
+    // request taken after that cannot be served before the clock returns.
+    u_ring.send(1'b0, REG_ID, '0);
+    ring_cycles(3);
+    plc_stopped = 1'b1;
+    u_ring.wait_response(1'b0, REG_ID, data, status);
+    served = status == RING_OK;
+    if (!served)
+      expect_equal("status of a read cut by the stopped clock", status, RING_TIMEOUT);
+    u_ring.access(1'b1, REG_GUARD, 16'h0266, data, status);
+    if (served) begin
+      expect_equal("status of a write after a served read, clk_core stopped", status, RING_TIMEOUT);
+      if (u_ring.latency < 64 || u_ring.latency > 67)
+        error($sformatf("time-out after %0d ring edges, not 64", u_ring.latency));
+    end else begin
+      expect_equal("status of a write behind a time-out", status, RING_REJECTED);
+      expect_at_once("write behind a time-out");
+    end
+    $display("the clock stopped %s the read was acknowledged", served ? string'("after") : string'("before"));
+    ring_cycles(2);
+    plc_stopped = 1'b0;
+
+    wait_served("the clock stop after a read");
+    reg_read(REG_GUARD, data);
+    if (data != guard && data != 16'h0266)
+      error($sformatf("GUARD is 0x%04h after a timed-out write of 0x0266", data));
 
     drain(case_symbols, 20000 + 2 * case_samples);
     core_cycles(512);
@@ -1018,6 +1133,8 @@ module fmtrx_tb;
       u_ring.shown = errors_shown;
     end
 
+    // scan mode is static, so it is set before the first clock edge
+    scan_mode  = test_name == "scan_capture";
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     load_case(case_name);
@@ -1037,6 +1154,7 @@ module fmtrx_tb;
       "slip_slow":    test_slip();
       "slip_fast":    test_slip();
       "tones":        test_plain();
+      "scan_capture": test_plain();
       "tap_clear":    test_tap_clear();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();

@@ -27,6 +27,9 @@ module symbol_sink (
   bit          hold_exempt;         // set while a flush or reset may drop a pending symbol
   bit          valid_forbidden;     // set while sym_valid must stay low
   bit          zero_required;       // set while every sym_ output must be 0
+  bit          order_only;          // symbols are checked for subchannel order, not value
+  bit          order_restart;       // the next symbol must open a round
+  logic [3:0]  order_index;         // subchannel due next
 
   // COUNTS
   int          accepted;
@@ -140,7 +143,14 @@ module symbol_sink (
   function automatic void receive(input logic [27:0] word);
     longint frame;
 
-    if (next >= expected_count)
+    if (order_only) begin
+      if (word[27:24] !== (order_restart ? 4'd0 : order_index))
+        error($sformatf("symbol %07h out of subchannel order, %0d due%s", word,
+                        order_restart ? 4'd0 : order_index,
+                        order_restart ? string'(" after a flush") : string'("")));
+      order_index   = word[27:24] + 4'd1;
+      order_restart = 1'b0;
+    end else if (next >= expected_count)
       error($sformatf("extra symbol %07h after the %0d expected", word, expected_count));
     else if (next >= old_limit)
       error($sformatf("symbol %07h at position %0d arrived after the band write", word, next));
