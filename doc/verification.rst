@@ -479,3 +479,15 @@ These are not checked by the bench:
   before the reset is multiplied by 0 and cannot change the error.
 - Scan shifting (``scan_en`` high) and the 200 band switches at random
   phase, which belong to the netlist runs.
+- Hold in scan capture between the ring domain and ``clk_core``. The
+  ``scan_capture`` run shows that ``clk_scan`` drives the core and that the
+  tones case comes out right in capture mode, but the bench has no delays.
+  The capture-mode timing analysis that the Scan section of the plan asks
+  for is a layout check and is not built yet.
+- Full 256-QAM decisions. The workload case sends the full constellation
+  on all 16 subchannels and the bench compares with the model bit for bit,
+  but the model's own decisions are mostly wrong there, because neighbour
+  interference from the test far end is about -17 dB. The slip, band-switch
+  and tap-clear cases send the four inner points on the even subchannels,
+  and at 600 ppm the upper even subchannels still decide wrongly for some
+  far-end start phases (see the equalizer section of the plan).
