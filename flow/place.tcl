@@ -5,6 +5,10 @@ set reports [file dirname $stage_output]
 # Scan flops are already in, and delay cells wait for hold repair after the tree.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
+# REGIONS
+# A level may fence its units before placement, by a script that its settings name.
+if {[info exists place_regions]} { source $place_regions }
+
 # GLOBAL PLACEMENT
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
@@ -23,11 +27,25 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_design
+if {[info exists place_regions]} { join_fences }
 
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
 global_connect
+
+# TIMING REPAIR
+# A level whose wires cross the die repairs setup here, with the clocks still ideal, because the repair
+# above buffers long wires for slew and length alone. The closing pass is left out: it sizes every cell
+# for area at once, and with ideal clocks it undid the repair.
+if {[info exists place_repair_timing] && $place_repair_timing} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp
+  if {[info exists place_regions]} { join_fences }
+  detailed_placement
+  optimize_mirroring
+  global_connect
+}
 
 # PLACED TIMING
 estimate_parasitics -placement

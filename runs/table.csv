@@ -15,3 +15,14 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 14,fmtrx_eq,route,23073,0.349,0.000,0.079,1 (4 gcells),0,485610,1307814,51.9,13_partition_route.rst
 15,fmtrx_eq,route,23073,0.430,0.000,0.077,1 (2 gcells),0,485991,1307814,51.9,13_partition_route.rst
 16,fmtrx,place,33540,-3.383,-338.328,-0.543,not routed,not routed,712923,7806529,82.1,16_clean_build.rst
+17,fmtrx_eq,tree (latency over),23073,0.531,0.000,0.101,not routed,not routed,,1307814,51.8,17_partition_tree_latency.rst
+18,fmtrx_eq,tree,23073,0.503,0.000,0.100,not routed,not routed,480288,1307814,51.4,17_partition_tree_latency.rst
+19,fmtrx_eq,final,23073,0.467,0.000,0.050,0,0,480330,1307814,51.4,19_partition_final.rst
+20,fmtrx,place,33540,-2.175,-29.483,-0.486,not routed,not routed,,8350043,76.5,20_top_fences.rst
+21,fmtrx,place,33540,-0.408,-1.108,-0.546,not routed,not routed,698041,8350043,76.5,20_top_fences.rst
+22,fmtrx,place (failed region check),33540,-0.946,-4.781,-0.551,not routed,not routed,702234,8350043,76.6,22_top_placed_repair.rst
+23,fmtrx,place,33540,-1.419,-17.790,-0.524,not routed,not routed,703180,8350043,76.6,22_top_placed_repair.rst
+24,fmtrx,place,,-2.424,-6.284,-0.524,not routed,not routed,703786,8350043,76.6,22_top_placed_repair.rst
+25,fmtrx,place (failed region check),33474,-1.166,-4.013,-0.516,not routed,not routed,,8350043,76.6,22_top_placed_repair.rst
+26,fmtrx,place,33474,-0.165,-0.408,-0.516,not routed,not routed,698471,8350043,76.5,26_top_placed_closed.rst
+27,fmtrx,place,33474,0.190,0.000,-0.522,not routed,not routed,702254,8350043,76.6,26_top_placed_closed.rst

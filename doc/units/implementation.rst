@@ -2,7 +2,9 @@ The layout is built bottom up. ``fmtrx_eq`` is hardened once and placed four
 times in the top as a block with its own LEF and timing views. Each stage is
 a script that saves its database and a DEF: synthesis, floorplan, power
 grid, scan swap, placement with scan stitching, clock tree and routing. The
-partition runs all of them and the top, so far, runs up to placement. The
+partition runs all of them, then an ECO stage on the routed design and a
+final stage, and its GDS and views are written from the final database.
+The top, so far, runs up to placement. The
 scripts use OpenROAD commands only, so the router that runs them can be
 exchanged. The README in ``tools/`` lists the tools, their versions and
 the step that each runs.
@@ -28,9 +30,9 @@ Cell counts
      - 379,799
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``fmtrx`` (own logic)
-     - 33,531
+     - 33,474
      - 6,004
-     - 712,923 (placed)
+     - 702,254 (placed)
      - 5 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``, 4 x ``fmtrx_eq``
    * - whole design
      - about 125,800
@@ -74,6 +76,11 @@ registers sit in the band between the two pin edges. Both stay about 290 um
 clear of the south and north edges, which carry the pins. Each memory has a
 placement halo of 8 um.
 
+The columns beside the short ends of the memories carry every wire between
+the north, the middle and the south of the core, and global routing
+overflowed there by a track. Cells in a 40 um column at each short end of
+each memory are therefore placed at no more than 50% density.
+
 Pins are on Metal4, eight tracks (3.36 um) apart:
 
 .. list-table::
@@ -103,9 +110,10 @@ faces its strip and the north edge faces the central channel.
 Top floorplan
 -------------
 
-The die height is set by the partition rows and the die width by the aspect
-ratio. The west column gets what the partitions, the vertical channel and
-the east strip leave:
+The die width is the west column, the two partition columns, the vertical
+channel and the east strip. The height follows from the aspect ratio, and
+the north and south strips take what the partition rows and the central
+channel leave of it:
 
 .. list-table::
    :header-rows: 1
@@ -113,21 +121,31 @@ the east strip leave:
    * - dimension
      - derivation
      - value
-   * - height
-     - 2 x 1,002.96 (rows) + 2 x 80 (strips) + 40 (channel) + 2 x 10.08
-     - 2,226.42 um
-   * - width
-     - 1.6 x height
-     - 3,562.56 um
-   * - east strip
-     - symbol merge, FIFO and ``sym_*`` pins
-     - 60 um
    * - west column
-     - width - 2 x 1,356.00 - 40 - 60 - 10.08
-     - 740.48 um
+     - 560,000 um2 of cells before placement, 598,000 placed, in 1.14 mm2
+       of room outside the keep-out and the memories (53%)
+     - 740 um
+   * - east strip
+     - the symbol merge, its FIFO and the symbol landing (55,800 um2) as
+       one block of 570 um beside the ``sym_*`` pins at 55%
+     - 180 um
+   * - width
+     - 740 + 2 x 1,356.00 + 40 + 180 + 10.08, on the 0.48 um grid
+     - 3,683.52 um
+   * - height
+     - width / 1.6, on the 3.78 um row grid
+     - 2,302.02 um
+   * - north and south strips
+     - (height - 2 x 1,002.96 - 40 - 2 x 10.08) / 2
+     - 117.96 um
    * - PLL keep-out
      - a fifth of the height, square, south-west corner
-     - 445.44 um
+     - 460.80 um
+
+The east strip sets the die. At 60 um the merge's 448 FIFO flops ran 1.5 mm
+along it, and the write data and select missed by 3.4 ns. The height that
+the wider strip brings goes to the north and south strips, which hold
+little logic and give the long wires room for their buffers.
 
 The keep-out is a placement blockage and a routing obstruction on every
 routing layer, so neither cells nor any wire of this block, supply
@@ -143,6 +161,73 @@ The PLL clocks enter on the west edge 10 um north of the keep-out, followed
 by ``rst_core_n`` and ``adc_*``. ``sym_*`` sit in the middle of the east
 edge. The ring, ``clk_ring`` and ``rst_ring_n`` are on the north edge over
 the west column, and the scan ports on the north edge over the north strip.
+
+Top placement
+-------------
+
+Left to itself, the global placer spread the west column's units into the
+strips and moved them by a millimetre from one build to the next. The
+placement stage therefore fences every unit of the top (exclusive regions)
+before global placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - place
+   * - front
+     - clock mux, ADC port, core reset synchronizer
+     - between the keep-out and the memory row
+   * - stores
+     - sample and tap store logic, read sequencing
+     - capture bands of the first two sample memories
+   * - mac
+     - MAC array, the lane sample registers
+     - capture bands from the third sample memory east, and east of the
+       keep-out
+   * - launch
+     - forward launch registers
+     - east of the last memory, at the mouth of the central channel
+   * - dft, output, control
+     - DFT; output stage and filter bank control; timing loop, registers,
+       ring node and port, timing error landing
+     - north of the memory row in this order, each with a share of the
+       column in proportion to its cell area
+   * - merge
+     - symbol merge and symbol landing
+     - east strip, centred on the ``sym_*`` pins
+   * - ``u_eqj_inputs``, ``u_eqj_errors``, ``u_eqj_symbols``
+     - forward and return strip registers of partition ``j``
+     - in the strip beside the partition pins that they drive or take
+
+Only the registers keep their names in the netlist, so the script finds the
+rest by connection:
+
+- a register joins the region of the first name pattern that it matches,
+  a strip register the box of the partition pin on its output or input;
+- each regional reset copy, and the scan bypass behind it, joins the
+  region that holds most of its reset pins, and the synchronizer's bypass
+  stays with the synchronizer;
+- each combinational cell joins the region whose registers it feeds most,
+  found by walking back from every register, and the few that feed no
+  register take the region of most of their neighbours;
+- every register that takes a memory's read data is fixed in the row
+  nearest to the pin that drives it, just past the memory's halo;
+- box edges lie on the row and site grid, because a cell across the border
+  of two boxes of one region fails the placement check;
+- buffers that repair puts inside a fence join it before legalization.
+
+The fences outside the west column are sized at 55%, the launch box at
+half that for the strong buffers of the forward bus.
+
+After legalization the top repairs setup with the clocks still ideal. Its
+forward bus, reset distribution and merge controls are 3 to 4 mm long, and
+the repair of slew and length alone left them with chains of small
+buffers at 0.5 ns each. The repair's closing pass, which sizes every cell
+for area at once, is left out, because in one run it took the top from
++0.11 to -1.38 ns. The partition does neither step, and its placement is
+the same with and without them.
 
 Power grid
 ----------
@@ -200,8 +285,14 @@ edge and VDDARRAY within 45.5 to 64.4 um. The VDD strap is placed a quarter
 into the VDD window, the VSS strap three quarters into it, and a second VDD
 strap in the middle of the VDDARRAY window.
 
-The drop limit of 3% per rail is shared as 1.5% per level. Drop has not
-been analysed yet.
+The drop limit of 3% per rail is shared as 1.5% per level. The partition
+is analysed with its supplies fed where the top's TopMetal2 straps cross
+its TopMetal1 straps. The top's straps lie at y = 111.34 + 100 k um (VDD)
+and 61.34 + 100 k um (VSS), and ``u_eq0`` stands at y = 90.08 um, so the
+feed points are at y = 21.26 + 100 k um on the 17 VDD straps and
+71.26 + 100 k um on the 18 VSS straps, 170 and 180 points. At the typical
+corner the partition draws 34.7 mW, and the drop is 0.57 mV on VDD and
+0.51 mV on VSS (0.05%).
 
 Scan
 ----
@@ -337,6 +428,28 @@ at each partition's clock pin and at the top's register groups.
 The top balances its own sinks to the latency in the partition's timing
 view.
 
+In the partition the latest sinks are the 1,536 registers behind the 48
+clock gates of the input buffer, which sit by the data pins on the south
+edge, farthest from the clock pin. The tree builder reached these gates as
+ordinary leaves and hung three levels behind each ``sg13g2_slgcp_1``, and
+it balanced the rest of the tree to those branches, so the whole tree came
+out at 1.51 to 1.64 ns. The tree stage therefore builds the gated branches
+itself before the builder runs:
+
+- each gate's registers are split by place into groups of at most eight,
+  each with an ``sg13g2_buf_8`` leaf, driven by one ``sg13g2_buf_16``
+  beside the gate in the middle of its registers;
+- the gates are fed in groups of six by ``sg13g2_buf_8``, and one
+  ``sg13g2_buf_16`` trunk east of the memory stack, level with the gap
+  between the memories, drives the feeds.
+
+The builder then builds the rest of the ``clk_core`` tree and balances it
+to the trunk. On the routed and extracted partition the clock reaches the
+registers and memories 1.28 to 1.43 ns after the pin at the slow corner,
+with the 5% late derate, and 1.22 to 1.37 ns without it. The mean arrival
+that the top balances to is 1.37, 0.87 and 0.59 ns at the slow, typical
+and fast corners, and the skew is 0.14 ns.
+
 Placed timing
 -------------
 
@@ -358,35 +471,50 @@ period).
      - -0.688 ns
      - 50.1%
    * - ``fmtrx``
-     - -3.383 ns
-     - -338.3 ns
-     - -0.543 ns
+     - +0.190 ns
+     - 0
+     - -0.522 ns
      - (no target)
 
 The partition meets the target. Its hold misses are at the tap memories'
 write port, whose library hold time is 0.915 ns at the slow corner, and
 are repaired after the tree.
 
-The top misses the target. Its worst paths, in this build:
+The top meets the target, but with little to spare: the same inputs placed
+with two other seeds of the global placer gave -0.91 and -0.01 ns. Its
+closest paths and the causes that remain:
 
-- ``u_sym_land_data.stage`` to ``u_symbol_merge.fifo_word``, -3.4 ns: 20
-  gates and 16 buffers, seven of them on loads over 80 fF. The 448 FIFO
-  flops of the symbol merge spread 1.5 mm along the 60 um east strip, so
-  the write data and its select fan out over that length;
-- ``u_filter_bank.u_output_stage.held_entry`` to ``out_i``, -1.5 ns, and
-  ``u_filter_bank.u_dft.sequence_count`` to
-  ``u_dft.u_multiplier.held_im``, -1.3 ns;
-- recovery of the regional reset copies
-  (``g_region_reset[0].u_reset.held`` to ``u_adc_port.sample``), -0.2 ns.
+- ``u_tap_store.lane_taps`` to the first multiplier stage of each MAC lane
+  (``g_lane[l].u_lane.product``), +0.19 ns: 24 to 30 gates behind a
+  register that must stand at the tap memory's pins. A register between
+  the capture and the multiplier, as the sample path has in
+  ``lane_samples``, would free the MAC lanes from the memories;
+- ``rst_core_n`` to the scan bypass of every reset copy, +0.27 ns under its
+  7.5 ns bound: synthesis takes the copies' bypass straight from the pin,
+  so one net runs from the west edge to all 15 copies across the die;
+- ``u_core_ctrl.u_switch.flush`` to the write enables of the merge FIFO,
+  -0.48 ns with seed 2: a register in the north-west drives 448 flop
+  enables in the east strip, 3.7 mm away, in one cycle. The same holds for
+  the merge's other controls (``window``, ``round_start``) and for
+  ``fifo_drop`` back to ``u_core_ctrl.u_fifo_drops``. None of them has
+  the strip registers that the data buses have;
+- ``g_region_reset[0]`` resets 151 pins from the ADC port to the output
+  stage, 1.5 mm of the column, while the other copies serve one unit each.
 
-Between builds of a few RTL changes the top's figures have moved by more
-than a nanosecond (see the run records).
+Global routing of the placed top (outside the flow, with the partition's
+layer adjustments) leaves 258 gcells over capacity, in the capture bands
+and at the launch box, and setup at 0.00 ns on the global routes.
 
-The routed partition (Metal2 to Metal5, no router violation) is at 51.9%
-utilization before fill. The tree and route stages repair hold at the slow
-and the fast corner, and loads with a 10% margin. Sign-off's timing on it,
-with extracted parasitics in all three modes at all three corners, passes
-every item:
+The routed partition (Metal2 to Metal5, no global route overflow, no
+router violation) is at 51.4% utilization before fill. The tree and route
+stages repair hold at the slow and the fast corner, and loads with a 10%
+margin. Each input pin has an antenna diode beside it, because the top's
+router cannot see the metal that the partition's gates carry behind the
+pin. The ECO stage reads the route stage's extraction at both corners and
+repairs hold, slew, load and fanout on the routed design when one fails,
+which it did not have to. Sign-off's timing on the final database, with
+extracted parasitics in all three modes at all three corners, passes every
+item:
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +522,15 @@ every item:
    * - figure
      - value
    * - setup slack, slow corner, ``func_plc`` / ``func_tp`` / ``scan_shift``
-     - +0.430 / +4.195 / +17.319 ns
+     - +0.467 / +4.145 / +17.269 ns
    * - hold slack, fast / slow corner
-     - +0.077 / +0.200 ns
-   * - clock latency, slow corner
-     - 1.546 ns
+     - +0.050 / +0.131 ns
+   * - clock latency, mean, slow corner
+     - 1.370 ns
    * - clock skew
-     - 0.154 ns
-
-The tree's latency is over the 1.5 ns that the partition may take.
+     - 0.139 ns
+   * - clock slew, typical corner
+     - 58 ps
 
 Flow and checks
 ---------------
@@ -412,9 +540,14 @@ Flow and checks
 
    * - target
      - what it does
-   * - ``make fmtrx_eq.synth`` ... ``fmtrx_eq.route``, ``fmtrx_eq.views``
-     - the partition stage by stage, and its LEF and timing views at the
-       slow, typical and fast corners from the database with its tree
+   * - ``make fmtrx_eq.synth`` ... ``fmtrx_eq.route``, ``fmtrx_eq.eco``,
+       ``fmtrx_eq.final``, ``fmtrx_eq.views``
+     - the partition stage by stage, ``final.odb``, ``final.def`` and
+       ``final.gds``, and its LEF and timing views at the slow, typical and
+       fast corners from the final database, each corner in a session of
+       its own
+   * - ``make fmtrx_eq``
+     - the partition through its GDS and views
    * - ``make fmtrx.synth`` ... ``fmtrx.place``
      - the top, with the partition as a block
    * - ``make ci-flow``

@@ -12,10 +12,13 @@ set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]
 
 # DIE
-# The height is two partition rows, the central channel and the two strips. The width follows from the
-# aspect ratio, and what the partitions, the vertical channel and the east strip leave is the west column.
-set die_height [snap [expr {2 * $strip_width + 2 * $partition_height + $channel_width + 2 * $core_margin}] 3.78]
+# The width is the west column, the two partition columns, the vertical channel and the east strip. The
+# height follows from the aspect ratio, and the north and south strips share what the partition rows and
+# the central channel leave of it.
+set die_width [snap [expr {$west_column_width + 2 * $partition_width + $channel_width + $east_strip_width + $core_margin}] 0.48]
+set die_height [snap [expr {$die_width / $die_aspect}] 3.78]
 set die_width [snap [expr {$die_aspect * $die_height}] 0.48]
+set strip_width [expr {floor(($die_height - 2 * $partition_height - $channel_width - 2 * $core_margin) / 2 / 0.01) * 0.01}]
 set west_width [expr {$die_width - 2 * $partition_width - $channel_width - $east_strip_width - $core_margin}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -26,8 +29,8 @@ foreach layer $track_grid {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers
-puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, west column %.2f um" \
-  $die_width $die_height $partition_width $partition_height $west_width]
+puts [format "floorplan: die %.2f x %.2f um, partitions %.2f x %.2f um, west column %.2f um, strips %.2f um" \
+  $die_width $die_height $partition_width $partition_height $west_width $strip_width]
 
 # PLL KEEP-OUT
 # No cell and no wire of this block, supply included, may enter the square at the south-west corner.

@@ -1,9 +1,9 @@
 # FLOORPLAN
 set die_aspect 1.6                ;# width over height
 set pll_side_fraction 0.2         ;# keep-out side over die height
-set strip_width 80.0              ;# north and south strips along the partitions
+set west_column_width 740.0       ;# filter bank, loop, control and ring, about 56% full once placed
 set channel_width 40.0            ;# between partitions, both ways
-set east_strip_width 60.0         ;# symbol merge and FIFO
+set east_strip_width 180.0        ;# symbol merge and its FIFO as one block beside the sym pins
 set core_margin 10.08
 set partition_master fmtrx_eq
 set top_memory_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -31,6 +31,9 @@ set memory_top1_width 4.0
 # PLACEMENT
 set place_density 0.55
 set place_padding 1
+set place_regions flow/fmtrx/regions.tcl
+set region_density 0.55           ;# sizes the fences outside the west column's shares
+set place_repair_timing 1
 
 # SCAN CHAINS
 set stitch_chains 1
