@@ -92,3 +92,10 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "scan_en"
 driver = "sg13g2_buf_4"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
