@@ -421,20 +421,26 @@ A write of CTRL with a new value of ``band`` starts a band switch. We call
 the time from that write until GUARD cycles of the new clock after the
 mux output resumes the window. The steps below give its exact ends.
 
-1. In the clock cycle after the write, the block stops taking ADC samples,
-   holds ``sym_valid`` low and discards its output register, its FIFO and
-   every symbol still in the equalizers' pipelines. A symbol shown on
-   ``sym_*`` then leaves without a transfer. The equalizers and the filter
-   bank switch to the new band's taps and prototype.
-2. One cycle later the mux select changes. The mux stops the old clock
+1. In the clock cycle after the write, the block stops taking ADC samples.
+   The equalizers and the filter bank switch to the new band's taps and
+   prototype.
+2. From the fourth cycle after the write, the block holds ``sym_valid`` low
+   and discards its output register, its FIFO and every symbol still in the
+   equalizers' pipelines. A symbol shown on ``sym_*`` then leaves without a
+   transfer. Symbols taken in the three cycles before are ordinary
+   transfers on the old clock. The discard reaches the east strip through
+   two register stages, which is why it comes later than the rest.
+3. The mux select changes in the same fourth cycle, after the discard has
+   reached the merge, so no symbol can be transferred on the new clock
+   before it. The mux stops the old clock
    within about three of its cycles and starts the new one within about
    three of the new clock's cycles. ``clk_core`` is stopped in between.
-3. ``STATUS.select_active`` shows the new source from the second rising
+4. ``STATUS.select_active`` shows the new source from the second rising
    edge of the new clock at ``clk_core``.
-4. The window ends GUARD + 1 cycles later. ``adc_valid`` is honoured again
+5. The window ends GUARD + 1 cycles later. ``adc_valid`` is honoured again
    from the (GUARD + 3)-th rising edge of the new clock at ``clk_core``, and
    symbols are delivered again from then on.
-5. Adaptation of the equalizers and the timing loop stays frozen for the
+6. Adaptation of the equalizers and the timing loop stays frozen for the
    rounds that start on the 1st to the FREEZE-th round start after the
    window. The round after them adapts again (if ``adapt_en`` is set), and
    ``STATUS.switching`` falls in the cycle after the FREEZE-th round start.

@@ -33,7 +33,10 @@ module core_ctrl (
   output logic [15:0] loop_kp,
   output logic [15:0] loop_ki,
   input  logic        round_start,
-  input  logic        fifo_drop,
+  output logic        merge_flush,    // sym_flush, sym_enable and round_start one cycle later,
+  output logic        merge_enable,   // launched towards the merge in the east strip
+  output logic        merge_round_start,
+  input  logic        fifo_drop,      // from the merge, landed here before the counter
   input  logic        slip_drop,
   input  logic        idle_round
 );
@@ -305,11 +308,31 @@ module core_ctrl (
   assign fb_band    = ctrl_band;
   assign fb_run     = ctrl_fb_run;
 
+  // MERGE STRIP
+  // The merge sits in the east strip, 3.7 mm away. Its controls leave from
+  // registers that drive nothing else, and its drop pulse lands in a register
+  // here before it reaches the counter.
+  logic fifo_drop_landed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_flush       <= 1'b0;
+      merge_enable      <= 1'b1;
+      merge_round_start <= 1'b0;
+      fifo_drop_landed  <= 1'b0;
+    end else begin
+      merge_flush       <= sym_flush;
+      merge_enable      <= sym_enable;
+      merge_round_start <= round_start;
+      fifo_drop_landed  <= fifo_drop;
+    end
+  end
+
   // STATUS COUNTERS
   ctrl_counter u_fifo_drops (
     .clk         (clk),
     .rst_n       (rst_n),
-    .event_pulse (fifo_drop),
+    .event_pulse (fifo_drop_landed),
     .count       (fifo_drops)
   );
 

@@ -18,23 +18,27 @@ module ctrl_switch (
   logic [15:0] guard_count;
   logic [15:0] freeze_count;
   logic        settled;
+  logic [1:0]  select_delay;
 
-  // The select moves one cycle after the flush, and the guard count starts
-  // once the mux reports the new source.
+  // The select moves three cycles after the flush, so the discard has reached
+  // the merge in the east strip while the old clock still runs. The guard
+  // count starts once the mux reports the new source.
   assign settled = (select_active == target) && (band_select == target);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target       <= 1'b0;
       band_select  <= 1'b0;
+      select_delay <= '0;
       window       <= 1'b0;
       freezing     <= 1'b0;
       flush        <= 1'b0;
       guard_count  <= '0;
       freeze_count <= '0;
     end else begin
-      flush       <= start;
-      band_select <= target;
+      flush        <= start;
+      select_delay <= {select_delay[0], target};
+      band_select  <= select_delay[1];
 
       if (start) begin
         target       <= band;

@@ -2,6 +2,7 @@
 module fb_dft (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         test_enable,
   input  logic         run,
   input  logic         branch_valid,
@@ -11,6 +12,26 @@ module fb_dft (
   output logic [1:0]   column_index,   // c
   output logic [127:0] column_values   // G_{c+4d} saturated, {re, im} in bits 32d+31:32d
 );
+
+  // RESET
+  // The unit's own registered copy of rst_n, bypassed in scan mode.
+  logic reset_held;
+  logic unit_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b0;
+    end else begin
+      reset_held <= 1'b1;
+    end
+  end
+
+  sg13g2_mux2_2 u_reset_bypass (
+    .X  (unit_rst_n),
+    .A0 (reset_held),
+    .A1 (rst_n),
+    .S  (scan_mode)
+  );
 
   // BRANCH BUFFERS
   // Groups 0 and 1 wait for the groups 2 and 3 that pair with them. Group 3
@@ -53,8 +74,8 @@ module fb_dft (
   logic       sequence_active;
   logic [4:0] sequence_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       sequence_active <= 1'b0;
       sequence_count  <= 5'd0;
     end else if (!run) begin
@@ -187,8 +208,8 @@ module fb_dft (
     .product_im        (product_im)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       tag_valid <= 3'd0;
     end else if (!run) begin
       tag_valid <= 3'd0;
@@ -285,8 +306,8 @@ module fb_dft (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       column_write <= 1'b0;
     end else if (!run) begin
       column_write <= 1'b0;

@@ -2,6 +2,7 @@
 module fb_filter_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode = 1'b0,  // selects the reset bypass of every copy below
   input  logic        test_enable,
   input  logic        run,
   input  logic        band,
@@ -21,9 +22,32 @@ module fb_filter_bank (
   output logic        running
 );
 
-  // STATUS
+  // RESETS
+  // Each unit takes its own registered copy of rst_n, which is placed with
+  // it. This one serves the read control and both stores, and the MAC array,
+  // the DFT and the output stage hold theirs. In scan mode every copy passes
+  // rst_n, through a mux cell that synthesis keeps as it is.
+  logic read_reset_held;
+  logic stores_rst_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_reset_held <= 1'b0;
+    end else begin
+      read_reset_held <= 1'b1;
+    end
+  end
+
+  sg13g2_mux2_2 u_read_reset_bypass (
+    .X  (stores_rst_n),
+    .A0 (read_reset_held),
+    .A1 (rst_n),
+    .S  (scan_mode)
+  );
+
+  // STATUS
+  always_ff @(posedge clk or negedge stores_rst_n) begin
+    if (!stores_rst_n) begin
       running <= 1'b0;
     end else begin
       running <= run;
@@ -39,32 +63,32 @@ module fb_filter_bank (
   logic       read_active;
   logic [4:0] read_count;             // {group, tap index}
   logic [3:0] fill;                   // frames started since run rose, up to 15
-  logic [3:0] frame;
-  logic       frame_band;
+  logic [3:0] read_frame;
+  logic       read_band;
 
   assign read_start = start_delay[2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge stores_rst_n) begin
+    if (!stores_rst_n) begin
       start_delay <= 3'd0;
       read_active <= 1'b0;
       read_count  <= 5'd0;
       fill        <= 4'd0;
-      frame       <= 4'd0;
-      frame_band  <= 1'b0;
+      read_frame  <= 4'd0;
+      read_band   <= 1'b0;
     end else if (!run) begin
       start_delay <= 3'd0;
       read_active <= 1'b0;
       read_count  <= 5'd0;
       fill        <= 4'd0;
-      frame       <= 4'd0;
+      read_frame  <= 4'd0;
     end else begin
       start_delay <= {start_delay[1:0], frame_done};
       if (read_start) begin
         read_active <= 1'b1;
         read_count  <= 5'd0;
-        frame       <= fill;
-        frame_band  <= band;
+        read_frame  <= fill;
+        read_band   <= band;
         if (fill != 4'd15) begin
           fill <= fill + 4'd1;
         end
@@ -81,14 +105,14 @@ module fb_filter_bank (
   logic       read_zero;
 
   assign read_age  = 5'(read_count[4:3]) + {read_count[2:0], 2'b00};
-  assign read_zero = read_age > {frame, 1'b1};
+  assign read_zero = read_age > {read_frame, 1'b1};
 
   // SAMPLE STORE
   logic [95:0] lane_samples;
 
   fb_sample_store u_sample_store (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (stores_rst_n),
     .run           (run),
     .sample_valid  (sample_valid),
     .sample        (sample),
@@ -101,30 +125,16 @@ module fb_filter_bank (
   );
 
   // TAP STORE
-  // Taps are read one cycle after the samples, so both reach the lanes
-  // together.
-  logic         tap_read;
-  logic [5:0]   tap_address;
+  // Taps are read in the same cycle as the samples and pass one more
+  // register at the MAC array, so both reach the lanes together.
   logic [127:0] lane_taps;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tap_read <= 1'b0;
-    end else begin
-      tap_read <= run && read_active;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tap_address <= {frame_band, read_count};
-  end
 
   fb_tap_store u_tap_store (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (stores_rst_n),
     .run          (run),
-    .read_enable  (tap_read),
-    .read_address (tap_address),
+    .read_enable  (read_active),
+    .read_address ({read_band, read_count}),
     .proto_req    (proto_req),
     .proto_write  (proto_write),
     .proto_addr   (proto_addr),
@@ -138,8 +148,8 @@ module fb_filter_bank (
   logic [2:0] lane_valid;
   logic [4:0] lane_count [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge stores_rst_n) begin
+    if (!stores_rst_n) begin
       lane_valid <= 3'd0;
     end else if (!run) begin
       lane_valid <= 3'd0;
@@ -161,6 +171,7 @@ module fb_filter_bank (
   fb_mac_array u_mac_array (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_mode    (scan_mode),
     .run          (run),
     .lane_samples (lane_samples),
     .lane_taps    (lane_taps),
@@ -180,6 +191,7 @@ module fb_filter_bank (
   fb_dft u_dft (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .test_enable   (test_enable),
     .run           (run),
     .branch_valid  (branch_valid),
@@ -194,6 +206,7 @@ module fb_filter_bank (
   fb_output_stage u_output_stage (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (scan_mode),
     .test_enable   (test_enable),
     .run           (run),
     .column_write  (column_write),

@@ -2,10 +2,11 @@
 module fb_mac_array (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         run,
   input  logic [95:0]  lane_samples,
-  input  logic [127:0] lane_taps,
-  input  logic         valid,         // the lane inputs hold one tap of every lane
+  input  logic [127:0] lane_taps,     // one cycle ahead of lane_samples
+  input  logic         valid,         // lane_samples holds one tap of every lane
   input  logic [1:0]   group,
   input  logic [2:0]   tap_index,
   output logic         branch_valid,  // the eight branches of a group are final
@@ -13,13 +14,33 @@ module fb_mac_array (
   output logic [143:0] branches       // branch 8g+l in bits 18l+17:18l
 );
 
+  // RESET
+  // The unit's own registered copy of rst_n, bypassed in scan mode.
+  logic reset_held;
+  logic unit_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b0;
+    end else begin
+      reset_held <= 1'b1;
+    end
+  end
+
+  sg13g2_mux2_2 u_reset_bypass (
+    .X  (unit_rst_n),
+    .A0 (reset_held),
+    .A1 (rst_n),
+    .S  (scan_mode)
+  );
+
   // CONTROL
   logic       product_valid;
   logic       product_last;
   logic [1:0] product_group;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       product_valid <= 1'b0;
       branch_valid  <= 1'b0;
     end else if (!run) begin
@@ -37,12 +58,22 @@ module fb_mac_array (
     branch_group  <= product_group;
   end
 
+  // TAP STAGE
+  // The tap capture registers stand at the memory pins, so the taps get one
+  // more register here before the multipliers. The tap store reads a cycle
+  // early to make up for it.
+  logic [127:0] tap_stage;
+
+  always_ff @(posedge clk) begin
+    tap_stage <= lane_taps;
+  end
+
   // LANES
   for (genvar l = 0; l < 8; l++) begin : g_lane
     fb_mac_lane u_lane (
       .clk    (clk),
       .sample (lane_samples[12*l +: 12]),
-      .tap    (lane_taps[16*l +: 16]),
+      .tap    (tap_stage[16*l +: 16]),
       .first  (tap_index == 3'd0),
       .negate (tap_index[0]),
       .branch (branches[18*l +: 18])

@@ -2,6 +2,7 @@
 module fb_output_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         test_enable,
   input  logic         run,
   input  logic         column_write,
@@ -14,6 +15,26 @@ module fb_output_stage (
   output logic [15:0]  out_q
 );
 
+  // RESET
+  // The unit's own registered copy of rst_n, bypassed in scan mode.
+  logic reset_held;
+  logic unit_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= 1'b0;
+    end else begin
+      reset_held <= 1'b1;
+    end
+  end
+
+  sg13g2_mux2_2 u_reset_bypass (
+    .X  (unit_rst_n),
+    .A0 (reset_held),
+    .A1 (rst_n),
+    .S  (scan_mode)
+  );
+
   // RESULT BUFFER
   // Columns arrive in the order c = 0, 3, 2, 1, four cycles apart, and are read
   // out over 32 cycles. Columns 0 and 3 are still being read when the next
@@ -23,8 +44,8 @@ module fb_output_stage (
   logic [31:0] double_bank [16];      // {frame parity, c == 3, d}
   logic        write_odd;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       write_odd <= 1'b0;
     end else if (!run) begin
       write_odd <= 1'b0;
@@ -102,8 +123,8 @@ module fb_output_stage (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       start_delay <= 9'd0;
       read_active <= 1'b0;
       read_count  <= 5'd0;
@@ -175,8 +196,8 @@ module fb_output_stage (
   assign conjugate = subchannel[0];
   assign turns     = 2'(3 * frame) + {conjugate && frame[0], 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       held_valid <= 1'b0;
     end else begin
       held_valid <= run && read_active && !read_count[0];
@@ -235,8 +256,8 @@ module fb_output_stage (
   assign baseband_q    = pick(held_source_q, candidates);
 
   // OUTPUT REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       out_valid     <= 1'b0;
       out_index     <= 4'd0;
       out_frame_odd <= 1'b0;

@@ -77,14 +77,14 @@ module fmtrx (
   );
 
   // REGION RESETS
-  // core_rst_n reaches only these registered copies, one for each unit and
-  // strip stage, so that every reset net stays within its region and none
-  // crosses the die in one cycle. Every copy releases one cycle after
+  // core_rst_n reaches only registered copies, one for each unit and strip
+  // stage here and one for each unit inside the filter bank, so that every
+  // reset net stays within its region. Every copy releases one cycle after
   // core_rst_n, so all regions leave reset together.
   localparam int COPIES = 15;
 
   logic [COPIES-1:0] region_rst_n;
-  logic              fb_rst_n;
+  logic              adc_rst_n;
   logic              ctrl_rst_n;
   logic              loop_rst_n;
   logic              launch_rst_n;
@@ -103,7 +103,7 @@ module fmtrx (
     );
   end
 
-  assign fb_rst_n       = region_rst_n[0];
+  assign adc_rst_n      = region_rst_n[0];
   assign ctrl_rst_n     = region_rst_n[1];
   assign loop_rst_n     = region_rst_n[2];
   assign launch_rst_n   = region_rst_n[3];
@@ -210,8 +210,9 @@ module fmtrx (
   logic [15:0] proto_rdata;
   logic        fb_running;
   logic        adc_enable;
-  logic        sym_enable;
-  logic        sym_flush;
+  logic        sym_enable;            // the merge takes merge_enable instead
+  logic        sym_flush;             // the merge takes merge_flush instead
+  logic        unused_controls;
   logic        cfg_band;
   logic        cfg_adapt;
   logic [3:0]  cfg_step_ff;
@@ -222,6 +223,9 @@ module fmtrx (
   logic [15:0] loop_kp;
   logic [15:0] loop_ki;
   logic        round_start;
+  logic        merge_flush;
+  logic        merge_enable;
+  logic        merge_round_start;
   logic        fifo_drop;
   logic        slip_drop;
   logic        idle_round;
@@ -260,10 +264,15 @@ module fmtrx (
     .loop_kp        (loop_kp),
     .loop_ki        (loop_ki),
     .round_start    (round_start),
+    .merge_flush    (merge_flush),
+    .merge_enable   (merge_enable),
+    .merge_round_start (merge_round_start),
     .fifo_drop      (fifo_drop),
     .slip_drop      (slip_drop),
     .idle_round     (idle_round)
   );
+
+  assign unused_controls = sym_enable ^ sym_flush;
 
   // ADC PORT AND FILTER BANK
   logic        sample_valid;
@@ -276,7 +285,7 @@ module fmtrx (
 
   top_adc_port u_adc_port (
     .clk          (clk_core),
-    .rst_n        (fb_rst_n),
+    .rst_n        (adc_rst_n),
     .adc_valid    (adc_valid),
     .adc_sample   (adc_sample),
     .enable       (adc_enable),
@@ -286,7 +295,8 @@ module fmtrx (
 
   fb_filter_bank u_filter_bank (
     .clk           (clk_core),
-    .rst_n         (fb_rst_n),
+    .rst_n         (core_rst_n),
+    .scan_mode     (scan_mode),
     .test_enable   (scan_en),
     .run           (fb_run),
     .band          (fb_band),
@@ -662,13 +672,27 @@ module fmtrx (
 
   assign clear_busy = |land_clear_busy;
 
+  // MERGE CONTROLS
+  // The flush, the output enable and round_start land beside the merge, two
+  // cycles after they leave control. All three are delayed alike, so the
+  // merge sees them in the same order as before and only the symbol age that
+  // marks a round changes by two cycles.
+  logic [2:0] merge_controls;
+
+  top_pipe #(.WIDTH(3), .DEPTH(1)) u_sym_land_controls (
+    .clk   (clk_core),
+    .rst_n (sym_land_rst_n),
+    .d     ({merge_flush, merge_enable, merge_round_start}),
+    .q     (merge_controls)
+  );
+
   // SYMBOL MERGE
-  symbol_merge u_symbol_merge (
+  symbol_merge #(.FIRST_AGE(59)) u_symbol_merge (
     .clk         (clk_core),
     .rst_n       (merge_rst_n),
-    .flush       (sym_flush),
-    .enable      (sym_enable),
-    .round_start (round_start),
+    .flush       (merge_controls[2]),
+    .enable      (merge_controls[1]),
+    .round_start (merge_controls[0]),
     .in_valid    (land_sym_valid),
     .in_index    (land_sym_index),
     .in_i        (land_sym_i),

@@ -16,7 +16,15 @@ module reset_pipe (
     end
   end
 
-  // scan bypass so that the tester controls every reset pin
-  assign rst_out_n = scan_mode ? rst_in_n : held;
+  // SCAN BYPASS
+  // The mux is a placed cell rather than inferred logic. Synthesis would
+  // otherwise fold it into the bypass upstream and feed every copy from the
+  // rst_core_n pin, one net across the die.
+  sg13g2_mux2_2 u_bypass (
+    .X  (rst_out_n),
+    .A0 (held),
+    .A1 (rst_in_n),
+    .S  (scan_mode)
+  );
 
 endmodule

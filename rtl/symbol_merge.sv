@@ -1,10 +1,12 @@
 // Symbol merge: partition symbols into a 16-entry FIFO and out to the valid/ready pins.
-module symbol_merge (
+module symbol_merge #(
+  parameter int FIRST_AGE = 61        // cycles from round_start here to the symbol of subchannel 0
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,          // discards output register, FIFO and open rounds
   input  logic        enable,         // 0 holds sym_valid low
-  input  logic        round_start,    // before the strip
+  input  logic        round_start,
   input  logic [3:0]  in_valid,
   input  logic [15:0] in_index,
   input  logic [47:0] in_i,
@@ -33,9 +35,9 @@ module symbol_merge (
   assign in_any = |in_valid;
 
   // ROUND TAGS
-  // The symbol of subchannel s reaches the merge exactly 61 + 4s cycles after
-  // the round_start that opened its round, and rounds are at least 64 cycles
-  // apart. A symbol therefore belongs to the last round if that much time has
+  // The symbol of subchannel s reaches the merge exactly FIRST_AGE + 4s
+  // cycles after the round_start that opened its round, and rounds are at
+  // least 64 cycles apart. A symbol therefore belongs to the last round if that much time has
   // passed since it started, and to the one before otherwise. A round opened
   // with the output disabled, or caught by a flush, is discarded.
   logic [7:0]  since_round;
@@ -62,7 +64,7 @@ module symbol_merge (
       late <= '1;
     end else begin
       for (int s = 0; s < 16; s++) begin
-        late[s] <= since_next >= 8'(61 + 4 * s);
+        late[s] <= since_next >= 8'(FIRST_AGE + 4 * s);
       end
     end
   end

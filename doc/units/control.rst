@@ -170,6 +170,14 @@ both 0, so ``proto_req`` is never issued while the filter bank reads its
 taps. The three status counters are ``ctrl_counter`` instances that stop at
 0xFFFF.
 
+The merge sits in the east strip, 3.7 mm away, so its controls leave
+``core_ctrl`` from launch registers that drive nothing else:
+``merge_flush``, ``merge_enable`` and ``merge_round_start`` repeat
+``sym_flush``, ``sym_enable`` and ``round_start`` one cycle later. The
+merge's ``fifo_drop`` lands in ``fifo_drop_landed`` before it reaches the
+counter, so FIFO_DROPS counts a drop one cycle later than the pulse at the
+port. ``sym_flush`` and ``sym_enable`` keep their timing at the port.
+
 Band-switch sequencer
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -185,8 +193,12 @@ the next switch. With ``w`` the cycle of the write:
    * - ``w + 1``
      - window opens: ``adc_enable`` and ``sym_enable`` low, ``sym_flush``
        high for one cycle, CTRL.band, ``cfg_band`` and ``fb_band`` new
-   * - ``w + 2``
-     - ``band_select`` follows
+   * - ``w + 3``
+     - the merge discards its output register and FIFO (the flush passes
+       two register stages on its way to the east strip)
+   * - ``w + 4``
+     - ``band_select`` follows, so the old clock still runs when the
+       discard lands
    * - ``m``
      - first cycle with ``select_active`` equal to the new band
    * - ``m + GUARD + 1``

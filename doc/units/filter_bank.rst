@@ -73,6 +73,11 @@ Interface
      - in
      - 1 each
      - ``clk_core``, and ``core_rst_n`` (asynchronous assert)
+   * - ``scan_mode``
+     - in
+     - 1
+     - 1 passes ``rst_n`` straight to every reset pin; 0 if left
+       unconnected
    * - ``test_enable``
      - in
      - 1
@@ -151,6 +156,14 @@ Structure
 Every memory stands behind ``sram_sp_64x64`` and its read data is captured
 by a register with no logic between.
 
+Each unit takes its own registered copy of ``rst_n`` and is placed with it:
+one copy serves the read control and both stores, and the MAC array, the
+DFT and the output stage hold one each. A copy asserts with ``rst_n`` and
+releases one cycle after it, so the whole filter bank leaves reset in the
+same cycle. In scan mode a copy passes ``rst_n`` through an instantiated
+mux cell (``sg13g2_mux2_2``), which synthesis cannot merge with the bypass
+of the reset synchronizer upstream.
+
 Sample store
 ^^^^^^^^^^^^
 
@@ -186,9 +199,12 @@ Tap store
 Tap ``h[n]`` of a band is in memory ``n[2]``, slot ``n[1:0]``, at address
 ``{band, n[4:3], n[7:5]}``, that is ``{band, g, k}`` for
 ``n = 32k + 8g + l``. Memory 0 serves lanes 0 to 3, memory 1 lanes 4 to 7,
-and each band keeps its prototype in 32 words. Taps are read one cycle after
-the samples, so both reach the lanes together. A prototype write uses the
-bit mask of its slot.
+and each band keeps its prototype in 32 words. Taps are read in the same
+cycle as the samples, from ``{band, g, k}`` as the read counter holds it.
+Their capture register must stand at the memory pins, so the MAC array
+registers them once more, and samples and taps reach the lanes together,
+three cycles after the read. A prototype write uses the bit mask of its
+slot.
 
 A prototype access while ``run`` is 1 is outside the contract, because the
 MAC reads leave no fixed free cycle. It is still answered four cycles after
@@ -197,6 +213,10 @@ stream is never disturbed.
 
 MAC array
 ^^^^^^^^^
+
+The taps enter a register stage of the array (``tap_stage``) before the
+lanes, because the 12 x 8 products take most of a cycle and the tap capture
+registers stand up to a millimetre away at the memories.
 
 Lane ``l`` computes branch ``p = 8g + l``. The tap is split into a signed
 upper and an unsigned lower byte, and the two 12 x 8 products are registered

@@ -288,11 +288,12 @@ strap in the middle of the VDDARRAY window.
 The drop limit of 3% per rail is shared as 1.5% per level. The partition
 is analysed with its supplies fed where the top's TopMetal2 straps cross
 its TopMetal1 straps. The top's straps lie at y = 111.34 + 100 k um (VDD)
-and 61.34 + 100 k um (VSS), and ``u_eq0`` stands at y = 90.08 um, so the
-feed points are at y = 21.26 + 100 k um on the 17 VDD straps and
-71.26 + 100 k um on the 18 VSS straps, 170 and 180 points. At the typical
+and 61.34 + 100 k um (VSS), and ``u_eq0`` stands at y = 128.04 um, so the
+feed points are at y = 83.30 + 100 k um on the 17 VDD straps and
+33.30 + 100 k um on the 18 VSS straps, 170 and 180 points. At the typical
 corner the partition draws 34.7 mW, and the drop is 0.57 mV on VDD and
-0.51 mV on VSS (0.05%).
+0.50 mV on VSS (0.05%). For the mirrored copies in the north row the
+points lie 20.68 um lower, a case that has not been run.
 
 Scan
 ----
@@ -471,37 +472,58 @@ period).
      - -0.688 ns
      - 50.1%
    * - ``fmtrx``
-     - +0.190 ns
+     - +0.234 ns
      - 0
-     - -0.522 ns
+     - -0.548 ns
      - (no target)
 
 The partition meets the target. Its hold misses are at the tap memories'
 write port, whose library hold time is 0.915 ns at the slow corner, and
 are repaired after the tree.
 
-The top meets the target, but with little to spare: the same inputs placed
-with two other seeds of the global placer gave -0.91 and -0.01 ns. Its
-closest paths and the causes that remain:
+The top meets the target with three seeds of the global placer. Its long
+wires now run from register to register: the merge's controls pass two
+strip registers and its drop pulse lands in control, the reset copies take
+their bypass from the synchronizer through a mux cell that synthesis keeps,
+the filter bank holds one reset copy per unit, and the taps pass a register
+at the MAC array before the multipliers.
 
-- ``u_tap_store.lane_taps`` to the first multiplier stage of each MAC lane
-  (``g_lane[l].u_lane.product``), +0.19 ns: 24 to 30 gates behind a
-  register that must stand at the tap memory's pins. A register between
-  the capture and the multiplier, as the sample path has in
-  ``lane_samples``, would free the MAC lanes from the memories;
-- ``rst_core_n`` to the scan bypass of every reset copy, +0.27 ns under its
-  7.5 ns bound: synthesis takes the copies' bypass straight from the pin,
-  so one net runs from the west edge to all 15 copies across the die;
-- ``u_core_ctrl.u_switch.flush`` to the write enables of the merge FIFO,
-  -0.48 ns with seed 2: a register in the north-west drives 448 flop
-  enables in the east strip, 3.7 mm away, in one cycle. The same holds for
-  the merge's other controls (``window``, ``round_start``) and for
-  ``fifo_drop`` back to ``u_core_ctrl.u_fifo_drops``. None of them has
-  the strip registers that the data buses have;
-- ``g_region_reset[0]`` resets 151 pins from the ADC port to the output
-  stage, 1.5 mm of the column, while the other copies serve one unit each.
+.. list-table::
+   :header-rows: 1
 
-Global routing of the placed top (outside the flow, with the partition's
+   * - placer seed
+     - 1
+     - 2
+     - 3
+   * - setup WNS / TNS, before
+     - +0.190 / 0 ns
+     - -0.878 / -81.77 ns
+     - -0.012 / -0.02 ns
+   * - setup WNS / TNS
+     - +0.234 / 0 ns
+     - +0.398 / 0 ns
+     - +0.179 / 0 ns
+   * - ``rst_core_n`` to its bound, before
+     - +0.273 ns
+     - -0.878 ns
+     - -0.012 ns
+   * - ``rst_core_n`` to its bound
+     - +6.009 ns
+     - +5.180 ns
+     - +5.736 ns
+   * - recovery, synchronizer to the farthest copy
+     - +0.358 ns
+     - +0.793 ns
+     - +0.371 ns
+
+The closest paths are now inside the units: the accumulators of the MAC
+lanes (``product_first`` to ``sum_low``) and the DFT multiplier
+(``held_re`` to ``common_high``). The recovery paths from
+``u_core_reset.released`` to the copies in the east strip are the long
+wires with the least slack left, because the copies still hang in a star
+from the synchronizer.
+
+Global routing of the top as placed before these changes (outside the flow, with the partition's
 layer adjustments) leaves 258 gcells over capacity, in the capture bands
 and at the launch box, and setup at 0.00 ns on the global routes.
 

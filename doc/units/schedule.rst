@@ -36,6 +36,8 @@ the timing error columns that of partition ``j``.
      - 5
    * - ``round_start``, ``tl_step``, ``tl_mu`` at the partitions' pins
      - 7
+   * - ``round_start`` at the merge
+     - 7
    * - ``eq_sym_valid`` at the partition outputs
      - 64 + 4s
    * - symbol at the merge input
@@ -82,11 +84,19 @@ depths are equal for all four partitions.
      - 2
      - ``u_ret_eq0`` to ``u_ret_eq3`` beside the partition, ``u_sym_land`` in
        the east strip
+   * - ``sym_flush``, ``sym_enable``, ``round_start`` to the merge
+     - 2
+     - ``merge_flush``, ``merge_enable`` and ``merge_round_start`` in
+       ``u_core_ctrl``, ``u_sym_land_controls`` in the east strip
+   * - ``fifo_drop`` from the merge
+     - 1
+     - ``fifo_drop_landed`` in ``u_core_ctrl``, ahead of the counter
 
-The partition's own input and output registers come on top of these. Only
+The partition's own input and output registers come on top of these, and
+``fifo_drop`` leaves the merge from a register. Only
 the valid, strobe, configuration and reset bits of these stages are reset
 (``u_fwd_launch``, ``u_fwd_eqj``, ``u_ret_eqj``, ``u_ted_land``,
-``u_sym_land``). Samples, indices, ``tl_step``, ``tl_mu``, ``ted_sum`` and
+``u_sym_land``, ``u_sym_land_controls``). Samples, indices, ``tl_step``, ``tl_mu``, ``ted_sum`` and
 the symbols travel in stages of their own without a reset (the ``_data``
 instances), because every reader takes them only with their valid bit or
 ``round_start``. The clock runs during reset, so they hold defined values
@@ -96,12 +106,14 @@ Resets
 ~~~~~~
 
 ``core_rst_n`` leaves the reset synchronizer and drives only registered
-copies (``reset_pipe``, instances ``g_region_reset[k].u_reset``), one for
-each unit and each strip stage. Every copy asserts with ``core_rst_n`` and
-releases one cycle after it, so all regions leave reset in the same cycle.
-A copy drives at most a few hundred reset pins of one region, and the net
-from the synchronizer to the copies has about 30 pins, so no reset net
-crosses the die within one cycle with thousands of loads behind it.
+copies, one for each unit and each strip stage. Those of the top are
+``reset_pipe`` instances (``g_region_reset[k].u_reset``), and the filter
+bank holds one for each of its units (see the filter bank). Every copy
+asserts with ``core_rst_n`` and releases one cycle after it, so all regions
+leave reset in the same cycle. A copy drives at most a few hundred reset
+pins of one region, and the net from the synchronizer to the copies has
+about 40 pins, so no reset net crosses the die within one cycle with
+thousands of loads behind it.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +121,7 @@ crosses the die within one cycle with thousands of loads behind it.
    * - ``k``
      - resets
    * - 0
-     - ``u_filter_bank``, ``u_adc_port``
+     - ``u_adc_port``
    * - 1
      - ``u_core_ctrl``
    * - 2
@@ -127,8 +139,19 @@ crosses the die within one cycle with thousands of loads behind it.
    * - 11 to 14
      - ``u_ret_eqj`` of partition ``j = k - 11``
 
-In scan mode each copy passes ``core_rst_n``, which is then the
-``rst_core_n`` pin, so the tester controls every reset pin.
+In scan mode each copy passes its own input, ``core_rst_n``, which is then
+the ``rst_core_n`` pin, so the tester controls every reset pin. The bypass
+of a copy is an instantiated mux cell (``sg13g2_mux2_2``). An inferred mux
+was merged by synthesis with the synchronizer's bypass, which fed every
+copy from the pin: one net from the west edge to all copies, timed against
+the 7.5 ns bound of ``rst_core_n``. With the cell, that bound ends at the
+synchronizer, and the net to the copies carries ``core_rst_n`` from the
+synchronizer's register.
+
+The copies hang directly below the synchronizer. A deeper tree, with a copy
+feeding other copies, would need the placement script to keep each copy's
+bypass with its register, because it now puts every gate that drives a
+copy's reset pin beside the synchronizer.
 
 Note that a copy shortens its reset net only if it is placed with its
 region. Placement has no region for the copies, and the global placer can
@@ -174,10 +197,22 @@ Band switch and tap clear
 ``sym_flush`` discards the output register and the FIFO, and every symbol
 of a round whose ``round_start`` came before the flush or while
 ``sym_enable`` was low. The merge knows the round of an arriving symbol
-from its age. Subchannel ``s`` arrives ``61 + 4s`` cycles after its
-``round_start``, and rounds are at least 64 cycles apart, so a symbol
-belongs to the last round when at least that many cycles have passed since
-it started, and to the round before otherwise.
+from its age. Subchannel ``s`` arrives ``59 + 4s`` cycles after its
+``round_start`` as the merge sees it, and rounds are at least 64 cycles
+apart, so a symbol belongs to the last round when at least that many cycles
+have passed since it started, and to the round before otherwise
+(``FIRST_AGE`` = 59).
+
+The flush, ``sym_enable`` and ``round_start`` reach the merge through the
+same two strip registers, so their order there is the one that control
+produced. With the band write accepted in cycle ``w``, the merge sees the
+flush in cycle ``w + 3`` and ``sym_valid`` is low from cycle ``w + 4``. The
+old clock still gives that edge. ``band_select`` moves in cycle ``w + 2``,
+and the mux needs two rising edges of the old clock and a falling edge
+after it before it stops, so the edge that starts ``w + 4`` is the earliest
+last edge. A symbol can therefore still be taken in cycles ``w + 1`` to
+``w + 3``, but never on the new clock, and the FIFO and the symbols in
+flight are discarded as before.
 
 The timing loop pairs each error set with its round in the same way. A set
 that completes 64 or more cycles after the last ``round_start`` belongs to

@@ -645,8 +645,8 @@ module tb_control;
     model[10'h004] = 16'd24;
     model[10'h005] = 16'h0008;
     model[10'h006] = 16'h0008;
-    model[10'h007] = 16'h0200;
-    model[10'h008] = 16'h0100;
+    model[10'h007] = 16'h003C;
+    model[10'h008] = 16'h0008;
     model[10'h010] = 16'h0000;
     band_model = 0;
   endfunction
@@ -699,7 +699,7 @@ module tb_control;
 
   switch_state_t sw_state;
   logic          sw_target;
-  bit            sw_first;
+  int            sw_delay;
   int            sw_guard;
   int            sw_freeze;
   int            sw_count;
@@ -720,13 +720,14 @@ module tb_control;
         sw_target = cfg_band;
         sw_guard  = u_ctrl.guard;
         sw_freeze = u_ctrl.freeze;
-        sw_first  = 1'b1;
+        sw_delay  = 0;
         sw_state  = SW_SELECT;
       end else begin
         case (sw_state)
           SW_SELECT: begin
-            if (sw_first && band_select !== sw_target) error("band_select did not follow one cycle after the flush");
-            sw_first = 1'b0;
+            sw_delay++;
+            if (sw_delay < 3 && band_select === sw_target) error("band_select moved before the flush reached the merge");
+            if (sw_delay == 3 && band_select !== sw_target) error("band_select did not follow three cycles after the flush");
             if (adc_enable || sym_enable || cfg_adapt) error("window open too early");
             if (select_active === sw_target) begin
               sw_count = 0;
