@@ -26,3 +26,4 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 25,fmtrx,place (failed region check),33474,-1.166,-4.013,-0.516,not routed,not routed,,8350043,76.6,22_top_placed_repair.rst
 26,fmtrx,place,33474,-0.165,-0.408,-0.516,not routed,not routed,698471,8350043,76.5,26_top_placed_closed.rst
 27,fmtrx,place,33474,0.190,0.000,-0.522,not routed,not routed,702254,8350043,76.6,26_top_placed_closed.rst
+28,fmtrx,place,33647,0.234,0.000,-0.516,not routed,not routed,,8350043,,28_top_long_wires.rst
