@@ -82,6 +82,11 @@ so a case never asks for an event that the bench ignores.
      - symbols that the model delivers before that switch
    * - ``tap_clear_after_sample``, ``tap_clear_band``
      - the feed stops there and TAP_CLEAR is written with that band
+   * - ``tap_clear_in_flight_after_sample``, ``tap_clear_in_flight_band``
+     - as above, but TAP_CLEAR is written while the last round still writes
+       its taps
+   * - ``symbols_before_clear``
+     - symbols that the model delivers before that clear
 
 Every run starts the same way. The ring reset is released first and the
 core reset three ring cycles later. ID is read until the core side answers,
@@ -102,6 +107,17 @@ stops at the round boundary that ``meta.txt`` gives, and the bench waits
 2,000 cycles, by which time every symbol of the earlier rounds has been
 delivered, or has reached the merge when ``sym_ready`` is held low. Then
 CTRL or TAP_CLEAR is written.
+
+A clear in flight is written earlier, 20 cycles after the first symbol of
+the round before the last one is taken. With the present RTL the
+partitions see it 43 cycles after the last round start. That round must
+complete its tap writes before the clear begins (the equalizer section of
+the plan gives the rule), and its writes run until 115 cycles after its
+start, so a clear that does not wait drops or overwrites some of them. The
+model cannot place the clear on a cycle and applies it before the next
+round, which gives the same taps as long as the partitions keep the rule.
+The clear is of band 1, which the case does not use, so that every tap
+write of band 0 that it would drop shows in the symbols.
 
 Inside a band-switch window the bench keeps ``adc_valid`` pulsing with
 random data and drives ``sym_ready`` at random. The window ends GUARD
@@ -243,9 +259,13 @@ Runs
        running, and an edge of either on ``clk_core`` spoils the symbols.
    * - ``tap_clear``
      - ``tap_clear``
-     - TAP_CLEAR of band 0 after 200 rounds, a second clear rejected while
-       ``clear_busy`` is high, TAP_CLEAR reading 0, and the symbols after
-       the clear as the model gives them.
+     - Full 256-QAM on all 16 subchannels with STEP_FF = 2 and STEP_FB = 4,
+       so that the feed-forward taps run into both saturation limits and the
+       feedback taps move from the first rounds after reset. A clear in
+       flight of band 1 after 100 rounds and TAP_CLEAR of band 0 after 200
+       rounds, each with a second clear rejected while ``clear_busy`` is
+       high and TAP_CLEAR reading 0. The symbols after each clear as the
+       model gives them.
    * - ``ring_timeout``
      - ``tones``
      - ``clk_plc`` stops just before a GUARD write is taken. The answer is
@@ -344,17 +364,19 @@ the load.
      - 635
      - 2.9 to 3.3
    * - ``tap_clear``
-     - 321
-     - 1.3 to 2.0
+     - 324
+     - 1.4 to 2.4
    * - ``ring_timeout``
      - 198
      - 1.4 to 1.6
    * - all
-     - 6,358
+     - 6,361
      - 35.3
 
 The total of 35.3 s was measured once, one run after another, with a load
-of about 10 on the machine. ``scan_capture`` has the tones case's cycle count at 40 ns, so
+of about 10 on the machine. With the present ``tap_clear`` case the total
+was 25.7 s at a load of about 5, and 31.9 s and 47.9 s at loads of 10 to
+20. ``scan_capture`` has the tones case's cycle count at 40 ns, so
 its simulated time is three times that of a tones run.
 
 ``slip_slow`` takes about a quarter of the budget. With its first slip
@@ -406,10 +428,80 @@ the RTL, each with one fault planted, outside the repository.
 For the last six faults we ran only the run named, and ``core_reset`` for
 the last one. The reason why it passes is given below.
 
-The sign-off's mutant check draws its own faults. The table gives its
-result before and after ``core_reset`` moved to the workload case, the
-tones run moved to scan mode, and the held acknowledges and the flush sweep
-were added.
+Five more faults were planted in the equalizer partition, in all four
+copies, and ``tap_clear`` was run against each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - ``tap_clear``
+   * - a tap update below the negative limit wraps instead of saturating
+     - fails
+   * - bit 3 of the feedback step stuck at 1
+     - fails
+   * - the newest decision of slot 0 reset to level -15 instead of +1
+     - fails
+   * - a tap clear that starts at once instead of after the rounds in
+       flight
+     - fails when the partitions see the clear 23 to 103 cycles after the
+       last round start, passes at 123
+   * - the tap unit's band loaded in every cycle instead of once per slot
+     - passes
+
+The correct RTL passes for every one of those clear timings. The bench
+places the clear at 43 cycles.
+
+The sign-off's mutant check draws its own faults. For the top, the table
+gives its result before and after ``core_reset`` moved to the workload case,
+the tones run moved to scan mode, and the held acknowledges and the flush
+sweep were added. The last column is the present draw, which moved in part
+when the merge controls and the reset copies of the top changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - after the bench changes
+     - caught now
+   * - all modules (85% needed)
+     - 25 of 30
+     - 28 of 30
+     - 27 of 30
+   * - control logic (70% needed)
+     - 15 of 20
+     - 17 of 20
+     - 17 of 20
+
+Every run passes with each of the six survivors of the present draw.
+Reading the RTL, we found that they change nothing that the ports show:
+
+- ``round_config[4]`` of partition 3 inverted at the register's output.
+  The register keeps its value through that output, so the bit toggles in
+  every cycle between loads, and its only reader takes it an odd number of
+  cycles after each load, where the two inversions cancel.
+- The derotator's table register of partition 1 loaded in every cycle but
+  the one after the phase update. The phase holds for the whole slot, so
+  the register has the right value from the next cycle on and is read 12
+  cycles later.
+- The reset of partition 1's previous late sample (see the open points).
+- One region reset copy stuck released. The forward registers of partition
+  1 then take the reset one cycle later from the launch stage before them,
+  and partition 1 is reset before anything it does in that cycle can leave
+  it.
+- The scan bypass of the reset copy of the timing error landing stage held
+  on the registered reset. In scan mode that stage then leaves reset one
+  ``clk_scan`` cycle after the others, long before the first timing error
+  reaches it.
+- The landing register of the FIFO drop pulse left out of the reset. The
+  clock runs during a core reset and the merge holds its drop pulse low
+  there, so the register is 0 before the counter leaves reset.
+
+The partition's own draw puts each mutant into all four copies of
+``fmtrx_eq`` and runs the same bench. The table gives its result before
+and after the ``tap_clear`` case moved to full 256-QAM with short step
+shifts and gained the clear in flight.
 
 .. list-table::
    :header-rows: 1
@@ -418,31 +510,45 @@ were added.
      - caught before
      - caught now
    * - all modules (85% needed)
-     - 25 of 30
-     - 28 of 30
+     - 23 of 30
+     - 26 of 30
    * - control logic (70% needed)
-     - 15 of 20
-     - 17 of 20
+     - 18 of 20
+     - 19 of 20
 
-Every run passes with each of the five survivors. Reading the RTL, we
-found that they change nothing that the ports show:
+``tap_clear`` now catches the negative saturation of a tap update left
+out, bit 3 of the feedback step stuck at 1 and a clear that does not wait
+for the rounds in flight. A test enable stuck at 0 on an input buffer
+gate was set aside by the check, because it shows only when ``scan_en``
+rises. Every run passes with each of the five survivors. Reading the RTL,
+we found that the first four change nothing that the ports show:
 
-- ``round_config[4]`` of partition 3 inverted at the register's output.
-  The register keeps its value through that output, so the bit toggles in
-  every cycle between loads, and its only reader takes it an odd number of
-  cycles after each load, where the two inversions cancel.
-- ``run`` stuck at 1 in the filter bank's tap read enable. This gives one
-  more tap read in the cycle after ``fb_run`` falls. No prototype access
-  can reach the memory then, and the lanes restart their sums with the
-  first tap, so the data is never used.
-- The derotator's table register loaded in every cycle but the one after
-  the phase update. The phase holds for the whole slot, so the register has
-  the right value from the next cycle on and is read 12 cycles later.
-- The reset of partition 1's previous late sample (see the open points).
-- One region reset copy stuck released. The forward registers of partition
-  1 then take the reset one cycle later from the launch stage before them,
-  and partition 1 is reset before anything it does in that cycle can leave
-  it.
+- Bit 6 of the derotator's sine register inverted on its hold path. The
+  bit toggles in every cycle between loads, and the register is loaded 13
+  cycles before its only reader takes it, so the 12 toggles cancel.
+- The clock of one input buffer entry inverted at its gate. The entry then
+  takes its sample at the falling edge in the middle of the write cycle,
+  with the same data, so the difference shows only to a read of that entry
+  in that cycle. Slot 0 reads in the first 30 cycles of a round, before a
+  second new sample of its subchannel can arrive, so the only entry written
+  meanwhile is the one that holds sample ``W - 12`` (``W`` the write count
+  at the round start). With the backlog at 8 or less, a round reads only
+  samples ``W - 9`` to ``W - 1``.
+- The valid bit stuck at 1 in the load of the tap unit's sample register,
+  which then also loads between slots. The filter uses it only for taps 2
+  and up, two reads after its load, and the reads of a slot come in
+  consecutive cycles, so the value used always comes from the same slot.
+- Bit 3 of the reset value of slot 3's oldest decision, ``d(n - 3)``. That
+  decision enters only the update of the second feedback tap, multiplied
+  by the LMS error, which is 0 after reset. The first processed round then
+  shifts it out, so the reset value never reaches a tap.
+
+The fifth, the tap unit's band loaded in every cycle, is a real fault. The
+last slot of a round then uses the band of the next round if that round
+follows at once. The band changes between two such rounds only when CTRL
+is written in traffic, and the window discards the symbols of both. The
+fault shows later as one slot's taps and samples written to the wrong band,
+in symbols that the model cannot give (see the open points).
 
 Open points
 ===========
@@ -456,8 +562,12 @@ These are not checked by the bench:
   GUARD or FREEZE written during a switch. The flush sweep makes band
   writes during the freeze but checks only their status and the order of
   the symbols. Every case keeps GUARD and FREEZE at their reset values.
-- A tap clear of the band that adapts while symbols flow. The clear comes
-  with the feed stopped, as the model assumes.
+- A tap clear of the band that adapts while symbols flow. Every clear
+  comes with the feed stopped, as the model assumes, and the clear in
+  flight is of the band that is not in use.
+- The equalizers' band across two rounds 64 cycles apart, which needs a
+  band write in traffic. A fault that lets the last slot of a round take
+  the next round's band passes every run.
 - The reset values of LOOP_KP and LOOP_KI, which the interface
   specification leaves to the timing loop section of the plan.
 - The exact slot of an answer that waits behind passing traffic. The bench
@@ -487,7 +597,9 @@ These are not checked by the bench:
 - Full 256-QAM decisions. The workload case sends the full constellation
   on all 16 subchannels and the bench compares with the model bit for bit,
   but the model's own decisions are mostly wrong there, because neighbour
-  interference from the test far end is about -17 dB. The slip, band-switch
-  and tap-clear cases send the four inner points on the even subchannels,
-  and at 600 ppm the upper even subchannels still decide wrongly for some
-  far-end start phases (see the equalizer section of the plan).
+  interference from the test far end is about -17 dB. The ``tap_clear``
+  case sends it too, with step shifts short enough that the feed-forward
+  taps reach their limits. The slip and band-switch cases send the four
+  inner points on the even subchannels, and at 600 ppm the upper even
+  subchannels still decide wrongly for some far-end start phases (see the
+  equalizer section of the plan).

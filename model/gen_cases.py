@@ -34,6 +34,12 @@ STILL = {ADDR_LOOP_KP: 0, ADDR_LOOP_KI: 0, ADDR_STEP_FF: 15, ADDR_STEP_FB: 15}
 # power, so the gains are smaller by the same factor.
 FULL_LOOP = {ADDR_LOOP_KP: 60, ADDR_LOOP_KI: 8}
 
+# Full 256-QAM with short step shifts. The feed-forward taps run into both
+# saturation limits, and the feedback taps follow the first decisions after
+# reset closely enough that their start values show in the symbols.
+RAIL_STEPS = dict(FULL_LOOP)
+RAIL_STEPS.update({ADDR_STEP_FF: 2, ADDR_STEP_FB: 4})
+
 
 class Case:
     def __init__(self, name, rounds, regs, active, largest, ppm=0.0,
@@ -62,8 +68,9 @@ CASES = [
          start=13.6),
     Case("band_switch", 600, QUIET_LOOP, EVEN, 1, seed=31,
          events={200: [("band", 1)], 400: [("band", 0)]}),
-    Case("tap_clear", 400, QUIET_LOOP, EVEN, 1, seed=41,
-         events={200: [("clear", 0)]}),
+    Case("tap_clear", 400, RAIL_STEPS, ALL, 15, echoes=((5.0, 0.05),),
+         noise=0.5, seed=41,
+         events={100: [("clear_in_flight", 1)], 200: [("clear", 0)]}),
 ]
 
 
@@ -127,9 +134,14 @@ def write_case(case, proto, adc, result):
                 if action == "band":
                     handle.write("band_switch_after_sample %d\n" % (32 * number))
                     handle.write("symbols_before_switch %d\n" % before)
-                else:
+                elif action == "clear":
                     handle.write("tap_clear_after_sample %d\n" % (32 * number))
                     handle.write("tap_clear_band %d\n" % argument)
+                else:
+                    handle.write("tap_clear_in_flight_after_sample %d\n"
+                                 % (32 * number))
+                    handle.write("tap_clear_in_flight_band %d\n" % argument)
+                    handle.write("symbols_before_clear %d\n" % before)
 
 
 def decision(value):
@@ -167,9 +179,22 @@ def decision_errors(result, levels, first_round):
     return errors
 
 
+def model_events(events):
+    """Events as the model takes them.
+
+    A clear that the testbench writes while the last round before it is still
+    in flight must leave the same taps as one written after that round, so
+    the model applies both before the next round.
+    """
+    return {number: [("clear" if action == "clear_in_flight" else action,
+                      argument) for action, argument in actions]
+            for number, actions in events.items()}
+
+
 def build(case, proto, gains):
     levels, adc = stimulus(case, proto, gains)
-    result = fmtrx_model.receive(adc, proto, case.regs, case.events)
+    result = fmtrx_model.receive(adc, proto, case.regs,
+                                 model_events(case.events))
     return levels, adc, result
 
 

@@ -796,23 +796,47 @@ module fmtrx_tb;
     check_counters();
   endtask
 
-  task automatic test_tap_clear();
-    int sample;
-    int band;
+  // A clear in flight is timed from the first symbol of the round before the
+  // last one. It reaches the partitions 43 cycles after the last round start,
+  // which must still finish its tap writes before the clear begins.
+  localparam int IN_FLIGHT_WAIT = 20;
 
-    accept_events("tap_clear_after_sample tap_clear_band");
-    start_traffic();
-    for (int n = 0; event_of("tap_clear_after_sample", n) >= 0; n++) begin
-      sample = event_of("tap_clear_after_sample", n);
-      band   = event_of("tap_clear_band", n);
-      if (band < 0)
-        error("tap clear without tap_clear_band in meta.txt");
-      feed_until(sample);
+  task automatic tap_clear(input int sample, input int band, input int symbols_before);
+    if (band < 0)
+      error("tap clear without its band in meta.txt");
+    feed_until(sample);
+    if (symbols_before < 0) begin
       core_cycles(DRAIN_CYCLES);
-      reg_write(REG_TAP_CLEAR, 16'(band));
-      reg_write(REG_TAP_CLEAR, 16'(band), RING_REJECTED);
-      reg_check(REG_TAP_CLEAR, '0, "TAP_CLEAR read");
-      wait_status(STATUS_CLEARING, '0, "the tap clear finish");
+    end else begin
+      drain(symbols_before - 31, DRAIN_CYCLES);
+      core_cycles(IN_FLIGHT_WAIT);
+    end
+    reg_write(REG_TAP_CLEAR, 16'(band));
+    reg_write(REG_TAP_CLEAR, 16'(band), RING_REJECTED);
+    reg_check(REG_TAP_CLEAR, '0, "TAP_CLEAR read");
+    wait_status(STATUS_CLEARING, '0, "the tap clear finish");
+  endtask
+
+  task automatic test_tap_clear();
+    int after;
+    int in_flight;
+
+    accept_events({"tap_clear_after_sample tap_clear_band tap_clear_in_flight_after_sample ",
+                   "tap_clear_in_flight_band symbols_before_clear"});
+    start_traffic();
+    after     = 0;
+    in_flight = 0;
+    for (int k = 0; k < event_count; k++) begin
+      if (event_key[k] == "tap_clear_after_sample") begin
+        tap_clear(event_value[k], event_of("tap_clear_band", after), -1);
+        after++;
+      end else if (event_key[k] == "tap_clear_in_flight_after_sample") begin
+        if (event_of("symbols_before_clear", in_flight) < 32)
+          error("tap clear in flight without symbols_before_clear in meta.txt");
+        tap_clear(event_value[k], event_of("tap_clear_in_flight_band", in_flight),
+                  event_of("symbols_before_clear", in_flight));
+        in_flight++;
+      end
     end
     if (event_of("tap_clear_after_sample", 0) < 0)
       error("tap_clear case without a clear");

@@ -268,10 +268,13 @@ are therefore chosen as follows:
 - tones: a constant symbol with levels from -3 to 3 in every subchannel,
   the loop and LMS held still (LOOP_KP = LOOP_KI = 0, STEP_FF = STEP_FB =
   15).
-- slip, band switch and tap clear cases: levels 1 and -1 only (the four
-  inner 256-QAM points) on the even subchannels, the odd ones quiet,
-  STEP_FF = 6. The inner points have a constant modulus, which removes the
-  detector's pattern noise.
+- slip and band switch cases: levels 1 and -1 only (the four inner
+  256-QAM points) on the even subchannels, the odd ones quiet, STEP_FF = 6.
+  The inner points have a constant modulus, which removes the detector's
+  pattern noise.
+- tap clear: full 256-QAM on all 16 subchannels with STEP_FF = 2 and
+  STEP_FB = 4, the reset loop gains, so that the feed-forward taps reach
+  both saturation limits. Its decisions are not meant to be right either.
 
 Results
 ~~~~~~~
