@@ -37,7 +37,7 @@ TOP = $(BUILD)/fmtrx
 .PHONY: all fmtrx_eq fmtrx ci ci-flow equivalence early-inputs early check-floorplan check-floorplan-bad check-floorplan-top \
         images clean FORCE
 all: fmtrx_eq fmtrx check-floorplan check-floorplan-bad equivalence images
-fmtrx_eq: $(EQ)/tree.odb $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
+fmtrx_eq: $(EQ)/final.gds $(EQ)/views/fmtrx_eq.lef $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
 fmtrx: $(TOP)/place.odb
 
 # CONTENT HASHES
@@ -83,10 +83,29 @@ $(EQ)/place.hash: flow/scan_stitch.tcl
 $(EQ)/place.def $(EQ)/place.v: $(EQ)/place.odb
 $(eval $(call pnr_stage,fmtrx_eq,tree,flow/cts.tcl,$(EQ)/place.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,route,flow/route.tcl,$(EQ)/tree.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(EQ)/route.spef: $(EQ)/route.odb
+$(eval $(call pnr_stage,fmtrx_eq,eco,flow/eco.tcl,$(EQ)/route.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(EQ)/eco.hash: $(EQ)/route.spef
+$(eval $(call pnr_stage,fmtrx_eq,final,flow/final.tcl,$(EQ)/eco.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
+$(EQ)/final.def: $(EQ)/final.odb
 # Hold is repaired at the fast corner too once the tree stands.
-$(EQ)/tree.hash $(EQ)/route.hash: $(EQ_MEMORY_LIB_fast)
+$(EQ)/tree.hash $(EQ)/route.hash $(EQ)/eco.hash $(EQ)/final.hash: $(EQ_MEMORY_LIB_fast)
 STAGE_ENV_fmtrx_eq_tree = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
 STAGE_ENV_fmtrx_eq_route = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
+STAGE_ENV_fmtrx_eq_eco = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
+STAGE_ENV_fmtrx_eq_final = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
+
+# PARTITION GDS
+# The routed DEF with the kit's cell and memory layouts, pins on the kit's pin datatype.
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+EQ_MEMORY_GDS = $(KIT)/sg13g2_sram/gds/$(EQ_MEMORY).gds
+STD_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+$(EQ)/final.gds: $(EQ)/final.def flow/gds.py $(EQ_MEMORY_GDS) $(STD_GDS)
+	@echo "== fmtrx_eq gds"
+	$(PIN) klayout -b -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=fmtrx_eq -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(STD_LEF) $(EQ_MACROS)" -rd cells="$(STD_GDS) $(EQ_MEMORY_GDS)" \
+	  > $(EQ)/gds.log 2>&1 || { grep -v BLOCKAGE $(EQ)/gds.log | tail -20; exit 1; }
+	@grep -h "^gds:" $(EQ)/gds.log
 
 # PARTITION VIEWS
 # One session a corner. The views are written without the ports' driving cell, which would otherwise be
@@ -94,7 +113,7 @@ STAGE_ENV_fmtrx_eq_route = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
 $(EQ)/view.sdc: constraints/fmtrx_eq.func_plc.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx_eq,views_$(corner),flow/views.tcl,$(EQ)/tree.odb,$(EQ)/view.sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner))))
+$(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx_eq,views_$(corner),flow/views.tcl,$(EQ)/final.odb,$(EQ)/view.sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner))))
 $(EQ)/views/fmtrx_eq.lef: $(EQ)/views_slow.odb
 $(foreach corner,slow typ fast,$(eval $(EQ)/views/fmtrx_eq_$(corner).lib: $(EQ)/views_$(corner).odb))
 
@@ -130,13 +149,15 @@ fmtrx_eq.scan: $(EQ)/scan.odb
 fmtrx_eq.place: $(EQ)/place.odb
 fmtrx_eq.tree: $(EQ)/tree.odb
 fmtrx_eq.route: $(EQ)/route.odb
+fmtrx_eq.eco: $(EQ)/eco.odb
+fmtrx_eq.final: $(EQ)/final.odb $(EQ)/final.gds
 fmtrx_eq.views: $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
 fmtrx.synth: $(TOP)/synth/netlist.v
 fmtrx.floorplan: $(TOP)/floorplan.odb
 fmtrx.pdn: $(TOP)/pdn.odb
 fmtrx.scan: $(TOP)/scan.odb
 fmtrx.place: $(TOP)/place.odb
-.PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.views \
+.PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.eco fmtrx_eq.final fmtrx_eq.views \
         fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place
 
 # EQUIVALENCE
@@ -192,3 +213,49 @@ ci: ci-flow equivalence early-inputs
 
 clean:
 	rm -rf $(EQ) $(TOP)
+
+# NETLIST SIMULATION
+# Scan shift, reset from X and the band switch on the placed netlists. The top's netlist is written before
+# the placement checks, so it can be simulated while those still fail. Each bad input must fail its check.
+CHECKS = $(BUILD)/checks
+EQ_NETLIST = $(EQ)/place.v
+TOP_NETLIST = $(TOP)/place.v
+SIM_ENV = SIM_THREADS=$(THREADS)
+$(TOP)/place.v: $(TOP)/place.odb
+
+scan-shift: $(EQ_NETLIST) $(TOP_NETLIST)
+	$(SIM_ENV) $(PIN) scripts/scan_shift.sh fmtrx_eq $(CHECKS)/scan_shift_eq $(EQ_NETLIST) $(EQ)/place.log
+	$(SIM_ENV) $(PIN) scripts/scan_shift.sh fmtrx $(CHECKS)/scan_shift_top $(EQ_NETLIST) $(EQ)/place.log \
+	  $(TOP_NETLIST) $(TOP)/place.log
+
+# The bad copy has the scan input of one flop in the middle of the netlist tied low, which cuts its chain.
+$(CHECKS)/scan_cut/place.v: $(EQ_NETLIST)
+	@mkdir -p $(@D)
+	awk '/\.SCD\(/ && ++count == 2000 { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); cut = 1 } { print } \
+	  END { exit !cut }' $< > $@
+scan-shift-bad: $(CHECKS)/scan_cut/place.v
+	@if $(SIM_ENV) $(PIN) scripts/scan_shift.sh fmtrx_eq $(CHECKS)/scan_cut $< $(EQ)/place.log; then \
+	  echo "scan-shift-bad: the check passed a cut chain"; exit 1; \
+	else echo "scan-shift-bad: rejected as it must be"; fi
+
+reset-xcheck: $(EQ_NETLIST) $(TOP_NETLIST)
+	$(SIM_ENV) $(PIN) scripts/reset_xcheck.sh fmtrx_eq rtl $(CHECKS)/reset_eq_rtl $(EQ_RTL)
+	$(SIM_ENV) $(PIN) scripts/reset_xcheck.sh fmtrx rtl $(CHECKS)/reset_top_rtl $(sort $(wildcard rtl/*.sv))
+	$(SIM_ENV) $(PIN) scripts/reset_xcheck.sh fmtrx_eq netlist $(CHECKS)/reset_eq $(EQ_NETLIST)
+	$(SIM_ENV) $(PIN) scripts/reset_xcheck.sh fmtrx netlist $(CHECKS)/reset_top $(EQ_NETLIST) $(TOP_NETLIST)
+
+# The bad copy has the partition's rst_n taken off its input buffer, which is then tied high.
+$(CHECKS)/reset_cut/place.v: $(EQ_NETLIST)
+	@mkdir -p $(@D)
+	sed 's/(\.A(rst_n),/(.A(1'"'"'b1),/' $< > $@
+	grep -q "(.A(1'b1)," $@
+reset-xcheck-bad: $(CHECKS)/reset_cut/place.v
+	@if RESET_SEEDS=1 $(SIM_ENV) $(PIN) scripts/reset_xcheck.sh fmtrx_eq netlist $(CHECKS)/reset_cut $<; then \
+	  echo "reset-xcheck-bad: the check passed a partition without reset"; exit 1; \
+	else echo "reset-xcheck-bad: rejected as it must be"; fi
+
+band-switch: $(EQ_NETLIST) $(TOP_NETLIST)
+	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(CHECKS)/band_switch timed 1 $(EQ_NETLIST) $(TOP_NETLIST)
+
+netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch netlist-checks

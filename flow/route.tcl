@@ -6,6 +6,29 @@ read_sdc $::env(FLOW_SDC)
 # CELLS
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
+# PORT DIODES
+# The metal that the level above joins to an input pin is unknown here, so each input of a block gets a
+# diode beside its pin to protect the gates behind it.
+if {[info exists route_port_diode]} {
+  set diode_master [[ord::get_db] findMaster $route_port_diode]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $row_height)}]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[incr diodes]]
+    [$diode findITerm A] connect [$bterm getNet]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_connect
+  puts "route: $diodes port diodes"
+}
+
 # GLOBAL ROUTE
 # Crowding on Metal2 beside the cells' pins is what slows detailed routing, so it keeps the most room.
 foreach {layer adjustment} $route_adjustments {
@@ -34,13 +57,20 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt
 set violations [expr {[file exists $reports/route_drc.rpt] ? [regexp -all {violation type} [read [open $reports/route_drc.rpt]]] : 0}]
-
-# REPORTS
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/route_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/route_hold.rpt
-stage_figures route
 puts "route: $violations router violations"
 
+# The database is written ahead of extraction, which takes the router's patches off the wires.
 save_stage
 write_verilog $stage_output.v
+
+# EXTRACTION
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics
+write_spef $stage_output.spef
+read_spef $stage_output.spef
+
+# REPORTS
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/route_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+stage_figures route

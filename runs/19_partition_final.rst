@@ -101,13 +101,16 @@ datatype 25.
 Sign-off
 --------
 
-Sign-off ran on ``final.def`` and ``final.gds`` (``--only
-timing,layout``, then the decks). The drop was analysed with the supplies
-fed where the top's TopMetal2 straps will cross the partition's TopMetal1
-straps: the top's grid has VDD straps at y = 111.34 + 100 k um and VSS
-straps at y = 61.34 + 100 k um, and ``u_eq0`` stands at (740.48, 90.08) um
-in R0, so the feed points lie at y = 21.26 + 100 k (VDD, 17 straps) and
-y = 71.26 + 100 k (VSS, 18 straps) in the partition, 170 and 180 points.
+Sign-off ran on ``final.def`` and ``final.gds`` from a copy of the
+partition's configuration whose files point at the build. The drop was
+analysed with the supplies fed where the top's TopMetal2 straps will cross
+the partition's TopMetal1 straps. The top's grid has VDD straps at
+y = 111.34 + 100 k um and VSS straps at y = 61.34 + 100 k um, and the top
+floorplan puts ``u_eq0`` in R0 at y = 128.04 um, so the feed points lie at
+y = 83.30 + 100 k um on the 17 VDD straps and y = 33.30 + 100 k um on the
+18 VSS straps, 170 and 180 points. With the earlier top floorplan
+(``u_eq0`` at y = 90.08 um, points 62 um higher) the drop was 0.57 mV on
+VDD and 0.51 mV on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +153,7 @@ y = 71.26 + 100 k (VSS, 18 straps) in the partition, 170 and 180 points.
      - 34.7 mW
    * - IR drop, VDD / VSS
      -
-     - 0.57 mV (0.047%) / 0.51 mV (0.043%)
+     - 0.57 mV (0.047%) / 0.50 mV (0.042%)
 
 On the extracted final database the slow corner's clock arrives at the
 registers and memories between 1.28 and 1.43 ns with the 5% late derate,
@@ -161,5 +164,43 @@ The views differ by corner as they should. The clock-to-output of
 ``eq_sym_valid`` at the smallest load is 1.93 ns in the slow view, 1.21 ns
 in the typical one and 0.80 ns in the fast one.
 
-Not checked here: the top with these views, and the strict antenna deck
-of the kit on the top's GDS.
+The whole sign-off of the partition then ran once on this build, with the
+feed points above and the committed configuration otherwise (36 min,
+``-j 8``). It ends in FAIL with 25 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - drc
+     - pass, 3 of 3, main and extra rules (density not checked)
+     -
+   * - lvs
+     - pass, 10 of 10
+     -
+   * - antenna, routing, grid, ir, timing group
+     - pass
+     -
+   * - equiv, rtl
+     - pass, with scan held off (``[[inserted]]``)
+     -
+   * - structure
+     - fail
+     - ``scan_mode`` is an input that nothing inside the partition reads
+   * - gatesim
+     - fail, 0 of 22
+     - every run stops at the top bench's check ``ring_out_valid high while
+       the ring node is in reset`` at time 0, from random and all-ones
+       start states, on the synthesized and the final netlist alike
+   * - mutants
+     - fail
+     - all mutants are caught now, so the pending row for them must go
+
+The kit's antenna deck, made strict so that no diode is counted where a
+higher metal alone joins it, finds no violation in ``final.gds``
+(19 min). ``runs/signoff.csv`` holds the figures of this run.
+
+Not checked here: the top with these views, and the drop of the mirrored
+copies in the north row, whose feed points lie 20.68 um lower.

@@ -1,4 +1,4 @@
-include = "signoff/fmtrx_eq.limits.toml"
+include = ["signoff/fmtrx_eq.limits.toml", "signoff/fmtrx_eq.power.toml"]
 design = "designs/fmtrx_eq.json"
 
 [files]
@@ -58,3 +58,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition has no reset bypass or clock mux, so scan_mode has no load inside it; the port keeps the partition's pins equal to the top's test signals"

@@ -487,9 +487,13 @@ module fmtrx_tb;
     adc_garbage     = 1'b1;
     rst_core_n      = 1'b0;
     rst_ring_n      = 1'b0;
+
+    // A netlist starts from random state, so the ring is judged only once
+    // the reset has had a ring edge to act.
+    ring_cycles(1);
     u_ring.checking = 1'b1;
     ring_quiet      = 1'b1;
-    ring_cycles(4);
+    ring_cycles(3);
     rst_ring_n = 1'b1;
     ring_quiet = 1'b0;
     ring_cycles(3);

@@ -554,6 +554,146 @@ item:
    * - clock slew, typical corner
      - 58 ps
 
+The GDS is merged from ``final.def`` and the kit's cell and memory layouts
+by KLayout, with the pins on the kit's pin datatype. The kit's DRC deck
+with its extra rules and LVS pass on it, and a strict copy of the antenna
+deck, which counts no diode that only a higher metal joins, finds nothing.
+
+Top clock tree
+--------------
+
+The top's ``clk_core`` tree is designed by its own stage, and the tree
+builder only fills in below the taps:
+
+- The mux's output stage, scan bypass and pin buffers are moved into the
+  front fence beside ``clk_plc``, because placement leaves them with the
+  control unit at the north end of the west column.
+- The spine is a chain of ``sg13g2_buf_16``, one every 400 um, from the mux
+  output up the east edge of the west column, 30 um inside it, to the
+  central channel and along it to a hub in the middle of the die. The
+  delay that the balance asks for is put in as delay cells right after the
+  mux, so that the spine carries it.
+- Trunks of the same buffers run from the hub along the channel to three
+  junctions (the west column, the east strip and the upright channel,
+  which feeds the south and north strips), and from these to the taps.
+  Spine and trunk nets are routed on Metal5 and TopMetal1. A driver with
+  more than eight loads gets a level of buffers.
+- A tap (``sg13g2_buf_16``) stands beside each partition clock pin in the
+  channel, one serves the five memories, one the registers of each fence
+  box and one the clock gates of each fence. The builder makes the trees
+  below the register taps (leaves of at most eight, 60 um clusters, 0.1 ns
+  skew). Gate and memory taps drive their loads through one level of
+  buffers at the loads.
+
+The positions are found from the database: the partitions' edges give the
+channels and the hub, the fences' boxes and the sinks' pins the taps.
+
+The stage then balances. Every tap, and every gate behind a gate tap, is
+measured as the mean arrival of its sinks below the hub, a partition pin
+counting with the clock tree path of the partition's view at the pin's
+slew. The spine gets the delay that brings the longest of these branches
+to the target of 4.72 ns, and every other one a pad of delay cells
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_2``) before its tap
+or gate up to the longest branch. After three rounds of measuring,
+padding and legalizing, the 54 units lie within 0.1 ns of each other.
+Hand-placed cells join the fence that they stand in and are kept from
+later repairs.
+
+The stage writes ``tree_clock.rpt`` with every sink's early, late and mid
+arrival at the slow corner with the 5% derates, the classes below, the
+spine and the longest branch. The nominal skew is the spread of the mid
+arrivals. The derated skew is the latest late arrival less the earliest
+early one, less the spine's own early-to-late spread, which common-path
+pessimism removal gives back to every pair. On the placement of run 28
+(run 31):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - insertion delay (ns)
+   * - top registers
+     - 5,937
+     - 4.693 to 4.786
+   * - ``adc_`` port registers
+     - 13
+     - 4.693 to 4.695
+   * - ``sym_`` port registers
+     - 35
+     - 4.727 to 4.745
+   * - memory clock pins
+     - 5
+     - 4.724 to 4.739
+   * - partition registers, through the view
+     - 4 pins
+     - 4.695 to 4.774
+   * - spine, mux output to hub
+     -
+     - 2.754
+   * - longest branch below the hub
+     -
+     - 2.032
+   * - skew, nominal / with derates
+     -
+     - 0.093 / 0.350
+
+These are on placement estimates, with clock wires taken as Metal5. On the
+global routes the far trunks come out faster, and the port groups fell
+below 4.6 ns, so the route stage measures the units again and pads them
+with the same procedure. On the global routes of run 34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - insertion delay (ns)
+   * - top registers
+     - 4.610 to 4.738
+   * - ``adc_`` / ``sym_`` port registers
+     - 4.713 to 4.715 / 4.643 to 4.657
+   * - memory clock pins
+     - 4.669 to 4.672
+   * - partition registers, through the view
+     - 4.675 to 4.707
+   * - spine, mux output to hub
+     - 2.663
+   * - longest branch below the hub
+     - 2.075
+   * - skew, nominal / with derates
+     - 0.128 / 0.379
+
+The clock generated at the mux has its late source latency traced through
+the enable register's clock-to-output (1.24 ns) and its early one through
+the pin buffers (0.30 ns). Paths between registers get the difference back
+as common-path pessimism, but paths from and to ports do not, so the
+``clk_core`` port paths carry about 1.7 ns of false skew until the
+constraints declare the clock ``-combinational``.
+
+Top routing
+-----------
+
+Top signals use Metal2 to TopMetal1, and TopMetal2 is left to the supply.
+The route stage first puts an ``sg13g2_antennanp`` beside each partition
+input pin and beside each top gate that a partition output drives (496 in
+all), because the router knows only what the partition's abstract says of
+the gates behind its pins. Global routing capacity is cut by 0.3 on
+Metal2 and 0.15 on Metal3 only. The stage repairs setup and hold on the
+global routes but not loads and slews: that repair also buffers long nets
+against crosstalk, and in one run it added 25,000 buffers. Detailed
+routing starts only when no gcell is over capacity and ``clk_core`` is
+within 0.375 ns of setup, and the database of the global route is saved
+either way. Antenna repair, fill without decap cells and detailed routing
+follow, and the final stage writes ``final.def`` before extraction.
+
+After the repairs the route stage measures the clock units on the global
+routes and pads them again, as the tree stage does.
+
+The top does not route yet. After repair 239 gcells are over capacity,
+nearly all at the mouth of the central channel beside the forward launch
+box, where 37 to 42 horizontal wires ask for 31 tracks. ``make
+fmtrx.route`` stops there.
+
 Flow and checks
 ---------------
 

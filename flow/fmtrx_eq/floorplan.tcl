@@ -60,6 +60,19 @@ foreach name $memories {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
+# The columns beside the short ends of the memories carry every wire between the north, the middle and the
+# south of the core, so cells there are placed at reduced density to keep room for the router.
+foreach name $memories {
+  set box [[$block findInst $name] getBBox]
+  set halo [expr {round($memory_halo * $dbu)}]
+  set side [expr {round($memory_side_width * $dbu)}]
+  foreach {left right} [list [expr {[$box xMin] - $halo - $side}] [expr {[$box xMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box xMax] + $halo + $side}]] {
+    set column [odb::dbBlockage_create $block $left [expr {[$box yMin] - $halo}] $right [expr {[$box yMax] + $halo}]]
+    $column setMaxDensity $memory_side_density
+  }
+}
+
 # PINS
 # Data pins sit on the south edge, which faces the strip: timing errors and status go back west to the
 # loop and control, samples and settings arrive from the west, symbols leave east for the merge.

@@ -6,6 +6,8 @@ set core_margin 10.08             ;# die edge to core, a multiple of both track 
 set memory_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set memory_gap 150.0              ;# tap datapath between the two pin edges
 set memory_halo 8.0
+set memory_side_width 40.0        ;# columns beside the short ends of the memories
+set memory_side_density 50.0      ;# percent
 set pin_layer Metal4
 set pin_pitch 3.36                ;# eight Metal4 tracks
 set pin_size {0.28 1.2}
@@ -42,9 +44,22 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_diameter 60
 set tree_max_skew 0.15            ;# of the 0.45 ns nominal budget, the rest for the top's branches
+set tree_gated_clock clk_core
+set tree_gate_cell sg13g2_slgcp_1
+set tree_gated_driver sg13g2_buf_16
+set tree_gated_leaf sg13g2_buf_8
+set tree_gated_leaf_size 8
+set tree_gate_feed sg13g2_buf_8
+set tree_gate_feed_size 6
+set tree_gate_trunk_cell sg13g2_buf_16
+set tree_gate_trunk {1050.0 520.0} ;# east of the memory stack, level with the gap between the memories
 set hold_margin 0.1
 
 # ROUTE
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.1 Metal5 0.1}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_cap_margin 10           ;# percent
+set route_port_diode sg13g2_antennanp
+
+# ECO
+set eco_hold_margin 0.03
