@@ -84,8 +84,9 @@ First review
      - The mux output stage and the scan bypass are matched NAND2 pairs,
        and the port-to-mux paths are inverter pairs. The switch run uses one
        delay per arc, and the static distortion is reported from timing.
-     - Band-switch netlist simulation (200 switches) and the rise and fall
-       report at the mux output, both first-full-pass work.
+     - Band-switch netlist simulation (``make band-switch``, 200 switches,
+       placed netlist so far). The rise and fall report at the mux output is
+       first-full-pass work.
    * - R7
      - During a band switch the ports stay live while the three muxes
        (ours, the front end's and the demapper's) change at different
@@ -120,8 +121,8 @@ First review
      - After reset and on a per-band clear, every tap is written (centre
        1.0, others 0) while input is ignored and the loop holds.
      - Bench runs from reset (symbols right from the first round) and
-       ``tap_clear``. The four-state reset simulation is first-full-pass
-       work.
+       ``tap_clear``, and the four-state reset simulation
+       (``make reset-xcheck``).
    * - R11
      - A chain that leaves the mux synchronizers, clocked near the root,
        into ``clk_core`` registers clocked about 4 ns later fails hold by
@@ -129,8 +130,8 @@ First review
      - minor
      - A lockup latch wherever a chain leaves a register that is not on the
        ``clk_core`` tree.
-     - scan_shift hold at sign-off and the scan shift simulation (first full
-       pass).
+     - scan_shift hold at sign-off (partition passed) and the scan shift
+       simulation (``make scan-shift``).
    * - R12
      - Upright top memories have horizontal Metal4 supply stripes, parallel
        to Metal5, so Metal5 straps do not connect them.
@@ -215,7 +216,8 @@ Second reading
      - After a time-out the request stays held with its address and data,
        and new accesses are answered with an error until the old
        acknowledge has risen and fallen, or a core reset has cleared it.
-     - Control unit bench (late acknowledge) and bench run ``core_reset``.
+     - Control unit bench (late acknowledge) and bench run ``ring_timeout``
+       (a late acknowledge held across a second clock stop).
    * - S6
      - In scan capture, ring-domain registers clocked early launch into
        ``clk_core`` registers through functional logic with no lockup latch,
