@@ -50,7 +50,7 @@ module fmtrx_tb;
   logic clk_tp   = 1'b0;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
-  bit   plc_stopped;
+  bit   plc_stopped = '0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", plc_period));
@@ -80,7 +80,7 @@ module fmtrx_tb;
   // The bench follows the band that it has programmed. It changes source only
   // while no symbol can move and no sample is offered. In scan mode clk_scan
   // drives the core and the ring node, so the bench follows it on both sides.
-  bit   core_band;
+  bit   core_band = '0;
   logic core_clk;
   logic ring_clk;
   logic scan_mode;
@@ -186,7 +186,7 @@ module fmtrx_tb;
     scan_in = 16'($urandom);
 
   // CHECKS
-  int errors;
+  int errors = '0;
   int errors_shown = 20;
 
   function automatic void error(input string text);
@@ -201,7 +201,7 @@ module fmtrx_tb;
   endfunction
 
   // RING SILENCE IN RESET
-  bit ring_quiet;
+  bit ring_quiet = '0;
 
   always @(negedge ring_clk) begin
     if (ring_quiet && ring_out_valid === 1'b1)
@@ -217,18 +217,18 @@ module fmtrx_tb;
   logic [12:0] adc_mem   [ADC_DEPTH];
   logic [16:0] proto_mem [256];
   logic [16:0] regs_mem  [2 * MAX_REGS];
-  int          case_samples;
-  int          case_symbols;
-  int          reg_count;
-  logic [15:0] guard_value;
+  int          case_samples = '0;
+  int          case_symbols = '0;
+  int          reg_count = '0;
+  logic [15:0] guard_value = '0;
 
   // Events from meta.txt, in file order.
   string       event_key   [MAX_EVENTS];
   int          event_value [MAX_EVENTS];
-  int          event_count;
+  int          event_count = '0;
   int          meta_idle_rounds = -1;
   int          meta_slip_drops  = -1;
-  int          fifo_drops_expected;
+  int          fifo_drops_expected = '0;
 
   task automatic load_case(input string name);
     int    fd;
@@ -342,12 +342,12 @@ module fmtrx_tb;
   // ADC FEED
   // Samples go out on alternate cycles. With garbage set, adc_valid also
   // pulses with random data, which the design must ignore at that time.
-  int  adc_next;
-  int  adc_stop;
-  bit  adc_garbage;
-  bit  adc_phase;
-  int  burst_delay;   // cycles before a burst of random samples starts
-  int  burst_left;    // cycles of the burst, a sample on every odd count
+  int  adc_next = '0;
+  int  adc_stop = '0;
+  bit  adc_garbage = '0;
+  bit  adc_phase = '0;
+  int  burst_delay = '0;   // cycles before a burst of random samples starts
+  int  burst_left = '0;    // cycles of the burst, a sample on every odd count
 
   initial begin
     adc_valid  = 1'b0;
@@ -478,9 +478,9 @@ module fmtrx_tb;
   endtask
 
   // SET-UP
-  bit          verbose;
+  bit          verbose = '0;
   int          guard_margin = 64;   // new-clock cycles, more than the band write's answer path
-  logic [15:0] ctrl_value;
+  logic [15:0] ctrl_value = '0;
   int          ready_percent_run = 100;
 
   task automatic power_up();

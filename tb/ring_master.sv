@@ -38,11 +38,11 @@ module ring_master #(
 
   int      response_limit = 400;   // ring cycles before an access is given up
   int      shown = 10;             // errors printed
-  bit      checking;
-  int      errors;
-  int      accesses;
-  longint  edges;
-  int      latency;                // rising edges from request to answer, of the last access
+  bit      checking = '0;
+  int      errors = '0;
+  int      accesses = '0;
+  longint  edges = '0;
+  int      latency = '0;                // rising edges from request to answer, of the last access
 
   slot_t   requests [$];           // our requests still without an answer
   slot_t   passing  [$];           // packets for other nodes, expected back unchanged

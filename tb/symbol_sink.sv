@@ -16,32 +16,32 @@ module symbol_sink (
 
   // EXPECTED STREAM
   logic [28:0] expected [DEPTH];   // bit 28 marks a line that the file did not fill
-  int          expected_count;
-  int          next;                // position in expected of the next symbol due
-  int          old_limit;           // symbols at or past this index may not arrive before the jump
+  int          expected_count = '0;
+  int          next = '0;                // position in expected of the next symbol due
+  int          old_limit = '0;           // symbols at or past this index may not arrive before the jump
 
   // DEMAPPER BEHAVIOUR
   int          ready_percent = 100; // 100 holds sym_ready high, 0 holds it low
-  int          stretch;             // low cycles left in a random stretch
-  bit          checking;
-  bit          hold_exempt;         // set while a flush or reset may drop a pending symbol
-  bit          valid_forbidden;     // set while sym_valid must stay low
-  bit          zero_required;       // set while every sym_ output must be 0
-  bit          order_only;          // symbols are checked for subchannel order, not value
-  bit          order_restart;       // the next symbol must open a round
-  logic [3:0]  order_index;         // subchannel due next
+  int          stretch = '0;             // low cycles left in a random stretch
+  bit          checking = '0;
+  bit          hold_exempt = '0;         // set while a flush or reset may drop a pending symbol
+  bit          valid_forbidden = '0;     // set while sym_valid must stay low
+  bit          zero_required = '0;       // set while every sym_ output must be 0
+  bit          order_only = '0;          // symbols are checked for subchannel order, not value
+  bit          order_restart = '0;       // the next symbol must open a round
+  logic [3:0]  order_index = '0;         // subchannel due next
 
   // COUNTS
-  int          accepted;
-  int          errors;
-  longint      cycle;
-  longint      first_cycle;
-  longint      last_cycle;
+  int          accepted = '0;
+  int          errors = '0;
+  longint      cycle = '0;
+  longint      first_cycle = '0;
+  longint      last_cycle = '0;
   int          frame_symbols [FRAMES];
-  int          gap_count;           // pauses of more than 48 cycles, as an idle round leaves
+  int          gap_count = '0;           // pauses of more than 48 cycles, as an idle round leaves
 
-  logic        pending;
-  logic [27:0] pending_word;
+  logic        pending = '0;
+  logic [27:0] pending_word = '0;
 
   initial begin
     sym_ready = 1'b1;
