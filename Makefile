@@ -140,6 +140,13 @@ $(eval $(call pnr_stage,fmtrx,scan,flow/scan_swap.tcl,$(TOP)/pdn.odb,constraints
 $(eval $(call pnr_stage,fmtrx,place,flow/place.tcl,$(TOP)/scan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl
 $(TOP)/place.def: $(TOP)/place.odb
+$(eval $(call pnr_stage,fmtrx,tree,flow/fmtrx/tree.tcl,$(TOP)/place.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/tree.hash: flow/fmtrx/clock_arrivals.tcl flow/fmtrx/fences.tcl flow/fmtrx/clock_balance.tcl
+$(eval $(call pnr_stage,fmtrx,route,flow/fmtrx/route.tcl,$(TOP)/tree.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/route.hash: flow/fmtrx/clock_arrivals.tcl flow/fmtrx/fences.tcl flow/fmtrx/clock_balance.tcl
+$(eval $(call pnr_stage,fmtrx,final,flow/fmtrx/final.tcl,$(TOP)/route.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/final.hash: flow/fmtrx/clock_arrivals.tcl
+$(TOP)/final.def: $(TOP)/final.odb
 
 # LEVEL AND STAGE TARGETS
 fmtrx_eq.synth: $(EQ)/synth/netlist.v
@@ -157,8 +164,11 @@ fmtrx.floorplan: $(TOP)/floorplan.odb
 fmtrx.pdn: $(TOP)/pdn.odb
 fmtrx.scan: $(TOP)/scan.odb
 fmtrx.place: $(TOP)/place.odb
+fmtrx.tree: $(TOP)/tree.odb
+fmtrx.route: $(TOP)/route.odb
+fmtrx.final: $(TOP)/final.odb
 .PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.eco fmtrx_eq.final fmtrx_eq.views \
-        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place
+        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.route fmtrx.final
 
 # EQUIVALENCE
 $(EQ)/equivalence.hash: $(EQ)/place.odb $(EQ)/synth/netlist.v $(EQ_RTL) tools/equivalence.sh flow/netlist_without_scan.tcl

@@ -27,3 +27,14 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 26,fmtrx,place,33474,-0.165,-0.408,-0.516,not routed,not routed,698471,8350043,76.5,26_top_placed_closed.rst
 27,fmtrx,place,33474,0.190,0.000,-0.522,not routed,not routed,702254,8350043,76.6,26_top_placed_closed.rst
 28,fmtrx,place,33647,0.234,0.000,-0.516,not routed,not routed,,8350043,,28_top_long_wires.rst
+29,fmtrx,tree,33474,-4.894,-5.878,0.144,not routed,not routed,,8350043,77.1,29_top_clock_spine.rst
+30,fmtrx,tree,33474,-4.961,-5.993,0.127,not routed,not routed,743835,8350043,77.1,29_top_clock_spine.rst
+31,fmtrx,tree,33647,-5.346,-33.593,0.014,not routed,not routed,749188,8350043,77.1,29_top_clock_spine.rst
+32,fmtrx,route (stopped at global route),33474,-11.382,-4034.1,,341 gcells,not routed,,8350043,,32_top_global_route.rst
+33,fmtrx,route (stopped at global route),33647,-4.424,,0.159,284 gcells,not routed,,8350043,,32_top_global_route.rst
+34,fmtrx,route (stopped at global route),33647,-4.554,,0.140,239 gcells,not routed,,8350043,,32_top_global_route.rst
+35,fmtrx,final (experiment: 80 um channels),33647,-3.698,-3.999,0.050,8 gcells,0,751561,8544372,75.4,32_top_global_route.rst
+36,fmtrx,final (experiment: 80 um channels),33647,-3.710,-4.184,-0.017,3 gcells,0,751757,8544372,75.4,32_top_global_route.rst
+37,fmtrx,route (stopped at global route),33647,-4.667,,0.135,7 gcells,not routed,,8350043,,32_top_global_route.rst
+38,fmtrx,route (stopped at global route),33647,-4.547,,0.180,10 gcells,not routed,,8350043,,32_top_global_route.rst
+39,fmtrx,final (experiment: clk_core combinational),33647,-3.574,-4.621,0.069,11 gcells,0,750055,8350043,77.2,32_top_global_route.rst

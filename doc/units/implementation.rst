@@ -641,7 +641,7 @@ pessimism removal gives back to every pair. On the placement of run 28
 These are on placement estimates, with clock wires taken as Metal5. On the
 global routes the far trunks come out faster, and the port groups fell
 below 4.6 ns, so the route stage measures the units again and pads them
-with the same procedure. On the global routes of run 34:
+with the same procedure. On the global routes of run 38:
 
 .. list-table::
    :header-rows: 1
@@ -649,19 +649,19 @@ with the same procedure. On the global routes of run 34:
    * - sinks
      - insertion delay (ns)
    * - top registers
-     - 4.610 to 4.738
+     - 4.616 to 4.730
    * - ``adc_`` / ``sym_`` port registers
-     - 4.713 to 4.715 / 4.643 to 4.657
+     - 4.626 to 4.628 / 4.645 to 4.659
    * - memory clock pins
-     - 4.669 to 4.672
+     - 4.674 to 4.677
    * - partition registers, through the view
-     - 4.675 to 4.707
+     - 4.676 to 4.710
    * - spine, mux output to hub
-     - 2.663
+     - 2.667
    * - longest branch below the hub
-     - 2.075
+     - 2.063
    * - skew, nominal / with derates
-     - 0.128 / 0.379
+     - 0.114 / 0.363
 
 The clock generated at the mux has its late source latency traced through
 the enable register's clock-to-output (1.24 ns) and its early one through
@@ -677,22 +677,36 @@ Top signals use Metal2 to TopMetal1, and TopMetal2 is left to the supply.
 The route stage first puts an ``sg13g2_antennanp`` beside each partition
 input pin and beside each top gate that a partition output drives (496 in
 all), because the router knows only what the partition's abstract says of
-the gates behind its pins. Global routing capacity is cut by 0.3 on
-Metal2 and 0.15 on Metal3 only. The stage repairs setup and hold on the
+the gates behind its pins. Global routing capacity is cut by 0.2 on
+Metal2 and 0.1 on Metal3 only. The stage repairs setup and hold on the
 global routes but not loads and slews: that repair also buffers long nets
-against crosstalk, and in one run it added 25,000 buffers. Detailed
-routing starts only when no gcell is over capacity and ``clk_core`` is
-within 0.375 ns of setup, and the database of the global route is saved
-either way. Antenna repair, fill without decap cells and detailed routing
-follow, and the final stage writes ``final.def`` before extraction.
+against crosstalk, and in one run it added 25,000 buffers. It then
+measures the clock units on the global routes and pads them again, as the
+tree stage does, because the far trunks run faster there than the tree
+stage's estimate.
 
-After the repairs the route stage measures the clock units on the global
-routes and pads them again, as the tree stage does.
+Hold repair puts its cells by the driver. For the memory inputs that is
+the mouth of the central channel, outside every fence, where 87 hold
+buffers once stood up to 700 um from their pins and filled the mouth.
+The tree and route stages therefore move each new hold cell beside its
+first load, into the fence there, before legalization.
 
-The top does not route yet. After repair 239 gcells are over capacity,
-nearly all at the mouth of the central channel beside the forward launch
-box, where 37 to 42 horizontal wires ask for 31 tracks. ``make
-fmtrx.route`` stops there.
+Detailed routing starts only when no gcell is over capacity and
+``clk_core`` is within 0.375 ns of setup, and the database of the global
+route is saved either way. Antenna repair, fill without decap cells and
+detailed routing follow, and the final stage writes ``final.def`` before
+extraction.
+
+The top does not route yet in the committed flow. After repair and the
+second balance 10 gcells are one or two tracks over capacity, and the
+``clk_core`` port paths miss by 1.17 ns because of the generated clock's
+false skew. A copy of the flow that differs only in ``clk_core`` being
+declared ``-combinational`` and in letting detailed routing start with
+11 gcells over capacity routed with no router violation and no antenna
+violation (run 39). On its extracted routes every sink lies within 4.3
+to 5.0 ns, the ``adc_`` and ``sym_`` groups at 4.79 and 4.73 to 4.75 ns,
+the skew is 0.205 ns nominal and 0.465 ns with derates, and the longest
+branch is 2.208 ns, 8 ps over its limit.
 
 Flow and checks
 ---------------

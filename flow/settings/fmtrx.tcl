@@ -50,3 +50,30 @@ set scan_chain_heads {
 # CHECKS
 set top_signal_layer TopMetal1    ;# specification
 set top_supply_layer TopMetal2    ;# specification
+
+# CLOCK TREE
+set tree_target 4.72              ;# ns from the mux output to every sink, mid of early and late, slow corner
+set tree_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
+                    u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}
+set tree_mux_region front
+set spine_buffer sg13g2_buf_16
+set spine_step 400.0              ;# um between spine and trunk buffers
+set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
+set tap_buffer sg13g2_buf_16
+# Delay elements for the spine and the tap pads, with their delay at a light load, slow corner.
+set tree_delays {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.10}
+set tree_tolerance 0.03           ;# ns left on a tap after padding
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_diameter 60
+set tree_max_skew 0.1
+set tree_port_groups {adc {adc_*} sym {sym_*}}
+set hold_margin 0.1
+
+# ROUTE
+set route_clock_layers Metal5-TopMetal1
+set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set route_partition_diode sg13g2_antennanp
+set route_setup_floor -0.375      ;# ns on clk_core at global route, below which detailed routing is not started
+set route_repair_setup 1         ;# setup repair on the global routes
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
