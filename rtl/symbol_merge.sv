@@ -158,6 +158,6 @@ module symbol_merge #(
   end
 
   // CHECKS
-  onehot_inputs : assert property (@(posedge clk) $onehot0(in_valid));
+  onehot_inputs : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(in_valid));
 
 endmodule

@@ -362,6 +362,6 @@ module timing_loop (
   end
 
   // CHECKS
-  queue_room : assert property (@(posedge clk) term_valid & !queue_pop |-> queue_count != 2'd2);
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n) term_valid & !queue_pop |-> queue_count != 2'd2);
 
 endmodule

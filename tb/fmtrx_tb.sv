@@ -83,14 +83,14 @@ module fmtrx_tb;
   bit   core_band = '0;
   logic core_clk;
   logic ring_clk;
-  logic scan_mode;
+  logic scan_mode = 1'b0;
 
   assign core_clk = scan_mode ? clk_scan : core_band ? clk_tp : clk_plc;
   assign ring_clk = scan_mode ? clk_scan : clk_ring;
 
   // DESIGN
-  logic        rst_core_n;
-  logic        rst_ring_n;
+  logic        rst_core_n = 1'b1;   // falls at time 0, so every asynchronous reset sees an edge
+  logic        rst_ring_n = 1'b1;
   logic [11:0] adc_sample;
   logic        adc_valid;
   logic        sym_valid;
@@ -112,7 +112,7 @@ module fmtrx_tb;
   logic [9:0]  ring_out_addr;
   logic [15:0] ring_out_data;
   logic [1:0]  ring_out_status;
-  logic        scan_en;
+  logic        scan_en = 1'b0;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
@@ -488,8 +488,10 @@ module fmtrx_tb;
     rst_core_n      = 1'b0;
     rst_ring_n      = 1'b0;
 
-    // A netlist starts from random state, so the ring is judged only once
-    // the reset has had a ring edge to act.
+    // A netlist starts from random state, and clock edges at time 0 are not
+    // real ones, so the ring is judged only once the reset has had a whole
+    // ring cycle to act.
+    #1ns;
     ring_cycles(1);
     u_ring.checking = 1'b1;
     ring_quiet      = 1'b1;
