@@ -38,7 +38,7 @@ TOP = $(BUILD)/fmtrx
         images clean FORCE
 all: fmtrx_eq fmtrx check-floorplan check-floorplan-bad equivalence images
 fmtrx_eq: $(EQ)/final.gds $(EQ)/views/fmtrx_eq.lef $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
-fmtrx: $(TOP)/place.odb
+fmtrx: $(TOP)/final.gds
 
 # CONTENT HASHES
 # A stage's hash file changes its date only when the content of its inputs, settings or tools changes,
@@ -148,6 +148,16 @@ $(eval $(call pnr_stage,fmtrx,final,flow/fmtrx/final.tcl,$(TOP)/route.odb,constr
 $(TOP)/final.hash: flow/fmtrx/clock_arrivals.tcl
 $(TOP)/final.def: $(TOP)/final.odb
 
+# TOP GDS
+# The partition comes in as a cell from its own GDS, beside the kit's cells and the top memories.
+TOP_MEMORY_GDS = $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds
+$(TOP)/final.gds: $(TOP)/final.def $(EQ)/final.gds flow/gds.py $(TOP_MEMORY_GDS) $(STD_GDS)
+	@echo "== fmtrx gds"
+	$(PIN) klayout -b -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=fmtrx -rd map=$(PLATFORM)/sg13g2.map \
+	  -rd lefs="$(TECH_LEF) $(STD_LEF) $(TOP_MACROS)" -rd cells="$(STD_GDS) $(TOP_MEMORY_GDS) $(EQ)/final.gds" \
+	  > $(TOP)/gds.log 2>&1 || { grep -v BLOCKAGE $(TOP)/gds.log | tail -20; exit 1; }
+	@grep -h "^gds:" $(TOP)/gds.log
+
 # LEVEL AND STAGE TARGETS
 fmtrx_eq.synth: $(EQ)/synth/netlist.v
 fmtrx_eq.floorplan: $(EQ)/floorplan.odb
@@ -166,7 +176,7 @@ fmtrx.scan: $(TOP)/scan.odb
 fmtrx.place: $(TOP)/place.odb
 fmtrx.tree: $(TOP)/tree.odb
 fmtrx.route: $(TOP)/route.odb
-fmtrx.final: $(TOP)/final.odb
+fmtrx.final: $(TOP)/final.odb $(TOP)/final.gds
 .PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.eco fmtrx_eq.final fmtrx_eq.views \
         fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.route fmtrx.final
 

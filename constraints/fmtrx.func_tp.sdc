@@ -3,7 +3,9 @@ create_clock -name clk_plc -period 7.5 [get_ports clk_plc]
 create_clock -name clk_tp -period 14.153 [get_ports clk_tp]
 create_clock -name clk_ring -period 50.0 [get_ports clk_ring]
 # clk_core is clk_tp as it leaves the glitch-free mux, so that the tree and the reports carry its own name.
-create_generated_clock -name clk_core -source [get_ports clk_tp] -divide_by 1 \
+# It is combinational, so that its latency follows the clock through the mux gates and not through the
+# enable registers, whose clock-to-output would add about 1 ns of false skew to the port paths.
+create_generated_clock -name clk_core -source [get_ports clk_tp] -divide_by 1 -combinational \
   [get_pins u_clock_mux.u_scan_bypass.u_or.u_join/Y]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_plc clk_ring}]
 set_clock_uncertainty -setup 0.45 [get_clocks {clk_tp clk_core}]
@@ -77,7 +79,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # MUX SELECT SYNCHRONIZERS
 # Each source's enable is synchronized in the other source's domain before it is used, and the band select
-# from clk_core enters the clk_plc synchronizer. The bound keeps each within one clk_plc period.
+# from clk_core enters both synchronizers. The bound keeps each within one clk_plc period.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_plc] -to [get_clocks clk_tp]
 # The clk_tp synchronizer resolves the clk_plc enable, so there is no hold relation.
 set_false_path -hold -from [get_clocks clk_plc] -to [get_clocks clk_tp]
@@ -89,3 +91,8 @@ set_false_path -hold -from [get_clocks clk_tp] -to [get_clocks clk_plc]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_plc]
 # The clk_plc synchronizer resolves the band select, so there is no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_plc]
+# The band select also enters the clk_tp synchronizer (u_tp_sync), which is clocked from the clk_tp pin
+# ahead of the mux, 4.7 ns before the clk_core tree, so it is bounded, not timed as a one-cycle path.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tp]
+# The clk_tp synchronizer resolves the band select, so there is no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tp]

@@ -1,7 +1,9 @@
 # CLOCKS
 create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 # clk_core is clk_scan as it leaves the scan bypass of the mux, so that the tree and the reports carry its own name.
-create_generated_clock -name clk_core -source [get_ports clk_scan] -divide_by 1 \
+# It is combinational, as in the functional modes, so that no path through the mux's enable registers counts
+# into its latency.
+create_generated_clock -name clk_core -source [get_ports clk_scan] -divide_by 1 -combinational \
   [get_pins u_clock_mux.u_scan_bypass.u_or.u_join/Y]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
 }
 set core_root [lindex [lsort -stride 2 -index 1 -command {apply {{a b} { expr {[llength $a] - [llength $b]} }}} $domains] end-1]
 
-# Each other domain leads the chain that the settings give it, so that in functional mode a chain crosses
-# only between clocks whose crossing the constraints already bound.
+# Each other domain comes first in the chain that the settings give it, so that in functional mode a chain
+# crosses only between clocks whose crossing the constraints already bound.
 set heads [lrepeat $scan_chains {}]
 dict for {root flops} $domains {
   if {$root eq $core_root} continue
@@ -128,8 +128,25 @@ set next 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set head [lindex $heads $chain]
   set take [expr {max(0, min($per_chain - [llength $head], [llength $ordered] - $next))}]
-  set members [concat $head [lrange $ordered $next [expr {$next + $take - 1}]]]
+  set main [lrange $ordered $next [expr {$next + $take - 1}]]
   incr next $take
+
+  # A chain led by another domain starts on one flop of the main domain, and the lockup latch follows it.
+  # The scan ports are budgeted against clk_core in every mode, so the port must meet a clk_core register
+  # and not the falling-edge clk_plc flop at the head of the mux synchronizers. A synchronizer's first
+  # stage is passed over, so that it drives no lockup latch.
+  set lead -1
+  if {[llength $head]} {
+    for {set index 0} {$index < [llength $main] && $lead < 0} {incr index} {
+      set name [[lindex $main $index] getName]
+      if {![llength [lmap pattern $scan_not_last { expr {[string match $pattern $name] ? 1 : [continue]} }]]} { set lead $index }
+    }
+  }
+  if {$lead >= 0} {
+    set members [concat [lindex $main $lead] $head [lreplace $main $lead $lead]]
+  } else {
+    set members [concat $head $main]
+  }
 
   # A synchronizer's first stage never ends a chain or the part of it ahead of a partition, since a
   # tester would read a value that may be metastable. It trades places with its neighbour.

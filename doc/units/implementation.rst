@@ -4,7 +4,8 @@ a script that saves its database and a DEF: synthesis, floorplan, power
 grid, scan swap, placement with scan stitching, clock tree and routing. The
 partition runs all of them, then an ECO stage on the routed design and a
 final stage, and its GDS and views are written from the final database.
-The top, so far, runs up to placement. The
+The top runs the same stages up to routing, then
+a final stage, and its GDS takes the partition's GDS as a cell. The
 scripts use OpenROAD commands only, so the router that runs them can be
 exchanged. The README in ``tools/`` lists the tools, their versions and
 the step that each runs.
@@ -149,7 +150,10 @@ little logic and give the long wires room for their buffers.
 
 The keep-out is a placement blockage and a routing obstruction on every
 routing layer, so neither cells nor any wire of this block, supply
-included, enter it. The partitions are placed as blocks: ``u_eq0`` and
+included, enter it. The power grid leaves out the lower rail of the first
+row above the keep-out west of its edge, because that rail would stand
+0.14 um from the obstruction, so that part of the row is blocked for
+placement too. The partitions are placed as blocks: ``u_eq0`` and
 ``u_eq1`` upright (R0) in the south row, ``u_eq2`` and ``u_eq3`` mirrored
 (MX) in the north row, with 40 um channels between them in both
 directions. The five top memories stand upright (R90) in a row across the
@@ -176,9 +180,13 @@ before global placement:
    * - region
      - contents
      - place
+   * - clock_mux
+     - mux output stage, scan bypass, source buffers
+     - 30 um at the west edge beside the clock pins, between the keep-out
+       and the memory row
    * - front
-     - clock mux, ADC port, core reset synchronizer
-     - between the keep-out and the memory row
+     - clock mux registers, ADC port, core reset synchronizer
+     - east of the clock mux, between the keep-out and the memory row
    * - stores
      - sample and tap store logic, read sequencing
      - capture bands of the first two sample memories
@@ -209,6 +217,9 @@ rest by connection:
 - each regional reset copy, and the scan bypass behind it, joins the
   region that holds most of its reset pins, and the synchronizer's bypass
   stays with the synchronizer;
+- the mux output stage and source buffers feed only clock pins and are
+  named in the settings, because in one placement they went with the
+  control unit, 1.5 mm from the clock pins;
 - each combinational cell joins the region whose registers it feeds most,
   found by walking back from every register, and the few that feed no
   register take the region of most of their neighbours;
@@ -332,11 +343,15 @@ synchronizers and the ring domain are clocked from the test muxes, not
 through the ``clk_core`` tree. The stitching finds each flop's domain from
 the root of its clock and puts these flops at the head of a chain, with a
 lockup latch (``sg13g2_dllrq_1``, open while the launching clock is low) at
-each change of domain. The ``clk_plc`` and ``clk_tp`` synchronizers (3 and
-3 flops) lead chain 0 and the ring domain (145 flops) leads chain 1. That
-order keeps every crossing that a chain makes in functional mode, through a
-scan input, on a clock pair whose crossing the constraints already bound.
-The top has three lockup latches. A synchronizer's first stage (any
+each change of domain. Each such chain starts on one ``clk_core`` flop, the first of its share
+that is not a synchronizer's first stage, because the scan ports are
+budgeted against ``clk_core`` in every mode and a port that met the
+falling-edge ``u_clock_mux.plc_enable`` missed by 3.6 to 5.3 ns in the
+functional modes. The ``clk_plc`` and ``clk_tp`` synchronizers (3 and 3
+flops) follow it in chain 0 and the ring domain (145 flops) in chain 1.
+That order keeps every crossing that a chain makes in functional mode,
+through a scan input, on a clock pair whose crossing the constraints
+already bound. The top has five lockup latches. A synchronizer's first stage (any
 ``*.meta`` register) never ends a chain or the part of it ahead of a
 partition, since a tester would read a value that may be metastable. The
 stitching swaps it with its neighbour.
@@ -393,8 +408,18 @@ same direction:
   ring's core-in-reset flag;
 - the ring bridge between ``clk_ring`` and ``clk_core``, both ways;
 - the mux enables between ``clk_plc`` and ``clk_tp``, both ways;
-- the band select from ``clk_core`` into the other source's synchronizer,
-  and in ``func_plc`` the ``clk_tp`` enable into ``clk_core``.
+- the band select from ``clk_core`` into both synchronizers in both
+  functional modes, which also bounds the lockup latch between the head of
+  scan chain 0 and ``u_clock_mux.plc_enable``;
+- in ``func_plc``, the ``clk_tp`` enable into ``clk_core``.
+
+``clk_core`` is a generated clock at the mux output in every mode, declared
+``-combinational``. Without that its late source latency is traced through
+the enable register's clock-to-output (1.24 ns to the mux output) and its
+early one through the pin buffers (0.30 ns). Paths between registers get the
+difference back as common-path pessimism, but port paths do not, so the
+``clk_core`` port paths carried about 1.7 ns of false skew, and hold repair
+had put 1.6 ns of delay cells on ``sym_ready``.
 
 Case analysis holds ``scan_mode`` and ``scan_en`` in every mode, stops the
 other source's enable at the mux output stage in each functional mode, and
@@ -565,9 +590,8 @@ Top clock tree
 The top's ``clk_core`` tree is designed by its own stage, and the tree
 builder only fills in below the taps:
 
-- The mux's output stage, scan bypass and pin buffers are moved into the
-  front fence beside ``clk_plc``, because placement leaves them with the
-  control unit at the north end of the west column.
+- The spine starts beside the mux output, which placement keeps in its
+  own fence at the west edge by ``clk_plc``.
 - The spine is a chain of ``sg13g2_buf_16``, one every 400 um, from the mux
   output up the east edge of the west column, 30 um inside it, to the
   central channel and along it to a hub in the middle of the die. The
@@ -663,13 +687,6 @@ with the same procedure. On the global routes of run 38:
    * - skew, nominal / with derates
      - 0.114 / 0.363
 
-The clock generated at the mux has its late source latency traced through
-the enable register's clock-to-output (1.24 ns) and its early one through
-the pin buffers (0.30 ns). Paths between registers get the difference back
-as common-path pessimism, but paths from and to ports do not, so the
-``clk_core`` port paths carry about 1.7 ns of false skew until the
-constraints declare the clock ``-combinational``.
-
 Top routing
 -----------
 
@@ -677,8 +694,10 @@ Top signals use Metal2 to TopMetal1, and TopMetal2 is left to the supply.
 The route stage first puts an ``sg13g2_antennanp`` beside each partition
 input pin and beside each top gate that a partition output drives (496 in
 all), because the router knows only what the partition's abstract says of
-the gates behind its pins. Global routing capacity is cut by 0.2 on
-Metal2 and 0.1 on Metal3 only. The stage repairs setup and hold on the
+the gates behind its pins. Global routing takes the full capacity of
+every layer. With 0.2 of Metal2 and 0.1 of Metal3 held back, 8 gcells at
+the channel mouth and beside the last memory's pin edge stayed a track
+short after repair, and 5 with half that. The stage repairs setup and hold on the
 global routes but not loads and slews: that repair also buffers long nets
 against crosstalk, and in one run it added 25,000 buffers. It then
 measures the clock units on the global routes and pads them again, as the
@@ -688,8 +707,14 @@ stage's estimate.
 Hold repair puts its cells by the driver. For the memory inputs that is
 the mouth of the central channel, outside every fence, where 87 hold
 buffers once stood up to 700 um from their pins and filled the mouth.
-The tree and route stages therefore move each new hold cell beside its
-first load, into the fence there, before legalization.
+The tree and route stages therefore move each new hold cell among its
+loads, into the fence there, before legalization. A pin inside a memory or
+partition counts as standing 10 um past the block's nearest edge, because
+legalization takes a cell off the block to any free site of its fence.
+
+The router writes a congestion or DRC report only when it finds something,
+so the stage removes each report before the route that writes it. Counting
+an old one had made a clean route read as 6 and 8 gcells over capacity.
 
 Detailed routing starts only when no gcell is over capacity and
 ``clk_core`` is within 0.375 ns of setup, and the database of the global
@@ -697,16 +722,44 @@ route is saved either way. Antenna repair, fill without decap cells and
 detailed routing follow, and the final stage writes ``final.def`` before
 extraction.
 
-The top does not route yet in the committed flow. After repair and the
-second balance 10 gcells are one or two tracks over capacity, and the
-``clk_core`` port paths miss by 1.17 ns because of the generated clock's
-false skew. A copy of the flow that differs only in ``clk_core`` being
-declared ``-combinational`` and in letting detailed routing start with
-11 gcells over capacity routed with no router violation and no antenna
-violation (run 39). On its extracted routes every sink lies within 4.3
-to 5.0 ns, the ``adc_`` and ``sym_`` groups at 4.79 and 4.73 to 4.75 ns,
-the skew is 0.205 ns nominal and 0.465 ns with derates, and the longest
-branch is 2.208 ns, 8 ps over its limit.
+The top routes in the committed flow (run 40). At the slow corner in
+``func_plc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - gcells over capacity, first global route / after repair
+     - 0 / 0
+   * - ``clk_core`` setup WNS, global routes
+     - +0.630 ns
+   * - router / antenna violations
+     - 0 / 0
+   * - setup / hold WNS, extracted
+     - +0.487 / +0.005 ns
+   * - sinks, extracted (mid of early and late)
+     - 4.715 to 4.928 ns, ``adc_`` 4.87 ns, ``sym_`` 4.78 to 4.80 ns
+   * - skew, nominal / with derates less the spine
+     - 0.213 / 0.475 ns
+   * - longest branch below the hub
+     - 2.261 ns
+   * - slew / load violations, extracted
+     - 6 / 2
+
+Sign-off's timing on the final layout passes both functional modes at
+every corner, with +0.645 ns of setup at the slow corner in ``func_plc``
+and +0.032 ns of hold at the fast one. It fails in ``scan_shift``, where
+the ring domain runs on ``clk_scan`` through its test mux, about 4.5 ns
+ahead of the ``clk_core`` tree: the ring bridge's data into ``clk_core``
+registers and the ``ring_out_*`` ports miss hold by up to 4.2 ns, and
+``rst_core_n`` misses recovery by 0.115 ns. The flow repairs
+``func_plc`` only. The slew misses are at sample memory data inputs (up
+to 0.99 ns against 0.6 ns), whose hold cells and repair buffers still
+stand far from the pins, and the top has no ECO stage yet. The longest branch is 61 ps over
+its target. The final stage writes ``final.def`` before extraction, and
+the GDS takes the partition's GDS as a cell beside the kit's cells and the
+top memories.
 
 Flow and checks
 ---------------
@@ -724,8 +777,11 @@ Flow and checks
        its own
    * - ``make fmtrx_eq``
      - the partition through its GDS and views
-   * - ``make fmtrx.synth`` ... ``fmtrx.place``
-     - the top, with the partition as a block
+   * - ``make fmtrx.synth`` ... ``fmtrx.route``, ``fmtrx.final``
+     - the top stage by stage, with the partition as a block, and its
+       ``final.def`` and ``final.gds``
+   * - ``make fmtrx``
+     - the top through its GDS
    * - ``make ci-flow``
      - the partition through placement with its checks, and the floorplan
        check on the placed design and on a bad input

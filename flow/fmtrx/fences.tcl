@@ -30,25 +30,45 @@ proc instance_names {} {
 
 # Hold repair puts its buffers by the driver, which for the memory inputs lies at the mouth of the central
 # channel, outside every fence, and legalization then left them there, 700 um from the pin they delay and
-# over the slew limit. Each new cell goes beside its first load and joins the fence there, in a few passes
-# so that a chain of them follows its last cell.
+# over the slew limit. Each new cell goes among its loads and joins the fence there, in a few passes so that
+# a chain of them follows its last cell.
 proc place_at_loads {before} {
   set added [lmap inst [$::block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
   for {set pass 0} {$pass < 4} {incr pass} { set moved [place_pass $added] }
   return $moved
 }
 
+# Where a load is a pin inside a memory or partition, legalization would move the cell to any free site
+# of the fence, in one run 600 um away, so the pin counts as standing just past the halo of the nearest edge.
+proc load_xy {load} {
+  set box [$load getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {![[[$load getInst] getMaster] isBlock]} { return [list $x $y] }
+  set outline [[$load getInst] getBBox]
+  set margin [expr {round(($::memory_halo + 2.0) * $::dbu)}]
+  set gaps [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+  switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+    0 { set x [expr {[$outline xMin] - $margin}] }
+    1 { set x [expr {[$outline xMax] + $margin}] }
+    2 { set y [expr {[$outline yMin] - $margin}] }
+    3 { set y [expr {[$outline yMax] + $margin}] }
+  }
+  return [list $x $y]
+}
+
+# A cell with several loads, such as the data input shared by three memories, goes to their middle.
 proc place_pass {added} {
   set moved 0
   foreach inst $added {
     if {[[$inst getMaster] isBlock]} continue
     set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm getIoType] eq "OUTPUT" ? $iterm : [continue]} }] 0]
     if {$output eq "" || [$output getNet] eq "NULL"} continue
-    set load [lindex [lmap iterm [[$output getNet] getITerms] { expr {$iterm eq $output ? [continue] : $iterm} }] 0]
-    if {$load eq ""} continue
-    set box [$load getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads [lmap iterm [[$output getNet] getITerms] { expr {$iterm eq $output ? [continue] : $iterm} }]
+    if {![llength $loads]} continue
+    set places [lmap load $loads { load_xy $load }]
+    set x [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $places]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $places]))}]
     set group [fence_of $x $y]
     if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
     if {$group ne "NULL"} { $group addInst $inst }

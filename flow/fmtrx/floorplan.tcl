@@ -42,6 +42,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
   odb::dbObstruction_create $block $layer 0 0 $keepout_dbu $keepout_dbu
 }
 
+# The power grid leaves out the lower rail of the first row above the keep-out west of its edge, because
+# that rail would stand 0.14 um from the obstruction. A cell there would miss its supply, so that part of
+# the row is blocked.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_dbu && [$box yMin] < $keepout_dbu + [$box dy] && [$box xMin] < $keepout_dbu} {
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] $keepout_dbu [$box yMax]
+  }
+}
+
 # PARTITIONS
 # South row upright, north row mirrored, so that every partition's data edge faces its strip and its clock
 # pin faces the central channel.

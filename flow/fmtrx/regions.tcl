@@ -258,6 +258,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# The mux output stage and the source buffers drive only clock pins, so nothing above ties them to the
+# clock pins, and in one placement they went with the control unit, 1.5 mm away. They get their own fence.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $clock_mux_cells {
+    if {[string match $pattern $name]} { dict set region_of $name clock_mux; break }
+  }
+}
+
 set region_area [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -268,13 +277,16 @@ foreach inst [$block getInsts] {
 }
 
 # BOXES
-# West column, south to north: the clock mux and ADC port between the keep-out and the memory row; the
-# memory row with the stores' logic west of the last sample memory's band and the MAC array from that band
-# east and east of the keep-out, because the taps enter its multipliers straight from the capture
-# registers; then the DFT, the output stage, and the timing loop, registers and ring at the north end, each
-# taking a share of the column in proportion to its cell area.
+# West column, south to north: the clock mux output stage at the west edge beside the clock pins, with the
+# mux registers, the ADC port and the core reset synchronizer east of it, between the keep-out and the
+# memory row; the memory row with the stores' logic west of the last sample memory's band and the MAC array
+# from that band east and east of the keep-out, because the taps enter its multipliers straight from the
+# capture registers; then the DFT, the output stage, and the timing loop, registers and ring at the north
+# end, each taking a share of the column in proportion to its cell area.
 set boxes [dict create]
-dict set boxes front [list [list $core_x0 $keepout $west_x1 $memory_y0]]
+set clock_mux_x1 [expr {$core_x0 + $clock_mux_width}]
+dict set boxes clock_mux [list [list $core_x0 $keepout $clock_mux_x1 $memory_y0]]
+dict set boxes front [list [list $clock_mux_x1 $keepout $west_x1 $memory_y0]]
 
 # The forward launch stands east of the last memory, at the mouth of the central channel, where its paths
 # to the four partitions are shortest. The core reset synchronizer stays with the clock mux by its pin.

@@ -55,6 +55,13 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The router writes a report only when it finds something, so the report of an earlier run is removed
+# first, or it would be counted again.
+proc fresh {report} {
+  file delete -force $report
+  return $report
+}
+
 proc overflow {report} {
   if {![file exists $report]} { return 0 }
   set file [open $report]
@@ -69,7 +76,7 @@ proc group_wns {group} {
   return $slack
 }
 
-global_route -congestion_report_file $reports/route_congestion.rpt -allow_congestion
+global_route -congestion_report_file [fresh $reports/route_congestion.rpt] -allow_congestion
 set overflow [overflow $reports/route_congestion.rpt]
 estimate_parasitics -global_routing
 puts [format "route: global route, %d gcells over capacity, setup WNS %.3f ns, hold WNS %.3f ns" $overflow \
@@ -86,7 +93,7 @@ repair_timing -hold -hold_margin $hold_margin
 puts "route: [place_at_loads $before_hold] hold cells moved beside their loads"
 puts "route: [join_fences] repair cells joined their fence"
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file [fresh $reports/route_congestion_repaired.rpt]
 estimate_parasitics -global_routing
 
 # BALANCE
@@ -98,7 +105,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set padded [balance route $round]
   join_fences
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_balanced.rpt
+  global_route -end_incremental -congestion_report_file [fresh $reports/route_congestion_balanced.rpt]
   estimate_parasitics -global_routing
   if {!$padded} break
 }
@@ -123,7 +130,7 @@ filler_placement $filler_cells
 global_connect
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/route_drc.rpt
+detailed_route -output_drc [fresh $reports/route_drc.rpt]
 set violations [overflow $reports/route_drc.rpt]
 puts "route: $violations router violations"
 

@@ -66,24 +66,13 @@ puts [format "tree: hub at (%.1f, %.1f) um, spine upright at x = %.1f um, channe
   $hub_x $hub_y $spine_x $channel_x $channel_y]
 
 # CLOCK MUX
-# Placement left the mux's output stage with the control unit at the north end of the west column, 1.5 mm
-# from the clock pins, because nothing but clock pins follows it. It goes back beside the pins, so that
-# the spine starts there.
-set mux_group [dict create]
-foreach fence [$block getRegions] { dict set mux_group [$fence getName] [lindex [$fence getGroups] 0] }
-set mux_group [dict get $mux_group $tree_mux_region]
+# The spine starts beside the mux output, which placement keeps in its fence by the clock pins.
+set mux_box [[$root_iterm getInst] getBBox]
+set mux_x [um [$mux_box xMin]]
+set mux_y [um [$mux_box yMin]]
 set pin_box [[$block findBTerm clk_plc] getBBox]
-set mux_x [expr {[um [$core xMin]] + 20.0}]
-set mux_y [um [$pin_box yMin]]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![matches [$inst getName] $tree_mux_cells]} continue
-  if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
-  $mux_group addInst $inst
-  $inst setLocation [dbu $mux_x] [dbu $mux_y]
-  incr moved
-}
-puts "tree: $moved clock mux cells moved beside the clock pins"
+puts [format "tree: mux output at (%.1f, %.1f) um, %.1f um from clk_plc" $mux_x $mux_y \
+  [expr {abs($mux_x - [um [$pin_box xMin]]) + abs($mux_y - [um [$pin_box yMin]])}]]
 
 # SINKS
 set sinks [lmap iterm [$root_net getITerms] { expr {$iterm eq $root_iterm ? [continue] : $iterm} }]

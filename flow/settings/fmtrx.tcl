@@ -34,14 +34,17 @@ set place_padding 1
 set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
 set place_repair_timing 1
+set clock_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
+                     u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}
+set clock_mux_width 30.0          ;# um, fence of the mux output stage at the west edge
 
 # SCAN CHAINS
 set stitch_chains 1
 set scan_chains 16
 set scan_bands 16                 ;# upright bands of the scan order
 set scan_not_last {*.meta$*}      ;# synchronizer first stages
-# Chains led by the flops of the other clock domains, by the cell at the root of their clock. The clk_plc
-# and clk_tp synchronizers share a chain, the ring domain has its own.
+# Chains that take the flops of the other clock domains first, by the cell at the root of their clock, behind
+# one clk_core flop. The clk_plc and clk_tp synchronizers share a chain, the ring domain has its own.
 set scan_chain_heads {
   {u_clock_mux.u_plc_sync_clk.* u_clock_mux.u_tp_sync_clk.*}
   {u_clock_mux.u_ring_clk.*}
@@ -53,9 +56,6 @@ set top_supply_layer TopMetal2    ;# specification
 
 # CLOCK TREE
 set tree_target 4.72              ;# ns from the mux output to every sink, mid of early and late, slow corner
-set tree_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
-                    u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}
-set tree_mux_region front
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
@@ -72,7 +72,9 @@ set hold_margin 0.1
 
 # ROUTE
 set route_clock_layers Metal5-TopMetal1
-set route_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# No layer is held back. With 0.2 and 0.1 on Metal2 and Metal3 (and with 0.1 and 0.05), 5 to 8 gcells at the
+# channel mouth and beside the last memory's pin edge stayed one track short after repair.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set route_partition_diode sg13g2_antennanp
 set route_setup_floor -0.375      ;# ns on clk_core at global route, below which detailed routing is not started
 set route_repair_setup 1         ;# setup repair on the global routes
