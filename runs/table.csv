@@ -39,3 +39,4 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 38,fmtrx,route (stopped at global route),33647,-4.547,,0.180,10 gcells,not routed,,8350043,,32_top_global_route.rst
 39,fmtrx,final (experiment: clk_core combinational),33647,-3.574,-4.621,0.069,11 gcells,0,750055,8350043,77.2,32_top_global_route.rst
 40,fmtrx,final,33607,0.487,0.000,0.005,0 gcells,0,757467,8350043,77.2,40_top_routed.rst
+41,fmtrx_eq,sign-off (SIGNOFF PASS),23071,0.467,0.000,0.050,0,0,480330,1307814,51.4,41_partition_signoff.rst
