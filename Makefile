@@ -279,3 +279,12 @@ band-switch: $(EQ_NETLIST) $(TOP_NETLIST)
 
 netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch netlist-checks
+
+# SIGN-OFF
+# Both levels from committed files to GDS, the project's own netlist checks, then the sign-off command on
+# the partition and on the top. The top's run reads the partition's run, so the order matters.
+SIGNOFF_JOBS ?= 8
+signoff: fmtrx_eq fmtrx netlist-checks
+	signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS)
+.PHONY: signoff
