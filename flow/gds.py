@@ -1,9 +1,21 @@
 import pya
 
 # CELL LAYOUTS
+# A partition's GDS holds its own copies of the kit's cells. The first layout of a name is kept, because
+# merging a second one into it would store every shape twice.
 library = pya.Layout()
+first_read = pya.LoadLayoutOptions()
+first_read.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+shapes = {}
 for path in cells.split():
-    library.read(path)
+    source = pya.Layout()
+    source.read(path)
+    for cell in source.each_cell():
+        count = sum(cell.shapes(layer).size() for layer in source.layer_indexes())
+        if cell.name in shapes and shapes[cell.name] != count and not cell.is_ghost_cell():
+            raise RuntimeError(f"gds: {cell.name} has {count} shapes in {path} and {shapes[cell.name]} before")
+        shapes.setdefault(cell.name, count)
+    library.read(path, first_read)
 
 # DEF READER
 # Every cell comes from its GDS and never from its LEF abstract, and the layer map puts pin shapes on
