@@ -1,7 +1,7 @@
 # SETTINGS
 BUILD ?= build
-THREADS ?= 4
-CPUS ?= 0-3
+THREADS ?= 8
+CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 EQ_TAPS ?= 12
 SHELL = /bin/bash
@@ -81,13 +81,17 @@ $(eval $(call pnr_stage,fmtrx_eq,scan,flow/scan_swap.tcl,$(EQ)/pdn.odb,constrain
 $(eval $(call pnr_stage,fmtrx_eq,place,flow/place.tcl,$(EQ)/scan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(EQ)/place.hash: flow/scan_stitch.tcl
 $(EQ)/place.def $(EQ)/place.v: $(EQ)/place.odb
+	@touch -c $@
+	@touch -c $@
 $(eval $(call pnr_stage,fmtrx_eq,tree,flow/cts.tcl,$(EQ)/place.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,route,flow/route.tcl,$(EQ)/tree.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(EQ)/route.spef: $(EQ)/route.odb
+	@touch -c $@
 $(eval $(call pnr_stage,fmtrx_eq,eco,flow/eco.tcl,$(EQ)/route.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(EQ)/eco.hash: $(EQ)/route.spef
 $(eval $(call pnr_stage,fmtrx_eq,final,flow/final.tcl,$(EQ)/eco.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(EQ)/final.def: $(EQ)/final.odb
+	@touch -c $@
 # Hold is repaired at the fast corner too once the tree stands.
 $(EQ)/tree.hash $(EQ)/route.hash $(EQ)/eco.hash $(EQ)/final.hash: $(EQ_MEMORY_LIB_fast)
 STAGE_ENV_fmtrx_eq_tree = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
@@ -140,13 +144,31 @@ $(eval $(call pnr_stage,fmtrx,scan,flow/scan_swap.tcl,$(TOP)/pdn.odb,constraints
 $(eval $(call pnr_stage,fmtrx,place,flow/place.tcl,$(TOP)/scan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl
 $(TOP)/place.def: $(TOP)/place.odb
+	@touch -c $@
 $(eval $(call pnr_stage,fmtrx,tree,flow/fmtrx/tree.tcl,$(TOP)/place.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(TOP)/tree.hash: flow/fmtrx/clock_arrivals.tcl flow/fmtrx/fences.tcl flow/fmtrx/clock_balance.tcl
-$(eval $(call pnr_stage,fmtrx,route,flow/fmtrx/route.tcl,$(TOP)/tree.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+# Hold in shift, where the ring domain runs ahead of the clk_core tree, at both corners.
+TOP_VIEWS_FAST = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(EQ)/views/fmtrx_eq_fast.lib
+$(eval $(call pnr_stage,fmtrx,shift,flow/fmtrx/shift.tcl,$(TOP)/tree.odb,constraints/fmtrx.scan_shift.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/shift.hash: flow/fmtrx/fences.tcl flow/fmtrx/ring_hold.tcl $(TOP_VIEWS_FAST)
+STAGE_ENV_fmtrx_shift = FLOW_MACRO_LIBS_FAST="$(TOP_VIEWS_FAST)"
+$(eval $(call pnr_stage,fmtrx,route,flow/fmtrx/route.tcl,$(TOP)/shift.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(TOP)/route.hash: flow/fmtrx/clock_arrivals.tcl flow/fmtrx/fences.tcl flow/fmtrx/clock_balance.tcl
-$(eval $(call pnr_stage,fmtrx,final,flow/fmtrx/final.tcl,$(TOP)/route.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+# Repairs on the routed database, first in func_plc, then in shift.
+$(TOP)/route.spef: $(TOP)/route.odb
+	@touch -c $@
+$(eval $(call pnr_stage,fmtrx,eco,flow/fmtrx/eco.tcl,$(TOP)/route.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/eco.hash: $(TOP)/route.spef flow/fmtrx/fences.tcl flow/fmtrx/ring_hold.tcl $(TOP_VIEWS_FAST)
+$(TOP)/eco.spef: $(TOP)/eco.odb
+	@touch -c $@
+$(eval $(call pnr_stage,fmtrx,eco_shift,flow/fmtrx/eco.tcl,$(TOP)/eco.odb,constraints/fmtrx.scan_shift.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
+$(TOP)/eco_shift.hash: $(TOP)/eco.spef flow/fmtrx/fences.tcl flow/fmtrx/ring_hold.tcl $(TOP_VIEWS_FAST)
+STAGE_ENV_fmtrx_eco = FLOW_MACRO_LIBS_FAST="$(TOP_VIEWS_FAST)"
+STAGE_ENV_fmtrx_eco_shift = FLOW_MACRO_LIBS_FAST="$(TOP_VIEWS_FAST)" ECO_RING_HOLD=1
+$(eval $(call pnr_stage,fmtrx,final,flow/fmtrx/final.tcl,$(TOP)/eco_shift.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(TOP)/final.hash: flow/fmtrx/clock_arrivals.tcl
 $(TOP)/final.def: $(TOP)/final.odb
+	@touch -c $@
 
 # TOP GDS
 # The partition comes in as a cell from its own GDS, beside the kit's cells and the top memories.
@@ -175,10 +197,13 @@ fmtrx.pdn: $(TOP)/pdn.odb
 fmtrx.scan: $(TOP)/scan.odb
 fmtrx.place: $(TOP)/place.odb
 fmtrx.tree: $(TOP)/tree.odb
+fmtrx.shift: $(TOP)/shift.odb
 fmtrx.route: $(TOP)/route.odb
+fmtrx.eco: $(TOP)/eco.odb
+fmtrx.eco_shift: $(TOP)/eco_shift.odb
 fmtrx.final: $(TOP)/final.odb $(TOP)/final.gds
 .PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.eco fmtrx_eq.final fmtrx_eq.views \
-        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.route fmtrx.final
+        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.shift fmtrx.route fmtrx.eco fmtrx.eco_shift fmtrx.final
 
 # EQUIVALENCE
 $(EQ)/equivalence.hash: $(EQ)/place.odb $(EQ)/synth/netlist.v $(EQ_RTL) tools/equivalence.sh flow/netlist_without_scan.tcl
@@ -242,6 +267,7 @@ EQ_NETLIST = $(EQ)/place.v
 TOP_NETLIST = $(TOP)/place.v
 SIM_ENV = SIM_THREADS=$(THREADS)
 $(TOP)/place.v: $(TOP)/place.odb
+	@touch -c $@
 
 scan-shift: $(EQ_NETLIST) $(TOP_NETLIST)
 	$(SIM_ENV) $(PIN) scripts/scan_shift.sh fmtrx_eq $(CHECKS)/scan_shift_eq $(EQ_NETLIST) $(EQ)/place.log

@@ -79,3 +79,12 @@ set route_partition_diode sg13g2_antennanp
 set route_setup_floor -0.375      ;# ns on clk_core at global route, below which detailed routing is not started
 set route_repair_setup 1         ;# setup repair on the global routes
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO
+set route_cap_margin 15           ;# percent, sign-off extracts about 11% more at the slow corner
+set eco_hold_margin 0.03
+set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
+
+# SHIFT
+set shift_hold_margin 0.15        ;# ns, for the change from placement estimates to extracted wires
+set shift_delay_cell sg13g2_dlygate4sd3_1

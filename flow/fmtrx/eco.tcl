@@ -1,0 +1,81 @@
+source flow/read_design.tcl
+source flow/fmtrx/fences.tcl
+source flow/fmtrx/ring_hold.tcl
+set reports [file dirname $stage_output]
+set stage [file tail $stage_output]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# CELLS
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
+
+# PARASITICS
+read_spef [file rootname $::env(FLOW_INPUT)].spef
+
+# VIOLATIONS
+proc violations {} {
+  list [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]
+}
+lassign [violations] hold slews loads fanouts
+puts [format "%s: before, hold WNS %.3f ns, setup WNS %.3f ns, %d slew, %d load and %d fanout violations" $stage \
+  $hold [sta::worst_slack -max] $slews $loads $fanouts]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_before.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold_before.rpt
+
+# REPAIR
+# Only the cells that a limit or hold asks for are added, beside their loads and in their fence, and only the
+# nets that they touch are routed again.
+# Sign-off extracts about 11% more capacitance at the slow corner than the flow, so a load within the margin
+# of its limit counts as a miss here.
+with_output_to_variable near { report_check_types -max_capacitance -max_slew -max_count 200 -digits 4 }
+set near_limit 0
+foreach {line pin limit value slack} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)} $near] {
+  if {$value > $limit * (1.0 - $route_cap_margin / 100.0)} { incr near_limit }
+}
+puts "$stage: $near_limit pins within $route_cap_margin% of their load or slew limit"
+if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit > 0} {
+  remove_fillers
+  set before [instance_names]
+  global_route -start_incremental
+  repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
+  set design_cells [expr {[dict size [instance_names]] - [dict size $before]}]
+  if {$design_cells > $eco_cell_limit} { error "$stage: repair_design added $design_cells cells" }
+  # In shift the ring crossings get their delay after the ring register, as in the shift stage, and the
+  # new nets are timed without wires until the next extraction.
+  set ring_cells 0
+  if {[info exists ::env(ECO_RING_HOLD)]} { set ring_cells [ring_hold $eco_hold_margin $shift_delay_cell 20 ""] }
+  set before_hold [instance_names]
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  set hold_cells [expr {[dict size [instance_names]] - [dict size $before_hold]}]
+  puts "$stage: $design_cells load and slew cells, $ring_cells ring delay cells, $hold_cells hold cells,\
+    [place_at_loads $before_hold] moved beside their loads, [join_fences] joined their fence"
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas $route_partition_diode -iterations 3
+  filler_placement $filler_cells
+  global_connect
+  file delete -force $reports/${stage}_drc.rpt
+  detailed_route -output_drc $reports/${stage}_drc.rpt
+  set violations [expr {[file exists $reports/${stage}_drc.rpt] ? [regexp -all {violation type} [read [open $reports/${stage}_drc.rpt]]] : 0}]
+  puts "$stage: $violations router violations"
+  save_stage
+  write_verilog $stage_output.v
+
+  # EXTRACTION
+  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+  extract_parasitics
+  write_spef $stage_output.spef
+  read_spef $stage_output.spef
+  lassign [violations] hold slews loads fanouts
+  puts [format "%s: after, hold WNS %.3f ns, setup WNS %.3f ns, %d slew, %d load and %d fanout violations" $stage \
+    $hold [sta::worst_slack -max] $slews $loads $fanouts]
+} else {
+  puts "$stage: nothing to repair"
+  save_stage
+  write_verilog $stage_output.v
+  file copy -force [file rootname $::env(FLOW_INPUT)].spef $stage_output.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold.rpt
