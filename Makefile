@@ -306,6 +306,54 @@ band-switch: $(EQ_NETLIST) $(TOP_NETLIST)
 netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch netlist-checks
 
+# FLAT TIMING
+# Both routed levels as one netlist, each with its own parasitics, one session for each mode and corner, and
+# the clk_core report in the functional modes. The capture cycle of scan is timed here too, since sign-off has
+# no mode for it. A missing input fails in the script, not in make.
+FLAT_TIMING = $(CHECKS)/flat_timing
+FLAT_SESSIONS = func_plc.slow func_plc.fast func_tp.slow func_tp.fast scan_shift.slow scan_shift.fast \
+  scan_capture.slow scan_capture.fast \
+  func_plc.typ func_tp.typ
+FLAT_ENV = FLAT_EQ_NETLIST=$(EQ)/final.v FLAT_EQ_SPEF=$(EQ)/final.spef FLAT_TOP_NETLIST=$(TOP)/final.v \
+  FLAT_LEFS="$(TECH_LEF) $(STD_LEF) $(EQ_MEMORY_LEF) $(TOP_MEMORY_LEF)" FLAT_MEMORIES="$(EQ_MEMORY) $(TOP_MEMORY)" \
+  FLAT_THREADS=$(THREADS) \
+  FLAT_LIBS_slow="$(STD_LIB) $(EQ_MEMORY_LIB_slow) $(TOP_MEMORY_LIB)" \
+  FLAT_LIBS_typ="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(EQ_MEMORY_LIB_typ) \
+    $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib" \
+  FLAT_LIBS_fast="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(EQ_MEMORY_LIB_fast) \
+    $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib"
+
+# $(call flat_timing,FOLDER,TOP_SPEF,SESSIONS)
+flat_timing = rm -rf $(1) && mkdir -p $(1) && \
+  for session in $(3); do \
+    mode=$${session%.*}; corner=$${session\#*.}; echo "== flat timing $$mode $$corner"; \
+    $(FLAT_ENV) FLAT_TOP_SPEF=$(2) FLAT_SDC=constraints/fmtrx.$$mode.sdc FLAT_OUT=$(1) FLAT_MODE=$$mode \
+      FLAT_CORNER=$$corner $(PNR_RUN) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1; \
+  done; \
+  FLAT_OUT=$(1) FLAT_SESSIONS="$(3)" $(PNR_RUN) scripts/flat_timing.tcl
+
+flat-timing:
+	@$(call flat_timing,$(FLAT_TIMING),$(TOP)/final.spef,$(FLAT_SESSIONS))
+
+# The bad copy of the top's parasitics has 1.5 pF more on the first leaf net of the clk_core tree, so the
+# registers on that leaf are clocked late, and the clock report must fail on its skew.
+FLAT_BAD = $(CHECKS)/flat_timing_bad
+$(FLAT_BAD)/final.spef: $(TOP)/final.spef
+	@mkdir -p $(@D)
+	awk '/^\*NAME_MAP/ { names = 1 } \
+	  names && net == "" && $$2 ~ /^clknet_leaf_/ { net = $$1; print "flat-timing-bad: 1.5 pF on " $$2 > "/dev/stderr" } \
+	  /^\*D_NET/ { names = 0; inside = ($$2 == net); caps = 0 } \
+	  inside && /^\*CAP/ { caps = 1 } \
+	  inside && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 += 1.5; inside = 0; done = 1 } \
+	  { print } END { exit !done }' $< > $@
+flat-timing-bad: $(FLAT_BAD)/final.spef
+	@{ $(call flat_timing,$(FLAT_BAD)/run,$<,func_plc.slow); } > $(FLAT_BAD)/check.log; status=$$?; \
+	grep "FAIL$$" $(FLAT_BAD)/check.log; \
+	if [ $$status -eq 0 ] || ! grep -q "clock skew.*FAIL$$" $(FLAT_BAD)/check.log; then \
+	  echo "flat-timing-bad: the check passed a late clock leaf"; exit 1; \
+	else echo "flat-timing-bad: rejected as it must be"; fi
+.PHONY: flat-timing flat-timing-bad
+
 # SIGN-OFF
 # Both levels from committed files to GDS, the project's own netlist checks, then the sign-off command on
 # the partition and on the top. The top's run reads the partition's run, so the order matters.

@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+# clk_core is clk_scan as it leaves the scan bypass of the mux, so that the tree and the reports carry its own name.
+# It is combinational, as in the functional modes, so that no path through the mux's enable registers counts
+# into its latency.
+create_generated_clock -name clk_core -source [get_ports clk_scan] -divide_by 1 -combinational \
+  [get_pins u_clock_mux.u_scan_bypass.u_or.u_join/Y]
+# The ring domain takes clk_scan through its own test mux, ahead of the clk_core tree, and keeps its name.
+create_generated_clock -name clk_ring -source [get_ports clk_scan] -divide_by 1 -combinational \
+  [get_pins u_clock_mux.u_ring_clk.u_or.u_join/Y]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# The capture cycle: test mode puts clk_scan on every register, and scan_en is 0, so every register takes its
+# functional input and the clock gates follow their functional enables. Only the project's own capture
+# analysis reads this mode, for hold, and it has none of the functional modes' crossing exceptions.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# The PLL outputs and the ring clock are held low by the tester in test mode.
+set_case_analysis 0 [get_ports {clk_plc clk_tp clk_ring}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# SCAN PORTS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk_core]
+set_input_delay {*}$core_edge -max 16.0 [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0.5 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# OTHER PORTS
+# The tester drives and strobes every other pin on the scan clock, with the shift budget. The ring pins
+# count from the ring domain's registers, which launch and capture them in shift as in function.
+set data_inputs [get_ports {adc_* sym_ready}]
+set data_outputs [get_ports {sym_valid sym_i* sym_q* sym_index*}]
+set_input_delay {*}$core_edge -max 16.0 $data_inputs
+set_input_delay {*}$core_edge -min 0.5 $data_inputs
+set_output_delay {*}$core_edge -max 16.0 $data_outputs
+set_output_delay {*}$core_edge -min 0.0 $data_outputs
+set ring_edge [at_mean_arrival clk_ring]
+set_input_delay {*}$ring_edge -max 16.0 [get_ports ring_in_*]
+set_input_delay {*}$ring_edge -min 0.5 [get_ports ring_in_*]
+set_output_delay {*}$ring_edge -max 16.0 [get_ports ring_out_*]
+set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
+
+# RESETS
+# In test mode the reset synchronizers pass rst_core_n and rst_ring_n straight to the reset pins, which the
+# tester holds inactive through the shift and changes only with clk_scan stopped. The bound is the shift
+# budget of the other inputs, since the port adds its input buffer and the test bypass to the reset tree that
+# the functional modes bound to 7.5 ns.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# The input delays only mark the resets as driven from outside. The bound above decides their paths.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
+# The tester changes the resets only while clk_scan is stopped, so there is no hold relation.
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
