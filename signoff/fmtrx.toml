@@ -1,4 +1,4 @@
-include = "signoff/fmtrx.limits.toml"
+include = ["signoff/fmtrx.limits.toml", "signoff/fmtrx.power.toml"]
 design = "design.json"
 
 [files]
@@ -96,6 +96,38 @@ driver = "sg13g2_buf_4"
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_eq*/scan_in*", "u_eq*/scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL declares the scan ports and ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and each chain runs through a partition chain and a top segment; the RTL declares the scan ports, ties scan_out low and feeds the partitions' scan_in straight from the scan_in ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves the ring-domain registers or the mux's own synchronizers for clk_core registers; the scan stitching inserts them, and they sit only on the scan path"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bridge_req", "u_core_ctrl.u_bridge.bridge_ack"]
+reason = "request and acknowledge of the ring bridge's four-phase handshake, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bridge_addr", "u_ring_node.bridge_wdata", "u_ring_node.bridge_write"]
+reason = "held by the ring node from the request's rise until the acknowledge has fallen; clk_core takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.u_bridge.bridge_rdata", "u_core_ctrl.u_bridge.bridge_status"]
+reason = "held by the bridge while the acknowledge is high; clk_ring takes them only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.u_switch.band_select", "u_clock_mux.tp_enable", "u_clock_mux.plc_enable"]
+gated_by = ["u_core_ctrl.u_switch.band_select", "u_clock_mux.tp_enable", "u_clock_mux.plc_enable"]
+reason = "glitch-free clock mux: each source's two-stage synchronizer takes the band select gated by the other source's enable, and the active source is synchronized back into clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asserted at once and released through the two-stage reset synchronizers of each domain; rst_core_n also forces the clock mux to clk_plc and holds the ring's core-up flag low"
