@@ -13,6 +13,24 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sd
 # PARASITICS
 read_spef [file rootname $::env(FLOW_INPUT)].spef
 
+# LONG WIRES
+# A two-pin net that runs more than about 2 mm on the lower layers reached a slew of 2.76 ns at its load
+# in sign-off's extraction, against 0.32 ns here, so such nets get a repeater at their middle.
+proc long_nets {limit} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 2} continue
+    set points [lmap iterm $iterms { lrange [$iterm getAvgXY] 1 2 }]
+    lassign $points first second
+    set length [expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / double($::dbu)}]
+    if {$length > $limit} { lappend found [list $net [expr {([lindex $first 0] + [lindex $second 0]) / 2.0 / $::dbu}] \
+      [expr {([lindex $first 1] + [lindex $second 1]) / 2.0 / $::dbu}]] }
+  }
+  return $found
+}
+
 # VIOLATIONS
 proc violations {} {
   list [sta::worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -35,10 +53,17 @@ foreach {line pin limit value slack} [regexp -all -inline -line {^(\S+)\s+([0-9.
   if {$value > $limit * (1.0 - $route_cap_margin / 100.0)} { incr near_limit }
 }
 puts "$stage: $near_limit pins within $route_cap_margin% of their load or slew limit"
-if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit > 0} {
+set long [long_nets $eco_long_net]
+puts "$stage: [llength $long] two-pin nets longer than $eco_long_net um"
+if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit + [llength $long] > 0} {
   remove_fillers
   set before [instance_names]
   global_route -start_incremental
+  foreach entry $long {
+    lassign $entry net x y
+    insert_buffer -buffer_cell $eco_repeater -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name long_wire -net_name long_wire
+  }
   repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
   set design_cells [expr {[dict size [instance_names]] - [dict size $before]}]
   if {$design_cells > $eco_cell_limit} { error "$stage: repair_design added $design_cells cells" }

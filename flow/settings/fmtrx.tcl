@@ -55,7 +55,7 @@ set top_signal_layer TopMetal1    ;# specification
 set top_supply_layer TopMetal2    ;# specification
 
 # CLOCK TREE
-set tree_target 4.72              ;# ns from the mux output to every sink, mid of early and late, slow corner
+set tree_target 4.55              ;# ns from the mux output to every sink, mid of early and late, slow corner
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
@@ -88,3 +88,5 @@ set eco_cell_limit 200            ;# more cells than a few misses ask for means 
 # SHIFT
 set shift_hold_margin 0.15        ;# ns, for the change from placement estimates to extracted wires
 set shift_delay_cell sg13g2_dlygate4sd3_1
+set eco_long_net 1800.0           ;# um between the two pins of a net that gets a repeater
+set eco_repeater sg13g2_buf_8
