@@ -5,9 +5,6 @@ create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
 # into its latency.
 create_generated_clock -name clk_core -source [get_ports clk_scan] -divide_by 1 -combinational \
   [get_pins u_clock_mux.u_scan_bypass.u_or.u_join/Y]
-# The ring domain takes clk_scan through its own test mux, ahead of the clk_core tree, and keeps its name.
-create_generated_clock -name clk_ring -source [get_ports clk_scan] -divide_by 1 -combinational \
-  [get_pins u_clock_mux.u_ring_clk.u_or.u_join/Y]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -40,14 +37,16 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 
 # OTHER PORTS
 # The tester drives and strobes every other pin on the scan clock, with the shift budget. The ring pins
-# count from the ring domain's registers, which launch and capture them in shift as in function.
+# count from the ring domain's registers, which launch and capture them in shift as in function. These and
+# the mux's own synchronizers are the registers that take clk_scan through a test mux of their own, ahead
+# of the clk_core tree.
 set data_inputs [get_ports {adc_* sym_ready}]
 set data_outputs [get_ports {sym_valid sym_i* sym_q* sym_index*}]
 set_input_delay {*}$core_edge -max 16.0 $data_inputs
 set_input_delay {*}$core_edge -min 0.5 $data_inputs
 set_output_delay {*}$core_edge -max 16.0 $data_outputs
 set_output_delay {*}$core_edge -min 0.0 $data_outputs
-set ring_edge [at_mean_arrival clk_ring]
+set ring_edge [at_mean_arrival clk_scan]
 set_input_delay {*}$ring_edge -max 16.0 [get_ports ring_in_*]
 set_input_delay {*}$ring_edge -min 0.5 [get_ports ring_in_*]
 set_output_delay {*}$ring_edge -max 16.0 [get_ports ring_out_*]
@@ -55,12 +54,11 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports ring_out_*]
 
 # RESETS
 # In test mode the reset synchronizers pass rst_core_n and rst_ring_n straight to the reset pins, which the
-# tester holds inactive through the shift and changes only with clk_scan stopped. The bound is the shift
-# budget of the other inputs, since the port adds its input buffer and the test bypass to the reset tree that
-# the functional modes bound to 7.5 ns.
-set_max_delay 16.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# The input delays only mark the resets as driven from outside. The bound above decides their paths.
-set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
-set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
+# tester holds inactive through the shift. The bound keeps the reset tree within one clk_plc period.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
+# The input delays only mark the resets as driven from outside, on the tester's clock at the pins, since
+# clk_core would add its source latency through the mux to a bound that ignores clock latency.
+set_input_delay 0.0 -clock clk_scan [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_scan [get_ports rst_ring_n]
 # The tester changes the resets only while clk_scan is stopped, so there is no hold relation.
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

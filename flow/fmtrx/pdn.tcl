@@ -71,4 +71,71 @@ add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# BAND STRAPS
+# The strap along the keep-out's north edge stops at the keep-out's east side, and the grid builder fills
+# the band between the keep-out and the memory row with two short straps of its own, 4.5 um apart, where
+# TM2.bR wants 5 um for lines this wide. The band needs both, so the upper one moves up, with its vias
+# onto the upright TopMetal1 straps below it.
+proc strap_boxes {net} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+
+proc overlap {a0 a1 b0 b1} { expr {min($a1, $b1) - max($a0, $b0)} }
+
+proc via_of {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  return $via
+}
+
+proc move_up {strap distance} {
+  set swire [$strap getSWire]
+  lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] x0 y0 x1 y1
+  set vias {}
+  foreach box [$swire getWires] {
+    if {![$box isVia] || [[[via_of $box] getTopLayer] getName] ne "TopMetal2"} continue
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} continue
+    lappend vias [list [via_of $box] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$box getWireShapeType]]
+    odb::dbSBox_destroy $box
+  }
+  set layer [$strap getTechLayer]
+  set shape [$strap getWireShapeType]
+  odb::dbSBox_destroy $strap
+  odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $distance}] $x1 [expr {$y1 + $distance}] $shape
+  foreach entry $vias {
+    lassign $entry via x y type
+    odb::dbSBox_create $swire $via $x [expr {$y + $distance}] $type
+  }
+  return [llength $vias]
+}
+
+set wide [expr {round(2.5 * $dbu)}]
+set spacing [expr {round(5.0 * $dbu)}]
+set run [expr {round(50.0 * $dbu)}]
+set band_strap_length [expr {round($pll_keepout_band * $dbu)}]
+set grid [expr {round(0.01 * $dbu)}]
+foreach first [strap_boxes [$block findNet VDD]] {
+  foreach second [strap_boxes [$block findNet VSS]] {
+    if {[$first getDY] <= $wide && [$second getDY] <= $wide} continue
+    if {max([$first getDX], [$second getDX]) > $band_strap_length} continue
+    set gap [expr {-[overlap [$first yMin] [$first yMax] [$second yMin] [$second yMax]]}]
+    if {$gap < 0 || $gap >= $spacing || [overlap [$first xMin] [$first xMax] [$second xMin] [$second xMax]] <= $run} continue
+    set upper [expr {[$first yMin] > [$second yMin] ? $first : $second}]
+    set distance [expr {(($spacing - $gap + $grid - 1) / $grid) * $grid}]
+    set name [[[$upper getSWire] getNet] getName]
+    set at [expr {([$upper yMin] + [$upper yMax]) / 2.0 / $dbu}]
+    set moved [move_up $upper $distance]
+    puts [format "pdn: %s band strap at y = %.2f um moved up %.2f um with %d vias, %.2f um from the next strap before" \
+      $name $at [expr {$distance / double($dbu)}] $moved [expr {$gap / double($dbu)}]]
+  }
+}
+
 save_stage

@@ -1,4 +1,5 @@
-# In shift the ring domain takes clk_scan through its own test mux, about 4 ns ahead of the clk_core tree.
+# In shift the ring domain and the mux's own synchronizers take clk_scan through test muxes of their own,
+# about 4 ns ahead of the clk_core tree, and they are the registers that clk_scan clocks directly.
 # Hold repair would put the delay at the clk_core register's input, where the register's own clk_core paths
 # pass too and lose setup in function. The delay goes instead right after the ring register, before the
 # first gate on the way, so that only the crossing carries it. In function the crossing is bounded at 7.5 ns.
@@ -22,8 +23,13 @@ proc hold_paths {margin} {
 }
 
 proc ring_hold {margin delay_cell rounds {update {estimate_parasitics -placement}}} {
+  set core [dict create]
+  foreach inst [all_registers -clock clk_core] { dict set core [get_full_name $inst] 1 }
   set ring [dict create]
-  foreach inst [all_registers -clock clk_ring] { dict set ring [get_full_name $inst] 1 }
+  foreach inst [all_registers -clock clk_scan] {
+    if {![dict exists $core [get_full_name $inst]]} { dict set ring [get_full_name $inst] 1 }
+  }
+  if {![dict size $ring]} { error "ring hold: no register takes clk_scan outside the clk_core tree" }
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set loads [dict create]

@@ -18,6 +18,15 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/shift_ho
 set ring_cells [ring_hold $shift_hold_margin $shift_delay_cell 20]
 puts [format "shift: %d delay cells after ring registers, hold WNS %.3f ns" $ring_cells [sta::worst_slack -min]]
 puts "shift: [join_fences] delay cells joined their fence"
+
+# SHIFT SETUP
+# In shift the reset pins are reached from the ports through the synchronizers' test bypass, so the whole
+# reset tree lies under one 7.5 ns bound, which the functional modes split at the synchronizer.
+set before_setup [instance_names]
+repair_timing -setup -skip_last_gasp -setup_margin $shift_setup_margin
+puts [format "shift: %d setup cells, setup WNS %.3f ns, hold WNS %.3f ns" \
+  [expr {[dict size [instance_names]] - [dict size $before_setup]}] [sta::worst_slack -max] [sta::worst_slack -min]]
+puts "shift: [join_fences] setup cells joined their fence"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -26,6 +26,7 @@ set top1_strap_width 4.0
 set top1_strap_pitch 75.6
 set top2_strap_width 10.0
 set top2_strap_pitch 100.0
+set pll_keepout_band 600.0         ;# um, longest strap that the grid builder adds beside the keep-out
 set memory_top1_width 4.0
 
 # PLACEMENT
@@ -88,5 +89,6 @@ set eco_cell_limit 200            ;# more cells than a few misses ask for means 
 # SHIFT
 set shift_hold_margin 0.15        ;# ns, for the change from placement estimates to extracted wires
 set shift_delay_cell sg13g2_dlygate4sd3_1
+set shift_setup_margin 0.3        ;# ns, for the change from placement estimates to extracted wires
 set eco_long_net 1800.0           ;# um between the two pins of a net that gets a repeater
 set eco_repeater sg13g2_buf_8
