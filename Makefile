@@ -249,7 +249,14 @@ $(EQ)/place.png: $(EQ)/place.def flow/image.tcl
 $(TOP)/place.png: $(TOP)/place.def flow/image.tcl
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(TOP_MACROS)" QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit -no_splash flow/image.tcl \
 	  > $(TOP)/image.log 2>&1 || { tail -20 $(TOP)/image.log; exit 1; }
-images: $(EQ)/place.png $(TOP)/place.png
+# The routed levels, at 2 and 4 um a pixel, for the documents.
+$(EQ)/final.png: $(EQ)/final.def flow/image.tcl
+	DEF=$< IMAGE=$@ IMAGE_RESOLUTION=2.0 MACRO_LEFS="$(EQ_MACROS)" QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit \
+	  -no_splash flow/image.tcl > $(EQ)/image_final.log 2>&1 || { tail -20 $(EQ)/image_final.log; exit 1; }
+$(TOP)/final.png: $(TOP)/final.def flow/image.tcl
+	DEF=$< IMAGE=$@ IMAGE_RESOLUTION=4.0 MACRO_LEFS="$(TOP_MACROS)" QT_QPA_PLATFORM=offscreen $(PIN) openroad -exit \
+	  -no_splash flow/image.tcl > $(TOP)/image_final.log 2>&1 || { tail -20 $(TOP)/image_final.log; exit 1; }
+images: $(EQ)/place.png $(TOP)/place.png $(EQ)/final.png $(TOP)/final.png
 
 # CI
 # The partition through placement with its checks, and the floorplan check on it and on a bad copy.
@@ -300,11 +307,40 @@ reset-xcheck-bad: $(CHECKS)/reset_cut/place.v
 	  echo "reset-xcheck-bad: the check passed a partition without reset"; exit 1; \
 	else echo "reset-xcheck-bad: rejected as it must be"; fi
 
-band-switch: $(EQ_NETLIST) $(TOP_NETLIST)
-	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(CHECKS)/band_switch timed 1 $(EQ_NETLIST) $(TOP_NETLIST)
+# The band switch runs on the routed netlists. The RTL runs the same plan first, and every symbol of the
+# netlist run must equal its symbol there.
+EQ_ROUTED = $(EQ)/final.v
+TOP_ROUTED = $(TOP)/final.v
+BAND_SWITCH = $(CHECKS)/band_switch
+BAND_SWITCH_SEED = 1
+$(EQ_ROUTED): $(EQ)/final.odb
+	@touch -c $@
+$(TOP_ROUTED): $(TOP)/final.odb
+	@touch -c $@
 
-netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch netlist-checks
+$(BAND_SWITCH)/rtl/symbols.txt: $(sort $(wildcard rtl/*.sv)) tests/netlist/band_switch_tb.sv scripts/band_switch_sim.sh \
+  tests/cases/band_switch/adc.hex tests/cases/band_switch/proto.hex
+	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(@D) rtl $(BAND_SWITCH_SEED) - $(sort $(wildcard rtl/*.sv))
+band-switch: $(BAND_SWITCH)/rtl/symbols.txt $(EQ_ROUTED) $(TOP_ROUTED)
+	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(BAND_SWITCH)/routed timed $(BAND_SWITCH_SEED) $< \
+	  $(EQ_ROUTED) $(TOP_ROUTED)
+
+# The bad copy has bit 10 of the filter bank's I output stuck at 0. Order, phases and unknown values stay
+# right, so only the value check can reject it, over the first 20 switches of the same plan.
+$(BAND_SWITCH)/bad/final.v: $(TOP_ROUTED)
+	@mkdir -p $(@D)
+	awk '/u_filter_bank\.u_output_stage\.out_i\[10\]\$$_DFF/ { found = 1 } \
+	  found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); found = 0; cut = 1 } { print } END { exit !cut }' $< > $@
+band-switch-bad: $(BAND_SWITCH)/rtl/symbols.txt $(EQ_ROUTED) $(BAND_SWITCH)/bad/final.v
+	@if BAND_SWITCH_PLUSARGS=+switches=20 $(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(BAND_SWITCH)/bad timed \
+	  $(BAND_SWITCH_SEED) $< $(EQ_ROUTED) $(BAND_SWITCH)/bad/final.v; then \
+	  echo "band-switch-bad: the check passed a broken filter bank"; exit 1; \
+	elif ! grep -q "symbols differ from the reference" $(BAND_SWITCH)/bad/sim.log; then \
+	  echo "band-switch-bad: the run failed, but not on the symbol values"; exit 1; \
+	else echo "band-switch-bad: rejected as it must be"; fi
+
+netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad netlist-checks
 
 # FLAT TIMING
 # Both routed levels as one netlist, each with its own parasitics, one session for each mode and corner, and
@@ -355,10 +391,10 @@ flat-timing-bad: $(FLAT_BAD)/final.spef
 .PHONY: flat-timing flat-timing-bad
 
 # SIGN-OFF
-# Both levels from committed files to GDS, the project's own netlist checks, then the sign-off command on
+# Both levels from committed files to GDS, the project's own netlist checks and flat timing, then the sign-off command on
 # the partition and on the top. The top's run reads the partition's run, so the order matters.
 SIGNOFF_JOBS ?= 8
-signoff: fmtrx_eq fmtrx netlist-checks
+signoff: fmtrx_eq fmtrx netlist-checks flat-timing flat-timing-bad
 	signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS)
 	signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS)
 .PHONY: signoff

@@ -5,4 +5,5 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(MACRO_LEFS) { read_lef $lef }
 read_def $::env(DEF)
 
-save_image -resolution 1.0 $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 1.0}]
+save_image -resolution $resolution $::env(IMAGE)

@@ -83,9 +83,8 @@ def arc_delays(library_text):
         if cell[0] != "cell":
             continue
         arcs = {}
-        for pin in cell[3]:
-            if pin[0] != "pin":
-                continue
+        pins = [group for group in cell[3] if group[0] in ("pin", "bus")]
+        for pin in pins:
             for timing in pin[3]:
                 if timing[0] != "timing":
                     continue
@@ -104,14 +103,26 @@ def arc_delays(library_text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--models", required=True, help="the kit's cell models")
+    parser.add_argument("--models", help="the kit's cell models")
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output")
     parser.add_argument("--table", help="cell delays as text, for the record")
+    parser.add_argument("--read-pin", help="print the slowest arc into this memory output pin and stop")
     arguments = parser.parse_args()
 
     with open(arguments.liberty) as handle:
         delays = arc_delays(handle.read())
+
+    # MEMORY READ
+    if arguments.read_pin:
+        into = [value for arcs in delays.values() for (source, sink), value in arcs.items()
+                if sink.split("[")[0] == arguments.read_pin]
+        if not into:
+            sys.exit(f"no arc into {arguments.read_pin}")
+        print(f"{max(into):.3f}")
+        return
+    if not arguments.models or not arguments.output:
+        sys.exit("--models and --output are needed")
     with open(arguments.models) as handle:
         models = handle.read()
 
