@@ -122,12 +122,17 @@ proc unit_branch {unit} {
 }
 
 # Each unit's branch is measured below the hub. The spine gets the delay that brings the longest branch to
-# the target, and every other unit a pad up to the longest branch. Delay is only ever added.
+# the target, and every other unit a pad up to the longest branch, plus its own extra where the settings
+# give one. Delay is only ever added.
 proc balance {stage round} {
   update_root
   set hub [expr {[mid [arrival $::hub_pin]] - [mid $::root_times]}]
   set branches [dict create]
-  dict for {unit pins} $::units { dict set branches $unit [expr {[unit_branch $unit] - $hub}] }
+  # A unit with an extra counts as that much shorter, so that it ends up later by the extra.
+  dict for {unit pins} $::units {
+    set extra [expr {[dict exists $::tree_unit_extra $unit] ? [dict get $::tree_unit_extra $unit] : 0.0}]
+    dict set branches $unit [expr {[unit_branch $unit] - $hub - $extra}]
+  }
   set longest [tcl::mathfunc::max {*}[dict values $branches]]
   set out [open $::reports/${stage}_balance_$round.rpt w]
   foreach {unit branch} [lsort -stride 2 -index 1 -real -decreasing $branches] { puts $out [format "%-50s %.3f" $unit $branch] }

@@ -75,7 +75,7 @@ pdngen
 # The strap along the keep-out's north edge stops at the keep-out's east side, and the grid builder fills
 # the band between the keep-out and the memory row with two short straps of its own, 4.5 um apart, where
 # TM2.bR wants 5 um for lines this wide. The band needs both, so the upper one moves up, with its vias
-# onto the upright TopMetal1 straps below it.
+# onto the upright TopMetal1 straps below it and its pin shape.
 proc strap_boxes {net} {
   set boxes {}
   foreach swire [$net getSWires] {
@@ -108,6 +108,28 @@ proc move_up {strap distance} {
   }
   set layer [$strap getTechLayer]
   set shape [$strap getWireShapeType]
+  # The strap is also a supply pin of the block, whose shape moves with it.
+  foreach bterm [[$swire getNet] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set shapes {}
+      set found 0
+      foreach box [$bpin getBoxes] {
+        set coords [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box getTechLayer] eq $layer && $coords eq [list $x0 $y0 $x1 $y1]} {
+          set coords [list $x0 [expr {$y0 + $distance}] $x1 [expr {$y1 + $distance}]]
+          set found 1
+        }
+        lappend shapes [list [$box getTechLayer] {*}$coords]
+      }
+      if {!$found} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set moved_pin [odb::dbBPin_create $bterm]
+      foreach pin_shape $shapes { odb::dbBox_create $moved_pin {*}$pin_shape }
+      $moved_pin setPlacementStatus $status
+      incr ::moved_pins
+    }
+  }
   odb::dbSBox_destroy $strap
   odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $distance}] $x1 [expr {$y1 + $distance}] $shape
   foreach entry $vias {
@@ -122,6 +144,7 @@ set spacing [expr {round(5.0 * $dbu)}]
 set run [expr {round(50.0 * $dbu)}]
 set band_strap_length [expr {round($pll_keepout_band * $dbu)}]
 set grid [expr {round(0.01 * $dbu)}]
+set moved_pins 0
 foreach first [strap_boxes [$block findNet VDD]] {
   foreach second [strap_boxes [$block findNet VSS]] {
     if {[$first getDY] <= $wide && [$second getDY] <= $wide} continue
@@ -133,8 +156,8 @@ foreach first [strap_boxes [$block findNet VDD]] {
     set name [[[$upper getSWire] getNet] getName]
     set at [expr {([$upper yMin] + [$upper yMax]) / 2.0 / $dbu}]
     set moved [move_up $upper $distance]
-    puts [format "pdn: %s band strap at y = %.2f um moved up %.2f um with %d vias, %.2f um from the next strap before" \
-      $name $at [expr {$distance / double($dbu)}] $moved [expr {$gap / double($dbu)}]]
+    puts [format "pdn: %s band strap at y = %.2f um moved up %.2f um with %d vias and %d pin, %.2f um from the next strap before" \
+      $name $at [expr {$distance / double($dbu)}] $moved $moved_pins [expr {$gap / double($dbu)}]]
   }
 }
 

@@ -56,7 +56,10 @@ set top_signal_layer TopMetal1    ;# specification
 set top_supply_layer TopMetal2    ;# specification
 
 # CLOCK TREE
-set tree_target 4.55              ;# ns from the mux output to every sink, mid of early and late, slow corner
+set tree_target 4.48              ;# ns from the mux output to every sink, mid of early and late, slow corner
+# The sym_ port registers stand in the merge unit, and the aim that keeps every late arrival under 5.0 ns
+# leaves them just short of the 4.6 ns that their group needs, so that unit comes a little later.
+set tree_unit_extra {merge 0.06}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
