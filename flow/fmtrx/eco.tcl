@@ -68,9 +68,10 @@ if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit + [llen
   set design_cells [expr {[dict size [instance_names]] - [dict size $before]}]
   if {$design_cells > $eco_cell_limit} { error "$stage: repair_design added $design_cells cells" }
   # In shift the ring crossings get their delay after the ring register, as in the shift stage, and the
-  # new nets are timed without wires until the next extraction.
+  # new nets are timed without wires until the next extraction. Sign-off's fast corner takes 12% less
+  # capacitance than this extraction, which took 13 ps off one such path, so these get a wider margin.
   set ring_cells 0
-  if {[info exists ::env(ECO_RING_HOLD)]} { set ring_cells [ring_hold $eco_hold_margin $shift_delay_cell 20 ""] }
+  if {[info exists ::env(ECO_RING_HOLD)]} { set ring_cells [ring_hold $eco_ring_hold_margin $shift_delay_cell 20 ""] }
   set before_hold [instance_names]
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   set hold_cells [expr {[dict size [instance_names]] - [dict size $before_hold]}]

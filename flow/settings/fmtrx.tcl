@@ -87,6 +87,7 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ECO
 set route_cap_margin 15           ;# percent, sign-off extracts about 11% more at the slow corner
 set eco_hold_margin 0.03
+set eco_ring_hold_margin 0.08       ;# ns, on the ring crossings in shift
 set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
 
 # SHIFT
