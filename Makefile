@@ -38,7 +38,8 @@ TOP = $(BUILD)/fmtrx
         images clean FORCE
 all: fmtrx_eq fmtrx check-floorplan check-floorplan-bad equivalence images
 fmtrx_eq: $(EQ)/final.gds $(EQ)/views/fmtrx_eq.lef $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib)
-fmtrx: $(TOP)/final.gds
+fmtrx: $(TOP)/final.gds $(TOP)/views/fmtrx.lef $(foreach corner,slow typ fast,$(TOP)/views/fmtrx_$(corner).lib) \
+  $(TOP)/views/pin_order.txt
 
 # CONTENT HASHES
 # A stage's hash file changes its date only when the content of its inputs, settings or tools changes,
@@ -170,6 +171,24 @@ $(TOP)/final.hash: flow/fmtrx/clock_arrivals.tcl
 $(TOP)/final.def: $(TOP)/final.odb
 	@touch -c $@
 
+# TOP VIEWS
+# As for the partition: one session a corner, without the ports' driving cell, each with the partitions' and
+# memories' views of its corner.
+TOP_MEMORY_LIB_slow = $(TOP_MEMORY_LIB)
+TOP_MEMORY_LIB_typ = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib
+TOP_MEMORY_LIB_fast = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib
+$(TOP)/view.sdc: constraints/fmtrx.func_plc.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx,views_$(corner),flow/fmtrx/views.tcl,$(TOP)/final.odb,$(TOP)/view.sdc,$(TOP_MACROS),$(TOP_MEMORY_LIB_$(corner)) $(EQ)/views/fmtrx_eq_$(corner).lib,$(corner))))
+$(TOP)/views/fmtrx.lef: $(TOP)/views_slow.odb
+	@touch -c $@
+$(foreach corner,slow typ fast,$(eval $(TOP)/views/fmtrx_$(corner).lib: $(TOP)/views_$(corner).odb ; @touch -c $$@))
+# The west and east pin orders for the chip's front end and demapper.
+$(TOP)/views/pin_order.txt: $(TOP)/final.def scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< > $@
+
 # TOP GDS
 # The partition comes in as a cell from its own GDS, beside the kit's cells and the top memories.
 TOP_MEMORY_GDS = $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds
@@ -202,8 +221,9 @@ fmtrx.route: $(TOP)/route.odb
 fmtrx.eco: $(TOP)/eco.odb
 fmtrx.eco_shift: $(TOP)/eco_shift.odb
 fmtrx.final: $(TOP)/final.odb $(TOP)/final.gds
+fmtrx.views: $(foreach corner,slow typ fast,$(TOP)/views/fmtrx_$(corner).lib)
 .PHONY: fmtrx_eq.synth fmtrx_eq.floorplan fmtrx_eq.pdn fmtrx_eq.scan fmtrx_eq.place fmtrx_eq.tree fmtrx_eq.route fmtrx_eq.eco fmtrx_eq.final fmtrx_eq.views \
-        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.shift fmtrx.route fmtrx.eco fmtrx.eco_shift fmtrx.final
+        fmtrx.synth fmtrx.floorplan fmtrx.pdn fmtrx.scan fmtrx.place fmtrx.tree fmtrx.shift fmtrx.route fmtrx.eco fmtrx.eco_shift fmtrx.final fmtrx.views
 
 # EQUIVALENCE
 $(EQ)/equivalence.hash: $(EQ)/place.odb $(EQ)/synth/netlist.v $(EQ_RTL) tools/equivalence.sh flow/netlist_without_scan.tcl

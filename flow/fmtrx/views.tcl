@@ -1,0 +1,22 @@
+source flow/read_design.tcl
+set views [file dirname $stage_output]/views
+file mkdir $views
+
+# CLOCKS
+# The views come from the routed database, so the constraints are read again with propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+save_stage
+
+# PARASITICS
+set_extraction_rules_file $platform/IHP_rcx_patterns.rules
+extract_parasitics
+write_spef $stage_output.spef
+read_spef $stage_output.spef
+
+# TIMING VIEW
+# One corner a session, because a session with several gives every view the slow clock-to-output.
+write_timing_model -library_name fmtrx_$corner $views/fmtrx_$corner.lib
+
+# ABSTRACT
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/fmtrx.lef }
