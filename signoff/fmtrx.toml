@@ -95,10 +95,10 @@ driver = "sg13g2_buf_4"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_eq*/scan_in*", "u_eq*/scan_out*"]
+hold = { scan_en = 0, "u_eq*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, and each chain runs through a partition chain and a top segment; the RTL declares the scan ports, ties scan_out low and feeds the partitions' scan_in straight from the scan_in ports"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and each chain runs through a partition chain and a top segment; the RTL declares the scan ports, ties scan_out low and feeds the partitions' scan_in straight from the scan_in ports. With scan_en at 0 a partition takes nothing from scan_in, as its own equivalence run shows with scan_in free, so the partitions' scan_in pins are held in the comparison"
 
 [[allow]]
 what = "latch"
