@@ -260,6 +260,12 @@ hold path on those crossings, so they do not see it. The rule is therefore:
   synchronizers into ``clk_core`` registers, by delay on the path or by a
   test-mode latch where the difference in insertion is too large.
 
+The top's flow puts that delay right after the early registers, before the
+first gate on each path, in a stage of its own that times ``scan_shift``,
+where the same paths end at the registers' functional inputs. The capture
+mode's constraints are ``constraints/fmtrx.scan_capture.sdc``, and the flat
+timing of both routed levels times them at the slow and fast corners.
+
 Implementation
 ==============
 

@@ -576,7 +576,10 @@ These are not checked by the bench:
   answered at once. The interface specification does not say, so only the
   status is checked.
 - Symbol values after a band write in traffic. The flush sweep checks
-  only the order. With GUARD below the pipeline's depth (about 230 cycles
+  only the order. The netlist band-switch run compares every symbol with
+  the RTL's across 200 switches, but its plan stops the feed and holds
+  ``sym_ready`` low before each write, and its reference is the RTL, not
+  the model. With GUARD below the pipeline's depth (about 230 cycles
   from the last sample of a round to its last symbol), a round whose
   samples were taken before the write can start after the window, and its
   symbols are then delivered. We saw this with GUARD = 16 while setting up
@@ -592,8 +595,8 @@ These are not checked by the bench:
 - Hold in scan capture between the ring domain and ``clk_core``. The
   ``scan_capture`` run shows that ``clk_scan`` drives the core and that the
   tones case comes out right in capture mode, but the bench has no delays.
-  The capture-mode timing analysis that the Scan section of the plan asks
-  for is a layout check and is not built yet.
+  The capture-mode timing that the Scan section of the plan asks for is in
+  the flat timing of the routed levels (``make flat-timing``).
 - Full 256-QAM decisions. The workload case sends the full constellation
   on all 16 subchannels and the bench compares with the model bit for bit,
   but the model's own decisions are mostly wrong there, because neighbour

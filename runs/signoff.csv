@@ -1,4 +1,20 @@
 name,figure,value
+fmtrx,bench_slip_fast_symbols_per_64_cycles,16
+fmtrx,bench_slip_slow_symbols_per_64_cycles,15.9947
+fmtrx,bench_symbols_per_64_cycles,16
+fmtrx,cell_area_um2,761440
+fmtrx,core_area_um2,8.35004e+06
+fmtrx,die_area_um2,8.47954e+06
+fmtrx,excepted_endpoints,3156
+fmtrx,exceptions,43
+fmtrx,hold_slack_ns,0.03159
+fmtrx,max_delays_ns,7.5
+fmtrx,period_ns,7.5
+fmtrx,power_mw,207.398
+fmtrx,setup_slack_ns,0.594294
+fmtrx,synth_cells,33598
+fmtrx,timed_endpoints,44217
+fmtrx,wire_length_um,3.86985e+06
 fmtrx_eq,bench_slip_fast_symbols_per_64_cycles,16
 fmtrx_eq,bench_slip_slow_symbols_per_64_cycles,15.9947
 fmtrx_eq,bench_symbols_per_64_cycles,16

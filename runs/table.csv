@@ -40,3 +40,8 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 39,fmtrx,final (experiment: clk_core combinational),33647,-3.574,-4.621,0.069,11 gcells,0,750055,8350043,77.2,32_top_global_route.rst
 40,fmtrx,final,33607,0.487,0.000,0.005,0 gcells,0,757467,8350043,77.2,40_top_routed.rst
 41,fmtrx_eq,sign-off (SIGNOFF PASS),23071,0.467,0.000,0.050,0,0,480330,1307814,51.4,41_partition_signoff.rst
+42,fmtrx_eq,sign-off (SIGNOFF PASS),23071,0.467,0.000,0.050,0,0,480330,1307814,51.4,42_partition_rebuilt.rst
+43,fmtrx,final (experiment: shift hold by plain repair),33607,-1.094,-1.261,0.042,0 gcells,0,,8350043,77.4,43_top_shift_hold.rst
+44,fmtrx,sign-off timing (tree aimed at 4.72 ns),33607,0.531,0.000,0.029,0 gcells,0,,8350043,77.3,44_top_clock_insertion.rst
+45,fmtrx,sign-off (FAIL: 8 checks),33598,0.715,0.000,0.032,0 gcells,1,764811,8350043,77.3,45_top_first_signoff.rst
+46,fmtrx,sign-off (SIGNOFF PASS),33598,0.594,0.000,0.032,0 gcells,0,761440,8350043,77.3,46_top_signoff.rst

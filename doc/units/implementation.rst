@@ -4,8 +4,10 @@ a script that saves its database and a DEF: synthesis, floorplan, power
 grid, scan swap, placement with scan stitching, clock tree and routing. The
 partition runs all of them, then an ECO stage on the routed design and a
 final stage, and its GDS and views are written from the final database.
-The top runs the same stages up to routing, then
-a final stage, and its GDS takes the partition's GDS as a cell. The
+The top runs the same stages, with a stage after the clock tree that
+repairs hold in ``scan_shift`` and two ECO stages on the routed design, one
+in ``func_plc`` and one in ``scan_shift``, and its GDS takes the
+partition's GDS as a cell. The
 scripts use OpenROAD commands only, so the router that runs them can be
 exchanged. The README in ``tools/`` lists the tools, their versions and
 the step that each runs.
@@ -616,9 +618,12 @@ The stage then balances. Every tap, and every gate behind a gate tap, is
 measured as the mean arrival of its sinks below the hub, a partition pin
 counting with the clock tree path of the partition's view at the pin's
 slew. The spine gets the delay that brings the longest of these branches
-to the target of 4.72 ns, and every other one a pad of delay cells
+to the target, and every other one a pad of delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_2``) before its tap
-or gate up to the longest branch. After three rounds of measuring,
+or gate up to the longest branch. The target is 4.48 ns on the placement
+estimates, which the routes lengthen by 0.1 to 0.2 ns, and the merge unit,
+which holds the ``sym_`` port registers, is padded 0.06 ns past the others
+(see the clock results below). After three rounds of measuring,
 padding and legalizing, the 54 units lie within 0.1 ns of each other.
 Hand-placed cells join the fence that they stand in and are kept from
 later repairs.
@@ -747,19 +752,117 @@ The top routes in the committed flow (run 40). At the slow corner in
    * - slew / load violations, extracted
      - 6 / 2
 
-Sign-off's timing on the final layout passes both functional modes at
-every corner, with +0.645 ns of setup at the slow corner in ``func_plc``
-and +0.032 ns of hold at the fast one. It fails in ``scan_shift``, where
-the ring domain runs on ``clk_scan`` through its test mux, about 4.5 ns
-ahead of the ``clk_core`` tree: the ring bridge's data into ``clk_core``
-registers and the ``ring_out_*`` ports miss hold by up to 4.2 ns, and
-``rst_core_n`` misses recovery by 0.115 ns. The flow repairs
-``func_plc`` only. The slew misses are at sample memory data inputs (up
-to 0.99 ns against 0.6 ns), whose hold cells and repair buffers still
-stand far from the pins, and the top has no ECO stage yet. The longest branch is 61 ps over
-its target. The final stage writes ``final.def`` before extraction, and
-the GDS takes the partition's GDS as a cell beside the kit's cells and the
-top memories.
+Sign-off's timing on that layout passed both functional modes at every
+corner and failed in ``scan_shift``, where the ring domain runs on
+``clk_scan`` through its test mux, about 4.5 ns ahead of the ``clk_core``
+tree: the ring bridge's data into ``clk_core`` registers and the
+``ring_out_*`` ports missed hold by up to 4.2 ns.
+
+Top shift stage and ECO stages
+------------------------------
+
+The shift stage between the tree and the route times ``scan_shift`` at the
+slow and fast corners. Hold repair would put the delay at the ``clk_core``
+register's input, which the register's own ``clk_core`` paths share, and
+``func_plc`` setup then fell to -1.09 ns. The stage therefore puts one
+``sg13g2_dlygate4sd3_1`` at a time right after each register that
+``clk_scan`` clocks outside the ``clk_core`` tree (the ring domain and the
+mux's synchronizers), before the first gate of the path, until every such
+path meets hold by 0.15 ns at both corners: about 200 cells, 4.5 ns a
+path. In function these paths are ring crossings under a 7.5 ns bound.
+The stage also repairs setup in ``scan_shift``, where the synchronizers'
+test bypass puts the whole reset tree under one 7.5 ns bound.
+
+The ECO stages read the route stage's extraction. Each repairs loads and
+slews within 15% of their limits, because sign-off extracts about 11% more
+capacitance at the slow corner, puts a repeater in the middle of every
+two-pin net longer than 1.8 mm (sign-off read 2.76 ns of slew on one 2.2 mm
+net, where the flow's timer reads 0.32 ns), repairs hold, and routes the
+touched nets again. The first times ``func_plc``, the second
+``scan_shift``, where it adds the delay after the early registers again
+for what extraction took back.
+
+Top power grid
+--------------
+
+TopMetal2 straps of 10 um at a 100 um pitch cover the die and are the
+block's supply pins. Metal1 rails rise to TopMetal1 straps in the top's
+own regions. The partitions bring their grid up to TopMetal1 pins, which
+the top joins from TopMetal2 by vias only. Each upright top memory gets
+TopMetal1 straps of its own inside the windows of its Metal4 supply pins.
+In the band between the keep-out and the memory row the grid builder adds
+two short TopMetal2 straps of its own, 4.5 um apart, where TM2.bR wants
+5 um for lines this wide. The stage moves the upper one up by 0.5 um with
+its vias and its pin shape. Removing either instead left cells of the band
+without a supply.
+
+Sign-off's IR drop feeds the top at both ends of every TopMetal2 strap,
+where the chip's grid joins the block at its edge, and the partition where
+the top's TopMetal2 straps cross its TopMetal1 straps. The two drops add,
+and each level is held to 1.5%.
+
+Top results
+-----------
+
+Sign-off on the final top (run 46), in all three modes at all three
+corners with extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - verdict
+     - SIGNOFF PASS, 30 checks
+   * - setup slack, slow corner, ``func_plc`` / ``func_tp`` / ``scan_shift``
+     - +0.594 / +1.063 / +1.507 ns
+   * - hold slack, fast / slow corner
+     - +0.032 / +0.212 ns
+   * - static IR drop, VDD / VSS
+     - 0.317% / 0.293%
+   * - power (workload activity, partitions at their own run's figure)
+     - 207 mW
+   * - DRC / LVS
+     - clean / clean
+   * - clock skew / port register skew (sign-off's measures)
+     - 0.497 / 0.083 ns
+   * - clock slew, typical corner
+     - 63 ps
+
+The flat timing of both routed levels, from the same layout, passes setup
+and hold in every mode and in capture (setup +0.433 ns in ``func_plc`` at
+the slow corner, hold +0.038 ns at the fast). Its clock report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (slow corner, with OCV)
+     - early / late (ns)
+     - mid (ns)
+   * - every sink, 21,870
+     - 4.201 / 4.998
+     - 4.462 to 4.715
+   * - ``adc_`` port registers
+     - 4.382 / 4.920
+     - 4.650 to 4.652
+   * - ``sym_`` port registers
+     - 4.393 / 4.952
+     - 4.662 to 4.682
+   * - skew, nominal / with derates less the common path
+     -
+     - 0.253 / 0.518
+   * - mux output, rise / fall after the source edge, slow / typical / fast
+     -
+     - 0.331 / 0.318, 0.211 / 0.204, 0.148 / 0.143
+
+The latest sink meets the 5.0 ns of the clock targets, and 6,199 sinks
+come before 4.3 ns on their early side: partition registers from 4.201 ns,
+partition memories from 4.281 ns and top registers from 4.237 ns. With OCV
+each sink spreads by about 0.27 ns either
+way, so the window holds only sinks whose mids lie within 0.166 ns, and
+the mids spread by 0.253 ns. The miss is listed, and the run records give
+the two attempts.
+
 
 Flow and checks
 ---------------
@@ -777,7 +880,8 @@ Flow and checks
        its own
    * - ``make fmtrx_eq``
      - the partition through its GDS and views
-   * - ``make fmtrx.synth`` ... ``fmtrx.route``, ``fmtrx.final``
+   * - ``make fmtrx.synth`` ... ``fmtrx.tree``, ``fmtrx.shift``,
+       ``fmtrx.route``, ``fmtrx.eco``, ``fmtrx.eco_shift``, ``fmtrx.final``
      - the top stage by stage, with the partition as a block, and its
        ``final.def`` and ``final.gds``
    * - ``make fmtrx``
@@ -793,6 +897,22 @@ Flow and checks
    * - ``make check-floorplan``, ``make check-floorplan-bad``
      - the floorplan check, and the same check on a copy with one memory
        turned and one pin moved, which must fail
+   * - ``make netlist-checks``
+     - scan shift and reset from X on the placed netlists, the band switch
+       on the routed ones, each with its bad input (see the netlist
+       simulation checks)
+   * - ``make flat-timing``, ``make flat-timing-bad``
+     - both routed levels as one netlist with each level's extraction:
+       setup and hold in every mode, the capture mode too, at the slow and
+       fast corners, the ``clk_core`` sinks against the clock targets and
+       the mux output's rise and fall arrival at every corner; the bad input
+       has 1.5 pF more on one clock leaf and must fail
+   * - ``make images``
+     - pictures of both levels, placed and routed
+   * - ``make signoff``
+     - both levels from committed files to GDS and views, the netlist
+       checks and the flat timing, then the sign-off command on the
+       partition and on the top
 
 A stage reruns when the content of its inputs, scripts, settings or tool
 versions changes, and never for a new date alone. The placement stage fails

@@ -1,8 +1,8 @@
 Netlist simulation checks
 -------------------------
 
-Three checks run the placed netlists of both levels in the four-state
-simulator, with the kit's cell and memory models. They cover what the RTL
+Three checks run the netlists of both levels in the four-state simulator,
+with the kit's cell and memory models. They cover what the RTL
 benches cannot see: the stitched scan chains, reset from an unknown start
 and the clock mux built from real cells. Each has a bad input that must
 fail. The simulator and its options are named in ``tools/`` only.
@@ -20,15 +20,19 @@ fail. The simulator and its options are named in ``tools/`` only.
      - RTL and netlist of each level
      - none
    * - ``make band-switch``
-     - top with four partitions
-     - typical, one per cell output
+     - routed top with four routed partitions, and the RTL as reference
+     - typical, one per cell output, and a read delay on each memory
    * - ``make scan-shift-bad``, ``make reset-xcheck-bad``
      - a broken copy of the partition
      - as above
+   * - ``make band-switch-bad``
+     - a broken copy of the routed top
+     - as above
 
-The netlists are ``place.v`` of each level, written beside the placement
-database and before the placement checks run. ``make netlist-checks`` runs
-all five targets.
+Scan shift and reset take ``place.v`` of each level, written beside the
+placement database and before the placement checks run. The band switch
+takes ``final.v`` of each level. ``make netlist-checks`` runs all six
+targets.
 
 Delay model
 ~~~~~~~~~~~
@@ -57,7 +61,16 @@ delays on their paths made the top's scan shift run five times longer
    * - ``sg13g2_dllrq_1``
      - 0.247
 
-Wires have no delay. The memories keep their own 1 ns read path.
+Wires have no delay. The kit's functional memory models answer a read at
+the clock edge itself, so a capture register whose clock arrives a little
+after the memory's takes the new word a cycle early. The band-switch run
+therefore uses run-time copies of the memory models with each read port
+delayed by its slowest typical arc (3.082 ns for the 64 x 64 memory and
+3.054 ns for the 256 x 32), and with every word started from the same
+pseudo-random value in the RTL and netlist runs. Left unknown, the words
+that the filter bank reads before its delay line has filled keep the
+partitions' symbols unknown for the whole netlist run. The scan shift and
+reset runs use the models as they are.
 
 Scan shift
 ~~~~~~~~~~
@@ -144,44 +157,69 @@ Band switch
 
 The timed top runs with ``clk_plc`` at 7.5 ns, ``clk_tp`` at 14.153 ns and
 ``clk_ring`` at 50 ns from random offsets. After reset the testbench sets
-GUARD to 64 and FREEZE to 1 so that a switch takes about 1.5 us, starts the
-filter bank and runs 20 us of traffic. ADC samples are offered on every
-other cycle of ``clk_core`` and ``sym_ready`` is high 80% of the time.
-Then it makes 200 band switches, each after a random wait of 0 to 1.5 us
-drawn in picoseconds, so the write meets both PLL clocks at random phase.
-A band write inside a window is rejected and tried again later.
+GUARD to 64 and FREEZE to 1, loads the prototype into band 0 and, at 3/4
+of its gain, into band 1, so that a wrong band shows in the values, and
+starts the filter bank with adaptation off. The ADC samples come from the
+``band_switch`` case. Then it makes 200 band switches. Every draw comes from
+``+seed``, and the wait before each band write is drawn in picoseconds, so
+the write meets both PLL clocks at random phase.
+
+The plan makes every symbol's value exact. Frames and rounds follow the
+count of accepted samples, the taps and the timing loop keep their start
+values, and at each switch:
+
+- the feed stops 170 to 259 cycles before the band write, when every frame
+  has its band and has started its round;
+- the demapper takes a drawn number of symbols, at most all but the last
+  round's, and then holds ``sym_ready`` low, so no transfer depends on the
+  cycle at which the write lands; the rest is discarded in the window;
+- new samples go in only after the window has ended, and the random samples
+  sent inside it must be ignored.
+
+The same plan runs on the RTL first, and the netlist run must give every
+symbol of every stream equal to the RTL's, by stream and position, with
+streams of the same length. Synchronizer latency can then move only the
+time of a transfer, so there is no tolerance. Rerunning the RTL with the
+ring clock shifted by 11 to 44 ns and ``clk_plc`` by 1 to 4 ns, for seeds 1
+and 2, gave the same symbols with other edge counts.
 
 The clock is measured at the output pin of ``u_join`` in
 ``u_clock_mux.u_scan_bypass``, the last mux stage, whose net the script
 finds in the netlist by the cell's name. Every high and low phase from the
-end of the power-up reset on must be at least 3.75 ns.
+end of the power-up reset on must be at least 3.75 ns. Each stream must
+also start at its first subchannel, keep the subchannel order, hold a
+symbol while it waits, and keep ``sym_valid`` low inside the window, and no
+symbol may be unknown.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - placed netlist, seed 1
+     - routed netlists, seed 1 (run 46)
    * - band switches
-     - 200 (100 each way), 13 writes rejected in a window
+     - 200 (100 each way)
    * - ``clk_core`` edges
-     - 71,990
-   * - shortest high phase
-     - 3.750 ns
-   * - shortest low phase
-     - 3.750 ns
+     - 375,554
+   * - shortest high and low phase
+     - 3.750 ns / 3.750 ns
    * - longest low phase (the switch gap)
-     - 42.983 ns
-   * - symbols transferred
-     - 1,281 in 201 streams, no break of the subchannel order
+     - 42.805 ns
+   * - symbols
+     - 7,797 in 201 streams, none unknown, no break of order or hold
+   * - symbols equal to the RTL run
+     - 7,797 of 7,797, in streams of the same length
    * - run time
-     - 268 s
+     - 1,486 s (RTL reference about 10 s)
 
 The shortest phases are the half period of ``clk_plc``, so no switch cut a
-phase short.
+phase short. The bad copy ties bit 10 of the filter bank's I output low
+and runs the first 20 switches. Phases, order and unknown values stay
+right, and only the value check fails it (521 of 1,186 symbols differ).
 
-Symbols are checked for order only. Within each stream between two
-switches every transfer must carry the subchannel after the one before, so
-a lost or repeated symbol breaks the order. Their values are unknown,
-because the prototype memories are not loaded (256 ring writes a band take
-about 90 us each), so a corrupted value cannot be seen. The exact symbol
-check across a band switch remains with the top-level testbench in RTL.
+Each cell gets one delay on its output, the slowest of its typical arcs,
+not one per arc. Wires have no delay, only the typical corner runs, and
+only seed 1 has run on the netlists. What the plan gives up for exact
+values: no transfer happens in the three cycles before a flush, adaptation
+is off, no band write is rejected inside a window, and ``FIFO_DROPS`` is not
+checked. The reference is the RTL, which the top-level testbench holds to
+the model.
