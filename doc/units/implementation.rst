@@ -415,6 +415,22 @@ same direction:
   scan chain 0 and ``u_clock_mux.plc_enable``;
 - in ``func_plc``, the ``clk_tp`` enable into ``clk_core``.
 
+In ``func_plc`` the band select crossing runs between ``clk_core`` and
+``clk_plc``, which is its master, so it lies inside one clock and needs a
+proof that the path is not a real one-cycle path. The select register
+changes only on a CTRL write and then holds for the whole band-switch
+window. It reaches only ``u_plc_sync.meta`` and
+``u_tp_sync.meta``, the first stages of two-stage synchronizers, through
+the enable logic of the glitch-free mux. A capture one ``clk_plc`` edge
+earlier or later, or a metastable first stage that settles either way,
+moves the mux's handshake by one cycle of its source and changes nothing
+else: each source's enable is raised only after the other source's enable
+has been seen low through its own synchronizer. The 200 band switches at
+random phase in the netlist simulation (shortest phase 3.750 ns) exercise
+that freedom.
+The bound of 7.5 ns keeps the path inside one ``clk_plc`` period, so the
+synchronizer sees one change a window.
+
 ``clk_core`` is a generated clock at the mux output in every mode, declared
 ``-combinational``. Without that its late source latency is traced through
 the enable register's clock-to-output (1.24 ns to the mux output) and its
