@@ -414,7 +414,14 @@ flat-timing-bad: $(FLAT_BAD)/final.spef
 # Both levels from committed files to GDS, the project's own netlist checks and flat timing, then the sign-off command on
 # the partition and on the top. The top's run reads the partition's run, so the order matters.
 SIGNOFF_JOBS ?= 8
-signoff: fmtrx_eq fmtrx netlist-checks flat-timing flat-timing-bad
-	signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS)
-	signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS)
+# A failing check does not stop the others, so one run reports every miss.
+signoff: fmtrx_eq fmtrx
+	@failed=""; \
+	for check in netlist-checks flat-timing flat-timing-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS) || failed="$$failed fmtrx_eq"; \
+	signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) || failed="$$failed fmtrx"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 .PHONY: signoff
