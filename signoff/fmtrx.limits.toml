@@ -125,3 +125,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbols_per_64_cycles"
 min = 15.99
+
+# Outline at RTL freeze: partitions, west column, channels and strips at 1.6:1, 3,683.52 x 2,302.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 8480000

@@ -39,3 +39,8 @@ name = "clk_core"
 modes = ["scan_shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: core sized for 52% utilization, 1,356.00 x 1,002.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 1360100
