@@ -6,6 +6,8 @@ SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
 # PLACE AND ROUTE
 PNR = laypnr
 PNR_RUN = $(PIN) $(PNR) -exit
+# The message of a design linked from Liberty alone, expected in a session that only times.
+PNR_NO_LEF_MESSAGE = LPN-0068
 
 # EQUIVALENCE
 EQUIV = eqcheck
