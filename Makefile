@@ -80,7 +80,7 @@ $(eval $(call pnr_stage,fmtrx_eq,floorplan,flow/fmtrx_eq/floorplan.tcl,$(EQ)/syn
 $(eval $(call pnr_stage,fmtrx_eq,pdn,flow/fmtrx_eq/pdn.tcl,$(EQ)/floorplan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,scan,flow/scan_swap.tcl,$(EQ)/pdn.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,place,flow/place.tcl,$(EQ)/scan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
-$(EQ)/place.hash: flow/scan_stitch.tcl
+$(EQ)/place.hash: flow/scan_stitch.tcl flow/spares.tcl
 $(EQ)/place.def $(EQ)/place.v: $(EQ)/place.odb
 	@touch -c $@
 	@touch -c $@
@@ -121,6 +121,43 @@ $(EQ)/view.sdc: constraints/fmtrx_eq.func_plc.sdc
 $(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx_eq,views_$(corner),flow/views.tcl,$(EQ)/final.odb,$(EQ)/view.sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner))))
 $(EQ)/views/fmtrx_eq.lef: $(EQ)/views_slow.odb
 $(foreach corner,slow typ fast,$(eval $(EQ)/views/fmtrx_eq_$(corner).lib: $(EQ)/views_$(corner).odb))
+$(foreach corner,slow typ fast,$(eval $(EQ)/views_$(corner).spef: $(EQ)/views_$(corner).odb ; @touch -c $$@))
+
+# The func_plc view of each corner serves every mode, because the partition has one clock pin and the test
+# controls only steer muxes whose arcs the view keeps in every mode. The func_tp and scan_shift views are
+# written beside it, for make view-modes to show that.
+EQ_OTHER_MODES = func_tp scan_shift
+$(EQ)/view_%.sdc: constraints/fmtrx_eq.%.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+$(foreach mode,$(EQ_OTHER_MODES),$(foreach corner,slow typ fast,\
+  $(eval $(call pnr_stage,fmtrx_eq,views_$(mode)_$(corner),flow/views.tcl,$(EQ)/final.odb,$(EQ)/view_$(mode).sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner)))\
+  $(eval STAGE_ENV_fmtrx_eq_views_$(mode)_$(corner) = FLOW_VIEW=fmtrx_eq_$(mode)_$(corner))\
+  $(eval $(EQ)/views/fmtrx_eq_$(mode)_$(corner).lib: $(EQ)/views_$(mode)_$(corner).odb ; @touch -c $$@)))
+EQ_MODE_VIEWS = $(foreach mode,$(EQ_OTHER_MODES),$(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(mode)_$(corner).lib))
+$(EQ)/views/modes.txt: $(foreach corner,slow typ fast,$(EQ)/views/fmtrx_eq_$(corner).lib) $(EQ_MODE_VIEWS) scripts/view_modes.py
+	python3 scripts/view_modes.py --views $(EQ)/views --cell fmtrx_eq --modes $(EQ_OTHER_MODES) > $@.new; \
+	  status=$$?; cat $@.new; mv $@.new $@; exit $$status
+view-modes: $(EQ)/views/modes.txt
+
+# The bad copy of the slow func_tp view has 5 ps more on the first setup table, and the comparison must
+# reject it.
+VIEW_MODES_BAD = $(BUILD)/checks/view_modes_bad
+$(VIEW_MODES_BAD)/fmtrx_eq_func_tp_slow.lib: $(EQ)/views/fmtrx_eq_func_tp_slow.lib $(EQ)/views/fmtrx_eq_slow.lib
+	@mkdir -p $(@D)
+	cp $(EQ)/views/fmtrx_eq_slow.lib $(@D)/
+	awk '/timing_type : setup_rising/ { armed = 1 } \
+	  armed && /values\("/ { match($$0, /[0-9.]+/); value = substr($$0, RSTART, RLENGTH) + 0.005; \
+	    $$0 = substr($$0, 1, RSTART - 1) value substr($$0, RSTART + RLENGTH); armed = 0; done = 1 } \
+	  { print } END { exit !done }' $< > $@
+view-modes-bad: $(VIEW_MODES_BAD)/fmtrx_eq_func_tp_slow.lib scripts/view_modes.py
+	@if python3 scripts/view_modes.py --views $(VIEW_MODES_BAD) --cell fmtrx_eq --modes func_tp --corners slow \
+	  > $(VIEW_MODES_BAD)/check.log; then \
+	  cat $(VIEW_MODES_BAD)/check.log; echo "view-modes-bad: the comparison passed a changed setup table"; exit 1; \
+	elif ! grep -q "against func_plc, slow: .* 5.00 ps .* FAIL$$" $(VIEW_MODES_BAD)/check.log; then \
+	  cat $(VIEW_MODES_BAD)/check.log; echo "view-modes-bad: the comparison failed, but not on the changed table"; exit 1; \
+	else grep "FAIL$$" $(VIEW_MODES_BAD)/check.log; echo "view-modes-bad: rejected as it must be"; fi
+.PHONY: view-modes view-modes-bad
 
 # TOP SYNTHESIS
 # The partitions are black boxes, timed by the partition's own view.
@@ -143,7 +180,7 @@ $(eval $(call pnr_stage,fmtrx,floorplan,flow/fmtrx/floorplan.tcl,$(TOP)/synth/ne
 $(eval $(call pnr_stage,fmtrx,pdn,flow/fmtrx/pdn.tcl,$(TOP)/floorplan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(eval $(call pnr_stage,fmtrx,scan,flow/scan_swap.tcl,$(TOP)/pdn.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(eval $(call pnr_stage,fmtrx,place,flow/place.tcl,$(TOP)/scan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
-$(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl
+$(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl flow/spares.tcl
 $(TOP)/place.def: $(TOP)/place.odb
 	@touch -c $@
 $(eval $(call pnr_stage,fmtrx,tree,flow/fmtrx/tree.tcl,$(TOP)/place.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
@@ -173,17 +210,26 @@ $(TOP)/final.def: $(TOP)/final.odb
 
 # TOP VIEWS
 # As for the partition: one session a corner, without the ports' driving cell, each with the partitions' and
-# memories' views of its corner.
+# memories' views of its corner. Each mode has its own view too, because each stops a different clock at the
+# mux: the func_plc view has no arc from clk_tp, the func_tp view none from clk_plc.
+TOP_MODES = func_plc func_tp scan_shift
 TOP_MEMORY_LIB_slow = $(TOP_MEMORY_LIB)
 TOP_MEMORY_LIB_typ = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib
 TOP_MEMORY_LIB_fast = $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib
-$(TOP)/view.sdc: constraints/fmtrx.func_plc.sdc
+$(TOP)/view_%.sdc: constraints/fmtrx.%.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
-$(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx,views_$(corner),flow/fmtrx/views.tcl,$(TOP)/final.odb,$(TOP)/view.sdc,$(TOP_MACROS),$(TOP_MEMORY_LIB_$(corner)) $(EQ)/views/fmtrx_eq_$(corner).lib,$(corner))))
-$(TOP)/views/fmtrx.lef: $(TOP)/views_slow.odb
+$(foreach mode,$(TOP_MODES),$(foreach corner,slow typ fast,\
+  $(eval $(call pnr_stage,fmtrx,views_$(mode)_$(corner),flow/fmtrx/views.tcl,$(TOP)/final.odb,$(TOP)/view_$(mode).sdc,$(TOP_MACROS),$(TOP_MEMORY_LIB_$(corner)) $(EQ)/views/fmtrx_eq_$(corner).lib,$(corner)))\
+  $(eval STAGE_ENV_fmtrx_views_$(mode)_$(corner) = FLOW_VIEW=fmtrx_$(mode)_$(corner))\
+  $(eval $(TOP)/views/fmtrx_$(mode)_$(corner).lib: $(TOP)/views_$(mode)_$(corner).odb ; @touch -c $$@)))
+TOP_MODE_VIEWS = $(foreach mode,$(TOP_MODES),$(foreach corner,slow typ fast,$(TOP)/views/fmtrx_$(mode)_$(corner).lib))
+fmtrx fmtrx.views: $(TOP_MODE_VIEWS)
+$(TOP)/views/fmtrx.lef: $(TOP)/views_func_plc_slow.odb
 	@touch -c $@
-$(foreach corner,slow typ fast,$(eval $(TOP)/views/fmtrx_$(corner).lib: $(TOP)/views_$(corner).odb ; @touch -c $$@))
+$(foreach corner,slow typ fast,$(eval $(TOP)/views_func_plc_$(corner).spef: $(TOP)/views_func_plc_$(corner).odb ; @touch -c $$@))
+# The func_plc views under their earlier names.
+$(foreach corner,slow typ fast,$(eval $(TOP)/views/fmtrx_$(corner).lib: $(TOP)/views/fmtrx_func_plc_$(corner).lib ; cp $$< $$@))
 # The west and east pin orders for the chip's front end and demapper.
 $(TOP)/views/pin_order.txt: $(TOP)/final.def scripts/pin_order.py
 	@mkdir -p $(@D)
@@ -339,7 +385,7 @@ $(TOP_ROUTED): $(TOP)/final.odb
 	@touch -c $@
 
 $(BAND_SWITCH)/rtl/symbols.txt: $(sort $(wildcard rtl/*.sv)) tests/netlist/band_switch_tb.sv scripts/band_switch_sim.sh \
-  tests/cases/band_switch/adc.hex tests/cases/band_switch/proto.hex
+  tests/cases/band_switch/adc.hex tests/cases/band_switch/proto.hex tb/band_select_check.sv scripts/band_switch_nets.py
 	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(@D) rtl $(BAND_SWITCH_SEED) - $(sort $(wildcard rtl/*.sv))
 band-switch: $(BAND_SWITCH)/rtl/symbols.txt $(EQ_ROUTED) $(TOP_ROUTED)
 	$(SIM_ENV) $(PIN) scripts/band_switch_sim.sh $(BAND_SWITCH)/routed timed $(BAND_SWITCH_SEED) $< \
@@ -359,8 +405,54 @@ band-switch-bad: $(BAND_SWITCH)/rtl/symbols.txt $(EQ_ROUTED) $(BAND_SWITCH)/bad/
 	  echo "band-switch-bad: the run failed, but not on the symbol values"; exit 1; \
 	else echo "band-switch-bad: rejected as it must be"; fi
 
-netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad
-.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad netlist-checks
+# The band switch in traffic runs at each corner with a seed of its own, all three at once. The RTL replays
+# the inputs that each netlist run saw, cycle by cycle, and every symbol must equal the replay's. With
+# BAND_TRAFFIC_WIRES=1 the netlist runs take wire delays as well, from a timing session of both routed levels
+# with their parasitics at each corner, turned into delays on the input pins of the loads. That makes them
+# more than five times slower, so it is not the default.
+BAND_TRAFFIC_WIRES = 0
+BAND_TRAFFIC = $(CHECKS)/band_switch_traffic$(if $(filter 1,$(BAND_TRAFFIC_WIRES)),_wires)
+BAND_TRAFFIC_SEEDS = typ:11 slow:12 fast:13
+BAND_TRAFFIC_THREADS = 1
+BAND_TRAFFIC_SOURCES = tests/netlist/band_switch_traffic_tb.sv tb/band_select_check.sv scripts/band_switch_traffic.sh \
+  scripts/band_switch_nets.py scripts/band_switch_compare.py scripts/band_switch_sim.py
+BAND_TRAFFIC_SDF = $(if $(filter 1,$(BAND_TRAFFIC_WIRES)),$(foreach run,$(BAND_TRAFFIC_SEEDS),$(BAND_TRAFFIC)/wires_$(firstword $(subst :, ,$(run))).sdf))
+BAND_TRAFFIC_LIBS_typ = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(EQ_MEMORY_LIB_typ) \
+  $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib
+BAND_TRAFFIC_LIBS_slow = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQ_MEMORY_LIB_slow) \
+  $(TOP_MEMORY_LIB)
+BAND_TRAFFIC_LIBS_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(EQ_MEMORY_LIB_fast) \
+  $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib
+band_traffic = pids=; for run in $(2); do corner=$${run%%:*}; seed=$${run\#*:}; \
+    BAND_SWITCH_SDF=$(if $(4),$(1)/wires_$$corner.sdf) SIM_THREADS=$(BAND_TRAFFIC_THREADS) $(PIN) \
+      scripts/band_switch_traffic.sh $(1)/$$corner $$corner $$seed $(3) > $(1)/$$corner.log 2>&1 & \
+    pids="$$pids $$!:$$corner"; done; \
+  failed=0; for entry in $$pids; do wait $${entry%%:*} || failed=1; tail -8 $(1)/$${entry\#*:}.log; done; \
+  exit $$failed
+
+$(BAND_TRAFFIC)/wires_%.sdf: $(EQ_ROUTED) $(TOP_ROUTED) scripts/band_switch_sdf.tcl scripts/band_switch_sdf.py
+	@mkdir -p $(@D)
+	@SDF_EQ_NETLIST=$(EQ_ROUTED) SDF_EQ_SPEF=$(EQ)/final.spef SDF_TOP_NETLIST=$(TOP_ROUTED) SDF_TOP_SPEF=$(TOP)/final.spef \
+	  SDF_LIBS="$(BAND_TRAFFIC_LIBS_$*)" SDF_OUTPUT=$(@D)/timing_$*.sdf $(PNR_RUN) scripts/band_switch_sdf.tcl \
+	  > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
+	@grep '^sdf: ' $(@D)/timing_$*.log
+	python3 scripts/band_switch_sdf.py --sdf $(@D)/timing_$*.sdf --partition $(EQ_ROUTED) --top $(TOP_ROUTED) --output $@
+	@rm -f $(@D)/timing_$*.sdf
+
+band-switch-traffic: $(EQ_ROUTED) $(TOP_ROUTED) $(BAND_TRAFFIC_SOURCES) $(BAND_TRAFFIC_SDF)
+	@mkdir -p $(BAND_TRAFFIC)
+	@$(call band_traffic,$(BAND_TRAFFIC),$(BAND_TRAFFIC_SEEDS),$(EQ_ROUTED) $(TOP_ROUTED),$(BAND_TRAFFIC_SDF))
+
+# Nine broken copies of the routed top and a demapper that is too slow, at the typical corner without wire
+# delays, side by side. Each must fail on the check that it was made for.
+band-switch-traffic-bad: $(EQ_ROUTED) $(TOP_ROUTED) $(BAND_TRAFFIC_SOURCES) scripts/band_switch_traffic_bad.sh \
+  scripts/band_switch_faults.py
+	@SIM_THREADS=1 $(PIN) scripts/band_switch_traffic_bad.sh $(BAND_TRAFFIC)_bad 21 $(EQ_ROUTED) $(TOP_ROUTED)
+
+netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad \
+  band-switch-traffic band-switch-traffic-bad
+.PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad netlist-checks \
+  band-switch-traffic band-switch-traffic-bad
 
 # FLAT TIMING
 # Both routed levels as one netlist, each with its own parasitics, one session for each mode and corner, and
@@ -370,7 +462,7 @@ FLAT_TIMING = $(CHECKS)/flat_timing
 FLAT_SESSIONS = func_plc.slow func_plc.fast func_tp.slow func_tp.fast scan_shift.slow scan_shift.fast \
   scan_capture.slow scan_capture.fast \
   func_plc.typ func_tp.typ
-FLAT_ENV = FLAT_EQ_NETLIST=$(EQ)/final.v FLAT_EQ_SPEF=$(EQ)/final.spef FLAT_TOP_NETLIST=$(TOP)/final.v \
+FLAT_ENV = FLAT_EQ_NETLIST=$(EQ)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
   FLAT_LEFS="$(TECH_LEF) $(STD_LEF) $(EQ_MEMORY_LEF) $(TOP_MEMORY_LEF)" FLAT_MEMORIES="$(EQ_MEMORY) $(TOP_MEMORY)" \
   FLAT_THREADS=$(THREADS) \
   FLAT_LIBS_slow="$(STD_LIB) $(EQ_MEMORY_LIB_slow) $(TOP_MEMORY_LIB)" \
@@ -379,17 +471,27 @@ FLAT_ENV = FLAT_EQ_NETLIST=$(EQ)/final.v FLAT_EQ_SPEF=$(EQ)/final.spef FLAT_TOP_
   FLAT_LIBS_fast="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(EQ_MEMORY_LIB_fast) \
     $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib"
 
-# $(call flat_timing,FOLDER,TOP_SPEF,SESSIONS)
+# $(call flat_timing,FOLDER,TOP_SPEF,SESSIONS,PARTITION_SPEF,CLOCK_JUDGED)
 flat_timing = rm -rf $(1) && mkdir -p $(1) && \
   for session in $(3); do \
     mode=$${session%.*}; corner=$${session\#*.}; echo "== flat timing $$mode $$corner"; \
-    $(FLAT_ENV) FLAT_TOP_SPEF=$(2) FLAT_SDC=constraints/fmtrx.$$mode.sdc FLAT_OUT=$(1) FLAT_MODE=$$mode \
+    $(FLAT_ENV) FLAT_TOP_SPEF=$(2) FLAT_EQ_SPEF=$(4) FLAT_CLOCK_JUDGED=$(5) FLAT_SDC=constraints/fmtrx.$$mode.sdc \
+      FLAT_OUT=$(1) FLAT_MODE=$$mode \
       FLAT_CORNER=$$corner $(PNR_RUN) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1; \
   done; \
   FLAT_OUT=$(1) FLAT_SESSIONS="$(3)" $(PNR_RUN) scripts/flat_timing.tcl
 
+# On the flow's extraction the clock is reported, and judged on the sign-off's below.
 flat-timing:
-	@$(call flat_timing,$(FLAT_TIMING),$(TOP)/final.spef,$(FLAT_SESSIONS))
+	@$(call flat_timing,$(FLAT_TIMING),$(TOP)/final.spef,$(FLAT_SESSIONS),$(EQ)/final.spef,0)
+
+# Timing and the clock again on the parasitics that the sign-off command extracted at the slow corner, which
+# it writes into its run folders, so the sign-off runs come first.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_SPEF = parasitics/slow_1p08V_125C.spef
+flat-timing-signoff:
+	@$(call flat_timing,$(FLAT_TIMING)_signoff,$(SIGNOFF_OUT)/fmtrx/$(SIGNOFF_SPEF),func_plc.slow func_tp.slow \
+	  scan_shift.slow,$(SIGNOFF_OUT)/fmtrx_eq/$(SIGNOFF_SPEF),1)
 
 # The bad copy of the top's parasitics has 1.5 pF more on the first leaf net of the clk_core tree, so the
 # registers on that leaf are clocked late, and the clock report must fail on its skew.
@@ -403,25 +505,286 @@ $(FLAT_BAD)/final.spef: $(TOP)/final.spef
 	  inside && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 += 1.5; inside = 0; done = 1 } \
 	  { print } END { exit !done }' $< > $@
 flat-timing-bad: $(FLAT_BAD)/final.spef
-	@{ $(call flat_timing,$(FLAT_BAD)/run,$<,func_plc.slow); } > $(FLAT_BAD)/check.log; status=$$?; \
+	@{ $(call flat_timing,$(FLAT_BAD)/run,$<,func_plc.slow,$(EQ)/final.spef,1); } > $(FLAT_BAD)/check.log; status=$$?; \
 	grep "FAIL$$" $(FLAT_BAD)/check.log; \
 	if [ $$status -eq 0 ] || ! grep -q "clock skew.*FAIL$$" $(FLAT_BAD)/check.log; then \
 	  echo "flat-timing-bad: the check passed a late clock leaf"; exit 1; \
 	else echo "flat-timing-bad: rejected as it must be"; fi
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-signoff flat-timing-bad
+
+# STRICT ANTENNA
+# The kit's antenna deck made strict at run time, on the top's GDS with the partitions in it. The bad input
+# is one inverter whose input carries a Metal1 plate, and the check must reject it.
+ANTENNA = $(CHECKS)/antenna
+antenna-strict: $(TOP)/final.gds scripts/antenna_strict.sh
+	$(PIN) scripts/antenna_strict.sh $(ANTENNA)/top $< fmtrx
+$(ANTENNA)/bad/antenna_bad.gds: scripts/antenna_bad_gds.py $(STD_GDS)
+	@mkdir -p $(@D)
+	$(PIN) klayout -b -r $< -rd cells=$(STD_GDS) -rd output=$@ > $(@D)/make.log 2>&1 || { tail -5 $(@D)/make.log; exit 1; }
+antenna-strict-bad: $(ANTENNA)/bad/antenna_bad.gds scripts/antenna_strict.sh
+	@if $(PIN) scripts/antenna_strict.sh $(ANTENNA)/bad $< antenna_bad > $(ANTENNA)/bad/check.log 2>&1; then \
+	  cat $(ANTENNA)/bad/check.log; echo "antenna-strict-bad: the check passed a plate on a gate"; exit 1; \
+	elif ! grep -q "markers$$" $(ANTENNA)/bad/check.log || grep -q "^FAIL" $(ANTENNA)/bad/check.log; then \
+	  cat $(ANTENNA)/bad/check.log; echo "antenna-strict-bad: the run failed, but not on a marker"; exit 1; \
+	else grep "^antenna:" $(ANTENNA)/bad/check.log; echo "antenna-strict-bad: rejected as it must be"; fi
+.PHONY: antenna-strict antenna-strict-bad
 
 # SIGN-OFF
-# Both levels from committed files to GDS, the project's own netlist checks and flat timing, then the sign-off command on
-# the partition and on the top. The top's run reads the partition's run, so the order matters.
+# Both levels from committed files to GDS and the hand-off folder, then the project's own checks on one set of
+# cores beside the sign-off command on the other. The top's sign-off run reads the partition's, so those two
+# go in order, and the flat clock on the sign-off extraction comes after both.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CPUS ?= 0-7
+CHECK_CPUS ?= 8-14
+SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff.csv
+SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench-assert-bad
 # A failing check does not stop the others, so one run reports every miss.
-signoff: fmtrx_eq fmtrx
-	@failed=""; \
-	for check in netlist-checks flat-timing flat-timing-bad; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+signoff: fmtrx_eq fmtrx handoff
+	@mkdir -p $(BUILD)/signoff_checks; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory CPUS=$(CHECK_CPUS) $$check > $(BUILD)/signoff_checks/$$check.log 2>&1 \
+	    && echo "make signoff: $$check passed" || echo "make signoff: $$check FAILED"; \
+	done > $(BUILD)/signoff_checks/summary.txt & checks=$$!; \
+	failed=""; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed fmtrx_eq"; \
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed fmtrx"; \
+	$(MAKE) --no-print-directory CPUS=$(SIGNOFF_CPUS) flat-timing-signoff || failed="$$failed flat-timing-signoff"; \
+	wait $$checks; \
+	cat $(BUILD)/signoff_checks/summary.txt; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  grep -qx "make signoff: $$check passed" $(BUILD)/signoff_checks/summary.txt || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS) || failed="$$failed fmtrx_eq"; \
-	signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) || failed="$$failed fmtrx"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 .PHONY: signoff
+
+# BENCH CHECKS
+# The band select checker of the bench (tb/band_select_check.sv) must reject a select that changes again
+# inside a band-switch window: the band_switch run with +bad_band_select forces the select back two clk_plc
+# edges after it changed, and must fail on the checker's message. The bench is built by tests/run_bench.sh
+# with BENCH_RTL_PROBES, which the checker needs.
+BENCH_BUILD = $(BUILD)/bench
+bench-assert-bad:
+	@BUILD_DIR=$(BUILD) BENCH_BUILD_ONLY=1 $(PIN) tests/run_bench.sh
+	@log=$(BENCH_BUILD)/bench_assert_bad.log; \
+	$(PIN) $(BENCH_BUILD)/obj/fmtrx_tb +test=band_switch +bad_band_select +period_ns=7.5 > $$log 2>&1; status=$$?; \
+	grep -m 3 -e 'band_select_check' -e 'BENCH' $$log; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	  echo "bench-assert-bad: the bench passed a band select that toggles inside the window"; exit 1; \
+	elif ! grep -q 'band_select_check: band select changed again' $$log; then \
+	  echo "bench-assert-bad: the run failed, but not on the band select check"; exit 1; \
+	else echo "bench-assert-bad: rejected as it must be"; fi
+.PHONY: bench-assert-bad
+
+# MODEL RUNS
+# 256-QAM with every other subchannel idle, even and odd, at 0 and 600 ppm, all registers at reset. The bad
+# input is the same far end on all 16 subchannels, and the run must fail on its decisions, not on a crash.
+MODEL_RUNS = $(BUILD)/model
+model-idle-neighbours:
+	$(PIN) python3 model/idle_neighbours.py --active even odd --ppm 0 600
+model-idle-neighbours-bad:
+	@mkdir -p $(MODEL_RUNS)
+	@if $(PIN) python3 model/idle_neighbours.py --active all > $(MODEL_RUNS)/idle_neighbours_bad.log 2>&1; then \
+	  echo "model-idle-neighbours-bad: the run passed with every neighbour sending"; exit 1; \
+	elif ! grep "^idle neighbours: FAIL, [0-9]* wrong decisions" $(MODEL_RUNS)/idle_neighbours_bad.log; then \
+	  tail -20 $(MODEL_RUNS)/idle_neighbours_bad.log; \
+	  echo "model-idle-neighbours-bad: the run failed, but not on its decisions"; exit 1; \
+	else echo "model-idle-neighbours-bad: rejected as it must be"; fi
+.PHONY: model-idle-neighbours model-idle-neighbours-bad
+
+# HANDOFF
+# What chip integration takes from both levels, in one folder with a manifest of SHA-256 checksums: GDS, LEF,
+# timing views, netlist, parasitics at each corner, one SDC a mode and the pin orders. make views commits the
+# small text views under views/, where sign-off holds them to these files.
+HANDOFF = $(BUILD)/handoff/melonite_fmtrx
+HANDOFF_WORK = $(BUILD)/handoff/work
+CORNERS = slow typ fast
+HANDOFF_MODES = func_plc func_tp scan_shift
+LEVELS = fmtrx_eq fmtrx
+STD_LIB_slow = $(STD_LIB)
+STD_LIB_typ = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+STD_LIB_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_MACROS_fmtrx_eq = $(EQ_MACROS)
+HANDOFF_MACROS_fmtrx = $(TOP_MACROS)
+# The rules hold one extraction model, so the three corners' parasitics differ only in rounding. Each is the
+# one that its corner's views were written from.
+$(foreach corner,$(CORNERS),\
+  $(eval HANDOFF_MACRO_LIBS_fmtrx_eq_$(corner) = $(EQ_MEMORY_LIB_$(corner)))\
+  $(eval HANDOFF_MACRO_LIBS_fmtrx_$(corner) = $(TOP_MEMORY_LIB_$(corner)) $(EQ)/views/fmtrx_eq_$(corner).lib)\
+  $(eval HANDOFF_SPEF_fmtrx_eq_$(corner) = $(EQ)/views_$(corner).spef)\
+  $(eval HANDOFF_SPEF_fmtrx_$(corner) = $(TOP)/views_func_plc_$(corner).spef))
+
+# $(call handoff_env,LEVEL,CORNER,SDC,OUT)
+handoff_env = FLOW_TOP=$(1) FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$(4) FLOW_SDC=$(3) FLOW_THREADS=$(THREADS) \
+  FLOW_MACRO_LEFS="$(HANDOFF_MACROS_$(1))" FLOW_MACRO_LIBS="$(HANDOFF_MACRO_LIBS_$(1)_$(2))" FLOW_CORNER=$(2) \
+  HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)_$(2)) HANDOFF_OUT=$(4)
+
+# CONSTRAINTS
+# Each mode's project SDC is read on the routed database at every corner and written back as the timer
+# resolved it. The merge keeps one reference pin a clock for all corners and puts the reasons back.
+define handoff_sdc
+$(HANDOFF_WORK)/sdc/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(BUILD)/$(1)/final.odb scripts/handoff_sdc.tcl \
+  scripts/handoff_sdc.py $(FLOW_COMMON) flow/settings/$(1).tcl \
+  $(foreach corner,$(CORNERS),$(HANDOFF_SPEF_$(1)_$(corner)) $(HANDOFF_MACRO_LIBS_$(1)_$(corner)))
+	@mkdir -p $$(@D)
+	$(foreach corner,$(CORNERS),$(call handoff_env,$(1),$(corner),$$<,$$(@D)/$(1).$(2).$(corner)) \
+	  $(PNR_RUN) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).$(corner).log 2>&1 || \
+	  { tail -20 $$(@D)/$(1).$(2).$(corner).log; exit 1; };)
+	python3 scripts/handoff_sdc.py --source $$< --corners $(CORNERS) --target handoff --output $$@ \
+	  --written $(foreach corner,$(CORNERS),$$(@D)/$(1).$(2).$(corner).sdc) \
+	  --arrivals $(foreach corner,$(CORNERS),$$(@D)/$(1).$(2).$(corner).arrivals)
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc))
+handoff-sdc: $(HANDOFF_SDCS)
+
+# SDC CHECK
+# Each hand-off SDC is read into a fresh session with only the netlist, its parasitics and the Liberty files,
+# and must give the worst setup and hold slack of the flow's session with the project SDC within 1 ps, at every
+# corner, with no message that the check does not expect. A missing result fails.
+HANDOFF_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
+# $(call handoff_session,LEVEL,MODE,CORNER,HANDOFF_SDC,FOLDER)
+handoff_session = $(call handoff_env,$(1),$(3),constraints/$(1).$(2).sdc,$(5)/$(1).$(2).$(3)) HANDOFF_ROLE=flow \
+    $(PNR_RUN) scripts/handoff_check.tcl > $(5)/$(1).$(2).$(3).flow.log 2>&1; \
+  HANDOFF_ROLE=fresh HANDOFF_OUT=$(5)/$(1).$(2).$(3) HANDOFF_TOP=$(1) HANDOFF_SDC=$(4) HANDOFF_CORNER=$(3) \
+    HANDOFF_EXPECTED="$(PNR_NO_LEF_MESSAGE)" \
+    HANDOFF_LIBS="$(STD_LIB_$(3)) $(HANDOFF_MACRO_LIBS_$(1)_$(3))" HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
+    HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)_$(3)) $(PNR_RUN) scripts/handoff_check.tcl > $(5)/$(1).$(2).$(3).fresh.log 2>&1
+# $(call handoff_named,LEVEL.MODE.CORNER,FOLDER)
+handoff_named = $(call handoff_session,$(word 1,$(subst ., ,$(1))),$(word 2,$(subst ., ,$(1))),$(word 3,$(subst ., ,$(1))),$(HANDOFF_WORK)/sdc/$(basename $(1)).sdc,$(2))
+# $(call handoff_verdict,FOLDER,SESSIONS)
+handoff_verdict = failures=0; \
+  for session in $(2); do \
+    if ! grep -q " complete$$" $(1)/$$session.result 2>/dev/null; then \
+      echo "handoff sdc: $$session did not complete, see $(1)/$$session.fresh.log FAIL"; failures=$$((failures + 1)); \
+    fi; \
+    grep -v " complete$$" $(1)/$$session.result 2>/dev/null; \
+    failures=$$((failures + $$(cat $(1)/$$session.result 2>/dev/null | grep -c "FAIL$$"))); \
+  done; \
+  if [ $$failures -eq 0 ]; then echo "HANDOFF SDC PASS"; else echo "HANDOFF SDC FAIL ($$failures)"; exit 1; fi
+
+# The verdict is kept when the check fails, so the hand-off folder can report it.
+$(HANDOFF_WORK)/check/verdict.txt: $(HANDOFF_SDCS) scripts/handoff_check.tcl \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(BUILD)/$(level)/final.v) \
+  $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF_SPEF_$(level)_$(corner)) $(HANDOFF_MACRO_LIBS_$(level)_$(corner))))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(foreach session,$(HANDOFF_CHECKS),$(call handoff_named,$(session),$(@D));) true
+	@( $(call handoff_verdict,$(@D),$(HANDOFF_CHECKS)) ) > $@.new; mv $@.new $@
+handoff-check: $(HANDOFF_WORK)/check/verdict.txt
+	@cat $<
+	@grep -q "^HANDOFF SDC PASS$$" $<
+
+# The bad copy of the top's func_plc SDC has the func_tp budget of sym_ready (6.4 ns for 3.4), and the check
+# must reject it at the slow corner.
+HANDOFF_BAD = $(HANDOFF_WORK)/check_bad
+$(HANDOFF_BAD)/fmtrx.func_plc.sdc: $(HANDOFF_WORK)/sdc/fmtrx.func_plc.sdc
+	@mkdir -p $(@D)
+	awk '/^set_input_delay 3.400000 .* -max .*get_ports [{]sym_ready[}]/ { sub(/3\.400000/, "6.400000"); changed = 1 } \
+	  { print } END { exit !changed }' $< > $@
+handoff-check-bad: $(HANDOFF_BAD)/fmtrx.func_plc.sdc $(TOP)/final.v $(HANDOFF_SPEF_fmtrx_slow)
+	@rm -rf $(HANDOFF_BAD)/run && mkdir -p $(HANDOFF_BAD)/run
+	@$(call handoff_session,fmtrx,func_plc,slow,$<,$(HANDOFF_BAD)/run); \
+	if ( $(call handoff_verdict,$(HANDOFF_BAD)/run,fmtrx.func_plc.slow) ) > $(HANDOFF_BAD)/check.log; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check passed a changed port delay"; exit 1; \
+	elif ! grep -q "worst setup.*FAIL$$" $(HANDOFF_BAD)/check.log; then \
+	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check failed, but not on setup"; exit 1; \
+	else grep "FAIL$$" $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: rejected as it must be"; fi
+
+# VIEW ARCS
+# A few port arcs of every view against the routed netlist at the view's corner: an input's setup and hold and
+# an output's clock-to-output, for each clock of the mode. This is a comparison for the integration notes,
+# not a check.
+ARCS_fmtrx_eq_func_plc = round_start clk_core eq_sym_valid clk_core scan_in[0] clk_core scan_out[0] clk_core
+ARCS_fmtrx_func_plc = adc_sample[0] clk_plc sym_valid clk_plc ring_in_valid clk_ring ring_out_valid clk_ring
+ARCS_fmtrx_func_tp = adc_sample[0] clk_tp sym_valid clk_tp ring_in_valid clk_ring ring_out_valid clk_ring
+ARCS_fmtrx_scan_shift = scan_in[0] clk_scan scan_out[0] clk_scan ring_in_valid clk_scan ring_out_valid clk_scan
+ARCS_CLOCKS_fmtrx_eq_func_plc = clk_core clk_core 7.5
+ARCS_CLOCKS_fmtrx_func_plc = clk_plc clk_plc 7.5 clk_ring clk_ring 50.0
+ARCS_CLOCKS_fmtrx_func_tp = clk_tp clk_tp 14.153 clk_ring clk_ring 50.0
+ARCS_CLOCKS_fmtrx_scan_shift = clk_scan clk_scan 40.0
+ARCS_VIEWS = $(foreach corner,$(CORNERS),fmtrx_eq.func_plc.$(corner)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),fmtrx.$(mode).$(corner)))
+arcs_view_fmtrx_eq = $(EQ)/views/fmtrx_eq_$(2).lib
+arcs_view_fmtrx = $(TOP)/views/fmtrx_$(1)_$(2).lib
+# $(call arcs_session,LEVEL,MODE,CORNER,FOLDER)
+arcs_session = grep -v -e set_driving_cell -e set_input_delay -e set_output_delay -e set_max_delay -e set_false_path \
+    constraints/$(1).$(2).sdc \
+    > $(4)/$(1).$(2).sdc && \
+  $(call handoff_env,$(1),$(3),$(4)/$(1).$(2).sdc,$(4)/$(1).$(2).$(3)) ARCS_ROLE=netlist ARCS="$(ARCS_$(1)_$(2))" \
+    ARCS_SPEF=$(HANDOFF_SPEF_$(1)_$(3)) ARCS_OUT=$(4)/$(1).$(2).$(3) \
+    $(PNR_RUN) scripts/view_arcs.tcl > $(4)/$(1).$(2).$(3).netlist.log 2>&1 && \
+  ARCS_ROLE=view ARCS="$(ARCS_$(1)_$(2))" ARCS_CLOCKS="$(ARCS_CLOCKS_$(1)_$(2))" ARCS_OUT=$(4)/$(1).$(2).$(3) \
+    ARCS_TOP=$(1) ARCS_MODE=$(2) ARCS_CORNER=$(3) ARCS_NETLIST=$(BUILD)/$(1)/final.v \
+    ARCS_VIEW=$(call arcs_view_$(1),$(2),$(3)) $(PNR_RUN) scripts/view_arcs.tcl > $(4)/$(1).$(2).$(3).view.log 2>&1 || \
+  { for log in $(4)/$(1).$(2).$(3).*.log; do tail -n 5 $$log; done; exit 1; }
+arcs_named = $(call arcs_session,$(word 1,$(subst ., ,$(1))),$(word 2,$(subst ., ,$(1))),$(word 3,$(subst ., ,$(1))),$(2))
+$(HANDOFF_WORK)/arcs/view_arcs.txt: scripts/view_arcs.tcl $(EQ)/views/fmtrx_eq_slow.lib $(TOP_MODE_VIEWS) \
+  $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(foreach corner,$(CORNERS),$(HANDOFF_SPEF_$(level)_$(corner))))
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(foreach view,$(ARCS_VIEWS),$(call arcs_named,$(view),$(@D));)
+	@{ echo "# level mode corner port clock arc view_ns view_derated_ns netlist_ns derated_minus_netlist_ns"; \
+	  $(foreach view,$(ARCS_VIEWS),cat $(@D)/$(view).txt;) } > $@.new && mv $@.new $@
+	@cat $@
+view-arcs: $(HANDOFF_WORK)/arcs/view_arcs.txt
+
+# FOLDER
+# Text views get a first line that names their make target, in place of the writer's stamp, so the committed
+# copies under views/ are these same files.
+HANDOFF_NOTE = Generated by make handoff from the routed layout, and committed under views/ by make views. Do not edit.
+HANDOFF_TEXT = $(HANDOFF)/fmtrx_eq/fmtrx_eq.lef $(foreach corner,$(CORNERS),$(HANDOFF)/fmtrx_eq/fmtrx_eq_$(corner).lib) \
+  $(HANDOFF)/fmtrx/fmtrx.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/fmtrx/fmtrx_$(mode)_$(corner).lib)) \
+  $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
+  $(HANDOFF)/fmtrx/fmtrx.pin_order.txt
+HANDOFF_LARGE = $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
+HANDOFF_REPORTS = $(HANDOFF)/reports/sdc_check.txt $(HANDOFF)/reports/view_arcs.txt $(HANDOFF)/reports/view_modes.txt
+
+$(HANDOFF)/fmtrx_eq/fmtrx_eq.lef: $(EQ)/views/fmtrx_eq.lef
+$(HANDOFF)/fmtrx/fmtrx.lef: $(TOP)/views/fmtrx.lef
+$(HANDOFF)/fmtrx/fmtrx.pin_order.txt: $(TOP)/views/pin_order.txt
+handoff_text = mkdir -p $(@D) && { echo "$(1) $(HANDOFF_NOTE) $(2)" | sed 's/ *$$//'; sed '1{/generated-by:/d}' $^; } > $@
+$(HANDOFF)/%.lef:
+	$(call handoff_text,#)
+$(HANDOFF)/%.txt:
+	$(call handoff_text,#)
+$(foreach corner,$(CORNERS),$(eval $(HANDOFF)/fmtrx_eq/fmtrx_eq_$(corner).lib: $(EQ)/views/fmtrx_eq_$(corner).lib))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(HANDOFF)/fmtrx/fmtrx_$(mode)_$(corner).lib: $(TOP)/views/fmtrx_$(mode)_$(corner).lib)))
+$(HANDOFF)/%.lib:
+	$(call handoff_text,/*,*/)
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(HANDOFF)/$(level)/$(level).$(mode).sdc: $(HANDOFF_WORK)/sdc/$(level).$(mode).sdc ; @mkdir -p $$(@D) && cp $$< $$@)))
+$(foreach level,$(LEVELS),\
+  $(eval $(HANDOFF)/$(level)/$(level).gds: $(BUILD)/$(level)/final.gds)\
+  $(eval $(HANDOFF)/$(level)/$(level).v: $(BUILD)/$(level)/final.v)\
+  $(foreach corner,$(CORNERS),$(eval $(HANDOFF)/$(level)/$(level)_$(corner).spef: $(HANDOFF_SPEF_$(level)_$(corner)))))
+$(HANDOFF)/%.gds:
+	mkdir -p $(@D) && cp $^ $@
+$(HANDOFF)/%.v:
+	mkdir -p $(@D) && cp $^ $@
+$(HANDOFF)/%.spef:
+	mkdir -p $(@D) && cp $^ $@
+$(HANDOFF)/reports/sdc_check.txt: $(HANDOFF_WORK)/check/verdict.txt
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/reports/view_arcs.txt: $(HANDOFF_WORK)/arcs/view_arcs.txt
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/reports/view_modes.txt: $(EQ)/views/modes.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_TEXT) $(HANDOFF_LARGE) $(HANDOFF_REPORTS)
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.sha256) files in $(HANDOFF)"
+	@echo "handoff: SDC check $$(tail -n 1 $(HANDOFF)/reports/sdc_check.txt), view modes $$(tail -n 1 $(HANDOFF)/reports/view_modes.txt)"
+
+# COMMITTED VIEWS
+# The text views of up to 1 MB, copied from the hand-off folder as they are.
+views: $(HANDOFF_TEXT)
+	@for file in $^; do \
+	  if [ $$(stat -c %s $$file) -gt 1100000 ]; then echo "views: $$file is over 1 MB"; exit 1; fi; \
+	  level=$$(basename $$(dirname $$file)); mkdir -p views/$$level; cp $$file views/$$level/; \
+	done
+	@echo "views: $(words $^) files in views/"
+.PHONY: handoff handoff-sdc handoff-check handoff-check-bad view-arcs views

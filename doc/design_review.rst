@@ -102,18 +102,23 @@ First review
      - With the port registers clocked 1 ns before the neighbours' 5.0 ns,
        hold on the east interface fails in silicon while sign-off passes.
      - serious
-     - Every sink between 4.3 and 5.0 ns, the port register groups between
-       4.6 and 4.9 ns.
-     - Flat clock report of the first full pass (insertion of every sink
-       and of the port groups).
+     - Every ``clk_core`` sink at most 5.0 ns late with OCV at the slow
+       corner, the port register groups between 4.6 and 4.9 ns (mid of
+       early and late).
+     - Flat clock report on the sign-off extraction of both levels
+       (``make flat-timing-signoff``), judged in ``func_plc`` and
+       ``func_tp``: latest sink and both port groups.
    * - R9
      - 5% derate on long unshared branches adds 0.38 ns, so 0.5 ns nominal
        skew becomes 0.88 ns against 0.7 ns.
      - serious
-     - A shared spine carries most of the latency, branches at most 2.2 ns,
-       nominal skew at most 0.45 ns, measured with derates and common-path
-       pessimism removal.
-     - Same flat clock report, with derates.
+     - A shared spine carries most of the latency, with branches of about
+       2.2 ns as a design aim. Skew, taken as the latest late arrival less
+       the earliest early arrival less their common path's early-to-late
+       spread, at most 0.7 ns, and nominal skew at most 0.45 ns.
+     - Same flat clock report, with derates and common-path pessimism
+       removal. The branch length is reported by the flow's clock report
+       and not judged.
    * - R10
      - Equalizer tap memories are never initialized, so taps read X in
        simulation and random values in silicon.

@@ -29,6 +29,9 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_design
 if {[info exists place_regions]} { join_fences }
 
+# SPARES
+if {[info exists spare_groups]} { source flow/spares.tcl }
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -45,3 +45,7 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 44,fmtrx,sign-off timing (tree aimed at 4.72 ns),33607,0.531,0.000,0.029,0 gcells,0,,8350043,77.3,44_top_clock_insertion.rst
 45,fmtrx,sign-off (FAIL: 8 checks),33598,0.715,0.000,0.032,0 gcells,1,764811,8350043,77.3,45_top_first_signoff.rst
 46,fmtrx,sign-off (SIGNOFF PASS),33598,0.594,0.000,0.032,0 gcells,0,761440,8350043,77.3,46_top_signoff.rst
+47,fmtrx_eq,sign-off (FAIL: rebuilt only; spare cells),23071,0.396,0.000,0.073,0,0,483245,1307814,51.7,47_spares_clock_targets.rst
+48,fmtrx,final (tree at 4.29 ns; route repair without buffering; ECO sizing),33598,0.046,0.000,0.138,1 gcell,0,,8350043,77.3,47_spares_clock_targets.rst
+49,fmtrx,final (port units 0.17 and 0.23 ns later; ECO with 390 buffers),33598,0.099,0.000,0.150,1 gcell,0,,8350043,77.3,47_spares_clock_targets.rst
+50,fmtrx,sign-off (FAIL: rebuilt levels record),33598,0.352,0.000,0.054,1 gcell,0,764403,8350043,77.3,47_spares_clock_targets.rst

@@ -21,6 +21,28 @@ if {![info exists ::env(FLAT_MODE)]} {
     }
   }
   if {![llength $::env(FLAT_SESSIONS)]} { incr failures }
+
+  # Timing table
+  # Every timed session must have printed its setup and hold lines.
+  puts [format "flat: %-12s %-6s %-16s %-16s" mode corner "setup WNS (ns)" "hold WNS (ns)"]
+  foreach session $::env(FLAT_SESSIONS) {
+    lassign [split $session .] mode corner
+    if {$corner ni {slow fast}} continue
+    set file $::env(FLAT_OUT)/$session.txt
+    set text ""
+    if {[file readable $file]} {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+    }
+    set setup missing
+    set hold missing
+    regexp -line {setup WNS (\S+) ns} $text -> setup
+    regexp -line {hold WNS (\S+) ns} $text -> hold
+    set verdict [expr {"missing" in [list $setup $hold] ? "FAIL" : ""}]
+    if {$verdict ne ""} { incr failures }
+    puts [string trimright [format "flat: %-12s %-6s %-16s %-16s %s" $mode $corner $setup $hold $verdict]]
+  }
   puts [expr {$failures ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
   exit [expr {$failures ? 1 : 0}]
 }
@@ -215,20 +237,28 @@ if {$corner in {slow fast}} {
 # CLOCK REPORT
 # clk_core is defined on the join of the scan bypass, the last cell of the clock mux, which drives the tree.
 # The stage before it, the join of the glitch-free output stage, is reported for its share of the insertion.
+# In scan_shift clk_core is clk_scan through the bypass, reported and not judged.
 set clock_modes {func_plc func_tp}
+set report_modes {scan_shift}
 set core_clock clk_core
 set output_stage u_clock_mux.u_output.u_join/Y
 set memories $::env(FLAT_MEMORIES)
 set port_groups {adc adc_* sym sym_*}
-set insertion_limits {4.3 5.0}                   ;# ns, every sink, slow corner, early and late with derates
+set insertion_limit 5.0                          ;# ns, every sink, slow corner, late with derates
 set port_limits {4.6 4.9}                        ;# ns, port registers, slow corner, mid of early and late
 set nominal_skew_limit 0.45
 set derated_skew_limit 0.7
 
-if {$mode ni $clock_modes} {
+if {![info exists ::env(FLAT_CLOCK_JUDGED)] || $::env(FLAT_CLOCK_JUDGED) ni {0 1}} { stop "input FLAT_CLOCK_JUDGED is not 0 or 1" }
+set judged [expr {$mode in $clock_modes && $::env(FLAT_CLOCK_JUDGED)}]
+if {$mode ni $clock_modes && $mode ni $report_modes} {
   result complete
   close $results
   exit 0
+}
+
+proc clock_judge {text pass} {
+  if {$::judged} { judge $text $pass } else { result $text }
 }
 
 # {rise_early rise_late fall_early fall_late} of a clock's edge at a pin, empty where it does not arrive.
@@ -267,15 +297,18 @@ set high [expr {($fall_early + $fall_late - $rise_early - $rise_late) / 2}]
 result [format "mux output %s rise %.3f/%.3f ns, fall %.3f/%.3f ns after the source edges (early/late),\
   high %.3f ns, low %.3f ns" $root_name $rise_early $rise_late [expr {$fall_early - $fall_edge}] \
   [expr {$fall_late - $fall_edge}] $high [expr {$period - $high}]]
-set stage [get_pins -quiet $output_stage]
-if {![llength $stage]} { stop "clock: $output_stage not found" }
-with_output_to_variable text { report_arrival -digits 4 $stage }
-if {![regexp {\(\S+ \^\) r (\S+):(\S+) f} $text -> stage_early stage_late]
-    || ![string is double -strict $stage_early]} {
-  stop "clock: arrival at $output_stage not parsed"
+# The scan clock joins after the output stage.
+if {$mode in $clock_modes} {
+  set stage [get_pins -quiet $output_stage]
+  if {![llength $stage]} { stop "clock: $output_stage not found" }
+  with_output_to_variable text { report_arrival -digits 4 $stage }
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f} $text -> stage_early stage_late]
+      || ![string is double -strict $stage_early]} {
+    stop "clock: arrival at $output_stage not parsed"
+  }
+  result [format "output stage %s %.3f/%.3f ns, %.3f/%.3f ns ahead of the mux output" $output_stage $stage_early \
+    $stage_late [expr {$rise_early - $stage_early}] [expr {$rise_late - $stage_late}]]
 }
-result [format "output stage %s %.3f/%.3f ns, %.3f/%.3f ns ahead of the mux output" $output_stage $stage_early \
-  $stage_late [expr {$rise_early - $stage_early}] [expr {$rise_late - $stage_late}]]
 if {$corner ni {slow fast}} {
   result complete
   close $results
@@ -331,7 +364,7 @@ set missing [lmap name $clocked { expr {[dict exists $sinks $name] ? [continue] 
 set text "clock: [dict size $sinks] sinks below the mux output, [llength $clocked] $core_clock register and\
   memory clock pins, [llength $missing] of these not reached"
 if {[llength $missing]} { append text ", first [lindex $missing 0]" }
-judge $text [expr {[dict size $sinks] > 0 && ![llength $missing]}]
+clock_judge $text [expr {[dict size $sinks] > 0 && ![llength $missing]}]
 if {![dict size $sinks]} { stop "clock: no sinks" }
 
 # Sink classes
@@ -397,28 +430,26 @@ foreach class [lsort [dict keys $classes]] {
 # Windows at the slow corner
 lassign [spread $all] early late low high
 set nominal_skew [expr {$high - $low}]
-lassign $insertion_limits least most
-set outside [llength [lmap entry $all {
-  expr {[lindex $entry 0] < $least - 1e-6 || [lindex $entry 1] > $most + 1e-6 ? 1 : [continue]}
-}]]
+set later [llength [lmap entry $all { expr {[lindex $entry 1] > $insertion_limit + 1e-6 ? 1 : [continue]} }]]
 set text [format "clock insertion, every sink, early from %.3f to late %.3f ns (mid %.3f to %.3f)" $early $late \
   $low $high]
 if {$corner eq "slow"} {
-  judge [format "%s, limit %.1f to %.1f ns, %d sinks outside" $text $least $most $outside] [expr {!$outside}]
+  clock_judge [format "%s, late limit %.1f ns, %d sinks later, %.3f ns to spare" $text $insertion_limit $later \
+    [expr {$insertion_limit - $late}]] [expr {!$later}]
 } else {
   result $text
 }
 lassign $port_limits least most
 dict for {group patterns} $port_groups {
   if {![dict exists $classes $group]} {
-    if {$corner eq "slow"} { judge "clock insertion, $group port registers: none found" 0 }
+    if {$corner eq "slow"} { clock_judge "clock insertion, $group port registers: none found" 0 }
     continue
   }
   lassign [spread [dict get $classes $group]] early late low high
   set text [format "clock insertion, %s port registers, mid %.3f to %.3f ns (early from %.3f, late to %.3f)" \
     $group $low $high $early $late]
   if {$corner eq "slow"} {
-    judge [format "%s, limit %.1f to %.1f ns" $text $least $most] [expr {$low >= $least - 1e-6 && $high <= $most + 1e-6}]
+    clock_judge [format "%s, limit %.1f to %.1f ns" $text $least $most] [expr {$low >= $least - 1e-6 && $high <= $most + 1e-6}]
   } else {
     result $text
   }
@@ -427,7 +458,7 @@ dict for {group patterns} $port_groups {
 # Skew
 # Each pair of sinks parts at the driver after their last shared pin, which gets its late less early arrival
 # back. Sinks are gathered bottom up as the latest late and earliest early arrival of each driver's branches.
-judge [format "clock skew, nominal %.3f ns, limit %.2f ns" $nominal_skew $nominal_skew_limit] \
+clock_judge [format "clock skew, nominal %.3f ns, limit %.2f ns" $nominal_skew $nominal_skew_limit] \
   [expr {$nominal_skew <= $nominal_skew_limit + 1e-6}]
 set children [dict create]
 dict for {child driver} $parent { dict lappend children $driver $child }
@@ -460,7 +491,7 @@ foreach driver [lreverse $order] {
 }
 lassign $worst skew late_sink early_sink
 if {$late_sink eq ""} { stop "clock: no pair of sinks for the skew" }
-judge [format "clock skew, with derates less the common path %.3f ns, limit %.2f ns, late %s against early %s" \
+clock_judge [format "clock skew, with derates less the common path %.3f ns, limit %.2f ns, late %s against early %s" \
   $skew $derated_skew_limit $late_sink $early_sink] [expr {$skew <= $derated_skew_limit + 1e-6}]
 
 result complete

@@ -55,7 +55,8 @@ foreach {line pin limit value slack} [regexp -all -inline -line {^(\S+)\s+([0-9.
 puts "$stage: $near_limit pins within $route_cap_margin% of their load or slew limit"
 set long [long_nets $eco_long_net]
 puts "$stage: [llength $long] two-pin nets longer than $eco_long_net um"
-if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit + [llength $long] > 0} {
+set setup [sta::worst_slack -max]
+if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + $fanouts + $near_limit + [llength $long] > 0} {
   remove_fillers
   set before [instance_names]
   global_route -start_incremental
@@ -70,6 +71,20 @@ if {$hold < $eco_hold_margin || $slews + $loads + $fanouts + $near_limit + [llen
   # In shift the ring crossings get their delay after the ring register, as in the shift stage, and the
   # new nets are timed without wires until the next extraction. Sign-off's fast corner takes 12% less
   # capacitance than this extraction, which took 13 ps off one such path, so these get a wider margin.
+  # Setup is mended by sizing first, so that no cell moves and only the resized cells' nets are routed again.
+  # The MAC lanes' carry chains cross the launch fence between the MAC boxes, and where sizing leaves one
+  # short, a few buffers on those long nets may follow.
+  set before_setup [instance_names]
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
+      -skip_pin_swap -skip_remap
+  }
+  if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp
+  }
+  set setup_cells [expr {[dict size [instance_names]] - [dict size $before_setup]}]
+  puts "$stage: setup WNS [format %.3f [sta::worst_slack -max]] ns after repair, $setup_cells buffers"
+  if {$setup_cells > $eco_setup_cell_limit} { error "$stage: setup repair added $setup_cells cells" }
   set ring_cells 0
   if {[info exists ::env(ECO_RING_HOLD)]} { set ring_cells [ring_hold $eco_ring_hold_margin $shift_delay_cell 20 ""] }
   set before_hold [instance_names]

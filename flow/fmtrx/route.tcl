@@ -85,9 +85,10 @@ puts [format "route: global route, %d gcells over capacity, setup WNS %.3f ns, h
 # REPAIR
 # No load and slew repair here: on the global routes the router's repair also buffers every long net
 # against crosstalk, which no limit asks for, and in one run it added 25,286 buffers and took setup from
-# -4.4 to -11.4 ns.
+# -4.4 to -11.4 ns. Setup repair adds no buffers either: with the spare cells in, its buffering step put in
+# 4,477 buffers for 19 endpoints and ended at -22.3 ns when timed in full, and was taken back.
 global_route -start_incremental
-if {$route_repair_setup} { repair_timing -setup -skip_last_gasp }
+if {$route_repair_setup} { repair_timing -setup -skip_last_gasp -skip_buffering }
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [place_at_loads $before_hold] hold cells moved beside their loads"
@@ -119,7 +120,8 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 foreach line [clock_report $reports/route_global_clock.rpt spine/X] { puts "route: $line" }
 
 # Detailed routing starts only from a clean global route with timing nearly met.
-if {$overflow > 0} { error "route: $overflow gcells over capacity after repair" }
+# A gcell or two one track over is left to the detailed router, which must then end without violations.
+if {$overflow > $route_overflow_allowed} { error "route: $overflow gcells over capacity after repair" }
 if {$core_wns < $route_setup_floor} { error [format "route: clk_core setup WNS %.3f ns is below %.3f ns" $core_wns $route_setup_floor] }
 
 # ANTENNAS

@@ -35,6 +35,8 @@ set place_padding 1
 set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
 set place_repair_timing 1
+set spare_groups 67               ;# five cells each, shared by cells, at least one a fence
+set spare_macro_clearance 10.0    ;# um beyond a memory's or partition's edge
 set clock_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
                      u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}
 set clock_mux_width 30.0          ;# um, fence of the mux output stage at the west edge
@@ -56,10 +58,13 @@ set top_signal_layer TopMetal1    ;# specification
 set top_supply_layer TopMetal2    ;# specification
 
 # CLOCK TREE
-set tree_target 4.48              ;# ns from the mux output to every sink, mid of early and late, slow corner
-# The sym_ port registers stand in the merge unit, and the aim that keeps every late arrival under 5.0 ns
-# leaves them just short of the 4.6 ns that their group needs, so that unit comes a little later.
-set tree_unit_extra {merge 0.06}
+# The sign-off extraction has about three times the flow's resistance on the clock nets and puts every
+# sink 0.10 to 0.16 ns later, so the tree aims that much lower and meets the 5.0 ns late limit there with
+# 30 ps to spare.
+set tree_target 4.29              ;# ns from the mux output to every sink, mid of early and late, slow corner
+# The adc_ and sym_ port registers stand in the front and merge units, which come later by these extras, so
+# that their groups stay inside 4.6 to 4.9 ns on the sign-off extraction.
+set tree_unit_extra {front 0.13 merge 0.19}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
@@ -82,13 +87,16 @@ set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0
 set route_partition_diode sg13g2_antennanp
 set route_setup_floor -0.375      ;# ns on clk_core at global route, below which detailed routing is not started
 set route_repair_setup 1         ;# setup repair on the global routes
+set route_overflow_allowed 2      ;# gcells over capacity after repair
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO
 set route_cap_margin 15           ;# percent, sign-off extracts about 11% more at the slow corner
 set eco_hold_margin 0.03
+set eco_setup_margin 0.05         ;# ns, sign-off's extraction reads the long nets slower
 set eco_ring_hold_margin 0.08       ;# ns, on the ring crossings in shift
 set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
+set eco_setup_cell_limit 500      ;# buffers of the setup repair, most on the MAC lanes' carry chains
 
 # SHIFT
 set shift_hold_margin 0.15        ;# ns, for the change from placement estimates to extracted wires

@@ -25,6 +25,8 @@ set memory_strap_pitch 12.0
 # PLACEMENT
 set place_density 0.60
 set place_padding 1
+set spare_groups 46               ;# five cells each, 1% of the cells
+set spare_macro_clearance 10.0    ;# um beyond a memory's edge
 
 # SCAN CHAINS
 set stitch_chains 1
