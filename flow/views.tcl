@@ -16,7 +16,8 @@ read_spef $stage_output.spef
 
 # TIMING VIEW
 # One corner a session, because a session with several gives every view the slow clock-to-output.
-write_timing_model -library_name fmtrx_eq_$corner $views/fmtrx_eq_$corner.lib
+set view [expr {[info exists ::env(FLOW_VIEW)] ? $::env(FLOW_VIEW) : "fmtrx_eq_$corner"}]
+write_timing_model -library_name $view $views/$view.lib
 
 # ABSTRACT
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/fmtrx_eq.lef }
+if {$view eq "fmtrx_eq_slow"} { write_abstract_lef -bloat_occupied_layers $views/fmtrx_eq.lef }

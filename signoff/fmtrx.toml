@@ -131,3 +131,21 @@ reason = "glitch-free clock mux: each source's two-stage synchronizer takes the 
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 reason = "asserted at once and released through the two-stage reset synchronizers of each domain; rst_core_n also forces the clock mux to clk_plc and holds the ring's core-up flag low"
+
+# HAND-OFF VIEWS
+# The committed copies under views/ are the hand-off folder's files, which make handoff writes.
+[[rebuilt]]
+committed = "views/fmtrx/*.lib"
+built = "build/handoff/melonite_fmtrx/fmtrx/*.lib"
+
+[[rebuilt]]
+committed = "views/fmtrx/*.lef"
+built = "build/handoff/melonite_fmtrx/fmtrx/*.lef"
+
+[[rebuilt]]
+committed = "views/fmtrx/*.sdc"
+built = "build/handoff/melonite_fmtrx/fmtrx/*.sdc"
+
+[[rebuilt]]
+committed = "views/fmtrx/*.txt"
+built = "build/handoff/melonite_fmtrx/fmtrx/*.txt"

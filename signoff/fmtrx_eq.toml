@@ -64,3 +64,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition has no reset bypass or clock mux, so scan_mode has no load inside it; the port keeps the partition's pins equal to the top's test signals"
+
+# HAND-OFF VIEWS
+# The committed copies under views/ are the hand-off folder's files, which make handoff writes.
+[[rebuilt]]
+committed = "views/fmtrx_eq/*.lib"
+built = "build/handoff/melonite_fmtrx/fmtrx_eq/*.lib"
+
+[[rebuilt]]
+committed = "views/fmtrx_eq/*.lef"
+built = "build/handoff/melonite_fmtrx/fmtrx_eq/*.lef"
+
+[[rebuilt]]
+committed = "views/fmtrx_eq/*.sdc"
+built = "build/handoff/melonite_fmtrx/fmtrx_eq/*.sdc"

@@ -15,8 +15,10 @@ write_spef $stage_output.spef
 read_spef $stage_output.spef
 
 # TIMING VIEW
-# One corner a session, because a session with several gives every view the slow clock-to-output.
-write_timing_model -library_name fmtrx_$corner $views/fmtrx_$corner.lib
+# One mode and one corner a session. A session with several corners gives every view the slow clock-to-output,
+# and each mode stops a different clock at the mux, so each has its own view.
+set view $::env(FLOW_VIEW)
+write_timing_model -library_name $view $views/$view.lib
 
 # ABSTRACT
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/fmtrx.lef }
+if {$view eq "fmtrx_func_plc_slow"} { write_abstract_lef -bloat_occupied_layers $views/fmtrx.lef }
