@@ -231,6 +231,121 @@ Top units
 
 .. include:: units/timing_loop.rst
 
+Idle neighbours
+~~~~~~~~~~~~~~~
+
+The subchannel spacing equals the symbol rate, so the prototype's
+transition band reaches past half the spacing into both neighbours' bands.
+The prototype is at -6 dB at half the spacing and falls to -20 dB at 0.61
+and -40 dB at 0.68 spacings from its centre. A neighbour's band therefore
+begins 0.32 spacings from our centre, and the two transition bands overlap
+around the crossover. The response at the neighbour's centre is only
+-80.7 dB, so the interference comes from that overlap and not from the
+neighbour's main band. ``python3 model/neighbour_interference.py`` (run on
+2026-12-21) gave these figures at the symbol centres, with 256-QAM sent and
+the taps at reset unless a row says otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - figure
+   * - one neighbour, against the wanted power
+     - -19.2 to -20.4 dB
+   * - both neighbours (``s`` = 1 to 14)
+     - -16.6 to -17.3 dB
+   * - all subchannels two or more away
+     - -54.7 to -55.0 dB
+   * - own other symbols
+     - -15.5 to -13.7 dB
+   * - best 12 feed-forward and 2 feedback taps, all 16 sending
+     - 30.3 to 31.1 dB signal to error
+   * - the same, every other subchannel idle
+     - 62.6 to 63.2 dB (46.5 dB at ``s`` = 0 and 15)
+
+The last two rows are least-squares taps with the right decisions fed
+back, so they bound what the equalizer can reach. Subchannels 0 and 15 keep
+their own image one spacing away, because the line signal is real.
+Error-free 256-QAM over the 8,000 decisions that a run counts needs about
+33 dB. With all neighbours sending, the equalizer cannot get there even
+with ideal taps, which confirms the limit stated above.
+
+``make model-idle-neighbours`` runs the model with every register at its
+reset value and 256-QAM on the even or on the odd subchannels only, 3,000
+rounds at 0 and 600 ppm, and counts wrong decisions in the last 1,000
+rounds. ``make model-idle-neighbours-bad`` sends on all 16 subchannels and
+must fail on its decisions. The run of 2026-12-21 did not decide correctly
+with idle neighbours either, so the first target fails and is a listed
+miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sending
+     - ppm
+     - wrong of 1,000, per subchannel
+     - error against signal
+     - loop scatter
+   * - even
+     - 0
+     - 942 to 985
+     - -10.3 to -3.9 dB
+     - 0.0047 T/2
+   * - even
+     - 600
+     - 950 to 997 (of 999)
+     - -9.0 to +2.0 dB
+     - 0.0075 T/2
+   * - odd
+     - 0
+     - 939 to 983
+     - -9.8 to -3.3 dB
+     - 0.0045 T/2
+   * - odd
+     - 600
+     - 974 to 997 (of 999)
+     - -6.5 to +0.8 dB
+     - 0.0057 T/2
+   * - all 16 (bad input)
+     - 0
+     - 945 to 996
+     - -9.1 to -0.5 dB
+     - 0.0124 T/2
+
+We traced the failure with options of ``model/idle_neighbours.py`` on the
+even and odd runs at 0 ppm (same date):
+
+- Start-up. With the reset taps, the own symbols leave 14 to 15 dB, so most
+  256-QAM decisions are wrong from the first round and the
+  decision-directed LMS has nothing right to converge on. Holding the base
+  point where the far end is calibrated (``--hold-timing``) still gave 897
+  to 942 wrong of 1,000 and -12.0 to -9.4 dB on the even subchannels, so the
+  timing loop is not the first cause.
+- Step size. With the four inner points only, the taps converge slowly at
+  ``cfg_step_ff = 8``. After 8,000 rounds the error was -23 dB (-17.5 dB at
+  ``s`` = 0 and 15) with every decision right (``--hold-timing --rounds
+  8000 --inner-rounds 8016``). With 256-QAM for 2,000 more rounds
+  (``--hold-timing --rounds 10000 --inner-rounds 8000``), subchannels 8,
+  12, 14, 3, 9 and 13 converged to -33 dB with no wrong decision in the
+  last 1,000 rounds, and the other ten diverged (651 to 920 wrong). A
+  converged equalizer therefore holds 256-QAM with idle neighbours, and
+  reaching that state is the limit.
+- Timing jitter. On 256-QAM over eight subchannels the loop at reset gains
+  scatters by 0.0047 T/2 at 0 ppm and 0.0075 T/2 at 600 ppm (even). The
+  derotation turns that into 12 and 20 degrees rms at ``s = 14``, where the
+  corner points tolerate about 4 degrees. The LMS follows the slow part of
+  the wander, but we could not measure how much, because the inner points'
+  detector slope is far below that of 256-QAM. With the loop running at
+  reset gains through the same inner start-up (``--rounds 10000
+  --inner-rounds 8000``), the base point scattered by 0.0235 and 0.0242
+  T/2 and every subchannel was wrong in 986 to 999 of 1,000 decisions at
+  the end.
+
+The model was not changed for these runs. The causes are the specified
+start-up, step size and loop gains with this far end. We found no model
+fault, and the RTL was not examined for this. No 600 ppm run was traced
+further, because the 0 ppm runs already fail.
+
 Equalizer partition
 ===================
 
