@@ -301,7 +301,7 @@ def off_level(case, decisions):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=os.environ.get("EQ_BUILD", "/var/cache/fmtrx/eq/sim"))
+    parser.add_argument("--build", default=os.environ.get("EQ_BUILD", "build/units/equalizer"))
     parser.add_argument("--case", action="append")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
