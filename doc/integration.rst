@@ -1,0 +1,1227 @@
+================================
+Melonite-FMTRX integration notes
+================================
+
+``fmtrx`` is the receive path of a one-port power-line and twisted-pair
+modem in IHP SG13G2. It takes 12-bit ADC samples from the analog front end
+on its west edge and hands soft symbols to the demapper on its east edge.
+Software reaches it over the register ring on its north edge. The chip
+places it as one hard block: four copies of the equalizer partition
+``fmtrx_eq`` are already inside its layout and its netlist, so the chip
+needs the partition's views only to time the top's netlist flat or to
+look inside it.
+
+These notes are for the chip team and assume only the hand-off folder.
+The layout is that of run 50 (top) and run 47 (partition), and each figure
+names the run or the check that measured it.
+
+Hand-off folder
+===============
+
+``make handoff`` writes the folder ``build/handoff/melonite_fmtrx``, and
+``MANIFEST.sha256`` in it lists every file with its SHA-256 checksum
+(``sha256sum -c MANIFEST.sha256`` checks a copy).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top (``fmtrx/``)
+     - partition (``fmtrx_eq/``)
+   * - layout, GDS
+     - ``fmtrx.gds``, with the partition as a cell
+     - ``fmtrx_eq.gds``
+   * - abstract, LEF
+     - ``fmtrx.lef``
+     - ``fmtrx_eq.lef``
+   * - timing views, Liberty
+     - ``fmtrx_MODE_CORNER.lib``, nine
+     - ``fmtrx_eq_CORNER.lib``, three
+   * - routed netlist
+     - ``fmtrx.v``
+     - ``fmtrx_eq.v``
+   * - parasitics, SPEF
+     - ``fmtrx_CORNER.spef``
+     - ``fmtrx_eq_CORNER.spef``
+   * - constraints, one SDC a mode
+     - ``fmtrx.MODE.sdc``
+     - ``fmtrx_eq.MODE.sdc``
+   * - west and east pin orders
+     - ``fmtrx.pin_order.txt``
+     -
+
+MODE is ``func_plc``, ``func_tp`` or ``scan_shift``, and CORNER is
+``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V,
+-40 C). ``reports/`` holds the check of the SDCs, the comparison of the
+views with the netlists and the comparison of the partition's modes,
+which are described below. The LEF, Liberty, SDC and pin order files are
+also kept in the repository under ``views/``, where sign-off holds them
+equal to the build.
+
+The parasitics are the router's own extraction with the kit's rules, in a
+session for each corner. The rules hold one extraction model, so the
+three files carry the same values up to rounding, and each is the one
+that its corner's views were written from. Sign-off extracts again and
+scales the capacitance of its nominal extraction by 1.12 at the slow corner
+and 0.88 at the fast corner. Its extraction also carries about three times
+the flow's resistance on the clock nets, which puts every ``clk_core`` sink
+0.10 to 0.16 ns later at the slow corner (run 50, see clocks). A chip
+session at the slow corner on these files therefore reads the block
+slightly faster than sign-off did.
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - die (um)
+     - note
+   * - ``fmtrx``
+     - 3,683.52 x 2,302.02
+     - origin at the lower left corner, placed upright (R0)
+   * - ``fmtrx_eq``
+     - 1,356.00 x 1,002.96
+     - four instances inside ``fmtrx``: ``u_eq0`` and ``u_eq1`` upright
+       in the south row, ``u_eq2`` and ``u_eq3`` mirrored (MX) in the
+       north row
+
+Utilization, with the memories and the partitions counted, is 77.3% in the
+top (run 50) and 51.7% in the partition (run 47).
+
+The block must be placed upright, because its pin edges face fixed
+neighbours: the front end and the PLL on the west, the demapper on the
+east and the ring on the north.
+
+The south-west corner of the block is a keep-out for the PLL, a square of
+460.80 um from (0, 0) to (460.80, 460.80). The block has no cell and no
+wire there, its supply included, and its LEF obstructs every routing
+layer over it. The PLL clocks enter on the west edge 10 um north of the
+keep-out, at the foot of the clock mux, which sits in its own region by
+these pins.
+
+Pins
+====
+
+Signal pins are 0.28 um wide and 1.2 um deep, on a pitch of 3.36 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - Metal3
+     - ``clk_plc``, ``clk_tp``, ``clk_scan``, ``rst_core_n``,
+       ``adc_sample[11:0]``, ``adc_valid``, from y = 470.82 to 544.74 um
+   * - east
+     - Metal3
+     - ``sym_*``, from y = 1,100.82 to 1,198.26 um
+   * - north
+     - Metal4
+     - ``clk_ring``, ``rst_ring_n`` and the 70 ring pins from x = 30.24
+       to 268.80 um, over the west column; ``scan_en``, ``scan_in[15:0]``,
+       ``scan_mode`` and ``scan_out[15:0]`` from x = 781.44 to 892.32 um
+   * - supply
+     - TopMetal2
+     - ``VDD`` and ``VSS`` straps, see supply
+
+The west and east orders, south to north, as the routed layout has them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - west pin
+     - y (um)
+   * - ``clk_plc``
+     - 470.82
+   * - ``clk_tp``
+     - 474.18
+   * - ``clk_scan``
+     - 477.54
+   * - ``rst_core_n``
+     - 501.06
+   * - ``adc_sample[0]``
+     - 504.42
+   * - ``adc_sample[1]``
+     - 507.78
+   * - ``adc_sample[2]``
+     - 511.14
+   * - ``adc_sample[3]``
+     - 514.50
+   * - ``adc_sample[4]``
+     - 517.86
+   * - ``adc_sample[5]``
+     - 521.22
+   * - ``adc_sample[6]``
+     - 524.58
+   * - ``adc_sample[7]``
+     - 527.94
+   * - ``adc_sample[8]``
+     - 531.30
+   * - ``adc_sample[9]``
+     - 534.66
+   * - ``adc_sample[10]``
+     - 538.02
+   * - ``adc_sample[11]``
+     - 541.38
+   * - ``adc_valid``
+     - 544.74
+
+.. list-table::
+   :header-rows: 1
+
+   * - east pin
+     - y (um)
+   * - ``sym_i[0]``
+     - 1,100.82
+   * - ``sym_i[1]``
+     - 1,104.18
+   * - ``sym_i[2]``
+     - 1,107.54
+   * - ``sym_i[3]``
+     - 1,110.90
+   * - ``sym_i[4]``
+     - 1,114.26
+   * - ``sym_i[5]``
+     - 1,117.62
+   * - ``sym_i[6]``
+     - 1,120.98
+   * - ``sym_i[7]``
+     - 1,124.34
+   * - ``sym_i[8]``
+     - 1,127.70
+   * - ``sym_i[9]``
+     - 1,131.06
+   * - ``sym_i[10]``
+     - 1,134.42
+   * - ``sym_i[11]``
+     - 1,137.78
+   * - ``sym_index[0]``
+     - 1,141.14
+   * - ``sym_index[1]``
+     - 1,144.50
+   * - ``sym_index[2]``
+     - 1,147.86
+   * - ``sym_index[3]``
+     - 1,151.22
+   * - ``sym_q[0]``
+     - 1,154.58
+   * - ``sym_q[1]``
+     - 1,157.94
+   * - ``sym_q[2]``
+     - 1,161.30
+   * - ``sym_q[3]``
+     - 1,164.66
+   * - ``sym_q[4]``
+     - 1,168.02
+   * - ``sym_q[5]``
+     - 1,171.38
+   * - ``sym_q[6]``
+     - 1,174.74
+   * - ``sym_q[7]``
+     - 1,178.10
+   * - ``sym_q[8]``
+     - 1,181.46
+   * - ``sym_q[9]``
+     - 1,184.82
+   * - ``sym_q[10]``
+     - 1,188.18
+   * - ``sym_q[11]``
+     - 1,191.54
+   * - ``sym_ready``
+     - 1,194.90
+   * - ``sym_valid``
+     - 1,198.26
+
+The abstract obstructs the whole outline on every layer, TopMetal2
+included, so the chip routes nothing over the block and reaches it only
+at its pins. The keep-out lies inside that outline too, so a PLL that is
+to stand in it needs an abstract with the keep-out cut out (see open
+items).
+
+Supply
+======
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. Its
+supply pins are its TopMetal2 straps, 10 um wide on a 100 um pitch and
+running east to west across the die, with ``VDD`` at y = 111.34 + 100 k um
+and ``VSS`` at y = 61.34 + 100 k um. South of the keep-out's upper edge
+the straps start at x = 467.80 um, east of the keep-out. Each partition
+brings its grid up to TopMetal1, which the top's TopMetal2 straps join by
+vias.
+
+The chip's grid must join every strap at both of its ends, at the block's
+west and east edges. Sign-off's drop analysis of the top feeds the block
+at exactly these 48 points a net, and that of the partition at the 170
+(``VDD``) and 180 (``VSS``) points where the top's straps cross its own.
+The specification allows a static drop of 3% a rail, shared as 1.5% for
+each level. The two levels' drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD drop
+     - VSS drop
+     - limit
+     - run
+   * - ``fmtrx``, partitions at their own power
+     - 0.310% (3.72 mV)
+     - 0.302% (3.63 mV)
+     - 1.5%
+     - 50
+   * - ``fmtrx_eq``
+     - 0.049% (0.59 mV)
+     - 0.047% (0.56 mV)
+     - 1.5%
+     - 47
+
+The mirrored partitions of the north row see their feed points 20.68 um
+lower than the partition's own analysis assumed, a case that has not been
+run.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - source
+     - period
+     - runs in
+   * - ``clk_plc``
+     - PLL output A, power-line band
+     - 7.5 ns (133.33 MHz)
+     - ``func_plc``, and during a band switch
+   * - ``clk_tp``
+     - PLL output B, twisted-pair band
+     - 14.153 ns (70.656 MHz)
+     - ``func_tp``, and during a band switch
+   * - ``clk_ring``
+     - register ring
+     - 50 ns (20 MHz)
+     - both functional modes
+   * - ``clk_scan``
+     - tester
+     - 40 ns (25 MHz)
+     - scan, with ``scan_mode`` high
+
+All four are asynchronous to each other. Inside the block a glitch-free
+mux at the west edge selects ``clk_plc`` or ``clk_tp`` as ``clk_core``,
+which clocks all of the data path, the partitions included. ``clk_core``
+is no port. In test mode the mux's scan bypass puts ``clk_scan`` on
+``clk_core``, and the ring domain and the mux's own synchronizers take
+``clk_scan`` through test muxes of their own.
+
+The front end and the demapper are clocked from the same PLL outputs and
+must be balanced to an insertion delay of 5.0 ns at the slow corner. The
+block's port budgets count from the mean arrival of ``clk_core`` at its
+own port registers. The requirements bound the block's tree at the slow
+corner, with the 5% derates for on-chip variation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - every ``clk_core`` sink, late arrival
+     - at most 5.0 ns
+   * - ``adc_`` and ``sym_`` port registers, mid of early and late arrival
+     - 4.6 to 4.9 ns
+   * - skew, latest late less earliest early, less the early-to-late spread
+       of their common path
+     - at most 0.7 ns
+
+The clock is judged on the parasitics that sign-off extracts for both
+levels (``make flat-timing-signoff``), in ``func_plc`` and ``func_tp``.
+The flow's own extraction (``make flat-timing``) reports the clock in every
+mode at the slow and fast corners without judging it, and puts every sink
+0.10 to 0.16 ns earlier. On the sign-off extraction the port registers lie
+at 4.636 to 4.638 ns (``adc_``) and 4.643 to 4.660 ns (``sym_``). A front
+end clocked at 5.0 ns therefore launches about 0.36 ns after the block's
+reference edge, which its share of the input budget must absorb, and a
+demapper clocked at 5.0 ns captures 0.34 to 0.36 ns later, which its share
+of the output budget gains.
+
+The table gives the insertion delay of run 50 to the ``clk_core`` sinks,
+every register and memory of both levels (21,870 sinks), with the 5%
+derates. It counts from the mux output, where ``clk_core`` is defined. Mid
+is the mean of the early and the late arrival of a sink, and the skew with
+derates is the one bounded above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction, mode, corner
+     - every sink, early to late (ns)
+     - every sink, mid (ns)
+     - ``adc_`` registers, mid (ns)
+     - ``sym_`` registers, mid (ns)
+     - skew, nominal / with derates (ns)
+   * - sign-off, ``func_plc``, slow
+     - 4.089 to 4.931
+     - 4.344 to 4.662
+     - 4.636 to 4.638
+     - 4.643 to 4.660
+     - 0.318 / 0.590
+   * - sign-off, ``func_tp``, slow
+     - 4.089 to 4.932
+     - 4.344 to 4.663
+     - 4.636 to 4.638
+     - 4.643 to 4.661
+     - 0.318 / 0.590
+   * - sign-off, ``scan_shift``, slow (reported)
+     - 4.091 to 4.934
+     - 4.347 to 4.665
+     - 4.638 to 4.641
+     - 4.646 to 4.663
+     - 0.318 / 0.590
+   * - flow, ``func_plc``, slow
+     - 3.939 to 4.821
+     - 4.185 to 4.559
+     - 4.511 to 4.512
+     - 4.531 to 4.554
+     - 0.375 / 0.635
+   * - flow, ``func_plc``, fast
+     - 1.733 to 2.116
+     - 1.845 to 1.997
+     - 1.977 to 1.978
+     - 1.987 to 1.995
+     - 0.152 / 0.272
+   * - flow, ``func_tp``, slow
+     - 3.939 to 4.821
+     - 4.185 to 4.559
+     - 4.511 to 4.512
+     - 4.532 to 4.555
+     - 0.375 / 0.635
+   * - flow, ``func_tp``, fast
+     - 1.733 to 2.116
+     - 1.845 to 1.997
+     - 1.977 to 1.978
+     - 1.987 to 1.995
+     - 0.152 / 0.272
+   * - flow, ``scan_shift``, slow
+     - 3.942 to 4.823
+     - 4.187 to 4.562
+     - 4.513 to 4.515
+     - 4.534 to 4.557
+     - 0.375 / 0.635
+   * - flow, ``scan_shift``, fast
+     - 1.734 to 2.117
+     - 1.845 to 1.998
+     - 1.978 to 1.979
+     - 1.988 to 1.996
+     - 0.152 / 0.272
+
+On the sign-off extraction the latest sink leaves 69 ps of the 5.0 ns
+limit in ``func_plc`` and 68 ps in ``func_tp``, both port groups lie inside
+4.6 to 4.9 ns, and the skew with derates is 0.590 ns against 0.7 ns. All
+three pass in both functional modes. In ``scan_shift`` the figures are those
+of ``clk_scan`` through the mux's scan bypass, reported only.
+
+The mux output itself follows the source pin's rising edge by 0.297 ns
+early and 0.367 ns late in ``func_plc`` at the slow corner on the sign-off
+extraction (0.329 and 0.405 ns from ``clk_tp`` in ``func_tp``). On the
+flow's extraction ``clk_core`` leaves the mux in ``func_plc`` high for
+3.734 ns and low for 3.766 ns of the 7.5 ns period at the slow corner,
+3.741 and 3.759 ns at the typical corner and 3.744 and 3.756 ns at the fast
+corner.
+
+The longest branch below the clock hub is 2.36 ns in the flow's clock
+report of run 50. The design aims at 2.2 ns there, and the figure is
+reported, not judged.
+
+Each view also carries the clock tree delay from its clock pins, the
+shortest and the longest to a register on the rising edge, at a pin slew
+of 0 (hand-off views of runs 47 and 50):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``fmtrx_func_plc_*``
+     - ``clk_plc``
+     - 0.224 to 4.897
+     - 0.142 to 3.122
+     - 0.100 to 2.156
+   * - ``fmtrx_func_tp_*``
+     - ``clk_tp``
+     - 0.223 to 4.934
+     - 0.142 to 3.144
+     - 0.100 to 2.168
+   * - ``fmtrx_func_plc_*``, ``fmtrx_func_tp_*``
+     - ``clk_ring``
+     - 0.540 to 0.624
+     - 0.341 to 0.396
+     - 0.229 to 0.269
+   * - ``fmtrx_scan_shift_*``
+     - ``clk_scan``
+     - 0.242 to 4.783
+     - 0.156 to 3.053
+     - 0.110 to 2.108
+   * - ``fmtrx_eq_*``
+     - ``clk_core``
+     - 1.114 to 1.266
+     - 0.732 to 0.833
+     - 0.504 to 0.588
+
+The shortest path of each PLL clock and of ``clk_scan`` ends at the mux's
+own synchronizers by the pins, and the longest at the latest ``clk_core``
+sink with the late derate. The falling-edge paths of the views end at the
+mux's falling-edge registers only (0.25 to 0.28 ns at the slow corner). A
+chip tree that balanced to the longest arc would balance to the latest
+register, not to the port registers: the figure to balance the neighbours
+against is the port registers' arrival above.
+
+Port timing
+===========
+
+Every input but ``sym_ready`` is registered at its pin, and every output
+comes from a register. Budgets count from the mean ``clk_core`` arrival at
+the port registers in both functional modes, and from the mean arrival of
+the ring registers for the ring ports. Drivers are taken as
+``sg13g2_buf_4`` and loads as 20 fF. Each SDC in the hand-off names the
+register that stands for that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func_plc`` max / min (ns)
+     - ``func_tp`` max / min (ns)
+     - ``scan_shift`` max / min (ns)
+   * - ``adc_sample``, ``adc_valid`` (input)
+     - ``clk_core``
+     - 3.0 / 0.5
+     - 5.7 / 0.5
+     - 16.0 / 0.5
+   * - ``sym_ready`` (input, not registered)
+     - ``clk_core``
+     - 3.4 / 0.5
+     - 6.4 / 0.5
+     - 16.0 / 0.5
+   * - ``sym_valid``, ``sym_index``, ``sym_i``, ``sym_q`` (output)
+     - ``clk_core``
+     - 3.4 / 0.0
+     - 6.4 / 0.0
+     - 16.0 / 0.0
+   * - ``ring_in_*`` (input)
+     - ``clk_ring``, in scan ``clk_scan``
+     - 25.0 / 0.5
+     - 25.0 / 0.5
+     - 16.0 / 0.5
+   * - ``ring_out_*`` (output)
+     - ``clk_ring``, in scan ``clk_scan``
+     - 25.0 / 0.0
+     - 25.0 / 0.0
+     - 16.0 / 0.0
+   * - ``scan_in`` (input)
+     - ``clk_core``
+     - 1.0 / 0.0
+     - 1.0 / 0.0
+     - 16.0 / 0.5
+   * - ``scan_out`` (output)
+     - ``clk_core``
+     - 1.0 / 0.0
+     - 1.0 / 0.0
+     - 16.0 / 0.0
+   * - ``rst_core_n``, ``rst_ring_n``
+     - asynchronous
+     - bound of 7.5 ns to the reset synchronizers
+     - as ``func_plc``
+     - as ``func_plc``
+
+``scan_mode`` and ``scan_en`` are held at 0 in both functional modes and
+at 1 in ``scan_shift``. In the functional modes no tester drives the scan
+ports, so the outside keeps a nominal 1 ns. The worst slack that sign-off
+found with these budgets, on the top of run 50 and the partition of run 47:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup, slow / typical / fast (ns)
+     - hold, slow / typical / fast (ns)
+   * - ``fmtrx``, ``func_plc``
+     - +0.352 / +2.102 / +2.725
+     - +0.219 / +0.120 / +0.054
+   * - ``fmtrx``, ``func_tp``
+     - +1.426 / +2.868 / +3.079
+     - +0.219 / +0.120 / +0.054
+   * - ``fmtrx``, ``scan_shift``
+     - +1.941 / +3.946 / +5.039
+     - +0.219 / +0.120 / +0.054
+   * - ``fmtrx_eq``, ``func_plc``
+     - +0.396 / +1.816 / +2.374
+     - +0.121 / +0.173 / +0.073
+   * - ``fmtrx_eq``, ``func_tp``
+     - +3.868 / +4.942 / +5.500
+     - +0.121 / +0.173 / +0.073
+   * - ``fmtrx_eq``, ``scan_shift``
+     - +16.991 / +18.066 / +18.624
+     - +0.121 / +0.173 / +0.073
+
+In ``func_plc`` the top's worst setup path at the slow corner is a carry
+chain of the MAC array, and at the typical and fast corners it is the
+``sym_ready`` input into the symbol merge.
+
+Resets
+======
+
+``rst_core_n`` resets everything on ``clk_core`` and ``rst_ring_n`` the
+ring node. Both are active low, asserted asynchronously and released on
+the second rising edge of their clock after the pin rises. Each acts on
+its own domain alone, so the release order is free, with these rules:
+
+- ``clk_plc`` must run while ``rst_core_n`` is low and when it rises. A
+  core reset switches ``clk_core`` back to ``clk_plc`` glitch-free, and
+  the core side of the ring bridge is ready within about 80 ns of the
+  release.
+- After ``rst_core_n`` rises, a ring request to the block taken on the
+  first three rising edges of ``clk_ring`` is answered with status 2, and
+  one taken from the fourth edge on is served. The count can be one edge
+  longer, because the pin is asynchronous.
+- After ``rst_ring_n`` rises, ``ring_in_*`` is taken from the third rising
+  edge of ``clk_ring``, and a packet presented earlier is lost.
+- After a core reset the filter bank is stopped (``CTRL.fb_run`` = 0), and
+  ADC samples are ignored until software sets it.
+
+In test mode both resets go straight to the registers, and the tester
+holds them inactive while it shifts. The SDCs bound each reset to 7.5 ns
+from its pin to the synchronizers and time no hold on it.
+
+Band switch
+===========
+
+Software switches the band with one register write, and the block stops
+and restarts ``clk_core`` itself. Seen from outside:
+
+1. Software writes ``CTRL.band`` over the ring and waits for the response.
+   Both PLL outputs must run from this write until the switch has ended.
+2. From the cycle after the write the block takes no ADC samples. Symbols
+   are still transferred as usual for three cycles, and from the fourth
+   cycle the block holds ``sym_valid`` low and discards every symbol that
+   it holds, so none of the old band follows.
+3. The mux stops the old clock and starts the new one. ``clk_core`` stops
+   for at most 45 ns, and ``STATUS.select_active`` shows the new source
+   from the second edge of the new clock.
+4. Software writes the front end's and the demapper's band registers,
+   which switch their own clocks.
+5. The window ends GUARD + 1 cycles after that. From the (GUARD + 3)-th
+   rising edge of the new clock the block takes ADC samples and delivers
+   symbols again. At the reset value of GUARD
+   (1,024 cycles) the neighbours have 7.7 us after the mux resumes on
+   ``clk_plc`` and 14.5 us on ``clk_tp`` to finish their switch, and GUARD
+   must be raised if they need longer.
+6. Software polls ``STATUS.switching`` until it is 0 before it relies on
+   adapted symbols.
+
+A second band write inside the window is rejected with status 1. The
+front end may send samples on the old clock or none during the window,
+since ``adc_valid`` is ignored until it ends.
+
+Two simulations run the switch on the routed netlists of both levels (see
+the netlist simulation checks). ``make band-switch`` makes 200 switches at
+random phase with the feed stopped, and every symbol must equal the RTL's
+exact value. On the routed netlists of runs 47 and 50 it passed, with no
+``clk_core`` phase under 3.750 ns, the longest low phase 42.907 ns and all
+7,797 symbols equal.
+
+``make band-switch-traffic`` makes 200 switches at random phase under
+traffic at the typical, slow and fast corners, and every symbol must equal
+an RTL replay of the inputs that the netlist saw. The shortest phase at the
+mux output is judged against 3.75 ns. On the layouts of runs 42 and 46 it
+passed at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, seed
+     - symbols, equal to the replay
+     - shortest high / low phase (ns)
+   * - typical, 11
+     - 10,585 of 10,585
+     - 3.750 / 3.750
+   * - slow, 12
+     - 10,711 of 10,711
+     - 3.750 / 3.750
+   * - fast, 13
+     - 10,140 of 10,140
+     - 3.750 / 3.750
+
+The final sign-off run repeats both simulations on the final layout, and
+the figures of the traffic run there are in its record.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 16, from ``scan_in[k]`` to ``scan_out[k]``, 1,367 to 1,376 flops
+       each (run 50)
+   * - chain route
+     - half of its top flops, the chain of partition ``u_eq(k/4)`` (989 to
+       992 flops, run 47), then the other half
+   * - shift clock
+     - ``clk_scan``, 40 ns (25 MHz), on the west edge
+   * - shift
+     - ``scan_mode`` = 1 for the whole test, ``scan_en`` = 1,
+       ``clk_plc``, ``clk_tp`` and ``clk_ring`` held low, resets inactive
+   * - capture
+     - ``scan_mode`` = 1, ``scan_en`` = 0; every register takes its
+       functional input on ``clk_scan`` and the clock gates follow their
+       functional enables
+   * - port timing in shift
+     - 16 ns of the 40 ns period, input and output, against ``clk_scan``
+   * - lockup latches
+     - 5 (``sg13g2_dllrq_1``, open while the launching clock is low)
+
+The ring domain (145 flops) and the mux's synchronizers (six flops) take
+``clk_scan`` through their own test muxes, ahead of the ``clk_core``
+tree. The stitching puts them at the head of chains 1 and 0, each after
+one ``clk_core`` flop, with a lockup latch at each change of domain. No
+chain ends on the first stage of a synchronizer, so a tester never
+strobes a value that may be metastable.
+
+``make scan-shift`` shifted every chain exactly on the placed netlists of
+runs 47 and 50, with the lengths above (2,840 shift cycles through the top,
+2,036 through the partition alone). On the same netlists
+``make reset-xcheck`` brought both levels out of reset from unknown values
+at three sets of clock phases each, with no unknown value on a data output. The capture cycle has constraints of its own
+in the repository, which the project's flat timing checks on the routed
+layout of run 50 (setup +2.211 ns slow and +5.168 ns fast, hold +0.082 ns
+slow and +0.047 ns fast). Sign-off has no capture mode, and the hand-off has
+no capture SDC.
+
+Spare cells
+===========
+
+Both levels carry spare gates for metal-only changes, placed after the
+first global placement in groups of five cells. Each group holds one
+``sg13g2_tielo`` and four gates whose eight inputs it holds low, and the
+gates' outputs are left open. Every spare cell and tie net is marked
+don't-touch, so no repair step sized or removed them. A metal-only change
+cuts a gate's inputs from its tie net and wires them to the new logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - ``fmtrx_eq``, run 47
+     - ``fmtrx``, run 50
+   * - ``sg13g2_nand2_2``
+     - 1
+     - 46
+     - 79
+   * - ``sg13g2_nor2_2``
+     - 1
+     - 46
+     - 79
+   * - ``sg13g2_mux2_2``
+     - 1
+     - 46
+     - 79
+   * - ``sg13g2_inv_2``
+     - 1
+     - 46
+     - 79
+   * - ``sg13g2_tielo``
+     - 1
+     - 46
+     - 79
+   * - all
+     - 5
+     - 230
+     - 395
+
+Each partition instance has its own 230, so the block holds 1,315 spare
+cells in all. The cells of group N are ``spare_N_nand2_2``,
+``spare_N_nor2_2``, ``spare_N_mux2_2``, ``spare_N_inv_2`` and
+``spare_N_tie``, and its tie net is ``spare_N_low``. Inside a partition the
+names carry the instance (``u_eq2/spare_5_mux2_2``).
+
+The partition's groups are spread over its core outside the memories. The
+top's are spread over its 21 fences with at least one in each, so every
+strip beside a partition's pin edge has its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fences
+     - groups
+   * - MAC array (``mac``)
+     - 20
+   * - DFT (``dft``)
+     - 19
+   * - control (``control``)
+     - 12
+   * - output (``output``), symbol merge (``merge``)
+     - 5 each
+   * - sample and tap stores (``stores``)
+     - 3
+   * - clock mux, front, launch
+     - 1 each
+   * - the input, symbol and error strips of each partition
+       (``u_eqK_inputs``, ``u_eqK_symbols``, ``u_eqK_errors``)
+     - 1 each, 12 in all
+
+A few groups, by the lower left corner of their tie cell in the final
+layout of each level (the partition's in its own coordinates, before it is
+placed in the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - group
+     - tie cell at (um)
+     - near
+   * - ``fmtrx``
+     - 0
+     - (21.12, 476.28)
+     - the clock mux, above the keep-out
+   * - ``fmtrx``
+     - 1
+     - (211.68, 491.40)
+     - the front unit, east of the ``adc_`` pins
+   * - ``fmtrx``
+     - 74
+     - (3,581.28, 1,198.26)
+     - the ``sym_`` pins, in the merge
+   * - ``fmtrx``
+     - 62
+     - (1,312.80, 22.68)
+     - the input strip of ``u_eq0``
+   * - ``fmtrx_eq``
+     - 6
+     - (756.00, 45.36)
+     - the south pin edge
+   * - ``fmtrx_eq``
+     - 18
+     - (546.24, 510.30)
+     - the band between the two memories
+   * - ``fmtrx_eq``
+     - 13
+     - (716.16, 914.76)
+     - the north pin edge
+
+Neither level has a spare flop, for the reason given in the implementation
+section of the specification, subsection Spare cells.
+
+Power
+=====
+
+At the workload of the testbench, at the typical corner, the block draws
+204.9 mW (run 50), with each partition counted at its own figure of
+34.2 mW (run 47), so the four partitions make up 136.6 mW of it. The
+activity comes from a simulation without cell delays, so glitch power is
+not included.
+
+Timing views
+============
+
+The views are written from the routed database with the corner's
+parasitics, in one session for each mode and corner. One view a corner
+serves the partition in ``func_plc``, ``func_tp`` and ``scan_shift``,
+because the partition has a single clock pin and its test controls only
+steer muxes whose arcs the view keeps in every mode. Written in each mode
+and compared arc by arc (``reports/view_modes.txt``, run 47), the views
+have the same 492 arcs at every corner and their values differ by at most
+0.16 ps. Only the minimum period differs, because it includes the mode's
+setup uncertainty: 7.162 ns in ``func_plc`` and ``scan_shift`` and
+7.362 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
+7.5 ns in ``func_plc``, 14.153 ns in ``func_tp`` and 40 ns in
+``scan_shift``.
+
+The top's views differ by mode, because each mode stops a different clock
+at the mux. In the ``func_plc`` views ``clk_tp`` reaches only its own
+synchronizer, in the ``func_tp`` views ``clk_plc`` does the same, and the
+``scan_shift`` views have arcs from ``clk_scan`` only. A chip session in a
+mode reads that mode's view of the top.
+
+The views carry no path exception with a ``-to`` (the crossing bounds of
+the SDCs), because the writer leaves them out. They keep the setup and
+hold arcs with the block's 5% derates in them, and the clock-to-output
+arcs without them. A chip session that sets the same 5% cell derates on
+the block instance reads the block's own timing.
+
+View against netlist
+--------------------
+
+Each view was timed alone in a wrapper with the block's ports, and the
+routed netlist with its parasitics and the view's own constraints, at the
+same corner (``make view-arcs``, ``reports/view_arcs.txt``, on the top of
+run 50 and the partition of run 47). Both
+sessions time the port with a zero delay against the port's own clock,
+with propagated clocks and no uncertainty. The netlist session drops the
+crossing bounds, which the views do not have, and which in ``func_plc``
+would bound the ``sym_`` paths against ``clk_plc`` like the band select.
+The table gives the arc at the slow corner in the view as written and in
+the netlist, then the difference of the view with the 5% cell derates
+from the netlist at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - arc
+     - view, slow (ns)
+     - netlist, slow (ns)
+     - view as written less netlist, slow (ps)
+     - view with derates less netlist, slow / typical / fast (ps)
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``round_start``, setup, ``clk_core``
+     - -0.275
+     - -0.275
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``round_start``, hold, ``clk_core``
+     - 0.589
+     - 0.589
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``eq_sym_valid``, clock to output, max, ``clk_core``
+     - 2.015
+     - 2.115
+     - -100
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``eq_sym_valid``, clock to output, min, ``clk_core``
+     - 1.944
+     - 1.847
+     - +97
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``scan_in[0]``, setup, ``clk_core``
+     - -0.179
+     - -0.179
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``scan_in[0]``, hold, ``clk_core``
+     - 0.543
+     - 0.543
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``scan_out[0]``, clock to output, max, ``clk_core``
+     - 2.516
+     - 2.642
+     - -126
+     - 0 / 0 / 0
+   * - ``fmtrx_eq``, ``func_plc``
+     - ``scan_out[0]``, clock to output, min, ``clk_core``
+     - 2.399
+     - 2.279
+     - +120
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``adc_sample[0]``, setup, ``clk_plc``
+     - -3.822
+     - -3.822
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``adc_sample[0]``, hold, ``clk_plc``
+     - 4.549
+     - 4.549
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``sym_valid``, clock to output, max, ``clk_plc``
+     - 5.612
+     - 5.886
+     - -274
+     - +6 / +4 / +3
+   * - ``fmtrx``, ``func_plc``
+     - ``sym_valid``, clock to output, min, ``clk_plc``
+     - 5.467
+     - 5.197
+     - +270
+     - -3 / -3 / -2
+   * - ``fmtrx``, ``func_plc``
+     - ``ring_in_valid``, setup, ``clk_ring``
+     - -0.136
+     - -0.136
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``ring_in_valid``, hold, ``clk_ring``
+     - 0.345
+     - 0.345
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``ring_out_valid``, clock to output, max, ``clk_ring``
+     - 1.192
+     - 1.251
+     - -59
+     - +1 / 0 / 0
+   * - ``fmtrx``, ``func_plc``
+     - ``ring_out_valid``, clock to output, min, ``clk_ring``
+     - 1.145
+     - 1.088
+     - +57
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``adc_sample[0]``, setup, ``clk_tp``
+     - -3.854
+     - -3.854
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``adc_sample[0]``, hold, ``clk_tp``
+     - 4.588
+     - 4.588
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``sym_valid``, clock to output, max, ``clk_tp``
+     - 5.648
+     - 5.926
+     - -278
+     - +4 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``sym_valid``, clock to output, min, ``clk_tp``
+     - 5.501
+     - 5.229
+     - +272
+     - -3 / -3 / -2
+   * - ``fmtrx``, ``func_tp``
+     - ``ring_in_valid``, setup, ``clk_ring``
+     - -0.136
+     - -0.136
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``ring_in_valid``, hold, ``clk_ring``
+     - 0.345
+     - 0.345
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``ring_out_valid``, clock to output, max, ``clk_ring``
+     - 1.192
+     - 1.251
+     - -59
+     - +1 / 0 / 0
+   * - ``fmtrx``, ``func_tp``
+     - ``ring_out_valid``, clock to output, min, ``clk_ring``
+     - 1.145
+     - 1.088
+     - +57
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``scan_in[0]``, setup, ``clk_scan``
+     - -1.823
+     - -1.823
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``scan_in[0]``, hold, ``clk_scan``
+     - 2.912
+     - 2.912
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``scan_out[0]``, clock to output, max, ``clk_scan``
+     - 6.130
+     - 6.431
+     - -301
+     - +6 / +3 / +2
+   * - ``fmtrx``, ``scan_shift``
+     - ``scan_out[0]``, clock to output, min, ``clk_scan``
+     - 5.883
+     - 5.590
+     - +294
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``ring_in_valid``, setup, ``clk_scan``
+     - -0.187
+     - -0.187
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``ring_in_valid``, hold, ``clk_scan``
+     - 0.397
+     - 0.397
+     - 0
+     - 0 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``ring_out_valid``, clock to output, max, ``clk_scan``
+     - 1.243
+     - 1.304
+     - -61
+     - +1 / 0 / 0
+   * - ``fmtrx``, ``scan_shift``
+     - ``ring_out_valid``, clock to output, min, ``clk_scan``
+     - 1.199
+     - 1.139
+     - +60
+     - 0 / 0 / 0
+
+Setup and hold of the inputs agree within 0.1 ps at every corner. The
+clock-to-output arcs are short by the late derate and long by the early one
+as written, 5% of the path, and agree within 6.2 ps once the derates are
+set. The port arcs of the top carry the ``clk_core`` insertion, which is
+why the view's setup arc of ``adc_sample[0]`` is -3.822 ns at the slow
+corner.
+
+Constraints
+===========
+
+Each SDC of the hand-off is the project's constraints of its mode as the
+timer resolved them on the routed layout: clocks, uncertainties, derates,
+case analysis, drivers, loads, every port delay with its clock and
+reference register, and the exceptions, each with the reason that the
+project's constraints give it. The port delays count from the register
+nearest the clock's mean arrival at every corner, which the file's header
+names with its offset from that mean at each corner.
+
+``make handoff-check`` reads each SDC into a fresh session with only the
+hand-off netlist, its parasitics and the Liberty files, and compares the
+worst setup and hold slack with those of the flow's session on the routed
+database with the project's constraints, at every corner. It fails on a
+difference over 1 ps and on any message that it does not expect, and the
+only message it expects is the one for the missing LEF. A bad copy of the
+top's ``func_plc`` SDC, with the ``func_tp`` budget of ``sym_ready``
+(6.4 ns for 3.4 ns), failed it on setup on the layout of run 46
+(``make handoff-check-bad``).
+
+Results on the layouts of runs 47 and 50 (``reports/sdc_check.txt``). The
+check fails on 10 of its 54 comparisons, and this is a listed miss of the
+hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC
+     - worst setup and hold against the flow, every corner
+     - largest difference of a port's slack
+   * - ``fmtrx.func_tp.sdc``, ``fmtrx.scan_shift.sdc``
+     - equal within 1 ps at all 12 points
+     - 21.1 ps (``ring_out_data[0]``, slow)
+   * - ``fmtrx.func_plc.sdc``
+     - setup 1.5 ps apart at the typical corner and 2.4 ps at the fast
+       corner: **missed**. Hold, and setup at the slow corner, within 1 ps
+     - 21.1 ps (``ring_out_data[0]``, slow)
+   * - ``fmtrx_eq.func_plc.sdc``
+     - setup and hold 5.5 ps apart at the typical corner: **missed**. The
+       slow and fast corners within 1 ps
+     - 54.9 ps (``scan_out[0]``, slow)
+   * - ``fmtrx_eq.func_tp.sdc``, ``fmtrx_eq.scan_shift.sdc``
+     - setup 9.3 ps apart at the slow corner, setup and hold 5.5 ps apart
+       at the typical corner: **missed**. The fast corner within 1 ps
+     - 54.9 ps (slow)
+
+Every SDC reads without an unexpected message. The misses come from the
+reference registers, not from a value that was written wrongly. A single
+SDC names one reference register a clock for every corner, while the
+project's constraints take the register nearest the mean arrival in each
+corner's own session, which can be a different one at each corner. The
+clock reconvergence credit between a port path and its reference register
+depends on how much of the tree they share, so a port's slack moves with
+the choice of the register. The partition's worst setup is a port path
+(from ``rst_n``) at most corners, so its worst slack moves with it. On the
+layout of run 42 no register of the partition came within 8 ps of the
+three corners' own choices on both its early and its late arrival, so a
+better choice of one register would not meet the check either.
+
+A chip session that times the block with these SDCs can therefore find a
+worst slack that differs from sign-off's, which uses the project's
+constraints, by up to 9.3 ps at the partition and 2.4 ps at the top, and a
+port's slack that differs by up to 55 ps. We recommend an allowance of
+0.1 ns on the port paths against the block's own figures.
+
+What is signed off
+==================
+
+The design's sign-off verdict is given by the final ``make signoff`` run,
+which is still to come on this layout, and the README records that verdict
+with its run. What stands now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+     - run
+   * - partition, sign-off in all three modes at every corner
+     - every check passes but ``rebuilt``, which found no committed views
+       (30 pass, 3 not applicable, 1 error, of 34)
+     - 47
+   * - top, sign-off in all three modes at every corner, with the
+       partition of run 47
+     - every check passes but three that depend on records and the
+       hand-off folder: ``rebuilt`` (the folder was not written yet),
+       ``levels`` (the partition's run failed on its own ``rebuilt``) and
+       ``record`` (setup slack +0.352 ns against the recorded +0.594 ns).
+       29 pass, 2 not applicable, 3 fail, of 34
+     - 50
+   * - clock targets on the sign-off extraction
+       (``make flat-timing-signoff``)
+     - pass in ``func_plc`` and ``func_tp``
+     - 50
+   * - flat timing of both levels on the flow's extraction, setup and hold
+       in every mode and in capture (``make flat-timing``)
+     - pass, setup +0.083 ns, hold +0.047 ns
+     - 50
+   * - strict antenna deck on the top's GDS with the partitions in it
+       (``make antenna-strict``)
+     - no marker
+     - 50
+   * - scan shift through every chain, reset from X (``make scan-shift``,
+       ``make reset-xcheck``)
+     - pass
+     - placed netlists of runs 47 and 50
+   * - band switch with the feed stopped, exact values
+       (``make band-switch``)
+     - pass
+     - routed netlists of runs 47 and 50
+   * - band switch in traffic at three corners
+       (``make band-switch-traffic``)
+     - pass
+     - layouts of runs 42 and 46, repeated by the final sign-off run
+   * - partition views, mode against mode (``make view-modes``)
+     - pass
+     - 47
+   * - hand-off SDCs against the flow (``make handoff-check``)
+     - **missed**, 10 of 54 comparisons, by up to 9.3 ps at the partition
+       and 2.4 ps at the top (see constraints)
+     - 47 and 50
+   * - 256-QAM in the model with every other subchannel idle
+       (``make model-idle-neighbours``)
+     - **fails**, a listed limit of the model (the specification, section
+       Idle neighbours)
+     -
+
+Not signed off or not checked:
+
+- The longest clock branch below the hub is 2.36 ns against the design aim
+  of 2.2 ns, read from the flow's clock report and judged by no script
+  (run 50).
+- DRC ran without the density rules, which are for a filled chip (runs 47
+  and 50).
+- Sign-off's ``rtl`` check rests 576 compare points of the top (run 50)
+  and 429 of the partition (run 47) on random cycles, not on a proof.
+- The capture cycle of scan is timed only by the project's flat timing.
+- The hand-off parasitics are the flow's extraction, not sign-off's.
+- The feed points of the mirrored partitions have not been analysed.
+- The abstract obstructs the keep-out. A PLL placed in it needs an
+  abstract with the keep-out cut out.
