@@ -60,7 +60,8 @@
       "+test=slip_fast",
       "+test=scan_capture +case=tones",
       "+test=tap_clear",
-      "+test=ring_timeout +case=tones"
+      "+test=ring_timeout +case=tones",
+      "+test=band_traffic +case=workload"
     ]
   },
   "spec": "doc/plan.rst",

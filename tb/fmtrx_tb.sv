@@ -185,6 +185,67 @@ module fmtrx_tb;
   always @(negedge clk_scan)
     scan_in = 16'($urandom);
 
+  // BAND SELECT CHECK
+  // The band select must hold for STABLE_EDGES clk_plc edges after each
+  // change (tb/band_select_check.sv). The select is inside the design, so the
+  // checker and the bad input that forces the select are built only with
+  // BENCH_RTL_PROBES, which tests/run_bench.sh and the Makefile's bench checks
+  // define. Sign-off's bench rules forbid a reference inside dut, and a
+  // netlist has other names, so sign-off builds the bench without them.
+  int band_changes_written = '0;   // accepted CTRL writes that changed the band
+  bit band_written = '0;           // the band of the last accepted CTRL write
+  bit bad_band_select = '0;        // +bad_band_select: the select toggles inside a window
+
+`ifdef BENCH_RTL_PROBES
+  band_select_check u_band_select_check (
+    .clk    (clk_plc),
+    .rst_n  (rst_core_n),
+    .select (dut.u_clock_mux.select)
+  );
+
+  // Forces the select back for 8 clk_plc edges, 2 edges after it changed.
+  logic bad_select_value = 1'b0;
+
+  task automatic bad_select_toggle();
+    fork
+      begin
+        @(dut.u_clock_mux.select);
+        repeat (2) @(posedge clk_plc);
+        bad_select_value = !dut.u_clock_mux.select;
+        $display("%t bad_band_select: the band select is forced back to %b", $realtime, bad_select_value);
+        force dut.u_clock_mux.select = bad_select_value;
+        repeat (8) @(posedge clk_plc);
+        release dut.u_clock_mux.select;
+      end
+    join_none
+  endtask
+`else
+  task automatic bad_select_toggle();
+    error("+bad_band_select needs a bench built with BENCH_RTL_PROBES");
+  endtask
+`endif
+
+  // The checker must have seen one change for each accepted band write.
+  function automatic void check_band_select();
+`ifdef BENCH_RTL_PROBES
+    u_band_select_check.report();
+    if (u_band_select_check.early_changes > 0)
+      error($sformatf("band_select_check saw %0d changes of the band select within %0d clk_plc edges",
+                      u_band_select_check.early_changes, u_band_select_check.STABLE_EDGES));
+    if (band_changes_written > 0 && u_band_select_check.changes == 0)
+      error($sformatf("band_select_check saw no change of the band select in a run with %0d band writes",
+                      band_changes_written));
+    expect_equal("band select changes seen by band_select_check", u_band_select_check.changes,
+                 band_changes_written);
+`endif
+  endfunction
+
+  function automatic void note_ctrl_write(input logic [15:0] data);
+    if (data[0] != band_written)
+      band_changes_written++;
+    band_written = data[0];
+  endfunction
+
   // CHECKS
   int errors = '0;
   int errors_shown = 20;
@@ -416,6 +477,8 @@ module fmtrx_tb;
     if (status !== want)
       error($sformatf("write 0x%04h to 0x%03h answered status %0d, expected %0d",
                       data, addr, status, want));
+    if (addr == REG_CTRL && status === RING_OK)
+      note_ctrl_write(data);
   endtask
 
   task automatic reg_read(input logic [9:0] addr, output logic [15:0] data,
@@ -565,7 +628,12 @@ module fmtrx_tb;
   // flush loses the 17 held symbols and the drops before them, and the
   // stream goes on after them.
 
-  task automatic band_switch(input bit ready_low, input int position_given);
+  // With write_edge set, CTRL is written on that ring edge, with no drain
+  // before it, and the symbols are checked for order only.
+  int adc_at_write = '0;   // samples fed when a band write in traffic was taken
+
+  task automatic band_switch(input bit ready_low, input int position_given,
+                             input longint write_edge = 0);
     realtime     answered;
     realtime     selected;
     real         period;
@@ -576,8 +644,12 @@ module fmtrx_tb;
     int          delivered;
 
     band = !ctrl_value[0];
-    core_cycles(DRAIN_CYCLES);
-    reg_read(REG_FIFO_DROPS, drops_before);
+    if (write_edge == 0) begin
+      core_cycles(DRAIN_CYCLES);
+      reg_read(REG_FIFO_DROPS, drops_before);
+    end else begin
+      drops_before = 16'(fifo_drops_expected);
+    end
 
     if (ready_low) begin
       delivered = u_sink.next;
@@ -596,7 +668,24 @@ module fmtrx_tb;
     u_sink.allow_until(position);
     u_sink.hold_exempt = 1'b1;
     ctrl_value = band ? (ctrl_value | CTRL_BAND) : (ctrl_value & ~CTRL_BAND);
-    reg_write(REG_CTRL, ctrl_value);
+    if (bad_band_select) begin
+      bad_band_select = 1'b0;
+      bad_select_toggle();
+    end
+    if (write_edge == 0) begin
+      reg_write(REG_CTRL, ctrl_value);
+    end else begin
+      logic [15:0] data;
+      logic [1:0]  status;
+      u_ring.send(1'b1, REG_CTRL, ctrl_value, write_edge);
+      adc_at_write = adc_next;
+      u_ring.wait_response(1'b1, REG_CTRL, data, status);
+      expect_equal("status of a band write in traffic", status, RING_OK);
+      if (status === RING_OK)
+        note_ctrl_write(ctrl_value);
+      u_sink.order_restart = 1'b1;
+      position = u_sink.next;
+    end
     answered    = $realtime;
     adc_garbage = 1'b1;
     u_sink.jump(position);
@@ -638,6 +727,7 @@ module fmtrx_tb;
     adc_garbage = 1'b1;
     rst_core_n  = 1'b0;
     core_band   = 1'b0;
+    band_written = 1'b0;
     u_sink.ready_percent = 50;
     ring_cycles(1);
     u_sink.valid_forbidden = 1'b1;
@@ -762,6 +852,8 @@ module fmtrx_tb;
       u_ring.send(1'b1, REG_CTRL, ctrl_value | CTRL_BAND, aligned + SWEEP_WRITE_EDGE);
       u_ring.wait_response(1'b1, REG_CTRL, data, status);
       expect_equal("status of a band write in the flush sweep", status, RING_OK);
+      if (status === RING_OK)
+        note_ctrl_write(ctrl_value | CTRL_BAND);
       if (burst_left > 0)
         error("the flush sweep wrote CTRL before its samples were fed");
       u_sink.order_restart = 1'b1;
@@ -777,6 +869,127 @@ module fmtrx_tb;
     end
     $display("flush sweep: %0d symbols in order", u_sink.accepted - taken_before);
   endtask
+
+  // BAND WRITE IN TRAFFIC
+  // The equalizers take the band of a round at its start, and each slot keeps
+  // it for all its taps, also when the next round follows at once with the
+  // other band. A band write in traffic leaves two such rounds, the last one
+  // before the write and the first one after it. The new band's taps must
+  // come out of the window as they went in: the adaptation is frozen from the
+  // write on, and the rounds in flight write only their samples into the new
+  // band. The model cannot place a write on a cycle, so the run compares two
+  // passes with the same samples, each from a core reset: one with the write
+  // made once every symbol has been delivered, and one with the write on a
+  // ring edge after the last sample, while a round runs and the next one
+  // follows 64 cycles after it (ring edges 231 to 243 give such a write).
+  // The timing loop's gains are 0, so that the rounds that the second pass
+  // does not adapt leave no trace in the timing. In the new band the first
+  // TRAFFIC_SKIP rounds after the window still use samples and decisions from
+  // before it and are not compared. All later symbols must be equal, and
+  // the step shifts are short so that a tap changed in the window shows.
+  localparam int TRAFFIC_BEFORE = 24;      // rounds fed in band 0
+  localparam int TRAFFIC_AFTER  = 40;      // rounds fed in band 1
+  localparam int TRAFFIC_SKIP   = 8;       // rounds after the window not compared
+  localparam int TRAFFIC_WRITE_EDGE = 237; // ring edges from the feed's start to the write
+  int traffic_write_edge = TRAFFIC_WRITE_EDGE;
+
+  task automatic band_traffic_pass(input bit in_traffic);
+    longint aligned;
+    int     taken;
+
+    configure(1'b0, 1'b1);
+    reg_write(REG_LOOP_KP, 16'h0000);
+    reg_write(REG_LOOP_KI, 16'h0000);
+    reg_write(REG_STEP_FF, 16'h0004);
+    reg_write(REG_STEP_FB, 16'h0002);
+    start_traffic();
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+
+    // The feed starts on a ring edge of a fixed clk_plc phase, since three
+    // ring cycles are exactly 20 clk_plc cycles.
+    do
+      @(negedge clk_ring);
+    while (u_ring.edges % 3 != 0);
+    aligned  = u_ring.edges;
+    adc_stop = 32 * TRAFFIC_BEFORE;
+    if (in_traffic) begin
+      band_switch(1'b0, -1, aligned + traffic_write_edge);
+      if (adc_at_write != 32 * TRAFFIC_BEFORE)
+        error($sformatf("the band write in traffic was taken after %0d samples, before the feed's end at %0d",
+                        adc_at_write, 32 * TRAFFIC_BEFORE));
+    end else begin
+      feed_until(32 * TRAFFIC_BEFORE);
+      band_switch(1'b0, -1);
+    end
+    taken = u_sink.accepted;
+    u_sink.start_capture(in_traffic ? 2 : 1, 16 * TRAFFIC_SKIP);
+    feed_until(32 * (TRAFFIC_BEFORE + TRAFFIC_AFTER));
+    core_cycles(DRAIN_CYCLES);
+    $display("band write %s: %0d symbols before the window, %0d after it, %0d of them compared",
+             in_traffic ? "in traffic" : "drained", taken, u_sink.capture_seen,
+             u_sink.capture_seen - 16 * TRAFFIC_SKIP);
+    if (u_sink.capture_seen < 16 * (TRAFFIC_AFTER - 4))
+      error($sformatf("only %0d symbols after the window, %0d rounds fed", u_sink.capture_seen,
+                      TRAFFIC_AFTER));
+    if (in_traffic && u_sink.capture_seen - u_sink.capture_skip != u_sink.captured)
+      error($sformatf("%0d symbols after the skip, the drained pass had %0d",
+                      u_sink.capture_seen - u_sink.capture_skip, u_sink.captured));
+    u_sink.start_capture(0, 0);
+    check_counters();
+  endtask
+
+  task automatic test_band_traffic();
+    accept_events("");
+    void'($value$plusargs("traffic_write_edge=%d", traffic_write_edge));
+    band_traffic_pass(1'b0);
+    core_reset_begin();
+    ring_cycles(4);
+    core_reset_end();
+    ctrl_value = '0;
+    band_traffic_pass(1'b1);
+    check_band_rounds();
+  endtask
+
+  // With the RTL probes, the run also checks that the band write of the
+  // second pass fell between two round starts 64 cycles apart.
+`ifdef BENCH_RTL_PROBES
+  // Counted in rising edges of clk_core, which switches source in the window.
+  longint probe_core_edges   = 0;
+  longint probe_round_last   = -1;   // the latest round start
+  longint probe_round_before = -1;   // the round start before the latest band change
+  longint probe_round_after  = -1;   // the round start after it
+  longint probe_band_change  = -1;
+
+  always @(posedge dut.clk_core)
+    probe_core_edges++;
+
+  always @(posedge dut.round_start) begin
+    probe_round_last = probe_core_edges;
+    if (probe_band_change >= 0 && probe_round_after < 0)
+      probe_round_after = probe_core_edges;
+  end
+
+  always @(dut.cfg_band) begin
+    probe_band_change  = probe_core_edges;
+    probe_round_before = probe_round_last;
+    probe_round_after  = -1;
+  end
+
+  function automatic void check_band_rounds();
+    longint ahead;
+    longint behind;
+    ahead  = probe_band_change - probe_round_before;
+    behind = probe_round_after - probe_band_change;
+    $display("band write in traffic: the band changed %0d clk_core cycles after a round start and %0d before the next",
+             ahead, behind);
+    if (probe_round_before < 0 || probe_round_after < 0 || ahead + behind != 64)
+      error("the band write in traffic did not fall between two round starts 64 cycles apart");
+  endfunction
+`else
+  function automatic void check_band_rounds();
+  endfunction
+`endif
 
   task automatic test_slip();
     real rate;
@@ -907,6 +1120,49 @@ module fmtrx_tb;
     ring_cycles(4);
     core_reset_end();
     reg_check(REG_STATUS, 16'h0000, "STATUS after a core reset in the twisted-pair band");
+
+    // the timing detector's previous late sample after a core reset
+    detector_reset_pass(1);
+    detector_reset_pass(2);
+  endtask
+
+  // The Gardner detector of each slot takes the late sample of the slot's
+  // previous round, which a core reset must set to 0. With the case's
+  // prototype the first processed round after a reset has an early sample of
+  // 0 at the detector's scale, so a value left from before the reset is
+  // multiplied by 0. A flat prototype gives the start-up frames the size of
+  // the samples. Two passes from a core reset, after traffic that leaves
+  // other late samples, must give the same symbols; the loop gains are high
+  // so that a different error in one round moves the timing for good.
+  localparam int DETECTOR_ROUNDS = 40;
+
+  task automatic detector_reset_pass(input int mode);
+    core_reset_begin();
+    ring_cycles(4);
+    core_reset_end();
+    reg_write(REG_PROTO_ADDR, 16'h0000);
+    for (int n = 0; n < 256; n++)
+      reg_write(REG_PROTO_DATA, 16'h0800);
+    reg_write(REG_LOOP_KP, 16'h0400);
+    reg_write(REG_LOOP_KI, 16'h0100);
+    ctrl_value = CTRL_RUN | CTRL_ADAPT;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_RUNNING, STATUS_RUNNING, "the filter bank running");
+    start_traffic();
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+    u_sink.start_capture(mode, 0);
+    feed_until(32 * DETECTOR_ROUNDS);
+    core_cycles(DRAIN_CYCLES);
+    $display("flat prototype after a core reset, pass %0d: %0d symbols", mode, u_sink.capture_seen);
+    if (u_sink.capture_seen < 16 * (DETECTOR_ROUNDS - 8))
+      error($sformatf("only %0d symbols from %0d rounds with the flat prototype", u_sink.capture_seen,
+                      DETECTOR_ROUNDS));
+    if (mode == 2 && u_sink.capture_seen != u_sink.captured)
+      error($sformatf("%0d symbols with the flat prototype, the first pass had %0d",
+                      u_sink.capture_seen, u_sink.captured));
+    u_sink.start_capture(0, 0);
+    u_sink.order_only = 1'b0;
   endtask
 
   // Ring resets in mid-traffic, one of them in mid-access. The symbol stream
@@ -1138,6 +1394,7 @@ module fmtrx_tb;
 
   function automatic void finish();
     int total;
+    check_band_select();
     total = errors + u_sink.errors + u_ring.errors;
     $display("run %s: %0d symbols checked, %0d ring accesses, %0.1f us, %0d errors",
              test_name, u_sink.accepted, u_ring.accesses, $realtime / 1000.0, total);
@@ -1158,6 +1415,7 @@ module fmtrx_tb;
       void'($urandom(seed));
     void'($value$plusargs("guard_margin=%d", guard_margin));
     verbose = $test$plusargs("verbose");
+    bad_band_select = $test$plusargs("bad_band_select");
     if ($value$plusargs("errors_shown=%d", errors_shown)) begin
       u_sink.shown = errors_shown;
       u_ring.shown = errors_shown;
@@ -1176,7 +1434,8 @@ module fmtrx_tb;
       finish();
     end
 
-    configure(1'b0, test_name == "band_switch");
+    if (test_name != "band_traffic")
+      configure(1'b0, test_name == "band_switch");
     case (test_name)
       "workload":     test_workload();
       "ready_random": test_ready_random();
@@ -1189,6 +1448,7 @@ module fmtrx_tb;
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "ring_timeout": test_ring_timeout();
+      "band_traffic": test_band_traffic();
       default:        error({"unknown run ", test_name});
     endcase
     finish();

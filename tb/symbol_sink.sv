@@ -31,6 +31,19 @@ module symbol_sink (
   bit          order_restart = '0;       // the next symbol must open a round
   logic [3:0]  order_index = '0;         // subchannel due next
 
+  // CAPTURE
+  // Symbols of one pass are recorded and those of a later pass are compared
+  // with them, for runs whose symbols the model cannot give. The first
+  // capture_skip symbols of each capture are counted but neither recorded nor
+  // compared.
+  localparam int CAPTURE_DEPTH = 1 << 14;
+  int          capture_mode = '0;        // 0 off, 1 record, 2 compare
+  int          capture_skip = '0;
+  int          capture_seen = '0;        // symbols of the present capture, skipped ones included
+  int          captured = '0;            // symbols recorded
+  logic [27:0] capture_word [CAPTURE_DEPTH];
+  int          capture_differ = '0;      // compared symbols that differ
+
   // COUNTS
   int          accepted = '0;
   int          errors = '0;
@@ -157,6 +170,9 @@ module symbol_sink (
     else if (word !== expected[next][27:0])
       error($sformatf("symbol %0d is %07h, expected %07h", next, word, expected[next][27:0]));
 
+    if (capture_mode != 0)
+      capture(word);
+
     if (first_cycle < 0)
       first_cycle = cycle;
     frame = (cycle - first_cycle) / 64;
@@ -169,6 +185,34 @@ module symbol_sink (
     last_cycle = cycle;
     accepted++;
     next++;
+  endfunction
+
+  function automatic void start_capture(input int mode, input int skip);
+    capture_mode   = mode;
+    capture_skip   = skip;
+    capture_seen   = 0;
+    capture_differ = 0;
+    if (mode == 1)
+      captured = 0;
+  endfunction
+
+  function automatic void capture(input logic [27:0] word);
+    int k;
+    k = capture_seen - capture_skip;
+    capture_seen++;
+    if (k < 0)
+      return;
+    if (capture_mode == 1) begin
+      if (k < CAPTURE_DEPTH)
+        capture_word[k] = word;
+      captured = k + 1;
+    end else if (k >= captured) begin
+      error($sformatf("extra symbol %07h after the %0d of the recorded pass", word, captured));
+    end else if (word !== capture_word[k]) begin
+      capture_differ++;
+      error($sformatf("symbol %0d after the skip is %07h, the recorded pass had %07h",
+                      k, word, capture_word[k]));
+    end
   endfunction
 
   // Symbols per 64 cycles over whole frames from the first symbol.

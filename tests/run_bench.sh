@@ -1,5 +1,9 @@
 #!/bin/bash
 # Usage, from the project's root: tests/run_bench.sh [RTL_DIR]
+# BUILD_DIR sets the build folder (default build). BENCH_ONLY=NAME runs only
+# the runs whose name starts with NAME, and BENCH_BUILD_ONLY=1 builds and runs
+# nothing. The bench is built with BENCH_RTL_PROBES, which adds the checks that
+# look inside the RTL (the band select checker); sign-off builds it without.
 set -u
 
 rtl=${1:-rtl}
@@ -20,11 +24,13 @@ runs=(
   "+test=scan_capture +case=tones"
   "+test=tap_clear"
   "+test=ring_timeout +case=tones"
+  "+test=band_traffic +case=workload"
 )
 
 mkdir -p "$build"
+rm -f "$build/obj/fmtrx_tb"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  +define+FUNCTIONAL --top-module fmtrx_tb \
+  +define+FUNCTIONAL +define+BENCH_RTL_PROBES --top-module fmtrx_tb \
   --Mdir "$build/obj" -o fmtrx_tb \
   tb/*.sv "$rtl"/*.sv \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
@@ -40,11 +46,19 @@ if [ ! -x "$build/obj/fmtrx_tb" ]; then
   exit 1
 fi
 
+if [ -n "${BENCH_BUILD_ONLY:-}" ]; then
+  echo "built $build/obj/fmtrx_tb"
+  exit 0
+fi
+
 passed=0
 failed=0
 total_start=$(date +%s.%N)
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  if [ -n "${BENCH_ONLY:-}" ] && [[ "$name" != "test=$BENCH_ONLY"* ]]; then
+    continue
+  fi
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
