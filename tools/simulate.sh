@@ -19,7 +19,28 @@ case $mode in
   *) echo "simulate.sh: unknown mode $mode" >&2; exit 2 ;;
 esac
 
+# WIRE DELAYS
+# SIM_SDF=SCOPE=FILE annotates FILE below the instance SCOPE. The timed models have no specify paths, so
+# only input port delays can act, and every one of them must be applied.
+annotation=()
+if [ -n "${SIM_SDF:-}" ]; then
+  annotation=(-sdf "typ:$SIM_SDF")
+fi
+
 # RUN
 # The simulator exits 1 on \$error and on a failed assertion, and that exit is passed on.
 poppy sim -f "$files" --top "$top" --seed "$seed" --threads "${SIM_THREADS:-2}" --build-threads "${SIM_THREADS:-2}" \
-  --timescale 1ns/1ps "${timing[@]}" +define+FUNCTIONAL "$@" > "$log" 2>&1
+  --timescale 1ns/1ps "${timing[@]}" "${annotation[@]}" +define+FUNCTIONAL "$@" > "$log" 2>&1
+code=$?
+if [ -n "${SIM_SDF:-}" ]; then
+  summary=$(grep -m1 '^\[sdf\] ' "$log")
+  if [[ $summary =~ cells\ ([0-9]+)/([0-9]+)\ matched.*INTERCONNECT/PORT\ ([0-9]+)\ \(([0-9]+)\ applied,\ ([0-9]+)\ unresolved ]] \
+     && [ "${BASH_REMATCH[1]}" = "${BASH_REMATCH[2]}" ] && [ "${BASH_REMATCH[3]}" = "${BASH_REMATCH[4]}" ] \
+     && [ "${BASH_REMATCH[3]}" -gt 0 ]; then
+    echo "simulate.sh: wire delays on ${BASH_REMATCH[3]} input pins of ${BASH_REMATCH[1]} cells"
+  else
+    echo "simulate.sh: wire delays not all applied: ${summary:-no annotation summary in $log}"
+    [ $code -eq 0 ] && code=3
+  fi
+fi
+exit $code
