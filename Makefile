@@ -409,7 +409,7 @@ band-switch-bad: $(BAND_SWITCH)/rtl/symbols.txt $(EQ_ROUTED) $(BAND_SWITCH)/bad/
 # the inputs that each netlist run saw, cycle by cycle, and every symbol must equal the replay's. With
 # BAND_TRAFFIC_WIRES=1 the netlist runs take wire delays as well, from a timing session of both routed levels
 # with their parasitics at each corner, turned into delays on the input pins of the loads. That makes them
-# more than five times slower, so it is not the default.
+# about five times slower, so it is not the default.
 BAND_TRAFFIC_WIRES = 0
 BAND_TRAFFIC = $(CHECKS)/band_switch_traffic$(if $(filter 1,$(BAND_TRAFFIC_WIRES)),_wires)
 BAND_TRAFFIC_SEEDS = typ:11 slow:12 fast:13
@@ -536,13 +536,14 @@ antenna-strict-bad: $(ANTENNA)/bad/antenna_bad.gds scripts/antenna_strict.sh
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CPUS ?= 0-7
 CHECK_CPUS ?= 8-14
+CHECK_JOBS ?= 3                 # the band-switch runs side by side with the scan and reset runs
 SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff.csv
-SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench-assert-bad
+SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
 	@mkdir -p $(BUILD)/signoff_checks; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory CPUS=$(CHECK_CPUS) $$check > $(BUILD)/signoff_checks/$$check.log 2>&1 \
+	  $(MAKE) --no-print-directory -j $(CHECK_JOBS) CPUS=$(CHECK_CPUS) $$check > $(BUILD)/signoff_checks/$$check.log 2>&1 \
 	    && echo "make signoff: $$check passed" || echo "make signoff: $$check FAILED"; \
 	done > $(BUILD)/signoff_checks/summary.txt & checks=$$!; \
 	failed=""; \
@@ -564,6 +565,8 @@ signoff: fmtrx_eq fmtrx handoff
 # edges after it changed, and must fail on the checker's message. The bench is built by tests/run_bench.sh
 # with BENCH_RTL_PROBES, which the checker needs.
 BENCH_BUILD = $(BUILD)/bench
+bench:
+	BUILD_DIR=$(BUILD) $(PIN) tests/run_bench.sh
 bench-assert-bad:
 	@BUILD_DIR=$(BUILD) BENCH_BUILD_ONLY=1 $(PIN) tests/run_bench.sh
 	@log=$(BENCH_BUILD)/bench_assert_bad.log; \
@@ -574,7 +577,7 @@ bench-assert-bad:
 	elif ! grep -q 'band_select_check: band select changed again' $$log; then \
 	  echo "bench-assert-bad: the run failed, but not on the band select check"; exit 1; \
 	else echo "bench-assert-bad: rejected as it must be"; fi
-.PHONY: bench-assert-bad
+.PHONY: bench bench-assert-bad
 
 # MODEL RUNS
 # 256-QAM with every other subchannel idle, even and odd, at 0 and 600 ppm, all registers at reset. The bad

@@ -28,7 +28,13 @@ Testbench
    * - ``tb/symbol_sink.sv``
      - ``symbol_sink``
      - demapper: drives ``sym_ready``, takes symbols, compares them with
-       ``expect.hex`` and measures the rate
+       ``expect.hex`` and measures the rate, or records the symbols of one
+       pass and compares those of a later pass with them
+   * - ``tb/band_select_check.sv``
+     - ``band_select_check``
+     - the band select at the clock mux holds for 4 ``clk_plc`` edges after
+       each change (see the band select check below); it looks inside the
+       RTL, so only the project's own builds have it
 
 The clocks run free from fixed start offsets: ``clk_plc`` at the period
 given by ``+period_ns`` (7.5 ns), ``clk_tp`` at 14.153 ns, ``clk_ring`` at
@@ -155,6 +161,63 @@ assertions in the monitors, each of which also counts as an error:
 - ``FIFO_DROPS``, ``SLIP_DROPS`` and ``IDLE_ROUNDS`` equal the model's
   counts, or the bench's own count of FIFO drops.
 
+Band select check
+-----------------
+
+The constraints bound the path from the band select (``clk_core``) into the
+``clk_plc`` synchronizer of the clock mux by 7.5 ns with no hold relation
+(the band select crossing in the implementation notes). That relies on the
+select changing only on a band write and then holding while the two-stage
+synchronizers take it, so that a capture one edge early or late moves the
+handshake by one cycle and nothing else. ``band_select_check`` asserts this
+on ``dut.u_clock_mux.select``, the select where it enters the mux, counting
+rising edges of the ``clk_plc`` pin:
+
+- A change while ``rst_core_n`` is high that comes before
+  ``STABLE_EDGES`` = 4 edges have passed since the last change raises
+  ``$error``. A change in the same time step as an edge comes after it,
+  since the select register follows ``clk_plc`` through the mux, so the
+  launching edge does not count.
+- 4 is the synchronizer's two stages, plus one edge for a capture one edge
+  early (there is no hold relation, so the launching edge itself may take
+  the new value) and one for a capture one edge late (a metastable first
+  stage that settles late).
+- Changes while ``rst_core_n`` is low belong to the reset crossing (the mux
+  gates the select with the raw reset) and are counted apart, unchecked. A
+  change from or to an unknown value, as a netlist has before its reset,
+  is not counted.
+- It counts the changes it checked and prints one line,
+  ``band_select_check: N changes of the band select checked, ...``, with
+  the fewest edges seen between two changes. The bench prints that line
+  before its verdict and fails a run in which the checker saw another
+  number of changes than the band writes that were answered with status 0
+  and changed the band, and so also one with band writes and no change.
+
+The select is inside the design, and sign-off's bench rules forbid a
+reference inside ``dut`` (``bench/inside``), while a netlist run has other
+names. The instance, the check of the count and the bad input are
+therefore built only with the define ``BENCH_RTL_PROBES``, which
+``tests/run_bench.sh`` and ``make bench-assert-bad`` set. Sign-off builds the
+bench without it, so the sign-off runs do not have the checker. The
+gate-level band-switch bench (``tests/netlist/``) can instantiate the same
+module on the select's net; its ports are ``clk``, ``rst_n`` and
+``select`` and its one parameter ``STABLE_EDGES``.
+
+With the checker in, every run passes. ``band_switch`` shows 130 changes
+(the two switches of the case and the 128 band writes of the flush sweep)
+with at least 185 edges between two, ``band_traffic`` 2 and ``core_reset``
+1 (each with one more in reset), and the other runs none. The module gave
+the same counts and verdicts in Verilator and in the project's simulator
+(``tools/simulate.sh rtl``).
+
+Bad input: ``+bad_band_select`` makes the first band write of ``band_switch``
+force the select back two ``clk_plc`` edges after it changed, for 8 edges.
+``make bench-assert-bad`` runs ``band_switch`` with it and passes only if the
+run fails on the checker's message. It fails at 320.4 us with
+``band select changed again 2 clk edges after its last change, at least 4
+required``. Verilator stops at that ``$error``; the project's simulator
+goes on, ends with ``BENCH FAIL`` and exits with 1.
+
 Flush sweep
 -----------
 
@@ -222,7 +285,16 @@ Runs
        that the reset leaves with a value from before (the LMS error, for
        instance) changes the symbols. Then a time-out with ``clk_plc``
        stopped is cleared by a core reset, and a core reset taken in band 1
-       leaves STATUS at 0 (``clk_plc``).
+       leaves STATUS at 0 (``clk_plc``). Last, two passes of 40 rounds of
+       the case's samples, each from a core reset, with a flat prototype
+       (every tap 0x0800), LOOP_KP = 0x0400 and LOOP_KI = 0x0100. The flat
+       prototype gives the start-up frames the size of the samples, so the
+       first processed round has an early sample that is not 0 at the timing
+       detector's scale, and the high gains make a different error in that
+       round move the timing for good. The second pass must give the same
+       symbols as the first, although the first follows the workload and the
+       second follows the first, which leave other late samples in the
+       detectors.
    * - ``ring_reset``
      - ``tones``
      - Two ring resets in mid-traffic, one with a write in flight. The ring
@@ -281,10 +353,23 @@ Runs
        ring cycles after a read is sent, while the core holds its
        acknowledge. A write sent next must time out with status 3, or be
        answered at once with status 1 if the read itself timed out.
+   * - ``band_traffic``
+     - ``workload``
+     - A band write in traffic (see below). Two passes of 24 rounds in band
+       0 and 40 rounds in band 1, each from a core reset, with LOOP_KP =
+       LOOP_KI = 0, STEP_FF = 4 and STEP_FB = 2. In the first pass CTRL is
+       written once every symbol has been delivered, in the second on ring
+       edge 237 after the feed started, when every sample has been fed and
+       a round is under way with the next one following 64 cycles after the
+       first. From the 9th round after the window on, the second pass must
+       give the same symbols as the first. The window's checks of
+       ``band_switch`` apply to both writes, and the symbols before the
+       window are checked for order.
 
 The design review's findings are covered as follows:
 
-- ``band_switch``: R7, R15, S3 and S4.
+- ``band_switch``: R7, R15, S3 and S4, and ``band_traffic`` the band of
+  the rounds in flight at a band write.
 - ``ready_random``: R3.
 - ``core_reset`` and ``ring_reset``: R5.
 - ``ring_timeout`` and ``core_reset``: S5.
@@ -295,6 +380,61 @@ The design review's findings are covered as follows:
 
 A partition netlist is checked in place of ``dut.u_eq0`` by the same runs.
 Every partition's four subchannels are compared in every run.
+
+Band write in traffic
+---------------------
+
+The equalizers take the band of a round at its start, and each slot keeps
+it for all its taps. A band write in traffic leaves a round that started
+with the old band and the next one, 64 cycles later, with the new band; the
+last slot of the first still reads and writes its taps when the second
+round's band reaches the tap unit. The interface specification lets the
+window discard every symbol of both rounds and freezes the adaptation from
+the write on, so the new band's taps must leave the window as they entered
+it. The rounds in flight may write only their samples into the new band's
+delay line, which the rounds after the window overwrite.
+
+The model cannot place a write on a cycle, so ``band_traffic`` compares two
+passes of the same samples. They differ, on the correct RTL, only in state
+that does not last: the old band's taps (not used again), the new band's
+delay line (rewritten after 6 processed rounds), the decisions and errors
+of each slot (2 rounds, and unused while the freeze lasts) and the timing
+loop, which the gains of 0 hold still. The first 8 rounds after the window
+are therefore left out and the following 32 rounds, 512 symbols, compared.
+The short step shifts (STEP_FF = 4, STEP_FB = 2) make an LMS update of a
+tap with an error from the old band large enough to show in the symbols of
+its slot.
+
+The feed starts on a ring edge that is a multiple of 3, which fixes the
+phase of ``clk_plc`` (3 ring cycles are 20 ``clk_plc`` cycles), and the
+write is sent for ring edge 237 after it (``+traffic_write_edge`` moves it).
+The run fails if any sample was still to be fed when the write was taken.
+With the probes of ``BENCH_RTL_PROBES`` the run also counts ``clk_core``
+edges from the band change (``dut.cfg_band``) to the round starts
+(``dut.round_start``) on each side and fails unless they are 64 apart. Over
+the write edges we tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write edge
+     - result
+   * - 228, 230
+     - the write is taken before the last sample (760, 766 of 768)
+   * - 231 to 234
+     - between the last two round starts, 42 to 62 cycles after the first
+   * - 235 to 243
+     - between the last round start and one more, 64 cycles later (4 to 58
+       cycles after the first)
+   * - 244
+     - after the last round start, with no round after it
+
+The correct RTL passes at each edge from 231 to 243, all of which we ran,
+with the probes' check. The run uses 237, with
+6 edges (40 ``clk_plc`` cycles) of margin either way. A copy of the RTL with
+the tap unit's band loaded in every cycle fails at 232, 237 and 242: the
+symbols of slot 3 (indices 12 to 15) differ from the first compared round
+on.
 
 Figures
 =======
@@ -322,56 +462,106 @@ Running
 ``tests/run_bench.sh`` builds the bench with Verilator (4 threads) in
 ``build/bench`` and runs every run, printing one line per run and a final
 count. An RTL folder other than ``rtl`` can be given as its argument. The
-build takes about a minute.
+build takes about a minute. ``BUILD_DIR`` moves the build folder,
+``BENCH_ONLY=NAME`` runs only the runs whose name starts with NAME and
+``BENCH_BUILD_ONLY=1`` builds and runs nothing. The script builds with
+``BENCH_RTL_PROBES``, so its runs have the band select check and the round
+probe of ``band_traffic``; sign-off's runs have neither.
+
+``make bench-assert-bad`` (the Makefile's bench checks) builds the bench the
+same way in ``$(BUILD)/bench`` and runs ``band_switch`` with
+``+bad_band_select``. It passes only if that run fails on the band select
+check's message.
 
 All runs together must stay under 40 s, because the gate-level and mutant
 checks repeat them many times. The table gives the simulated time of each
-run and the CPU time that we measured, one run after another, on a machine
-shared with other jobs. The CPU time of one run varied by up to 50% with
-the load.
+run and the CPU time that we measured, one run after another. The first
+CPU column was measured on a machine shared with other jobs, where the CPU
+time of one run varied by up to 50% with the load. The other two come from
+the bench step of the mutant checks of 21 December 2026 on one core: before
+``band_traffic`` and the flat-prototype passes of ``core_reset`` were added
+(the top's bench, alone on the core), and with them (the top's and the
+partition's bench, two sign-off runs sharing the core).
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - simulated time (us)
-     - CPU time (s)
+     - CPU time (s), earlier
+     - CPU time (s), before
+     - CPU time (s), with the new tests (top / partition)
    * - ``workload``
      - 352
      - 1.4 to 2.3
+     - 1.1
+     - 0.6 / 1.2
    * - ``ready_random``
      - 352
      - 1.4 to 2.3
+     - 1.1
+     - 0.9 / 0.9
    * - ``band_switch``
      - 1,001
      - 5.4 to 5.9
+     - 3.2
+     - 2.2 / 2.7
    * - ``core_reset``
-     - 508
+     - 788 (508 before)
      - 3.0
+     - 1.1
+     - 2.0 / 2.6
    * - ``ring_reset``
      - 190
      - 0.8 to 1.2
+     - 0.8
+     - 0.3 / 0.7
    * - ``registers``
      - 415
      - 1.6 to 2.9
+     - 1.5
+     - 0.7 / 1.2
    * - ``slip_slow``
      - 1,553
      - 6.2 to 9.9
+     - 4.6
+     - 3.4 / 5.5
    * - ``slip_fast``
      - 833
      - 3.2 to 5.0
+     - 3.0
+     - 2.3 / 2.4
    * - ``scan_capture``
      - 635
      - 2.9 to 3.3
+     - 1.2
+     - 1.0 / 0.9
    * - ``tap_clear``
      - 324
      - 1.4 to 2.4
+     - 1.2
+     - 0.7 / 0.6
    * - ``ring_timeout``
      - 198
      - 1.4 to 1.6
+     - 0.4
+     - 0.4 / 0.5
+   * - ``band_traffic``
+     - 621
+     - (new)
+     - (new)
+     - 1.4 / 1.3
    * - all
-     - 6,361
+     - 7,262 (6,361 before)
      - 35.3
+     - 19.0
+     - 16.1 / 20.6
+
+With the new tests the runs took 16.1 s and 20.6 s of CPU time in all, on a
+core shared by two such runs, against 19.0 s for the eleven runs before on
+a core of their own. ``band_traffic`` adds about 1.4 s and the last passes
+of ``core_reset`` about 1 s, so we estimate about 21 s for all twelve on an
+idle core; that sum was not measured.
 
 The total of 35.3 s was measured once, one run after another, with a load
 of about 10 on the machine. With the present ``tap_clear`` case the total
@@ -423,7 +613,7 @@ the RTL, each with one fault planted, outside the repository.
      - ``band_switch`` (flush sweep, attempt 35)
    * - the previous late sample of partition 1's timing detector left out
        of the reset
-     - none
+     - none (before the flat-prototype passes of ``core_reset``)
 
 For the last six faults we ran only the run named, and ``core_reset`` for
 the last one. The reason why it passes is given below.
@@ -447,16 +637,31 @@ copies, and ``tap_clear`` was run against each:
      - fails when the partitions see the clear 23 to 103 cycles after the
        last round start, passes at 123
    * - the tap unit's band loaded in every cycle instead of once per slot
-     - passes
+     - passes (``band_traffic`` fails)
 
 The correct RTL passes for every one of those clear timings. The bench
 places the clear at 43 cycles.
 
+Two of the faults that passed were planted again, in copies of the RTL
+outside the repository, once ``band_traffic`` and the last passes of
+``core_reset`` had been added. With the tap unit's band loaded in every
+cycle (in all four partitions) ``band_traffic`` fails at write edges 232,
+237 and 242. With the reset of the previous late samples left out of the
+detectors of all four partitions ``core_reset`` fails in its second
+flat-prototype pass: 106 of its 592 symbols differ, the first at symbol
+82. With the band loaded in every cycle, 128 of the 512 compared symbols
+of ``band_traffic`` differ at edge 237.
+
 The sign-off's mutant check draws its own faults. For the top, the table
 gives its result before and after ``core_reset`` moved to the workload case,
 the tones run moved to scan mode, and the held acknowledges and the flush
-sweep were added. The last column is the present draw, which moved in part
-when the merge controls and the reset copies of the top changed.
+sweep were added. The third column is the present draw, which moved in part
+when the merge controls and the reset copies of the top changed. The last
+column is the mutant check of 21 December 2026 (``signoff run
+signoff/fmtrx.toml --only bench,mutants``) with ``band_traffic`` and the
+last passes of ``core_reset``, on the same draw. A run of the same check
+without them on that day ended before it reported; the survivors it had
+met by then were those of the third column.
 
 .. list-table::
    :header-rows: 1
@@ -464,18 +669,28 @@ when the merge controls and the reset copies of the top changed.
    * - draw
      - caught before
      - after the bench changes
-     - caught now
+     - the present draw
+     - the mutant check of 21 December 2026
    * - all modules (85% needed)
      - 25 of 30
      - 28 of 30
+     - 27 of 30
      - 27 of 30
    * - control logic (70% needed)
      - 15 of 20
      - 17 of 20
      - 17 of 20
+     - 18 of 20
 
-Every run passes with each of the six survivors of the present draw.
-Reading the RTL, we found that they change nothing that the ports show:
+The last passes of ``core_reset`` now catch the reset of partition 1's
+previous late sample left out (mutant 99 of the control draw, the reset of
+``u_eq1.u_derotator.previous_q`` stuck released). ``band_traffic`` is also
+the first run to fail for three mutants that the cut-short run had seen
+caught by ``core_reset`` or ``band_switch`` (the ``clk_tp`` enable of the mux
+stuck at 0, a late-symbol bit of the merge stuck at 0 and the end of a clear
+of both bands inverted in partition 2).
+Every run passes with each of the five survivors. Reading the RTL, we found
+that they change nothing that the ports show:
 
 - ``round_config[4]`` of partition 3 inverted at the register's output.
   The register keeps its value through that output, so the bit toggles in
@@ -485,15 +700,23 @@ Reading the RTL, we found that they change nothing that the ports show:
   the one after the phase update. The phase holds for the whole slot, so
   the register has the right value from the next cycle on and is read 12
   cycles later.
-- The reset of partition 1's previous late sample (see the open points).
-- One region reset copy stuck released. The forward registers of partition
-  1 then take the reset one cycle later from the launch stage before them,
-  and partition 1 is reset before anything it does in that cycle can leave
-  it.
+- One region reset copy stuck released (``g_region_reset[8]``, the forward
+  registers of partition 1). Those registers then take the reset one cycle
+  later from the launch stage before them, whose reset values they copy in
+  every cycle of the reset, so from the release on they are the same as
+  with their own copy, and a sample or an access in the first cycle after
+  the reset ends meets the same state. The difference is at the start of
+  the reset: partition 1 works one cycle more. Its outputs then meet the
+  return registers, which are already in reset, and its one extra tap write
+  is overwritten by the reset clear of both bands, which writes every tap
+  word after each core reset. ``clk_plc`` must run during a core reset, so
+  the cycle always comes.
 - The scan bypass of the reset copy of the timing error landing stage held
   on the registered reset. In scan mode that stage then leaves reset one
   ``clk_scan`` cycle after the others, long before the first timing error
-  reaches it.
+  reaches it. Even a reset pulse shorter than a ``clk_scan`` cycle leaves
+  it out of reset by the first edge after the pulse, and the first value
+  that a partition can put on its return registers lands on the second.
 - The landing register of the FIFO drop pulse left out of the reset. The
   clock runs during a core reset and the merge holds its drop pulse low
   there, so the register is 0 before the counter leaves reset.
@@ -501,27 +724,38 @@ Reading the RTL, we found that they change nothing that the ports show:
 The partition's own draw puts each mutant into all four copies of
 ``fmtrx_eq`` and runs the same bench. The table gives its result before
 and after the ``tap_clear`` case moved to full 256-QAM with short step
-shifts and gained the clear in flight.
+shifts and gained the clear in flight, and in the mutant check of 21
+December 2026 (``signoff run signoff/fmtrx_eq.toml --only bench,mutants``)
+with ``band_traffic`` and the last passes of ``core_reset``. The same draw
+without them gave the figures of the second column again on the same day,
+in the full sign-off run of ``fmtrx_eq`` that finished at 20:10 UTC.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
      - caught before
-     - caught now
+     - after the ``tap_clear`` changes
+     - the mutant check of 21 December 2026
    * - all modules (85% needed)
      - 23 of 30
+     - 26 of 30
      - 26 of 30
    * - control logic (70% needed)
      - 18 of 20
      - 19 of 20
+     - 20 of 20
 
 ``tap_clear`` now catches the negative saturation of a tap update left
 out, bit 3 of the feedback step stuck at 1 and a clear that does not wait
-for the rounds in flight. A test enable stuck at 0 on an input buffer
-gate was set aside by the check, because it shows only when ``scan_en``
-rises. Every run passes with each of the five survivors. Reading the RTL,
-we found that the first four change nothing that the ports show:
+for the rounds in flight. ``band_traffic`` catches the tap unit's band
+loaded in every cycle (mutant 102 of the control draw, ``slot_delay[31]``
+stuck at 1 as the load condition of ``u_taps.band``): 128 of the 512
+compared symbols differ, all of slot 3. A test enable stuck at 0 on an
+input buffer gate was set aside by the check, because it shows only when
+``scan_en`` rises. Every run passes with each of the four survivors, all of
+the draw over all modules. Reading the RTL, we found that they change
+nothing that the ports show:
 
 - Bit 6 of the derotator's sine register inverted on its hold path. The
   bit toggles in every cycle between loads, and the register is loaded 13
@@ -533,7 +767,9 @@ we found that the first four change nothing that the ports show:
   second new sample of its subchannel can arrive, so the only entry written
   meanwhile is the one that holds sample ``W - 12`` (``W`` the write count
   at the round start). With the backlog at 8 or less, a round reads only
-  samples ``W - 9`` to ``W - 1``.
+  samples ``W - 9`` to ``W - 1``. The timing loop's backlog rules keep the
+  backlog between 4 and 8 after the start-up fill whatever the far end and
+  the gains (the schedule section of the plan), so no input reaches it.
 - The valid bit stuck at 1 in the load of the tap unit's sample register,
   which then also loads between slots. The filter uses it only for taps 2
   and up, two reads after its load, and the reads of a slot come in
@@ -543,12 +779,14 @@ we found that the first four change nothing that the ports show:
   by the LMS error, which is 0 after reset. The first processed round then
   shifts it out, so the reset value never reaches a tap.
 
-The fifth, the tap unit's band loaded in every cycle, is a real fault. The
-last slot of a round then uses the band of the next round if that round
-follows at once. The band changes between two such rounds only when CTRL
-is written in traffic, and the window discards the symbols of both. The
-fault shows later as one slot's taps and samples written to the wrong band,
-in symbols that the model cannot give (see the open points).
+The fifth survivor of the earlier draw, the tap unit's band loaded in
+every cycle, was a real fault. The last slot of a round then uses the band
+of the next round if that round follows at once. The band changes between
+two such rounds only when CTRL is written in traffic, and the window
+discards the symbols of both. The fault shows later as slot 3's taps and
+samples written to the new band by a round of the old one, with that
+round's adaptation, in symbols that the model cannot give, and ``band_traffic`` now compares them with a pass
+whose write waits for the drain (see the band write in traffic).
 
 Open points
 ===========
@@ -565,9 +803,12 @@ These are not checked by the bench:
 - A tap clear of the band that adapts while symbols flow. Every clear
   comes with the feed stopped, as the model assumes, and the clear in
   flight is of the band that is not in use.
-- The equalizers' band across two rounds 64 cycles apart, which needs a
-  band write in traffic. A fault that lets the last slot of a round take
-  the next round's band passes every run.
+- The equalizers' band across two rounds 64 cycles apart is checked by
+  ``band_traffic`` at one write position, from band 0 to band 1, and
+  against a second pass of the RTL, not against the model. Its write edge
+  is set for the present pipeline (see the band write in traffic), and
+  only the runs with ``BENCH_RTL_PROBES`` check that the write still falls
+  between two rounds; sign-off's runs do not.
 - The reset values of LOOP_KP and LOOP_KI, which the interface
   specification leaves to the timing loop section of the plan.
 - The exact slot of an answer that waits behind passing traffic. The bench
@@ -575,21 +816,29 @@ These are not checked by the bench:
 - Whether an unknown address or a write to a read-only register is
   answered at once. The interface specification does not say, so only the
   status is checked.
-- Symbol values after a band write in traffic. The flush sweep checks
-  only the order. The netlist band-switch run compares every symbol with
-  the RTL's across 200 switches, but its plan stops the feed and holds
-  ``sym_ready`` low before each write, and its reference is the RTL, not
-  the model. With GUARD below the pipeline's depth (about 230 cycles
+- Symbol values after a band write in traffic, against the model.
+  ``band_traffic`` compares them with a pass whose write waits for the
+  drain, from the 9th round after the window on. The flush sweep checks
+  only the order. The netlist band-switch runs compare
+  every symbol with the RTL across 200 switches, once with the feed
+  stopped and ``sym_ready`` low before each write, and once in traffic at
+  three corners, where the RTL replays the inputs that the netlist saw.
+  Both take the RTL as reference, not the model, and both keep GUARD at 96
+  with adaptation off. With GUARD below the pipeline's depth (about 230 cycles
   from the last sample of a round to its last symbol), a round whose
   samples were taken before the write can start after the window, and its
   symbols are then delivered. We saw this with GUARD = 16 while setting up
   the sweep. The interface specification gives no lower limit for GUARD,
   and the sweep accepts such a round as long as it is in order.
-- The reset of the timing detector's previous late sample. After a core
-  reset the first processed round takes its early sample from the filter
-  bank's start-up frames, which is 0 at the detector's 12-bit scale (we
-  checked this in the model for the workload case). A value left from
-  before the reset is multiplied by 0 and cannot change the error.
+- The reset of the timing detector's previous late sample with the cases'
+  prototypes. After a core reset the first processed round takes its early
+  sample from the filter bank's start-up frames, which is 0 at the
+  detector's 12-bit scale with those prototypes (we checked this in the
+  model for the workload case), so a value left from before the reset is
+  multiplied by 0. The last passes of ``core_reset`` check the reset with a
+  flat prototype instead.
+- The band select check in sign-off's runs. It looks inside the RTL, so
+  only the project's own builds (``BENCH_RTL_PROBES``) have it.
 - Scan shifting (``scan_en`` high) and the 200 band switches at random
   phase, which belong to the netlist runs.
 - Hold in scan capture between the ring domain and ``clk_core``. The
@@ -605,4 +854,14 @@ These are not checked by the bench:
   taps reach their limits. The slip and band-switch cases send the four
   inner points on the even subchannels, and at 600 ppm the upper even
   subchannels still decide wrongly for some far-end start phases (see the
-  equalizer section of the plan).
+  equalizer section of the plan). A far end with every other subchannel
+  idle does not help from reset. In the run of 2026-12-21,
+  ``make model-idle-neighbours`` had 939 to 997 wrong decisions in
+  every 1,000 on the even and on the odd subchannels, at 0 and at 600 ppm,
+  and it stays a listed miss. ``make model-idle-neighbours-bad`` (all 16
+  subchannels sending) failed on its decisions as it must. The causes are
+  the closed eye at the reset taps and the slow LMS step, and at 600 ppm
+  very likely also the loop's jitter through the derotation, which was
+  estimated from its scatter and not separated (see Idle neighbours in the timing loop section
+  of the plan). The bench was not run on these stimuli, which are not
+  cases.

@@ -71,6 +71,18 @@ else
 fi
 echo "\`define CLOCK_MUX_OUTPUT $output " > "$work/mux_output.svh"
 
+# BAND SELECT
+# The select net at the clk_plc synchronizer of the mux, for the checker of the band select crossing.
+if [ ! -f tb/band_select_check.sv ]; then
+  echo "FAIL: no tb/band_select_check.sv"
+  exit 1
+fi
+if [ "$kind" = rtl ]; then
+  python3 scripts/band_switch_nets.py --only SELECT_NET --output "$work/nets.svh" || exit 1
+else
+  python3 scripts/band_switch_nets.py --only SELECT_NET --netlist "$top_netlist" --output "$work/nets.svh" || exit 1
+fi
+
 # FILES
 {
   echo "-v $cells/sg13g2_udp.v"
@@ -81,6 +93,8 @@ echo "\`define CLOCK_MUX_OUTPUT $output " > "$work/mux_output.svh"
   echo "$work/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   for source in "$@"; do echo "$source"; done
   echo "$work/mux_output.svh"
+  echo "$work/nets.svh"
+  echo "$(pwd)/tb/band_select_check.sv"
   echo "$(pwd)/tests/netlist/band_switch_tb.sv"
 } > "$work/files.f"
 
@@ -100,7 +114,9 @@ tools/simulate.sh "$kind" "$work/files.f" band_switch_tb "$seed" "$work/sim.log"
 code=$?
 seconds=$(($(date +%s) - start))
 grep '^FIGURE' "$work/sim.log" | cut -d' ' -f2-
+grep '^band_select_check: ' "$work/sim.log" || echo "band_select_check: no summary"
 if [ $code -eq 0 ] && [ -s "$work/symbols.txt" ] && grep -q '^BAND SWITCH PASS' "$work/sim.log" \
+   && grep -q '^band_select_check: ' "$work/sim.log" \
    && ! grep -q 'BAND SWITCH FAIL' "$work/sim.log"; then
   echo "band switch $kind seed $seed: PASS (${seconds} s)"
   exit 0

@@ -1,10 +1,11 @@
 Netlist simulation checks
 -------------------------
 
-Three checks run the netlists of both levels in the four-state simulator,
+Four checks run the netlists of both levels in the four-state simulator,
 with the kit's cell and memory models. They cover what the RTL
 benches cannot see: the stitched scan chains, reset from an unknown start
-and the clock mux built from real cells. Each has a bad input that must
+and the clock mux built from real cells, with the band switch run once with
+the feed stopped and once in traffic. Each has a bad input that must
 fail. The simulator and its options are named in ``tools/`` only.
 
 .. list-table::
@@ -25,13 +26,20 @@ fail. The simulator and its options are named in ``tools/`` only.
    * - ``make scan-shift-bad``, ``make reset-xcheck-bad``
      - a broken copy of the partition
      - as above
+   * - ``make band-switch-traffic``
+     - routed top with four routed partitions, and the RTL as replay
+     - typical, slow and fast, one per cell output and a read delay on each
+       memory
    * - ``make band-switch-bad``
      - a broken copy of the routed top
      - as above
+   * - ``make band-switch-traffic-bad``
+     - nine broken copies of the routed top, and a slow demapper
+     - typical, one per cell output, no wire delays
 
 Scan shift and reset take ``place.v`` of each level, written beside the
 placement database and before the placement checks run. The band switch
-takes ``final.v`` of each level. ``make netlist-checks`` runs all six
+takes ``final.v`` of each level. ``make netlist-checks`` runs all eight
 targets.
 
 Delay model
@@ -189,7 +197,9 @@ finds in the netlist by the cell's name. Every high and low phase from the
 end of the power-up reset on must be at least 3.75 ns. Each stream must
 also start at its first subchannel, keep the subchannel order, hold a
 symbol while it waits, and keep ``sym_valid`` low inside the window, and no
-symbol may be unknown.
+symbol may be unknown. The band select checker described with the run in
+traffic below watches the same select net here, and must see one change a
+switch, each at least 4 ``clk_plc`` edges after the one before.
 
 .. list-table::
    :header-rows: 1
@@ -216,10 +226,338 @@ phase short. The bad copy ties bit 10 of the filter bank's I output low
 and runs the first 20 switches. Phases, order and unknown values stay
 right, and only the value check fails it (521 of 1,186 symbols differ).
 
+The checker was added after run 46. ``make band-switch`` and ``make
+band-switch-bad`` on 2026-12-21, on the same netlists, gave the figures of
+the table again. The checker saw 200 changes, at least 534 ``clk_plc``
+edges apart, and the run took 1,003 s with one simulator thread. The bad
+copy still failed on the values alone, and its checker line showed 20
+changes.
+
 Each cell gets one delay on its output, the slowest of its typical arcs,
 not one per arc. Wires have no delay, only the typical corner runs, and
 only seed 1 has run on the netlists. What the plan gives up for exact
 values: no transfer happens in the three cycles before a flush, adaptation
 is off, no band write is rejected inside a window, and ``FIFO_DROPS`` is not
 checked. The reference is the RTL, which the top-level testbench holds to
-the model.
+the model. The run in traffic below covers the three corners, transfers
+up to the flush and ``FIFO_DROPS``.
+
+Band switch in traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second band-switch run makes 200 switches, 100 each way, while samples
+and symbols flow. It runs the routed top with four routed partitions
+(``final.v`` of each level) once at each corner of the kit, with a seed of
+its own, and the three runs go side by side. Setup, prototypes, GUARD (96)
+and FREEZE (1) are as in the run above.
+
+The front end sends the ``band_switch`` case's samples on every other
+cycle without a pause, up to, through and after every band write. The
+demapper raises ``sym_ready`` at random in every cycle, with a share of
+ready cycles drawn for each stream from 40 to 100%. Each stream takes 48 to
+240 samples (the first one 1,024), and the band write follows after a
+random wait of up to 1.5 us, drawn in picoseconds. Both PLL clocks and the
+ring clock start at random offsets, so every write lands at random phase of
+both PLL clocks. The front end and the demapper act at the falling edge of
+the clock pin of the port registers (``u_adc_port.valid_q`` and
+``u_symbol_merge.sym_valid``), not of the mux output. The port timing of
+the interface specification counts from the clock at these registers, and
+its insertion delay of 5.0 ns is more than half a ``clk_plc`` period.
+
+Reference
+^^^^^^^^^
+
+With traffic, the edge on which the write lands decides how many samples
+the block takes before the window, whether the last frame reads the new
+band (a frame reads its band four cycles after its last sample), and which
+rounds start after the flush and run inside the window, which sets the
+equalizers' state after it. The interface specification leaves that edge
+to the ring crossing, and the netlist's delays move it, so the RTL run of
+the same plan is no reference here.
+
+The netlist run therefore writes down the inputs at every edge of the
+front clock (``adc_valid``, ``adc_sample``, ``sym_ready``) and the edge
+after which the window register (``u_core_ctrl.u_switch.window``) rose. The
+RTL then replays these inputs edge by edge. Each band write of the replay
+is forced onto the access port of ``ctrl_bridge`` (``access_start`` and its
+fields) for one cycle, so that its window opens after the same edge as in
+the netlist run, and the ring crossing is bypassed there. Two forced
+switches before the prototypes are loaded, there and back, measure the
+delay from the forced access to the window (0 edges). Each stream of the replay starts on the second
+edge of the new clock after the gap, as in the netlist run, which is
+exact because both runs check the edge on which the window closes. Every
+symbol of the netlist run must then equal the replay's, by stream and
+position, and every stream must have the same length. The RTL traffic run
+with its own replay, seed 1, gave 9,700 of 9,700 symbols equal in 201
+streams of the same length.
+
+Checks
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - clock
+     - every high and low phase at the output pin of ``u_join`` in
+       ``u_clock_mux.u_scan_bypass`` at least 3.75 ns
+   * - values
+     - every symbol equal to the replay's, streams of the same length, none
+       unknown
+   * - order and hold
+     - each stream starts at subchannel 0 and keeps the order, a waiting
+       symbol keeps ``sym_index``, ``sym_i`` and ``sym_q``
+   * - flush
+     - transfers in the first 3 edges after the window opens only, then
+       ``sym_valid`` low until the window closes
+   * - window end
+     - ``adc_valid`` taken again from edge GUARD + 3 (99) of the new clock
+   * - demapper
+     - ``FIFO_DROPS`` read as 0 at the end
+   * - band select
+     - ``band_select_check`` on the select net at the gate in front of
+       ``u_clock_mux.u_plc_sync`` (found in the netlist from the select
+       register through its buffers), clocked by the ``clk_plc`` pin: at
+       least 4 edges between two changes, and one change a switch
+
+The flush and window-end rules are those of the band switch procedure in
+the interface specification. A symbol of the old band after a write would
+have to pass the flush and order checks and equal the replay's value. The
+replay is the RTL, which the top-level testbench holds to the model. Any
+missing summary, unparsed result or failed check fails the run, and each
+run prints one verdict line.
+
+Corners
+^^^^^^^
+
+Each corner has its own copy of the cell models, made as in the delay
+model above from that corner's Liberty, and the memories take their read
+delay from their view at the same corner. The memories have no view at
+-40 C, so the fast corner takes theirs at -55 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - memories
+     - seed
+     - ``sg13g2_inv_2`` / ``sg13g2_sdfrbpq_1``
+     - memory read (64 x 64, 256 x 32)
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 11
+     - 0.052 / 0.244 ns
+     - 3.082, 3.054 ns
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 12
+     - 0.072 / 0.369 ns
+     - 5.159, 5.262 ns
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C``
+     - 13
+     - 0.037 / 0.169 ns
+     - 1.897, 1.923 ns
+
+Results
+^^^^^^^
+
+``make band-switch-traffic`` on 2026-12-21, on the routed netlists of the
+build that the run with the feed stopped used, passed at all three
+corners. It was made with an earlier copy of the testbench that also
+checked that each window opened inside its ring access. That check was
+dropped afterwards, because we found no bad input for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - typical, seed 11
+     - slow, seed 12
+     - fast, seed 13
+   * - ``clk_core`` edges
+     - 267,569
+     - 268,585
+     - 263,594
+   * - shortest high and low phase
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+   * - longest low phase
+     - 42.912 ns
+     - 42.969 ns
+     - 42.763 ns
+   * - samples taken, ignored in windows
+     - 40,557, 10,400
+     - 40,807, 10,400
+     - 39,573, 10,400
+   * - symbols, equal to the replay
+     - 10,585 of 10,585
+     - 10,711 of 10,711
+     - 10,140 of 10,140
+   * - select changes, fewest ``clk_plc`` edges between two
+     - 200, 293
+     - 200, 286
+     - 200, 260
+   * - run time
+     - 1,824 s
+     - 1,876 s
+     - 1,727 s
+
+In every run no symbol was unknown, no order or hold broke, the last
+transfer came 3 edges after the window opened, ``sym_valid`` stayed low in
+every flushed cycle, every window closed on edge 99 and ``FIFO_DROPS`` was
+0. The three runs went side by side on three cores, one simulator thread
+each, and the make call took 31 min 25 s. A replay takes about 10 s.
+
+Wire delays
+^^^^^^^^^^^
+
+The simulator takes SDF, but on these cell models, which have no specify
+paths, only input port delays act. With ``BAND_TRAFFIC_WIRES=1`` a timing
+session of both routed levels with their parasitics (``final.spef`` of the
+top, and of the partition for each of its four instances) and the corner's
+Liberty writes an SDF. A script keeps its interconnect entries and turns
+each into a delay on the load's input pin, the larger of its rise values
+and of its fall values, leaving out entries below 0.5 ps, antenna diodes
+and output ports. The cell delays stay one per output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - wires
+     - input delays
+     - longest
+   * - typical
+     - 394,626
+     - 131,968
+     - 0.311 ns
+   * - slow
+     - 394,577
+     - 126,939
+     - 0.314 ns
+   * - fast
+     - 394,628
+     - 137,284
+     - 0.297 ns
+
+In the runs made with them (typical and slow) every input delay was
+applied. The 200 switches with wire delays are not
+part of the results, because the annotation makes the simulator about
+five times slower, and the cost does not shrink with the number of
+delays. A 3-switch run at the typical corner (270 us simulated) took 99 s
+without wire delays, and with only the 9,264 input delays of 5 ps or more
+it had not reached the end of the setup (234 us) after 12 minutes. The
+three 200-switch runs would have taken about two and a half hours each on
+the four cores we had, which did not fit the time of this work.
+
+One short run was made with wire delays, ``make band-switch-traffic
+BAND_TRAFFIC_WIRES=1 BAND_TRAFFIC_SEEDS=slow:12
+BAND_SWITCH_PLUSARGS=+switches=20`` on 2026-12-21, on the same netlists.
+It passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow, seed 12, 20 switches, with wire delays
+   * - input delays applied
+     - 126,939 on 81,543 cells
+   * - ``clk_core`` edges
+     - 87,409
+   * - shortest high and low phase
+     - 3.750 / 3.750 ns
+   * - longest low phase
+     - 40.137 ns
+   * - symbols, equal to the replay
+     - 1,389 of 1,389 in 21 streams
+   * - select changes, fewest ``clk_plc`` edges between two
+     - 20, 340
+   * - run time
+     - 2,367 s for 361 us simulated (1.4 s a microsecond without wire
+       delays, 6.6 s with them)
+
+As in the runs above, nothing was unknown, order and hold held, the last
+transfer came 3 edges after the window opened, every window closed on edge
+99 and ``FIFO_DROPS`` was 0.
+
+Bad inputs
+^^^^^^^^^^
+
+``make band-switch-traffic-bad`` runs nine broken copies of the routed top
+and one plan with a demapper that is ready in 5% of the cycles, side by
+side at the typical corner without wire delays. Each runs 20 switches,
+but the mux and select faults, which stall the windows from the first
+switch on, run 3. Each must fail, and on the check it was made for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - change in the copy of ``final.v``
+     - check that failed, as it must
+   * - ``value``
+     - bit 10 of the filter bank's I output register stuck at 0
+     - values: 689 of 1,436 symbols differ from the replay
+   * - ``unknown``
+     - bit 3 of the filter bank's Q output register unknown
+     - values: all 1,436 symbols unknown
+   * - ``flush``
+     - the flush register towards the merge stuck at 0, so the FIFO keeps
+       the old band's symbols
+     - order: 34 breaks, the old symbols coming after the window (the
+       values and ``FIFO_DROPS`` fail too)
+   * - ``window``
+     - the merge's landed enable stuck at 1
+     - flush: ``sym_valid`` high in 147 flushed cycles
+   * - ``hold``
+     - bit 0 of the ``sym_index`` register loaded from the ADC valid
+       register in every cycle
+     - hold: 711 waiting symbols changed
+   * - ``ready``
+     - the input buffer of ``sym_ready`` tied high
+     - values: 20 streams of another length than the replay's
+   * - ``mux``
+     - the ``clk_plc`` gate of the mux output open in both bands
+     - clock: 981 phases shorter than 3.75 ns, the shortest 0.073 ns
+   * - ``select``
+     - the band select register loaded from the one-cycle flush pulse
+     - band select: changed again 1 edge after its last change
+   * - ``guard``
+     - bit 0 of GUARD stuck at 1 (97 cycles)
+     - window end: ``adc_valid`` taken again from edge 100 in all 20 windows
+   * - ``drops``
+     - none, ``sym_ready`` high in 5% of the cycles (``+ready_percent=5``)
+     - demapper: ``FIFO_DROPS`` 819
+
+These figures are from ``make band-switch-traffic-bad`` on 2026-12-21,
+which took 7 min 13 s on four cores. The mux and select faults end their
+runs with other checks failing too, and the replay of the mux fault does
+not complete.
+
+What is left out
+^^^^^^^^^^^^^^^^
+
+- Wires have no delay in the 200-switch runs, for the run time given
+  above.
+- Cell delays are one per output, the slowest arc at a fixed slew and load,
+  not per arc and not at the real load.
+- The window's opening edge is read from the netlist and copied into the
+  replay. Only its end is held to the interface specification, and the
+  write's answer time is checked only by its status.
+- The replay bypasses the ring crossing, so the ring write itself is
+  covered by the netlist run alone.
+- ``sym_ready`` is high in at least 40% of the cycles and ``FIFO_DROPS``
+  must stay 0, so a flush behind dropped symbols is not part of this run.
+  The run with the feed stopped covers a waiting symbol at the flush.
+- Adaptation is off and the taps of both bands keep their start values, so
+  a round that took the wrong band in the equalizers gives the same
+  symbols. Only the filter bank's band shows in the values.
+- GUARD is 96 and FREEZE 1, and no band write is rejected inside a window.
+- One seed a corner.

@@ -112,6 +112,12 @@ module band_switch_tb;
   // cell in the RTL and in the netlist.
   wire clk_core = `CLOCK_MUX_OUTPUT;
 
+  band_select_check u_select_check (
+    .clk    (clk_plc),
+    .rst_n  (rst_core_n),
+    .select (`SELECT_NET)
+  );
+
   int   errors;
   real  last_edge;
   real  shortest_high = 1.0e9;
@@ -515,6 +521,7 @@ module band_switch_tb;
 
     if (symbols_file != "") write_symbols();
     if (reference_file != "") compare_with_reference();
+    u_select_check.report();
 
     $display("FIGURE switches %0d (%0d to clk_tp, %0d to clk_plc), samples %0d, %.1f us simulated",
              plc_switches + tp_switches, tp_switches, plc_switches, feed_next, $realtime / 1000.0);
@@ -534,6 +541,9 @@ module band_switch_tb;
     if (count_differences) error($sformatf("%0d streams differ in length from the reference", count_differences));
     if (reference_file != "" && compared != symbols)
       error($sformatf("%0d of %0d symbols compared", compared, symbols));
+    if (u_select_check.changes != plc_switches + tp_switches || u_select_check.early_changes)
+      error($sformatf("band select: %0d changes for %0d switches, %0d too soon", u_select_check.changes,
+                      plc_switches + tp_switches, u_select_check.early_changes));
     if (!symbols) error("no symbol was transferred");
     if (errors) begin
       $display("BAND SWITCH FAIL: %0d errors", errors);
