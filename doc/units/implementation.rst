@@ -669,6 +669,14 @@ by KLayout, with the pins on the kit's pin datatype. The kit's DRC deck
 with its extra rules and LVS pass on it, and a strict copy of the antenna
 deck, which counts no diode that only a higher metal joins, finds nothing.
 
+The decks that run on both levels are the kit's main DRC rules, its extra
+rules (sign-off leaves these out of a release run of a level over 10,000
+cells, so the top's ran in run 50, 30 minutes), LVS, and the strict antenna
+copy (``make antenna-strict`` on the top's GDS with the partitions in it,
+20 minutes on one core, no marker in run 50). The kit's density rules are
+not run: they are for a filled chip, and fill is added at chip level, not
+in these blocks.
+
 Top clock tree
 --------------
 
