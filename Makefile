@@ -538,6 +538,9 @@ SIGNOFF_CPUS ?= 0-7
 CHECK_CPUS ?= 8-14
 CHECK_JOBS ?= 3                 # the band-switch runs side by side with the scan and reset runs
 SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff.csv
+# A release is judged against the record, which sign-off will not write in the same run, so the release
+# runs of both levels follow the recorded ones.
+SIGNOFF_RELEASE ?= 0
 SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
@@ -550,6 +553,10 @@ signoff: fmtrx_eq fmtrx handoff
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed fmtrx_eq"; \
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed fmtrx"; \
 	$(MAKE) --no-print-directory CPUS=$(SIGNOFF_CPUS) flat-timing-signoff || failed="$$failed flat-timing-signoff"; \
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx_eq.toml -j $(SIGNOFF_JOBS) --release || failed="$$failed fmtrx_eq-release"; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) --release || failed="$$failed fmtrx-release"; \
+	fi; \
 	wait $$checks; \
 	cat $(BUILD)/signoff_checks/summary.txt; \
 	for check in $(SIGNOFF_CHECKS); do \
