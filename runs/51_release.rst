@@ -26,6 +26,8 @@ Sign-off
 
    SIGNOFF PASS fmtrx_eq: 30 passed; not applicable: frozen, levels, faults, record
    SIGNOFF PASS fmtrx: 31 passed; not applicable: frozen, faults, record
+
+(with ``--record``), of which the top's run shows:
    PASS  rebuilt      14 of 14 items passed
    PASS  levels       1 of 1 items passed
    PASS  goals        2 of 2 items passed
@@ -60,7 +62,15 @@ Sign-off
      - 26 of 30, 20 of 20
      - 27 of 30, 18 of 20
 
-The release runs are given below.
+The release runs that followed, on the same build, pass too. A release
+leaves the kit's extra DRC rules out of a level over 10,000 cells; those
+ran in the recorded runs.
+
+::
+
+   SIGNOFF PASS fmtrx_eq: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fmtrx: 32 passed; not applicable: frozen, faults
+   PASS  record       18 of 18 items passed
 
 Project checks
 --------------
@@ -111,7 +121,9 @@ with them went five times slower (20 switches at the slow corner took 40
 minutes and passed).
 
 Not run in this record: the strict antenna deck, which ran on the same
-GDS in run 50 (no marker), the top's DRC extra rules with sign-off's plain
-run of run 50 (a release leaves them out above 10,000 cells), the hand-off
+GDS in run 50 (no marker), the hand-off
 SDC check, which misses its 1 ps bound in 10 of 54 comparisons as listed,
 and the model's idle-neighbour run, which fails as listed.
+
+CI (``.ci/run``) on a clean clone of commit 45e0633 with an empty HOME: 11
+passed, 0 failed.
