@@ -639,8 +639,8 @@ exact value. On the routed netlists of runs 47 and 50 it passed, with no
 ``make band-switch-traffic`` makes 200 switches at random phase under
 traffic at the typical, slow and fast corners, and every symbol must equal
 an RTL replay of the inputs that the netlist saw. The shortest phase at the
-mux output is judged against 3.75 ns. On the layouts of runs 42 and 46 it
-passed at all three corners:
+mux output is judged against 3.75 ns. On the final layout (run 51) it
+passed at all three corners, with cell delays and no wire delays:
 
 .. list-table::
    :header-rows: 1
@@ -649,17 +649,14 @@ passed at all three corners:
      - symbols, equal to the replay
      - shortest high / low phase (ns)
    * - typical, 11
-     - 10,585 of 10,585
+     - 10,570 of 10,570
      - 3.750 / 3.750
    * - slow, 12
-     - 10,711 of 10,711
+     - 10,745 of 10,745
      - 3.750 / 3.750
    * - fast, 13
-     - 10,140 of 10,140
+     - 10,179 of 10,179
      - 3.750 / 3.750
-
-The final sign-off run repeats both simulations on the final layout, and
-the figures of the traffic run there are in its record.
 
 Scan
 ====
@@ -1152,9 +1149,9 @@ port's slack that differs by up to 55 ps. We recommend an allowance of
 What is signed off
 ==================
 
-The design's sign-off verdict is given by the final ``make signoff`` run,
-which is still to come on this layout, and the README records that verdict
-with its run. What stands now:
+Run 51 rebuilt both levels from a clean checkout to the same DEF and GDS
+as runs 47 and 50, and ran ``make signoff`` and the sign-off command on
+them.
 
 .. list-table::
    :header-rows: 1
@@ -1163,17 +1160,14 @@ with its run. What stands now:
      - result
      - run
    * - partition, sign-off in all three modes at every corner
-     - every check passes but ``rebuilt``, which found no committed views
-       (30 pass, 3 not applicable, 1 error, of 34)
-     - 47
+     - SIGNOFF PASS, 30 checks, figures recorded; SIGNOFF PASS under the
+       release bars, 31 checks
+     - 51
    * - top, sign-off in all three modes at every corner, with the
-       partition of run 47
-     - every check passes but three that depend on records and the
-       hand-off folder: ``rebuilt`` (the folder was not written yet),
-       ``levels`` (the partition's run failed on its own ``rebuilt``) and
-       ``record`` (setup slack +0.352 ns against the recorded +0.594 ns).
-       29 pass, 2 not applicable, 3 fail, of 34
-     - 50
+       partition of the same run
+     - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
+       release bars, 32 checks
+     - 51
    * - clock targets on the sign-off extraction
        (``make flat-timing-signoff``)
      - pass in ``func_plc`` and ``func_tp``
@@ -1196,8 +1190,8 @@ with its run. What stands now:
      - routed netlists of runs 47 and 50
    * - band switch in traffic at three corners
        (``make band-switch-traffic``)
-     - pass
-     - layouts of runs 42 and 46, repeated by the final sign-off run
+     - pass, 10,570 / 10,745 / 10,179 symbols equal to the replay
+     - 51
    * - partition views, mode against mode (``make view-modes``)
      - pass
      - 47
@@ -1219,7 +1213,7 @@ Not signed off or not checked:
 - DRC ran without the density rules, which are for a filled chip (runs 47
   and 50).
 - Sign-off's ``rtl`` check rests 576 compare points of the top (run 50)
-  and 429 of the partition (run 47) on random cycles, not on a proof.
+  and 286 of the partition (run 51) on random cycles, not on a proof.
 - The capture cycle of scan is timed only by the project's flat timing.
 - The hand-off parasitics are the flow's extraction, not sign-off's.
 - The feed points of the mirrored partitions have not been analysed.
