@@ -604,8 +604,8 @@ model-idle-neighbours-bad:
 
 # HANDOFF
 # What chip integration takes from both levels, in one folder with a manifest of SHA-256 checksums: GDS, LEF,
-# timing views, netlist, parasitics at each corner, one SDC a mode and the pin orders. make views commits the
-# small text views under views/, where sign-off holds them to these files.
+# timing views, netlist, parasitics at each corner, one SDC a mode and corner and the pin orders. make views
+# commits the small text views under views/, where sign-off holds them to these files.
 HANDOFF = $(BUILD)/handoff/melonite_fmtrx
 HANDOFF_WORK = $(BUILD)/handoff/work
 CORNERS = slow typ fast
@@ -631,27 +631,32 @@ handoff_env = FLOW_TOP=$(1) FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$(4) 
 
 # CONSTRAINTS
 # Each mode's project SDC is read on the routed database at every corner and written back as the timer
-# resolved it. The merge keeps one reference pin a clock for all corners and puts the reasons back.
+# resolved it, one SDC a mode and corner: the register that the port delays count from is the one nearest the
+# clock's mean arrival at that corner, as the project's constraints pick it, and no one register serves every
+# corner. The writer checks that the corners differ only in those registers and puts the reasons back.
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(BUILD)/$(1)/final.odb scripts/handoff_sdc.tcl \
-  scripts/handoff_sdc.py $(FLOW_COMMON) flow/settings/$(1).tcl \
+$(foreach corner,$(CORNERS),$(HANDOFF_WORK)/sdc/$(1).$(2).$(corner).sdc) &: constraints/$(1).$(2).sdc \
+  $(BUILD)/$(1)/final.odb scripts/handoff_sdc.tcl scripts/handoff_sdc.py $(FLOW_COMMON) flow/settings/$(1).tcl \
   $(foreach corner,$(CORNERS),$(HANDOFF_SPEF_$(1)_$(corner)) $(HANDOFF_MACRO_LIBS_$(1)_$(corner)))
-	@mkdir -p $$(@D)
-	$(foreach corner,$(CORNERS),$(call handoff_env,$(1),$(corner),$$<,$$(@D)/$(1).$(2).$(corner)) \
-	  $(PNR_RUN) scripts/handoff_sdc.tcl > $$(@D)/$(1).$(2).$(corner).log 2>&1 || \
-	  { tail -20 $$(@D)/$(1).$(2).$(corner).log; exit 1; };)
-	python3 scripts/handoff_sdc.py --source $$< --corners $(CORNERS) --target handoff --output $$@ \
-	  --written $(foreach corner,$(CORNERS),$$(@D)/$(1).$(2).$(corner).sdc) \
-	  --arrivals $(foreach corner,$(CORNERS),$$(@D)/$(1).$(2).$(corner).arrivals)
+	@mkdir -p $(HANDOFF_WORK)/sdc/written
+	$(foreach corner,$(CORNERS),$(call handoff_env,$(1),$(corner),$$<,$(HANDOFF_WORK)/sdc/written/$(1).$(2).$(corner)) \
+	  $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/written/$(1).$(2).$(corner).log 2>&1 || \
+	  { tail -20 $(HANDOFF_WORK)/sdc/written/$(1).$(2).$(corner).log; exit 1; };)
+	python3 scripts/handoff_sdc.py --source $$< --corners $(CORNERS) --target handoff \
+	  --written $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/sdc/written/$(1).$(2).$(corner).sdc) \
+	  --arrivals $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/sdc/written/$(1).$(2).$(corner).arrivals) \
+	  --output $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/sdc/$(1).$(2).$(corner).sdc)
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
-HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc))
+HANDOFF_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc)))
 handoff-sdc: $(HANDOFF_SDCS)
 
 # SDC CHECK
-# Each hand-off SDC is read into a fresh session with only the netlist, its parasitics and the Liberty files,
-# and must give the worst setup and hold slack of the flow's session with the project SDC within 1 ps, at every
-# corner, with no message that the check does not expect. A missing result fails.
+# Each hand-off SDC is read into a fresh session with only the netlist, its parasitics and the Liberty files of
+# its corner, and must give the worst setup and hold slack and every port's setup and hold slack of the flow's
+# session with the project SDC within 1 ps, with no message that the check does not expect. A missing result
+# fails.
 HANDOFF_CHECKS = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(level).$(mode).$(corner))))
 # $(call handoff_session,LEVEL,MODE,CORNER,HANDOFF_SDC,FOLDER)
 handoff_session = $(call handoff_env,$(1),$(3),constraints/$(1).$(2).sdc,$(5)/$(1).$(2).$(3)) HANDOFF_ROLE=flow \
@@ -661,7 +666,7 @@ handoff_session = $(call handoff_env,$(1),$(3),constraints/$(1).$(2).sdc,$(5)/$(
     HANDOFF_LIBS="$(STD_LIB_$(3)) $(HANDOFF_MACRO_LIBS_$(1)_$(3))" HANDOFF_NETLIST=$(BUILD)/$(1)/final.v \
     HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)_$(3)) $(PNR_RUN) scripts/handoff_check.tcl > $(5)/$(1).$(2).$(3).fresh.log 2>&1
 # $(call handoff_named,LEVEL.MODE.CORNER,FOLDER)
-handoff_named = $(call handoff_session,$(word 1,$(subst ., ,$(1))),$(word 2,$(subst ., ,$(1))),$(word 3,$(subst ., ,$(1))),$(HANDOFF_WORK)/sdc/$(basename $(1)).sdc,$(2))
+handoff_named = $(call handoff_session,$(word 1,$(subst ., ,$(1))),$(word 2,$(subst ., ,$(1))),$(word 3,$(subst ., ,$(1))),$(HANDOFF_WORK)/sdc/$(1).sdc,$(2))
 # $(call handoff_verdict,FOLDER,SESSIONS)
 handoff_verdict = failures=0; \
   for session in $(2); do \
@@ -684,21 +689,39 @@ handoff-check: $(HANDOFF_WORK)/check/verdict.txt
 	@cat $<
 	@grep -q "^HANDOFF SDC PASS$$" $<
 
-# The bad copy of the top's func_plc SDC has the func_tp budget of sym_ready (6.4 ns for 3.4), and the check
-# must reject it at the slow corner.
+# Two bad copies, each of which the check must reject. The first is the top's func_plc SDC at the slow corner
+# with the func_tp budget of sym_ready (6.4 ns for 3.4), which moves the worst setup. The second is the
+# partition's func_plc SDC at the typical corner with the reference register of the slow corner's SDC, as one
+# SDC for every corner would have it: the worst slacks may stay, and the port slacks must catch it.
 HANDOFF_BAD = $(HANDOFF_WORK)/check_bad
-$(HANDOFF_BAD)/fmtrx.func_plc.sdc: $(HANDOFF_WORK)/sdc/fmtrx.func_plc.sdc
+$(HANDOFF_BAD)/fmtrx.func_plc.slow.sdc: $(HANDOFF_WORK)/sdc/fmtrx.func_plc.slow.sdc
 	@mkdir -p $(@D)
 	awk '/^set_input_delay 3.400000 .* -max .*get_ports [{]sym_ready[}]/ { sub(/3\.400000/, "6.400000"); changed = 1 } \
 	  { print } END { exit !changed }' $< > $@
-handoff-check-bad: $(HANDOFF_BAD)/fmtrx.func_plc.sdc $(TOP)/final.v $(HANDOFF_SPEF_fmtrx_slow)
+$(HANDOFF_BAD)/fmtrx_eq.func_plc.typ.sdc: $(HANDOFF_WORK)/sdc/fmtrx_eq.func_plc.typ.sdc \
+  $(HANDOFF_WORK)/sdc/fmtrx_eq.func_plc.slow.sdc
+	@mkdir -p $(@D)
+	slow=$$(sed -n 's/^#   clk_core: \(\S*\) .*/\1/p' $(word 2,$^)); typ=$$(sed -n 's/^#   clk_core: \(\S*\) .*/\1/p' $<); \
+	  [ -n "$$slow" ] && [ -n "$$typ" ] && [ "$$slow" != "$$typ" ] || { echo "no two reference registers to swap"; exit 1; }; \
+	  awk -v typ="$$typ" -v slow="$$slow" 'index($$0, "-reference_pin [get_pins {" typ "}]") { \
+	    $$0 = substr($$0, 1, index($$0, typ) - 1) slow substr($$0, index($$0, typ) + length(typ)); changed++ } \
+	  { print } END { exit !changed }' $< > $@
+handoff-check-bad: $(HANDOFF_BAD)/fmtrx.func_plc.slow.sdc $(HANDOFF_BAD)/fmtrx_eq.func_plc.typ.sdc $(TOP)/final.v \
+  $(EQ)/final.v $(HANDOFF_SPEF_fmtrx_slow) $(HANDOFF_SPEF_fmtrx_eq_typ)
 	@rm -rf $(HANDOFF_BAD)/run && mkdir -p $(HANDOFF_BAD)/run
-	@$(call handoff_session,fmtrx,func_plc,slow,$<,$(HANDOFF_BAD)/run); \
+	@$(call handoff_session,fmtrx,func_plc,slow,$(word 1,$^),$(HANDOFF_BAD)/run); \
 	if ( $(call handoff_verdict,$(HANDOFF_BAD)/run,fmtrx.func_plc.slow) ) > $(HANDOFF_BAD)/check.log; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check passed a changed port delay"; exit 1; \
 	elif ! grep -q "worst setup.*FAIL$$" $(HANDOFF_BAD)/check.log; then \
 	  cat $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the check failed, but not on setup"; exit 1; \
-	else grep "FAIL$$" $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: rejected as it must be"; fi
+	else grep "FAIL$$" $(HANDOFF_BAD)/check.log; echo "handoff-check-bad: the changed budget rejected as it must be"; fi
+	@$(call handoff_session,fmtrx_eq,func_plc,typ,$(word 2,$^),$(HANDOFF_BAD)/run); \
+	if ( $(call handoff_verdict,$(HANDOFF_BAD)/run,fmtrx_eq.func_plc.typ) ) > $(HANDOFF_BAD)/check_reference.log; then \
+	  cat $(HANDOFF_BAD)/check_reference.log; echo "handoff-check-bad: the check passed another corner's reference register"; exit 1; \
+	elif ! grep -q "ports:.*FAIL$$" $(HANDOFF_BAD)/check_reference.log; then \
+	  cat $(HANDOFF_BAD)/check_reference.log; echo "handoff-check-bad: the check failed, but not on the ports"; exit 1; \
+	else grep "FAIL$$" $(HANDOFF_BAD)/check_reference.log; \
+	  echo "handoff-check-bad: the other corner's reference register rejected as it must be"; fi
 
 # VIEW ARCS
 # A few port arcs of every view against the routed netlist at the view's corner: an input's setup and hold and
@@ -743,7 +766,8 @@ view-arcs: $(HANDOFF_WORK)/arcs/view_arcs.txt
 HANDOFF_NOTE = Generated by make handoff from the routed layout, and committed under views/ by make views. Do not edit.
 HANDOFF_TEXT = $(HANDOFF)/fmtrx_eq/fmtrx_eq.lef $(foreach corner,$(CORNERS),$(HANDOFF)/fmtrx_eq/fmtrx_eq_$(corner).lib) \
   $(HANDOFF)/fmtrx/fmtrx.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/fmtrx/fmtrx_$(mode)_$(corner).lib)) \
-  $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).sdc)) \
+  $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+    $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc))) \
   $(HANDOFF)/fmtrx/fmtrx.pin_order.txt
 HANDOFF_LARGE = $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
@@ -762,8 +786,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
   $(eval $(HANDOFF)/fmtrx/fmtrx_$(mode)_$(corner).lib: $(TOP)/views/fmtrx_$(mode)_$(corner).lib)))
 $(HANDOFF)/%.lib:
 	$(call handoff_text,/*,*/)
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(eval $(HANDOFF)/$(level)/$(level).$(mode).sdc: $(HANDOFF_WORK)/sdc/$(level).$(mode).sdc ; @mkdir -p $$(@D) && cp $$< $$@)))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
+  $(eval $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc: $(HANDOFF_WORK)/sdc/$(level).$(mode).$(corner).sdc ; \
+    @mkdir -p $$(@D) && cp $$< $$@))))
 $(foreach level,$(LEVELS),\
   $(eval $(HANDOFF)/$(level)/$(level).gds: $(BUILD)/$(level)/final.gds)\
   $(eval $(HANDOFF)/$(level)/$(level).v: $(BUILD)/$(level)/final.v)\

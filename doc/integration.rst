@@ -43,9 +43,9 @@ Hand-off folder
    * - parasitics, SPEF
      - ``fmtrx_CORNER.spef``
      - ``fmtrx_eq_CORNER.spef``
-   * - constraints, one SDC a mode
-     - ``fmtrx.MODE.sdc``
-     - ``fmtrx_eq.MODE.sdc``
+   * - constraints, one SDC a mode and corner
+     - ``fmtrx.MODE.CORNER.sdc``, nine
+     - ``fmtrx_eq.MODE.CORNER.sdc``, nine
    * - west and east pin orders
      - ``fmtrx.pin_order.txt``
      -
@@ -1084,67 +1084,86 @@ Constraints
 ===========
 
 Each SDC of the hand-off is the project's constraints of its mode as the
-timer resolved them on the routed layout: clocks, uncertainties, derates,
-case analysis, drivers, loads, every port delay with its clock and
-reference register, and the exceptions, each with the reason that the
-project's constraints give it. The port delays count from the register
-nearest the clock's mean arrival at every corner, which the file's header
-names with its offset from that mean at each corner.
+timer resolved them on the routed layout at one corner: clocks,
+uncertainties, derates, case analysis, drivers, loads, every port delay
+with its clock and reference register, and the exceptions, each with the
+reason that the project's constraints give it. The port delays count from
+the register nearest the clock's mean arrival at that corner, which the
+file's header names with its offset from that mean: within 0.2 ps for
+``clk_core`` and ``clk_ring``, and 3.0 to 5.7 ps for ``clk_scan`` in
+``scan_shift``, whose registers lie in groups with none nearer the mean
+(layouts of runs 47 and 50). A chip timing setup takes each file as the
+constraint mode of its mode at its corner: ``fmtrx.func_plc.slow.sdc``
+with the slow views and parasitics, and so on.
+
+There is one SDC a mode and corner, not one a mode, because no one
+reference register serves every corner. The project's constraints take
+the register nearest the mean arrival in each corner's own session, which
+is a different register at each corner. The clock reconvergence credit
+between a port path and its reference register depends on how much of the
+tree they share, so a port's slack moves with the choice of the register.
+An earlier hand-off with one SDC a mode and one register a clock for all
+corners gave worst slacks up to 9.3 ps and port slacks up to 55 ps away
+from the flow's on the same layouts. The nine files of a level differ only
+in their reference registers; the writer checks that and stops otherwise.
 
 ``make handoff-check`` reads each SDC into a fresh session with only the
-hand-off netlist, its parasitics and the Liberty files, and compares the
-worst setup and hold slack with those of the flow's session on the routed
-database with the project's constraints, at every corner. It fails on a
-difference over 1 ps and on any message that it does not expect, and the
-only message it expects is the one for the missing LEF. A bad copy of the
-top's ``func_plc`` SDC, with the ``func_tp`` budget of ``sym_ready``
-(6.4 ns for 3.4 ns), failed it on setup on the layout of run 46
-(``make handoff-check-bad``).
+hand-off netlist, its parasitics and the Liberty files of its corner, and
+compares the worst setup and hold slack and the setup and hold slack of
+every port with those of the flow's session on the routed database with
+the project's constraints. It fails on a difference over 1 ps, on a port
+that only one of the two sessions times, and on any message that it does
+not expect; the only message it expects is the one for the missing LEF.
+``make handoff-check-bad`` gives it two bad copies, and each failed it: the
+top's ``func_plc`` SDC at the slow corner with the ``func_tp`` budget of
+``sym_ready`` (6.4 ns for 3.4 ns) failed on the worst setup and on that
+port, and the partition's ``func_plc`` SDC at the typical corner with the
+slow corner's reference register failed on all 244 port slacks (up to
+15.2 ps) and on the worst setup and hold (15.2 ps), on the layouts of runs
+47 and 50.
 
-Results on the layouts of runs 47 and 50 (``reports/sdc_check.txt``). The
-check fails on 10 of its 54 comparisons, and this is a listed miss of the
-hand-off:
+Results on the layouts of runs 47 and 50 (``reports/sdc_check.txt``): all
+18 SDCs read without an unexpected message, and every worst slack and
+every port slack equals the flow's within 1 ps (the largest difference
+read is under 0.05 ps), 54 worst slacks and 4,866 port slacks in all.
 
 .. list-table::
    :header-rows: 1
 
    * - SDC
-     - worst setup and hold against the flow, every corner
-     - largest difference of a port's slack
-   * - ``fmtrx.func_tp.sdc``, ``fmtrx.scan_shift.sdc``
-     - equal within 1 ps at all 12 points
-     - 21.1 ps (``ring_out_data[0]``, slow)
-   * - ``fmtrx.func_plc.sdc``
-     - setup 1.5 ps apart at the typical corner and 2.4 ps at the fast
-       corner: **missed**. Hold, and setup at the slow corner, within 1 ps
-     - 21.1 ps (``ring_out_data[0]``, slow)
-   * - ``fmtrx_eq.func_plc.sdc``
-     - setup and hold 5.5 ps apart at the typical corner: **missed**. The
-       slow and fast corners within 1 ps
-     - 54.9 ps (``scan_out[0]``, slow)
-   * - ``fmtrx_eq.func_tp.sdc``, ``fmtrx_eq.scan_shift.sdc``
-     - setup 9.3 ps apart at the slow corner, setup and hold 5.5 ps apart
-       at the typical corner: **missed**. The fast corner within 1 ps
-     - 54.9 ps (slow)
+     - worst setup, slow / typ / fast (ns)
+     - worst hold, slow / typ / fast (ns)
+     - port slacks (setup and hold) compared at each corner
+   * - ``fmtrx.func_plc``
+     - +0.084 / +1.921 / +2.562
+     - +0.156 / +0.102 / +0.047
+     - 298
+   * - ``fmtrx.func_tp``
+     - +1.420 / +2.855 / +3.067
+     - +0.156 / +0.102 / +0.047
+     - 298
+   * - ``fmtrx.scan_shift``
+     - +2.211 / +4.125 / +5.168
+     - +0.156 / +0.102 / +0.047
+     - 294
+   * - ``fmtrx_eq.func_plc``
+     - +0.338 / +1.698 / +2.298
+     - +0.082 / +0.157 / +0.072
+     - 244
+   * - ``fmtrx_eq.func_tp``
+     - +3.773 / +4.824 / +5.424
+     - +0.082 / +0.157 / +0.072
+     - 244
+   * - ``fmtrx_eq.scan_shift``
+     - +16.897 / +17.948 / +18.548
+     - +0.082 / +0.157 / +0.073
+     - 244
 
-Every SDC reads without an unexpected message. The misses come from the
-reference registers, not from a value that was written wrongly. A single
-SDC names one reference register a clock for every corner, while the
-project's constraints take the register nearest the mean arrival in each
-corner's own session, which can be a different one at each corner. The
-clock reconvergence credit between a port path and its reference register
-depends on how much of the tree they share, so a port's slack moves with
-the choice of the register. The partition's worst setup is a port path
-(from ``rst_n``) at most corners, so its worst slack moves with it. On the
-layout of run 42 no register of the partition came within 8 ps of the
-three corners' own choices on both its early and its late arrival, so a
-better choice of one register would not meet the check either.
-
-A chip session that times the block with these SDCs can therefore find a
-worst slack that differs from sign-off's, which uses the project's
-constraints, by up to 9.3 ps at the partition and 2.4 ps at the top, and a
-port's slack that differs by up to 55 ps. We recommend an allowance of
-0.1 ns on the port paths against the block's own figures.
+These are the flow's figures with its own extraction, which the hand-off
+parasitics are. Sign-off extracts again with its own settings and reads
+the top's ``func_plc`` setup as +0.352 ns and the partition's as
++0.396 ns (run 51); a chip session that times the block with the hand-off
+SPEF reads the figures of this table.
 
 What is signed off
 ==================
@@ -1196,8 +1215,8 @@ them.
      - pass
      - 47
    * - hand-off SDCs against the flow (``make handoff-check``)
-     - **missed**, 10 of 54 comparisons, by up to 9.3 ps at the partition
-       and 2.4 ps at the top (see constraints)
+     - pass, 54 worst slacks and 4,866 port slacks within 1 ps
+       (see constraints)
      - 47 and 50
    * - 256-QAM in the model with every other subchannel idle
        (``make model-idle-neighbours``)

@@ -84,24 +84,42 @@ foreach key {{worst setup} {worst hold}} {
   if {!$pass} { incr failed }
 }
 
-# Port slack is only reported: one reference pin serves every corner, so a port can differ by that pin's
-# offset from the corner's mean, which the hand-off SDC lists.
+# Every port's setup and hold slack, as the flow's session gives it. A port that only one session times fails.
+set ports 0
 set worst 0.0
 set worst_port ""
+set port_failures {}
 dict for {key values} $flow {
-  if {[lindex $key 0] ne "port" || ![dict exists $fresh $key]} continue
-  foreach expected $values found [dict get $fresh $key] {
-    if {![string is double -strict $expected] || ![string is double -strict $found]} continue
-    if {abs($expected) > 1e20 || abs($found) > 1e20} continue
-    if {abs($found - $expected) > $worst} {
-      set worst [expr {abs($found - $expected)}]
-      set worst_port [lindex $key 1]
+  if {[lindex $key 0] ne "port"} continue
+  set port [lindex $key 1]
+  if {![dict exists $fresh $key]} {
+    lappend port_failures "$port missing"
+    continue
+  }
+  foreach side {setup hold} expected $values found [dict get $fresh $key] {
+    set timed_flow [expr {[string is double -strict $expected] && abs($expected) < 1e20}]
+    set timed_fresh [expr {[string is double -strict $found] && abs($found) < 1e20}]
+    if {$timed_flow != $timed_fresh} {
+      lappend port_failures "$port $side timed in one session only ($expected, $found)"
+      continue
     }
+    if {!$timed_flow} continue
+    incr ports
+    set gap [expr {abs($found - $expected)}]
+    if {$gap > $worst} {
+      set worst $gap
+      set worst_port "$port $side"
+    }
+    if {$gap > $tolerance} { lappend port_failures [format "%s %s %+.4f ns, flow %+.4f ns" $port $side $found $expected] }
   }
 }
-set line [format "handoff sdc: %s note: ports within %.4f ns of the flow's slack %s" $label $worst $worst_port]
-puts $line
-puts $results $line
+dict for {key values} $fresh {
+  if {[lindex $key 0] eq "port" && ![dict exists $flow $key]} { lappend port_failures "[lindex $key 1] only in the hand-off session" }
+}
+set pass [expr {$ports > 0 && ![llength $port_failures]}]
+result [format "ports: %d slacks, worst difference %.4f ns %s, %d outside 1 ps %s" $ports $worst $worst_port \
+  [llength $port_failures] [lindex $port_failures 0]] $pass
+if {!$pass} { incr failed }
 puts $results "handoff sdc: $label complete"
 close $results
 exit [expr {$failed ? 1 : 0}]

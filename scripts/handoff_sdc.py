@@ -142,21 +142,12 @@ def matches(written, source):
 def arrivals(path):
     found = {}
     for line in open(path):
-        clock, pin, time = line.split()
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"{path}: unparsed line: {line.rstrip()}")
+        clock, pin, time = fields
         found.setdefault(clock, {})[pin] = float(time)
     return found
-
-
-def reference(clock, corners):
-    """The register nearest the clock's mean arrival at every corner, and its offsets."""
-    tables = [table[clock] for table in corners]
-    means = [statistics.fmean(table.values()) for table in tables]
-    common = set(tables[0]).intersection(*tables[1:])
-    if not common:
-        fail(f"{clock} has no register that every corner times")
-    ranked = sorted((max(abs(table[pin] - mean) for table, mean in zip(tables, means)), pin) for pin in common)
-    pin = ranked[0][1]
-    return pin, [table[pin] - mean for table, mean in zip(tables, means)]
 
 
 REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\](.*?)-reference_pin \[get_pins \{([^}]+)\}\]")
@@ -166,7 +157,49 @@ def without_pins(text):
     return REFERENCE.sub(lambda match: f"-clock {match.group(1)}{match.group(2)}-reference_pin PIN", text)
 
 
+def references(written, table, corner):
+    """{clock: (pin, offset from the clock's mean arrival)} for the reference pins of one corner's SDC."""
+    chosen = {}
+    for text in written:
+        for match in REFERENCE.finditer(text):
+            clock, pin = match.group(1), match.group(3)
+            if clock in chosen and chosen[clock][0] != pin:
+                fail(f"{clock} has two reference pins at the {corner} corner: {chosen[clock][0]} and {pin}")
+            if clock not in table or pin not in table[clock]:
+                fail(f"{pin} of {clock} has no arrival at the {corner} corner")
+            chosen[clock] = (pin, table[clock][pin] - statistics.fmean(table[clock].values()))
+    return chosen
+
+
 # MAIN
+def annotate(written, sources, source_name):
+    """The written commands in the project's order, each under its section and with the project's reasons."""
+    placed = []
+    for position, text in enumerate(written):
+        command = parse(text, {})
+        covered = [index for index, (_, _, source) in enumerate(sources) if matches(command, source)]
+        if command[0] == "set_propagated_clock":
+            covered = [index for index, (_, _, source) in enumerate(sources)
+                       if source[0] in ("create_clock", "create_generated_clock")
+                       and overlaps(command[2].get("objects", []), source[2].get("-name", []))]
+        if not covered:
+            fail(f"no command of {source_name} covers: {text}")
+        if command[0] in NEEDS_REASON and not any(sources[index][0] for index in covered):
+            fail(f"no reason in {source_name} for: {text}")
+        placed.append((covered[0], position, covered, text))
+    out, emitted, section = [], set(), None
+    for first, _, covered, text in sorted(placed):
+        if sources[first][1] != section:
+            section = sources[first][1]
+            out += ["", section or "# CONSTRAINTS"]
+        for index in covered:
+            if index not in emitted and sources[index][0]:
+                out += sources[index][0]
+            emitted.add(index)
+        out.append(text)
+    return out
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True)
@@ -174,26 +207,20 @@ def main():
     parser.add_argument("--arrivals", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--target", required=True)
-    parser.add_argument("--output", required=True)
+    parser.add_argument("--output", nargs="+", required=True)
     arguments = parser.parse_args()
-    if not len(arguments.written) == len(arguments.arrivals) == len(arguments.corners):
-        fail("one written SDC and one arrival table are needed for each corner")
+    if not len(arguments.written) == len(arguments.arrivals) == len(arguments.corners) == len(arguments.output):
+        fail("one written SDC, one arrival table and one output are needed for each corner")
 
     corners = [[text for _, _, text in commands(path) if not text.startswith("current_design")]
                for path in arguments.written]
+    if not corners[0]:
+        fail(f"{arguments.written[0]} holds no command")
+    # The corners may differ only in the register that each port delay counts from.
     for name, listed in zip(arguments.corners[1:], corners[1:]):
         if [without_pins(text) for text in listed] != [without_pins(text) for text in corners[0]]:
             fail(f"the constraints written at the {name} corner differ from the {arguments.corners[0]} corner's "
                  "in more than their reference pins")
-    written = corners[0]
-    tables = [arrivals(path) for path in arguments.arrivals]
-
-    # One reference pin a clock for every corner.
-    clocks = sorted({match.group(1) for text in written for match in REFERENCE.finditer(text)})
-    chosen = {clock: reference(clock, tables) for clock in clocks}
-    written = [REFERENCE.sub(lambda match: f"-clock [get_clocks {{{match.group(1)}}}]{match.group(2)}"
-                             f"-reference_pin [get_pins {{{chosen[match.group(1)][0]}}}]", text)
-               for text in written]
 
     # The project's commands, with the variables they use.
     variables, sources = {}, []
@@ -208,42 +235,21 @@ def main():
             continue
         sources.append((comments, section, parse(text, variables)))
 
-    # Each written command goes to the first project command that it covers, so the order follows the project's.
-    placed = []
-    for position, text in enumerate(written):
-        command = parse(text, {})
-        covered = [index for index, (_, _, source) in enumerate(sources) if matches(command, source)]
-        if command[0] == "set_propagated_clock":
-            covered = [index for index, (_, _, source) in enumerate(sources)
-                       if source[0] in ("create_clock", "create_generated_clock")
-                       and overlaps(command[2].get("objects", []), source[2].get("-name", []))]
-        if not covered:
-            fail(f"no command of {arguments.source} covers: {text}")
-        if command[0] in NEEDS_REASON and not any(sources[index][0] for index in covered):
-            fail(f"no reason in {arguments.source} for: {text}")
-        placed.append((covered[0], position, covered, text))
-
-    out = [f"# Generated by make {arguments.target} from {arguments.source} on the routed layout. "
-           "Edit the source, not this file.",
-           "# Port delays count from the mean clock arrival at the registers. The reference pin of each clock is "
-           "the register",
-           "# nearest that mean at every corner, off it by (" + " / ".join(arguments.corners) + ", ps):"]
-    for clock, (pin, offsets) in chosen.items():
-        out.append(f"#   {clock}: {pin} " + " / ".join(f"{1000 * offset:+.3f}" for offset in offsets))
-    if not chosen:
-        out.append("#   none, every port delay counts from its clock's source")
-    emitted, section = set(), None
-    for first, _, covered, text in sorted(placed):
-        if sources[first][1] != section:
-            section = sources[first][1]
-            out += ["", section or "# CONSTRAINTS"]
-        for index in covered:
-            if index not in emitted and sources[index][0]:
-                out += sources[index][0]
-            emitted.add(index)
-        out.append(text)
-    with open(arguments.output, "w") as file:
-        file.write("\n".join(out) + "\n")
+    for corner, written, table, output in zip(arguments.corners, corners, arguments.arrivals, arguments.output):
+        chosen = references(written, arrivals(table), corner)
+        out = [f"# Generated by make {arguments.target} from {arguments.source} on the routed layout, for the "
+               f"{corner} corner. Edit the source, not this file.",
+               "# Port delays count from the mean clock arrival at the registers. Each clock's reference pin is "
+               "the register",
+               f"# nearest that mean at the {corner} corner, as the project's constraints pick it there; "
+               "its offset from the mean (ps):"]
+        for clock, (pin, offset) in sorted(chosen.items()):
+            out.append(f"#   {clock}: {pin} {1000 * offset:+.3f}")
+        if not chosen:
+            out.append("#   none, every port delay counts from its clock's source")
+        out += annotate(written, sources, arguments.source)
+        with open(output, "w") as file:
+            file.write("\n".join(out) + "\n")
 
 
 if __name__ == "__main__":

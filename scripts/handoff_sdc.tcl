@@ -10,7 +10,8 @@ read_sdc $::env(FLOW_SDC)
 write_sdc -digits 6 $out.sdc
 
 # CLOCK ARRIVALS
-# Every register's arrival at this corner, from which the hand-off picks one reference pin for all corners.
+# Every register's arrival at this corner, from which the hand-off SDC states its reference pins' offsets
+# from the mean.
 set arrivals [open $out.arrivals w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
