@@ -541,7 +541,8 @@ SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff
 # A release is judged against the record, which sign-off will not write in the same run, so the release
 # runs of both levels follow the recorded ones.
 SIGNOFF_RELEASE ?= 0
-SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad
+SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad \
+  handoff-check handoff-check-bad view-modes-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
 	@mkdir -p $(BUILD)/signoff_checks; \
