@@ -529,6 +529,38 @@ antenna-strict-bad: $(ANTENNA)/bad/antenna_bad.gds scripts/antenna_strict.sh
 	else grep "^antenna:" $(ANTENNA)/bad/check.log; echo "antenna-strict-bad: rejected as it must be"; fi
 .PHONY: antenna-strict antenna-strict-bad
 
+# PLL KEEP-OUT
+# The chip places its PLL in the top's southwest keep-out, so the top's LEF leaves that square open on every
+# layer that the routed DEF blocks there. The opening rests on the routed GDS: no shape of the top but its
+# outline, and no cell, memory or partition by its boundary, may lie in the keep-out. Cells at its edge
+# overhang into it with their wells, so the LEF opens the square that is free of every layer. The bad inputs
+# are a layout with one Metal3 square in the keep-out and a LEF whose obstruction is not the whole outline.
+KEEPOUT = $(CHECKS)/keepout
+KEEPOUT_ARGS = --lef $(TOP)/views/fmtrx.lef --cell fmtrx --def $(TOP)/final.def
+$(KEEPOUT)/check.txt: $(TOP)/final.gds $(TOP)/views/fmtrx.lef $(TOP)/final.def scripts/keepout.py
+	@mkdir -p $(@D)
+	@[ -n "$(PYTHON_EXE)" ] || { echo "keepout: PYTHON_EXE, the Python with the layout module, is not set FAIL"; exit 1; }
+	@$(PIN) $(PYTHON_EXE) scripts/keepout.py check $(KEEPOUT_ARGS) --gds $< > $@.new 2>&1; \
+	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+keepout-check: $(KEEPOUT)/check.txt
+$(KEEPOUT)/bad/keepout_bad.gds: scripts/keepout_bad.py $(TOP)/views/fmtrx.lef
+	@mkdir -p $(@D)
+	@[ -n "$(PYTHON_EXE)" ] || { echo "keepout: PYTHON_EXE, the Python with the layout module, is not set FAIL"; exit 1; }
+	$(PYTHON_EXE) $< --lef $(TOP)/views/fmtrx.lef --cell fmtrx --gds $@ --bad-lef $(@D)/keepout_bad.lef
+keepout-check-bad: $(KEEPOUT)/bad/keepout_bad.gds $(KEEPOUT)/check.txt scripts/keepout.py
+	@if $(PYTHON_EXE) scripts/keepout.py check $(KEEPOUT_ARGS) --gds $< > $(KEEPOUT)/bad/check.log 2>&1; then \
+	  cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the check passed a wire and a cell in the keep-out"; exit 1; \
+	elif ! grep -q "top shapes on 30/0 (1 shapes), 1 cells inside keepout_bad_cell FAIL$$" $(KEEPOUT)/bad/check.log; then \
+	  cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the check failed, but not on the Metal3 square and the cell"; exit 1; \
+	else cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the wire and the cell in the keep-out rejected as it must be"; fi
+	@if python3 scripts/keepout.py lef --lef $(KEEPOUT)/bad/keepout_bad.lef --cell fmtrx --def $(TOP)/final.def \
+	  --tech-lef $(TECH_LEF) --check $(KEEPOUT)/check.txt --output $(KEEPOUT)/bad/opened.lef > $(KEEPOUT)/bad/lef.log 2>&1; then \
+	  cat $(KEEPOUT)/bad/lef.log; echo "keepout-check-bad: a partial obstruction was opened"; exit 1; \
+	elif ! grep -q "obstruction on Metal2 that is not the whole outline" $(KEEPOUT)/bad/lef.log; then \
+	  cat $(KEEPOUT)/bad/lef.log; echo "keepout-check-bad: the LEF was refused, but not for its Metal2 strip"; exit 1; \
+	else cat $(KEEPOUT)/bad/lef.log; echo "keepout-check-bad: the partial obstruction refused as it must be"; fi
+.PHONY: keepout-check keepout-check-bad
+
 # SIGN-OFF
 # Both levels from committed files to GDS and the hand-off folder, then the project's own checks on one set of
 # cores beside the sign-off command on the other. The top's sign-off run reads the partition's, so those two
@@ -542,7 +574,7 @@ SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff
 # runs of both levels follow the recorded ones.
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad \
-  handoff-check handoff-check-bad view-modes-bad
+  handoff-check handoff-check-bad view-modes-bad keepout-check-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
 	@mkdir -p $(BUILD)/signoff_checks; \
@@ -774,8 +806,13 @@ HANDOFF_LARGE = $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HAN
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
 HANDOFF_REPORTS = $(HANDOFF)/reports/sdc_check.txt $(HANDOFF)/reports/view_arcs.txt $(HANDOFF)/reports/view_modes.txt
 
+# The top's LEF with the PLL keep-out open (see the PLL keep-out above).
+$(HANDOFF_WORK)/lef/fmtrx.lef: $(TOP)/views/fmtrx.lef $(KEEPOUT)/check.txt $(TOP)/final.def scripts/keepout.py \
+  $(TECH_LEF)
+	@mkdir -p $(@D)
+	python3 scripts/keepout.py lef $(KEEPOUT_ARGS) --tech-lef $(TECH_LEF) --check $(KEEPOUT)/check.txt --output $@
 $(HANDOFF)/fmtrx_eq/fmtrx_eq.lef: $(EQ)/views/fmtrx_eq.lef
-$(HANDOFF)/fmtrx/fmtrx.lef: $(TOP)/views/fmtrx.lef
+$(HANDOFF)/fmtrx/fmtrx.lef: $(HANDOFF_WORK)/lef/fmtrx.lef
 $(HANDOFF)/fmtrx/fmtrx.pin_order.txt: $(TOP)/views/pin_order.txt
 handoff_text = mkdir -p $(@D) && { echo "$(1) $(HANDOFF_NOTE) $(2)" | sed 's/ *$$//'; sed '1{/generated-by:/d}' $^; } > $@
 $(HANDOFF)/%.lef:

@@ -95,11 +95,17 @@ neighbours: the front end and the PLL on the west, the demapper on the
 east and the ring on the north.
 
 The south-west corner of the block is a keep-out for the PLL, a square of
-460.80 um from (0, 0) to (460.80, 460.80). The block has no cell and no
-wire there, its supply included, and its LEF obstructs every routing
-layer over it. The PLL clocks enter on the west edge 10 um north of the
-keep-out, at the foot of the clock mux, which sits in its own region by
-these pins.
+460.80 um from (0, 0) to (460.80, 460.80), which the layout blocks for
+cells and on every routing layer. The block has no cell and no wire there,
+its supply included. The standard cells along its east and north edges
+reach 0.24 um into it with their wells and implants, so the square from
+(0, 0) to (460.56, 460.56) holds no shape of the block on any layer
+(``make keepout-check`` on the top's GDS with the partitions and memories,
+layout of run 50). The top's LEF leaves that square open on every layer
+and gives the block's L-shaped footprint on the ``OVERLAP`` layer, so the
+chip's PLL can be placed and routed there. The PLL clocks enter on the
+west edge 10 um north of the keep-out, at the foot of the clock mux, which
+sits in its own region by these pins.
 
 Pins
 ====
@@ -236,11 +242,9 @@ The west and east orders, south to north, as the routed layout has them:
    * - ``sym_valid``
      - 1,198.26
 
-The abstract obstructs the whole outline on every layer, TopMetal2
-included, so the chip routes nothing over the block and reaches it only
-at its pins. The keep-out lies inside that outline too, so a PLL that is
-to stand in it needs an abstract with the keep-out cut out (see open
-items).
+The abstract obstructs the whole outline less the PLL keep-out on every
+layer, TopMetal2 included, so the chip routes nothing over the block and
+reaches it only at its pins, and is free inside the keep-out.
 
 Supply
 ======
@@ -249,7 +253,7 @@ The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. Its
 supply pins are its TopMetal2 straps, 10 um wide on a 100 um pitch and
 running east to west across the die, with ``VDD`` at y = 111.34 + 100 k um
 and ``VSS`` at y = 61.34 + 100 k um. South of the keep-out's upper edge
-the straps start at x = 467.80 um, east of the keep-out. Each partition
+the straps start at x = 462.80 um, east of the keep-out. Each partition
 brings its grid up to TopMetal1, which the top's TopMetal2 straps join by
 vias.
 
@@ -1236,5 +1240,3 @@ Not signed off or not checked:
 - The capture cycle of scan is timed only by the project's flat timing.
 - The hand-off parasitics are the flow's extraction, not sign-off's.
 - The feed points of the mirrored partitions have not been analysed.
-- The abstract obstructs the keep-out. A PLL placed in it needs an
-  abstract with the keep-out cut out.
