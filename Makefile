@@ -533,28 +533,39 @@ antenna-strict-bad: $(ANTENNA)/bad/antenna_bad.gds scripts/antenna_strict.sh
 # The chip places its PLL in the top's southwest keep-out, so the top's LEF leaves that square open on every
 # layer that the routed DEF blocks there. The opening rests on the routed GDS: no shape of the top but its
 # outline, and no cell, memory or partition by its boundary, may lie in the keep-out. Cells at its edge
-# overhang into it with their wells, so the LEF opens the square that is free of every layer. The bad inputs
-# are a layout with one Metal3 square in the keep-out and a LEF whose obstruction is not the whole outline.
+# overhang into it with their wells, so the LEF opens the square that is free of every layer. The chip joins
+# the TopMetal2 straps at the ends that the IR analysis feeds, so the LEF also opens TopMetal2 between each of
+# those ends and the die's edge or the keep-out, where the GDS must hold no TopMetal2 or TopVia2. The bad
+# inputs are a layout with a Metal3 square and a cell in the keep-out, one with TopMetal2 in front of a strap
+# end, and a LEF whose obstruction is not the whole outline.
 KEEPOUT = $(CHECKS)/keepout
-KEEPOUT_ARGS = --lef $(TOP)/views/fmtrx.lef --cell fmtrx --def $(TOP)/final.def
-$(KEEPOUT)/check.txt: $(TOP)/final.gds $(TOP)/views/fmtrx.lef $(TOP)/final.def scripts/keepout.py
+KEEPOUT_ARGS = --lef $(TOP)/views/fmtrx.lef --cell fmtrx --def $(TOP)/final.def --power signoff/fmtrx.power.toml
+$(KEEPOUT)/check.txt: $(TOP)/final.gds $(TOP)/views/fmtrx.lef $(TOP)/final.def scripts/keepout.py \
+  signoff/fmtrx.power.toml
 	@mkdir -p $(@D)
 	@[ -n "$(PYTHON_EXE)" ] || { echo "keepout: PYTHON_EXE, the Python with the layout module, is not set FAIL"; exit 1; }
 	@$(PIN) $(PYTHON_EXE) scripts/keepout.py check $(KEEPOUT_ARGS) --gds $< > $@.new 2>&1; \
 	  status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 keepout-check: $(KEEPOUT)/check.txt
-$(KEEPOUT)/bad/keepout_bad.gds: scripts/keepout_bad.py $(TOP)/views/fmtrx.lef
+$(KEEPOUT)/bad/keepout_bad.gds: scripts/keepout_bad.py $(TOP)/views/fmtrx.lef signoff/fmtrx.power.toml
 	@mkdir -p $(@D)
 	@[ -n "$(PYTHON_EXE)" ] || { echo "keepout: PYTHON_EXE, the Python with the layout module, is not set FAIL"; exit 1; }
-	$(PYTHON_EXE) $< --lef $(TOP)/views/fmtrx.lef --cell fmtrx --gds $@ --bad-lef $(@D)/keepout_bad.lef
+	$(PYTHON_EXE) $< --lef $(TOP)/views/fmtrx.lef --cell fmtrx --power signoff/fmtrx.power.toml --gds $@ \
+	  --corridor-gds $(@D)/corridor_bad.gds --bad-lef $(@D)/keepout_bad.lef
 keepout-check-bad: $(KEEPOUT)/bad/keepout_bad.gds $(KEEPOUT)/check.txt scripts/keepout.py
 	@if $(PYTHON_EXE) scripts/keepout.py check $(KEEPOUT_ARGS) --gds $< > $(KEEPOUT)/bad/check.log 2>&1; then \
 	  cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the check passed a wire and a cell in the keep-out"; exit 1; \
 	elif ! grep -q "top shapes on 30/0 (1 shapes), 1 cells inside keepout_bad_cell FAIL$$" $(KEEPOUT)/bad/check.log; then \
 	  cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the check failed, but not on the Metal3 square and the cell"; exit 1; \
 	else cat $(KEEPOUT)/bad/check.log; echo "keepout-check-bad: the wire and the cell in the keep-out rejected as it must be"; fi
+	@if $(PYTHON_EXE) scripts/keepout.py check $(KEEPOUT_ARGS) --gds $(KEEPOUT)/bad/corridor_bad.gds \
+	  > $(KEEPOUT)/bad/corridor.log 2>&1; then \
+	  cat $(KEEPOUT)/bad/corridor.log; echo "keepout-check-bad: the check passed TopMetal2 in front of a strap end"; exit 1; \
+	elif ! grep -q "^keepout: 1 of [0-9]* strap corridors hold TopMetal2 or TopVia2, .*FAIL$$" $(KEEPOUT)/bad/corridor.log; then \
+	  cat $(KEEPOUT)/bad/corridor.log; echo "keepout-check-bad: the check failed, but not on the corridor"; exit 1; \
+	else cat $(KEEPOUT)/bad/corridor.log; echo "keepout-check-bad: TopMetal2 in front of a strap end rejected as it must be"; fi
 	@if python3 scripts/keepout.py lef --lef $(KEEPOUT)/bad/keepout_bad.lef --cell fmtrx --def $(TOP)/final.def \
-	  --tech-lef $(TECH_LEF) --check $(KEEPOUT)/check.txt --output $(KEEPOUT)/bad/opened.lef > $(KEEPOUT)/bad/lef.log 2>&1; then \
+	  --power signoff/fmtrx.power.toml --tech-lef $(TECH_LEF) --check $(KEEPOUT)/check.txt --output $(KEEPOUT)/bad/opened.lef > $(KEEPOUT)/bad/lef.log 2>&1; then \
 	  cat $(KEEPOUT)/bad/lef.log; echo "keepout-check-bad: a partial obstruction was opened"; exit 1; \
 	elif ! grep -q "obstruction on Metal2 that is not the whole outline" $(KEEPOUT)/bad/lef.log; then \
 	  cat $(KEEPOUT)/bad/lef.log; echo "keepout-check-bad: the LEF was refused, but not for its Metal2 strip"; exit 1; \
@@ -808,7 +819,7 @@ HANDOFF_REPORTS = $(HANDOFF)/reports/sdc_check.txt $(HANDOFF)/reports/view_arcs.
 
 # The top's LEF with the PLL keep-out open (see the PLL keep-out above).
 $(HANDOFF_WORK)/lef/fmtrx.lef: $(TOP)/views/fmtrx.lef $(KEEPOUT)/check.txt $(TOP)/final.def scripts/keepout.py \
-  $(TECH_LEF)
+  signoff/fmtrx.power.toml $(TECH_LEF)
 	@mkdir -p $(@D)
 	python3 scripts/keepout.py lef $(KEEPOUT_ARGS) --tech-lef $(TECH_LEF) --check $(KEEPOUT)/check.txt --output $@
 $(HANDOFF)/fmtrx_eq/fmtrx_eq.lef: $(EQ)/views/fmtrx_eq.lef
