@@ -105,9 +105,13 @@ STAGE_ENV_fmtrx_eq_final = FLOW_MACRO_LIBS_FAST="$(EQ_MEMORY_LIB_fast)"
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 EQ_MEMORY_GDS = $(KIT)/sg13g2_sram/gds/$(EQ_MEMORY).gds
 STD_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-$(EQ)/final.gds: $(EQ)/final.def flow/gds.py $(EQ_MEMORY_GDS) $(STD_GDS)
+GDS_VERSION := $(shell klayout -v 2>&1 | head -1)
+$(EQ)/gds.hash: $(EQ)/final.def flow/gds.py $(EQ_MEMORY_GDS) $(STD_GDS) $(PLATFORM)/sg13g2.map $(TECH_LEF) $(STD_LEF) \
+  $(EQ_MACROS)
+$(EQ)/gds.hash: HASH_TEXT = $(GDS_VERSION)
+$(EQ)/final.gds: $(EQ)/gds.hash
 	@echo "== fmtrx_eq gds"
-	$(PIN) klayout -b -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=fmtrx_eq -rd map=$(PLATFORM)/sg13g2.map \
+	$(PIN) klayout -b -r flow/gds.py -rd def=$(EQ)/final.def -rd gds=$@ -rd top=fmtrx_eq -rd map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(TECH_LEF) $(STD_LEF) $(EQ_MACROS)" -rd cells="$(STD_GDS) $(EQ_MEMORY_GDS)" \
 	  > $(EQ)/gds.log 2>&1 || { grep -v BLOCKAGE $(EQ)/gds.log | tail -20; exit 1; }
 	@grep -h "^gds:" $(EQ)/gds.log
@@ -238,9 +242,12 @@ $(TOP)/views/pin_order.txt: $(TOP)/final.def scripts/pin_order.py
 # TOP GDS
 # The partition comes in as a cell from its own GDS, beside the kit's cells and the top memories.
 TOP_MEMORY_GDS = $(KIT)/sg13g2_sram/gds/$(TOP_MEMORY).gds
-$(TOP)/final.gds: $(TOP)/final.def $(EQ)/final.gds flow/gds.py $(TOP_MEMORY_GDS) $(STD_GDS)
+$(TOP)/gds.hash: $(TOP)/final.def $(EQ)/final.gds flow/gds.py $(TOP_MEMORY_GDS) $(STD_GDS) $(PLATFORM)/sg13g2.map \
+  $(TECH_LEF) $(STD_LEF) $(TOP_MACROS)
+$(TOP)/gds.hash: HASH_TEXT = $(GDS_VERSION)
+$(TOP)/final.gds: $(TOP)/gds.hash
 	@echo "== fmtrx gds"
-	$(PIN) klayout -b -r flow/gds.py -rd def=$< -rd gds=$@ -rd top=fmtrx -rd map=$(PLATFORM)/sg13g2.map \
+	$(PIN) klayout -b -r flow/gds.py -rd def=$(TOP)/final.def -rd gds=$@ -rd top=fmtrx -rd map=$(PLATFORM)/sg13g2.map \
 	  -rd lefs="$(TECH_LEF) $(STD_LEF) $(TOP_MACROS)" -rd cells="$(STD_GDS) $(TOP_MEMORY_GDS) $(EQ)/final.gds" \
 	  > $(TOP)/gds.log 2>&1 || { grep -v BLOCKAGE $(TOP)/gds.log | tail -20; exit 1; }
 	@grep -h "^gds:" $(TOP)/gds.log
