@@ -6,10 +6,12 @@ Melonite-FMTRX integration notes
 modem in IHP SG13G2. It takes 12-bit ADC samples from the analog front end
 on its west edge and hands soft symbols to the demapper on its east edge.
 Software reaches it over the register ring on its north edge. The chip
-places it as one hard block: four copies of the equalizer partition
-``fmtrx_eq`` are already inside its layout and its netlist, so the chip
-needs the partition's views only to time the top's netlist flat or to
-look inside it.
+places it as one hard block. Four copies of the equalizer partition
+``fmtrx_eq`` are already placed in its layout, but ``fmtrx.v`` only
+instantiates them (``u_eq0`` to ``u_eq3``) and holds no module for
+``fmtrx_eq``. Any timing of the top's netlist therefore needs
+``fmtrx_eq_CORNER.lib`` for the four instances, and timing it flat needs
+``fmtrx_eq.v`` with ``fmtrx_eq_CORNER.spef`` read on each instance.
 
 These notes are for the chip team and assume only the hand-off folder.
 The layout is that of run 50 (top) and run 47 (partition), and each figure
@@ -58,14 +60,56 @@ which are described below. The LEF, Liberty, SDC and pin order files are
 also kept in the repository under ``views/``, where sign-off holds them
 equal to the build.
 
-The parasitics are the router's own extraction with the kit's rules, in a
-session for each corner. The rules hold one extraction model, so the
-three files carry the same values up to rounding, and each is the one
-that its corner's views were written from. Sign-off extracts again and
-scales the capacitance of its nominal extraction by 1.12 at the slow corner
-and 0.88 at the fast corner. Its extraction also carries about three times
-the flow's resistance on the clock nets, which puts every ``clk_core`` sink
-0.10 to 0.16 ns later at the slow corner (run 50, see clocks). A chip
+The folder holds no file of the kit. Both levels are built from these
+libraries of the IHP SG13G2 PDK, which the chip takes from its own copy
+of the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - library
+     - cells in the block
+     - files
+   * - ``sg13g2_stdcell``
+     - standard cells of both levels
+     - ``sg13g2_stdcell.lef``, ``sg13g2_stdcell.gds``,
+       ``sg13g2_stdcell_slow_1p08V_125C.lib``,
+       ``sg13g2_stdcell_typ_1p20V_25C.lib``,
+       ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+   * - ``sg13g2_sram``, ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - five in the top
+     - the cell name with ``.lef``, ``.gds``, ``_slow_1p08V_125C.lib``,
+       ``_typ_1p20V_25C.lib`` and ``_fast_1p32V_m55C.lib``
+   * - ``sg13g2_sram``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - two in each partition
+     - the cell name with ``.lef``, ``.gds``, ``_slow_1p08V_125C.lib``,
+       ``_typ_1p20V_25C.lib`` and ``_fast_1p32V_m55C.lib``
+
+Note that the kit characterizes the memories' fast corner at -55 C, not at
+the standard cells' -40 C. The fast views, the SDC check and the flat
+timing pair the memories' ``_m55C`` files with the standard cells'
+``_m40C`` file, and a chip session at the fast corner must pair them the
+same way to read the block as these did. The GDS of each level already
+holds the kit's cell and memory layouts. The layout read the standard
+cells' LEF from the open flow's IHP SG13G2 platform, whose copy differs
+from the kit's only in its bus bit characters (``<>`` for ``[]``).
+
+The top's parasitics are the extraction of its ``func_plc`` view sessions
+(``build/fmtrx/views_func_plc_CORNER.spef``), and the partition's that of
+its view sessions (``build/fmtrx_eq/views_CORNER.spef``). Both are the
+router's extraction with the kit's rules, which hold one extraction model,
+and the views of every mode at a corner were written from the same
+extraction. The files therefore carry the same values at every corner.
+The partition's three files are identical, and so are the top's
+``fmtrx_slow.spef`` and ``fmtrx_typ.spef``. The top's ``fmtrx_fast.spef``
+differs from them only in order: in two nets (``_04652_`` and
+``net7356``) a few entries come in another order and are numbered
+accordingly, and with the entry numbers removed a sorted comparison finds
+no difference. Sign-off extracts again and scales the capacitance of its
+nominal extraction by 1.12 at the slow corner and 0.88 at the fast corner.
+Its extraction also carries about three times the flow's resistance on the
+clock nets, which puts every ``clk_core`` sink 0.10 to 0.19 ns later at
+the slow corner (mid arrival, sink by sink, run 50, see clocks). A chip
 session at the slow corner on these files therefore reads the block
 slightly faster than sign-off did.
 
@@ -250,17 +294,75 @@ Supply
 ======
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and ``VSS``. Its
-supply pins are its TopMetal2 straps, 10 um wide on a 100 um pitch and
-running east to west across the die, with ``VDD`` at y = 111.34 + 100 k um
-and ``VSS`` at y = 61.34 + 100 k um. South of the keep-out's upper edge
-the straps start at x = 462.80 um, east of the keep-out. Each partition
-brings its grid up to TopMetal1, which the top's TopMetal2 straps join by
-vias.
+supply pins are its TopMetal2 straps, which run east to west:
 
-The chip's grid must join every strap at both of its ends, at the block's
-west and east edges. Sign-off's drop analysis of the top feeds the block
-at exactly these 48 points a net, and that of the partition at the 170
-(``VDD``) and 180 (``VSS``) points where the top's straps cross its own.
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width (um)
+     - y (um)
+     - x (um)
+   * - ``VDD``
+     - 18
+     - 10
+     - 511.34 + 100 k, k = 0 to 17
+     - 10.08 to 3,673.44
+   * - ``VDD``
+     - 4
+     - 10
+     - 111.34 + 100 k, k = 0 to 3
+     - 462.80 to 3,673.44
+   * - ``VDD``
+     - 1
+     - 5
+     - 474.00
+     - 10.08 to 541.28
+   * - ``VDD``
+     - 1
+     - 10
+     - 1,146.00
+     - 688.48 to 3,565.28
+   * - ``VSS``
+     - 18
+     - 10
+     - 561.34 + 100 k, k = 0 to 17
+     - 10.08 to 3,673.44
+   * - ``VSS``
+     - 5
+     - 10
+     - 61.34 + 100 k, k = 0 to 4
+     - 462.80 to 3,673.44
+   * - ``VSS``
+     - 1
+     - 10
+     - 486.50
+     - 10.08 to 503.48
+
+Each partition brings its grid up to TopMetal1, which the top's TopMetal2
+straps join by vias.
+
+The straps end 10.08 um inside the block's west and east edges, and those
+south of the keep-out start 2.24 um east of the square that the LEF leaves
+open. The chip's grid joins them in TopMetal2 across that gap, at these
+ends:
+
+- both ends of every strap that spans the die,
+- both ends of the straps south of the keep-out, except the west end of
+  ``VSS`` at y = 461.34, whose width reaches above the keep-out,
+- the west ends of the two short straps at y = 474.00 and 486.50.
+
+The LEF leaves TopMetal2 open in front of each of these 91 ends (45 of
+``VDD``, 46 of ``VSS``), in a corridor of the strap's width that runs from
+the end to the die's edge or to the keep-out, and ``make keepout-check``
+found no TopMetal2 or TopVia2 of the block in any of them on the routed
+GDS of run 50. The strap at y = 1,146.00 and the east ends of the short
+straps lie inside the block and are fed through its grid.
+
+Sign-off's drop analysis of the top feeds the block at exactly these 91
+points, and that of the partition at the 170 (``VDD``) and 180 (``VSS``)
+points where the top's straps cross its own.
 The specification allows a static drop of 3% a rail, shared as 1.5% for
 each level. The two levels' drops add.
 
@@ -273,10 +375,10 @@ each level. The two levels' drops add.
      - limit
      - run
    * - ``fmtrx``, partitions at their own power
-     - 0.310% (3.72 mV)
-     - 0.302% (3.63 mV)
+     - 0.342% (4.10 mV)
+     - 0.309% (3.71 mV)
      - 1.5%
-     - 50
+     - 52
    * - ``fmtrx_eq``
      - 0.049% (0.59 mV)
      - 0.047% (0.56 mV)
@@ -323,9 +425,12 @@ is no port. In test mode the mux's scan bypass puts ``clk_scan`` on
 
 The front end and the demapper are clocked from the same PLL outputs and
 must be balanced to an insertion delay of 5.0 ns at the slow corner. The
-block's port budgets count from the mean arrival of ``clk_core`` at its
-own port registers. The requirements bound the block's tree at the slow
-corner, with the 5% derates for on-chip variation:
+block's port budgets count from the mean arrival of ``clk_core`` over the
+top's own registers, the port registers among them. The memories, the
+clock gates and the partitions' registers are not counted. Each hand-off
+SDC names the register nearest that mean as the reference of its port
+delays (see constraints). The requirements bound the block's tree at the
+slow corner, with the 5% derates for on-chip variation:
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +447,28 @@ corner, with the 5% derates for on-chip variation:
 
 The clock is judged on the parasitics that sign-off extracts for both
 levels (``make flat-timing-signoff``), in ``func_plc`` and ``func_tp``.
-The flow's own extraction (``make flat-timing``) reports the clock in every
-mode at the slow and fast corners without judging it, and puts every sink
-0.10 to 0.16 ns earlier. On the sign-off extraction the port registers lie
-at 4.636 to 4.638 ns (``adc_``) and 4.643 to 4.660 ns (``sym_``). A front
-end clocked at 5.0 ns therefore launches about 0.36 ns after the block's
-reference edge, which its share of the input budget must absorb, and a
-demapper clocked at 5.0 ns captures 0.34 to 0.36 ns later, which its share
-of the output budget gains.
+The flow's own extraction (``make flat-timing``), which the hand-off SPEF
+is, reports the clock in every mode at the slow and fast corners without
+judging it, and puts every sink 0.10 to 0.19 ns earlier. On the flow's
+extraction the mean over the top's registers is 4.387 ns in ``func_plc``
+at the slow corner, where the slow SDCs' reference register
+(``u_filter_bank.u_dft.g_rotated[14].entry_re[17]``) also lies. The 48
+``adc_`` and ``sym_`` port registers lie at 4.511 to 4.554 ns, 4.538 ns on
+average, so 0.12 to 0.17 ns after the reference (run 50). On the sign-off
+extraction the reference register lies at 4.519 ns and the port registers
+at 4.636 to 4.638 ns (``adc_``) and 4.643 to 4.660 ns (``sym_``).
+
+A front end clocked at 5.0 ns therefore launches about 0.61 ns after the
+block's reference edge on the flow's extraction (0.48 ns on the sign-off
+extraction), which its share of the input budget must absorb. A demapper
+clocked at 5.0 ns captures the same 0.61 ns (0.48 ns) after that edge,
+which its share of the output budget gains. These figures count from the
+mux output, like the table below. A chip session counts the reference
+edge from the block's clock pin, since the SDCs generate ``clk_core`` at
+the mux output from the pin, and so places it later by the mux's own delay
+(0.297 ns early and 0.368 ns late in ``func_plc`` at the slow corner on the
+flow's extraction). A chip that feeds the pin straight from the PLL takes
+that delay off both figures.
 
 The table gives the insertion delay of run 50 to the ``clk_core`` sinks,
 every register and memory of both levels (21,870 sinks), with the 5%
@@ -480,20 +599,24 @@ of 0 (hand-off views of runs 47 and 50):
 The shortest path of each PLL clock and of ``clk_scan`` ends at the mux's
 own synchronizers by the pins, and the longest at the latest ``clk_core``
 sink with the late derate. The falling-edge paths of the views end at the
-mux's falling-edge registers only (0.25 to 0.28 ns at the slow corner). A
-chip tree that balanced to the longest arc would balance to the latest
-register, not to the port registers: the figure to balance the neighbours
-against is the port registers' arrival above.
+mux's falling-edge registers only: 0.248 to 0.287 ns in the functional
+views and 0.265 to 0.304 ns in the ``scan_shift`` views at the slow corner,
+at a pin slew of 0. A chip tree that balanced to the longest arc would
+balance to the latest register. The neighbours are to be balanced against
+the reference edge above, from which the port budgets count.
 
 Port timing
 ===========
 
 Every input but ``sym_ready`` is registered at its pin, and every output
-comes from a register. Budgets count from the mean ``clk_core`` arrival at
-the port registers in both functional modes, and from the mean arrival of
-the ring registers for the ring ports. Drivers are taken as
-``sg13g2_buf_4`` and loads as 20 fF. Each SDC in the hand-off names the
-register that stands for that mean.
+comes from a register. In every mode the budgets of the data and scan
+ports count from the mean ``clk_core`` arrival over the top's own
+registers (see clocks). The ring ports count from the mean arrival of
+``clk_ring`` over the ring domain's registers in the functional modes, and
+in ``scan_shift`` from that of ``clk_scan`` over the registers that it
+clocks directly (the ring domain and the mux's synchronizers). Drivers
+are taken as ``sg13g2_buf_4`` and loads as 20 fF. Each SDC in the hand-off
+names the register that stands for each mean, with its offset from it.
 
 .. list-table::
    :header-rows: 1
@@ -542,12 +665,13 @@ register that stands for that mean.
      - asynchronous
      - bound of 7.5 ns to the reset synchronizers
      - as ``func_plc``
-     - as ``func_plc``
+     - bound of 7.5 ns to the registers' reset pins
 
 ``scan_mode`` and ``scan_en`` are held at 0 in both functional modes and
 at 1 in ``scan_shift``. In the functional modes no tester drives the scan
-ports, so the outside keeps a nominal 1 ns. The worst slack that sign-off
-found with these budgets, on the top of run 50 and the partition of run 47:
+ports, so the outside keeps a nominal 1 ns. The worst slacks with these
+budgets, as sign-off recorded them in run 51 on the layouts of runs 47
+(partition) and 50 (top), which run 51 rebuilt identically:
 
 .. list-table::
    :header-rows: 1
@@ -600,8 +724,12 @@ its own domain alone, so the release order is free, with these rules:
   ADC samples are ignored until software sets it.
 
 In test mode both resets go straight to the registers, and the tester
-holds them inactive while it shifts. The SDCs bound each reset to 7.5 ns
-from its pin to the synchronizers and time no hold on it.
+holds them inactive while it shifts. The functional SDCs bound each reset
+to 7.5 ns from its pin to the reset synchronizers and the ring's
+core-in-reset flag. In ``scan_shift`` the synchronizers pass the resets
+straight to the registers' reset pins, and the same 7.5 ns bounds that
+path, from the pin through the reset tree to every reset pin. No SDC
+times hold on a reset.
 
 Band switch
 ===========
@@ -634,7 +762,7 @@ front end may send samples on the old clock or none during the window,
 since ``adc_valid`` is ignored until it ends.
 
 Two simulations run the switch on the routed netlists of both levels (see
-the netlist simulation checks). ``make band-switch`` makes 200 switches at
+what is signed off). ``make band-switch`` makes 200 switches at
 random phase with the feed stopped, and every symbol must equal the RTL's
 exact value. On the routed netlists of runs 47 and 50 it passed, with no
 ``clk_core`` phase under 3.750 ns, the longest low phase 42.907 ns and all
@@ -686,7 +814,9 @@ Scan
        functional input on ``clk_scan`` and the clock gates follow their
        functional enables
    * - port timing in shift
-     - 16 ns of the 40 ns period, input and output, against ``clk_scan``
+     - 16 ns of the 40 ns period, input and output, on ``clk_core``, which
+       the SDC generates from ``clk_scan`` at the mux's scan bypass, and on
+       ``clk_scan`` for the ring ports
    * - lockup latches
      - 5 (``sg13g2_dllrq_1``, open while the launching clock is low)
 
@@ -701,11 +831,15 @@ strobes a value that may be metastable.
 runs 47 and 50, with the lengths above (2,840 shift cycles through the top,
 2,036 through the partition alone). On the same netlists
 ``make reset-xcheck`` brought both levels out of reset from unknown values
-at three sets of clock phases each, with no unknown value on a data output. The capture cycle has constraints of its own
-in the repository, which the project's flat timing checks on the routed
-layout of run 50 (setup +2.211 ns slow and +5.168 ns fast, hold +0.082 ns
-slow and +0.047 ns fast). Sign-off has no capture mode, and the hand-off has
-no capture SDC.
+at three sets of clock phases each, with no unknown value on a data output.
+
+The capture cycle has constraints of its own in the repository, which the
+project's flat timing checks on the routed layout of run 50 (setup
++2.211 ns slow and +5.168 ns fast, hold +0.082 ns slow and +0.047 ns
+fast). Sign-off has no capture mode, and the folder has no capture SDC.
+The capture constraints differ from those of ``scan_shift`` only in
+holding ``scan_en`` at 0, so a chip that times capture can use
+``fmtrx.scan_shift.CORNER.sdc`` with ``scan_en`` set to 0 in place of 1.
 
 Spare cells
 ===========
@@ -820,8 +954,10 @@ placed in the top):
      - (716.16, 914.76)
      - the north pin edge
 
-Neither level has a spare flop, for the reason given in the implementation
-section of the specification, subsection Spare cells.
+Neither level has a spare flop. A flop marked don't-touch on the clock tree
+would stop the tree builder, and one left off the tree could not serve a
+register change without a new clock connection, which a metal-only change
+would have to make in the tree anyway.
 
 Power
 =====
@@ -864,13 +1000,14 @@ View against netlist
 --------------------
 
 Each view was timed alone in a wrapper with the block's ports, and the
-routed netlist with its parasitics and the view's own constraints, at the
-same corner (``make view-arcs``, ``reports/view_arcs.txt``, on the top of
-run 50 and the partition of run 47). Both
-sessions time the port with a zero delay against the port's own clock,
-with propagated clocks and no uncertainty. The netlist session drops the
-crossing bounds, which the views do not have, and which in ``func_plc``
-would bound the ``sym_`` paths against ``clk_plc`` like the band select.
+routed netlist with its parasitics and the mode's constraints less their
+drivers, port delays and path exceptions, at the same corner
+(``make view-arcs``, ``reports/view_arcs.txt``, on the top of run 50 and
+the partition of run 47). Both sessions time the port with a zero delay
+against the port's own clock, with propagated clocks and no uncertainty.
+The crossing bounds are left out because the views do not have them, and
+in ``func_plc`` they would bound the ``sym_`` paths against ``clk_plc``
+like the band select.
 The table gives the arc at the slow corner in the view as written and in
 the netlist, then the difference of the view with the 5% cell derates
 from the netlist at each corner.
@@ -1096,9 +1233,30 @@ the register nearest the clock's mean arrival at that corner, which the
 file's header names with its offset from that mean: within 0.2 ps for
 ``clk_core`` and ``clk_ring``, and 3.0 to 5.7 ps for ``clk_scan`` in
 ``scan_shift``, whose registers lie in groups with none nearer the mean
-(layouts of runs 47 and 50). A chip timing setup takes each file as the
-constraint mode of its mode at its corner: ``fmtrx.func_plc.slow.sdc``
-with the slow views and parasitics, and so on.
+(layouts of runs 47 and 50). In the top the mean of ``clk_core`` is taken
+over the top's own registers, so its memories, its clock gates and the
+partitions are not counted.
+
+The SDCs name pins inside the block: the reference registers' clock pins
+and, in the top's, the mux output
+``u_clock_mux.u_scan_bypass.u_or.u_join/Y`` where ``clk_core`` is
+generated and the case pins ``u_clock_mux.u_output.u_gate_a/B`` and
+``u_gate_b/B`` of the functional modes. Each SDC therefore goes with the
+block's netlist and the SPEF of its corner, not with the block's Liberty
+view. A chip session that times the top from its netlist in a mode and
+corner loads:
+
+- ``fmtrx.v`` and ``fmtrx_CORNER.spef``,
+- the kit's standard-cell Liberty of the corner,
+- the Liberty of ``RM_IHPSG13_1P_64x64_c2_bm_bist`` at the corner,
+- the partition's view ``fmtrx_eq_CORNER.lib`` for the four instances,
+- ``fmtrx.MODE.CORNER.sdc``.
+
+For the partition alone it is ``fmtrx_eq.v``, ``fmtrx_eq_CORNER.spef``,
+the standard-cell Liberty, the Liberty of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` and ``fmtrx_eq.MODE.CORNER.sdc``. A
+chip session that uses the block's Liberty view
+(``fmtrx_MODE_CORNER.lib``) in place of its netlist needs no block SDC.
 
 There is one SDC a mode and corner, not one a mode, because no one
 reference register serves every corner. The project's constraints take
@@ -1106,18 +1264,46 @@ the register nearest the mean arrival in each corner's own session, which
 is a different register at each corner. The clock reconvergence credit
 between a port path and its reference register depends on how much of the
 tree they share, so a port's slack moves with the choice of the register.
-An earlier hand-off with one SDC a mode and one register a clock for all
-corners gave worst slacks up to 9.3 ps and port slacks up to 55 ps away
-from the flow's on the same layouts. The nine files of a level differ only
-in their reference registers; the writer checks that and stops otherwise.
+The earlier hand-off, with one SDC a mode and one register a clock for
+every corner, was checked in the same way on the layouts of runs 47 and
+50 and gave worst slacks up to 9.3 ps and port slacks up to 55 ps away
+from the flow's. Those figures come from that check's own logs, which are
+not kept, and no report in the folder holds them. The three files of one
+mode differ only in their reference registers and the header that names
+them, which the writer checks before it writes them.
 
-``make handoff-check`` reads each SDC into a fresh session with only the
-hand-off netlist, its parasitics and the Liberty files of its corner, and
-compares the worst setup and hold slack and the setup and hold slack of
-every port with those of the flow's session on the routed database with
-the project's constraints. It fails on a difference over 1 ps, on a port
-that only one of the two sessions times, and on any message that it does
-not expect; the only message it expects is the one for the missing LEF.
+``make handoff-check`` reads each SDC into a fresh session, which loads
+for its level and corner exactly these files and no LEF:
+
+- the kit's standard-cell Liberty of the corner,
+- the Liberty of the level's memory at the corner
+  (``RM_IHPSG13_2P_256x32_c2_bm_bist`` for the partition,
+  ``RM_IHPSG13_1P_64x64_c2_bm_bist`` for the top),
+- for the top, the partition's view of the corner,
+- the level's routed netlist,
+- its SPEF of the corner,
+- the hand-off SDC.
+
+The netlists and SPEF files that it reads are the same files as
+``fmtrx.v``, ``fmtrx_eq.v`` and the SPEF files of the folder, byte for
+byte, and the partition's view differs from ``fmtrx_eq_CORNER.lib`` only
+in its first comment line. The check compares the worst setup and hold
+slack and the setup and hold slack of every port with those of the flow's
+session on the routed database with the project's constraints and the
+same SPEF. It fails on a difference over 1 ps, on a port that only one of
+the two sessions times, and on a message of the reading steps (Liberty,
+netlist, link, SPEF and SDC) that it does not accept. It counts as
+messages only the lines of that output that begin as a warning or an
+error, and it accepts them by their code, from a list that holds one
+code, that of the timer's warning that no LEF has been read. In every one
+of the 18 sessions that warning is the only such line. Two further
+warnings come after the reading, when the top's sessions time, so the
+check does not read them. In the six functional sessions of the top the
+timer warns that the partition's model cannot know that
+``u_eq3/scan_in[1]`` and ``u_eq3/sub_q[8]`` switch as one, and in all nine
+sessions of the top that the tied pins ``eq_index[0]`` and
+``eq_index[1]`` of the four instances may make gates within the model
+switch as one. The partition's sessions give neither.
 ``make handoff-check-bad`` gives it two bad copies, and each failed it: the
 top's ``func_plc`` SDC at the slow corner with the ``func_tp`` budget of
 ``sym_ready`` (6.4 ns for 3.4 ns) failed on the worst setup and on that
@@ -1129,7 +1315,7 @@ slow corner's reference register failed on all 244 port slacks (up to
 Results on the layouts of runs 47 and 50 (``reports/sdc_check.txt``): all
 18 SDCs read without an unexpected message, and every worst slack and
 every port slack equals the flow's within 1 ps (the largest difference
-read is under 0.05 ps), 54 worst slacks and 4,866 port slacks in all.
+read is under 0.05 ps), 36 worst slacks and 4,866 port slacks in all.
 
 .. list-table::
    :header-rows: 1
@@ -1166,15 +1352,19 @@ read is under 0.05 ps), 54 worst slacks and 4,866 port slacks in all.
 These are the flow's figures with its own extraction, which the hand-off
 parasitics are. Sign-off extracts again with its own settings and reads
 the top's ``func_plc`` setup as +0.352 ns and the partition's as
-+0.396 ns (run 51); a chip session that times the block with the hand-off
-SPEF reads the figures of this table.
++0.396 ns (see port timing, recorded in run 51 on the layouts of runs 47
+and 50). A chip session that times the block with the hand-off SPEF reads
+the figures of this table.
 
 What is signed off
 ==================
 
-Run 51 rebuilt both levels from a clean checkout to the same DEF and GDS
-as runs 47 and 50, and ran ``make signoff`` and the sign-off command on
-them.
+Run 52 ran ``make signoff`` on a clean checkout with the layouts of run 51,
+which had rebuilt both levels from committed files to the same DEF and GDS
+as runs 47 and 50. Every layout stage found its inputs unchanged. The
+make call wrote the hand-off folder, ran the project's checks beside the
+sign-off command on both levels with their figures recorded, then
+``make flat-timing-signoff``, and then both levels under the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -1185,20 +1375,20 @@ them.
    * - partition, sign-off in all three modes at every corner
      - SIGNOFF PASS, 30 checks, figures recorded; SIGNOFF PASS under the
        release bars, 31 checks
-     - 51
+     - 52
    * - top, sign-off in all three modes at every corner, with the
        partition of the same run
      - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
        release bars, 32 checks
-     - 51
+     - 52
    * - clock targets on the sign-off extraction
        (``make flat-timing-signoff``)
      - pass in ``func_plc`` and ``func_tp``
-     - 50
+     - 52, on the layout of run 50
    * - flat timing of both levels on the flow's extraction, setup and hold
        in every mode and in capture (``make flat-timing``)
      - pass, setup +0.083 ns, hold +0.047 ns
-     - 50
+     - 52, on the layouts of runs 47 and 50
    * - strict antenna deck on the top's GDS with the partitions in it
        (``make antenna-strict``)
      - no marker
@@ -1214,14 +1404,19 @@ them.
    * - band switch in traffic at three corners
        (``make band-switch-traffic``)
      - pass, 10,570 / 10,745 / 10,179 symbols equal to the replay
-     - 51
+     - 52
    * - partition views, mode against mode (``make view-modes``)
      - pass
-     - 47
+     - 52, on the layout of run 47
+   * - PLL keep-out and strap corridors in the top's GDS
+       (``make keepout-check``)
+     - pass, no cell and no wire inside, 460.56 um square free of every
+       layer, 91 corridors free of TopMetal2 and TopVia2
+     - 52
    * - hand-off SDCs against the flow (``make handoff-check``)
-     - pass, 54 worst slacks and 4,866 port slacks within 1 ps
+     - pass, 36 worst slacks and 4,866 port slacks within 1 ps
        (see constraints)
-     - 47 and 50
+     - 52
    * - 256-QAM in the model with every other subchannel idle
        (``make model-idle-neighbours``)
      - **fails**, a listed limit of the model (the specification, section
@@ -1235,8 +1430,9 @@ Not signed off or not checked:
   (run 50).
 - DRC ran without the density rules, which are for a filled chip (runs 47
   and 50).
-- Sign-off's ``rtl`` check rests 576 compare points of the top (run 50)
-  and 286 of the partition (run 51) on random cycles, not on a proof.
+- Sign-off's ``rtl`` check rests 576 of the top's 20,196 compare points
+  and 286 of the partition's 12,558 (run 52) on 20,000 random cycles, not
+  on a proof.
 - The capture cycle of scan is timed only by the project's flat timing.
 - The hand-off parasitics are the flow's extraction, not sign-off's.
 - The feed points of the mirrored partitions have not been analysed.

@@ -50,3 +50,4 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 49,fmtrx,final (port units 0.17 and 0.23 ns later; ECO with 390 buffers),33598,0.099,0.000,0.150,1 gcell,0,,8350043,77.3,47_spares_clock_targets.rst
 50,fmtrx,sign-off (FAIL: rebuilt levels record),33598,0.352,0.000,0.054,1 gcell,0,764403,8350043,77.3,47_spares_clock_targets.rst
 51,both,make signoff from a clean clone (SIGNOFF PASS both levels; release runs below),33598,0.352,0.000,0.054,1 gcell,0,764403,8350043,77.3,51_release.rst
+52,both,make signoff from a clean clone with the layouts of run 51 (SIGNOFF PASS both levels; hand-off SDCs a corner; keep-out and strap corridors open),33598,0.352,0.000,0.054,1 gcell,0,764403,8350043,77.3,52_handoff_release.rst

@@ -887,10 +887,14 @@ two short TopMetal2 straps of its own, 4.5 um apart, where TM2.bR wants
 its vias and its pin shape. Removing either instead left cells of the band
 without a supply.
 
-Sign-off's IR drop feeds the top at both ends of every TopMetal2 strap,
-where the chip's grid joins the block at its edge, and the partition where
-the top's TopMetal2 straps cross its TopMetal1 straps. The two drops add,
-and each level is held to 1.5%.
+Sign-off's IR drop feeds the top at the ends of its TopMetal2 straps that
+the chip's grid can reach: those within 20 um of the die's west and east
+edges, and those of the straps south of the keep-out at its east edge, 91
+in all. The ends of the three short straps inside the block are fed
+through the grid, because the abstract obstructs TopMetal2 around them,
+and the abstract opens TopMetal2 in front of each fed end. The partition is
+fed where the top's TopMetal2 straps cross its TopMetal1 straps. The two
+drops add, and each level is held to 1.5%.
 
 Top results
 -----------
@@ -908,7 +912,8 @@ corners with extracted parasitics, on the partition of run 47:
    * - hold slack, fast / slow corner
      - +0.054 / +0.219 ns
    * - static IR drop, VDD
-     - 0.310%
+     - 0.310% at both ends of every strap (run 50), 0.342% at the 91
+       reachable ends (run 52)
    * - power (workload activity, partitions at their own run's figure)
      - 205 mW
    * - DRC (main and extra rules) / LVS
