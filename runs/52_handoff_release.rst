@@ -137,4 +137,5 @@ Not run in this record: the strict antenna deck, which ran on the same GDS
 in run 50 (no marker), and the model's idle-neighbour run, which fails as
 listed.
 
-CI (``.ci/run``) on a clean clone with an empty HOME: CI_LINE.
+CI (``.ci/run``) on a clean clone of commit 68aa105 with an empty HOME: 11
+passed, 0 failed, in 12 minutes.
