@@ -133,6 +133,37 @@ in ``func_plc`` at the slow corner, the latest sink at 4.931 ns, the
 ``adc_`` and ``sym_`` port registers at 4.636 to 4.638 and 4.643 to
 4.660 ns and the derated skew 0.590 ns, as in run 51.
 
+Band switch in traffic, second seeds
+------------------------------------
+
+After run 52, on the same routed netlists, the band switch in traffic ran
+again at each corner with seeds of its own, all three at once
+(``make band-switch-traffic BAND_TRAFFIC_SEEDS="typ:21 slow:22 fast:23"
+BAND_TRAFFIC=build/checks/band_switch_traffic_seeds2``, 21 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, seed
+     - symbols equal to the replay
+     - shortest phases
+     - fewest edges between select changes
+   * - typical, 21
+     - 9,770 of 9,770
+     - 3.750 ns
+     - 281
+   * - slow, 22
+     - 10,190 of 10,190
+     - 3.750 ns
+     - 266
+   * - fast, 23
+     - 10,116 of 10,116
+     - 3.750 ns
+     - 241
+
+Each run made 200 switches with no unknown value, no break of the
+subchannel order, no changed waiting symbol and no FIFO drop, and passed.
+
 Not run in this record: the strict antenna deck, which ran on the same GDS
 in run 50 (no marker), and the model's idle-neighbour run, which fails as
 listed.
