@@ -164,6 +164,12 @@ BAND_TRAFFIC=build/checks/band_switch_traffic_seeds2``, 21 minutes):
 Each run made 200 switches with no unknown value, no break of the
 subchannel order, no changed waiting symbol and no FIFO drop, and passed.
 
+Then 50 switches ran with wire delays at each corner (seeds 31, 32 and 33,
+``BAND_TRAFFIC_WIRES=1 BAND_SWITCH_PLUSARGS=+switches=50``, 80 minutes side
+by side): 2,708, 2,983 and 3,053 symbols equal to the replay, shortest
+phases 3.750 ns, nothing unknown, and all three passed. The verification
+plan's netlist checks section gives their figures.
+
 Not run in this record: the strict antenna deck, which ran on the same GDS
 in run 50 (no marker), and the model's idle-neighbour run, which fails as
 listed.

@@ -487,6 +487,48 @@ As in the runs above, nothing was unknown, order and hold held, the last
 transfer came 3 edges after the window opened, every window closed on edge
 99 and ``FIFO_DROPS`` was 0.
 
+On the layouts of run 52, 50 switches ran with wire delays at every corner,
+side by side (``make band-switch-traffic BAND_TRAFFIC_WIRES=1
+BAND_TRAFFIC_SEEDS="typ:31 slow:32 fast:33"
+BAND_SWITCH_PLUSARGS=+switches=50
+BAND_TRAFFIC=build/checks/band_switch_traffic_wires50``). All three passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - typical, seed 31
+     - slow, seed 32
+     - fast, seed 33
+   * - input delays applied
+     - 132,738 on 82,486 cells
+     - 127,642 on 80,675 cells
+     - 137,808 on 84,398 cells
+   * - shortest high and low phase
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+   * - longest low phase
+     - 42.732 ns
+     - 42.763 ns
+     - 42.423 ns
+   * - symbols, equal to the replay
+     - 2,708 of 2,708 in 51 streams
+     - 2,983 of 2,983
+     - 3,053 of 3,053
+   * - select changes, fewest ``clk_plc`` edges between two
+     - 50, 287
+     - 50, 254
+     - 50, 255
+   * - run time
+     - 4,631 s for 511 us simulated
+     - 4,780 s for 512 us
+     - 4,745 s for 527 us
+
+Nothing was unknown in them either, order and hold held, every window
+closed on edge 99 and ``FIFO_DROPS`` was 0. The 200-switch runs of
+``make band-switch-traffic`` stay without wire delays.
+
 Bad inputs
 ^^^^^^^^^^
 
