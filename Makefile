@@ -33,6 +33,8 @@ FLOW_COMMON = flow/read_design.tcl flow/settings/common.tcl
 
 EQ = $(BUILD)/fmtrx_eq
 TOP = $(BUILD)/fmtrx
+# $(call corner_spef,STEM,CORNER): a stage's parasitics for a corner, as the flow writes them.
+corner_spef = $(if $(filter typ,$(2)),$(1).spef,$(1).$(2).spef)
 
 .PHONY: all fmtrx_eq fmtrx ci ci-flow equivalence early-inputs early check-floorplan check-floorplan-bad check-floorplan-top \
         images clean FORCE
@@ -125,7 +127,7 @@ $(EQ)/view.sdc: constraints/fmtrx_eq.func_plc.sdc
 $(foreach corner,slow typ fast,$(eval $(call pnr_stage,fmtrx_eq,views_$(corner),flow/views.tcl,$(EQ)/final.odb,$(EQ)/view.sdc,$(EQ_MACROS),$(EQ_MEMORY_LIB_$(corner)),$(corner))))
 $(EQ)/views/fmtrx_eq.lef: $(EQ)/views_slow.odb
 $(foreach corner,slow typ fast,$(eval $(EQ)/views/fmtrx_eq_$(corner).lib: $(EQ)/views_$(corner).odb))
-$(foreach corner,slow typ fast,$(eval $(EQ)/views_$(corner).spef: $(EQ)/views_$(corner).odb ; @touch -c $$@))
+$(foreach corner,slow typ fast,$(eval $(call corner_spef,$(EQ)/views_$(corner),$(corner)): $(EQ)/views_$(corner).odb ; @touch -c $$@))
 
 # The func_plc view of each corner serves every mode, because the partition has one clock pin and the test
 # controls only steer muxes whose arcs the view keeps in every mode. The func_tp and scan_shift views are
@@ -231,7 +233,7 @@ TOP_MODE_VIEWS = $(foreach mode,$(TOP_MODES),$(foreach corner,slow typ fast,$(TO
 fmtrx fmtrx.views: $(TOP_MODE_VIEWS)
 $(TOP)/views/fmtrx.lef: $(TOP)/views_func_plc_slow.odb
 	@touch -c $@
-$(foreach corner,slow typ fast,$(eval $(TOP)/views_func_plc_$(corner).spef: $(TOP)/views_func_plc_$(corner).odb ; @touch -c $$@))
+$(foreach corner,slow typ fast,$(eval $(call corner_spef,$(TOP)/views_func_plc_$(corner),$(corner)): $(TOP)/views_func_plc_$(corner).odb ; @touch -c $$@))
 # The func_plc views under their earlier names.
 $(foreach corner,slow typ fast,$(eval $(TOP)/views/fmtrx_$(corner).lib: $(TOP)/views/fmtrx_func_plc_$(corner).lib ; cp $$< $$@))
 # The west and east pin orders for the chip's front end and demapper.
@@ -439,7 +441,7 @@ band_traffic = pids=; for run in $(2); do corner=$${run%%:*}; seed=$${run\#*:}; 
 
 $(BAND_TRAFFIC)/wires_%.sdf: $(EQ_ROUTED) $(TOP_ROUTED) scripts/band_switch_sdf.tcl scripts/band_switch_sdf.py
 	@mkdir -p $(@D)
-	@SDF_EQ_NETLIST=$(EQ_ROUTED) SDF_EQ_SPEF=$(EQ)/final.spef SDF_TOP_NETLIST=$(TOP_ROUTED) SDF_TOP_SPEF=$(TOP)/final.spef \
+	@SDF_EQ_NETLIST=$(EQ_ROUTED) SDF_EQ_SPEF=$(call corner_spef,$(EQ)/final,$*) SDF_TOP_NETLIST=$(TOP_ROUTED) SDF_TOP_SPEF=$(call corner_spef,$(TOP)/final,$*) \
 	  SDF_LIBS="$(BAND_TRAFFIC_LIBS_$*)" SDF_OUTPUT=$(@D)/timing_$*.sdf $(PNR_RUN) scripts/band_switch_sdf.tcl \
 	  > $(@D)/timing_$*.log 2>&1 || { tail -20 $(@D)/timing_$*.log; exit 1; }
 	@grep '^sdf: ' $(@D)/timing_$*.log
@@ -479,31 +481,36 @@ FLAT_ENV = FLAT_EQ_NETLIST=$(EQ)/final.v FLAT_TOP_NETLIST=$(TOP)/final.v \
     $(KIT)/sg13g2_sram/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib"
 
 # $(call flat_timing,FOLDER,TOP_SPEF,SESSIONS,PARTITION_SPEF,CLOCK_JUDGED)
+# In the SPEF names, @FLOW@ stands for the flow's corner suffix and @SIGNOFF@ for sign-off's corner name.
 flat_timing = rm -rf $(1) && mkdir -p $(1) && \
   for session in $(3); do \
     mode=$${session%.*}; corner=$${session\#*.}; echo "== flat timing $$mode $$corner"; \
-    $(FLAT_ENV) FLAT_TOP_SPEF=$(2) FLAT_EQ_SPEF=$(4) FLAT_CLOCK_JUDGED=$(5) FLAT_SDC=constraints/fmtrx.$$mode.sdc \
+    case $$corner in slow) flow=.slow; so=slow_1p08V_125C;; fast) flow=.fast; so=fast_1p32V_m40C;; \
+      *) flow=; so=typ_1p20V_25C;; esac; \
+    top_spef='$(2)'; top_spef=$${top_spef//@FLOW@/$$flow}; top_spef=$${top_spef//@SIGNOFF@/$$so}; \
+    eq_spef='$(4)'; eq_spef=$${eq_spef//@FLOW@/$$flow}; eq_spef=$${eq_spef//@SIGNOFF@/$$so}; \
+    $(FLAT_ENV) FLAT_TOP_SPEF=$$top_spef FLAT_EQ_SPEF=$$eq_spef FLAT_CLOCK_JUDGED=$(5) FLAT_SDC=constraints/fmtrx.$$mode.sdc \
       FLAT_OUT=$(1) FLAT_MODE=$$mode \
       FLAT_CORNER=$$corner $(PNR_RUN) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1; \
   done; \
   FLAT_OUT=$(1) FLAT_SESSIONS="$(3)" $(PNR_RUN) scripts/flat_timing.tcl
 
-# On the flow's extraction the clock is reported, and judged on the sign-off's below.
+# Each corner on the flow's parasitics for that corner, with the clock judged.
 flat-timing:
-	@$(call flat_timing,$(FLAT_TIMING),$(TOP)/final.spef,$(FLAT_SESSIONS),$(EQ)/final.spef,0)
+	@$(call flat_timing,$(FLAT_TIMING),$(TOP)/final@FLOW@.spef,$(FLAT_SESSIONS),$(EQ)/final@FLOW@.spef,1)
 
-# Timing and the clock again on the parasitics that the sign-off command extracted at the slow corner, which
-# it writes into its run folders, so the sign-off runs come first.
+# The same sessions on the parasitics that the sign-off command extracted for each corner, which it writes
+# into its run folders, so the sign-off runs come first.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_SPEF = parasitics/slow_1p08V_125C.spef
+SIGNOFF_TOP_SPEF = $(SIGNOFF_OUT)/fmtrx/parasitics/@SIGNOFF@.spef
+SIGNOFF_EQ_SPEF = $(SIGNOFF_OUT)/fmtrx_eq/parasitics/@SIGNOFF@.spef
 flat-timing-signoff:
-	@$(call flat_timing,$(FLAT_TIMING)_signoff,$(SIGNOFF_OUT)/fmtrx/$(SIGNOFF_SPEF),func_plc.slow func_tp.slow \
-	  scan_shift.slow,$(SIGNOFF_OUT)/fmtrx_eq/$(SIGNOFF_SPEF),1)
+	@$(call flat_timing,$(FLAT_TIMING)_signoff,$(SIGNOFF_TOP_SPEF),$(FLAT_SESSIONS),$(SIGNOFF_EQ_SPEF),1)
 
 # The bad copy of the top's parasitics has 1.5 pF more on the first leaf net of the clk_core tree, so the
 # registers on that leaf are clocked late, and the clock report must fail on its skew.
 FLAT_BAD = $(CHECKS)/flat_timing_bad
-$(FLAT_BAD)/final.spef: $(TOP)/final.spef
+$(FLAT_BAD)/final.spef: $(TOP)/final.slow.spef
 	@mkdir -p $(@D)
 	awk '/^\*NAME_MAP/ { names = 1 } \
 	  names && net == "" && $$2 ~ /^clknet_leaf_/ { net = $$1; print "flat-timing-bad: 1.5 pF on " $$2 > "/dev/stderr" } \
@@ -512,7 +519,7 @@ $(FLAT_BAD)/final.spef: $(TOP)/final.spef
 	  inside && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 += 1.5; inside = 0; done = 1 } \
 	  { print } END { exit !done }' $< > $@
 flat-timing-bad: $(FLAT_BAD)/final.spef
-	@{ $(call flat_timing,$(FLAT_BAD)/run,$<,func_plc.slow,$(EQ)/final.spef,1); } > $(FLAT_BAD)/check.log; status=$$?; \
+	@{ $(call flat_timing,$(FLAT_BAD)/run,$<,func_plc.slow,$(EQ)/final.slow.spef,1); } > $(FLAT_BAD)/check.log; status=$$?; \
 	grep "FAIL$$" $(FLAT_BAD)/check.log; \
 	if [ $$status -eq 0 ] || ! grep -q "clock skew.*FAIL$$" $(FLAT_BAD)/check.log; then \
 	  echo "flat-timing-bad: the check passed a late clock leaf"; exit 1; \
@@ -667,13 +674,13 @@ STD_LIB_typ = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 STD_LIB_fast = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_MACROS_fmtrx_eq = $(EQ_MACROS)
 HANDOFF_MACROS_fmtrx = $(TOP_MACROS)
-# The rules hold one extraction model, so the three corners' parasitics differ only in rounding. Each is the
-# one that its corner's views were written from.
+# Each corner's parasitics are the flow's extraction with that corner's capacitance scale, as sign-off takes
+# them, from the session that wrote the corner's views.
 $(foreach corner,$(CORNERS),\
   $(eval HANDOFF_MACRO_LIBS_fmtrx_eq_$(corner) = $(EQ_MEMORY_LIB_$(corner)))\
   $(eval HANDOFF_MACRO_LIBS_fmtrx_$(corner) = $(TOP_MEMORY_LIB_$(corner)) $(EQ)/views/fmtrx_eq_$(corner).lib)\
-  $(eval HANDOFF_SPEF_fmtrx_eq_$(corner) = $(EQ)/views_$(corner).spef)\
-  $(eval HANDOFF_SPEF_fmtrx_$(corner) = $(TOP)/views_func_plc_$(corner).spef))
+  $(eval HANDOFF_SPEF_fmtrx_eq_$(corner) = $(call corner_spef,$(EQ)/views_$(corner),$(corner)))\
+  $(eval HANDOFF_SPEF_fmtrx_$(corner) = $(call corner_spef,$(TOP)/views_func_plc_$(corner),$(corner))))
 
 # $(call handoff_env,LEVEL,CORNER,SDC,OUT)
 handoff_env = FLOW_TOP=$(1) FLOW_INPUT=$(BUILD)/$(1)/final.odb FLOW_OUTPUT=$(4) FLOW_SDC=$(3) FLOW_THREADS=$(THREADS) \

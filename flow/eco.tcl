@@ -7,9 +7,8 @@ read_sdc $::env(FLOW_SDC)
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
 # PARASITICS
-# The route stage's extraction serves both corners. Sign-off takes the same rules with 12% more and less
-# capacitance, so hold is repaired with a small margin.
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+# Each corner reads the route stage's extraction for that corner, with sign-off's capacitance scale.
+read_corner_spefs [file rootname $::env(FLOW_INPUT)]
 
 # VIOLATIONS
 set hold [sta::worst_slack -min]

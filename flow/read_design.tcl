@@ -3,6 +3,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # The flow platform's views, which sign-off reads too.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
+# The technology LEF's resistance of each cut layer, read before a database replaces the technology.
+set cut_ohms [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} { dict set cut_ohms [$layer getName] [$layer getResistance] }
+}
+if {![dict size $cut_ohms]} { error "read_design: no cut layer resistance in the technology LEF" }
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(FLOW_MACRO_LEFS) { read_lef $lef }
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
@@ -31,6 +37,15 @@ with_output_to_variable sdc_messages { read_sdc $::env(FLOW_SDC) }
 puts -nonewline $sdc_messages
 if {[regexp {not found} $sdc_messages]} { error "constraints: a pattern in $::env(FLOW_SDC) matches nothing" }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# VIA RESISTANCE
+# The platform's RC settings give Via1 to Via4 2 ohm, TopVia1 0.4 and TopVia2 0.22, a tenth of the technology
+# LEF's 20, 4.0 and 2.2 ohm, and write their value in kilo-ohm onto the technology's cut layers, where the
+# extraction reads it in ohm. Sign-off's extraction takes the LEF's values. The estimates (set_layer_rc, in
+# kilo-ohm) and the extraction (the cut layers, in ohm) take the LEF's values here too.
+dict for {name ohms} $cut_ohms {
+  if {$name ne "Cont"} { set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}] }
+  [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 set_thread_count $::env(FLOW_THREADS)
 source flow/settings/common.tcl
 source flow/settings/$::env(FLOW_TOP).tcl
@@ -46,6 +61,45 @@ proc master_area {master} {
 
 proc snap {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# EXTRACTION
+# One extraction with the flow's rules at nominal capacitance, written as STAGE.spef, and one file for each
+# corner, as sign-off takes them: the same resistance, capacitance 12% above nominal at the slow corner and
+# 12% below at the fast one (the files' C_UNIT). The session's corners read their own file.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc corner_spef {stem corner} {
+  expr {$corner eq "typ" ? "$stem.spef" : "$stem.$corner.spef"}
+}
+
+proc write_corner_spefs {stem} {
+  set channel [open $stem.spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} { error "extraction: $stem.spef has no C_UNIT of 1 PF" }
+  foreach corner {slow fast} {
+    set channel [open [corner_spef $stem $corner] w]
+    puts -nonewline $channel [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::corner_cap_scale $corner] PF"]
+    close $channel
+  }
+}
+
+proc read_corner_spefs {stem} {
+  if {[info exists ::env(FLOW_MACRO_LIBS_FAST)]} {
+    foreach corner {slow fast} { read_spef -corner $corner [corner_spef $stem $corner] }
+  } else {
+    read_spef [corner_spef $stem $::corner]
+  }
+}
+
+proc extract_corners {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::stage_output.spef
+  write_corner_spefs $::stage_output
+  read_corner_spefs $::stage_output
 }
 
 proc save_stage {} {

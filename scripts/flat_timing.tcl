@@ -230,6 +230,8 @@ if {$corner in {slow fast}} {
   result "hold worst path [worst_path min]"
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap} -digits 3 \
     > $out/$mode.$corner.setup.rpt
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary -digits 3 \
+    > $out/$mode.$corner.setup_worst.rpt
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap} -digits 3 \
     > $out/$mode.$corner.hold.rpt
 }

@@ -16,10 +16,7 @@ write_verilog $stage_output.v
 if {$antennas > 0} { error "final: $antennas antenna violations" }
 
 # EXTRACTION
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $stage_output.spef
-read_spef $stage_output.spef
+extract_corners
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/final_setup.rpt

@@ -9,10 +9,7 @@ read_sdc $::env(FLOW_SDC)
 save_stage
 
 # PARASITICS
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $stage_output.spef
-read_spef $stage_output.spef
+extract_corners
 
 # TIMING VIEW
 # One mode and one corner a session. A session with several corners gives every view the slow clock-to-output,
