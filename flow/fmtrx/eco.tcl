@@ -11,11 +11,11 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
 # PARASITICS
-read_spef [file rootname $::env(FLOW_INPUT)].spef
+read_corner_spefs [file rootname $::env(FLOW_INPUT)]
 
 # LONG WIRES
-# A two-pin net that runs more than about 2 mm on the lower layers reached a slew of 2.76 ns at its load
-# in sign-off's extraction, against 0.32 ns here, so such nets get a repeater at their middle.
+# A two-pin net that runs more than about 2 mm on the lower layers reached a slew of 2.76 ns at its load in
+# sign-off's extraction (run 45), so such nets get a repeater at their middle ahead of the load and slew repair.
 proc long_nets {limit} {
   set found {}
   foreach net [$::block getNets] {
@@ -45,7 +45,7 @@ report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}
 # REPAIR
 # Only the cells that a limit or hold asks for are added, beside their loads and in their fence, and only the
 # nets that they touch are routed again.
-# Sign-off extracts about 11% more capacitance at the slow corner than the flow, so a load within the margin
+# Repair times the new and rerouted nets on estimates until the next extraction, so a load within the margin
 # of its limit counts as a miss here.
 with_output_to_variable near { report_check_types -max_capacitance -max_slew -max_count 200 -digits 4 }
 set near_limit 0
@@ -69,11 +69,8 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
   set design_cells [expr {[dict size [instance_names]] - [dict size $before]}]
   if {$design_cells > $eco_cell_limit} { error "$stage: repair_design added $design_cells cells" }
   # In shift the ring crossings get their delay after the ring register, as in the shift stage, and the
-  # new nets are timed without wires until the next extraction. Sign-off's fast corner takes 12% less
-  # capacitance than this extraction, which took 13 ps off one such path, so these get a wider margin.
+  # new nets are timed without wires until the next extraction, so these get a wider margin.
   # Setup is mended by sizing first, so that no cell moves and only the resized cells' nets are routed again.
-  # The MAC lanes' carry chains cross the launch fence between the MAC boxes, and where sizing leaves one
-  # short, a few buffers on those long nets may follow.
   set before_setup [instance_names]
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_cell_moves -skip_last_gasp -skip_gate_cloning \
@@ -105,10 +102,7 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
   write_verilog $stage_output.v
 
   # EXTRACTION
-  set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-  extract_parasitics
-  write_spef $stage_output.spef
-  read_spef $stage_output.spef
+  extract_corners
   lassign [violations] hold slews loads fanouts
   puts [format "%s: after, hold WNS %.3f ns, setup WNS %.3f ns, %d slew, %d load and %d fanout violations" $stage \
     $hold [sta::worst_slack -max] $slews $loads $fanouts]
@@ -116,7 +110,9 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
   puts "$stage: nothing to repair"
   save_stage
   write_verilog $stage_output.v
-  file copy -force [file rootname $::env(FLOW_INPUT)].spef $stage_output.spef
+  foreach corner {slow typ fast} {
+    file copy -force [corner_spef [file rootname $::env(FLOW_INPUT)] $corner] [corner_spef $stage_output $corner]
+  }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/${stage}_hold.rpt

@@ -69,12 +69,26 @@ proc strip_region {inst} {
   error "regions: strip register [$inst getName] reaches no partition pin"
 }
 
+# MAC LANES
+# Each lane of the MAC array goes whole into one region, with the tap stage and sample registers that feed
+# it: the lanes that the settings name into the box east of the keep-out, the others into the boxes beside
+# the memory row. With one region for all, the placer split lanes between the two, and a lane's accumulator
+# carry ran from one to the other (run 50).
+proc mac_lane {name} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^u_filter_bank\.u_mac_array\.g_lane\[(\d+)\]\.} $plain -> lane]} { return $lane }
+  if {[regexp {^u_filter_bank\.u_mac_array\.tap_stage\[(\d+)\]} $plain -> bit]} { return [expr {$bit / 16}] }
+  if {[regexp {^u_filter_bank\.u_sample_store\.lane_samples\[(\d+)\]} $plain -> bit]} { return [expr {$bit / 12}] }
+  return ""
+}
+
 set region_of [dict create]
 set strip_pins [dict create]
 set reset_copies {}
 foreach inst [$block getInsts] {
   if {![is_register $inst]} continue
   set name [$inst getName]
+  if {[mac_lane $name] in $mac_south_lanes} { dict set region_of $name mac_south; continue }
   if {[regexp {^u_(fwd|ret)_(data_)?eq[0-3]\.} $name]} {
     lassign [strip_region $inst] region iterm
     dict set region_of $name $region
@@ -305,8 +319,9 @@ set mac_x0 [expr {[tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
   expr {[string match u_filter_bank.u_sample_store.* [$inst getName]] && [[$inst getMaster] getName] eq $top_memory_master ? [um [[$inst getBBox] xMax]] : [continue]}
 }]] + $memory_halo}]
 dict set boxes stores [list [list $core_x0 $memory_y0 $mac_x0 $memory_y1]]
-dict set boxes mac [list [list $keepout $core_y0 $west_x1 $keepout] [list $mac_x0 $memory_y0 $west_x1 $launch_y0] \
-  [list $mac_x0 $launch_y0 $launch_x0 $launch_y1] [list $mac_x0 $launch_y1 $west_x1 $memory_y1]]
+if {[llength $mac_south_lanes]} { dict set boxes mac_south [list [list $keepout $core_y0 $west_x1 $keepout]] }
+dict set boxes mac [list [list $mac_x0 $memory_y0 $west_x1 $launch_y0] [list $mac_x0 $launch_y0 $launch_x0 $launch_y1] \
+  [list $mac_x0 $launch_y1 $west_x1 $memory_y1]]
 
 set north_area 0.0
 foreach region {dft output control} { set north_area [expr {$north_area + [dict get $region_area $region]}] }

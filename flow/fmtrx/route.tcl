@@ -88,7 +88,7 @@ puts [format "route: global route, %d gcells over capacity, setup WNS %.3f ns, h
 # -4.4 to -11.4 ns. Setup repair adds no buffers either: with the spare cells in, its buffering step put in
 # 4,477 buffers for 19 endpoints and ended at -22.3 ns when timed in full, and was taken back.
 global_route -start_incremental
-if {$route_repair_setup} { repair_timing -setup -skip_last_gasp -skip_buffering }
+if {$route_repair_setup} { repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -skip_buffering }
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [place_at_loads $before_hold] hold cells moved beside their loads"
@@ -141,10 +141,7 @@ save_stage
 write_verilog $stage_output.v
 
 # EXTRACTION
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $stage_output.spef
-read_spef $stage_output.spef
+extract_corners
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/route_setup.rpt

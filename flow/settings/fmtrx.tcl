@@ -34,6 +34,7 @@ set place_density 0.55
 set place_padding 1
 set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
+set mac_south_lanes {0 1 2 3}     ;# MAC lanes in the box east of the keep-out, the rest beside the memory row
 set place_repair_timing 1
 set spare_groups 67               ;# five cells each, shared by cells, at least one a fence
 set spare_macro_clearance 10.0    ;# um beyond a memory's or partition's edge
@@ -58,13 +59,13 @@ set top_signal_layer TopMetal1    ;# specification
 set top_supply_layer TopMetal2    ;# specification
 
 # CLOCK TREE
-# The sign-off extraction has about three times the flow's resistance on the clock nets and puts every
-# sink 0.10 to 0.16 ns later, so the tree aims that much lower and meets the 5.0 ns late limit there with
-# 30 ps to spare.
-set tree_target 4.29              ;# ns from the mux output to every sink, mid of early and late, slow corner
-# The adc_ and sym_ port registers stand in the front and merge units, which come later by these extras, so
-# that their groups stay inside 4.6 to 4.9 ns on the sign-off extraction.
-set tree_unit_extra {front 0.13 merge 0.19}
+# The flow's estimates and extraction take the technology LEF's via resistances, as sign-off does, so the
+# target is set from the limits alone: every sink's late arrival at least 30 ps inside 5.0 ns from the
+# source, with the tree's spread of unit means about it.
+set tree_target 4.31              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
+# The adc_ and sym_ port registers must lie within 4.6 to 4.9 ns, the late end of the tree's spread, so the
+# front and merge units, which hold them, come later than the rest by these extras.
+set tree_unit_extra {front 0.11 merge 0.16}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
@@ -87,13 +88,14 @@ set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0
 set route_partition_diode sg13g2_antennanp
 set route_setup_floor -0.375      ;# ns on clk_core at global route, below which detailed routing is not started
 set route_repair_setup 1         ;# setup repair on the global routes
+set route_setup_margin 0.3        ;# ns, sizing on the global routes lifts every path below it
 set route_overflow_allowed 2      ;# gcells over capacity after repair
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO
-set route_cap_margin 15           ;# percent, sign-off extracts about 11% more at the slow corner
+set route_cap_margin 5            ;# percent, for the new and rerouted nets, which repair times on estimates
 set eco_hold_margin 0.03
-set eco_setup_margin 0.05         ;# ns, sign-off's extraction reads the long nets slower
+set eco_setup_margin 0.1          ;# ns, kept on the extracted wires, five times the aim for the flow and sign-off to agree
 set eco_ring_hold_margin 0.08       ;# ns, on the ring crossings in shift
 set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
 set eco_setup_cell_limit 500      ;# buffers of the setup repair, most on the MAC lanes' carry chains
