@@ -9,6 +9,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include scripts/ir_mirrored.mk
 
 # LIBRARIES
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -599,7 +600,7 @@ SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff
 # runs of both levels follow the recorded ones.
 SIGNOFF_RELEASE ?= 0
 SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad \
-  handoff-check handoff-check-bad view-modes-bad keepout-check-bad
+  handoff-check handoff-check-bad view-modes-bad keepout-check-bad ir-mirrored ir-mirrored-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
 	@mkdir -p $(BUILD)/signoff_checks; \
