@@ -52,13 +52,21 @@ fmtrx: $(TOP)/final.gds $(TOP)/views/fmtrx.lef $(foreach corner,slow typ fast,$(
 	@{ echo '$(HASH_TEXT)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# EXTRACTION
+# Parasitics come from OpenROAD's extractor, which sign-off runs too, on each stage's DEF. The router's own
+# extraction, with the same rules and via resistances, read 7 to 14% more capacitance on the top's clock
+# nets (run 53).
+EXTRACTOR = openroad -no_splash -no_init -threads $(THREADS) -exit
+EXTRACTOR_VERSION := $(shell openroad -version 2>&1 | head -1)
+
 # $(call pnr_stage,LEVEL,STAGE,SCRIPT,INPUT,SDC,MACRO_LEFS,MACRO_LIBS[,CORNER])
 define pnr_stage
 $(BUILD)/$(1)/$(2).hash: $(3) $(4) $(5) $(FLOW_COMMON) flow/settings/$(1).tcl $(6) $(7)
-$(BUILD)/$(1)/$(2).hash: HASH_TEXT = $(TOOL_VERSIONS) THREADS=$(THREADS) CORNER=$(8)
+$(BUILD)/$(1)/$(2).hash: HASH_TEXT = $(TOOL_VERSIONS) EXTRACTOR=$(EXTRACTOR_VERSION) THREADS=$(THREADS) CORNER=$(8)
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@echo "== $(1) $(2)"
 	FLOW_TOP=$(1) FLOW_INPUT=$(4) FLOW_OUTPUT=$(BUILD)/$(1)/$(2) FLOW_SDC=$(5) FLOW_THREADS=$(THREADS) \
+	  FLOW_EXTRACTOR="$(PIN) $(EXTRACTOR)" \
 	  FLOW_MACRO_LEFS="$(6)" FLOW_MACRO_LIBS="$(7)" FLOW_CORNER=$(or $(8),slow) $$(STAGE_ENV_$(1)_$(2)) \
 	  $(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@grep -h "^$(2):" $(BUILD)/$(1)/$(2).log || true
@@ -508,6 +516,22 @@ SIGNOFF_EQ_SPEF = $(SIGNOFF_OUT)/fmtrx_eq/parasitics/@SIGNOFF@.spef
 flat-timing-signoff:
 	@$(call flat_timing,$(FLAT_TIMING)_signoff,$(SIGNOFF_TOP_SPEF),$(FLAT_SESSIONS),$(SIGNOFF_EQ_SPEF),1)
 
+# The flow's extraction against sign-off's, figure by figure. A missing figure fails; a difference over the
+# aim is marked and left to the run record.
+FLAT_COMPARED = $(filter-out %.typ,$(FLAT_SESSIONS))
+flat-timing-compare:
+	@python3 scripts/flat_compare.py $(FLAT_TIMING) $(FLAT_TIMING)_signoff $(FLAT_COMPARED) > $(CHECKS)/flat_timing_compare.txt; \
+	  status=$$?; cat $(CHECKS)/flat_timing_compare.txt; exit $$status
+
+# The bad copy of the flow's results lacks the setup line of one session.
+flat-timing-compare-bad:
+	@rm -rf $(CHECKS)/flat_compare_bad && mkdir -p $(CHECKS)/flat_compare_bad && \
+	cp $(FLAT_TIMING)/*.txt $(CHECKS)/flat_compare_bad/ && sed -i '/setup WNS/d' $(CHECKS)/flat_compare_bad/func_plc.slow.txt && \
+	if python3 scripts/flat_compare.py $(CHECKS)/flat_compare_bad $(FLAT_TIMING) $(FLAT_COMPARED) > $(CHECKS)/flat_compare_bad/check.log 2>&1; \
+	then echo "flat-timing-compare-bad: the compare passed a missing figure"; exit 1; \
+	else tail -1 $(CHECKS)/flat_compare_bad/check.log; echo "flat-timing-compare-bad: rejected as it must be"; fi
+.PHONY: flat-timing-compare flat-timing-compare-bad
+
 # The bad copy of the top's parasitics has 1.5 pF more on the first leaf net of the clk_core tree, so the
 # registers on that leaf are clocked late, and the clock report must fail on its skew.
 FLAT_BAD = $(CHECKS)/flat_timing_bad
@@ -599,7 +623,7 @@ SIGNOFF_ARGS ?=                 # --record for a run that goes into runs/signoff
 # A release is judged against the record, which sign-off will not write in the same run, so the release
 # runs of both levels follow the recorded ones.
 SIGNOFF_RELEASE ?= 0
-SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad antenna-strict-bad bench bench-assert-bad \
+SIGNOFF_CHECKS = netlist-checks flat-timing flat-timing-bad flat-timing-compare-bad antenna-strict-bad bench bench-assert-bad \
   handoff-check handoff-check-bad view-modes-bad keepout-check-bad ir-mirrored ir-mirrored-bad
 # A failing check does not stop the others, so one run reports every miss.
 signoff: fmtrx_eq fmtrx handoff
@@ -617,6 +641,7 @@ signoff: fmtrx_eq fmtrx handoff
 	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/fmtrx.toml -j $(SIGNOFF_JOBS) --release || failed="$$failed fmtrx-release"; \
 	fi; \
 	wait $$checks; \
+	$(MAKE) --no-print-directory flat-timing-compare || failed="$$failed flat-timing-compare"; \
 	cat $(BUILD)/signoff_checks/summary.txt; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  grep -qx "make signoff: $$check passed" $(BUILD)/signoff_checks/summary.txt || failed="$$failed $$check"; \

@@ -64,7 +64,7 @@ proc snap {value grid} {
 }
 
 # EXTRACTION
-# One extraction with the flow's rules at nominal capacitance, written as STAGE.spef, and one file for each
+# One extraction with the platform's rules at nominal capacitance, written as STAGE.spef, and one file for each
 # corner, as sign-off takes them: the same resistance, capacitance 12% above nominal at the slow corner and
 # 12% below at the fast one (the files' C_UNIT). The session's corners read their own file.
 set extraction_rules $platform/IHP_rcx_patterns.rules
@@ -94,10 +94,22 @@ proc read_corner_spefs {stem} {
   }
 }
 
+# The extractor runs in a session of its own on the stage's DEF, with the technology LEF's via resistances.
 proc extract_corners {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $::stage_output.spef
+  set lefs [list $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef {*}$::env(FLOW_MACRO_LEFS)]
+  set script [open $::stage_output.extract.tcl w]
+  foreach lef $lefs { puts $script [list read_lef $lef] }
+  puts $script [list read_def $::stage_output.def]
+  dict for {name ohms} $::cut_ohms { puts $script "\[\[ord::get_db_tech\] findLayer $name\] setResistance $ohms" }
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::extraction_rules]
+  puts $script [list write_spef $::stage_output.spef]
+  close $script
+  file delete -force $::stage_output.spef
+  if {[catch { exec {*}$::env(FLOW_EXTRACTOR) $::stage_output.extract.tcl >& $::stage_output.extract.log } message]} {
+    error "extraction: the extractor stopped, see $::stage_output.extract.log ($message)"
+  }
+  if {![file exists $::stage_output.spef]} { error "extraction: no $::stage_output.spef, see $::stage_output.extract.log" }
   write_corner_spefs $::stage_output
   read_corner_spefs $::stage_output
 }
