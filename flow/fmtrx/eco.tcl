@@ -1,6 +1,7 @@
 source flow/read_design.tcl
 source flow/fmtrx/fences.tcl
 source flow/fmtrx/ring_hold.tcl
+source flow/fmtrx/clock_arrivals.tcl
 set reports [file dirname $stage_output]
 set stage [file tail $stage_output]
 set ::clock_tree_built 1
@@ -55,8 +56,77 @@ foreach {line pin limit value slack} [regexp -all -inline -line {^(\S+)\s+([0-9.
 puts "$stage: $near_limit pins within $route_cap_margin% of their load or slew limit"
 set long [long_nets $eco_long_net]
 puts "$stage: [llength $long] two-pin nets longer than $eco_long_net um"
+
+# PORT WINDOW
+# The units' pads come in steps of 0.1 ns, so a port group can land just below its window on the extracted
+# wires (run 53: sym_ registers from 4.590 ns). The root buffer of that unit's tree is then made weaker, a
+# size at a time (about 0.04 ns each), while the unit's latest sink stays inside the late limit.
+proc unit_root {iterm} {
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match clkbuf_0_* [$inst getName]]} { return $inst }
+    set iterm [lindex [lmap pin [$inst getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+    if {$iterm eq ""} { return "" }
+  }
+}
+
+proc port_groups {} {
+  update_root
+  set groups {}
+  dict for {group patterns} $::tree_port_groups {
+    set mids {}
+    set root ""
+    foreach inst [port_registers $patterns] {
+      set clock [$inst findITerm CLK]
+      lappend mids [mid [sink_times $clock]]
+      set root [unit_root $clock]
+    }
+    if {$root eq ""} { error "$::stage: no tree root above the $group port registers" }
+    set late [tcl::mathfunc::max {*}[lmap sink [clock_sinks [lindex [lmap pin [$root getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0]] {
+      lindex [sink_times $sink] 1
+    }]]
+    lappend groups $group $root [tcl::mathfunc::min {*}$mids] $late
+  }
+  return $groups
+}
+
+proc port_window_short {} {
+  set short {}
+  foreach {group root earliest late} [port_groups] {
+    if {$earliest < [lindex $::port_window 0] + $::port_margin} { lappend short $group $root $earliest $late }
+  }
+  return $short
+}
+
+proc weaken_port_units {} {
+  set changed 0
+  foreach {group root earliest late} [port_window_short] {
+    while {1} {
+      set master [[$root getMaster] getName]
+      set next [lindex $::unit_root_sizes [lsearch $::unit_root_sizes $master]+1]
+      if {$next eq "" || [lsearch $::unit_root_sizes $master] < 0} break
+      replace_cell [get_cells [$root getName]] $next
+      foreach {name unit low high} [port_groups] { if {$name eq $group} break }
+      if {$high > $::late_limit} {
+        replace_cell [get_cells [$root getName]] $master
+        break
+      }
+      incr changed
+      puts [format "%s: %s root %s as %s, port registers from %.3f ns, latest sink %.3f ns" $::stage $group \
+        [$root getName] $next $low $high]
+      if {$low >= [lindex $::port_window 0] + $::port_margin} break
+    }
+  }
+  return $changed
+}
+
+set port_short [expr {$stage eq "eco" ? [llength [port_window_short]] / 4 : 0}]
+puts "$stage: $port_short port groups short of their window"
 set setup [sta::worst_slack -max]
-if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + $fanouts + $near_limit + [llength $long] > 0} {
+if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + $fanouts + $near_limit + [llength $long] + $port_short > 0} {
   remove_fillers
   set before [instance_names]
   global_route -start_incremental
@@ -82,10 +152,14 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
   set setup_cells [expr {[dict size [instance_names]] - [dict size $before_setup]}]
   puts "$stage: setup WNS [format %.3f [sta::worst_slack -max]] ns after repair, $setup_cells buffers"
   if {$setup_cells > $eco_setup_cell_limit} { error "$stage: setup repair added $setup_cells cells" }
+  if {$port_short} { puts "$stage: [weaken_port_units] unit roots made weaker" }
   set ring_cells 0
   if {[info exists ::env(ECO_RING_HOLD)]} { set ring_cells [ring_hold $eco_ring_hold_margin $shift_delay_cell 20 ""] }
   set before_hold [instance_names]
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
+  # Hold cells at the memories' shared data inputs drove them over the memories' slew limit (run 53), so loads
+  # and slews are repaired once more.
+  repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
   set hold_cells [expr {[dict size [instance_names]] - [dict size $before_hold]}]
   puts "$stage: $design_cells load and slew cells, $ring_cells ring delay cells, $hold_cells hold cells,\
     [place_at_loads $before_hold] moved beside their loads, [join_fences] joined their fence"

@@ -62,7 +62,7 @@ set top_supply_layer TopMetal2    ;# specification
 # The flow's estimates and extraction take the technology LEF's via resistances, as sign-off does, so the
 # target is set from the limits alone: every sink's late arrival at least 30 ps inside 5.0 ns from the
 # source, with the tree's spread of unit means about it.
-set tree_target 4.31              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
+set tree_target 4.35              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
 # The adc_ and sym_ port registers must lie within 4.6 to 4.9 ns, the late end of the tree's spread, so the
 # front and merge units, which hold them, come later than the rest by these extras.
 set tree_unit_extra {front 0.11 merge 0.16}
@@ -78,6 +78,10 @@ set tree_root_buffer sg13g2_buf_16
 set tree_cluster_diameter 60
 set tree_max_skew 0.1
 set tree_port_groups {adc {adc_*} sym {sym_*}}
+set port_window {4.6 4.9}         ;# ns, port registers, mid of early and late, slow corner
+set port_margin 0.02              ;# ns kept inside the window's lower edge
+set late_limit 4.97               ;# ns, every sink's late arrival, 30 ps inside 5.0 ns
+set unit_root_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set hold_margin 0.1
 
 # ROUTE
