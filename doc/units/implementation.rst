@@ -23,25 +23,29 @@ Cell counts
    :header-rows: 1
 
    * - level
-     - cells
+     - standard cells, synthesized
      - registers
      - cell area (um2)
      - macros
    * - ``fmtrx_eq``
-     - 23,073
+     - 23,071
      - 3,965
-     - 379,799
+     - 379,799 (synthesized)
      - 2 x ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - ``fmtrx`` (own logic)
-     - 33,474
-     - 6,004
-     - 702,254 (placed)
+     - 33,598
+     - 6,138
+     - 713,257 (placed, run 53)
      - 5 x ``RM_IHPSG13_1P_64x64_c2_bm_bist``, 4 x ``fmtrx_eq``
    * - whole design
-     - about 125,800
-     - 21,864
+     - about 125,900
+     - 21,998
      -
      - 13 memories
+
+The synthesis report counts the macros among its cells too: 23,073 for the
+partition (with its two memories) and 33,607 for the top (with its five
+memories and four partitions).
 
 The plan counted on 17,000 cells for each level, about 85,000 in all. The
 partition came out at 1.36 times and the top at 2 times that, so the die
@@ -192,10 +196,12 @@ before global placement:
    * - stores
      - sample and tap store logic, read sequencing
      - capture bands of the first two sample memories
+   * - mac_south
+     - MAC lanes 0 to 3 with their tap stage and sample registers
+     - east of the keep-out
    * - mac
-     - MAC array, the lane sample registers
-     - capture bands from the third sample memory east, and east of the
-       keep-out
+     - MAC lanes 4 to 7 with theirs, and the array's control
+     - capture bands from the third sample memory east
    * - launch
      - forward launch registers
      - east of the last memory, at the mouth of the central channel
@@ -233,6 +239,21 @@ rest by connection:
 
 The fences outside the west column are sized at 55%, the launch box at
 half that for the strong buffers of the forward bus.
+
+Each MAC lane goes whole into one of the two MAC regions. Up to run 52 the
+MAC array was one region of four boxes, and the placer split lanes between
+the box east of the keep-out and the boxes beside the memory row, so that a
+lane's accumulator carry ran 600 to 1,000 um between them: in run 50 the
+worst flat setup path started at ``g_lane[7].u_lane.sum_high[0]``, whose
+output drove 218 fF at a 1.37 ns slew, and ended at ``sum_high[22]``
+clocked from another tap, +0.082 ns. With the lanes whole no lane path is
+among the ten worst flat paths of run 53, which start at +0.377 ns inside
+the partitions. Of the splits tried at global route (run 53), lanes 4 to 7 east
+of the keep-out left 419 gcells over capacity at the channel mouth, where
+the place stage's repeaters of the forward bus landed, lanes 5 to 7 left
+79, and all eight lanes beside the memory row did not fit (placement
+stopped at 129% of the region). Lanes 0 to 3 east of the keep-out route
+with no gcell over capacity.
 
 After legalization the top repairs setup with the clocks still ideal. Its
 forward bus, reset distribution and merge controls are 3 to 4 mm long, and
@@ -528,13 +549,22 @@ arrival. It applied the early derate to the shared spine of one sink and
 the late derate to the same spine of another, which no pair of sinks can
 see at once, and it is withdrawn. The skew row bounds the real spread.
 
-Insertion is judged on the parasitics that the sign-off command extracts
-for both levels (``make flat-timing-signoff``). That extraction has about
-three times the flow's resistance on the clock nets, and it puts each sink
-0.10 to 0.16 ns later than the flow's own extraction does (run 47), so the
-tree aims at 4.29 ns instead of 4.48 ns, with the front and merge units
-0.08 and 0.14 ns later for the port groups. On the flow's extraction the
-clock is reported and not judged.
+Insertion is judged on both levels' routed parasitics, on the flow's
+extraction (``make flat-timing``) and on sign-off's
+(``make flat-timing-signoff``), and the two give the same figures, because
+the flow extracts as sign-off does (see parasitics below). Up to run 52 the
+flow's extraction took a tenth of the kit's via resistance and one file for
+every corner, so sign-off put each sink 0.10 to 0.16 ns later, and the tree
+aimed 0.19 ns lower to make up for it. That offset is gone.
+
+The pads that balance the tree come in steps of 0.1 ns, about the width of
+the room that the limits leave: the port registers' mid must stay above
+4.6 ns, and every sink's late arrival, which lies about 0.27 ns past its
+mid, at least 30 ps inside 5.0 ns. The tree therefore aims so that the
+latest sink keeps that margin, the front and merge units, which hold the
+``adc_`` and ``sym_`` port registers, come later by extras, and the ECO
+lifts a port group that still lands under 4.62 ns on the extracted wires
+(see the top's ECO stages).
 
 The top balances its own sinks to the latency in the partition's timing
 view.
@@ -711,10 +741,11 @@ counting with the clock tree path of the partition's view at the pin's
 slew. The spine gets the delay that brings the longest of these branches
 to the target, and every other one a pad of delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_2``) before its tap
-or gate up to the longest branch. The target is 4.48 ns on the placement
-estimates, which the routes lengthen by 0.1 to 0.2 ns, and the merge unit,
-which holds the ``sym_`` port registers, is padded 0.06 ns past the others
-(see the clock results below). After three rounds of measuring,
+or gate up to the longest branch. The target is 4.35 ns from the mux output
+on the estimates, and the front and merge units are padded 0.11 and 0.16 ns
+past the others. Since run 53 the estimates take the kit's via resistance,
+and on the extracted routes the sinks land 0.1 to 0.2 ns past them, so the
+target puts the latest sink at 4.92 ns (run 53). After three rounds of measuring,
 padding and legalizing, the 54 units lie within 0.1 ns of each other.
 Hand-placed cells join the fence that they stand in and are kept from
 later repairs.
@@ -864,14 +895,54 @@ path. In function these paths are ring crossings under a 7.5 ns bound.
 The stage also repairs setup in ``scan_shift``, where the synchronizers'
 test bypass puts the whole reset tree under one 7.5 ns bound.
 
-The ECO stages read the route stage's extraction. Each repairs loads and
-slews within 15% of their limits, because sign-off extracts about 11% more
-capacitance at the slow corner, puts a repeater in the middle of every
-two-pin net longer than 1.8 mm (sign-off read 2.76 ns of slew on one 2.2 mm
-net, where the flow's timer reads 0.32 ns), repairs hold, and routes the
-touched nets again. The first times ``func_plc``, the second
-``scan_shift``, where it adds the delay after the early registers again
-for what extraction took back.
+The ECO stages read the route stage's extraction at each corner. Each
+puts a repeater in the middle of every two-pin net longer than 1.8 mm
+(sign-off read 2.76 ns of slew on one 2.2 mm net in run 45), repairs loads
+and slews within 5% of their limits, because the new and rerouted nets are
+timed on estimates until the next extraction, sizes cells on any path
+below 0.1 ns of setup slack, repairs hold, repairs loads and slews once
+more, because hold cells at the memories' shared data inputs left three of
+them over the memories' slew limit in run 53, and routes the touched nets
+again. The first times ``func_plc``, the second ``scan_shift``, where it
+adds the delay after the early registers again for what extraction took
+back.
+
+The first also holds the port groups in their window. Where a group's
+earliest register lies under 4.62 ns on the extracted wires, the root
+buffer of its unit's tree is made one size weaker (``sg13g2_buf_16`` to
+``sg13g2_buf_8``, then ``sg13g2_buf_4``), about 0.04 ns a step, as long as
+the unit's latest sink stays at or under 4.97 ns. In run 53 both units took
+one step, which brought ``adc_`` to 4.640 ns and ``sym_`` to 4.628 ns,
+with the units' latest sinks at 4.919 and 4.920 ns. The same layout without
+the step had them at 4.613 and 4.590 ns.
+
+The setup margin of 0.1 ns on the extracted wires is what the flow keeps
+beyond sign-off's limit of 0. The two extractions are now the same, so the
+margin covers only the router's changes after repair. The 0.3 ns to which
+the route stage sizes paths on the global routes covers the change from
+global to detailed routes, which took 0.1 to 0.2 ns from the worst paths
+in run 53.
+
+Parasitics
+----------
+
+Both levels are extracted by OpenROAD's extractor on each routed stage's
+DEF, with the platform's extraction rules and the technology LEF's via
+resistances (20 ohm for Via1 to Via4, 4.0 ohm for TopVia1 and 2.2 ohm for
+TopVia2), as sign-off extracts. One extraction at nominal capacitance
+gives the typical corner, and the slow and fast corners take the same
+resistance with 12% more and 12% less capacitance, as sign-off does. The
+estimates before routing take the same via resistances.
+
+Up to run 52 the flow sourced the platform's RC settings, which give the
+vias a tenth of the LEF's resistance and leave that value on the cut
+layers, where the extraction read it. On the layouts of run 51 a clock leaf
+of the top carried 52 ohm on the flow's extraction against 306 ohm on
+sign-off's, 280 ohm of it in vias, and the flow timed the fast corner on
+the nominal capacitance. With the via resistances corrected, the router's
+own extraction still read 7 to 14% more capacitance than sign-off's on the
+top's clock nets, so the extraction moved to OpenROAD's extractor, whose
+output on the top's final DEF equals sign-off's (run 53).
 
 Top power grid
 --------------
