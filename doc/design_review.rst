@@ -105,9 +105,10 @@ First review
      - Every ``clk_core`` sink at most 5.0 ns late with OCV at the slow
        corner, the port register groups between 4.6 and 4.9 ns (mid of
        early and late).
-     - Flat clock report on the sign-off extraction of both levels
-       (``make flat-timing-signoff``), judged in ``func_plc`` and
-       ``func_tp``: latest sink and both port groups.
+     - Flat clock report of both levels on the flow's parasitics and on
+       sign-off's (``make flat-timing``, ``make flat-timing-signoff``),
+       judged in ``func_plc`` and ``func_tp``: latest sink and both port
+       groups.
    * - R9
      - 5% derate on long unshared branches adds 0.38 ns, so 0.5 ns nominal
        skew becomes 0.88 ns against 0.7 ns.

@@ -14,8 +14,11 @@ instantiates them (``u_eq0`` to ``u_eq3``) and holds no module for
 ``fmtrx_eq.v`` with ``fmtrx_eq_CORNER.spef`` read on each instance.
 
 These notes are for the chip team and assume only the hand-off folder.
-The layout is that of run 50 (top) and run 47 (partition), and each figure
-names the run or the check that measured it.
+The layouts of both levels are those of run 53, and each figure names the
+run or the check that measured it. A figure that names an earlier run was
+measured on the layouts of runs 47 (partition) and 50 (top), or on their
+identical rebuilds in runs 51 and 52, and has not been repeated on those
+of run 53.
 
 Hand-off folder
 ===============
@@ -94,24 +97,22 @@ holds the kit's cell and memory layouts. The layout read the standard
 cells' LEF from the open flow's IHP SG13G2 platform, whose copy differs
 from the kit's only in its bus bit characters (``<>`` for ``[]``).
 
-The top's parasitics are the extraction of its ``func_plc`` view sessions
-(``build/fmtrx/views_func_plc_CORNER.spef``), and the partition's that of
-its view sessions (``build/fmtrx_eq/views_CORNER.spef``). Both are the
-router's extraction with the kit's rules, which hold one extraction model,
-and the views of every mode at a corner were written from the same
-extraction. The files therefore carry the same values at every corner.
-The partition's three files are identical, and so are the top's
-``fmtrx_slow.spef`` and ``fmtrx_typ.spef``. The top's ``fmtrx_fast.spef``
-differs from them only in order: in two nets (``_04652_`` and
-``net7356``) a few entries come in another order and are numbered
-accordingly, and with the entry numbers removed a sorted comparison finds
-no difference. Sign-off extracts again and scales the capacitance of its
-nominal extraction by 1.12 at the slow corner and 0.88 at the fast corner.
-Its extraction also carries about three times the flow's resistance on the
-clock nets, which puts every ``clk_core`` sink 0.10 to 0.19 ns later at
-the slow corner (mid arrival, sink by sink, run 50, see clocks). A chip
-session at the slow corner on these files therefore reads the block
-slightly faster than sign-off did.
+The parasitics of both levels are OpenROAD's extraction of the routed DEF
+with the platform's extraction rules and the via resistances of the
+technology LEF, which is how sign-off extracts them. The top's files come
+from its ``func_plc`` view sessions and the partition's from its view
+sessions, and each equals the extraction of its level's final DEF. Every
+file holds the nominal extraction, and its header scales the capacitance
+for the corner: ``C_UNIT`` is 1 PF in the typical file, 1.12 PF in the
+slow file and 0.88 PF in the fast file. The three files of a level differ
+in that line and the ``*DATE`` line only.
+
+We compared each of the six files with sign-off's extraction of the same
+corner on the layouts of run 53 (``build/signoff/fmtrx/parasitics`` and
+``build/signoff/fmtrx_eq/parasitics``). Each equals sign-off's file line
+for line, headers included, except the ``*DATE`` line. A chip session on
+these files therefore reads the parasitics that sign-off reads, at every
+corner.
 
 Outline and placement
 =====================
@@ -131,8 +132,8 @@ Outline and placement
        in the south row, ``u_eq2`` and ``u_eq3`` mirrored (MX) in the
        north row
 
-Utilization, with the memories and the partitions counted, is 77.3% in the
-top (run 50) and 51.7% in the partition (run 47).
+Utilization, with the memories and the partitions counted, is 77.5% in the
+top and 51.7% in the partition (run 53).
 
 The block must be placed upright, because its pin edges face fixed
 neighbours: the front end and the PLL on the west, the demapper on the
@@ -142,10 +143,10 @@ The south-west corner of the block is a keep-out for the PLL, a square of
 460.80 um from (0, 0) to (460.80, 460.80), which the layout blocks for
 cells and on every routing layer. The block has no cell and no wire there,
 its supply included. The standard cells along its east and north edges
-reach 0.24 um into it with their wells and implants, so the square from
-(0, 0) to (460.56, 460.56) holds no shape of the block on any layer
+reach 0.27 um into it with their wells and implants, so the square from
+(0, 0) to (460.53, 460.53) holds no shape of the block on any layer
 (``make keepout-check`` on the top's GDS with the partitions and memories,
-layout of run 50). The top's LEF leaves that square open on every layer
+layout of run 53). The top's LEF leaves that square open on every layer
 and gives the block's L-shaped footprint on the ``OVERLAP`` layer, so the
 chip's PLL can be placed and routed there. The PLL clocks enter on the
 west edge 10 um north of the keep-out, at the foot of the clock mux, which
@@ -357,7 +358,7 @@ The LEF leaves TopMetal2 open in front of each of these 91 ends (45 of
 ``VDD``, 46 of ``VSS``), in a corridor of the strap's width that runs from
 the end to the die's edge or to the keep-out, and ``make keepout-check``
 found no TopMetal2 or TopVia2 of the block in any of them on the routed
-GDS of run 50. The strap at y = 1,146.00 and the east ends of the short
+GDS of run 53. The strap at y = 1,146.00 and the east ends of the short
 straps lie inside the block and are fed through its grid.
 
 Sign-off's drop analysis of the top feeds the block at exactly these 91
@@ -379,15 +380,25 @@ each level. The two levels' drops add.
      - 0.309% (3.71 mV)
      - 1.5%
      - 52
-   * - ``fmtrx_eq``
-     - 0.049% (0.59 mV)
-     - 0.047% (0.56 mV)
+   * - ``fmtrx_eq``, upright feed points
+     - 0.0755% (0.906 mV)
+     - 0.0453% (0.543 mV)
      - 1.5%
-     - 47
+     - 53
+   * - ``fmtrx_eq``, mirrored feed points
+     - 0.0761% (0.913 mV)
+     - 0.0460% (0.552 mV)
+     - 1.5%
+     - 53
 
-The mirrored partitions of the north row see their feed points 20.68 um
-lower than the partition's own analysis assumed, a case that has not been
-run.
+The mirrored partitions of the north row (``u_eq2`` and ``u_eq3``) see the
+top's straps cross their own 20.68 um lower, in the partition's own
+coordinates, than the upright copies do. ``make ir-mirrored`` runs
+sign-off's drop analysis of the partition with a copy of its sign-off
+configuration that feeds it at those crossings in place of the upright
+ones, and fails when a rail's drop is missing or over the limit. Both
+partition rows are on the same partition layout. The top's drop has not
+yet been measured on the layouts of run 53, so its row is that of run 52.
 
 Clocks
 ======
@@ -445,122 +456,109 @@ slow corner, with the 5% derates for on-chip variation:
        of their common path
      - at most 0.7 ns
 
-The clock is judged on the parasitics that sign-off extracts for both
-levels (``make flat-timing-signoff``), in ``func_plc`` and ``func_tp``.
-The flow's own extraction (``make flat-timing``), which the hand-off SPEF
-is, reports the clock in every mode at the slow and fast corners without
-judging it, and puts every sink 0.10 to 0.19 ns earlier. On the flow's
-extraction the mean over the top's registers is 4.387 ns in ``func_plc``
-at the slow corner, where the slow SDCs' reference register
-(``u_filter_bank.u_dft.g_rotated[14].entry_re[17]``) also lies. The 48
-``adc_`` and ``sym_`` port registers lie at 4.511 to 4.554 ns, 4.538 ns on
-average, so 0.12 to 0.17 ns after the reference (run 50). On the sign-off
-extraction the reference register lies at 4.519 ns and the port registers
-at 4.636 to 4.638 ns (``adc_``) and 4.643 to 4.660 ns (``sym_``).
+The clock is judged on both extractions, the flow's
+(``make flat-timing``) and sign-off's (``make flat-timing-signoff``), in
+``func_plc`` and ``func_tp`` at the slow corner, and both runs report it
+in every mode at the slow and fast corners. The flow extracts as sign-off
+does, so the two give the same figures. ``make flat-timing-compare`` lists
+28 figures from both runs, and each is equal on the two (run 53).
 
-A front end clocked at 5.0 ns therefore launches about 0.61 ns after the
-block's reference edge on the flow's extraction (0.48 ns on the sign-off
-extraction), which its share of the input budget must absorb. A demapper
-clocked at 5.0 ns captures the same 0.61 ns (0.48 ns) after that edge,
+The mean arrival over the top's own registers, the port registers among
+them, is 4.519 ns in ``func_plc`` at the slow corner, where the slow SDCs'
+reference register (``u_filter_bank.u_dft.g_result[2].clear``) also
+lies. The 48 ``adc_`` and ``sym_`` port registers lie at 4.627 to
+4.648 ns, 4.638 ns on average, so 0.11 to 0.13 ns after the reference
+(run 53).
+
+A front end clocked at 5.0 ns therefore launches about 0.48 ns after the
+block's reference edge, which its share of the input budget must absorb.
+A demapper clocked at 5.0 ns captures the same 0.48 ns after that edge,
 which its share of the output budget gains. These figures count from the
 mux output, like the table below. A chip session counts the reference
 edge from the block's clock pin, since the SDCs generate ``clk_core`` at
 the mux output from the pin, and so places it later by the mux's own delay
-(0.297 ns early and 0.368 ns late in ``func_plc`` at the slow corner on the
-flow's extraction). A chip that feeds the pin straight from the PLL takes
-that delay off both figures.
+(0.290 ns early and 0.362 ns late in ``func_plc`` at the slow corner,
+0.320 and 0.396 ns from ``clk_tp`` in ``func_tp``). A chip that feeds the
+pin straight from the PLL takes that delay off both figures.
 
-The table gives the insertion delay of run 50 to the ``clk_core`` sinks,
+The table gives the insertion delay of run 53 to the ``clk_core`` sinks,
 every register and memory of both levels (21,870 sinks), with the 5%
-derates. It counts from the mux output, where ``clk_core`` is defined. Mid
-is the mean of the early and the late arrival of a sink, and the skew with
-derates is the one bounded above.
+derates. Both extractions give the same figures. The table counts
+from the mux output, where ``clk_core`` is defined. Mid is the mean of the
+early and the late arrival of a sink, and the skew with derates is the one
+bounded above.
 
 .. list-table::
    :header-rows: 1
 
-   * - extraction, mode, corner
+   * - mode, corner
      - every sink, early to late (ns)
      - every sink, mid (ns)
      - ``adc_`` registers, mid (ns)
      - ``sym_`` registers, mid (ns)
      - skew, nominal / with derates (ns)
-   * - sign-off, ``func_plc``, slow
-     - 4.089 to 4.931
-     - 4.344 to 4.662
-     - 4.636 to 4.638
-     - 4.643 to 4.660
-     - 0.318 / 0.590
-   * - sign-off, ``func_tp``, slow
-     - 4.089 to 4.932
-     - 4.344 to 4.663
-     - 4.636 to 4.638
-     - 4.643 to 4.661
-     - 0.318 / 0.590
-   * - sign-off, ``scan_shift``, slow (reported)
-     - 4.091 to 4.934
-     - 4.347 to 4.665
+   * - ``func_plc``, slow
+     - 4.033 to 4.920
+     - 4.291 to 4.653
      - 4.638 to 4.641
-     - 4.646 to 4.663
-     - 0.318 / 0.590
-   * - flow, ``func_plc``, slow
-     - 3.939 to 4.821
-     - 4.185 to 4.559
-     - 4.511 to 4.512
-     - 4.531 to 4.554
-     - 0.375 / 0.635
-   * - flow, ``func_plc``, fast
-     - 1.733 to 2.116
-     - 1.845 to 1.997
-     - 1.977 to 1.978
-     - 1.987 to 1.995
-     - 0.152 / 0.272
-   * - flow, ``func_tp``, slow
-     - 3.939 to 4.821
-     - 4.185 to 4.559
-     - 4.511 to 4.512
-     - 4.532 to 4.555
-     - 0.375 / 0.635
-   * - flow, ``func_tp``, fast
-     - 1.733 to 2.116
-     - 1.845 to 1.997
-     - 1.977 to 1.978
-     - 1.987 to 1.995
-     - 0.152 / 0.272
-   * - flow, ``scan_shift``, slow
-     - 3.942 to 4.823
-     - 4.187 to 4.562
-     - 4.513 to 4.515
-     - 4.534 to 4.557
-     - 0.375 / 0.635
-   * - flow, ``scan_shift``, fast
-     - 1.734 to 2.117
-     - 1.845 to 1.998
-     - 1.978 to 1.979
-     - 1.988 to 1.996
-     - 0.152 / 0.272
+     - 4.627 to 4.648
+     - 0.361 / 0.624
+   * - ``func_plc``, fast
+     - 1.751 to 2.159
+     - 1.868 to 2.035
+     - 2.030 to 2.032
+     - 2.019 to 2.028
+     - 0.167 / 0.289
+   * - ``func_tp``, slow
+     - 4.033 to 4.920
+     - 4.292 to 4.653
+     - 4.638 to 4.641
+     - 4.627 to 4.648
+     - 0.361 / 0.624
+   * - ``func_tp``, fast
+     - 1.751 to 2.159
+     - 1.868 to 2.035
+     - 2.030 to 2.032
+     - 2.019 to 2.028
+     - 0.167 / 0.289
+   * - ``scan_shift``, slow (reported)
+     - 4.036 to 4.923
+     - 4.294 to 4.656
+     - 4.641 to 4.644
+     - 4.630 to 4.651
+     - 0.361 / 0.624
+   * - ``scan_shift``, fast (reported)
+     - 1.752 to 2.160
+     - 1.869 to 2.036
+     - 2.031 to 2.033
+     - 2.020 to 2.029
+     - 0.167 / 0.289
 
-On the sign-off extraction the latest sink leaves 69 ps of the 5.0 ns
-limit in ``func_plc`` and 68 ps in ``func_tp``, both port groups lie inside
-4.6 to 4.9 ns, and the skew with derates is 0.590 ns against 0.7 ns. All
-three pass in both functional modes. In ``scan_shift`` the figures are those
-of ``clk_scan`` through the mux's scan bypass, reported only.
+At the slow corner the latest sink leaves 80 ps of the 5.0 ns limit in
+both functional modes, both port groups lie inside 4.6 to 4.9 ns, and the
+skew with derates is 0.624 ns against 0.7 ns. All three pass in both
+functional modes on both extractions. In ``scan_shift`` the figures are
+those of ``clk_scan`` through the mux's scan bypass, reported only.
 
-The mux output itself follows the source pin's rising edge by 0.297 ns
-early and 0.367 ns late in ``func_plc`` at the slow corner on the sign-off
-extraction (0.329 and 0.405 ns from ``clk_tp`` in ``func_tp``). On the
-flow's extraction ``clk_core`` leaves the mux in ``func_plc`` high for
-3.734 ns and low for 3.766 ns of the 7.5 ns period at the slow corner,
-3.741 and 3.759 ns at the typical corner and 3.744 and 3.756 ns at the fast
-corner.
+The top's ECO holds each port group inside its window. Where a group
+lands below 4.62 ns on the extracted wires, the ECO makes the root buffer
+of that unit's tree weaker a size at a time, while the unit's latest sink
+stays inside the late limit. In run 53 it changed the roots of the front
+unit (``adc_``, ``clkbuf_0_tap_front_clock``) and of the merge unit
+(``sym_``, ``clkbuf_0_tap_merge_clock``) from ``sg13g2_buf_16`` to
+``sg13g2_buf_8``.
 
-The longest branch below the clock hub is 2.36 ns in the flow's clock
-report of run 50. The design aims at 2.2 ns there, and the figure is
+``clk_core`` leaves the mux in ``func_plc`` high for 3.739 ns and low for
+3.761 ns of the 7.5 ns period at the slow corner, 3.744 and 3.756 ns at
+the typical corner and 3.746 and 3.754 ns at the fast corner (run 53).
+
+The longest branch below the clock hub is 2.310 ns in the flow's clock
+report of run 53. The design aims at 2.2 ns there, and the figure is
 reported, not judged.
 
 Each view also carries the clock tree delay from its clock pins, the
 shortest and the longest to a register on the rising edge, at a pin slew
-of 0 (hand-off views of runs 47 and 50):
+of 0 (hand-off views of run 53):
 
 .. list-table::
    :header-rows: 1
@@ -572,38 +570,39 @@ of 0 (hand-off views of runs 47 and 50):
      - fast (ns)
    * - ``fmtrx_func_plc_*``
      - ``clk_plc``
-     - 0.224 to 4.897
-     - 0.142 to 3.122
-     - 0.100 to 2.156
+     - 0.223 to 4.990
+     - 0.142 to 3.179
+     - 0.100 to 2.196
    * - ``fmtrx_func_tp_*``
      - ``clk_tp``
-     - 0.223 to 4.934
-     - 0.142 to 3.144
-     - 0.100 to 2.168
+     - 0.227 to 5.026
+     - 0.144 to 3.200
+     - 0.101 to 2.208
    * - ``fmtrx_func_plc_*``, ``fmtrx_func_tp_*``
      - ``clk_ring``
-     - 0.540 to 0.624
-     - 0.341 to 0.396
-     - 0.229 to 0.269
+     - 0.527 to 0.568
+     - 0.334 to 0.361
+     - 0.227 to 0.249
    * - ``fmtrx_scan_shift_*``
      - ``clk_scan``
-     - 0.242 to 4.783
-     - 0.156 to 3.053
-     - 0.110 to 2.108
+     - 0.251 to 4.892
+     - 0.162 to 3.120
+     - 0.115 to 2.155
    * - ``fmtrx_eq_*``
      - ``clk_core``
-     - 1.114 to 1.266
-     - 0.732 to 0.833
-     - 0.504 to 0.588
+     - 1.186 to 1.337
+     - 0.774 to 0.887
+     - 0.516 to 0.622
 
 The shortest path of each PLL clock and of ``clk_scan`` ends at the mux's
 own synchronizers by the pins, and the longest at the latest ``clk_core``
-sink with the late derate. The falling-edge paths of the views end at the
-mux's falling-edge registers only: 0.248 to 0.287 ns in the functional
-views and 0.265 to 0.304 ns in the ``scan_shift`` views at the slow corner,
-at a pin slew of 0. A chip tree that balanced to the longest arc would
-balance to the latest register. The neighbours are to be balanced against
-the reference edge above, from which the port budgets count.
+sink with the late derate. The falling-edge paths of the views end at
+the mux's falling-edge registers only: 0.248 to 0.292 ns in the
+functional views and 0.274 to 0.319 ns in the ``scan_shift`` views at the
+slow corner, at a pin slew of 0. A chip tree that balanced to the longest
+arc would balance to the latest register. The neighbours are to be
+balanced against the reference edge above, from which the port budgets
+count.
 
 Port timing
 ===========
@@ -670,8 +669,9 @@ names the register that stands for each mean, with its offset from it.
 ``scan_mode`` and ``scan_en`` are held at 0 in both functional modes and
 at 1 in ``scan_shift``. In the functional modes no tester drives the scan
 ports, so the outside keeps a nominal 1 ns. The worst slacks with these
-budgets, as sign-off recorded them in run 51 on the layouts of runs 47
-(partition) and 50 (top), which run 51 rebuilt identically:
+budgets, as sign-off measured them, are those of run 51 for the top (on
+the layout of run 50, which run 51 rebuilt identically) and of run 53 for
+the partition:
 
 .. list-table::
    :header-rows: 1
@@ -679,28 +679,38 @@ budgets, as sign-off recorded them in run 51 on the layouts of runs 47
    * - level, mode
      - setup, slow / typical / fast (ns)
      - hold, slow / typical / fast (ns)
+     - run
    * - ``fmtrx``, ``func_plc``
      - +0.352 / +2.102 / +2.725
      - +0.219 / +0.120 / +0.054
+     - 51
    * - ``fmtrx``, ``func_tp``
      - +1.426 / +2.868 / +3.079
      - +0.219 / +0.120 / +0.054
+     - 51
    * - ``fmtrx``, ``scan_shift``
      - +1.941 / +3.946 / +5.039
      - +0.219 / +0.120 / +0.054
+     - 51
    * - ``fmtrx_eq``, ``func_plc``
-     - +0.396 / +1.816 / +2.374
-     - +0.121 / +0.173 / +0.073
+     - +0.594 / +1.975 / +2.486
+     - +0.244 / +0.167 / +0.099
+     - 53
    * - ``fmtrx_eq``, ``func_tp``
-     - +3.868 / +4.942 / +5.500
-     - +0.121 / +0.173 / +0.073
+     - +4.198 / +5.102 / +5.612
+     - +0.244 / +0.167 / +0.099
+     - 53
    * - ``fmtrx_eq``, ``scan_shift``
-     - +16.991 / +18.066 / +18.624
-     - +0.121 / +0.173 / +0.073
+     - +17.321 / +18.225 / +18.736
+     - +0.244 / +0.167 / +0.099
+     - 53
 
-In ``func_plc`` the top's worst setup path at the slow corner is a carry
-chain of the MAC array, and at the typical and fast corners it is the
-``sym_ready`` input into the symbol merge.
+The top's sign-off figures of run 53 are not available (see what is signed
+off), and the flow's figures for both levels on the layouts of run 53 are
+given with the hand-off SDC check (see constraints). In run 51 the top's
+worst setup path in ``func_plc`` at the slow corner was a carry chain of
+the MAC array, and at the typical and fast corners the ``sym_ready``
+input into the symbol merge.
 
 Resets
 ======
@@ -771,7 +781,7 @@ exact value. On the routed netlists of runs 47 and 50 it passed, with no
 ``make band-switch-traffic`` makes 200 switches at random phase under
 traffic at the typical, slow and fast corners, and every symbol must equal
 an RTL replay of the inputs that the netlist saw. The shortest phase at the
-mux output is judged against 3.75 ns. On the final layout (run 51) it
+mux output is judged against 3.75 ns. On the layouts of run 51 it
 passed at all three corners, with cell delays and no wire delays:
 
 .. list-table::
@@ -834,9 +844,11 @@ runs 47 and 50, with the lengths above (2,840 shift cycles through the top,
 at three sets of clock phases each, with no unknown value on a data output.
 
 The capture cycle has constraints of its own in the repository, which the
-project's flat timing checks on the routed layout of run 50 (setup
-+2.211 ns slow and +5.168 ns fast, hold +0.082 ns slow and +0.047 ns
-fast). Sign-off has no capture mode, and the folder has no capture SDC.
+project's flat timing checks on the routed layouts of run 53 (setup
++0.107 ns slow and +4.318 ns fast, hold +0.055 ns slow and +0.036 ns
+fast). At both corners the worst setup path is the reset bound of 7.5 ns
+from ``rst_core_n`` to the reset pin of ``u_ret_eq1.stage[0][0]``.
+Sign-off has no capture mode, and the folder has no capture SDC.
 The capture constraints differ from those of ``scan_shift`` only in
 holding ``scan_en`` at 0, so a chip that times capture can use
 ``fmtrx.scan_shift.CORNER.sdc`` with ``scan_en`` set to 0 in place of 1.
@@ -965,8 +977,10 @@ Power
 At the workload of the testbench, at the typical corner, the block draws
 204.9 mW (run 50), with each partition counted at its own figure of
 34.2 mW (run 47), so the four partitions make up 136.6 mW of it. The
-activity comes from a simulation without cell delays, so glitch power is
-not included.
+top's power has not yet been measured on the layouts of run 53. The
+partition alone draws 34.73 mW on its layout of run 53, in ``func_plc``
+with ``clk_core`` at 7.5 ns. The activity comes from a simulation without
+cell delays, so glitch power is not included.
 
 Timing views
 ============
@@ -976,11 +990,11 @@ parasitics, in one session for each mode and corner. One view a corner
 serves the partition in ``func_plc``, ``func_tp`` and ``scan_shift``,
 because the partition has a single clock pin and its test controls only
 steer muxes whose arcs the view keeps in every mode. Written in each mode
-and compared arc by arc (``reports/view_modes.txt``, run 47), the views
+and compared arc by arc (``reports/view_modes.txt``, run 53), the views
 have the same 492 arcs at every corner and their values differ by at most
-0.16 ps. Only the minimum period differs, because it includes the mode's
-setup uncertainty: 7.162 ns in ``func_plc`` and ``scan_shift`` and
-7.362 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
+0.24 ps. Only the minimum period differs, because it includes the mode's
+setup uncertainty: 7.123 ns in ``func_plc`` and ``scan_shift`` and
+7.323 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
 7.5 ns in ``func_plc``, 14.153 ns in ``func_tp`` and 40 ns in
 ``scan_shift``.
 
@@ -1002,8 +1016,8 @@ View against netlist
 Each view was timed alone in a wrapper with the block's ports, and the
 routed netlist with its parasitics and the mode's constraints less their
 drivers, port delays and path exceptions, at the same corner
-(``make view-arcs``, ``reports/view_arcs.txt``, on the top of run 50 and
-the partition of run 47). Both sessions time the port with a zero delay
+(``make view-arcs``, ``reports/view_arcs.txt``, on the layouts of
+run 53). Both sessions time the port with a zero delay
 against the port's own clock, with propagated clocks and no uncertainty.
 The crossing bounds are left out because the views do not have them, and
 in ``func_plc`` they would bound the ``sym_`` paths against ``clk_plc``
@@ -1023,202 +1037,202 @@ from the netlist at each corner.
      - view with derates less netlist, slow / typical / fast (ps)
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, setup, ``clk_core``
-     - -0.275
-     - -0.275
+     - -0.478
+     - -0.478
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, hold, ``clk_core``
-     - 0.589
-     - 0.589
+     - 0.792
+     - 0.792
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, max, ``clk_core``
-     - 2.015
-     - 2.115
-     - -100
-     - 0 / 0 / 0
+     - 2.093
+     - 2.197
+     - -104
+     - +0.7 / +0.4 / +0.5
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, min, ``clk_core``
-     - 1.944
-     - 1.847
-     - +97
+     - 2.016
+     - 1.915
+     - +101
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, setup, ``clk_core``
-     - -0.179
-     - -0.179
+     - -0.006
+     - -0.006
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, hold, ``clk_core``
-     - 0.543
-     - 0.543
+     - 0.412
+     - 0.412
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, max, ``clk_core``
-     - 2.516
-     - 2.642
-     - -126
-     - 0 / 0 / 0
+     - 2.502
+     - 2.627
+     - -125
+     - +0.2 / +0.4 / +0.2
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, min, ``clk_core``
-     - 2.399
-     - 2.279
-     - +120
+     - 2.379
+     - 2.260
+     - +119
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, setup, ``clk_plc``
-     - -3.822
-     - -3.822
+     - -3.827
+     - -3.827
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, hold, ``clk_plc``
-     - 4.549
-     - 4.549
+     - 4.599
+     - 4.599
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, max, ``clk_plc``
-     - 5.612
-     - 5.886
-     - -274
-     - +6 / +4 / +3
+     - 5.728
+     - 6.008
+     - -280
+     - +6.3 / +3.6 / +2.7
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, min, ``clk_plc``
-     - 5.467
-     - 5.197
-     - +270
-     - -3 / -3 / -2
+     - 5.570
+     - 5.295
+     - +275
+     - -3.3 / -2.6 / -1.5
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.136
-     - -0.136
+     - -0.066
+     - -0.066
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.345
-     - 0.345
+     - 0.272
+     - 0.272
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.192
-     - 1.251
-     - -59
-     - +1 / 0 / 0
+     - 1.098
+     - 1.153
+     - -54
+     - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.145
-     - 1.088
-     - +57
+     - 1.051
+     - 0.999
+     - +53
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, setup, ``clk_tp``
-     - -3.854
-     - -3.854
+     - -3.859
+     - -3.859
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, hold, ``clk_tp``
-     - 4.588
-     - 4.588
+     - 4.636
+     - 4.636
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, max, ``clk_tp``
-     - 5.648
-     - 5.926
-     - -278
-     - +4 / 0 / 0
+     - 5.761
+     - 6.045
+     - -284
+     - +4.5 / +4.1 / +0.3
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, min, ``clk_tp``
-     - 5.501
-     - 5.229
-     - +272
-     - -3 / -3 / -2
+     - 5.604
+     - 5.327
+     - +277
+     - -3.3 / -2.6 / -1.5
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.136
-     - -0.136
+     - -0.066
+     - -0.066
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.345
-     - 0.345
+     - 0.272
+     - 0.272
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.192
-     - 1.251
-     - -59
-     - +1 / 0 / 0
+     - 1.098
+     - 1.153
+     - -54
+     - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.145
-     - 1.088
-     - +57
+     - 1.051
+     - 0.999
+     - +53
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, setup, ``clk_scan``
-     - -1.823
-     - -1.823
+     - -2.095
+     - -2.095
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, hold, ``clk_scan``
-     - 2.912
-     - 2.912
+     - 3.167
+     - 3.167
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, max, ``clk_scan``
-     - 6.130
-     - 6.431
-     - -301
-     - +6 / +3 / +2
+     - 6.204
+     - 6.509
+     - -305
+     - +5.3 / +2.9 / +3.5
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, min, ``clk_scan``
-     - 5.883
-     - 5.590
-     - +294
-     - 0 / 0 / 0
+     - 5.950
+     - 5.657
+     - +293
+     - -4.9 / -2.8 / -0.6
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, setup, ``clk_scan``
-     - -0.187
-     - -0.187
+     - -0.133
+     - -0.133
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, hold, ``clk_scan``
-     - 0.397
-     - 0.397
+     - 0.343
+     - 0.343
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, max, ``clk_scan``
-     - 1.243
-     - 1.304
-     - -61
-     - +1 / 0 / 0
+     - 1.166
+     - 1.224
+     - -58
+     - +0.7 / +0.3 / +0.2
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, min, ``clk_scan``
-     - 1.199
-     - 1.139
-     - +60
+     - 1.122
+     - 1.066
+     - +56
      - 0 / 0 / 0
 
 Setup and hold of the inputs agree within 0.1 ps at every corner. The
 clock-to-output arcs are short by the late derate and long by the early one
-as written, 5% of the path, and agree within 6.2 ps once the derates are
+as written, 5% of the path, and agree within 6.3 ps once the derates are
 set. The port arcs of the top carry the ``clk_core`` insertion, which is
-why the view's setup arc of ``adc_sample[0]`` is -3.822 ns at the slow
+why the view's setup arc of ``adc_sample[0]`` is -3.827 ns at the slow
 corner.
 
 Constraints
@@ -1230,10 +1244,10 @@ uncertainties, derates, case analysis, drivers, loads, every port delay
 with its clock and reference register, and the exceptions, each with the
 reason that the project's constraints give it. The port delays count from
 the register nearest the clock's mean arrival at that corner, which the
-file's header names with its offset from that mean: within 0.2 ps for
-``clk_core`` and ``clk_ring``, and 3.0 to 5.7 ps for ``clk_scan`` in
+file's header names with its offset from that mean: within 0.02 ps for
+``clk_core`` and ``clk_ring``, and 0.9 to 5.8 ps for ``clk_scan`` in
 ``scan_shift``, whose registers lie in groups with none nearer the mean
-(layouts of runs 47 and 50). In the top the mean of ``clk_core`` is taken
+(layouts of run 53). In the top the mean of ``clk_core`` is taken
 over the top's own registers, so its memories, its clock gates and the
 partitions are not counted.
 
@@ -1300,7 +1314,7 @@ of the 18 sessions that warning is the only such line. Two further
 warnings come after the reading, when the top's sessions time, so the
 check does not read them. In the six functional sessions of the top the
 timer warns that the partition's model cannot know that
-``u_eq3/scan_in[1]`` and ``u_eq3/sub_q[8]`` switch as one, and in all nine
+``u_eq3/scan_in[1]`` and ``u_eq3/tl_step[1]`` switch as one, and in all nine
 sessions of the top that the tied pins ``eq_index[0]`` and
 ``eq_index[1]`` of the four instances may make gates within the model
 switch as one. The partition's sessions give neither.
@@ -1312,10 +1326,12 @@ slow corner's reference register failed on all 244 port slacks (up to
 15.2 ps) and on the worst setup and hold (15.2 ps), on the layouts of runs
 47 and 50.
 
-Results on the layouts of runs 47 and 50 (``reports/sdc_check.txt``): all
-18 SDCs read without an unexpected message, and every worst slack and
-every port slack equals the flow's within 1 ps (the largest difference
-read is under 0.05 ps), 36 worst slacks and 4,866 port slacks in all.
+Results on the layouts of run 53 (``reports/sdc_check.txt``): all 18 SDCs
+read without an unexpected message, and every worst slack and every port
+slack equals the flow's within 1 ps, 36 worst slacks and 4,866 port slacks
+in all. The report gives every difference as 0.0000 ns, and the slacks of
+the two sessions agree to the last of the six decimals that the check
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -1325,36 +1341,46 @@ read is under 0.05 ps), 36 worst slacks and 4,866 port slacks in all.
      - worst hold, slow / typ / fast (ns)
      - port slacks (setup and hold) compared at each corner
    * - ``fmtrx.func_plc``
-     - +0.084 / +1.921 / +2.562
-     - +0.156 / +0.102 / +0.047
+     - +0.469 / +2.152 / +2.726
+     - +0.165 / +0.084 / +0.036
      - 298
    * - ``fmtrx.func_tp``
-     - +1.420 / +2.855 / +3.067
-     - +0.156 / +0.102 / +0.047
+     - +0.987 / +2.864 / +3.073
+     - +0.165 / +0.084 / +0.036
      - 298
    * - ``fmtrx.scan_shift``
-     - +2.211 / +4.125 / +5.168
-     - +0.156 / +0.102 / +0.047
+     - +0.107 / +2.849 / +4.318
+     - +0.162 / +0.084 / +0.036
      - 294
    * - ``fmtrx_eq.func_plc``
-     - +0.338 / +1.698 / +2.298
-     - +0.082 / +0.157 / +0.072
+     - +0.377 / +1.912 / +2.433
+     - +0.234 / +0.156 / +0.080
      - 244
    * - ``fmtrx_eq.func_tp``
-     - +3.773 / +4.824 / +5.424
-     - +0.082 / +0.157 / +0.072
+     - +4.105 / +5.038 / +5.560
+     - +0.234 / +0.156 / +0.080
      - 244
    * - ``fmtrx_eq.scan_shift``
-     - +16.897 / +17.948 / +18.548
-     - +0.082 / +0.157 / +0.073
+     - +17.228 / +18.162 / +18.683
+     - +0.234 / +0.156 / +0.080
      - 244
 
-These are the flow's figures with its own extraction, which the hand-off
-parasitics are. Sign-off extracts again with its own settings and reads
-the top's ``func_plc`` setup as +0.352 ns and the partition's as
-+0.396 ns (see port timing, recorded in run 51 on the layouts of runs 47
-and 50). A chip session that times the block with the hand-off SPEF reads
-the figures of this table.
+These are the flow's figures on the hand-off parasitics, which equal
+sign-off's extraction (see hand-off folder). Sign-off's own timing of the
+partition on the same parasitics reads higher setup slacks, +0.594 ns in
+``func_plc`` at the slow corner against the flow's +0.377 ns (see port
+timing, run 53). On the flow's worst path of the partition, from
+``u_farrow.slot_delay[7]`` to ``u_farrow.horner_q[21]``, the data arrives
+at 7.814 ns in the flow's report and at 7.523 ns in sign-off's, while the
+launching clock pin differs by 13 ps (1.427 and 1.414 ns). The difference
+lies in the cell library, not in the parasitics. Sign-off times the cells
+with the flow platform's copy of the kit's standard-cell Liberty, revision
+0.1.3, and the flow, the hand-off views and this table with the kit's own,
+revision 0.1.4, whose cells are slower on this path. Timed on the same
+parasitics in one session, the path arrives at 7.52 ns with the older
+library and at 7.81 ns with the kit's (run 53). A chip session that times
+the block with the hand-off files and the kit's library reads the figures
+of this table.
 
 What is signed off
 ==================
@@ -1365,6 +1391,15 @@ as runs 47 and 50. Every layout stage found its inputs unchanged. The
 make call wrote the hand-off folder, ran the project's checks beside the
 sign-off command on both levels with their figures recorded, then
 ``make flat-timing-signoff``, and then both levels under the release bars.
+
+The layouts of run 53 have not yet been signed off under the release bars,
+so the two sign-off rows below still name run 52. In run 53 the
+partition's sign-off passed 30 checks and failed the record check alone,
+because its setup slack of 0.594 ns lies more than 0.15 ns from the
+recorded figure (0.396 ns, run 51). The top's sign-off
+of run 53 ended without a verdict and without its report. Its log stops
+after the mutants check, gives no DRC result, and has the LVS check in
+error because no sign-off of the partition showed it clean.
 
 .. list-table::
    :header-rows: 1
@@ -1381,14 +1416,15 @@ sign-off command on both levels with their figures recorded, then
      - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
        release bars, 32 checks
      - 52
-   * - clock targets on the sign-off extraction
-       (``make flat-timing-signoff``)
-     - pass in ``func_plc`` and ``func_tp``
-     - 52, on the layout of run 50
-   * - flat timing of both levels on the flow's extraction, setup and hold
-       in every mode and in capture (``make flat-timing``)
-     - pass, setup +0.083 ns, hold +0.047 ns
-     - 52, on the layouts of runs 47 and 50
+   * - clock targets on both extractions (``make flat-timing``,
+       ``make flat-timing-signoff``)
+     - pass in ``func_plc`` and ``func_tp``, the same figures on both
+     - 53
+   * - flat timing of both levels on both extractions, setup and hold in
+       every mode and in capture (``make flat-timing``,
+       ``make flat-timing-signoff``)
+     - pass, setup +0.107 ns, hold +0.036 ns, the same figures on both
+     - 53
    * - strict antenna deck on the top's GDS with the partitions in it
        (``make antenna-strict``)
      - no marker
@@ -1407,16 +1443,21 @@ sign-off command on both levels with their figures recorded, then
      - 52
    * - partition views, mode against mode (``make view-modes``)
      - pass
-     - 52, on the layout of run 47
+     - 53
    * - PLL keep-out and strap corridors in the top's GDS
        (``make keepout-check``)
-     - pass, no cell and no wire inside, 460.56 um square free of every
+     - pass, no cell and no wire inside, 460.53 um square free of every
        layer, 91 corridors free of TopMetal2 and TopVia2
-     - 52
+     - 53
    * - hand-off SDCs against the flow (``make handoff-check``)
      - pass, 36 worst slacks and 4,866 port slacks within 1 ps
        (see constraints)
-     - 52
+     - 53
+   * - drop of the mirrored partitions at their own feed points
+       (``make ir-mirrored``)
+     - pass, ``VDD`` 0.0761% and ``VSS`` 0.0460% against 1.5% (see
+       supply)
+     - 53
    * - 256-QAM in the model with every other subchannel idle
        (``make model-idle-neighbours``)
      - **fails**, a listed limit of the model (the specification, section
@@ -1425,14 +1466,12 @@ sign-off command on both levels with their figures recorded, then
 
 Not signed off or not checked:
 
-- The longest clock branch below the hub is 2.36 ns against the design aim
-  of 2.2 ns, read from the flow's clock report and judged by no script
-  (run 50).
+- The longest clock branch below the hub is 2.310 ns against the design
+  aim of 2.2 ns, read from the flow's clock report and judged by no script
+  (run 53).
 - DRC ran without the density rules, which are for a filled chip (runs 47
   and 50).
 - Sign-off's ``rtl`` check rests 576 of the top's 20,196 compare points
-  and 286 of the partition's 12,558 (run 52) on 20,000 random cycles, not
-  on a proof.
+  (run 52) and 430 of the partition's 12,558 (run 53) on 20,000 random
+  cycles, not on a proof.
 - The capture cycle of scan is timed only by the project's flat timing.
-- The hand-off parasitics are the flow's extraction, not sign-off's.
-- The feed points of the mirrored partitions have not been analysed.

@@ -1072,6 +1072,16 @@ Flow and checks
        fast corners, the ``clk_core`` sinks against the clock targets and
        the mux output's rise and fall arrival at every corner; the bad input
        has 1.5 pF more on one clock leaf and must fail
+   * - ``make flat-timing-signoff``, ``make flat-timing-compare``,
+       ``make flat-timing-compare-bad``
+     - the same sessions on the parasitics that sign-off extracted, and
+       every clock figure and worst slack of both side by side, marked
+       where they differ by more than 10 ps (clock) or 20 ps (slack); the
+       compare fails on a missing figure, and its bad input lacks one
+   * - ``make ir-mirrored``, ``make ir-mirrored-bad``
+     - sign-off's IR drop check on the partition fed at the mirrored
+       copies' points, judged against the partition's limit; the bad input
+       is a limit of 0%
    * - ``make images``
      - pictures of both levels, placed and routed
    * - ``make signoff``
