@@ -333,3 +333,9 @@ Not checked or open
   were not reworked.
 - The router's own extraction is not used. Its capacitance on the top's
   clock nets was not traced further than the measurement above.
+- The partition's own sign-off reads +0.594 ns where the flow reads
+  +0.377 ns on the same parasitics. Sign-off times the cells with the flow
+  platform's copy of the standard-cell library (revision 0.1.3), the flow
+  with the kit's (revision 0.1.4). In one session on the same files the
+  Farrow path arrives at 7.52 ns with the first and 7.81 ns with the
+  second. The flat timing above uses the kit's library on both extractions.
