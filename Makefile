@@ -532,13 +532,15 @@ flat-timing-compare-bad:
 	else tail -1 $(CHECKS)/flat_compare_bad/check.log; echo "flat-timing-compare-bad: rejected as it must be"; fi
 .PHONY: flat-timing-compare flat-timing-compare-bad
 
-# The bad copy of the top's parasitics has 1.5 pF more on the first leaf net of the clk_core tree, so the
-# registers on that leaf are clocked late, and the clock report must fail on its skew.
+# The bad copy of the top's parasitics has 1.5 pF more on the first leaf net below a tap of the clk_core
+# tree, so the registers on that leaf are clocked late, and the clock report must fail on its skew. A leaf
+# behind a clock gate does not serve: its registers stand early in the window, and run 54 showed that 1.5 pF
+# there fails hold but leaves the skew within its limit.
 FLAT_BAD = $(CHECKS)/flat_timing_bad
 $(FLAT_BAD)/final.spef: $(TOP)/final.slow.spef
 	@mkdir -p $(@D)
 	awk '/^\*NAME_MAP/ { names = 1 } \
-	  names && net == "" && $$2 ~ /^clknet_leaf_/ { net = $$1; print "flat-timing-bad: 1.5 pF on " $$2 > "/dev/stderr" } \
+	  names && net == "" && $$2 ~ /^clknet_leaf_[0-9]+_tap_/ { net = $$1; print "flat-timing-bad: 1.5 pF on " $$2 > "/dev/stderr" } \
 	  /^\*D_NET/ { names = 0; inside = ($$2 == net); caps = 0 } \
 	  inside && /^\*CAP/ { caps = 1 } \
 	  inside && caps && NF == 3 && $$1 ~ /^[0-9]+$$/ { $$3 += 1.5; inside = 0; done = 1 } \
