@@ -1385,21 +1385,13 @@ of this table.
 What is signed off
 ==================
 
-Run 52 ran ``make signoff`` on a clean checkout with the layouts of run 51,
-which had rebuilt both levels from committed files to the same DEF and GDS
-as runs 47 and 50. Every layout stage found its inputs unchanged. The
-make call wrote the hand-off folder, ran the project's checks beside the
-sign-off command on both levels with their figures recorded, then
-``make flat-timing-signoff``, and then both levels under the release bars.
-
-The layouts of run 53 have not yet been signed off under the release bars,
-so the two sign-off rows below still name run 52. In run 53 the
-partition's sign-off passed 30 checks and failed the record check alone,
-because its setup slack of 0.594 ns lies more than 0.15 ns from the
-recorded figure (0.396 ns, run 51). The top's sign-off
-of run 53 ended without a verdict and without its report. Its log stops
-after the mutants check, gives no DRC result, and has the LVS check in
-error because no sign-off of the partition showed it clean.
+Run 55 ran ``make signoff`` with the record and the release bars on a
+clean checkout of commit af74fa2 with an empty build folder: it rebuilt both
+levels from committed files (the layouts of run 53), wrote the hand-off
+folder, ran the project's checks beside the sign-off command on both levels
+with their figures recorded, then ``make flat-timing-signoff``, both levels
+under the release bars, and ``make flat-timing-compare``. Every check
+passed. The strict antenna deck ran on run 53's GDS, not on run 55's.
 
 .. list-table::
    :header-rows: 1
@@ -1410,12 +1402,12 @@ error because no sign-off of the partition showed it clean.
    * - partition, sign-off in all three modes at every corner
      - SIGNOFF PASS, 30 checks, figures recorded; SIGNOFF PASS under the
        release bars, 31 checks
-     - 52
+     - 55
    * - top, sign-off in all three modes at every corner, with the
        partition of the same run
      - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
        release bars, 32 checks
-     - 52
+     - 55
    * - clock targets on both extractions (``make flat-timing``,
        ``make flat-timing-signoff``)
      - pass in ``func_plc`` and ``func_tp``, the same figures on both

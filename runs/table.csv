@@ -53,3 +53,6 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 52,both,make signoff from a clean clone with the layouts of run 51 (SIGNOFF PASS both levels; hand-off SDCs a corner; keep-out and strap corridors open),33598,0.352,0.000,0.054,1 gcell,0,764403,8350043,77.3,52_handoff_release.rst
 53,fmtrx_eq,sign-off (FAIL: record only; setup +0.594 ns is over 0.15 ns from the recorded +0.396 ns),23071,0.594,0.000,0.099,0,0,484440,1307814,51.7,53_extraction.rst
 53,fmtrx,final (flat setup and hold; equal on both extractions; top sign-off stopped at DRC with every check before it passing),33598,0.377,0.000,0.036,0 gcells,,778365,8350043,77.5,53_extraction.rst
+54,both,make signoff from a clean clone with run 53's layouts (cut off by a machine shutdown; partition SIGNOFF PASS recorded; flat-timing-bad FAILED on a gated leaf),23071,0.594,0.000,0.099,0,0,484440,1307814,51.7,55_release.rst
+55,fmtrx_eq,make signoff from a clean clone of af74fa2 with an empty build folder (SIGNOFF PASS recorded and under the release bars),23071,0.594,0.000,0.099,0,0,484445,1307814,51.8,55_release.rst
+55,fmtrx,make signoff from a clean clone of af74fa2 with an empty build folder (SIGNOFF PASS recorded and under the release bars; every project check passed),33598,0.155,0.000,0.061,0 gcells,0,781086,8350043,77.5,55_release.rst
