@@ -1391,7 +1391,8 @@ levels from committed files (the layouts of run 53), wrote the hand-off
 folder, ran the project's checks beside the sign-off command on both levels
 with their figures recorded, then ``make flat-timing-signoff``, both levels
 under the release bars, and ``make flat-timing-compare``. Every check
-passed. The strict antenna deck ran on run 53's GDS, not on run 55's.
+passed. The strict antenna deck, run after it on run 55's top GDS, gave
+no marker.
 
 .. list-table::
    :header-rows: 1

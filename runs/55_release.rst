@@ -206,8 +206,10 @@ passed, 0 failed, in 14 minutes, beside run 55.
 Not run or open
 ---------------
 
-- The strict antenna deck ran on run 53's top GDS (no marker); on run 55's
-  GDS see the README.
+- The strict antenna deck is not part of ``make signoff`` (only its bad
+  input is). It ran after run 55 on run 55's top GDS with the partitions
+  (``make antenna-strict`` in the same clone): 31 rules read, 0 markers,
+  ANTENNA STRICT PASS, as on run 53's GDS.
 - The model's idle-neighbour run was not part of this run and fails as
   listed.
 - The band-switch runs in traffic with second seeds and with wire delays
