@@ -672,6 +672,24 @@ bench-assert-bad:
 	else echo "bench-assert-bad: rejected as it must be"; fi
 .PHONY: bench bench-assert-bad
 
+# POWER BREAKDOWN
+# Sign-off's power check of each routed level, then its instance table summed by unit and by cell class,
+# with the memories' accesses and the register groups' clock and data activity. The partition is also
+# measured at the twisted-pair period. The top's workload runs the power-line band only, so the top has no
+# figure at that period.
+POWER_BREAKDOWN = $(BUILD)/power
+power-breakdown: $(EQ)/final.odb $(TOP)/final.odb scripts/power_breakdown.py
+	@mkdir -p $(POWER_BREAKDOWN)
+	$(PIN) signoff run signoff/fmtrx_eq.toml --only power -j $(THREADS) --out $(POWER_BREAKDOWN)/fmtrx_eq
+	$(PIN) signoff run signoff/fmtrx_eq.tp_power.toml --only power -j $(THREADS) --out $(POWER_BREAKDOWN)/fmtrx_eq_tp
+	$(PIN) signoff run signoff/fmtrx.toml --only power -j $(THREADS) --out $(POWER_BREAKDOWN)/fmtrx
+	python3 scripts/power_breakdown.py --level fmtrx_eq --signoff $(POWER_BREAKDOWN)/fmtrx_eq --stages $(EQ) \
+	  > $(POWER_BREAKDOWN)/fmtrx_eq.rst
+	python3 scripts/power_breakdown.py --level fmtrx --signoff $(POWER_BREAKDOWN)/fmtrx --stages $(TOP) \
+	  > $(POWER_BREAKDOWN)/fmtrx.rst
+	@head -1 $(POWER_BREAKDOWN)/fmtrx_eq.rst $(POWER_BREAKDOWN)/fmtrx.rst
+.PHONY: power-breakdown
+
 # MODEL RUNS
 # 256-QAM with every other subchannel idle, even and odd, at 0 and 600 ppm, all registers at reset. The bad
 # input is the same far end on all 16 subchannels, and the run must fail on its decisions, not on a crash.
