@@ -1,12 +1,13 @@
 Power of release 1.2 by unit and by cell class
 ===============================================
 
-Run 56 is ``make power-breakdown`` on the layouts of release 1.2 (commit
-af74fa2, rebuilt from a clean build folder to the same DEF as run 55). It runs
-sign-off's power check of each level on its own (the bench's workload on the
-final netlist without cell delays, typical corner, extracted parasitics) and
-sums the check's instance table with ``scripts/power_breakdown.py``. The
-partition was also measured at the twisted-pair period (14.153 ns).
+Run 56 measured the layouts of release 1.2 (commit af74fa2, rebuilt from an
+empty build folder to the same DEF as run 55). It ran the commands that
+``make power-breakdown`` now holds, by hand: sign-off's power check of each
+level on its own (the bench's workload on the final netlist without cell
+delays, typical corner, extracted parasitics), then
+``scripts/power_breakdown.py`` on the check's instance table. The partition
+was also measured at the twisted-pair period (14.153 ns).
 
 .. list-table:: Sign-off's figures, mW
    :header-rows: 1
