@@ -9,9 +9,20 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_ebufn* sg13g2_
 # A level may fence its units before placement, by a script that its settings name.
 if {[info exists place_regions]} { source $place_regions }
 
+# CONSTANT NETS
+# They are kept from the timing-driven placement, which would buffer them, and get tie cells by place below.
+if {[info exists tie_fanout]} {
+  source flow/tie_cells.tcl
+  set tie_sources [tie_nets]
+  foreach net $tie_sources { $net setDoNotTouch 1 }
+}
+
 # GLOBAL PLACEMENT
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -timing_driven -density $place_density
+if {[info exists tie_fanout]} {
+  foreach net $tie_sources { $net setDoNotTouch 0 }
+}
 
 # SCAN CHAINS
 # Chains are stitched by location once the flops have a place.
@@ -24,8 +35,12 @@ buffer_ports -inputs -outputs
 
 # REPAIR
 estimate_parasitics -placement
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+if {[info exists tie_fanout]} {
+  split_ties
+} else {
+  repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+  repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+}
 repair_design
 if {[info exists place_regions]} { join_fences }
 

@@ -27,6 +27,7 @@ set place_density 0.60
 set place_padding 1
 set spare_groups 46               ;# five cells each, 1% of the cells
 set spare_macro_clearance 10.0    ;# um beyond a memory's edge
+set tie_fanout 8                  ;# constant pins to a tie cell, the kit's fanout limit
 
 # SCAN CHAINS
 set stitch_chains 1
