@@ -22,8 +22,10 @@ puts "shift: [join_fences] delay cells joined their fence"
 # SHIFT SETUP
 # In shift the reset pins are reached from the ports through the synchronizers' test bypass, so the whole
 # reset tree lies under one 7.5 ns bound, which the functional modes split at the synchronizer.
+# Buffers stay: taking out repeaters of the long reset nets looked like a gain on the estimates, and after
+# legalization in the fences it left the shift path 10.8 ns short.
 set before_setup [instance_names]
-repair_timing -setup -skip_last_gasp -setup_margin $shift_setup_margin
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -setup_margin $shift_setup_margin
 puts [format "shift: %d setup cells, setup WNS %.3f ns, hold WNS %.3f ns" \
   [expr {[dict size [instance_names]] - [dict size $before_setup]}] [sta::worst_slack -max] [sta::worst_slack -min]]
 puts "shift: [join_fences] setup cells joined their fence"
