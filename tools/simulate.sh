@@ -27,10 +27,19 @@ if [ -n "${SIM_SDF:-}" ]; then
   annotation=(-sdf "typ:$SIM_SDF")
 fi
 
+# ACTIVITY
+# SIM_ACTIVITY=SCOPE=FILE writes the toggle count and the time at 0 and 1 of every net below SCOPE as SAIF,
+# counted from SIM_ACTIVITY_FROM_NS on. Ticks are picoseconds, the finest precision of the bench.
+activity=()
+if [ -n "${SIM_ACTIVITY:-}" ]; then
+  from_ps=$(awk -v ns="${SIM_ACTIVITY_FROM_NS:-0}" 'BEGIN { printf "%d", ns * 1000 + 0.5 }')
+  activity=(--activity "${SIM_ACTIVITY#*=}" --activity-scope "${SIM_ACTIVITY%%=*}" --activity-from "$from_ps")
+fi
+
 # RUN
 # The simulator exits 1 on \$error and on a failed assertion, and that exit is passed on.
 poppy sim -f "$files" --top "$top" --seed "$seed" --threads "${SIM_THREADS:-2}" --build-threads "${SIM_THREADS:-2}" \
-  --timescale 1ns/1ps "${timing[@]}" "${annotation[@]}" +define+FUNCTIONAL "$@" > "$log" 2>&1
+  --timescale 1ns/1ps "${timing[@]}" "${annotation[@]}" "${activity[@]}" +define+FUNCTIONAL "$@" > "$log" 2>&1
 code=$?
 if [ -n "${SIM_SDF:-}" ]; then
   summary=$(grep -m1 '^\[sdf\] ' "$log")
