@@ -467,6 +467,58 @@ band-switch-traffic-bad: $(EQ_ROUTED) $(TOP_ROUTED) $(BAND_TRAFFIC_SOURCES) scri
   scripts/band_switch_faults.py
 	@SIM_THREADS=1 $(PIN) scripts/band_switch_traffic_bad.sh $(BAND_TRAFFIC)_bad 21 $(EQ_ROUTED) $(TOP_ROUTED)
 
+# GLITCH POWER
+# The bench's workload on both routed levels at the typical corner, once with cell and wire delays and once
+# without delays, each counting toggles over the same window, and the power of every instance from each on
+# the typical parasitics. The window is 48 rounds (3,072 clk_plc cycles) from round 192, after the
+# equalizers have settled (scripts/glitch_power_window.py, round 187), and is checked against the round
+# marks of the run without delays. GLITCH_LAYOUTS names the folder that holds both levels' final layouts.
+GLITCH_LAYOUTS ?= $(BUILD)
+GLITCH = $(CHECKS)/glitch_power
+GLITCH_FROM_NS = 197918.4
+GLITCH_TO_NS = 220958.4
+GLITCH_ROUNDS = 48
+GLITCH_EQ = $(GLITCH_LAYOUTS)/fmtrx_eq
+GLITCH_TOP = $(GLITCH_LAYOUTS)/fmtrx
+GLITCH_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(EQ_MEMORY_LIB_typ) $(TOP_MEMORY_LIB_typ)
+GLITCH_SOURCES = tb/fmtrx_tb.sv tb/ring_master.sv tb/symbol_sink.sv tests/netlist/workload_rounds.sv \
+  scripts/glitch_power_sim.sh scripts/glitch_power.py scripts/glitch_power.tcl scripts/glitch_power_window.py \
+  scripts/band_switch_sim.py tools/simulate.sh
+glitch_window = python3 scripts/glitch_power.py activity --saif $(GLITCH)/$(1)/activity.saif \
+  --window-ns $$(awk 'BEGIN { print $(GLITCH_TO_NS) - $(GLITCH_FROM_NS) }') --output $(GLITCH)/$(1)/activity.txt
+
+$(GLITCH)/wires.sdf: $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v $(GLITCH_EQ)/final.spef $(GLITCH_TOP)/final.spef \
+  scripts/band_switch_sdf.tcl scripts/band_switch_sdf.py
+	@mkdir -p $(@D)
+	@SDF_EQ_NETLIST=$(GLITCH_EQ)/final.v SDF_EQ_SPEF=$(GLITCH_EQ)/final.spef SDF_TOP_NETLIST=$(GLITCH_TOP)/final.v \
+	  SDF_TOP_SPEF=$(GLITCH_TOP)/final.spef SDF_LIBS="$(BAND_TRAFFIC_LIBS_typ)" SDF_OUTPUT=$(@D)/timing.sdf \
+	  $(PNR_RUN) scripts/band_switch_sdf.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	@grep '^sdf: ' $(@D)/timing.log
+	python3 scripts/band_switch_sdf.py --sdf $(@D)/timing.sdf --partition $(GLITCH_EQ)/final.v --top $(GLITCH_TOP)/final.v \
+	  --output $@
+	@rm -f $(@D)/timing.sdf
+
+# The two runs go side by side, one core each. The one with wire delays takes about five times as long.
+glitch-power: $(GLITCH)/wires.sdf $(GLITCH_SOURCES)
+	@SIM_THREADS=1 $(PIN) scripts/glitch_power_sim.sh $(GLITCH)/zero netlist $(GLITCH_FROM_NS) $(GLITCH_TO_NS) \
+	  $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v > $(GLITCH)/zero.log 2>&1 & zero=$$!; \
+	GLITCH_SDF=$(GLITCH)/wires.sdf SIM_THREADS=1 $(PIN) scripts/glitch_power_sim.sh $(GLITCH)/timed timed \
+	  $(GLITCH_FROM_NS) $(GLITCH_TO_NS) $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v > $(GLITCH)/timed.log 2>&1; timed=$$?; \
+	wait $$zero; zero=$$?; tail -3 $(GLITCH)/zero.log $(GLITCH)/timed.log; [ $$zero = 0 ] && [ $$timed = 0 ]
+	python3 scripts/glitch_power_window.py --rounds-log $(GLITCH)/zero/sim.log --from-ns $(GLITCH_FROM_NS) \
+	  --to-ns $(GLITCH_TO_NS) --rounds $(GLITCH_ROUNDS) > $(GLITCH)/window.txt || { cat $(GLITCH)/window.txt; exit 1; }
+	@tail -1 $(GLITCH)/window.txt
+	$(call glitch_window,zero)
+	$(call glitch_window,timed)
+	@GLITCH_EQ_NETLIST=$(GLITCH_EQ)/final.v GLITCH_EQ_SPEF=$(GLITCH_EQ)/final.spef GLITCH_TOP_NETLIST=$(GLITCH_TOP)/final.v \
+	  GLITCH_TOP_SPEF=$(GLITCH_TOP)/final.spef GLITCH_LIBS="$(GLITCH_LIBS)" \
+	  GLITCH_RUNS="zero $(GLITCH)/zero/activity.txt $(GLITCH)/zero/power.tsv timed $(GLITCH)/timed/activity.txt $(GLITCH)/timed/power.tsv" \
+	  $(PNR_RUN) scripts/glitch_power.tcl > $(GLITCH)/power.log 2>&1 || { tail -20 $(GLITCH)/power.log; exit 1; }
+	@grep '^power: ' $(GLITCH)/power.log
+	python3 scripts/glitch_power.py units --eq $(GLITCH_EQ)/final.v --top $(GLITCH_TOP)/final.v \
+	  --zero $(GLITCH)/zero/power.tsv --timed $(GLITCH)/timed/power.tsv --output $(GLITCH)/units.csv
+.PHONY: glitch-power
+
 netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad \
   band-switch-traffic band-switch-traffic-bad
 .PHONY: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad netlist-checks \
