@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import csv
 import re
 import sys
 
@@ -221,12 +222,13 @@ def table(arguments):
                  [top + copies * partition for top, partition in zip(totals["top"], totals["partition"])]))
 
     columns = ["without_delays_mw"] + (["cell_delays_only_mw"] if arguments.cells else []) + ["with_delays_mw"]
-    with open(arguments.output, "w") as handle:
-        handle.write(",".join(["level", "unit"] + columns + ["difference_mw", "difference_percent"]) + "\n")
+    with open(arguments.output, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["level", "unit"] + columns + ["difference_mw", "difference_percent"])
         for level, unit, values in rows:
             difference = values[-1] - values[0]
             share = 100 * difference / values[0] if values[0] else 0.0
-            handle.write(",".join([level, unit] + [f"{value:.3f}" for value in values] + [f"{difference:.3f}", f"{share:.1f}"]) + "\n")
+            writer.writerow([level, unit] + [f"{value:.3f}" for value in values] + [f"{difference:.3f}", f"{share:.1f}"])
             print(f"{level:9s} {unit:45s} " + " ".join(f"{value:9.3f}" for value in values)
                   + f" {difference:+8.3f} mW {share:+6.1f}%")
 
