@@ -2,7 +2,7 @@ Glitch power on the release 1.2 layouts
 =======================================
 
 Sign-off's power check annotates the toggle rates of a run without cell
-delays, so it leaves glitches out. Run 56 measures them once on the routed
+delays, so it leaves glitches out. Run 57 measures them once on the routed
 netlists of release 1.2 (the layouts of run 53, rebuilt in run 55): the
 bench's workload on both levels at the typical corner, once with cell and
 wire delays and once without delays, each counting the toggles of every
