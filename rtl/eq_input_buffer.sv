@@ -17,7 +17,16 @@ module eq_input_buffer (
   logic [3:0]  write_pointer [4];
 
   // WRITE COUNTS MODULO DEPTH
-  always_ff @(posedge clk) begin
+  logic pointer_clock;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (write_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock) begin
     for (int slot = 0; slot < 4; slot++) begin
       if (!rst_n) begin
         write_pointer[slot] <= '0;

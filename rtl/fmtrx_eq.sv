@@ -49,6 +49,9 @@ module fmtrx_eq #(
   logic        clear_q;
   logic        clear_band_q;
   logic [1:0]  index_q;
+  logic        sample_take;
+
+  assign sample_take = sub_valid && (sub_index[1:0] == eq_index);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -57,22 +60,48 @@ module fmtrx_eq #(
       clear_q <= 1'b0;
     end else begin
       round_start_q <= round_start;
-      sample_valid <= sub_valid && (sub_index[1:0] == eq_index);
+      sample_valid <= sample_take;
       clear_q <= cfg_clear;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    tl_step_q <= tl_step;
-    tl_mu_q <= tl_mu;
+    clear_band_q <= cfg_clear_band;
+    index_q <= eq_index;
+  end
+
+  // Samples of the other partitions are not taken.
+  logic sample_clock;
+
+  clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (sample_take),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     sample_slot <= sub_index[3:2];
     sample_data <= {sub_i, sub_q};
+  end
+
+  // The round settings are only read with round_start.
+  logic round_clock;
+
+  clock_gate u_round_gate (
+    .clk         (clk_core),
+    .enable      (round_start),
+    .test_enable (scan_en),
+    .gated_clk   (round_clock)
+  );
+
+  always_ff @(posedge round_clock) begin
+    tl_step_q <= tl_step;
+    tl_mu_q <= tl_mu;
     band_q <= cfg_band;
     adapt_q <= cfg_adapt;
     step_ff_q <= cfg_step_ff;
     step_fb_q <= cfg_step_fb;
-    clear_band_q <= cfg_clear_band;
-    index_q <= eq_index;
   end
 
   // CONTROL
