@@ -2,6 +2,7 @@
 module eq_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [1:0]  eq_index,
   input  logic        round_start,
   input  logic [2:0]  tl_step,
@@ -30,14 +31,22 @@ module eq_control (
   logic [9:0]  held_mu;
   logic [9:0]  held_config;
   logic        busy;
+  logic        held_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (round_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     if (!rst_n) begin
       held_processed <= 1'b0;
       held_step <= '0;
       held_mu <= '0;
       held_config <= '0;
-    end else if (round_start) begin
+    end else begin
       held_processed <= (tl_step != 3'd0) && !busy && !cfg_clear;
       held_step <= tl_step;
       held_mu <= tl_mu;
@@ -48,8 +57,16 @@ module eq_control (
   // LOCAL START, 4j CYCLES LATER
   logic [11:0] start_delay;
   logic        local_start;
+  logic        start_clock;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (round_start || (|start_delay) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
     if (!rst_n) begin
       start_delay <= '0;
     end else begin
@@ -81,14 +98,23 @@ module eq_control (
   assign processed_now = (eq_index == 2'd0) ? ((tl_step != 3'd0) && !busy && !cfg_clear) : held_processed;
   assign base_sum = {1'b0, base} + {2'b0, step_now};
 
-  always_ff @(posedge clk) begin
+  logic local_clock;
+
+  clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (local_clock)
+  );
+
+  always_ff @(posedge local_clock) begin
     if (!rst_n) begin
       base <= '0;
       base_zero <= 1'b1;
       turn <= '0;
       mu <= '0;
       round_config <= '0;
-    end else if (local_start) begin
+    end else begin
       base <= (base_sum >= 5'd12) ? 4'(base_sum - 5'd12) : base_sum[3:0];
       base_zero <= base_zero && (step_now == 3'd0);
       mu <= mu_now;

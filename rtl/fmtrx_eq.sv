@@ -118,6 +118,7 @@ module fmtrx_eq #(
   eq_control u_control (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .eq_index       (index_q),
     .round_start    (round_start_q),
     .tl_step        (tl_step_q),
