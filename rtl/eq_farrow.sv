@@ -2,6 +2,7 @@
 module eq_farrow (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               slot_start,
   input  logic [3:0]         base,
   input  logic               base_zero,
@@ -49,14 +50,24 @@ module eq_farrow (
 
   always_ff @(posedge clk) begin
     entry <= entry_next;
-    if (loading) begin
-      for (int m = 0; m < 4; m++) begin
-        window_i[m] <= window_i[m+1];
-        window_q[m] <= window_q[m+1];
-      end
-      window_i[4] <= zero_first ? 16'sd0 : read_data[31:16];
-      window_q[4] <= zero_first ? 16'sd0 : read_data[15:0];
+  end
+
+  logic window_clock;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (loading),
+    .test_enable (test_enable),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    for (int m = 0; m < 4; m++) begin
+      window_i[m] <= window_i[m+1];
+      window_q[m] <= window_q[m+1];
     end
+    window_i[4] <= zero_first ? 16'sd0 : read_data[31:16];
+    window_q[4] <= zero_first ? 16'sd0 : read_data[15:0];
   end
 
   // COEFFICIENTS
@@ -111,7 +122,17 @@ module eq_farrow (
     .coefficient (coefficient_q)
   );
 
-  always_ff @(posedge clk) begin
+  // Kept for the accumulating Horner steps only
+  logic coefficient_clock;
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (slot_delay[7] || slot_delay[8] || slot_delay[10] || slot_delay[11] || slot_delay[13] || slot_delay[14]),
+    .test_enable (test_enable),
+    .gated_clk   (coefficient_clock)
+  );
+
+  always_ff @(posedge coefficient_clock) begin
     coefficient_i_q <= coefficient_i;
     coefficient_q_q <= coefficient_q;
   end
@@ -126,6 +147,12 @@ module eq_farrow (
   logic signed [15:0] operand_b_q;
   logic               load_first;
   logic               accumulate;
+  logic               horner_issue;
+  logic               product_issue;
+  logic               product_due;
+  logic               partial_clock;
+  logic               sum_clock;
+  logic               horner_clock;
 
   assign load_first = slot_delay[5] || slot_delay[6];
   assign accumulate = slot_delay[8] || slot_delay[9] || slot_delay[11] || slot_delay[12] || slot_delay[14] || slot_delay[15];
@@ -136,25 +163,63 @@ module eq_farrow (
   assign operand_b_i = shared_issue ? shared_b1 : multiplier_b;
   assign operand_b_q = shared_issue ? shared_b2 : multiplier_b;
 
+  // PAIR CLOCKS
+  // The pair only computes in the cycles in which a Horner step or the derotator issues.
+  assign horner_issue = slot_delay[6] || slot_delay[7] || slot_delay[9] || slot_delay[10]
+                     || slot_delay[12] || slot_delay[13] || slot_delay[15] || slot_delay[16];
+  assign product_issue = horner_issue || shared_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_due <= 1'b0;
+    end else begin
+      product_due <= product_issue;
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (product_issue),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clock)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_due),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
   eq_mult #(.A_WIDTH(22), .B_WIDTH(16)) u_multiplier_i (
-    .clk     (clk),
-    .a       (operand_a_i),
-    .b       (operand_b_i),
-    .product (product_i)
+    .partial_clk (partial_clock),
+    .sum_clk     (sum_clock),
+    .a           (operand_a_i),
+    .b           (operand_b_i),
+    .product     (product_i)
   );
 
   eq_mult #(.A_WIDTH(22), .B_WIDTH(16)) u_multiplier_q (
-    .clk     (clk),
-    .a       (operand_a_q),
-    .b       (operand_b_q),
-    .product (product_q)
+    .partial_clk (partial_clock),
+    .sum_clk     (sum_clock),
+    .a           (operand_a_q),
+    .b           (operand_b_q),
+    .product     (product_q)
   );
 
-  always_ff @(posedge clk) begin
+  // HORNER REGISTERS
+  clock_gate u_horner_gate (
+    .clk         (clk),
+    .enable      (load_first || accumulate),
+    .test_enable (test_enable),
+    .gated_clk   (horner_clock)
+  );
+
+  always_ff @(posedge horner_clock) begin
     if (load_first) begin
       horner_i <= 22'(coefficient_i);
       horner_q <= 22'(coefficient_q);
-    end else if (accumulate) begin
+    end else begin
       horner_i <= 22'(product_i >>> 10) + 22'(coefficient_i_q);
       horner_q <= 22'(product_q >>> 10) + 22'(coefficient_q_q);
     end
@@ -167,15 +232,31 @@ module eq_farrow (
   assign rounded_i = 22'((product_i + 38'sd32768) >>> 16);
   assign rounded_q = 22'((product_q + 38'sd32768) >>> 16);
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[17]) begin
-      early_i <= saturate16(rounded_i);
-      early_q <= saturate16(rounded_q);
-    end
-    if (slot_delay[18]) begin
-      late_i <= saturate16(rounded_i);
-      late_q <= saturate16(rounded_q);
-    end
+  logic early_clock;
+  logic late_clock;
+
+  clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (slot_delay[17]),
+    .test_enable (test_enable),
+    .gated_clk   (early_clock)
+  );
+
+  clock_gate u_late_gate (
+    .clk         (clk),
+    .enable      (slot_delay[18]),
+    .test_enable (test_enable),
+    .gated_clk   (late_clock)
+  );
+
+  always_ff @(posedge early_clock) begin
+    early_i <= saturate16(rounded_i);
+    early_q <= saturate16(rounded_q);
+  end
+
+  always_ff @(posedge late_clock) begin
+    late_i <= saturate16(rounded_i);
+    late_q <= saturate16(rounded_q);
   end
 
   function automatic logic signed [15:0] saturate16(input logic signed [21:0] value);

@@ -3,7 +3,8 @@ module eq_mult #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16
 ) (
-  input  logic                               clk,
+  input  logic                               partial_clk,   // runs in the operand cycles
+  input  logic                               sum_clk,       // runs one cycle later
   input  logic signed [A_WIDTH-1:0]          a,
   input  logic signed [B_WIDTH-1:0]          b,
   output logic signed [A_WIDTH+B_WIDTH-1:0]  product
@@ -23,7 +24,7 @@ module eq_mult #(
   assign b_high = b[B_WIDTH-1:LOW_WIDTH];
 
   // PARTIAL PRODUCTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     low_product <= a * b_low;
     high_product <= a * b_high;
   end
@@ -32,7 +33,7 @@ module eq_mult #(
   assign high_wide = {high_product, LOW_WIDTH'(0)};
   assign low_wide = (A_WIDTH+B_WIDTH)'(low_product);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     product <= high_wide + low_wide;
   end
 

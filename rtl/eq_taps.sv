@@ -200,15 +200,15 @@ module eq_taps #(
   logic signed [27:0] filter_ii, filter_qq, filter_iq, filter_qi;
   logic signed [21:0] update_ii, update_qq, update_qi, update_iq;
 
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_ii (.clk(clk), .a(short_re), .b(filter_i), .product(filter_ii));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qq (.clk(clk), .a(short_im), .b(filter_q), .product(filter_qq));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_iq (.clk(clk), .a(short_re), .b(filter_q), .product(filter_iq));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qi (.clk(clk), .a(short_im), .b(filter_i), .product(filter_qi));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_ii (.partial_clk(clk), .sum_clk(clk), .a(short_re), .b(filter_i), .product(filter_ii));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qq (.partial_clk(clk), .sum_clk(clk), .a(short_im), .b(filter_q), .product(filter_qq));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_iq (.partial_clk(clk), .sum_clk(clk), .a(short_re), .b(filter_q), .product(filter_iq));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qi (.partial_clk(clk), .sum_clk(clk), .a(short_im), .b(filter_i), .product(filter_qi));
 
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_ii (.clk(clk), .a(current_error_i), .b(update_i), .product(update_ii));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qq (.clk(clk), .a(current_error_q), .b(update_q), .product(update_qq));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qi (.clk(clk), .a(current_error_q), .b(update_i), .product(update_qi));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_iq (.clk(clk), .a(current_error_i), .b(update_q), .product(update_iq));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_ii (.partial_clk(clk), .sum_clk(clk), .a(current_error_i), .b(update_i), .product(update_ii));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qq (.partial_clk(clk), .sum_clk(clk), .a(current_error_q), .b(update_q), .product(update_qq));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qi (.partial_clk(clk), .sum_clk(clk), .a(current_error_q), .b(update_i), .product(update_qi));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_iq (.partial_clk(clk), .sum_clk(clk), .a(current_error_i), .b(update_q), .product(update_iq));
 
   // TAP AND SAMPLE CARRIED TO THE WRITE
   logic signed [19:0] carry_tap_re [3];

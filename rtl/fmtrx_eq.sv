@@ -173,6 +173,7 @@ module fmtrx_eq #(
   eq_farrow u_farrow (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .slot_start   (slot_start),
     .base         (base),
     .base_zero    (base_zero),
