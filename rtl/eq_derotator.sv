@@ -2,6 +2,7 @@
 module eq_derotator (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [1:0]         eq_index,
   input  logic               slot_start,
   input  logic [1:0]         slot,
@@ -62,27 +63,40 @@ module eq_derotator (
     .sine   (table_sine)
   );
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[2]) begin
-      quadrant <= phase_rounded[8:7];
-      cosine <= table_cosine;
-      sine <= table_sine;
-    end
+  logic table_clock;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (slot_delay[2]),
+    .test_enable (test_enable),
+    .gated_clk   (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    quadrant <= phase_rounded[8:7];
+    cosine <= table_cosine;
+    sine <= table_sine;
   end
 
   // STAGE REGISTERS
   logic [1:0]  stage_quadrant;
   logic [15:0] stage_cosine;
   logic [15:0] stage_sine;
+  logic        stage_clock;
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[15]) begin
-      stage_slot <= slot;
-      stage_config <= round_config;
-      stage_quadrant <= quadrant;
-      stage_cosine <= cosine;
-      stage_sine <= sine;
-    end
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (slot_delay[15]),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_slot <= slot;
+    stage_config <= round_config;
+    stage_quadrant <= quadrant;
+    stage_cosine <= cosine;
+    stage_sine <= sine;
   end
 
   // QUADRANT ROTATION
@@ -124,14 +138,20 @@ module eq_derotator (
   logic signed [11:0] early_coarse_q;
   logic signed [11:0] late_coarse_i;
   logic signed [11:0] late_coarse_q;
+  logic               coarse_clock;
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[20]) begin
-      early_coarse_i <= coarse(early_i);
-      early_coarse_q <= coarse(early_q);
-      late_coarse_i <= coarse(late_i);
-      late_coarse_q <= coarse(late_q);
-    end
+  clock_gate u_coarse_gate (
+    .clk         (clk),
+    .enable      (slot_delay[20]),
+    .test_enable (test_enable),
+    .gated_clk   (coarse_clock)
+  );
+
+  always_ff @(posedge coarse_clock) begin
+    early_coarse_i <= coarse(early_i);
+    early_coarse_q <= coarse(early_q);
+    late_coarse_i <= coarse(late_i);
+    late_coarse_q <= coarse(late_q);
   end
 
   // OPERANDS FOR THE SHARED MULTIPLIER PAIR
@@ -174,20 +194,31 @@ module eq_derotator (
                            : (rotated_rounded < -15'sd2048) ? -12'sd2048
                            : rotated_rounded[11:0];
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[20]) begin
-      early_rotated_i <= rotated_saturated;
+  // One gate per component, each loaded in its own cycle
+  logic signed [11:0] rotated_stored [4];
+
+  for (genvar part = 0; part < 4; part++) begin : g_rotated
+    logic               rotated_clock;
+    logic signed [11:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_delay[20+part]),
+      .test_enable (test_enable),
+      .gated_clk   (rotated_clock)
+    );
+
+    always_ff @(posedge rotated_clock) begin
+      stored <= rotated_saturated;
     end
-    if (slot_delay[21]) begin
-      early_rotated_q <= rotated_saturated;
-    end
-    if (slot_delay[22]) begin
-      late_rotated_i <= rotated_saturated;
-    end
-    if (slot_delay[23]) begin
-      late_rotated_q <= rotated_saturated;
-    end
+
+    assign rotated_stored[part] = stored;
   end
+
+  assign early_rotated_i = rotated_stored[0];
+  assign early_rotated_q = rotated_stored[1];
+  assign late_rotated_i = rotated_stored[2];
+  assign late_rotated_q = rotated_stored[3];
 
   // GARDNER DETECTOR
   logic signed [25:0] ted_product;
@@ -199,33 +230,73 @@ module eq_derotator (
   assign ted_term = 16'((ted_product + 26'sd512) >>> 10);
   assign ted_total = ted_accumulator + 18'(ted_term);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        previous_i[index] <= '0;
-        previous_q[index] <= '0;
+  // Previous late sample, one gate per subchannel
+  for (genvar index = 0; index < 4; index++) begin : g_previous
+    logic               previous_clock;
+    logic signed [11:0] stored_i;
+    logic signed [11:0] stored_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((ted_issue && stage_slot == 2'(index)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (previous_clock)
+    );
+
+    always_ff @(posedge previous_clock) begin
+      if (!rst_n) begin
+        stored_i <= '0;
+        stored_q <= '0;
+      end else begin
+        stored_i <= late_coarse_i;
+        stored_q <= late_coarse_q;
       end
-    end else if (ted_issue) begin
-      previous_i[stage_slot] <= late_coarse_i;
-      previous_q[stage_slot] <= late_coarse_q;
     end
+
+    assign previous_i[index] = stored_i;
+    assign previous_q[index] = stored_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[26]) begin
-      ted_accumulator <= (stage_slot == 2'd0) ? 18'(ted_term) : ted_total;
-    end
+  // Round sum
+  logic ted_last;
+  logic accumulator_clock;
+  logic sum_clock;
+
+  assign ted_last = slot_delay[26] && (stage_slot == 2'd3);
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (slot_delay[26]),
+    .test_enable (test_enable),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    ted_accumulator <= (stage_slot == 2'd0) ? 18'(ted_term) : ted_total;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ted_valid <= 1'b0;
+    end else begin
+      ted_valid <= ted_last;
+    end
+  end
+
+  // The sum is zero whenever ted_valid is low, so it is clocked only to load or to clear.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (ted_last || ted_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (!rst_n) begin
       ted_sum <= '0;
-    end else if (slot_delay[26] && stage_slot == 2'd3) begin
-      ted_valid <= 1'b1;
+    end else if (ted_last) begin
       ted_sum <= (ted_total > 18'sd32767) ? 16'sd32767 : (ted_total < -18'sd32768) ? -16'sd32768 : ted_total[15:0];
     end else begin
-      ted_valid <= 1'b0;
       ted_sum <= '0;
     end
   end

@@ -204,6 +204,7 @@ module fmtrx_eq #(
   eq_derotator u_derotator (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_enable     (scan_en),
     .eq_index        (index_q),
     .slot_start      (slot_start),
     .slot            (farrow_slot),
