@@ -4,6 +4,7 @@ module eq_taps #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [1:0]         eq_index,
   input  logic               slot_start,
   input  logic [1:0]         stage_slot,
@@ -55,16 +56,22 @@ module eq_taps #(
   logic signed [11:0] new_early_q;
   logic signed [11:0] new_late_i;
   logic signed [11:0] new_late_q;
+  logic               stage_clock;
 
-  always_ff @(posedge clk) begin
-    if (slot_delay[31]) begin
-      slot <= stage_slot;
-      {band, adapt, step_ff, step_fb} <= stage_config;
-      new_early_i <= early_i;
-      new_early_q <= early_q;
-      new_late_i <= late_i;
-      new_late_q <= late_q;
-    end
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (slot_delay[31]),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    slot <= stage_slot;
+    {band, adapt, step_ff, step_fb} <= stage_config;
+    new_early_i <= early_i;
+    new_early_q <= early_q;
+    new_late_i <= late_i;
+    new_late_q <= late_q;
   end
 
   // TAP SEQUENCE
@@ -83,6 +90,8 @@ module eq_taps #(
   logic       issue_busy;
   tag_t       issue;
   tag_t       tag [6];
+  logic       tag_active;
+  logic       tag_clock;
 
   assign issue_valid = slot_delay[FIRST_READ] || issue_busy;
   assign issue_tap = slot_delay[FIRST_READ] ? 4'd0 : issue_count;
@@ -96,7 +105,19 @@ module eq_taps #(
     issue.shift = (issue_tap >= FIRST_FEEDBACK) ? step_fb : step_ff;
   end
 
-  always_ff @(posedge clk) begin
+  // The sequence is clocked only while a tap is issued or in flight. Between slots the count
+  // holds, so that the tags and the operand selects behind them stay still.
+  assign tag_active = issue_valid || tag[0].valid || tag[1].valid || tag[2].valid || tag[3].valid
+                   || tag[4].valid || tag[5].valid;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_active || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
     if (!rst_n) begin
       issue_busy <= 1'b0;
       issue_count <= '0;
@@ -105,7 +126,9 @@ module eq_taps #(
       end
     end else begin
       issue_busy <= issue_valid && (issue_tap != LAST_TAP);
-      issue_count <= issue_tap + 4'd1;
+      if (issue_valid) begin
+        issue_count <= issue_tap + 4'd1;
+      end
       tag[0] <= issue;
       for (int stage = 1; stage < 6; stage++) begin
         tag[stage] <= tag[stage-1];
@@ -116,11 +139,71 @@ module eq_taps #(
   assign read_enable = tag[0].valid;
   assign read_address = {tag[0].band, tag[0].slot, 1'b0, tag[0].tap};
 
+  // STAGE CLOCKS
+  // A stage is clocked only when its tag is valid. The update path is also stopped when the
+  // slot does not adapt, because the write mask then drops its result.
+  logic tag1_clock;
+  logic tag2_clock;
+  logic tag3_clock;
+  logic tag4_clock;
+  logic update2_clock;
+  logic update3_clock;
+  logic update4_clock;
+
+  clock_gate u_tag1_gate (
+    .clk         (clk),
+    .enable      (tag[1].valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag1_clock)
+  );
+
+  clock_gate u_tag2_gate (
+    .clk         (clk),
+    .enable      (tag[2].valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag2_clock)
+  );
+
+  clock_gate u_tag3_gate (
+    .clk         (clk),
+    .enable      (tag[3].valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag3_clock)
+  );
+
+  clock_gate u_tag4_gate (
+    .clk         (clk),
+    .enable      (tag[4].valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag4_clock)
+  );
+
+  clock_gate u_update2_gate (
+    .clk         (clk),
+    .enable      (tag[2].valid && tag[2].adapt),
+    .test_enable (test_enable),
+    .gated_clk   (update2_clock)
+  );
+
+  clock_gate u_update3_gate (
+    .clk         (clk),
+    .enable      (tag[3].valid && tag[3].adapt),
+    .test_enable (test_enable),
+    .gated_clk   (update3_clock)
+  );
+
+  clock_gate u_update4_gate (
+    .clk         (clk),
+    .enable      (tag[4].valid && tag[4].adapt),
+    .test_enable (test_enable),
+    .gated_clk   (update4_clock)
+  );
+
   // READ DATA
   logic [31:0] word_re;
   logic [31:0] word_im;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag1_clock) begin
     word_re <= read_data_re;
     word_im <= read_data_im;
   end
@@ -174,8 +257,12 @@ module eq_taps #(
     end
   end
 
+  // Held at zero without adaptation, so that the update multipliers stay still.
   always_comb begin
-    if (tag[2].tap == FIRST_FEEDBACK) begin
+    if (!tag[2].adapt) begin
+      update_i = 12'sd0;
+      update_q = 12'sd0;
+    end else if (tag[2].tap == FIRST_FEEDBACK) begin
       update_i = level_value(decision_i[tag[2].slot][1]);
       update_q = level_value(decision_q[tag[2].slot][1]);
     end else if (feedback) begin
@@ -187,46 +274,74 @@ module eq_taps #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tag[2].valid) begin
-      old_i <= word_re[31:20];
-      old_q <= word_im[31:20];
-      older_i <= old_i;
-      older_q <= old_q;
-    end
+  always_ff @(posedge tag2_clock) begin
+    old_i <= word_re[31:20];
+    old_q <= word_im[31:20];
+    older_i <= old_i;
+    older_q <= old_q;
   end
 
   // PRODUCTS
   logic signed [27:0] filter_ii, filter_qq, filter_iq, filter_qi;
   logic signed [21:0] update_ii, update_qq, update_qi, update_iq;
 
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_ii (.partial_clk(clk), .sum_clk(clk), .a(short_re), .b(filter_i), .product(filter_ii));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qq (.partial_clk(clk), .sum_clk(clk), .a(short_im), .b(filter_q), .product(filter_qq));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_iq (.partial_clk(clk), .sum_clk(clk), .a(short_re), .b(filter_q), .product(filter_iq));
-  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qi (.partial_clk(clk), .sum_clk(clk), .a(short_im), .b(filter_i), .product(filter_qi));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_ii (.partial_clk(tag2_clock), .sum_clk(tag3_clock), .a(short_re), .b(filter_i), .product(filter_ii));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qq (.partial_clk(tag2_clock), .sum_clk(tag3_clock), .a(short_im), .b(filter_q), .product(filter_qq));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_iq (.partial_clk(tag2_clock), .sum_clk(tag3_clock), .a(short_re), .b(filter_q), .product(filter_iq));
+  eq_mult #(.A_WIDTH(16), .B_WIDTH(12)) u_filter_qi (.partial_clk(tag2_clock), .sum_clk(tag3_clock), .a(short_im), .b(filter_i), .product(filter_qi));
 
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_ii (.partial_clk(clk), .sum_clk(clk), .a(current_error_i), .b(update_i), .product(update_ii));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qq (.partial_clk(clk), .sum_clk(clk), .a(current_error_q), .b(update_q), .product(update_qq));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qi (.partial_clk(clk), .sum_clk(clk), .a(current_error_q), .b(update_i), .product(update_qi));
-  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_iq (.partial_clk(clk), .sum_clk(clk), .a(current_error_i), .b(update_q), .product(update_iq));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_ii (.partial_clk(update2_clock), .sum_clk(update3_clock), .a(current_error_i), .b(update_i), .product(update_ii));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qq (.partial_clk(update2_clock), .sum_clk(update3_clock), .a(current_error_q), .b(update_q), .product(update_qq));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_qi (.partial_clk(update2_clock), .sum_clk(update3_clock), .a(current_error_q), .b(update_i), .product(update_qi));
+  eq_mult #(.A_WIDTH(10), .B_WIDTH(12)) u_update_iq (.partial_clk(update2_clock), .sum_clk(update3_clock), .a(current_error_i), .b(update_q), .product(update_iq));
 
   // TAP AND SAMPLE CARRIED TO THE WRITE
   logic signed [19:0] carry_tap_re [3];
   logic signed [19:0] carry_tap_im [3];
   logic signed [11:0] carry_new_i [3];
   logic signed [11:0] carry_new_q [3];
+  logic [2:0]         carry_tap_clock;
+  logic [2:0]         carry_new_clock;
 
-  always_ff @(posedge clk) begin
-    carry_tap_re[0] <= tap_re;
-    carry_tap_im[0] <= tap_im;
-    carry_new_i[0] <= feedback ? 12'sd0 : filter_i;
-    carry_new_q[0] <= feedback ? 12'sd0 : filter_q;
-    for (int stage = 1; stage < 3; stage++) begin
-      carry_tap_re[stage] <= carry_tap_re[stage-1];
-      carry_tap_im[stage] <= carry_tap_im[stage-1];
-      carry_new_i[stage] <= carry_new_i[stage-1];
-      carry_new_q[stage] <= carry_new_q[stage-1];
+  assign carry_tap_clock = {update4_clock, update3_clock, update2_clock};
+  assign carry_new_clock = {tag4_clock, tag3_clock, tag2_clock};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_carry
+    logic signed [19:0] tap_in_re;
+    logic signed [19:0] tap_in_im;
+    logic signed [11:0] new_in_i;
+    logic signed [11:0] new_in_q;
+    logic signed [19:0] stored_tap_re;
+    logic signed [19:0] stored_tap_im;
+    logic signed [11:0] stored_new_i;
+    logic signed [11:0] stored_new_q;
+
+    if (stage == 0) begin : g_first
+      assign tap_in_re = tap_re;
+      assign tap_in_im = tap_im;
+      assign new_in_i = feedback ? 12'sd0 : filter_i;
+      assign new_in_q = feedback ? 12'sd0 : filter_q;
+    end else begin : g_next
+      assign tap_in_re = carry_tap_re[stage-1];
+      assign tap_in_im = carry_tap_im[stage-1];
+      assign new_in_i = carry_new_i[stage-1];
+      assign new_in_q = carry_new_q[stage-1];
     end
+
+    always_ff @(posedge carry_tap_clock[stage]) begin
+      stored_tap_re <= tap_in_re;
+      stored_tap_im <= tap_in_im;
+    end
+
+    always_ff @(posedge carry_new_clock[stage]) begin
+      stored_new_i <= new_in_i;
+      stored_new_q <= new_in_q;
+    end
+
+    assign carry_tap_re[stage] = stored_tap_re;
+    assign carry_tap_im[stage] = stored_tap_im;
+    assign carry_new_i[stage] = stored_new_i;
+    assign carry_new_q[stage] = stored_new_q;
   end
 
   // FILTER SUM
@@ -238,11 +353,9 @@ module eq_taps #(
   assign term_re = 24'(filter_ii >>> 5) - 24'(filter_qq >>> 5);
   assign term_im = 24'(filter_iq >>> 5) + 24'(filter_qi >>> 5);
 
-  always_ff @(posedge clk) begin
-    if (tag[4].valid) begin
-      sum_re <= (tag[4].tap == 4'd0) ? term_re : sum_re + term_re;
-      sum_im <= (tag[4].tap == 4'd0) ? term_im : sum_im + term_im;
-    end
+  always_ff @(posedge tag4_clock) begin
+    sum_re <= (tag[4].tap == 4'd0) ? term_re : sum_re + term_re;
+    sum_im <= (tag[4].tap == 4'd0) ? term_im : sum_im + term_im;
   end
 
   // LMS STEP
@@ -254,14 +367,23 @@ module eq_taps #(
   assign gradient_re = 23'(update_ii) + 23'(update_qq);
   assign gradient_im = 23'(update_qi) - 23'(update_iq);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update4_clock) begin
     delta_re <= round_shift(gradient_re, tag[4].shift);
     delta_im <= round_shift(gradient_im, tag[4].shift);
   end
 
   // WRITE PORT
+  // The tap field of the write data is loaded only when the mask lets it through.
   logic signed [19:0] updated_re;
   logic signed [19:0] updated_im;
+  logic               mask_sample;
+  logic               mask_tap;
+  logic               write_clock;
+  logic               write_tap_clock;
+  logic [11:0]        write_sample_re;
+  logic [11:0]        write_sample_im;
+  logic [19:0]        write_tap_re;
+  logic [19:0]        write_tap_im;
 
   assign updated_re = saturate20(24'(carry_tap_re[2]) + 24'(delta_re));
   assign updated_im = saturate20(24'(carry_tap_im[2]) + 24'(delta_im));
@@ -269,39 +391,95 @@ module eq_taps #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
-      write_address <= '0;
-      write_data_re <= '0;
-      write_data_im <= '0;
-      write_mask <= '0;
-    end else if (clear_write) begin
-      write_enable <= 1'b1;
-      write_address <= clear_address;
-      write_data_re <= (clear_address[3:0] == 4'(CENTRE)) ? 32'h0002_0000 : 32'h0;
-      write_data_im <= 32'h0;
-      write_mask <= 32'hFFFF_FFFF;
     end else begin
-      write_enable <= tag[5].valid;
-      write_address <= {tag[5].band, tag[5].slot, 1'b0, tag[5].tap};
-      write_data_re <= {carry_new_i[2], updated_re};
-      write_data_im <= {carry_new_q[2], updated_im};
-      write_mask <= tag[5].adapt ? 32'hFFFF_FFFF : 32'hFFF0_0000;
+      write_enable <= clear_write || tag[5].valid;
     end
   end
 
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (tag[5].valid || clear_write || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (write_clock)
+  );
+
+  clock_gate u_write_tap_gate (
+    .clk         (clk),
+    .enable      ((tag[5].valid && tag[5].adapt) || clear_write || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (write_tap_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_sample_re <= '0;
+      write_sample_im <= '0;
+      mask_sample <= 1'b0;
+      mask_tap <= 1'b0;
+    end else if (clear_write) begin
+      write_address <= clear_address;
+      write_sample_re <= '0;
+      write_sample_im <= '0;
+      mask_sample <= 1'b1;
+      mask_tap <= 1'b1;
+    end else begin
+      write_address <= {tag[5].band, tag[5].slot, 1'b0, tag[5].tap};
+      write_sample_re <= carry_new_i[2];
+      write_sample_im <= carry_new_q[2];
+      mask_sample <= 1'b1;
+      mask_tap <= tag[5].adapt;
+    end
+  end
+
+  always_ff @(posedge write_tap_clock) begin
+    if (!rst_n) begin
+      write_tap_re <= '0;
+      write_tap_im <= '0;
+    end else if (clear_write) begin
+      write_tap_re <= (clear_address[3:0] == 4'(CENTRE)) ? 20'h2_0000 : 20'h0;
+      write_tap_im <= '0;
+    end else begin
+      write_tap_re <= updated_re;
+      write_tap_im <= updated_im;
+    end
+  end
+
+  assign write_data_re = {write_sample_re, write_tap_re};
+  assign write_data_im = {write_sample_im, write_tap_im};
+  assign write_mask = {{12{mask_sample}}, {20{mask_tap}}};
+
   // EQUALIZED VALUE
+  logic               equalized_last;
   logic               equalized_valid;
   logic [1:0]         equalized_slot;
   logic signed [15:0] equalized_i;
   logic signed [15:0] equalized_q;
+  logic               equalized_clock;
+
+  assign equalized_last = tag[5].valid && (tag[5].tap == LAST_TAP);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       equalized_valid <= 1'b0;
+    end else begin
+      equalized_valid <= equalized_last;
+    end
+  end
+
+  clock_gate u_equalized_gate (
+    .clk         (clk),
+    .enable      (equalized_last || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (equalized_clock)
+  );
+
+  always_ff @(posedge equalized_clock) begin
+    if (!rst_n) begin
       equalized_slot <= '0;
       equalized_i <= '0;
       equalized_q <= '0;
     end else begin
-      equalized_valid <= tag[5].valid && (tag[5].tap == LAST_TAP);
       equalized_slot <= tag[5].slot;
       equalized_i <= saturate16(24'((25'(sum_re) + 25'sd8) >>> 4));
       equalized_q <= saturate16(24'((25'(sum_im) + 25'sd8) >>> 4));
@@ -319,42 +497,80 @@ module eq_taps #(
   assign new_error_i = error_value(decision_value(level_i), equalized_i);
   assign new_error_q = error_value(decision_value(level_q), equalized_q);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < 4; index++) begin
-        error_i[index] <= '0;
-        error_q[index] <= '0;
+  // ERROR AND DECISION HISTORY
+  for (genvar index = 0; index < 4; index++) begin : g_history
+    logic              history_clock;
+    logic signed [9:0] stored_error_i;
+    logic signed [9:0] stored_error_q;
+    logic signed [3:0] stored_decision_i [3];
+    logic signed [3:0] stored_decision_q [3];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((equalized_valid && equalized_slot == 2'(index)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (history_clock)
+    );
+
+    always_ff @(posedge history_clock) begin
+      if (!rst_n) begin
+        stored_error_i <= '0;
+        stored_error_q <= '0;
         for (int age = 0; age < 3; age++) begin
-          decision_i[index][age] <= '0;
-          decision_q[index][age] <= '0;
+          stored_decision_i[age] <= '0;
+          stored_decision_q[age] <= '0;
+        end
+      end else begin
+        stored_error_i <= new_error_i;
+        stored_error_q <= new_error_q;
+        stored_decision_i[0] <= level_i;
+        stored_decision_q[0] <= level_q;
+        for (int age = 1; age < 3; age++) begin
+          stored_decision_i[age] <= stored_decision_i[age-1];
+          stored_decision_q[age] <= stored_decision_q[age-1];
         end
       end
-    end else if (equalized_valid) begin
-      error_i[equalized_slot] <= new_error_i;
-      error_q[equalized_slot] <= new_error_q;
-      decision_i[equalized_slot][0] <= level_i;
-      decision_q[equalized_slot][0] <= level_q;
-      for (int age = 1; age < 3; age++) begin
-        decision_i[equalized_slot][age] <= decision_i[equalized_slot][age-1];
-        decision_q[equalized_slot][age] <= decision_q[equalized_slot][age-1];
-      end
+    end
+
+    assign error_i[index] = stored_error_i;
+    assign error_q[index] = stored_error_q;
+
+    for (genvar age = 0; age < 3; age++) begin : g_age
+      assign decision_i[index][age] = stored_decision_i[age];
+      assign decision_q[index][age] = stored_decision_q[age];
     end
   end
 
   // SYMBOL OUTPUT
+  // The symbol fields are zero whenever sym_valid is low, so they are clocked only to load or
+  // to clear.
+  logic symbol_clock;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sym_valid <= 1'b0;
+    end else begin
+      sym_valid <= equalized_valid;
+    end
+  end
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (equalized_valid || sym_valid || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock) begin
+    if (!rst_n) begin
       sym_index <= '0;
       sym_i <= '0;
       sym_q <= '0;
     end else if (equalized_valid) begin
-      sym_valid <= 1'b1;
       sym_index <= {equalized_slot, eq_index};
       sym_i <= soft_value(equalized_i);
       sym_q <= soft_value(equalized_q);
     end else begin
-      sym_valid <= 1'b0;
       sym_index <= '0;
       sym_i <= '0;
       sym_q <= '0;

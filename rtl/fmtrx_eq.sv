@@ -245,6 +245,7 @@ module fmtrx_eq #(
   eq_taps #(.EQ_TAPS(EQ_TAPS)) u_taps (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .eq_index      (index_q),
     .slot_start    (slot_start),
     .stage_slot    (stage_slot),
