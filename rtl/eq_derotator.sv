@@ -4,7 +4,7 @@ module eq_derotator (
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic [1:0]         eq_index,
-  input  logic               slot_start,
+  input  logic [26:1]        slot_delay,       // slot start delayed by 1 to 26 cycles
   input  logic [1:0]         slot,
   input  logic [11:0]        delay,
   input  logic [9:0]         round_config,
@@ -28,17 +28,6 @@ module eq_derotator (
   input  logic signed [37:0] product_1,
   input  logic signed [37:0] product_2
 );
-
-  // SLOT TIMING
-  logic [26:1] slot_delay;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_delay <= '0;
-    end else begin
-      slot_delay <= {slot_delay[25:1], slot_start};
-    end
-  end
 
   // PHASE AND TABLE
   logic [11:0] phase;

@@ -4,6 +4,7 @@ module eq_farrow (
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic               slot_start,
+  input  logic [18:1]        slot_delay,   // slot_start delayed by 1 to 18 cycles
   input  logic [3:0]         base,
   input  logic               base_zero,
   input  logic [9:0]         mu,
@@ -23,17 +24,6 @@ module eq_farrow (
 );
 
   localparam logic signed [15:0] ONE_SIXTH = 16'sd10923;
-
-  // SLOT TIMING
-  logic [18:1] slot_delay;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_delay <= '0;
-    end else begin
-      slot_delay <= {slot_delay[17:1], slot_start};
-    end
-  end
 
   // SAMPLE WINDOW B-1 TO B+3
   logic [3:0]         entry_next;

@@ -6,7 +6,7 @@ module eq_taps #(
   input  logic               rst_n,
   input  logic               test_enable,
   input  logic [1:0]         eq_index,
-  input  logic               slot_start,
+  input  logic [46-EQ_TAPS:1] slot_delay,      // slot start delayed up to the first tap read
   input  logic [1:0]         stage_slot,
   input  logic [9:0]         stage_config,     // {band, adapt, step_ff, step_fb}
   input  logic signed [11:0] early_i,
@@ -34,17 +34,6 @@ module eq_taps #(
   localparam int CENTRE = 2 * (EQ_TAPS / 4);
   localparam logic [3:0] LAST_TAP = 4'(EQ_TAPS + 1);
   localparam logic [3:0] FIRST_FEEDBACK = 4'(EQ_TAPS);
-
-  // SLOT TIMING
-  logic [FIRST_READ:1] slot_delay;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_delay <= '0;
-    end else begin
-      slot_delay <= {slot_delay[FIRST_READ-1:1], slot_start};
-    end
-  end
 
   // STAGE REGISTERS
   logic               band;

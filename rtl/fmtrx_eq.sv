@@ -141,6 +141,28 @@ module fmtrx_eq #(
     .clear_address  (clear_address)
   );
 
+  // SLOT TIMING
+  // One delay line serves every unit. It stops once the last slot start has left it.
+  localparam int SLOT_DEPTH = 46 - EQ_TAPS;
+
+  logic [SLOT_DEPTH:1] slot_delay;
+  logic                slot_clock;
+
+  clock_gate u_slot_gate (
+    .clk         (clk_core),
+    .enable      (slot_start || (|slot_delay) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    if (!rst_n) begin
+      slot_delay <= '0;
+    end else begin
+      slot_delay <= {slot_delay[SLOT_DEPTH-1:1], slot_start};
+    end
+  end
+
   // INPUT BUFFER
   logic [3:0]  read_entry;
   logic [31:0] read_sample;
@@ -175,6 +197,7 @@ module fmtrx_eq #(
     .rst_n        (rst_n),
     .test_enable  (scan_en),
     .slot_start   (slot_start),
+    .slot_delay   (slot_delay[18:1]),
     .base         (base),
     .base_zero    (base_zero),
     .mu           (mu),
@@ -206,7 +229,7 @@ module fmtrx_eq #(
     .rst_n           (rst_n),
     .test_enable     (scan_en),
     .eq_index        (index_q),
-    .slot_start      (slot_start),
+    .slot_delay      (slot_delay[26:1]),
     .slot            (farrow_slot),
     .delay           (delay),
     .round_config    (round_config),
@@ -247,7 +270,7 @@ module fmtrx_eq #(
     .rst_n         (rst_n),
     .test_enable   (scan_en),
     .eq_index      (index_q),
-    .slot_start    (slot_start),
+    .slot_delay    (slot_delay),
     .stage_slot    (stage_slot),
     .stage_config  (stage_config),
     .early_i       (early_rotated_i),
