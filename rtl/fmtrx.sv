@@ -690,6 +690,7 @@ module fmtrx (
   symbol_merge #(.FIRST_AGE(59)) u_symbol_merge (
     .clk         (clk_core),
     .rst_n       (merge_rst_n),
+    .test_enable (scan_en),
     .flush       (merge_controls[2]),
     .enable      (merge_controls[1]),
     .round_start (merge_controls[0]),

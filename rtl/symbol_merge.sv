@@ -4,6 +4,7 @@ module symbol_merge #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,    // test enable of the clock gates
   input  logic        flush,          // discards output register, FIFO and open rounds
   input  logic        enable,         // 0 holds sym_valid low
   input  logic        round_start,
@@ -108,9 +109,19 @@ module symbol_merge #(
   assign take = sym_valid & sym_ready;
   assign load = ~flush & ~fifo_empty & (~out_full | take);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_word[write_pointer[3:0]] <= in_word;
+  // Every entry is clocked only in the cycle in which it is written.
+  for (genvar k = 0; k < 16; k++) begin : g_entry
+    logic entry_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer[3:0] == 4'(k)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo_word[k] <= in_word;
     end
   end
 
@@ -136,24 +147,35 @@ module symbol_merge #(
   end
 
   // OUTPUT REGISTERS
+  logic load_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_full  <= 1'b0;
       sym_valid <= 1'b0;
+    end else if (flush) begin
+      out_full  <= 1'b0;
+      sym_valid <= 1'b0;
+    end else begin
+      out_full  <= load | (out_full & ~take);
+      sym_valid <= (load | (out_full & ~take)) & enable;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock or negedge rst_n) begin
+    if (!rst_n) begin
       sym_index <= '0;
       sym_i     <= '0;
       sym_q     <= '0;
     end else begin
-      if (flush) begin
-        out_full  <= 1'b0;
-        sym_valid <= 1'b0;
-      end else begin
-        out_full  <= load | (out_full & ~take);
-        sym_valid <= (load | (out_full & ~take)) & enable;
-      end
-      if (load) begin
-        {sym_index, sym_i, sym_q} <= fifo_word[read_pointer[3:0]];
-      end
+      {sym_index, sym_i, sym_q} <= fifo_word[read_pointer[3:0]];
     end
   end
 
