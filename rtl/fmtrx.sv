@@ -330,6 +330,7 @@ module fmtrx (
   timing_loop u_timing_loop (
     .clk         (clk_core),
     .rst_n       (loop_rst_n),
+    .test_enable (scan_en),
     .run         (fb_run),
     .delivery    (delivery),
     .freeze      (~cfg_adapt | clear_busy),

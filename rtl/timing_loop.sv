@@ -2,6 +2,7 @@
 module timing_loop (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,    // test enable of the clock gates
   input  logic        run,            // filter bank enable, restarts the start-up fill
   input  logic        delivery,       // last subchannel sample of an odd frame
   input  logic        freeze,         // holds the integrator and drops the proportional term
@@ -46,22 +47,55 @@ module timing_loop (
   assign ted_acc_next   = ted_acc - ted_total;
   assign ted_count_next = ted_count + ted_arrivals;
 
+  // The sum and the count change only with an arriving error, and the
+  // count completes only then. The gain multipliers hold their operand
+  // between rounds.
+  logic error_done;
+  logic arrival_clock;
+  logic error_clock;
+
+  assign error_done = ted_count_next == 3'd4;
+
+  clock_gate u_arrival_gate (
+    .clk         (clk),
+    .enable      (|ted_valid),
+    .test_enable (test_enable),
+    .gated_clk   (arrival_clock)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_done),
+    .test_enable (test_enable),
+    .gated_clk   (error_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ted_acc     <= '0;
-      ted_count   <= '0;
-      error       <= '0;
       error_valid <= 1'b0;
     end else begin
-      error_valid <= ted_count_next == 3'd4;
-      if (ted_count_next == 3'd4) begin
-        error     <= ted_acc_next;
-        ted_acc   <= '0;
-        ted_count <= '0;
-      end else begin
-        ted_acc   <= ted_acc_next;
-        ted_count <= ted_count_next;
-      end
+      error_valid <= error_done;
+    end
+  end
+
+  always_ff @(posedge arrival_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ted_acc   <= '0;
+      ted_count <= '0;
+    end else if (error_done) begin
+      ted_acc   <= '0;
+      ted_count <= '0;
+    end else begin
+      ted_acc   <= ted_acc_next;
+      ted_count <= ted_count_next;
+    end
+  end
+
+  always_ff @(posedge error_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+    end else begin
+      error <= ted_acc_next;
     end
   end
 
@@ -76,29 +110,54 @@ module timing_loop (
   logic signed [34:0] ki_product;
   logic               term_valid;
 
+  logic partial_clock;
+  logic product_clock;
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (error_valid),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clock)
+  );
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      kp_low        <= '0;
-      kp_high       <= '0;
-      ki_low        <= '0;
-      ki_high       <= '0;
       product_valid <= 1'b0;
-      kp_product    <= '0;
-      ki_product    <= '0;
       term_valid    <= 1'b0;
     end else begin
       product_valid <= error_valid;
-      if (error_valid) begin
-        kp_low  <= error * $signed({1'b0, kp[7:0]});
-        kp_high <= error * $signed({1'b0, kp[15:8]});
-        ki_low  <= error * $signed({1'b0, ki[7:0]});
-        ki_high <= error * $signed({1'b0, ki[15:8]});
-      end
-      term_valid <= product_valid;
-      if (product_valid) begin
-        kp_product <= (35'(kp_high) <<< 8) + 35'(kp_low);
-        ki_product <= (35'(ki_high) <<< 8) + 35'(ki_low);
-      end
+      term_valid    <= product_valid;
+    end
+  end
+
+  always_ff @(posedge partial_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_low  <= '0;
+      kp_high <= '0;
+      ki_low  <= '0;
+      ki_high <= '0;
+    end else begin
+      kp_low  <= error * $signed({1'b0, kp[7:0]});
+      kp_high <= error * $signed({1'b0, kp[15:8]});
+      ki_low  <= error * $signed({1'b0, ki[7:0]});
+      ki_high <= error * $signed({1'b0, ki[15:8]});
+    end
+  end
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_product <= '0;
+      ki_product <= '0;
+    end else begin
+      kp_product <= (35'(kp_high) <<< 8) + 35'(kp_low);
+      ki_product <= (35'(ki_high) <<< 8) + 35'(ki_low);
     end
   end
 
@@ -128,21 +187,27 @@ module timing_loop (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge error_clock or negedge rst_n) begin
     if (!rst_n) begin
-      error_round   <= '0;
-      product_round <= '0;
-      term_round    <= '0;
+      error_round <= '0;
     end else begin
-      if (ted_count_next == 3'd4) begin
-        error_round <= (since_round >= 8'd64) ? round_number - 2'd1 : round_number - 2'd2;
-      end
-      if (error_valid) begin
-        product_round <= error_round;
-      end
-      if (product_valid) begin
-        term_round <= product_round;
-      end
+      error_round <= (since_round >= 8'd64) ? round_number - 2'd1 : round_number - 2'd2;
+    end
+  end
+
+  always_ff @(posedge partial_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      product_round <= '0;
+    end else begin
+      product_round <= error_round;
+    end
+  end
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      term_round <= '0;
+    end else begin
+      term_round <= product_round;
     end
   end
 
@@ -155,32 +220,60 @@ module timing_loop (
   logic        [1:0]  queue_count;
   logic               queue_pop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The head loads on a pop or a new term, the second entry only with a new
+  // term that finds the head taken.
+  logic queue_to_head;
+  logic head_clock;
+  logic second_clock;
+
+  assign queue_to_head = (queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop);
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (queue_pop | (term_valid & queue_to_head)),
+    .test_enable (test_enable),
+    .gated_clk   (head_clock)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (term_valid & ~queue_to_head),
+    .test_enable (test_enable),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
       queue_p[0]     <= '0;
-      queue_p[1]     <= '0;
       queue_i[0]     <= '0;
-      queue_i[1]     <= '0;
       queue_round[0] <= '0;
-      queue_round[1] <= '0;
-      queue_count    <= '0;
+    end else if (term_valid & queue_to_head) begin
+      queue_p[0]     <= kp_product >>> P_SHIFT;
+      queue_i[0]     <= ki_product >>> I_SHIFT;
+      queue_round[0] <= term_round;
     end else begin
-      if (queue_pop) begin
-        queue_p[0]     <= queue_p[1];
-        queue_i[0]     <= queue_i[1];
-        queue_round[0] <= queue_round[1];
-      end
-      if (term_valid) begin
-        if ((queue_count == 2'd0) | ((queue_count == 2'd1) & queue_pop)) begin
-          queue_p[0]     <= kp_product >>> P_SHIFT;
-          queue_i[0]     <= ki_product >>> I_SHIFT;
-          queue_round[0] <= term_round;
-        end else begin
-          queue_p[1]     <= kp_product >>> P_SHIFT;
-          queue_i[1]     <= ki_product >>> I_SHIFT;
-          queue_round[1] <= term_round;
-        end
-      end
+      queue_p[0]     <= queue_p[1];
+      queue_i[0]     <= queue_i[1];
+      queue_round[0] <= queue_round[1];
+    end
+  end
+
+  always_ff @(posedge second_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_p[1]     <= '0;
+      queue_i[1]     <= '0;
+      queue_round[1] <= '0;
+    end else begin
+      queue_p[1]     <= kp_product >>> P_SHIFT;
+      queue_i[1]     <= ki_product >>> I_SHIFT;
+      queue_round[1] <= term_round;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
       queue_count <= queue_count + {1'b0, term_valid} - {1'b0, queue_pop};
     end
   end
@@ -230,42 +323,63 @@ module timing_loop (
   assign rate_sum       = 36'(integrator_2) + 36'(p_term_2);
   assign phase_sum      = $signed({2'b00, phase}) + 26'(rate_3);
 
+  // Each stage is clocked only with the round's go bit in front of it. The
+  // decision reads the stage registers only with go_4, and every value a stage
+  // takes from outside (queue head, integrator, phase, backlog) stands still
+  // from the decision of one round to the go of the next.
+  logic [3:0] stage_go;
+  logic       stage_clock [4];
+
+  assign stage_go = {go_3, go_2, go_1, delivery};
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_go[k]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clock[k])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_1         <= 1'b0;
-      go_2         <= 1'b0;
-      go_3         <= 1'b0;
-      go_4         <= 1'b0;
-      pending_1    <= '0;
-      pending_2    <= '0;
-      pending_3    <= '0;
-      pending_4    <= '0;
-      use_1        <= 1'b0;
-      pop_1        <= 1'b0;
-      pop_2        <= 1'b0;
-      pop_3        <= 1'b0;
-      pop_4        <= 1'b0;
-      p_term_1     <= '0;
-      i_term_1     <= '0;
-      p_term_2     <= '0;
-      integrator_2 <= '0;
-      integrator_3 <= '0;
-      integrator_4 <= '0;
-      rate_3       <= '0;
-      carry_4      <= '0;
-      phase_4      <= '0;
+      go_1 <= 1'b0;
+      go_2 <= 1'b0;
+      go_3 <= 1'b0;
+      go_4 <= 1'b0;
     end else begin
+      go_1 <= delivery;
+      go_2 <= go_1;
+      go_3 <= go_2;
+      go_4 <= go_3;
+    end
+  end
 
-      // operands
-      go_1      <= delivery;
+  // operands
+  always_ff @(posedge stage_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_1 <= '0;
+      use_1     <= 1'b0;
+      pop_1     <= 1'b0;
+      p_term_1  <= '0;
+      i_term_1  <= '0;
+    end else begin
       pending_1 <= backlog + 4'd2;
       use_1     <= head_match & ~freeze;
       pop_1     <= head_match | head_stale;
       p_term_1  <= queue_p[0];
       i_term_1  <= queue_i[0];
+    end
+  end
 
-      // integrator
-      go_2      <= go_1;
+  // integrator
+  always_ff @(posedge stage_clock[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_2    <= '0;
+      pop_2        <= 1'b0;
+      p_term_2     <= '0;
+      integrator_2 <= '0;
+    end else begin
       pending_2 <= pending_1;
       pop_2     <= pop_1;
       if (use_1) begin
@@ -281,9 +395,17 @@ module timing_loop (
         p_term_2     <= '0;
         integrator_2 <= integrator;
       end
+    end
+  end
 
-      // proportional term
-      go_3         <= go_2;
+  // proportional term
+  always_ff @(posedge stage_clock[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_3    <= '0;
+      pop_3        <= 1'b0;
+      integrator_3 <= '0;
+      rate_3       <= '0;
+    end else begin
       pending_3    <= pending_2;
       pop_3        <= pop_2;
       integrator_3 <= integrator_2;
@@ -294,9 +416,18 @@ module timing_loop (
       end else begin
         rate_3 <= 25'(rate_sum);
       end
+    end
+  end
 
-      // phase accumulator
-      go_4         <= go_3;
+  // phase accumulator
+  always_ff @(posedge stage_clock[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_4    <= '0;
+      pop_4        <= 1'b0;
+      integrator_4 <= '0;
+      carry_4      <= '0;
+      phase_4      <= '0;
+    end else begin
       pending_4    <= pending_3;
       pop_4        <= pop_3;
       integrator_4 <= integrator_3;
@@ -320,15 +451,19 @@ module timing_loop (
 
   assign queue_pop = go_4 & pop_4;
 
+  logic decision_clock;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (go_4),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clock)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started     <= 1'b0;
-      backlog     <= '0;
-      integrator  <= '0;
-      phase       <= '0;
       round_start <= 1'b0;
-      tl_step     <= '0;
-      tl_mu       <= '0;
       slip_drop   <= 1'b0;
       idle_round  <= 1'b0;
     end else begin
@@ -340,23 +475,32 @@ module timing_loop (
       end else if (go_4 & ~fill) begin
         started <= 1'b1;
       end
-      if (go_4) begin
-        integrator <= integrator_4;
-        if (fill | starve) begin
-          tl_step  <= 3'd0;
-          tl_mu    <= phase[23:14];
-          backlog  <= pending_4;
-        end else if (overrun) begin
-          tl_step  <= 3'(step + 4'd2);
-          tl_mu    <= phase_4[23:14];
-          phase    <= phase_4;
-          backlog  <= left - 4'd2;
-        end else begin
-          tl_step  <= 3'(step);
-          tl_mu    <= phase_4[23:14];
-          phase    <= phase_4;
-          backlog  <= left;
-        end
+    end
+  end
+
+  always_ff @(posedge decision_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog    <= '0;
+      integrator <= '0;
+      phase      <= '0;
+      tl_step    <= '0;
+      tl_mu      <= '0;
+    end else begin
+      integrator <= integrator_4;
+      if (fill | starve) begin
+        tl_step <= 3'd0;
+        tl_mu   <= phase[23:14];
+        backlog <= pending_4;
+      end else if (overrun) begin
+        tl_step <= 3'(step + 4'd2);
+        tl_mu   <= phase_4[23:14];
+        phase   <= phase_4;
+        backlog <= left - 4'd2;
+      end else begin
+        tl_step <= 3'(step);
+        tl_mu   <= phase_4[23:14];
+        phase   <= phase_4;
+        backlog <= left;
       end
     end
   end
