@@ -364,8 +364,27 @@ module fmtrx (
     .q     (forward_launch)
   );
 
+  // The data stages load only with a sample or a round start, the first in
+  // the west column and the second, on one gate, beside all four partitions.
+  logic launch_data_clock;
+  logic forward_data_clock;
+
+  clock_gate u_fwd_launch_gate (
+    .clk         (clk_core),
+    .enable      (round_start | fb_out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (launch_data_clock)
+  );
+
+  clock_gate u_fwd_data_gate (
+    .clk         (clk_core),
+    .enable      (forward_launch[13] | forward_launch[12]),
+    .test_enable (scan_en),
+    .gated_clk   (forward_data_clock)
+  );
+
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_launch_data (
-    .clk   (clk_core),
+    .clk   (launch_data_clock),
     .rst_n (launch_rst_n),
     .d     ({tl_step, tl_mu, fb_out_index, fb_out_i, fb_out_q}),
     .q     (forward_launch_data)
@@ -381,6 +400,7 @@ module fmtrx (
   logic [11:0] eq_sym_q [4];
   logic [2:0]  return_eq [4];
   logic [43:0] return_data_eq [4];
+  logic        return_data_clock [4];
 
   // PARTITION 0
   top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq0 (
@@ -391,7 +411,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq0 (
-    .clk   (clk_core),
+    .clk   (forward_data_clock),
     .rst_n (forward_rst_n[0]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[0])
@@ -434,8 +454,15 @@ module fmtrx (
     .q     (return_eq[0])
   );
 
+  clock_gate u_ret_data_gate0 (
+    .clk         (clk_core),
+    .enable      (eq_ted_valid[0] | eq_sym_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (return_data_clock[0])
+  );
+
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq0 (
-    .clk   (clk_core),
+    .clk   (return_data_clock[0]),
     .rst_n (return_rst_n[0]),
     .d     ({eq_ted_sum[0], eq_sym_index[0], eq_sym_i[0], eq_sym_q[0]}),
     .q     (return_data_eq[0])
@@ -450,7 +477,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq1 (
-    .clk   (clk_core),
+    .clk   (forward_data_clock),
     .rst_n (forward_rst_n[1]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[1])
@@ -493,8 +520,15 @@ module fmtrx (
     .q     (return_eq[1])
   );
 
+  clock_gate u_ret_data_gate1 (
+    .clk         (clk_core),
+    .enable      (eq_ted_valid[1] | eq_sym_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (return_data_clock[1])
+  );
+
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq1 (
-    .clk   (clk_core),
+    .clk   (return_data_clock[1]),
     .rst_n (return_rst_n[1]),
     .d     ({eq_ted_sum[1], eq_sym_index[1], eq_sym_i[1], eq_sym_q[1]}),
     .q     (return_data_eq[1])
@@ -509,7 +543,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq2 (
-    .clk   (clk_core),
+    .clk   (forward_data_clock),
     .rst_n (forward_rst_n[2]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[2])
@@ -552,8 +586,15 @@ module fmtrx (
     .q     (return_eq[2])
   );
 
+  clock_gate u_ret_data_gate2 (
+    .clk         (clk_core),
+    .enable      (eq_ted_valid[2] | eq_sym_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (return_data_clock[2])
+  );
+
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq2 (
-    .clk   (clk_core),
+    .clk   (return_data_clock[2]),
     .rst_n (return_rst_n[2]),
     .d     ({eq_ted_sum[2], eq_sym_index[2], eq_sym_i[2], eq_sym_q[2]}),
     .q     (return_data_eq[2])
@@ -568,7 +609,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq3 (
-    .clk   (clk_core),
+    .clk   (forward_data_clock),
     .rst_n (forward_rst_n[3]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[3])
@@ -611,8 +652,15 @@ module fmtrx (
     .q     (return_eq[3])
   );
 
+  clock_gate u_ret_data_gate3 (
+    .clk         (clk_core),
+    .enable      (eq_ted_valid[3] | eq_sym_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (return_data_clock[3])
+  );
+
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq3 (
-    .clk   (clk_core),
+    .clk   (return_data_clock[3]),
     .rst_n (return_rst_n[3]),
     .d     ({eq_ted_sum[3], eq_sym_index[3], eq_sym_i[3], eq_sym_q[3]}),
     .q     (return_data_eq[3])
@@ -638,8 +686,27 @@ module fmtrx (
     .q     (ted_land)
   );
 
+  // The landing data loads only with a valid bit of some partition, and
+  // its readers take each partition's field only with that bit.
+  logic ted_land_clock;
+  logic sym_land_clock;
+
+  clock_gate u_ted_land_gate (
+    .clk         (clk_core),
+    .enable      (return_eq[3][1] | return_eq[2][1] | return_eq[1][1] | return_eq[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (ted_land_clock)
+  );
+
+  clock_gate u_sym_land_gate (
+    .clk         (clk_core),
+    .enable      (return_eq[3][0] | return_eq[2][0] | return_eq[1][0] | return_eq[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sym_land_clock)
+  );
+
   top_pipe #(.WIDTH(64), .DEPTH(1), .RESET(1'b0)) u_ted_land_data (
-    .clk   (clk_core),
+    .clk   (ted_land_clock),
     .rst_n (ted_land_rst_n),
     .d     ({return_data_eq[3][43:28], return_data_eq[2][43:28], return_data_eq[1][43:28], return_data_eq[0][43:28]}),
     .q     (ted_land_data)
@@ -653,7 +720,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(112), .DEPTH(1), .RESET(1'b0)) u_sym_land_data (
-    .clk   (clk_core),
+    .clk   (sym_land_clock),
     .rst_n (sym_land_rst_n),
     .d     ({return_data_eq[3][27:0], return_data_eq[2][27:0], return_data_eq[1][27:0], return_data_eq[0][27:0]}),
     .q     (sym_land_data)
