@@ -107,12 +107,37 @@ module fb_filter_bank (
   assign read_age  = 5'(read_count[4:3]) + {read_count[2:0], 2'b00};
   assign read_zero = read_age > {read_frame, 1'b1};
 
+  // LANE LOAD
+  // Samples and taps reach the lane registers two cycles after the read and
+  // the lanes one cycle later. Both lane registers load on one gated clock.
+  logic [2:0] lane_valid;
+  logic       lane_clock;
+
+  always_ff @(posedge clk or negedge stores_rst_n) begin
+    if (!stores_rst_n) begin
+      lane_valid <= 3'd0;
+    end else if (!run) begin
+      lane_valid <= 3'd0;
+    end else begin
+      lane_valid <= {lane_valid[1:0], read_active};
+    end
+  end
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_valid[1]),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clock)
+  );
+
   // SAMPLE STORE
   logic [95:0] lane_samples;
 
   fb_sample_store u_sample_store (
     .clk           (clk),
     .rst_n         (stores_rst_n),
+    .test_enable   (test_enable),
+    .lane_clock    (lane_clock),
     .run           (run),
     .sample_valid  (sample_valid),
     .sample        (sample),
@@ -132,6 +157,7 @@ module fb_filter_bank (
   fb_tap_store u_tap_store (
     .clk          (clk),
     .rst_n        (stores_rst_n),
+    .test_enable  (test_enable),
     .run          (run),
     .read_enable  (read_active),
     .read_address ({read_band, read_count}),
@@ -145,18 +171,7 @@ module fb_filter_bank (
   );
 
   // MAC ARRAY
-  logic [2:0] lane_valid;
   logic [4:0] lane_count [3];
-
-  always_ff @(posedge clk or negedge stores_rst_n) begin
-    if (!stores_rst_n) begin
-      lane_valid <= 3'd0;
-    end else if (!run) begin
-      lane_valid <= 3'd0;
-    end else begin
-      lane_valid <= {lane_valid[1:0], read_active};
-    end
-  end
 
   always_ff @(posedge clk) begin
     lane_count[0] <= read_count;
@@ -172,6 +187,8 @@ module fb_filter_bank (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
+    .test_enable  (test_enable),
+    .tap_clock    (lane_clock),
     .run          (run),
     .lane_samples (lane_samples),
     .lane_taps    (lane_taps),

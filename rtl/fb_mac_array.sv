@@ -3,6 +3,8 @@ module fb_mac_array (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  input  logic         test_enable,
+  input  logic         tap_clock,     // clk gated to the cycles that load the lane samples
   input  logic         run,
   input  logic [95:0]  lane_samples,
   input  logic [127:0] lane_taps,     // one cycle ahead of lane_samples
@@ -64,19 +66,40 @@ module fb_mac_array (
   // early to make up for it.
   logic [127:0] tap_stage;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tap_clock) begin
     tap_stage <= lane_taps;
   end
 
   // LANES
+  // The product stage of every lane is clocked only with valid operands and
+  // the sums only with valid products. The operands hold between passes, so
+  // the multipliers stand still in the gaps of the sample stream.
+  logic product_clock;
+  logic sum_clock;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (test_enable),
+    .gated_clk   (product_clock)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clock)
+  );
+
   for (genvar l = 0; l < 8; l++) begin : g_lane
     fb_mac_lane u_lane (
-      .clk    (clk),
-      .sample (lane_samples[12*l +: 12]),
-      .tap    (tap_stage[16*l +: 16]),
-      .first  (tap_index == 3'd0),
-      .negate (tap_index[0]),
-      .branch (branches[18*l +: 18])
+      .product_clock (product_clock),
+      .sum_clock     (sum_clock),
+      .sample        (lane_samples[12*l +: 12]),
+      .tap           (tap_stage[16*l +: 16]),
+      .first         (tap_index == 3'd0),
+      .negate        (tap_index[0]),
+      .branch        (branches[18*l +: 18])
     );
   end
 

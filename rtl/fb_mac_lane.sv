@@ -1,6 +1,7 @@
 // One MAC lane: sample times tap in two halves, eight taps summed per branch.
 module fb_mac_lane (
-  input  logic        clk,
+  input  logic        product_clock,  // clk while sample and tap are valid
+  input  logic        sum_clock,      // clk while the products are valid
   input  logic [11:0] sample,
   input  logic [15:0] tap,
   input  logic        first,        // with the inputs: tap index 0
@@ -16,7 +17,7 @@ module fb_mac_lane (
   logic               product_first;
   logic               product_negate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clock) begin
     product_high   <= 20'($signed(sample) * $signed(tap[15:8]));
     product_low    <= 20'($signed(sample) * $signed({1'b0, tap[7:0]}));
     product_first  <= first;
@@ -31,7 +32,7 @@ module fb_mac_lane (
 
   assign negate_mask = {23{product_negate}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clock) begin
     sum_high <= (product_first ? 23'sd0 : sum_high) + (23'(product_high) ^ negate_mask) + 23'(product_negate);
     sum_low  <= (product_first ? 23'sd4096 : sum_low) + (23'(product_low) ^ negate_mask) + 23'(product_negate);
   end

@@ -2,6 +2,8 @@
 module fb_sample_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        lane_clock,      // clk gated to the cycles that load the lane registers
   input  logic        run,
   input  logic        sample_valid,
   input  logic [11:0] sample,
@@ -94,13 +96,20 @@ module fb_sample_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_ready) begin
-      buffer_data    <= {{4{sample[11]}}, sample, {4{older_sample[11]}}, older_sample};
-      buffer_address <= write_address;
-      buffer_memory  <= write_memory;
-      buffer_half    <= pair_half;
-    end
+  logic buffer_clock;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (pair_ready),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    buffer_data    <= {{4{sample[11]}}, sample, {4{older_sample[11]}}, older_sample};
+    buffer_address <= write_address;
+    buffer_memory  <= write_memory;
+    buffer_half    <= pair_half;
   end
 
   // READ SEQUENCE
@@ -146,23 +155,27 @@ module fb_sample_store (
   for (genvar j = 0; j < 3; j++) begin : g_memory
     logic        read_lower;
     logic        read_upper;
+    logic        read;
     logic        enable;
     logic [5:0]  address;
     logic [63:0] read_data;
     logic [15:0] unused_sign;           // sign extension of the stored samples
+    logic        read_done;
+    logic        capture_clock;
 
     // The buffer only goes to a memory that neither read port uses.
     assign read_lower      = read_active && (read_memory == 2'(j));
     assign read_upper      = read_active && (upper_memory == 2'(j));
+    assign read            = read_lower || read_upper;
     assign memory_write[j] = buffer_full && (buffer_memory == 2'(j)) && !read_lower && !read_upper;
-    assign enable          = read_lower || read_upper || memory_write[j];
+    assign enable          = read || memory_write[j];
     assign address         = memory_write[j] ? buffer_address : (read_lower ? read_address : upper_address);
 
     sram_sp_64x64 u_sram (
       .clk          (clk),
       .enable       (enable),
       .write_enable (memory_write[j]),
-      .read_enable  (read_lower || read_upper),
+      .read_enable  (read),
       .address      (address),
       .write_data   (write_data),
       .bit_mask     (bit_mask),
@@ -171,7 +184,24 @@ module fb_sample_store (
 
     assign unused_sign = {read_data[63:60], read_data[47:44], read_data[31:28], read_data[15:12]};
 
-    always_ff @(posedge clk) begin
+    // The read data changes only after a read, so the capture register is
+    // clocked only then.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= read;
+      end
+    end
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
       captured[j] <= {read_data[59:48], read_data[43:32], read_data[27:16], read_data[11:0]};
     end
   end
@@ -198,7 +228,7 @@ module fb_sample_store (
   end
 
   // Lane 0 takes the newest sample, slot 3 of the upper word.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clock) begin
     if (zero_delayed[1]) begin
       lane_samples <= 96'd0;
     end else begin

@@ -2,6 +2,7 @@
 module fb_tap_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         run,
   input  logic         read_enable,
   input  logic [5:0]   read_address,  // {band, group, tap index}
@@ -34,12 +35,19 @@ module fb_tap_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (proto_req) begin
-      access_write <= proto_write;
-      access_tap   <= proto_addr;
-      access_data  <= proto_wdata;
-    end
+  logic access_clock;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (proto_req),
+    .test_enable (test_enable),
+    .gated_clk   (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_write <= proto_write;
+    access_tap   <= proto_addr;
+    access_data  <= proto_wdata;
   end
 
   // A request while the unit runs is answered without touching the memory,
@@ -48,49 +56,86 @@ module fb_tap_store (
   assign access_word   = {access_tap[8], access_tap[4:3], access_tap[7:5]};
 
   // MEMORIES
+  // The capture register of each memory is clocked only after a read of
+  // it, when its data can change.
   logic [127:0] read_data;
+  logic         lane_read;
+
+  assign lane_read = read_enable;
 
   for (genvar j = 0; j < 2; j++) begin : g_memory
     logic        proto_access;
     logic        write_enable;
+    logic        read;
     logic [63:0] bit_mask;
+    logic        read_done;
+    logic        capture_clock;
 
     assign proto_access = access_served && (access_tap[2] == 1'(j));
     assign write_enable = proto_access && access_write;
+    assign read         = lane_read || (proto_access && !access_write);
     assign bit_mask     = {48'd0, 16'hffff} << (16 * access_tap[1:0]);
 
     sram_sp_64x64 u_sram (
       .clk          (clk),
-      .enable       (read_enable || proto_access),
+      .enable       (lane_read || proto_access),
       .write_enable (write_enable),
-      .read_enable  (read_enable || (proto_access && !access_write)),
+      .read_enable  (read),
       .address      (read_enable ? read_address : access_word),
       .write_data   ({4{access_data}}),
       .bit_mask     (bit_mask),
       .read_data    (read_data[64*j +: 64])
     );
-  end
 
-  always_ff @(posedge clk) begin
-    lane_taps <= read_data;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done <= 1'b0;
+      end else begin
+        read_done <= read;
+      end
+    end
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      lane_taps[64*j +: 64] <= read_data[64*j +: 64];
+    end
   end
 
   // ANSWER
   // Every request is answered three cycles after it is taken, read data
   // straight from the tap capture register.
+  logic answer_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       answer_pending <= 2'd0;
       read_pending   <= 2'd0;
       proto_done     <= 1'b0;
-      proto_rdata    <= 16'd0;
     end else begin
       answer_pending <= {answer_pending[0], access_valid};
       read_pending   <= {read_pending[0], access_served && !access_write};
       proto_done     <= answer_pending[1];
-      if (answer_pending[1]) begin
-        proto_rdata <= read_pending[1] ? lane_taps[16 * slot_pending[1] +: 16] : 16'd0;
-      end
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_pending[1]),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      proto_rdata <= 16'd0;
+    end else begin
+      proto_rdata <= read_pending[1] ? lane_taps[16 * slot_pending[1] +: 16] : 16'd0;
     end
   end
 
