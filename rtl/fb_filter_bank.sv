@@ -160,6 +160,7 @@ module fb_filter_bank (
     .test_enable  (test_enable),
     .run          (run),
     .read_enable  (read_active),
+    .read_zero    (read_zero),
     .read_address ({read_band, read_count}),
     .proto_req    (proto_req),
     .proto_write  (proto_write),

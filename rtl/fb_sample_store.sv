@@ -163,10 +163,11 @@ module fb_sample_store (
     logic        read_done;
     logic        capture_clock;
 
-    // The buffer only goes to a memory that neither read port uses.
+    // The buffer only goes to a memory that neither read slot names, even
+    // when the read is skipped because its samples lie before sample 0.
     assign read_lower      = read_active && (read_memory == 2'(j));
     assign read_upper      = read_active && (upper_memory == 2'(j));
-    assign read            = read_lower || read_upper;
+    assign read            = (read_lower || read_upper) && !read_zero;
     assign memory_write[j] = buffer_full && (buffer_memory == 2'(j)) && !read_lower && !read_upper;
     assign enable          = read || memory_write[j];
     assign address         = memory_write[j] ? buffer_address : (read_lower ? read_address : upper_address);

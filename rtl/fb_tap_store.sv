@@ -5,6 +5,7 @@ module fb_tap_store (
   input  logic         test_enable,
   input  logic         run,
   input  logic         read_enable,
+  input  logic         read_zero,     // the samples of this read lie before sample 0
   input  logic [5:0]   read_address,  // {band, group, tap index}
   input  logic         proto_req,
   input  logic         proto_write,
@@ -56,12 +57,13 @@ module fb_tap_store (
   assign access_word   = {access_tap[8], access_tap[4:3], access_tap[7:5]};
 
   // MEMORIES
-  // The capture register of each memory is clocked only after a read of
-  // it, when its data can change.
+  // A MAC read whose samples lie before sample 0 is skipped, because its
+  // products are 0 whatever the taps. The capture register of each memory
+  // is clocked only after a read of it, when its data can change.
   logic [127:0] read_data;
   logic         lane_read;
 
-  assign lane_read = read_enable;
+  assign lane_read = read_enable && !read_zero;
 
   for (genvar j = 0; j < 2; j++) begin : g_memory
     logic        proto_access;
