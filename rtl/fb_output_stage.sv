@@ -196,15 +196,27 @@ module fb_output_stage (
   assign conjugate = subchannel[0];
   assign turns     = 2'(3 * frame) + {conjugate && frame[0], 1'b0};
 
+  logic held_load;
+  logic held_clock;
+
+  assign held_load = run && read_active && !read_count[0];
+
   always_ff @(posedge clk or negedge unit_rst_n) begin
     if (!unit_rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= run && read_active && !read_count[0];
+      held_valid <= held_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
     held_subchannel <= subchannel;
     held_odd        <= frame[0];
     held_entry      <= entry;
@@ -256,21 +268,37 @@ module fb_output_stage (
   assign baseband_q    = pick(held_source_q, candidates);
 
   // OUTPUT REGISTERS
+  logic out_load;
+  logic out_clock;
+
+  assign out_load = run && held_valid;
+
   always_ff @(posedge clk or negedge unit_rst_n) begin
     if (!unit_rst_n) begin
-      out_valid     <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_load;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (test_enable),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       out_index     <= 4'd0;
       out_frame_odd <= 1'b0;
       out_i         <= 16'd0;
       out_q         <= 16'd0;
     end else begin
-      out_valid <= run && held_valid;
-      if (run && held_valid) begin
-        out_index     <= held_subchannel;
-        out_frame_odd <= held_odd;
-        out_i         <= baseband_i;
-        out_q         <= baseband_q;
-      end
+      out_index     <= held_subchannel;
+      out_frame_odd <= held_odd;
+      out_i         <= baseband_i;
+      out_q         <= baseband_q;
     end
   end
 
