@@ -49,6 +49,9 @@ module fmtrx_eq #(
   logic        clear_q;
   logic        clear_band_q;
   logic [1:0]  index_q;
+  logic        sample_take;
+
+  assign sample_take = sub_valid && (sub_index[1:0] == eq_index);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -57,22 +60,48 @@ module fmtrx_eq #(
       clear_q <= 1'b0;
     end else begin
       round_start_q <= round_start;
-      sample_valid <= sub_valid && (sub_index[1:0] == eq_index);
+      sample_valid <= sample_take;
       clear_q <= cfg_clear;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    tl_step_q <= tl_step;
-    tl_mu_q <= tl_mu;
+    clear_band_q <= cfg_clear_band;
+    index_q <= eq_index;
+  end
+
+  // Samples of the other partitions are not taken.
+  logic sample_clock;
+
+  clock_gate u_sample_gate (
+    .clk         (clk_core),
+    .enable      (sample_take),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock) begin
     sample_slot <= sub_index[3:2];
     sample_data <= {sub_i, sub_q};
+  end
+
+  // The round settings are only read with round_start.
+  logic round_clock;
+
+  clock_gate u_round_gate (
+    .clk         (clk_core),
+    .enable      (round_start),
+    .test_enable (scan_en),
+    .gated_clk   (round_clock)
+  );
+
+  always_ff @(posedge round_clock) begin
+    tl_step_q <= tl_step;
+    tl_mu_q <= tl_mu;
     band_q <= cfg_band;
     adapt_q <= cfg_adapt;
     step_ff_q <= cfg_step_ff;
     step_fb_q <= cfg_step_fb;
-    clear_band_q <= cfg_clear_band;
-    index_q <= eq_index;
   end
 
   // CONTROL
@@ -89,6 +118,7 @@ module fmtrx_eq #(
   eq_control u_control (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .eq_index       (index_q),
     .round_start    (round_start_q),
     .tl_step        (tl_step_q),
@@ -110,6 +140,28 @@ module fmtrx_eq #(
     .clear_write    (clear_write),
     .clear_address  (clear_address)
   );
+
+  // SLOT TIMING
+  // One delay line serves every unit. It stops once the last slot start has left it.
+  localparam int SLOT_DEPTH = 46 - EQ_TAPS;
+
+  logic [SLOT_DEPTH:1] slot_delay;
+  logic                slot_clock;
+
+  clock_gate u_slot_gate (
+    .clk         (clk_core),
+    .enable      (slot_start || (|slot_delay) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    if (!rst_n) begin
+      slot_delay <= '0;
+    end else begin
+      slot_delay <= {slot_delay[SLOT_DEPTH-1:1], slot_start};
+    end
+  end
 
   // INPUT BUFFER
   logic [3:0]  read_entry;
@@ -143,7 +195,9 @@ module fmtrx_eq #(
   eq_farrow u_farrow (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .test_enable  (scan_en),
     .slot_start   (slot_start),
+    .slot_delay   (slot_delay[18:1]),
     .base         (base),
     .base_zero    (base_zero),
     .mu           (mu),
@@ -173,8 +227,9 @@ module fmtrx_eq #(
   eq_derotator u_derotator (
     .clk             (clk_core),
     .rst_n           (rst_n),
+    .test_enable     (scan_en),
     .eq_index        (index_q),
-    .slot_start      (slot_start),
+    .slot_delay      (slot_delay[26:1]),
     .slot            (farrow_slot),
     .delay           (delay),
     .round_config    (round_config),
@@ -213,8 +268,9 @@ module fmtrx_eq #(
   eq_taps #(.EQ_TAPS(EQ_TAPS)) u_taps (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .eq_index      (index_q),
-    .slot_start    (slot_start),
+    .slot_delay    (slot_delay),
     .stage_slot    (stage_slot),
     .stage_config  (stage_config),
     .early_i       (early_rotated_i),
