@@ -2,6 +2,7 @@
 module core_ctrl (
   input  logic        clk,            // clk_core
   input  logic        rst_n,          // core_rst_n
+  input  logic        test_enable,
   input  logic        bridge_req,
   input  logic        bridge_write,
   input  logic [9:0]  bridge_addr,
@@ -95,6 +96,7 @@ module core_ctrl (
   ctrl_bridge u_bridge (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .bridge_req    (bridge_req),
     .bridge_write  (bridge_write),
     .bridge_addr   (bridge_addr),
@@ -289,6 +291,7 @@ module core_ctrl (
   ctrl_switch u_switch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .start         (switch_start),
     .band          (access_wdata[0]),
     .select_active (select_active),
@@ -332,6 +335,7 @@ module core_ctrl (
   ctrl_counter u_fifo_drops (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .event_pulse (fifo_drop_landed),
     .count       (fifo_drops)
   );
@@ -339,6 +343,7 @@ module core_ctrl (
   ctrl_counter u_slip_drops (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .event_pulse (slip_drop),
     .count       (slip_drops)
   );
@@ -346,6 +351,7 @@ module core_ctrl (
   ctrl_counter u_idle_rounds (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .event_pulse (idle_round),
     .count       (idle_rounds)
   );

@@ -2,6 +2,7 @@
 module ctrl_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        bridge_req,
   input  logic        bridge_write,
   input  logic [9:0]  bridge_addr,
@@ -47,12 +48,7 @@ module ctrl_bridge (
       state         <= DISARMED;
       cancelled     <= 1'b0;
       access_start  <= 1'b0;
-      access_write  <= 1'b0;
-      access_addr   <= '0;
-      access_wdata  <= '0;
       bridge_ack    <= 1'b0;
-      bridge_rdata  <= '0;
-      bridge_status <= '0;
     end else begin
       access_start <= 1'b0;
 
@@ -68,9 +64,6 @@ module ctrl_bridge (
             state        <= BUSY;
             cancelled    <= 1'b0;
             access_start <= 1'b1;
-            access_write <= bridge_write;
-            access_addr  <= bridge_addr;
-            access_wdata <= bridge_wdata;
           end
         end
 
@@ -85,10 +78,8 @@ module ctrl_bridge (
             if (cancelled || !req_seen) begin
               state <= IDLE;
             end else begin
-              state         <= ACKED;
-              bridge_ack    <= 1'b1;
-              bridge_rdata  <= access_rdata;
-              bridge_status <= access_status;
+              state      <= ACKED;
+              bridge_ack <= 1'b1;
             end
           end
         end
@@ -104,6 +95,53 @@ module ctrl_bridge (
           state <= DISARMED;
         end
       endcase
+    end
+  end
+
+  // HELD FIELDS
+  // The access fields load only when a request is taken and the answer only
+  // when it is acknowledged, so both stand on gated clocks.
+  logic take;
+  logic answer;
+  logic take_clock;
+  logic answer_clock;
+
+  assign take   = (state == IDLE) && req_seen;
+  assign answer = (state == BUSY) && access_done && !cancelled && req_seen;
+
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (take_clock)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clock)
+  );
+
+  always_ff @(posedge take_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      access_wdata <= '0;
+    end else begin
+      access_write <= bridge_write;
+      access_addr  <= bridge_addr;
+      access_wdata <= bridge_wdata;
+    end
+  end
+
+  always_ff @(posedge answer_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      bridge_rdata  <= '0;
+      bridge_status <= '0;
+    end else begin
+      bridge_rdata  <= access_rdata;
+      bridge_status <= access_status;
     end
   end
 

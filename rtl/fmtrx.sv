@@ -233,6 +233,7 @@ module fmtrx (
   core_ctrl u_core_ctrl (
     .clk            (clk_core),
     .rst_n          (ctrl_rst_n),
+    .test_enable    (scan_en),
     .bridge_req     (bridge_req),
     .bridge_write   (bridge_write),
     .bridge_addr    (bridge_addr),
