@@ -38,8 +38,11 @@ module eq_farrow (
   assign entry_next = (read_entry == 4'd11) ? 4'd0 : read_entry + 4'd1;
   assign zero_first = slot_start && base_zero;
 
+  // The read entry holds between loads, so that the buffer's read multiplexer stays still.
   always_ff @(posedge clk) begin
-    entry <= entry_next;
+    if (loading) begin
+      entry <= entry_next;
+    end
   end
 
   logic window_clock;
