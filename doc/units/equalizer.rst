@@ -304,6 +304,214 @@ skips two rounds, idle ones included. The error and decision history are kept. A
 arrives while the clear is still waiting joins it, and one that arrives while
 it writes is served by a second pass.
 
+Clocking
+--------
+
+Most registers of the partition load in a few cycles of a slot, so we clock
+them through integrated clock gates (``clock_gate``) that the pipeline's own
+slot and valid signals open. A gated register needs no hold multiplexer.
+Every gate takes ``scan_en`` as its test enable, so every flop shifts in
+scan. One gate serves all registers with the same enable. Groups of fewer
+than about 12 flops (valid bits, counters of the control, the phase) stay on
+the free-running clock. A register with a reset has ``!rst_n`` in its
+enable and resets as before.
+
+Slot cycles below count from the slot start, as in the delay line
+``slot_delay`` (``46 - EQ_TAPS`` stages), which the partition keeps once for
+the Farrow, derotation and tap units. Tag ``t`` is stage ``t`` of the tap
+sequence behind the read address. Flop counts are for ``EQ_TAPS = 12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - clock runs in
+   * - inputs
+     - sample and its slot
+     - 34
+     - a cycle with one of the partition's subchannels on the bus
+   * - inputs
+     - ``tl_step``, ``tl_mu``, band, adapt and step sizes
+     - 23
+     - ``round_start`` at the pins
+   * - input buffer
+     - each entry
+     - 48 x 32
+     - its write
+   * - input buffer
+     - write counts
+     - 16
+     - a sample write
+   * - control
+     - values held at ``round_start``
+     - 24
+     - ``round_start``
+   * - control
+     - base point, ``mu``, ``D`` and round settings
+     - 27
+     - the local start
+   * - control
+     - delay line of the local start
+     - 12
+     - a round start in the line
+   * - partition
+     - ``slot_delay``
+     - 34
+     - a slot start in the line
+   * - Farrow
+     - sample window
+     - 160
+     - slot cycles 0 to 4
+   * - Farrow
+     - delayed coefficients
+     - 40
+     - cycles 7, 8, 10, 11, 13 and 14
+   * - Farrow
+     - Horner registers
+     - 44
+     - cycles 5, 6, 8, 9, 11, 12, 14 and 15
+   * - Farrow
+     - early and late samples
+     - 2 x 32
+     - cycles 17 and 18
+   * - Farrow
+     - partial products of the multiplier pair
+     - 122
+     - a Horner step or a derotation issue (13 of 16 cycles)
+   * - Farrow
+     - sums of the multiplier pair
+     - 76
+     - the cycle after that
+   * - derotation
+     - cosine, sine and quadrant
+     - 34
+     - cycle 2
+   * - derotation
+     - stage registers
+     - 46
+     - cycle 15
+   * - derotation
+     - detector inputs
+     - 48
+     - cycle 20
+   * - derotation
+     - rotated components
+     - 4 x 12
+     - cycles 20, 21, 22 and 23, one each
+   * - derotation
+     - previous late sample
+     - 4 x 24
+     - the detector issue of its subchannel
+   * - derotation
+     - timing error sum
+     - 18
+     - cycle 26
+   * - derotation
+     - ``ted_sum``
+     - 16
+     - a load, and the cycle after it
+   * - taps
+     - stage registers
+     - 60
+     - cycle 31
+   * - taps
+     - tap issue and tags
+     - 79
+     - a tap issued or in flight
+   * - taps
+     - read words
+     - 64
+     - tag 1 valid
+   * - taps
+     - filter operands and partial products, carried samples
+     - 232
+     - tag 2 valid
+   * - taps
+     - filter products, carried samples
+     - 116
+     - tag 3 valid
+   * - taps
+     - filter sum, carried samples
+     - 72
+     - tag 4 valid
+   * - taps
+     - update partial products, carried taps
+     - 172
+     - tag 2 valid in an adapting round
+   * - taps
+     - update products, carried taps
+     - 128
+     - tag 3 valid in an adapting round
+   * - taps
+     - LMS step, carried taps
+     - 86
+     - tag 4 valid in an adapting round
+   * - taps
+     - write address, sample field, mask
+     - 34
+     - a tap write or a clear write
+   * - taps
+     - tap field of the write data
+     - 40
+     - a tap write of an adapting round, or a clear write
+   * - taps
+     - equalized value
+     - 34
+     - the last tap of a slot
+   * - taps
+     - error and decision history
+     - 4 x 44
+     - a symbol of its subchannel
+   * - taps
+     - symbol outputs
+     - 28
+     - a load, and the cycle after it
+
+A few details go with the gates:
+
+- ``ted_sum`` and the symbol outputs are zero whenever their valid is low,
+  so their clock runs only to load them and to clear them again. Every port
+  keeps its value in every cycle.
+- In a round that does not adapt, the update multipliers get a zero operand,
+  so their logic stays still along with their registers.
+- The tap issue count holds between slots, so the tags and the operand
+  selects behind them do not change while the sequence is idle.
+- The write mask only takes the values all ones, sample field only, and
+  zero after reset, so two flops hold it.
+
+Sign-off's power check on the layout (typical corner, the bench's
+``workload`` run, no glitches) gives, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2
+     - gated
+   * - sequential
+     - 16.75
+     - 8.65
+   * - clock tree
+     - 5.75
+     - 3.63
+   * - combinational
+     - 6.37
+     - 5.81
+   * - tap memories
+     - 5.86
+     - 5.86
+   * - total
+     - 34.73
+     - 23.95
+
+Each symbol needs ``EQ_TAPS + 2`` reads and as many writes, and the
+partition makes no other access. In a round that does not adapt, the two
+feedback words are written back unchanged. We keep these writes, because the
+testbench requires every word that is read to be written back before its
+next read.
+
 Size and timing
 ---------------
 
