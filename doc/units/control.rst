@@ -170,6 +170,16 @@ both 0, so ``proto_req`` is never issued while the filter bank reads its
 taps. The three status counters are ``ctrl_counter`` instances that stop at
 0xFFFF.
 
+The bridge's captured write, address and data (27 flops) are clocked only
+when a request is taken, and its read data and status (18 flops) only when
+the acknowledge rises. A status counter is clocked only on an event below
+0xFFFF and the sequencer's two 16-bit counts only when they load or step.
+Each group has its own clock gate (``clock_gate``) with ``scan_en`` on its
+test input. GUARD, FREEZE, LOOP_KP and LOOP_KI stay on the free clock,
+because their reset values are not 0. A gated flop with such a value would
+take it in a two-state simulation only from a falling edge of its reset,
+and the testbench starts with the reset already low.
+
 The merge sits in the east strip, 3.7 mm away, so its controls leave
 ``core_ctrl`` from launch registers that drive nothing else:
 ``merge_flush``, ``merge_enable`` and ``merge_round_start`` repeat

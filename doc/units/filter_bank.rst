@@ -182,7 +182,11 @@ tap the lower word moves by -8 words and from group to group by +54 words.
 The idle memory therefore changes every cycle and repeats at the boundaries
 of groups and of frames, so no memory is busy for more than 3 cycles in a
 row. When ``g + 4k > 2m + 1`` all eight samples come before sample 0, and
-the lane registers take 0 instead of the read data.
+the lane registers take 0 instead of the read data. Such a read is not
+issued to the memories, and the tap store skips it too, because its
+products are 0 whatever the taps. This saves 240 of the 512 read cycles of
+the first 16 frames after ``run`` rises. The pair buffer still treats the
+skipped slots as busy.
 
 Samples are written in pairs with the bit mask, the even sample in the lower
 half of the pair. The pair buffer takes a pair on its odd sample and writes
@@ -283,8 +287,61 @@ The candidate ``-(-im)`` is needed because negation saturates. It equals
 ``im`` except at -32768, where it gives -32767, as the conjugate followed
 by a turn does in the model.
 
-The register banks of the DFT and the output stage load through clock gates
-(``clock_gate``) with ``test_enable`` on their test input.
+Clocking
+^^^^^^^^
+
+Registers whose data can only change with a known enable are clocked
+through a clock gate (``clock_gate``), one gate for each enable, with
+``test_enable`` on its test input so that every flop shifts in scan. A
+hold multiplexer is not kept behind a gate. The MAC lanes are busy in every
+cycle of a pass, so they are gated only in the gaps of the sample stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - clocked when
+   * - sample capture of memory ``j``
+     - 3 x 48
+     - memory ``j`` was read in the previous cycle
+   * - tap capture of memory ``j``
+     - 2 x 64
+     - memory ``j`` was read in the previous cycle
+   * - ``lane_samples``, ``tap_stage``
+     - 96 + 128
+     - ``lane_valid[1]``
+   * - lane product stage
+     - 8 x 42
+     - ``lane_valid[2]``
+   * - lane sums
+     - 8 x 46
+     - ``product_valid``
+   * - pair buffer
+     - 41
+     - a pair is taken
+   * - prototype request, ``proto_rdata``
+     - 26, 16
+     - ``proto_req``, the answer
+   * - branch buffers
+     - 3 x 144
+     - their group arrives
+   * - entries ``g_q``
+     - 16 x 36
+     - the entry is written
+   * - second-stage accumulators
+     - 2 x 88
+     - a second-stage product arrives
+   * - result banks
+     - 768
+     - their column is written
+   * - read register, output registers
+     - 47, 37
+     - an output is read, an output is sent
+
+The memory macros hold their read data until the next read, so a capture
+register that skips the other cycles holds exactly what it would have
+taken.
 
 Verification
 ~~~~~~~~~~~~

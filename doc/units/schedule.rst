@@ -99,8 +99,37 @@ the valid, strobe, configuration and reset bits of these stages are reset
 ``u_sym_land``, ``u_sym_land_controls``). Samples, indices, ``tl_step``, ``tl_mu``, ``ted_sum`` and
 the symbols travel in stages of their own without a reset (the ``_data``
 instances), because every reader takes them only with their valid bit or
-``round_start``. The clock runs during reset, so they hold defined values
-before any valid bit rises.
+``round_start``.
+
+The data stages are clocked only when a valid bit loads them, each through
+a clock gate (``clock_gate``) with ``scan_en`` on its test input. One gate
+serves the four partition stages of the forward strip, and each return
+stage has its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - flops
+     - clocked when
+   * - ``u_fwd_launch_data``
+     - 49
+     - ``fb_out_valid`` or ``round_start``
+   * - ``u_fwd_data_eq0`` to ``u_fwd_data_eq3``
+     - 4 x 49
+     - the same bits one stage later
+   * - ``u_ret_data_eqj``
+     - 44
+     - ``ted_valid`` or ``eq_sym_valid`` of partition ``j``
+   * - ``u_ted_land_data``
+     - 64
+     - any returned ``ted_valid``
+   * - ``u_sym_land_data``
+     - 112
+     - any returned ``eq_sym_valid``
+
+Note that a data stage holds no defined value until its first valid bit,
+because its clock is stopped through reset. No reader takes it earlier.
 
 Resets
 ~~~~~~
@@ -172,7 +201,9 @@ Every input and output of ``fmtrx`` is registered next to its pin, except
 gated by ``adc_enable``. The ring pins are captured and driven by
 ``u_ring_port`` in the ring clock domain, so the ring node sees one more
 cycle of latency in each direction. ``sym_*`` come from the output register
-of the merge. ``scan_out`` carries the partitions' chain outputs, which are
+of the merge. The merge clocks each of its 16 FIFO entries (28 flops)
+only when the entry is written and the output symbol only when it loads,
+each through a clock gate of its own. ``scan_out`` carries the partitions' chain outputs, which are
 tied low until the chains are stitched.
 
 Start-up and backlog

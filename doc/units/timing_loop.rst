@@ -114,6 +114,47 @@ again with two more samples in hand. A drop is a normal step of 2 plus one
 skipped T/2 pair, which keeps the symbol phase of the base point. The
 partitions do not turn their derotation for it.
 
+Clocking
+~~~~~~~~
+
+Nearly every register of the loop changes once a round, so each group is
+clocked through its own clock gate (``clock_gate``, test input on
+``scan_en``). The round pipeline computes in every cycle, but the decision
+reads its stages only with ``go_4``, so stage ``k`` is clocked only with the
+go bit in front of it. Everything a stage takes from outside (the queue
+head, ``I``, ``F`` and the backlog) stands still from one decision to the
+next round's delivery, so the stages hold exactly the values they had
+before. The gain multipliers keep their operand ``e`` between rounds and do
+not toggle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - clocked when
+   * - error sum and count
+     - 22
+     - any ``ted_valid``
+   * - ``e`` and its round
+     - 21
+     - the fourth error of a round arrives
+   * - byte partial products and their round
+     - 114
+     - ``error_valid``
+   * - ``p``, ``i`` and their round
+     - 72
+     - ``product_valid``
+   * - queue head, second entry
+     - 72, 72
+     - a pop or a term for the head, a term for the second entry
+   * - round pipeline stages 1 to 4
+     - 76, 65, 55, 56
+     - ``delivery``, ``go_1``, ``go_2``, ``go_3``
+   * - ``I``, ``F``, backlog, ``tl_step``, ``tl_mu``
+     - 66
+     - ``go_4``
+
 Slips
 ~~~~~
 
