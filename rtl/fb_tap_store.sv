@@ -61,6 +61,7 @@ module fb_tap_store (
   // products are 0 whatever the taps. The capture register of each memory
   // is clocked only after a read of it, when its data can change.
   logic [127:0] read_data;
+  logic [63:0]  tap_capture [2];
   logic         lane_read;
 
   assign lane_read = read_enable && !read_zero;
@@ -105,9 +106,11 @@ module fb_tap_store (
     );
 
     always_ff @(posedge capture_clock) begin
-      lane_taps[64*j +: 64] <= read_data[64*j +: 64];
+      tap_capture[j] <= read_data[64*j +: 64];
     end
   end
+
+  assign lane_taps = {tap_capture[1], tap_capture[0]};
 
   // ANSWER
   // Every request is answered three cycles after it is taken, read data
