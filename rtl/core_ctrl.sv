@@ -2,7 +2,7 @@
 module core_ctrl (
   input  logic        clk,            // clk_core
   input  logic        rst_n,          // core_rst_n
-  input  logic        test_enable,
+  input  logic        test_enable = 1'b0,
   input  logic        bridge_req,
   input  logic        bridge_write,
   input  logic [9:0]  bridge_addr,

@@ -4,7 +4,7 @@ module symbol_merge #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,    // test enable of the clock gates
+  input  logic        test_enable = 1'b0,  // test enable of the clock gates
   input  logic        flush,          // discards output register, FIFO and open rounds
   input  logic        enable,         // 0 holds sym_valid low
   input  logic        round_start,

@@ -2,7 +2,7 @@
 module timing_loop (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,    // test enable of the clock gates
+  input  logic        test_enable = 1'b0,  // test enable of the clock gates
   input  logic        run,            // filter bank enable, restarts the start-up fill
   input  logic        delivery,       // last subchannel sample of an odd frame
   input  logic        freeze,         // holds the integrator and drops the proportional term

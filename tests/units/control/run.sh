@@ -24,7 +24,7 @@ if ! verilator --binary --timing -j 4 --threads 4 -Wno-SPECIFYIGN -Wno-fatal -Wn
   "$rtl/cdc_sync.sv" "$rtl/reset_sync.sv" "$rtl/clk_inv_pair.sv" "$rtl/clk_gated_or.sv" \
   "$rtl/clk_mux2.sv" "$rtl/clock_mux.sv" "$rtl/top_ring_port.sv" "$rtl/ring_node.sv" \
   "$rtl/ctrl_bridge.sv" "$rtl/ctrl_counter.sv" "$rtl/ctrl_switch.sv" "$rtl/core_ctrl.sv" \
-  "$here/tb_control.sv" > "$build/tb_control.log" 2>&1; then
+  "$rtl/clock_gate.sv" "$here/tb_control.sv" > "$build/tb_control.log" 2>&1; then
   echo "FAIL tb_control (build, see $build/tb_control.log)"
   exit 1
 fi
