@@ -109,7 +109,9 @@ module fb_filter_bank (
 
   // LANE LOAD
   // Samples and taps reach the lane registers two cycles after the read and
-  // the lanes one cycle later. Both lane registers load on one gated clock.
+  // the lanes one cycle later. The sample side and the MAC array's tap stage
+  // each have a gate of their own on the same enable, so each gated branch
+  // stays within its unit.
   logic [2:0] lane_valid;
   logic       lane_clock;
 
@@ -189,7 +191,7 @@ module fb_filter_bank (
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .test_enable  (test_enable),
-    .tap_clock    (lane_clock),
+    .tap_load     (lane_valid[1]),
     .run          (run),
     .lane_samples (lane_samples),
     .lane_taps    (lane_taps),

@@ -4,7 +4,7 @@ module fb_mac_array (
   input  logic         rst_n,
   input  logic         scan_mode,
   input  logic         test_enable,
-  input  logic         tap_clock,     // clk gated to the cycles that load the lane samples
+  input  logic         tap_load,      // the tap stage loads in the next cycle
   input  logic         run,
   input  logic [95:0]  lane_samples,
   input  logic [127:0] lane_taps,     // one cycle ahead of lane_samples
@@ -62,36 +62,46 @@ module fb_mac_array (
 
   // TAP STAGE
   // The tap capture registers stand at the memory pins, so the taps get one
-  // more register here before the multipliers. The tap store reads a cycle
-  // early to make up for it.
+  // more register before the multipliers, one slice in each lane below. The
+  // tap store reads a cycle early to make up for it.
   logic [127:0] tap_stage;
-
-  always_ff @(posedge tap_clock) begin
-    tap_stage <= lane_taps;
-  end
 
   // LANES
   // The product stage of every lane is clocked only with valid operands and
   // the sums only with valid products. The operands hold between passes, so
   // the multipliers stand still in the gaps of the sample stream.
-  logic product_clock;
-  logic sum_clock;
-
-  clock_gate u_product_gate (
-    .clk         (clk),
-    .enable      (valid),
-    .test_enable (test_enable),
-    .gated_clk   (product_clock)
-  );
-
-  clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (product_valid),
-    .test_enable (test_enable),
-    .gated_clk   (sum_clock)
-  );
-
+  // Each lane has its own gates, so that every gated branch stays within its
+  // lane.
   for (genvar l = 0; l < 8; l++) begin : g_lane
+    logic tap_clock;
+    logic product_clock;
+    logic sum_clock;
+
+    clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (tap_load),
+      .test_enable (test_enable),
+      .gated_clk   (tap_clock)
+    );
+
+    always_ff @(posedge tap_clock) begin
+      tap_stage[16*l +: 16] <= lane_taps[16*l +: 16];
+    end
+
+    clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (valid),
+      .test_enable (test_enable),
+      .gated_clk   (product_clock)
+    );
+
+    clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (product_valid),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clock)
+    );
+
     fb_mac_lane u_lane (
       .product_clock (product_clock),
       .sum_clock     (sum_clock),

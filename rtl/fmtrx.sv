@@ -365,23 +365,16 @@ module fmtrx (
     .q     (forward_launch)
   );
 
-  // The data stages load only with a sample or a round start, the first in
-  // the west column and the second, on one gate, beside all four partitions.
+  // The launch stage loads only with a sample or a round start. The stages
+  // beside the partitions stay on the free clock, because each spreads along
+  // a partition edge and a gate there lengthened its branch to 3.3 to 4.3 ns.
   logic launch_data_clock;
-  logic forward_data_clock;
 
   clock_gate u_fwd_launch_gate (
     .clk         (clk_core),
     .enable      (round_start | fb_out_valid),
     .test_enable (scan_en),
     .gated_clk   (launch_data_clock)
-  );
-
-  clock_gate u_fwd_data_gate (
-    .clk         (clk_core),
-    .enable      (forward_launch[13] | forward_launch[12]),
-    .test_enable (scan_en),
-    .gated_clk   (forward_data_clock)
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_launch_data (
@@ -401,7 +394,6 @@ module fmtrx (
   logic [11:0] eq_sym_q [4];
   logic [2:0]  return_eq [4];
   logic [43:0] return_data_eq [4];
-  logic        return_data_clock [4];
 
   // PARTITION 0
   top_pipe #(.WIDTH(15), .DEPTH(1)) u_fwd_eq0 (
@@ -412,7 +404,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq0 (
-    .clk   (forward_data_clock),
+    .clk   (clk_core),
     .rst_n (forward_rst_n[0]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[0])
@@ -455,15 +447,8 @@ module fmtrx (
     .q     (return_eq[0])
   );
 
-  clock_gate u_ret_data_gate0 (
-    .clk         (clk_core),
-    .enable      (eq_ted_valid[0] | eq_sym_valid[0]),
-    .test_enable (scan_en),
-    .gated_clk   (return_data_clock[0])
-  );
-
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq0 (
-    .clk   (return_data_clock[0]),
+    .clk   (clk_core),
     .rst_n (return_rst_n[0]),
     .d     ({eq_ted_sum[0], eq_sym_index[0], eq_sym_i[0], eq_sym_q[0]}),
     .q     (return_data_eq[0])
@@ -478,7 +463,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq1 (
-    .clk   (forward_data_clock),
+    .clk   (clk_core),
     .rst_n (forward_rst_n[1]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[1])
@@ -521,15 +506,8 @@ module fmtrx (
     .q     (return_eq[1])
   );
 
-  clock_gate u_ret_data_gate1 (
-    .clk         (clk_core),
-    .enable      (eq_ted_valid[1] | eq_sym_valid[1]),
-    .test_enable (scan_en),
-    .gated_clk   (return_data_clock[1])
-  );
-
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq1 (
-    .clk   (return_data_clock[1]),
+    .clk   (clk_core),
     .rst_n (return_rst_n[1]),
     .d     ({eq_ted_sum[1], eq_sym_index[1], eq_sym_i[1], eq_sym_q[1]}),
     .q     (return_data_eq[1])
@@ -544,7 +522,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq2 (
-    .clk   (forward_data_clock),
+    .clk   (clk_core),
     .rst_n (forward_rst_n[2]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[2])
@@ -587,15 +565,8 @@ module fmtrx (
     .q     (return_eq[2])
   );
 
-  clock_gate u_ret_data_gate2 (
-    .clk         (clk_core),
-    .enable      (eq_ted_valid[2] | eq_sym_valid[2]),
-    .test_enable (scan_en),
-    .gated_clk   (return_data_clock[2])
-  );
-
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq2 (
-    .clk   (return_data_clock[2]),
+    .clk   (clk_core),
     .rst_n (return_rst_n[2]),
     .d     ({eq_ted_sum[2], eq_sym_index[2], eq_sym_i[2], eq_sym_q[2]}),
     .q     (return_data_eq[2])
@@ -610,7 +581,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_data_eq3 (
-    .clk   (forward_data_clock),
+    .clk   (clk_core),
     .rst_n (forward_rst_n[3]),
     .d     (forward_launch_data),
     .q     (forward_data_eq[3])
@@ -653,15 +624,8 @@ module fmtrx (
     .q     (return_eq[3])
   );
 
-  clock_gate u_ret_data_gate3 (
-    .clk         (clk_core),
-    .enable      (eq_ted_valid[3] | eq_sym_valid[3]),
-    .test_enable (scan_en),
-    .gated_clk   (return_data_clock[3])
-  );
-
   top_pipe #(.WIDTH(44), .DEPTH(1), .RESET(1'b0)) u_ret_data_eq3 (
-    .clk   (return_data_clock[3]),
+    .clk   (clk_core),
     .rst_n (return_rst_n[3]),
     .d     ({eq_ted_sum[3], eq_sym_index[3], eq_sym_i[3], eq_sym_q[3]}),
     .q     (return_data_eq[3])

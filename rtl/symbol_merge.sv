@@ -147,35 +147,26 @@ module symbol_merge #(
   end
 
   // OUTPUT REGISTERS
-  logic load_clock;
-
+  // The output registers stay on the free clock, because they are the sym_
+  // port registers, whose clock arrival the port window fixes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_full  <= 1'b0;
       sym_valid <= 1'b0;
-    end else if (flush) begin
-      out_full  <= 1'b0;
-      sym_valid <= 1'b0;
-    end else begin
-      out_full  <= load | (out_full & ~take);
-      sym_valid <= (load | (out_full & ~take)) & enable;
-    end
-  end
-
-  clock_gate u_load_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_enable),
-    .gated_clk   (load_clock)
-  );
-
-  always_ff @(posedge load_clock or negedge rst_n) begin
-    if (!rst_n) begin
       sym_index <= '0;
       sym_i     <= '0;
       sym_q     <= '0;
     end else begin
-      {sym_index, sym_i, sym_q} <= fifo_word[read_pointer[3:0]];
+      if (flush) begin
+        out_full  <= 1'b0;
+        sym_valid <= 1'b0;
+      end else begin
+        out_full  <= load | (out_full & ~take);
+        sym_valid <= (load | (out_full & ~take)) & enable;
+      end
+      if (load) begin
+        {sym_index, sym_i, sym_q} <= fifo_word[read_pointer[3:0]];
+      end
     end
   end
 
