@@ -111,14 +111,14 @@ module ctrl_bridge (
 
   clock_gate u_take_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (take_clock)
   );
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (answer),
+    .enable      (answer || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (answer_clock)
   );

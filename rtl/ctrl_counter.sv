@@ -11,7 +11,7 @@ module ctrl_counter (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (event_pulse && count != 16'hFFFF),
+    .enable      (event_pulse && count != 16'hFFFF || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (count_clock)
   );

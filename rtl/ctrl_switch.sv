@@ -66,14 +66,14 @@ module ctrl_switch (
 
   clock_gate u_guard_gate (
     .clk         (clk),
-    .enable      (start || guard_step),
+    .enable      (start || guard_step || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (guard_clock)
   );
 
   clock_gate u_freeze_gate (
     .clk         (clk),
-    .enable      (start || freeze_step),
+    .enable      (start || freeze_step || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (freeze_clock)
   );

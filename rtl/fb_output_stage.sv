@@ -70,7 +70,7 @@ module fb_output_stage (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (bank_write[k]),
+      .enable      (bank_write[k] || !unit_rst_n),
       .test_enable (test_enable),
       .gated_clk   (bank_clock)
     );
@@ -211,7 +211,7 @@ module fb_output_stage (
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (held_load),
+    .enable      (held_load || !unit_rst_n),
     .test_enable (test_enable),
     .gated_clk   (held_clock)
   );
@@ -283,7 +283,7 @@ module fb_output_stage (
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (out_load || !unit_rst_n),
     .test_enable (test_enable),
     .gated_clk   (out_clock)
   );

@@ -40,7 +40,7 @@ module fb_tap_store (
 
   clock_gate u_access_gate (
     .clk         (clk),
-    .enable      (proto_req),
+    .enable      (proto_req || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (access_clock)
   );
@@ -100,7 +100,7 @@ module fb_tap_store (
 
     clock_gate u_capture_gate (
       .clk         (clk),
-      .enable      (read_done),
+      .enable      (read_done || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (capture_clock)
     );
@@ -131,7 +131,7 @@ module fb_tap_store (
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (answer_pending[1]),
+    .enable      (answer_pending[1] || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (answer_clock)
   );

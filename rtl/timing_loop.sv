@@ -58,14 +58,14 @@ module timing_loop (
 
   clock_gate u_arrival_gate (
     .clk         (clk),
-    .enable      (|ted_valid),
+    .enable      (|ted_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (arrival_clock)
   );
 
   clock_gate u_error_gate (
     .clk         (clk),
-    .enable      (error_done),
+    .enable      (error_done || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (error_clock)
   );
@@ -115,14 +115,14 @@ module timing_loop (
 
   clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (error_valid),
+    .enable      (error_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (partial_clock)
   );
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (product_valid || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (product_clock)
   );
@@ -230,14 +230,14 @@ module timing_loop (
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (queue_pop | (term_valid & queue_to_head)),
+    .enable      (queue_pop | (term_valid & queue_to_head) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (head_clock)
   );
 
   clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (term_valid & ~queue_to_head),
+    .enable      (term_valid & ~queue_to_head || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (second_clock)
   );
@@ -335,7 +335,7 @@ module timing_loop (
   for (genvar k = 0; k < 4; k++) begin : g_stage_gate
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (stage_go[k]),
+      .enable      (stage_go[k] || !rst_n),
       .test_enable (test_enable),
       .gated_clk   (stage_clock[k])
     );
@@ -455,7 +455,7 @@ module timing_loop (
 
   clock_gate u_decision_gate (
     .clk         (clk),
-    .enable      (go_4),
+    .enable      (go_4 || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (decision_clock)
   );
