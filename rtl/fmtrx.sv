@@ -233,6 +233,7 @@ module fmtrx (
   core_ctrl u_core_ctrl (
     .clk            (clk_core),
     .rst_n          (ctrl_rst_n),
+    .test_enable    (scan_en),
     .bridge_req     (bridge_req),
     .bridge_write   (bridge_write),
     .bridge_addr    (bridge_addr),
@@ -330,6 +331,7 @@ module fmtrx (
   timing_loop u_timing_loop (
     .clk         (clk_core),
     .rst_n       (loop_rst_n),
+    .test_enable (scan_en),
     .run         (fb_run),
     .delivery    (delivery),
     .freeze      (~cfg_adapt | clear_busy),
@@ -363,8 +365,20 @@ module fmtrx (
     .q     (forward_launch)
   );
 
+  // The launch stage loads only with a sample or a round start. The stages
+  // beside the partitions stay on the free clock, because each spreads along
+  // a partition edge and a gate there lengthened its branch to 3.3 to 4.3 ns.
+  logic launch_data_clock;
+
+  clock_gate u_fwd_launch_gate (
+    .clk         (clk_core),
+    .enable      (round_start | fb_out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (launch_data_clock)
+  );
+
   top_pipe #(.WIDTH(49), .DEPTH(1), .RESET(1'b0)) u_fwd_launch_data (
-    .clk   (clk_core),
+    .clk   (launch_data_clock),
     .rst_n (launch_rst_n),
     .d     ({tl_step, tl_mu, fb_out_index, fb_out_i, fb_out_q}),
     .q     (forward_launch_data)
@@ -637,8 +651,27 @@ module fmtrx (
     .q     (ted_land)
   );
 
+  // The landing data loads only with a valid bit of some partition, and
+  // its readers take each partition's field only with that bit.
+  logic ted_land_clock;
+  logic sym_land_clock;
+
+  clock_gate u_ted_land_gate (
+    .clk         (clk_core),
+    .enable      (return_eq[3][1] | return_eq[2][1] | return_eq[1][1] | return_eq[0][1]),
+    .test_enable (scan_en),
+    .gated_clk   (ted_land_clock)
+  );
+
+  clock_gate u_sym_land_gate (
+    .clk         (clk_core),
+    .enable      (return_eq[3][0] | return_eq[2][0] | return_eq[1][0] | return_eq[0][0]),
+    .test_enable (scan_en),
+    .gated_clk   (sym_land_clock)
+  );
+
   top_pipe #(.WIDTH(64), .DEPTH(1), .RESET(1'b0)) u_ted_land_data (
-    .clk   (clk_core),
+    .clk   (ted_land_clock),
     .rst_n (ted_land_rst_n),
     .d     ({return_data_eq[3][43:28], return_data_eq[2][43:28], return_data_eq[1][43:28], return_data_eq[0][43:28]}),
     .q     (ted_land_data)
@@ -652,7 +685,7 @@ module fmtrx (
   );
 
   top_pipe #(.WIDTH(112), .DEPTH(1), .RESET(1'b0)) u_sym_land_data (
-    .clk   (clk_core),
+    .clk   (sym_land_clock),
     .rst_n (sym_land_rst_n),
     .d     ({return_data_eq[3][27:0], return_data_eq[2][27:0], return_data_eq[1][27:0], return_data_eq[0][27:0]}),
     .q     (sym_land_data)
@@ -690,6 +723,7 @@ module fmtrx (
   symbol_merge #(.FIRST_AGE(59)) u_symbol_merge (
     .clk         (clk_core),
     .rst_n       (merge_rst_n),
+    .test_enable (scan_en),
     .flush       (merge_controls[2]),
     .enable      (merge_controls[1]),
     .round_start (merge_controls[0]),
