@@ -10,7 +10,9 @@ where the block would fail a requirement or a target.
 
 The first table holds the findings of the first review (R1 to R15). The
 second holds the cases of a second reading of the plan (S1 to S6), each
-worked through on the design as it then stood.
+worked through on the design as it then stood. The third holds the review
+of the power changes (P1 to P6) against the power section of the
+specification and the gated RTL.
 
 First review
 ============
@@ -234,3 +236,74 @@ Second reading
        closed on those crossings.
      - Not built yet. The rule is in the specification, and the capture
        analysis is first-full-pass work.
+
+Power changes
+=============
+
+The reader had the specification with its power section, the breakdown of
+run 56 and the gated RTL of both levels, and compared the old and the gated
+RTL cycle by cycle over every bench run (identical traces at the ports).
+P5 and P6 were found when the gated RTL was first laid out (run 58).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Registers with an asynchronous reset behind a clock gate take no
+       edge while the reset is low. In a two-state start with the reset low
+       from time zero there is no falling edge either, so they keep their
+       random start values: ``registers`` with seed 5 read ``SLIP_DROPS``
+       3,223 after reset, and the timing loop started from a random
+       integrator. Sign-off's gate-level runs start from random states.
+     - serious
+     - Every gate of the top whose registers have an asynchronous reset
+       opens while that reset is low; the partition's gates
+       already did.
+     - The reader's runs of ``registers`` and ``workload`` with seeds 5 and
+       6 on the fixed RTL, and the project bench. Sign-off's ``gatesim``
+       has not run on a gated netlist yet.
+   * - P2
+     - The bench's twelve runs take 76 s against the 40 s of the
+       verification notes, because the simulator models each gate cell
+       (29 s with a behavioural gate in the same harness).
+     - serious
+     - Open: a behavioural body of ``clock_gate`` for simulation needs the
+       equivalence and sign-off's ``rtl`` check to accept the split.
+     - Listed in ``signoff/pending`` (``bench-time``).
+   * - P3
+     - The power section credited the timing loop's gains with an operand
+       saving, but their operands already held between rounds.
+     - minor
+     - The section now names only the Farrow pair, the tap update and the
+       Farrow read entry.
+     - None needed.
+   * - P4
+     - Several commit messages of the gating give clock-pin savings above
+       what run 56's fit allows (merge 2.3 against at most 1.85 mW, timing
+       loop 3.4 against at most 2.68 mW).
+     - minor
+     - The figures in the specification and the run records are the
+       fit's; the commit messages stand as written.
+     - The top's power check, once the top is routed.
+   * - P5
+     - One gate for the four strip stages, one for the eight MAC lanes and
+       one for each return stage drove registers spread along a partition
+       edge or over the MAC array, so their branches ran 2.7 to 4.3 ns below
+       the hub and the top's insertion reached 5.3 ns, over the 5.0 ns limit.
+     - serious
+     - The strip stages beside the partitions stay on the free clock, and
+       each MAC lane has its own gates.
+     - The top's clock report at the tree and route stages (run 58).
+   * - P6
+     - Gating the merge's output registers moved the ``sym_`` port
+       registers out of their 4.6 to 4.9 ns window (4.42 ns at the route
+       stage).
+     - serious
+     - The ``sym_`` port registers stay on the free clock.
+     - The top's clock report and flat timing's port windows.

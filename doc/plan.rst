@@ -381,6 +381,117 @@ where the same paths end at the registers' functional inputs. The capture
 mode's constraints are ``constraints/fmtrx.scan_capture.sdc``, and the flat
 timing of both routed levels times them at the slow and fast corners.
 
+Power
+=====
+
+At the workload release 1.2 drew 208.2 mW (sign-off's ``power_mw`` of
+``fmtrx``, run 55): 34.73 mW in each partition and 69.26 mW in the top's own
+cells and memories. The breakdown by unit and cell class is run 56. Release
+1.3 aims at 177 mW or less, 15% under release 1.2, with the same function and
+timing targets.
+
+Causes and changes
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause (run 56)
+     - change
+     - expected saving
+     - cost
+   * - Registers clocked in every cycle while their data changes in one of
+       20 to 200: their clock pins draw 9.66 mW in a partition and 16.07 mW
+       in the top, and their leaf buffers most of the clock tree's 5.65 and
+       15.07 mW.
+     - Each register group is clocked through a clock gate (``clock_gate``)
+       enabled by the pipeline's own valid, slot or round signal, so it
+       takes an edge only in the cycles in which it loads. The gate's test
+       enable is ``scan_en``, so every flop shifts. Hold multiplexers that
+       the gate makes redundant are removed.
+     - about 4 uW for each flop and each cycle share in which its clock
+       stops, plus its share of the leaf buffers: about 8 mW a partition and
+       11 mW in the top
+     - one gate and its own leaf buffers per enable; the enable must reach
+       the gate before the clock, which arrives 0.3 to 0.5 ns earlier there
+       than at the registers
+   * - Operands and partial products toggle in cycles whose results
+       nothing uses.
+     - The Farrow pair's partial-product and sum registers load only in the
+       cycles in which the pair is issued, the tap update's operands are
+       held at zero in rounds that do not adapt, and the Farrow read entry
+       holds between loads, so the input buffer's read multiplexer stands
+       still. The timing loop's gains already held between rounds.
+     - part of the combinational 6.37 mW of a partition
+     - none
+   * - Memory reads whose data no output needs: after every start the
+       polyphase reads of samples before sample 0 feed products that are 0.
+     - The filter bank skips those reads and clears the lane operands
+       instead.
+     - 240 of the 512 read cycles of the first 16 frames after a start
+     - none
+   * - Constant pins: synthesis ties every unused reset pin to one tie
+       cell, and placement spread that net over chains of 674 single-drive
+       buffers in each partition.
+     - The partition's placement gives a tie cell to each group of at most
+       eight pins, by place, before the repair.
+     - cells and area only (constant nets draw no power)
+     - none
+   * - The shift-mode reset path from ``rst_core_n`` through the
+       synchronizers' test bypass ran through 56 buffers chained by the
+       fanout repair (+0.107 ns flat, run 55).
+     - None kept. Trees built by place before the repair did not shorten
+       the path, whose delay is set by repeaters across the die (run 58).
+       The shift-mode repair now keeps its buffers.
+     - none (static in the workload)
+     -
+   * - The memories: 2.93 mW for each tap memory, 1.75 and 2.47 mW for the
+       sample and tap stores.
+     - None. Each is read and written at the rate the function needs (run
+       56, Memories).
+     - 0
+     -
+   * - The MAC lanes and the equalizer's filter and update products are
+       busy in 60 to 70% of cycles.
+     - Gated like the rest, which saves only their idle share.
+     - included above
+     -
+   * - Clock latency pads and tree drivers: the top's tree places 0.49 mW
+       of delay cells and buffers to set the insertion that the port windows
+       and the skew limit need, and its leaf buffers draw about 7 uW each
+       whether buf_4 or buf_8.
+     - None. The pads set the insertion of 4.6 to 4.9 ns at the ports, and a
+       smaller leaf buffer saves nothing measurable.
+     - 0
+     -
+
+Measured
+--------
+
+The gated partition draws 23.90 mW at the workload, 31% under release 1.2,
+with setup +0.335 ns and hold +0.097 ns in the flow (run 58). Its sequential
+power fell from 16.75 to 8.62 mW and its clock tree from 5.75 to 3.34 mW.
+Four such partitions and the top at its release 1.2 figure would give about
+165 mW, under the aim, with the partitions' share at 95.6 mW and the top's
+own at 69.3 mW.
+
+This is not yet a release. Three faults stand between the gated RTL and
+sign-off, each listed in ``signoff/pending``:
+
+- The partition's gated registers arrive 1.15 to 1.98 ns after its clock
+  pin, 0.83 ns apart, because each gate's registers hang five cells below
+  the trunk. The flat skew limit of 0.7 ns needs the gated branches built
+  as part of the tree, not beside it.
+- The top's route stage overflows at the mouth of the central channel by
+  the west column in every run of the gated RTL (165 to 979 gcells), and
+  the gated top adds 600 to 900 hold cells there.
+- The top's mutant draw catches 25 of 30, under the 85% bar, and the bench
+  takes 76 s against its 40 s, because the simulator models every gate
+  cell.
+
+Glitches, which sign-off's power leaves out, add about a fifth to the power
+of the multipliers and adder trees (run 57).
+
 Implementation
 ==============
 

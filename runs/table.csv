@@ -56,3 +56,7 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 54,both,make signoff from a clean clone with run 53's layouts (cut off by a machine shutdown; partition SIGNOFF PASS recorded; flat-timing-bad FAILED on a gated leaf),23071,0.594,0.000,0.099,0,0,484440,1307814,51.7,55_release.rst
 55,fmtrx_eq,make signoff from a clean clone of af74fa2 with an empty build folder (SIGNOFF PASS recorded and under the release bars),23071,0.594,0.000,0.099,0,0,484445,1307814,51.8,55_release.rst
 55,fmtrx,make signoff from a clean clone of af74fa2 with an empty build folder (SIGNOFF PASS recorded and under the release bars; every project check passed),33598,0.155,0.000,0.061,0 gcells,0,781086,8350043,77.5,55_release.rst
+56,both,power breakdown of run 55's layouts (sign-off's power check of each level; no layout made),,,,,,,,,,56_power_breakdown.rst
+57,both,glitch power on run 55's layouts (timed netlist simulation of a workload window; no layout made),,,,,,,,,,57_glitch_power.rst
+58,fmtrx_eq,final (gated RTL; flow figures; partition power 23.90 mW; not signed off),21150,0.335,0.000,0.097,0,not run,468944,1259393,52.5,58_power_gating.rst
+58,fmtrx,route (FAILED: 777 gcells over capacity after repair; gated RTL),31293,0.552,0.000,0.159,777 gcells,not routed,755259,8102552,77.1,58_power_gating.rst

@@ -75,6 +75,11 @@ Rows are 3.78 um, so the core is 1,335.84 x 982.80 um. A margin of 10.08 um
 1,356.00 x 1,002.96 um. The placed design fills 50.1% of the core and the
 design with its tree 51.7%.
 
+The gated RTL of release 1.3 has 415,102 um2 of scan cells, which gives a
+core of 1.264 mm2 by the same rule, 1,306.56 x 967.68 um in a die of
+1,326.72 x 987.84 um, filled 52.5% when routed (run 58). The top's outline
+follows from the partition's, and its channels keep their widths.
+
 The two tap memories (702.83 x 136.97 um, all pins on one long edge) are
 stacked in the middle of the core with 150 um between them. The lower one is
 mirrored (MX) so that its pin edge faces up, the upper one is upright (R0)
