@@ -974,13 +974,46 @@ would have to make in the tree anyway.
 Power
 =====
 
-At the workload of the testbench, at the typical corner, the block draws
-204.9 mW (run 50), with each partition counted at its own figure of
-34.2 mW (run 47), so the four partitions make up 136.6 mW of it. The
-top's power has not yet been measured on the layouts of run 53. The
-partition alone draws 34.73 mW on its layout of run 53, in ``func_plc``
-with ``clk_core`` at 7.5 ns. The activity comes from a simulation without
-cell delays, so glitch power is not included.
+At the workload of the testbench, at the typical corner, release 1.2
+(commit af74fa2) draws 208.2 mW (run 55): 34.73 mW in each partition and
+69.26 mW in the top's own cells and its five memories. The activity comes
+from sign-off's simulation of the routed netlists without cell delays.
+
+.. list-table:: Release 1.2 by cell class, mW (run 56)
+   :header-rows: 1
+
+   * - class
+     - partition
+     - top's own
+   * - registers (clock pins)
+     - 16.74 (9.66)
+     - 30.21 (16.07)
+   * - clock tree cells and gates
+     - 5.75
+     - 15.13
+   * - memories
+     - 5.86
+     - 10.19
+   * - other logic
+     - 4.78
+     - 8.50
+   * - repair and hold buffers
+     - 1.60
+     - 5.22
+   * - leakage
+     - 0.006
+     - 0.011
+
+The partition draws 20.06 mW with ``clk_core`` at the twisted-pair period
+(14.153 ns). The top has no figure there, because its workload runs the
+power-line band. Glitches, which the activity leaves out, add about a fifth
+in a settled window of the workload (run 57, typical cell delays; the run
+with wire delays too gave wrong symbols and is not a figure to use), almost
+all of it in the Farrow interpolator, the equalizer's multipliers, the MAC
+array and the DFT. Leave 20% above the figures for glitches.
+
+Main after release 1.2 holds clock gating that brings a partition to
+23.90 mW (run 58). It is not signed off, and no view of it is handed off.
 
 Timing views
 ============
