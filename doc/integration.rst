@@ -999,7 +999,7 @@ from sign-off's simulation of the routed netlists without cell delays.
      - 8.50
    * - repair and hold buffers
      - 1.60
-     - 5.22
+     - 5.24
    * - leakage
      - 0.006
      - 0.011
