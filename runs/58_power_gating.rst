@@ -91,7 +91,12 @@ buffer, and the gates of the tap datapath hold up to 232 flops behind one
 driver, so their registers arrive 0.7 ns after the builder's own. Two
 changes to the branch builder were tried and taken back: a second level of
 drivers (spread 0.81 ns) and delay cells after the earlier gates (spread
-1.08 ns, because the latest branch moved with them).
+1.08 ns, because the latest branch moved with them). Without the builder,
+with the tree builder of the flow taking the gates into its own tree, the
+registers arrive 1.52 to 1.97 ns after the pin (0.45 ns apart; the builder
+reports 1.68 to 1.85 ns), with setup +0.435 ns and hold +0.072 ns. That
+is the better start for the next pass, but the flow was left as it is,
+because the top could not be routed to judge it in flat timing.
 
 Top
 ---
