@@ -144,6 +144,12 @@ Top
      - gated
      - 939 / 777
      - 710
+   * - gated, both levels (final RTL), the partition's gates in the flow's
+       own tree
+     - derived (52%)
+     - gated
+     - 0 / 8
+     - 1,094
 
 Every overflow lies at the mouth of the central channel by the west column
 (x 700 to 800 um, y 1,000 to 1,200 um), where the long nets from the filter
@@ -153,6 +159,12 @@ demand sits at its capacity in release 1.2 already, and the gated top adds
 600 to 900 hold cells at the route stage on top of that. The top's clock
 tree of the final RTL balanced (route stage: ``adc_`` 4.42, ``sym_`` 4.47 to
 4.48 ns, latest sink 4.75 ns) but its derated skew was 0.835 ns.
+
+The last run, with the partition's gates in the flow's own tree, came
+nearest: no overflow after global route and 8 gcells after the hold repair,
+a derated skew of 0.546 ns at the route stage and +0.355 ns at the shift
+stage. The route stage still stops on any overflow, so it has no routed
+top either. Its hold cells (1,094) are where the next pass should start.
 
 The reset trees of the first flow change were taken out of the top: built
 by place before the repair, they did not shorten the shift-mode path from
