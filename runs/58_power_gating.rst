@@ -150,6 +150,11 @@ Top
      - gated
      - 0 / 8
      - 1,094
+   * - the same with the top's hold margin at 0.05 ns instead of 0.1 ns
+     - derived (52%)
+     - gated
+     - 0 / 0, routed to the end
+     - 1,133
 
 Every overflow lies at the mouth of the central channel by the west column
 (x 700 to 800 um, y 1,000 to 1,200 um), where the long nets from the filter
@@ -165,6 +170,40 @@ nearest: no overflow after global route and 8 gcells after the hold repair,
 a derated skew of 0.546 ns at the route stage and +0.355 ns at the shift
 stage. The route stage still stops on any overflow, so it has no routed
 top either. Its hold cells (1,094) are where the next pass should start.
+
+With the top's hold margin at 0.05 ns as well, the top routed and went
+through its ECO and final stages: setup +0.182 ns and hold +0.031 ns in the
+flow, ``adc_`` 4.638 to 4.642 ns and ``sym_`` 4.629 to 4.637 ns, but the
+latest ``clk_core`` sink at 5.258 ns and a derated skew of 0.899 ns. The
+late sinks are the sample store's 96 lane sample registers behind one gate
+that spreads them over the store, the same fault as P5, so they want a
+gate for each lane. Sign-off's power check on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.2 (run 56)
+     - gated, both layouts routed (run 58)
+   * - partition power_mw
+     - 34.73
+     - 23.83
+   * - top's own power_mw (sequential / clock / combinational / memories)
+     - 69.26 (30.21 / 15.13 / 13.74 / 10.19)
+     - 60.54 (21.27 / 15.93 / 13.28 / 10.06)
+   * - block, top with four partitions
+     - 208.18
+     - 155.9 (-25.1%), the sum of the two checks
+   * - top's clock tree cells
+     - 2,081 cells, 15.07 mW
+     - 3,036 cells, 15.53 mW
+
+The top's clock tree draws more, not less: each gate's registers get a tree
+of their own below the gate, balanced to the rest with delay cells. Its
+registers' clock pins fell from 16.07 to 9.68 mW. These layouts are not
+signed off (the clock limits above fail, and no sign-off run, flat timing
+or IR drop was made on them), and both flow changes stay out of main until
+they are judged there.
 
 The reset trees of the first flow change were taken out of the top: built
 by place before the repair, they did not shorten the shift-mode path from

@@ -60,3 +60,4 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 57,both,glitch power on run 55's layouts (timed netlist simulation of a workload window; no layout made),,,,,,,,,,57_glitch_power.rst
 58,fmtrx_eq,final (gated RTL; flow figures; partition power 23.90 mW; not signed off),21150,0.335,0.000,0.097,0,not run,468944,1259393,52.5,58_power_gating.rst
 58,fmtrx,route (FAILED: 777 gcells over capacity after repair; gated RTL),31293,0.552,0.000,0.159,777 gcells,not routed,755259,8102552,77.1,58_power_gating.rst
+58,fmtrx,final (gated RTL; partition gates in the flow's own tree and hold margin 0.05 ns outside main; latest sink 5.258 ns; top's own power 60.54 mW; not signed off),31293,0.182,0.000,0.031,0,not run,,8102552,77.6,58_power_gating.rst
