@@ -471,9 +471,10 @@ Measured
 The gated partition draws 23.90 mW at the workload, 31% under release 1.2,
 with setup +0.335 ns and hold +0.097 ns in the flow (run 58). Its sequential
 power fell from 16.75 to 8.62 mW and its clock tree from 5.75 to 3.34 mW.
-Four such partitions and the top at its release 1.2 figure would give about
-165 mW, under the aim, with the partitions' share at 95.6 mW and the top's
-own at 69.3 mW.
+On the one pair of layouts that routed to the end (two flow changes that
+are not in the flow yet), sign-off's power checks give 23.83 mW a partition
+and 60.54 mW for the top's own cells, 155.9 mW for the block, under the aim:
+95.3 mW in the partitions and 60.5 mW in the top.
 
 This is not yet a release. Three faults stand between the gated RTL and
 sign-off, each listed in ``signoff/pending``:
@@ -482,9 +483,11 @@ sign-off, each listed in ``signoff/pending``:
   pin, 0.83 ns apart, because each gate's registers hang five cells below
   the trunk. The flat skew limit of 0.7 ns needs the gated branches built
   as part of the tree, not beside it.
-- The top's route stage overflows at the mouth of the central channel by
-  the west column in every run of the gated RTL (165 to 979 gcells), and
-  the gated top adds 600 to 900 hold cells there.
+- With the flow as it is, the top's route stage overflows at the mouth of
+  the central channel by the west column in every run of the gated RTL
+  (165 to 979 gcells), and the gated top adds 600 to 1,100 hold cells. The
+  run that routed had its latest ``clk_core`` sink at 5.258 ns, over the
+  5.0 ns limit, because the sample store's lane registers share one gate.
 - The top's mutant draw catches 25 of 30, under the 85% bar, and the bench
   takes 76 s against its 40 s, because the simulator models every gate
   cell.
