@@ -485,9 +485,10 @@ sign-off, each listed in ``signoff/pending``:
   as part of the tree, not beside it.
 - With the flow as it is, the top's route stage overflows at the mouth of
   the central channel by the west column in every run of the gated RTL
-  (165 to 979 gcells), and the gated top adds 600 to 1,100 hold cells. The
-  run that routed had its latest ``clk_core`` sink at 5.258 ns, over the
-  5.0 ns limit, because the sample store's lane registers share one gate.
+  (165 to 979 gcells), and the gated top has 710 to 1,133 hold cells there
+  against 132 in release 1.2. The run that routed had its latest
+  ``clk_core`` sink at 5.258 ns, over the 5.0 ns limit, because the sample
+  store's lane registers share one gate.
 - The top's mutant draw catches 25 of 30, under the 85% bar, and the bench
   takes 76 s against its 40 s, because the simulator models every gate
   cell.

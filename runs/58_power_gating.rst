@@ -161,7 +161,7 @@ Every overflow lies at the mouth of the central channel by the west column
 bank to the partitions meet the clock spine. It moves by hundreds of gcells
 between runs that differ only in the partition's outline, so the channel's
 demand sits at its capacity in release 1.2 already, and the gated top adds
-600 to 900 hold cells at the route stage on top of that. The top's clock
+580 to 1,000 more hold cells at the route stage on top of that. The top's clock
 tree of the final RTL balanced (route stage: ``adc_`` 4.42, ``sym_`` 4.47 to
 4.48 ns, latest sink 4.75 ns) but its derated skew was 0.835 ns.
 
