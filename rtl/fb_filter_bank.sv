@@ -109,11 +109,10 @@ module fb_filter_bank (
 
   // LANE LOAD
   // Samples and taps reach the lane registers two cycles after the read and
-  // the lanes one cycle later. The sample side and the MAC array's tap stage
-  // each have a gate of their own on the same enable, so each gated branch
-  // stays within its unit.
+  // the lanes one cycle later. Each lane of the sample side and of the MAC
+  // array's tap stage has a gate of its own on the same enable, so each
+  // gated branch stays beside its lane.
   logic [2:0] lane_valid;
-  logic       lane_clock;
 
   always_ff @(posedge clk or negedge stores_rst_n) begin
     if (!stores_rst_n) begin
@@ -125,13 +124,6 @@ module fb_filter_bank (
     end
   end
 
-  clock_gate u_lane_gate (
-    .clk         (clk),
-    .enable      (lane_valid[1]),
-    .test_enable (test_enable),
-    .gated_clk   (lane_clock)
-  );
-
   // SAMPLE STORE
   logic [95:0] lane_samples;
 
@@ -139,7 +131,7 @@ module fb_filter_bank (
     .clk           (clk),
     .rst_n         (stores_rst_n),
     .test_enable   (test_enable),
-    .lane_clock    (lane_clock),
+    .lane_load     (lane_valid[1]),
     .run           (run),
     .sample_valid  (sample_valid),
     .sample        (sample),

@@ -3,7 +3,7 @@ module fb_sample_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  input  logic        lane_clock,      // clk gated to the cycles that load the lane registers
+  input  logic        lane_load,       // the lane registers load in this cycle
   input  logic        run,
   input  logic        sample_valid,
   input  logic [11:0] sample,
@@ -228,15 +228,31 @@ module fb_sample_store (
     endcase
   end
 
-  // Lane 0 takes the newest sample, slot 3 of the upper word.
-  always_ff @(posedge lane_clock) begin
-    if (zero_delayed[1]) begin
-      lane_samples <= 96'd0;
-    end else begin
-      for (int l = 0; l < 4; l++) begin
-        lane_samples[12*l +: 12]     <= upper_word[12*(3-l) +: 12];
-        lane_samples[12*(l+4) +: 12] <= lower_word[12*(3-l) +: 12];
-      end
+  // Lane 0 takes the newest sample, slot 3 of the upper word. Each lane's
+  // register has a gate of its own, so that each gated branch stays beside
+  // its lane of the MAC array: one gate for all 96 registers spread them
+  // over the array and set the top's latest clock sink (run 58).
+  logic [95:0] lane_next;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_next[12*l +: 12]     = upper_word[12*(3-l) +: 12];
+      lane_next[12*(l+4) +: 12] = lower_word[12*(3-l) +: 12];
+    end
+  end
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    logic lane_clock;
+
+    clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_load),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      lane_samples[12*l +: 12] <= zero_delayed[1] ? 12'd0 : lane_next[12*l +: 12];
     end
   end
 

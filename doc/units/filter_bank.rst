@@ -291,8 +291,8 @@ Clocking
 ^^^^^^^^
 
 Registers whose data can only change with a known enable are clocked
-through a clock gate (``clock_gate``), one gate for each enable, with
-``test_enable`` on its test input so that every flop shifts in scan. A
+through a clock gate (``clock_gate``), one gate for each enable and, in
+the lanes, one for each lane, with ``test_enable`` on its test input so that every flop shifts in scan. A
 hold multiplexer is not kept behind a gate. The MAC lanes are busy in every
 cycle of a pass, so they are gated only in the gaps of the sample stream.
 
@@ -308,8 +308,8 @@ cycle of a pass, so they are gated only in the gaps of the sample stream.
    * - tap capture of memory ``j``
      - 2 x 64
      - memory ``j`` was read in the previous cycle
-   * - ``lane_samples``, ``tap_stage``
-     - 96 + 128
+   * - ``lane_samples``, ``tap_stage``, a gate for each lane of each
+     - 8 x 12 + 8 x 16
      - ``lane_valid[1]``
    * - lane product stage
      - 8 x 42
