@@ -82,7 +82,10 @@ set port_window {4.6 4.9}         ;# ns, port registers, mid of early and late, 
 set port_margin 0.02              ;# ns kept inside the window's lower edge
 set late_limit 4.97               ;# ns, every sink's late arrival, 30 ps inside 5.0 ns
 set unit_root_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
-set hold_margin 0.1
+# Hold margin of the tree and route stages' repair. With the gated RTL, 0.1 ns put 1,094 hold cells into
+# the central channel's mouth and left it 8 gcells over capacity (run 58); 0.05 ns routed, and the ECO
+# stage's own margin restores the rest on the extracted wires.
+set hold_margin 0.05
 
 # ROUTE
 set route_clock_layers Metal5-TopMetal1

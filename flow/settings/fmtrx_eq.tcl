@@ -47,15 +47,10 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_16
 set tree_cluster_diameter 60
 set tree_max_skew 0.15            ;# of the 0.45 ns nominal budget, the rest for the top's branches
-set tree_gated_clock clk_core
-set tree_gate_cell sg13g2_slgcp_1
-set tree_gated_driver sg13g2_buf_16
-set tree_gated_leaf sg13g2_buf_8
-set tree_gated_leaf_size 8
-set tree_gate_feed sg13g2_buf_8
-set tree_gate_feed_size 6
-set tree_gate_trunk_cell sg13g2_buf_16
-set tree_gate_trunk {1050.0 520.0} ;# east of the memory stack, level with the gap between the memories
+# The partition's clock gates stay in the tree builder's own tree: with no
+# gate trunk set, flow/cts.tcl builds no gated branches of its own. Run 58
+# measured its gated registers 1.52 to 1.97 ns after the pin (0.45 ns apart)
+# this way, against 1.15 to 1.98 ns with the branch builder.
 set hold_margin 0.1
 
 # ROUTE
