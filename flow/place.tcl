@@ -28,6 +28,9 @@ if {[info exists tie_fanout]} {
 # Chains are stitched by location once the flops have a place.
 if {$stitch_chains} { source flow/scan_stitch.tcl }
 
+# RESET TREE
+if {[info exists place_reset_tree]} { source $place_reset_tree }
+
 # PORT BUFFERS
 # Each buffer is put at its port. A further global placement would spread the cells again without the
 # timing weights of the first one.
@@ -42,7 +45,7 @@ if {[info exists tie_fanout]} {
   repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 }
 repair_design
-if {[info exists place_regions]} { join_fences }
+if {[info exists place_regions]} { puts "place: [join_fences] new cells joined their fence" }
 
 # SPARES
 if {[info exists spare_groups]} { source flow/spares.tcl }
@@ -58,12 +61,21 @@ global_connect
 # for area at once, and with ideal clocks it undid the repair.
 if {[info exists place_repair_timing] && $place_repair_timing} {
   estimate_parasitics -placement
+  if {[info exists place_regions]} { set before_repair [instance_names] }
   repair_timing -setup -skip_last_gasp
-  if {[info exists place_regions]} { join_fences }
+  # The repair gives memory pins tie cells of their own and stands them outside every fence, in the mouth
+  # of the central channel, so they go back beside their pins.
+  if {[info exists place_regions]} {
+    puts "place: [place_at_loads $before_repair sg13g2_tie*] new tie cells moved beside their loads"
+    puts "place: [join_fences] new cells joined their fence"
+  }
   detailed_placement
   optimize_mirroring
   global_connect
 }
+
+# RESET TREE
+if {[info exists place_reset_tree]} { hold_reset_tree }
 
 # PLACED TIMING
 estimate_parasitics -placement

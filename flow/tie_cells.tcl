@@ -2,8 +2,9 @@
 # spread that net over chains of single-drive buffers and inverters (674 of them in the partition), so each
 # group of at most tie_fanout pins gets a tie cell of its own at its middle instead.
 
+# A pin of a memory or partition stands at its own shape on the block's edge, not at the block's middle.
 proc tie_place_of {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
@@ -46,33 +47,43 @@ proc tie_nets {} {
   lmap output [tie_outputs] { $output getNet }
 }
 
+# Synthesis also gives each constant pin of a memory a tie cell of its own (649 in the top), which the
+# placement spread beside the full capture bands and into the mouth of the central channel. The constant
+# pins of every tie cell of one kind are therefore gathered and shared out again by place.
 proc split_ties {} {
-  set added 0
-  set index 0
+  set kinds [dict create]
   foreach output [tie_outputs] {
-    set net [$output getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] <= $::tie_fanout} continue
-    set inst [$output getInst]
-    set master [$inst getMaster]
-    set port [[$output getMTerm] getName]
+    if {[llength [[$output getNet] getBTerms]]} continue
+    dict lappend kinds "[[[$output getInst] getMaster] getName] [[$output getMTerm] getName]" $output
+  }
+  set added 0
+  set removed 0
+  dict for {kind outputs} $kinds {
+    lassign $kind master_name port
+    set loads {}
+    foreach output $outputs {
+      lappend loads {*}[lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    }
+    if {[llength $outputs] == 1 && [llength $loads] <= $::tie_fanout} continue
+    set master [[ord::get_db] findMaster $master_name]
+    foreach iterm $loads { $iterm disconnect }
+    foreach output $outputs {
+      set net [$output getNet]
+      odb::dbInst_destroy [$output getInst]
+      odb::dbNet_destroy $net
+      incr removed
+    }
     set part 0
     foreach group [tie_split $loads $::tie_fanout] {
-      set tie [odb::dbInst_create $::block $master tie_${index}_$part]
-      set branch [odb::dbNet_create $::block tie_${index}_${part}_net]
+      set tie [odb::dbInst_create $::block $master tie_${master_name}_$part]
+      set branch [odb::dbNet_create $::block tie_${master_name}_${part}_net]
       [$tie findITerm $port] connect $branch
       $tie setLocation {*}[tie_middle $group]
       $tie setPlacementStatus PLACED
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $branch
-      }
+      foreach iterm $group { $iterm connect $branch }
       incr part
       incr added
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr index
   }
-  puts "tie cells: $added for the constant pins of $index nets"
+  puts "tie cells: $added in place of $removed"
 }

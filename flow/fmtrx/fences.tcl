@@ -32,8 +32,10 @@ proc instance_names {} {
 # channel, outside every fence, and legalization then left them there, 700 um from the pin they delay and
 # over the slew limit. Each new cell goes among its loads and joins the fence there, in a few passes so that
 # a chain of them follows its last cell.
-proc place_at_loads {before} {
-  set added [lmap inst [$::block getInsts] { expr {[dict exists $before [$inst getName]] ? [continue] : $inst} }]
+proc place_at_loads {before {masters *}} {
+  set added [lmap inst [$::block getInsts] {
+    expr {[dict exists $before [$inst getName]] || ![string match $masters [[$inst getMaster] getName]] ? [continue] : $inst}
+  }]
   for {set pass 0} {$pass < 4} {incr pass} { set moved [place_pass $added] }
   return $moved
 }

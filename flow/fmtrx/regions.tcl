@@ -418,22 +418,4 @@ foreach region [lsort [dict keys $boxes]] {
 puts "regions: $free cells free"
 
 # Cells that repair puts inside a fence join it, so that legalization keeps them there.
-proc join_fences {} {
-  set fences {}
-  foreach fence [$::block getRegions] {
-    set group [lindex [$fence getGroups] 0]
-    foreach box [$fence getBoundaries] { lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-  }
-  set joined 0
-  foreach inst [$::block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach fence $fences {
-      lassign $fence group x0 y0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { $group addInst $inst; incr joined; break }
-    }
-  }
-  puts "regions: $joined new cells joined their fence"
-}
+source flow/fmtrx/fences.tcl

@@ -41,6 +41,11 @@ set spare_macro_clearance 10.0    ;# um beyond a memory's or partition's edge
 set clock_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
                      u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}
 set clock_mux_width 30.0          ;# um, fence of the mux output stage at the west edge
+set place_reset_tree flow/fmtrx/reset_tree.tcl
+set reset_tree_pin {{g_region_reset[0].u_reset.held$_DFF_PP0_} RESET_B} ;# a load of the core reset
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_group 4            ;# pins, two region copies
+set reset_tree_inset 20.0         ;# um, hub west of the west column's east edge
 
 # SCAN CHAINS
 set stitch_chains 1

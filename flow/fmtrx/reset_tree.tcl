@@ -1,0 +1,81 @@
+# The core reset reaches the fifteen region copies around the partitions. Left to the repair, that one net
+# became a chain that tours the strips, 40 buffers deep, and shift mode's bound from rst_core_n failed by
+# 0.553 ns (run 59). Here the bypass multiplexer that drives it moves to a hub at the mouth of the central
+# channel, and each group of copies gets a feed buffer there and a buffer at its middle, so that every copy
+# is reached over one net of two pins, which the repair can only repeat along its own route. Once repaired,
+# the tree's nets are held, since a later repair on estimates strung them into chains again.
+source flow/tie_cells.tcl
+
+proc reset_is_buffer {inst} {
+  string match sg13g2_buf_* [[$inst getMaster] getName]
+}
+
+# Loads below the net through any buffers, and the buffers passed.
+proc reset_leaves {net} {
+  set leaves {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[reset_is_buffer $inst]} {
+      lassign [reset_leaves [[$inst findITerm X] getNet]] below passed
+      lappend leaves {*}$below
+      lappend buffers $inst {*}$passed
+    } else {
+      lappend leaves $iterm
+    }
+  }
+  list $leaves $buffers
+}
+
+proc reset_buffer {name location input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::reset_tree_buffer] $name]
+  set net [odb::dbNet_create $::block ${name}_reset]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $net
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+proc reset_root {} {
+  set cell [$::block findInst [lindex $::reset_tree_pin 0]]
+  if {$cell eq "NULL"} { error "reset tree: no cell [lindex $::reset_tree_pin 0]" }
+  set driver [[[$cell findITerm [lindex $::reset_tree_pin 1]] getNet] getFirstOutput]
+  while {[reset_is_buffer [$driver getInst]]} { set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput] }
+  return $driver
+}
+
+proc hold_reset_tree {} {
+  set root [[reset_root] getNet]
+  lassign [reset_leaves $root] leaves buffers
+  set nets [list $root]
+  foreach buffer $buffers { lappend nets [[$buffer findITerm X] getNet] }
+  foreach net $nets { $net setDoNotTouch 1 }
+  puts "reset tree: [llength $nets] nets held, [llength $buffers] buffers to [llength $leaves] pins"
+}
+
+# TREE
+set reset_driver [reset_root]
+set reset_net [$reset_driver getNet]
+lassign [reset_leaves $reset_net] reset_loads reset_buffers
+foreach inst $reset_buffers {
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach iterm $reset_loads { $iterm connect $reset_net }
+set hub [list [expr {round(($west_x1 - $reset_tree_inset) * $dbu)}] [expr {round($channel_y * $dbu)}]]
+[$reset_driver getInst] setLocation {*}$hub
+
+set part 0
+foreach group [tie_split $reset_loads $reset_tree_group] {
+  foreach iterm $group { $iterm disconnect }
+  set feed [reset_buffer reset_feed_$part $hub $reset_net]
+  set leaf [reset_buffer reset_leaf_$part [tie_middle $group] $feed]
+  foreach iterm $group { $iterm connect $leaf }
+  incr part
+}
+puts "reset tree: [llength $reset_loads] pins of [$reset_net getName] in $part groups from a hub at\
+  [format {%.0f %.0f} [expr {[lindex $hub 0] / $dbu}] [expr {[lindex $hub 1] / $dbu}]] um,\
+  [llength $reset_buffers] buffers removed"
