@@ -57,6 +57,38 @@ puts "$stage: $near_limit pins within $route_cap_margin% of their load or slew l
 set long [long_nets $eco_long_net]
 puts "$stage: [llength $long] two-pin nets longer than $eco_long_net um"
 
+# LIMIT REPAIR
+# The load and slew repair also buffers nets that meet every limit, for switching neighbours ahead of reset
+# pins, and on the estimates of rerouted nets it strung the core reset through 60 buffers across the die
+# (run 59: recovery from -6.1 ns). Every net that existed before is held while it runs, except those that
+# break or come within the margin of a limit.
+proc limit_nets {} {
+  with_output_to_variable text { report_check_types -max_capacitance -max_slew -max_fanout -max_count 100000 -digits 4 }
+  set nets [dict create]
+  foreach {line pin limit value} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $text] {
+    if {$value <= $limit * (1.0 - $::route_cap_margin / 100.0)} continue
+    set objects [concat [get_pins -quiet $pin] [get_ports -quiet $pin]]
+    foreach net [get_nets -quiet -of_objects $objects] { dict set nets [[sta::sta_to_db_net $net] getName] 1 }
+  }
+  return $nets
+}
+
+proc repair_limits {before} {
+  set free [limit_nets]
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free [$net getName]]} continue
+    set old 1
+    foreach iterm [$net getITerms] { if {![dict exists $before [[$iterm getInst] getName]]} { set old 0; break } }
+    if {!$old} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "$::stage: limit repair on [dict size $free] nets, [llength $held] held"
+  repair_design -cap_margin $::route_cap_margin -slew_margin $::route_cap_margin
+  foreach net $held { $net setDoNotTouch 0 }
+}
+
 # PORT WINDOW
 # The units' pads come in steps of 0.1 ns, so a port group can land just below its window on the extracted
 # wires (run 53: sym_ registers from 4.590 ns). The root buffer of that unit's tree is then made weaker, a
@@ -135,7 +167,7 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
     insert_buffer -buffer_cell $eco_repeater -net [get_nets [$net getName]] -location [list $x $y] \
       -buffer_name long_wire -net_name long_wire
   }
-  repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
+  repair_limits $before
   set design_cells [expr {[dict size [instance_names]] - [dict size $before]}]
   if {$design_cells > $eco_cell_limit} { error "$stage: repair_design added $design_cells cells" }
   # In shift the ring crossings get their delay after the ring register, as in the shift stage, and the
@@ -158,8 +190,8 @@ if {$hold < $eco_hold_margin || $setup < $eco_setup_margin || $slews + $loads + 
   set before_hold [instance_names]
   repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves
   # Hold cells at the memories' shared data inputs drove them over the memories' slew limit (run 53), so loads
-  # and slews are repaired once more.
-  repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
+  # and slews are repaired once more, with the hold cells' nets free.
+  repair_limits $before_hold
   set hold_cells [expr {[dict size [instance_names]] - [dict size $before_hold]}]
   puts "$stage: $design_cells load and slew cells, $ring_cells ring delay cells, $hold_cells hold cells,\
     [place_at_loads $before_hold] moved beside their loads, [join_fences] joined their fence"
