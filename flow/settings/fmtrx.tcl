@@ -66,11 +66,15 @@ set top_supply_layer TopMetal2    ;# specification
 # CLOCK TREE
 # The flow's estimates and extraction take the technology LEF's via resistances, as sign-off does, so the
 # target is set from the limits alone: every sink's late arrival at least 30 ps inside 5.0 ns from the
-# source, with the tree's spread of unit means about it.
-set tree_target 4.35              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
+# source, with the tree's spread of unit means about it. The gated branches come 0.1 to 0.3 ns after their
+# unit's mean once routed, so the target lies 0.1 ns lower than for the ungated RTL (run 59: latest sink
+# 5.041 ns at 4.35).
+set tree_target 4.25              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
 # The adc_ and sym_ port registers must lie within 4.6 to 4.9 ns, the late end of the tree's spread, so the
-# front and merge units, which hold them, come later than the rest by these extras.
-set tree_unit_extra {front 0.11 merge 0.16}
+# front and merge units, which hold them, come later than the rest by these extras. The partitions' own
+# registers spread 0.25 ns about the view's latency, so the partitions come later too, to keep the flat skew
+# between their earliest registers and the port registers inside its limit.
+set tree_unit_extra {front 0.21 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
