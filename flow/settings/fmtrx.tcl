@@ -111,7 +111,7 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # ECO
 set route_cap_margin 5            ;# percent, for the new and rerouted nets, which repair times on estimates
 set eco_hold_margin 0.03
-set eco_setup_margin 0.1          ;# ns, kept on the extracted wires, five times the aim for the flow and sign-off to agree
+set eco_setup_margin 0.35         ;# ns, kept on the extracted wires, for the release aim of +0.3 ns flat in func_plc at the slow corner
 set eco_ring_hold_margin 0.08       ;# ns, on the ring crossings in shift
 set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
 set eco_setup_cell_limit 500      ;# buffers of the setup repair, most on the MAC lanes' carry chains
