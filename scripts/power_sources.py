@@ -12,7 +12,7 @@ import sys
 
 # PARTITION TOPMETAL1 STRAPS (x of each strap centre, um)
 VDD_STRAP_X = [85.68 + 75.6 * i for i in range(17)]
-VSS_STRAP_X = [47.88 + 75.6 * i for i in range(18)]
+VSS_STRAP_X = [47.88 + 75.6 * i for i in range(17)]
 
 # TOP TOPMETAL2 STRAPS ACROSS THE PARTITIONS' COLUMNS (y of each strap centre in the top, um; 10 um wide)
 TOP_VDD_Y = [111.34 + 100.0 * k for k in range(22)]
@@ -20,9 +20,9 @@ TOP_VSS_Y = [61.34 + 100.0 * k for k in range(23)]
 TOP_STRAP_HALF = 5.0
 
 # PARTITION ROWS IN THE TOP (um): the partition's height, and the y of each row's lower edge
-HEIGHT = 1002.96
-UPRIGHT_Y = 128.04      # u_eq0 and u_eq1, R0
-MIRRORED_Y = 1171.00    # u_eq2 and u_eq3, MX: the partition's y runs down from the row's upper edge
+HEIGHT = 987.84
+UPRIGHT_Y = 126.15      # u_eq0 and u_eq1, R0
+MIRRORED_Y = 1153.99    # u_eq2 and u_eq3, MX: the partition's y runs down from the row's upper edge
 
 
 def crossings(top_ys, mirrored):
