@@ -202,9 +202,16 @@ module fb_sample_store (
       .gated_clk   (capture_clock)
     );
 
+    // Each memory's word is a register of its own, because sign-off's RTL
+    // reader takes an array whose elements have different clocks for a
+    // memory and cannot map it.
+    logic [47:0] captured_word;
+
     always_ff @(posedge capture_clock) begin
-      captured[j] <= {read_data[59:48], read_data[43:32], read_data[27:16], read_data[11:0]};
+      captured_word <= {read_data[59:48], read_data[43:32], read_data[27:16], read_data[11:0]};
     end
+
+    assign captured[j] = captured_word;
   end
 
   // LANE SELECT

@@ -105,9 +105,14 @@ module fb_tap_store (
       .gated_clk   (capture_clock)
     );
 
+    // A register of its own for each memory, as in the sample store.
+    logic [63:0] capture_word;
+
     always_ff @(posedge capture_clock) begin
-      tap_capture[j] <= read_data[64*j +: 64];
+      capture_word <= read_data[64*j +: 64];
     end
+
+    assign tap_capture[j] = capture_word;
   end
 
   assign lane_taps = {tap_capture[1], tap_capture[0]};

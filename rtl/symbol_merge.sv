@@ -120,9 +120,15 @@ module symbol_merge #(
       .gated_clk   (entry_clock)
     );
 
+    // A register of its own for each entry, because sign-off's RTL reader
+    // takes an array whose elements have different clocks for a memory.
+    logic [27:0] entry_word;
+
     always_ff @(posedge entry_clock) begin
-      fifo_word[k] <= in_word;
+      entry_word <= in_word;
     end
+
+    assign fifo_word[k] = entry_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
