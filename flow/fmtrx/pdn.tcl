@@ -145,19 +145,29 @@ set run [expr {round(50.0 * $dbu)}]
 set band_strap_length [expr {round($pll_keepout_band * $dbu)}]
 set grid [expr {round(0.01 * $dbu)}]
 set moved_pins 0
+# The central channel gets short straps of the grid builder's too, where the partitions' grids leave the
+# core's TopMetal1 straps apart, and with the outline of release 1.3 three of them lay 4.4 um from a full
+# strap (TM2.bR in sign-off's DRC). A short strap that lies too near a full one moves away from it.
 foreach first [strap_boxes [$block findNet VDD]] {
   foreach second [strap_boxes [$block findNet VSS]] {
     if {[$first getDY] <= $wide && [$second getDY] <= $wide} continue
-    if {max([$first getDX], [$second getDX]) > $band_strap_length} continue
+    if {min([$first getDX], [$second getDX]) > $band_strap_length} continue
     set gap [expr {-[overlap [$first yMin] [$first yMax] [$second yMin] [$second yMax]]}]
     if {$gap < 0 || $gap >= $spacing || [overlap [$first xMin] [$first xMax] [$second xMin] [$second xMax]] <= $run} continue
     set upper [expr {[$first yMin] > [$second yMin] ? $first : $second}]
+    set lower [expr {$upper eq $first ? $second : $first}]
     set distance [expr {(($spacing - $gap + $grid - 1) / $grid) * $grid}]
-    set name [[[$upper getSWire] getNet] getName]
-    set at [expr {([$upper yMin] + [$upper yMax]) / 2.0 / $dbu}]
-    set moved [move_up $upper $distance]
-    puts [format "pdn: %s band strap at y = %.2f um moved up %.2f um with %d vias and %d pin, %.2f um from the next strap before" \
+    set strap $upper
+    if {[$upper getDX] > $band_strap_length} {
+      set strap $lower
+      set distance [expr {-$distance}]
+    }
+    set name [[[$strap getSWire] getNet] getName]
+    set at [expr {([$strap yMin] + [$strap yMax]) / 2.0 / $dbu}]
+    set moved [move_up $strap $distance]
+    puts [format "pdn: %s short strap at y = %.2f um moved %.2f um with %d vias and %d pin, %.2f um from the next strap before" \
       $name $at [expr {$distance / double($dbu)}] $moved $moved_pins [expr {$gap / double($dbu)}]]
+    if {$strap eq $first} break
   }
 }
 
