@@ -1,9 +1,10 @@
 # The core reset reaches the fifteen region copies around the partitions. Left to the repair, that one net
 # became a chain that tours the strips, 40 buffers deep, and shift mode's bound from rst_core_n failed by
-# 0.553 ns (run 59). Here the bypass multiplexer that drives it moves to a hub at the mouth of the central
-# channel, and each group of copies gets a feed buffer there and a buffer at its middle, so that every copy
-# is reached over one net of two pins, which the repair can only repeat along its own route. Once repaired,
-# the tree's nets are held, since a later repair on estimates strung them into chains again.
+# 0.553 ns (run 59). Here each group of copies gets a feed buffer at a hub at the mouth of the central
+# channel and a buffer at its middle, so that every copy is reached over nets of two pins, which the repair
+# can only repeat along their own route. The bypass multiplexer that drives the feeds is moved to the hub
+# too, but legalization takes it back into the control unit's fence. Once repaired, the tree's nets are
+# held, since a later repair on estimates strung them into chains again.
 source flow/tie_cells.tcl
 
 proc reset_is_buffer {inst} {
