@@ -61,3 +61,5 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 58,fmtrx_eq,final (gated RTL; flow figures; partition power 23.90 mW; not signed off),21150,0.335,0.000,0.097,0,not run,468944,1259393,52.5,58_power_gating.rst
 58,fmtrx,route (FAILED: 777 gcells over capacity after repair; gated RTL),31293,0.552,0.000,0.159,777 gcells,not routed,755259,8102552,77.1,58_power_gating.rst
 58,fmtrx,final (gated RTL; partition gates in the flow's own tree and hold margin 0.05 ns outside main; latest sink 5.258 ns; top's own power 60.54 mW; not signed off),31293,0.182,0.000,0.031,0,not run,,8102552,77.6,58_power_gating.rst
+59,fmtrx_eq,final (release 1.3; SIGNOFF PASS with record and release bars; sign-off figures),21150,0.539,0.000,0.087,0,0,465622,1259393,52.3,59_release_1_3.rst
+59,fmtrx,final (release 1.3; SIGNOFF PASS with record and release bars; sign-off figures; block power 156.26 mW),31562,0.808,0.000,0.054,0,0,787069,8102552,77.5,59_release_1_3.rst
