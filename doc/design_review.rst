@@ -266,8 +266,8 @@ P5 and P6 were found when the gated RTL was first laid out (run 58).
        opens while that reset is low; the partition's gates
        already did.
      - The reader's runs of ``registers`` and ``workload`` with seeds 5 and
-       6 on the fixed RTL, and the project bench. Sign-off's ``gatesim``
-       has not run on a gated netlist yet.
+       6 on the fixed RTL, the project bench, and sign-off's ``gatesim`` on
+       both gated netlists from random starts (run 59).
    * - P2
      - The bench's twelve runs take 76 s against the 40 s of the
        verification notes, because the simulator models each gate cell
@@ -290,7 +290,7 @@ P5 and P6 were found when the gated RTL was first laid out (run 58).
      - minor
      - The figures in the specification and the run records are the
        fit's; the commit messages stand as written.
-     - The top's power check, once the top is routed.
+     - The top's power check (run 59).
    * - P5
      - One gate for the four strip stages, one for the eight MAC lanes and
        one for each return stage drove registers spread along a partition
@@ -307,3 +307,19 @@ P5 and P6 were found when the gated RTL was first laid out (run 58).
      - serious
      - The ``sym_`` port registers stay on the free clock.
      - The top's clock report and flat timing's port windows.
+   * - P7
+     - The sample store's 96 lane sample registers shared one gate, whose
+       branch spread over the MAC array like those of P5: the latest
+       ``clk_core`` sink came to 5.258 ns (run 58).
+     - serious
+     - A gate for each lane's sample register.
+     - Flat timing's insertion check (run 59: 4.919 ns).
+   * - P8
+     - The capture words of the stores and the merge FIFO's entries were
+       arrays with a gated clock for each element. Sign-off's ``rtl`` check
+       of the top took each for a memory that it could not map and failed
+       without a compare, and its mutant check could not try the survivors
+       for equivalence.
+     - serious
+     - Each word or entry is a register of its own in its generate block.
+     - Sign-off's ``rtl`` and ``mutants`` checks of the top (run 59).

@@ -14,11 +14,10 @@ instantiates them (``u_eq0`` to ``u_eq3``) and holds no module for
 ``fmtrx_eq.v`` with ``fmtrx_eq_CORNER.spef`` read on each instance.
 
 These notes are for the chip team and assume only the hand-off folder.
-The layouts of both levels are those of run 53, and each figure names the
-run or the check that measured it. A figure that names an earlier run was
-measured on the layouts of runs 47 (partition) and 50 (top), or on their
-identical rebuilds in runs 51 and 52, and has not been repeated on those
-of run 53.
+The layouts of both levels are those of run 59 (release 1.3), and each
+figure names the run or the check that measured it. A figure that names an
+earlier run was measured on the layouts of release 1.2 and has not been
+repeated on those of run 59.
 
 Hand-off folder
 ===============
@@ -108,7 +107,7 @@ slow file and 0.88 PF in the fast file. The three files of a level differ
 in that line and the ``*DATE`` line only.
 
 We compared each of the six files with sign-off's extraction of the same
-corner on the layouts of run 53 (``build/signoff/fmtrx/parasitics`` and
+corner on the layouts of run 59 (``build/signoff/fmtrx/parasitics`` and
 ``build/signoff/fmtrx_eq/parasitics``). Each equals sign-off's file line
 for line, headers included, except the ``*DATE`` line. A chip session on
 these files therefore reads the parasitics that sign-off reads, at every
@@ -124,29 +123,32 @@ Outline and placement
      - die (um)
      - note
    * - ``fmtrx``
-     - 3,683.52 x 2,302.02
+     - 3,628.80 x 2,268.00
      - origin at the lower left corner, placed upright (R0)
    * - ``fmtrx_eq``
-     - 1,356.00 x 1,002.96
+     - 1,326.72 x 987.84
      - four instances inside ``fmtrx``: ``u_eq0`` and ``u_eq1`` upright
        in the south row, ``u_eq2`` and ``u_eq3`` mirrored (MX) in the
        north row
 
-Utilization, with the memories and the partitions counted, is 77.5% in the
-top and 51.7% in the partition (run 53).
+The partitions' lower left corners are placed at (745.28, 126.15) for
+``u_eq0``, (2,112.00, 126.15) for ``u_eq1``, (745.28, 1,153.99) for
+``u_eq2`` and (2,112.00, 1,153.99) for ``u_eq3``. The partition's core is
+1,306.56 x 963.90 um. Utilization, with the memories and the partitions
+counted, is 77.5% in the top and 52.3% in the partition (run 59).
 
 The block must be placed upright, because its pin edges face fixed
 neighbours: the front end and the PLL on the west, the demapper on the
 east and the ring on the north.
 
 The south-west corner of the block is a keep-out for the PLL, a square of
-460.80 um from (0, 0) to (460.80, 460.80), which the layout blocks for
+453.60 um from (0, 0) to (453.60, 453.60), which the layout blocks for
 cells and on every routing layer. The block has no cell and no wire there,
 its supply included. The standard cells along its east and north edges
 reach 0.27 um into it with their wells and implants, so the square from
-(0, 0) to (460.53, 460.53) holds no shape of the block on any layer
+(0, 0) to (453.33, 453.33) holds no shape of the block on any layer
 (``make keepout-check`` on the top's GDS with the partitions and memories,
-layout of run 53). The top's LEF leaves that square open on every layer
+layout of run 59). The top's LEF leaves that square open on every layer
 and gives the block's L-shaped footprint on the ``OVERLAP`` layer, so the
 chip's PLL can be placed and routed there. The PLL clocks enter on the
 west edge 10 um north of the keep-out, at the foot of the clock mux, which
@@ -166,15 +168,15 @@ Signal pins are 0.28 um wide and 1.2 um deep, on a pitch of 3.36 um.
    * - west
      - Metal3
      - ``clk_plc``, ``clk_tp``, ``clk_scan``, ``rst_core_n``,
-       ``adc_sample[11:0]``, ``adc_valid``, from y = 470.82 to 544.74 um
+       ``adc_sample[11:0]``, ``adc_valid``, from y = 463.68 to 537.60 um
    * - east
      - Metal3
-     - ``sym_*``, from y = 1,100.82 to 1,198.26 um
+     - ``sym_*``, from y = 1,083.60 to 1,181.04 um
    * - north
      - Metal4
      - ``clk_ring``, ``rst_ring_n`` and the 70 ring pins from x = 30.24
        to 268.80 um, over the west column; ``scan_en``, ``scan_in[15:0]``,
-       ``scan_mode`` and ``scan_out[15:0]`` from x = 781.44 to 892.32 um
+       ``scan_mode`` and ``scan_out[15:0]`` from x = 785.28 to 896.16 um
    * - supply
      - TopMetal2
      - ``VDD`` and ``VSS`` straps, see supply
@@ -187,39 +189,39 @@ The west and east orders, south to north, as the routed layout has them:
    * - west pin
      - y (um)
    * - ``clk_plc``
-     - 470.82
+     - 463.68
    * - ``clk_tp``
-     - 474.18
+     - 467.04
    * - ``clk_scan``
-     - 477.54
+     - 470.40
    * - ``rst_core_n``
-     - 501.06
+     - 493.92
    * - ``adc_sample[0]``
-     - 504.42
+     - 497.28
    * - ``adc_sample[1]``
-     - 507.78
+     - 500.64
    * - ``adc_sample[2]``
-     - 511.14
+     - 504.00
    * - ``adc_sample[3]``
-     - 514.50
+     - 507.36
    * - ``adc_sample[4]``
-     - 517.86
+     - 510.72
    * - ``adc_sample[5]``
-     - 521.22
+     - 514.08
    * - ``adc_sample[6]``
-     - 524.58
+     - 517.44
    * - ``adc_sample[7]``
-     - 527.94
+     - 520.80
    * - ``adc_sample[8]``
-     - 531.30
+     - 524.16
    * - ``adc_sample[9]``
-     - 534.66
+     - 527.52
    * - ``adc_sample[10]``
-     - 538.02
+     - 530.88
    * - ``adc_sample[11]``
-     - 541.38
+     - 534.24
    * - ``adc_valid``
-     - 544.74
+     - 537.60
 
 .. list-table::
    :header-rows: 1
@@ -227,65 +229,65 @@ The west and east orders, south to north, as the routed layout has them:
    * - east pin
      - y (um)
    * - ``sym_i[0]``
-     - 1,100.82
+     - 1,083.60
    * - ``sym_i[1]``
-     - 1,104.18
+     - 1,086.96
    * - ``sym_i[2]``
-     - 1,107.54
+     - 1,090.32
    * - ``sym_i[3]``
-     - 1,110.90
+     - 1,093.68
    * - ``sym_i[4]``
-     - 1,114.26
+     - 1,097.04
    * - ``sym_i[5]``
-     - 1,117.62
+     - 1,100.40
    * - ``sym_i[6]``
-     - 1,120.98
+     - 1,103.76
    * - ``sym_i[7]``
-     - 1,124.34
+     - 1,107.12
    * - ``sym_i[8]``
-     - 1,127.70
+     - 1,110.48
    * - ``sym_i[9]``
-     - 1,131.06
+     - 1,113.84
    * - ``sym_i[10]``
-     - 1,134.42
+     - 1,117.20
    * - ``sym_i[11]``
-     - 1,137.78
+     - 1,120.56
    * - ``sym_index[0]``
-     - 1,141.14
+     - 1,123.92
    * - ``sym_index[1]``
-     - 1,144.50
+     - 1,127.28
    * - ``sym_index[2]``
-     - 1,147.86
+     - 1,130.64
    * - ``sym_index[3]``
-     - 1,151.22
+     - 1,134.00
    * - ``sym_q[0]``
-     - 1,154.58
+     - 1,137.36
    * - ``sym_q[1]``
-     - 1,157.94
+     - 1,140.72
    * - ``sym_q[2]``
-     - 1,161.30
+     - 1,144.08
    * - ``sym_q[3]``
-     - 1,164.66
+     - 1,147.44
    * - ``sym_q[4]``
-     - 1,168.02
+     - 1,150.80
    * - ``sym_q[5]``
-     - 1,171.38
+     - 1,154.16
    * - ``sym_q[6]``
-     - 1,174.74
+     - 1,157.52
    * - ``sym_q[7]``
-     - 1,178.10
+     - 1,160.88
    * - ``sym_q[8]``
-     - 1,181.46
+     - 1,164.24
    * - ``sym_q[9]``
-     - 1,184.82
+     - 1,167.60
    * - ``sym_q[10]``
-     - 1,188.18
+     - 1,170.96
    * - ``sym_q[11]``
-     - 1,191.54
+     - 1,174.32
    * - ``sym_ready``
-     - 1,194.90
+     - 1,177.68
    * - ``sym_valid``
-     - 1,198.26
+     - 1,181.04
 
 The abstract obstructs the whole outline less the PLL keep-out on every
 layer, TopMetal2 included, so the chip routes nothing over the block and
@@ -309,60 +311,99 @@ supply pins are its TopMetal2 straps, which run east to west:
      - 18
      - 10
      - 511.34 + 100 k, k = 0 to 17
-     - 10.08 to 3,673.44
+     - 10.08 to 3,618.72
    * - ``VDD``
      - 4
      - 10
      - 111.34 + 100 k, k = 0 to 3
-     - 462.80 to 3,673.44
-   * - ``VDD``
-     - 1
-     - 5
-     - 474.00
-     - 10.08 to 541.28
+     - 455.60 to 3,618.72
    * - ``VDD``
      - 1
      - 10
-     - 1,146.00
-     - 688.48 to 3,565.28
+     - 486.00
+     - 10.08 to 390.08
+   * - ``VDD``
+     - 1
+     - 10
+     - 1,126.00
+     - 688.48 to 2,204.48
+   * - ``VDD``
+     - 1
+     - 10
+     - 1,130.00
+     - 2,276.08 to 2,431.28
+   * - ``VDD``
+     - 3
+     - 10
+     - 1,134.00
+     - 2,471.08 to 2,582.48, 2,773.48 to 2,884.88,
+       3,075.88 to 3,187.28
+   * - ``VDD``
+     - 3
+     - 10
+     - 1,138.00
+     - 2,584.48 to 2,733.68, 2,886.88 to 3,036.08,
+       3,189.28 to 3,489.68
    * - ``VSS``
      - 18
      - 10
-     - 561.34 + 100 k, k = 0 to 17
-     - 10.08 to 3,673.44
+     - 461.34 + 100 k, k = 0 to 17
+     - 10.08 to 3,618.72
    * - ``VSS``
-     - 5
+     - 4
      - 10
-     - 61.34 + 100 k, k = 0 to 4
-     - 462.80 to 3,673.44
+     - 61.34 + 100 k, k = 0 to 3
+     - 455.60 to 3,618.72
    * - ``VSS``
      - 1
      - 10
-     - 486.50
-     - 10.08 to 503.48
+     - 1,138.00
+     - 688.48 to 2,204.48
+   * - ``VSS``
+     - 1
+     - 2.5
+     - 1,146.00
+     - 2,206.48 to 2,317.88
+   * - ``VSS``
+     - 1
+     - 2.5
+     - 1,142.00
+     - 2,319.88 to 2,469.08
+   * - ``VSS``
+     - 3
+     - 2.5
+     - 1,122.59
+     - 2,465.08 to 2,620.28, 2,773.48 to 2,922.68,
+       3,075.88 to 3,225.08
+   * - ``VSS``
+     - 3
+     - 2.5
+     - 1,126.00
+     - 2,622.28 to 2,771.48, 2,924.68 to 3,073.88,
+       3,227.08 to 3,451.88
 
 Each partition brings its grid up to TopMetal1, which the top's TopMetal2
 straps join by vias.
 
 The straps end 10.08 um inside the block's west and east edges, and those
-south of the keep-out start 2.24 um east of the square that the LEF leaves
+south of the keep-out start 2.00 um east of the square that the LEF leaves
 open. The chip's grid joins them in TopMetal2 across that gap, at these
 ends:
 
 - both ends of every strap that spans the die,
-- both ends of the straps south of the keep-out, except the west end of
-  ``VSS`` at y = 461.34, whose width reaches above the keep-out,
-- the west ends of the two short straps at y = 474.00 and 486.50.
+- both ends of the straps south of the keep-out,
+- the west end of the short ``VDD`` strap at y = 486.00.
 
-The LEF leaves TopMetal2 open in front of each of these 91 ends (45 of
-``VDD``, 46 of ``VSS``), in a corridor of the strap's width that runs from
+The LEF leaves TopMetal2 open in front of each of these 89 ends (45 of
+``VDD``, 44 of ``VSS``), in a corridor of the strap's width that runs from
 the end to the die's edge or to the keep-out, and ``make keepout-check``
 found no TopMetal2 or TopVia2 of the block in any of them on the routed
-GDS of run 53. The strap at y = 1,146.00 and the east ends of the short
-straps lie inside the block and are fed through its grid.
+GDS of run 59. The straps of the central channel (y = 1,122.59 to
+1,146.00) and the east end of the short strap lie inside the block and are
+fed through its grid.
 
-Sign-off's drop analysis of the top feeds the block at exactly these 91
-points, and that of the partition at the 170 (``VDD``) and 180 (``VSS``)
+Sign-off's drop analysis of the top feeds the block at exactly these 89
+points, and that of the partition at the 153 (``VDD``) and 170 (``VSS``)
 points where the top's straps cross its own.
 The specification allows a static drop of 3% a rail, shared as 1.5% for
 each level. The two levels' drops add.
@@ -376,29 +417,28 @@ each level. The two levels' drops add.
      - limit
      - run
    * - ``fmtrx``, partitions at their own power
-     - 0.342% (4.10 mV)
-     - 0.309% (3.71 mV)
+     - 0.328% (3.93 mV)
+     - 0.324% (3.89 mV)
      - 1.5%
-     - 52
+     - 59
    * - ``fmtrx_eq``, upright feed points
-     - 0.0755% (0.906 mV)
-     - 0.0453% (0.543 mV)
+     - 0.0408% (0.489 mV)
+     - 0.0419% (0.503 mV)
      - 1.5%
-     - 53
+     - 59
    * - ``fmtrx_eq``, mirrored feed points
-     - 0.0761% (0.913 mV)
-     - 0.0460% (0.552 mV)
+     - 0.0415% (0.498 mV)
+     - 0.0427% (0.512 mV)
      - 1.5%
-     - 53
+     - 59
 
 The mirrored partitions of the north row (``u_eq2`` and ``u_eq3``) see the
-top's straps cross their own 20.68 um lower, in the partition's own
-coordinates, than the upright copies do. ``make ir-mirrored`` runs
-sign-off's drop analysis of the partition with a copy of its sign-off
-configuration that feeds it at those crossings in place of the upright
-ones, and fails when a rail's drop is missing or over the limit. Both
-partition rows are on the same partition layout. The top's drop has not
-yet been measured on the layouts of run 53, so its row is that of run 52.
+top's straps cross their own 54.70 um lower, in the partition's own
+coordinates, than the upright copies do, at 170 points of each rail.
+``make ir-mirrored`` runs sign-off's drop analysis of the partition with a
+copy of its sign-off configuration that feeds it at those crossings in
+place of the upright ones, and fails when a rail's drop is missing or over
+the limit. Every row is on the layouts of run 59.
 
 Clocks
 ======
@@ -461,28 +501,28 @@ The clock is judged on both extractions, the flow's
 ``func_plc`` and ``func_tp`` at the slow corner, and both runs report it
 in every mode at the slow and fast corners. The flow extracts as sign-off
 does, so the two give the same figures. ``make flat-timing-compare`` lists
-28 figures from both runs, and each is equal on the two (run 53).
+28 figures from both runs, and each is equal on the two (run 59).
 
 The mean arrival over the top's own registers, the port registers among
-them, is 4.519 ns in ``func_plc`` at the slow corner, where the slow SDCs'
-reference register (``u_filter_bank.u_dft.g_result[2].clear``) also
-lies. The 48 ``adc_`` and ``sym_`` port registers lie at 4.627 to
-4.648 ns, 4.638 ns on average, so 0.11 to 0.13 ns after the reference
-(run 53).
+them, is 4.433 ns in ``func_plc`` at the slow corner, where the slow SDCs'
+reference register
+(``u_filter_bank.u_output_stage.g_bank[3].bank_value[2][7]``) also lies.
+The 48 ``adc_`` and ``sym_`` port registers lie at 4.626 to 4.646 ns,
+4.638 ns on average, so 0.19 to 0.21 ns after the reference (run 59).
 
-A front end clocked at 5.0 ns therefore launches about 0.48 ns after the
+A front end clocked at 5.0 ns therefore launches about 0.57 ns after the
 block's reference edge, which its share of the input budget must absorb.
-A demapper clocked at 5.0 ns captures the same 0.48 ns after that edge,
+A demapper clocked at 5.0 ns captures the same 0.57 ns after that edge,
 which its share of the output budget gains. These figures count from the
 mux output, like the table below. A chip session counts the reference
 edge from the block's clock pin, since the SDCs generate ``clk_core`` at
 the mux output from the pin, and so places it later by the mux's own delay
-(0.290 ns early and 0.362 ns late in ``func_plc`` at the slow corner,
-0.320 and 0.396 ns from ``clk_tp`` in ``func_tp``). A chip that feeds the
+(0.296 ns early and 0.368 ns late in ``func_plc`` at the slow corner,
+0.323 and 0.399 ns from ``clk_tp`` in ``func_tp``). A chip that feeds the
 pin straight from the PLL takes that delay off both figures.
 
-The table gives the insertion delay of run 53 to the ``clk_core`` sinks,
-every register and memory of both levels (21,870 sinks), with the 5%
+The table gives the insertion delay of run 59 to the ``clk_core`` sinks,
+every register and memory of both levels (21,583 sinks), with the 5%
 derates. Both extractions give the same figures. The table counts
 from the mux output, where ``clk_core`` is defined. Mid is the mean of the
 early and the late arrival of a sink, and the skew with derates is the one
@@ -498,67 +538,67 @@ bounded above.
      - ``sym_`` registers, mid (ns)
      - skew, nominal / with derates (ns)
    * - ``func_plc``, slow
-     - 4.033 to 4.920
-     - 4.291 to 4.653
-     - 4.638 to 4.641
-     - 4.627 to 4.648
-     - 0.361 / 0.624
+     - 4.041 to 4.919
+     - 4.297 to 4.650
+     - 4.626 to 4.628
+     - 4.638 to 4.646
+     - 0.352 / 0.612
    * - ``func_plc``, fast
-     - 1.751 to 2.159
-     - 1.868 to 2.035
-     - 2.030 to 2.032
-     - 2.019 to 2.028
-     - 0.167 / 0.289
+     - 1.747 to 2.151
+     - 1.867 to 2.026
+     - 2.005 to 2.006
+     - 2.021 to 2.026
+     - 0.158 / 0.292
    * - ``func_tp``, slow
-     - 4.033 to 4.920
-     - 4.292 to 4.653
-     - 4.638 to 4.641
-     - 4.627 to 4.648
-     - 0.361 / 0.624
+     - 4.041 to 4.919
+     - 4.298 to 4.650
+     - 4.626 to 4.628
+     - 4.638 to 4.646
+     - 0.352 / 0.612
    * - ``func_tp``, fast
-     - 1.751 to 2.159
-     - 1.868 to 2.035
-     - 2.030 to 2.032
-     - 2.019 to 2.028
-     - 0.167 / 0.289
+     - 1.747 to 2.151
+     - 1.867 to 2.026
+     - 2.005 to 2.006
+     - 2.021 to 2.026
+     - 0.159 / 0.292
    * - ``scan_shift``, slow (reported)
-     - 4.036 to 4.923
-     - 4.294 to 4.656
-     - 4.641 to 4.644
-     - 4.630 to 4.651
-     - 0.361 / 0.624
+     - 4.044 to 4.921
+     - 4.300 to 4.652
+     - 4.629 to 4.631
+     - 4.641 to 4.649
+     - 0.352 / 0.612
    * - ``scan_shift``, fast (reported)
-     - 1.752 to 2.160
-     - 1.869 to 2.036
-     - 2.031 to 2.033
-     - 2.020 to 2.029
-     - 0.167 / 0.289
+     - 1.748 to 2.152
+     - 1.868 to 2.027
+     - 2.006 to 2.007
+     - 2.022 to 2.027
+     - 0.159 / 0.292
 
-At the slow corner the latest sink leaves 80 ps of the 5.0 ns limit in
+At the slow corner the latest sink leaves 81 ps of the 5.0 ns limit in
 both functional modes, both port groups lie inside 4.6 to 4.9 ns, and the
-skew with derates is 0.624 ns against 0.7 ns. All three pass in both
+skew with derates is 0.612 ns against 0.7 ns. All three pass in both
 functional modes on both extractions. In ``scan_shift`` the figures are
 those of ``clk_scan`` through the mux's scan bypass, reported only.
 
 The top's ECO holds each port group inside its window. Where a group
 lands below 4.62 ns on the extracted wires, the ECO makes the root buffer
 of that unit's tree weaker a size at a time, while the unit's latest sink
-stays inside the late limit. In run 53 it changed the roots of the front
-unit (``adc_``, ``clkbuf_0_tap_front_clock``) and of the merge unit
-(``sym_``, ``clkbuf_0_tap_merge_clock``) from ``sg13g2_buf_16`` to
-``sg13g2_buf_8``.
+stays inside the late limit. In run 59 it changed the root of the front
+unit (``adc_``, ``clkbuf_0_tap_front_clock``) from ``sg13g2_buf_16`` to
+``sg13g2_buf_4`` in two steps, and that of the merge unit (``sym_``,
+``clkbuf_0_tap_merge_clock``) from ``sg13g2_buf_16`` to ``sg13g2_buf_8``.
 
-``clk_core`` leaves the mux in ``func_plc`` high for 3.739 ns and low for
-3.761 ns of the 7.5 ns period at the slow corner, 3.744 and 3.756 ns at
-the typical corner and 3.746 and 3.754 ns at the fast corner (run 53).
+``clk_core`` leaves the mux in ``func_plc`` high for 3.737 ns and low for
+3.763 ns of the 7.5 ns period at the slow corner, 3.743 and 3.757 ns at
+the typical corner and 3.745 and 3.755 ns at the fast corner (run 59).
 
-The longest branch below the clock hub is 2.310 ns in the flow's clock
-report of run 53. The design aims at 2.2 ns there, and the figure is
+The longest branch below the clock hub is 2.536 ns in the flow's clock
+report of run 59. The design aims at 2.2 ns there, and the figure is
 reported, not judged.
 
 Each view also carries the clock tree delay from its clock pins, the
 shortest and the longest to a register on the rising edge, at a pin slew
-of 0 (hand-off views of run 53):
+of 0 (hand-off views of run 59):
 
 .. list-table::
    :header-rows: 1
@@ -570,35 +610,35 @@ of 0 (hand-off views of run 53):
      - fast (ns)
    * - ``fmtrx_func_plc_*``
      - ``clk_plc``
-     - 0.223 to 4.990
-     - 0.142 to 3.179
-     - 0.100 to 2.196
+     - 0.238 to 4.992
+     - 0.149 to 3.181
+     - 0.104 to 2.190
    * - ``fmtrx_func_tp_*``
      - ``clk_tp``
-     - 0.227 to 5.026
-     - 0.144 to 3.200
-     - 0.101 to 2.208
+     - 0.229 to 5.025
+     - 0.145 to 3.201
+     - 0.102 to 2.201
    * - ``fmtrx_func_plc_*``, ``fmtrx_func_tp_*``
      - ``clk_ring``
-     - 0.527 to 0.568
-     - 0.334 to 0.361
-     - 0.227 to 0.249
+     - 0.536 to 0.574
+     - 0.339 to 0.366
+     - 0.230 to 0.251
    * - ``fmtrx_scan_shift_*``
      - ``clk_scan``
-     - 0.251 to 4.892
-     - 0.162 to 3.120
-     - 0.115 to 2.155
+     - 0.250 to 4.893
+     - 0.161 to 3.121
+     - 0.113 to 2.148
    * - ``fmtrx_eq_*``
      - ``clk_core``
-     - 1.186 to 1.337
-     - 0.774 to 0.887
-     - 0.516 to 0.622
+     - 1.472 to 1.721
+     - 0.936 to 1.091
+     - 0.625 to 0.733
 
 The shortest path of each PLL clock and of ``clk_scan`` ends at the mux's
 own synchronizers by the pins, and the longest at the latest ``clk_core``
 sink with the late derate. The falling-edge paths of the views end at
-the mux's falling-edge registers only: 0.248 to 0.292 ns in the
-functional views and 0.274 to 0.319 ns in the ``scan_shift`` views at the
+the mux's falling-edge registers only: 0.256 to 0.305 ns in the
+functional views and 0.275 to 0.322 ns in the ``scan_shift`` views at the
 slow corner, at a pin slew of 0. A chip tree that balanced to the longest
 arc would balance to the latest register. The neighbours are to be
 balanced against the reference edge above, from which the port budgets
@@ -669,9 +709,7 @@ names the register that stands for each mean, with its offset from it.
 ``scan_mode`` and ``scan_en`` are held at 0 in both functional modes and
 at 1 in ``scan_shift``. In the functional modes no tester drives the scan
 ports, so the outside keeps a nominal 1 ns. The worst slacks with these
-budgets, as sign-off measured them, are those of run 51 for the top (on
-the layout of run 50, which run 51 rebuilt identically) and of run 53 for
-the partition:
+budgets, as sign-off measured them on the layouts of run 59:
 
 .. list-table::
    :header-rows: 1
@@ -681,36 +719,37 @@ the partition:
      - hold, slow / typical / fast (ns)
      - run
    * - ``fmtrx``, ``func_plc``
-     - +0.352 / +2.102 / +2.725
-     - +0.219 / +0.120 / +0.054
-     - 51
+     - +0.877 / +2.297 / +2.851
+     - +0.240 / +0.121 / +0.054
+     - 59
    * - ``fmtrx``, ``func_tp``
-     - +1.426 / +2.868 / +3.079
-     - +0.219 / +0.120 / +0.054
-     - 51
+     - +1.377 / +2.867 / +3.078
+     - +0.240 / +0.121 / +0.054
+     - 59
    * - ``fmtrx``, ``scan_shift``
-     - +1.941 / +3.946 / +5.039
-     - +0.219 / +0.120 / +0.054
-     - 51
+     - +0.808 / +3.305 / +4.676
+     - +0.240 / +0.121 / +0.054
+     - 59
    * - ``fmtrx_eq``, ``func_plc``
-     - +0.594 / +1.975 / +2.486
-     - +0.244 / +0.167 / +0.099
-     - 53
+     - +0.539 / +1.971 / +2.498
+     - +0.292 / +0.174 / +0.087
+     - 59
    * - ``fmtrx_eq``, ``func_tp``
-     - +4.198 / +5.102 / +5.612
-     - +0.244 / +0.167 / +0.099
-     - 53
+     - +4.152 / +5.098 / +5.624
+     - +0.292 / +0.174 / +0.087
+     - 59
    * - ``fmtrx_eq``, ``scan_shift``
-     - +17.321 / +18.225 / +18.736
-     - +0.244 / +0.167 / +0.099
-     - 53
+     - +17.276 / +18.221 / +18.748
+     - +0.292 / +0.174 / +0.087
+     - 59
 
-The top's sign-off figures of run 53 are not available (see what is signed
-off), and the flow's figures for both levels on the layouts of run 53 are
-given with the hand-off SDC check (see constraints). In run 51 the top's
-worst setup path in ``func_plc`` at the slow corner was a carry chain of
-the MAC array, and at the typical and fast corners the ``sym_ready``
-input into the symbol merge.
+The flow's figures for both levels on the same layouts are given with the
+hand-off SDC check (see constraints). In run 59 the top's worst setup path
+in ``func_plc`` at the slow corner runs from
+``u_fwd_launch_data.stage[0][9]`` to ``u_fwd_data_eq1.stage[0][9]``, and
+at the typical and fast corners it is the ``sym_ready`` input into the
+symbol merge. In ``scan_shift`` the worst is the reset bound from
+``rst_core_n`` to the reset pin of ``u_ret_eq3.stage[0][0]``.
 
 Resets
 ======
@@ -774,14 +813,14 @@ since ``adc_valid`` is ignored until it ends.
 Two simulations run the switch on the routed netlists of both levels (see
 what is signed off). ``make band-switch`` makes 200 switches at
 random phase with the feed stopped, and every symbol must equal the RTL's
-exact value. On the routed netlists of runs 47 and 50 it passed, with no
+exact value. On the routed netlists of run 59 it passed, with no
 ``clk_core`` phase under 3.750 ns, the longest low phase 42.907 ns and all
 7,797 symbols equal.
 
 ``make band-switch-traffic`` makes 200 switches at random phase under
 traffic at the typical, slow and fast corners, and every symbol must equal
 an RTL replay of the inputs that the netlist saw. The shortest phase at the
-mux output is judged against 3.75 ns. On the layouts of run 51 it
+mux output is judged against 3.75 ns. On the layouts of run 59 it
 passed at all three corners, with cell delays and no wire delays:
 
 .. list-table::
@@ -791,13 +830,13 @@ passed at all three corners, with cell delays and no wire delays:
      - symbols, equal to the replay
      - shortest high / low phase (ns)
    * - typical, 11
-     - 10,570 of 10,570
+     - 10,561 of 10,561
      - 3.750 / 3.750
    * - slow, 12
-     - 10,745 of 10,745
+     - 10,671 of 10,671
      - 3.750 / 3.750
    * - fast, 13
-     - 10,179 of 10,179
+     - 10,161 of 10,161
      - 3.750 / 3.750
 
 Scan
@@ -809,11 +848,11 @@ Scan
    * - item
      - value
    * - chains
-     - 16, from ``scan_in[k]`` to ``scan_out[k]``, 1,367 to 1,376 flops
-       each (run 50)
+     - 16, from ``scan_in[k]`` to ``scan_out[k]``, 1,356 to 1,357 flops
+       each (run 59)
    * - chain route
-     - half of its top flops, the chain of partition ``u_eq(k/4)`` (989 to
-       992 flops, run 47), then the other half
+     - half of its top flops, the chain of partition ``u_eq(k/4)`` (973
+       flops, run 59), then the other half
    * - shift clock
      - ``clk_scan``, 40 ns (25 MHz), on the west edge
    * - shift
@@ -838,16 +877,16 @@ chain ends on the first stage of a synchronizer, so a tester never
 strobes a value that may be metastable.
 
 ``make scan-shift`` shifted every chain exactly on the placed netlists of
-runs 47 and 50, with the lengths above (2,840 shift cycles through the top,
-2,036 through the partition alone). On the same netlists
+run 59, with the lengths above (2,802 shift cycles through the top, 1,998
+through the partition alone). On the same netlists
 ``make reset-xcheck`` brought both levels out of reset from unknown values
 at three sets of clock phases each, with no unknown value on a data output.
 
 The capture cycle has constraints of its own in the repository, which the
-project's flat timing checks on the routed layouts of run 53 (setup
-+0.107 ns slow and +4.318 ns fast, hold +0.055 ns slow and +0.036 ns
+project's flat timing checks on the routed layouts of run 59 (setup
++0.768 ns slow and +4.650 ns fast, hold +0.203 ns slow and +0.030 ns
 fast). At both corners the worst setup path is the reset bound of 7.5 ns
-from ``rst_core_n`` to the reset pin of ``u_ret_eq1.stage[0][0]``.
+from ``rst_core_n`` to the reset pin of ``u_ret_eq3.stage[0][0]``.
 Sign-off has no capture mode, and the folder has no capture SDC.
 The capture constraints differ from those of ``scan_shift`` only in
 holding ``scan_en`` at 0, so a chip that times capture can use
@@ -868,41 +907,41 @@ cuts a gate's inputs from its tie net and wires them to the new logic.
 
    * - cell
      - per group
-     - ``fmtrx_eq``, run 47
-     - ``fmtrx``, run 50
+     - ``fmtrx_eq``, run 59
+     - ``fmtrx``, run 59
    * - ``sg13g2_nand2_2``
      - 1
      - 46
-     - 79
+     - 80
    * - ``sg13g2_nor2_2``
      - 1
      - 46
-     - 79
+     - 80
    * - ``sg13g2_mux2_2``
      - 1
      - 46
-     - 79
+     - 80
    * - ``sg13g2_inv_2``
      - 1
      - 46
-     - 79
+     - 80
    * - ``sg13g2_tielo``
      - 1
      - 46
-     - 79
+     - 80
    * - all
      - 5
      - 230
-     - 395
+     - 400
 
-Each partition instance has its own 230, so the block holds 1,315 spare
+Each partition instance has its own 230, so the block holds 1,320 spare
 cells in all. The cells of group N are ``spare_N_nand2_2``,
 ``spare_N_nor2_2``, ``spare_N_mux2_2``, ``spare_N_inv_2`` and
 ``spare_N_tie``, and its tie net is ``spare_N_low``. Inside a partition the
 names carry the instance (``u_eq2/spare_5_mux2_2``).
 
 The partition's groups are spread over its core outside the memories. The
-top's are spread over its 21 fences with at least one in each, so every
+top's are spread over its 22 fences with at least one in each, so every
 strip beside a partition's pin edge has its own:
 
 .. list-table::
@@ -910,16 +949,16 @@ strip beside a partition's pin edge has its own:
 
    * - fences
      - groups
-   * - MAC array (``mac``)
-     - 20
+   * - MAC array (``mac``, ``mac_south``)
+     - 11 and 10
    * - DFT (``dft``)
-     - 19
+     - 21
    * - control (``control``)
-     - 12
-   * - output (``output``), symbol merge (``merge``)
-     - 5 each
-   * - sample and tap stores (``stores``)
-     - 3
+     - 13
+   * - output (``output``)
+     - 4
+   * - symbol merge (``merge``), sample and tap stores (``stores``)
+     - 3 each
    * - clock mux, front, launch
      - 1 each
    * - the input, symbol and error strips of each partition
@@ -939,31 +978,31 @@ placed in the top):
      - near
    * - ``fmtrx``
      - 0
-     - (21.12, 476.28)
+     - (20.16, 468.72)
      - the clock mux, above the keep-out
    * - ``fmtrx``
      - 1
-     - (211.68, 491.40)
+     - (212.64, 483.84)
      - the front unit, east of the ``adc_`` pins
    * - ``fmtrx``
-     - 74
-     - (3,581.28, 1,198.26)
+     - 78
+     - (3,524.16, 1,175.58)
      - the ``sym_`` pins, in the merge
    * - ``fmtrx``
-     - 62
-     - (1,312.80, 22.68)
+     - 65
+     - (1,333.92, 45.36)
      - the input strip of ``u_eq0``
    * - ``fmtrx_eq``
      - 6
-     - (756.00, 45.36)
+     - (738.24, 45.36)
      - the south pin edge
    * - ``fmtrx_eq``
      - 18
-     - (546.24, 510.30)
+     - (535.68, 506.52)
      - the band between the two memories
    * - ``fmtrx_eq``
      - 13
-     - (716.16, 914.76)
+     - (700.32, 899.64)
      - the north pin edge
 
 Neither level has a spare flop. A flop marked don't-touch on the clock tree
@@ -974,46 +1013,61 @@ would have to make in the tree anyway.
 Power
 =====
 
-At the workload of the testbench, at the typical corner, release 1.2
-(commit af74fa2) draws 208.2 mW (run 55): 34.73 mW in each partition and
-69.26 mW in the top's own cells and its five memories. The activity comes
-from sign-off's simulation of the routed netlists without cell delays.
+At the workload of the testbench, at the typical corner, release 1.3 draws
+156.3 mW (run 59): 24.03 mW in each partition and 60.14 mW in the top's own
+cells and its five memories, against 208.2 mW for release 1.2 (run 55). The
+registers are clocked through clock gates at their pipelines' enables. The
+activity comes from sign-off's simulation of the routed netlists without
+cell delays, over the bench's workload.
 
-.. list-table:: Release 1.2 by cell class, mW (run 56)
+.. list-table:: Power by cell class, mW (release 1.2 from run 56, release 1.3 from run 59)
    :header-rows: 1
 
    * - class
-     - partition
-     - top's own
+     - partition, 1.2
+     - partition, 1.3
+     - top's own, 1.2
+     - top's own, 1.3
    * - registers (clock pins)
      - 16.74 (9.66)
+     - 8.64 (4.42)
      - 30.21 (16.07)
+     - 21.25 (9.78)
    * - clock tree cells and gates
      - 5.75
+     - 3.86
      - 15.13
+     - 15.41
    * - memories
      - 5.86
+     - 5.85
      - 10.19
+     - 10.06
    * - other logic
      - 4.78
+     - 4.42
      - 8.50
+     - 8.29
    * - repair and hold buffers
      - 1.60
+     - 1.25
      - 5.24
+     - 5.13
    * - leakage
      - 0.006
+     - 0.006
+     - 0.011
      - 0.011
 
-The partition draws 20.06 mW with ``clk_core`` at the twisted-pair period
-(14.153 ns). The top has no figure there, because its workload runs the
-power-line band. Glitches, which the activity leaves out, add about a fifth
-in a settled window of the workload (run 57, typical cell delays; the run
-with wire delays too gave wrong symbols and is not a figure to use), almost
-all of it in the Farrow interpolator, the equalizer's multipliers, the MAC
-array and the DFT. Leave 20% above the figures for glitches.
-
-Main after release 1.2 holds clock gating that brings a partition to
-23.90 mW (run 58). It is not signed off, and no view of it is handed off.
+The partition draws 14.77 mW with ``clk_core`` at the twisted-pair period
+(14.153 ns; release 1.2: 20.06 mW). The top has no figure there, because
+its workload runs the power-line band. The activity leaves out glitches,
+which added about a fifth in a settled window of release 1.2's workload
+(run 57, typical cell delays), almost all of it in the Farrow interpolator,
+the equalizer's multipliers, the MAC array and the DFT. Release 1.3 was
+not measured for glitches. Leave 20% above the figures for them. It also
+leaves out the band switch and reset, and the ring's register traffic
+beyond the bench's.
 
 Timing views
 ============
@@ -1023,11 +1077,11 @@ parasitics, in one session for each mode and corner. One view a corner
 serves the partition in ``func_plc``, ``func_tp`` and ``scan_shift``,
 because the partition has a single clock pin and its test controls only
 steer muxes whose arcs the view keeps in every mode. Written in each mode
-and compared arc by arc (``reports/view_modes.txt``, run 53), the views
+and compared arc by arc (``reports/view_modes.txt``, run 59), the views
 have the same 492 arcs at every corner and their values differ by at most
-0.24 ps. Only the minimum period differs, because it includes the mode's
-setup uncertainty: 7.123 ns in ``func_plc`` and ``scan_shift`` and
-7.323 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
+0.17 ps. Only the minimum period differs, because it includes the mode's
+setup uncertainty: 7.125 ns in ``func_plc`` and ``scan_shift`` and
+7.325 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
 7.5 ns in ``func_plc``, 14.153 ns in ``func_tp`` and 40 ns in
 ``scan_shift``.
 
@@ -1050,7 +1104,7 @@ Each view was timed alone in a wrapper with the block's ports, and the
 routed netlist with its parasitics and the mode's constraints less their
 drivers, port delays and path exceptions, at the same corner
 (``make view-arcs``, ``reports/view_arcs.txt``, on the layouts of
-run 53). Both sessions time the port with a zero delay
+run 59). Both sessions time the port with a zero delay
 against the port's own clock, with propagated clocks and no uncertainty.
 The crossing bounds are left out because the views do not have them, and
 in ``func_plc`` they would bound the ``sym_`` paths against ``clk_plc``
@@ -1070,202 +1124,202 @@ from the netlist at each corner.
      - view with derates less netlist, slow / typical / fast (ps)
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, setup, ``clk_core``
-     - -0.478
-     - -0.478
+     - -0.537
+     - -0.537
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, hold, ``clk_core``
-     - 0.792
-     - 0.792
+     - 1.040
+     - 1.040
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, max, ``clk_core``
-     - 2.093
-     - 2.197
-     - -104
-     - +0.7 / +0.4 / +0.5
+     - 2.543
+     - 2.668
+     - -125
+     - +1.7 / +0.2 / +0.4
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, min, ``clk_core``
-     - 2.016
-     - 1.915
-     - +101
+     - 2.455
+     - 2.333
+     - +123
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, setup, ``clk_core``
-     - -0.006
-     - -0.006
+     - -0.456
+     - -0.456
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, hold, ``clk_core``
-     - 0.412
-     - 0.412
+     - 0.894
+     - 0.894
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, max, ``clk_core``
-     - 2.502
-     - 2.627
-     - -125
-     - +0.2 / +0.4 / +0.2
+     - 3.071
+     - 3.223
+     - -152
+     - +1.7 / +1.8 / +0.1
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, min, ``clk_core``
-     - 2.379
-     - 2.260
-     - +119
-     - 0 / 0 / 0
+     - 2.893
+     - 2.748
+     - +144
+     - -0.2 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, setup, ``clk_plc``
-     - -3.827
-     - -3.827
+     - -3.709
+     - -3.709
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, hold, ``clk_plc``
-     - 4.599
-     - 4.599
+     - 4.488
+     - 4.488
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, max, ``clk_plc``
-     - 5.728
-     - 6.008
-     - -280
-     - +6.3 / +3.6 / +2.7
+     - 5.681
+     - 5.959
+     - -278
+     - +6.0 / +3.4 / +2.6
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, min, ``clk_plc``
-     - 5.570
-     - 5.295
-     - +275
-     - -3.3 / -2.6 / -1.5
+     - 5.530
+     - 5.257
+     - +273
+     - -3.2 / -2.7 / -1.4
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.066
-     - -0.066
+     - -0.083
+     - -0.083
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.272
-     - 0.272
+     - 0.288
+     - 0.288
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.098
-     - 1.153
-     - -54
+     - 1.178
+     - 1.236
+     - -58
      - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.051
-     - 0.999
-     - +53
-     - 0 / 0 / 0
+     - 1.126
+     - 1.069
+     - +56
+     - 0 / -0.3 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, setup, ``clk_tp``
-     - -3.859
-     - -3.859
+     - -3.738
+     - -3.738
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, hold, ``clk_tp``
-     - 4.636
-     - 4.636
+     - 4.523
+     - 4.523
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, max, ``clk_tp``
-     - 5.761
-     - 6.045
-     - -284
-     - +4.5 / +4.1 / +0.3
+     - 5.712
+     - 5.993
+     - -281
+     - +4.2 / +3.9 / +0.2
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, min, ``clk_tp``
-     - 5.604
-     - 5.327
-     - +277
-     - -3.3 / -2.6 / -1.5
+     - 5.560
+     - 5.285
+     - +275
+     - -3.2 / -2.7 / -1.4
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.066
-     - -0.066
+     - -0.083
+     - -0.083
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.272
-     - 0.272
+     - 0.288
+     - 0.288
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.098
-     - 1.153
-     - -54
+     - 1.178
+     - 1.236
+     - -58
      - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.051
-     - 0.999
-     - +53
-     - 0 / 0 / 0
+     - 1.126
+     - 1.069
+     - +56
+     - 0 / -0.3 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, setup, ``clk_scan``
-     - -2.095
-     - -2.095
+     - -1.697
+     - -1.697
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, hold, ``clk_scan``
-     - 3.167
-     - 3.167
+     - 2.861
+     - 2.861
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, max, ``clk_scan``
-     - 6.204
-     - 6.509
-     - -305
-     - +5.3 / +2.9 / +3.5
+     - 6.179
+     - 6.483
+     - -303
+     - +5.7 / +2.7 / +2.3
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, min, ``clk_scan``
-     - 5.950
-     - 5.657
-     - +293
-     - -4.9 / -2.8 / -0.6
+     - 5.911
+     - 5.615
+     - +295
+     - -0.3 / 0 / +0.1
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, setup, ``clk_scan``
-     - -0.133
-     - -0.133
+     - -0.240
+     - -0.240
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, hold, ``clk_scan``
-     - 0.343
-     - 0.343
+     - 0.461
+     - 0.461
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, max, ``clk_scan``
-     - 1.166
-     - 1.224
-     - -58
-     - +0.7 / +0.3 / +0.2
+     - 1.343
+     - 1.408
+     - -66
+     - +1.5 / +1.1 / +0.4
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, min, ``clk_scan``
-     - 1.122
-     - 1.066
-     - +56
-     - 0 / 0 / 0
+     - 1.292
+     - 1.227
+     - +65
+     - 0 / -0.3 / 0
 
 Setup and hold of the inputs agree within 0.1 ps at every corner. The
 clock-to-output arcs are short by the late derate and long by the early one
-as written, 5% of the path, and agree within 6.3 ps once the derates are
+as written, 5% of the path, and agree within 6.0 ps once the derates are
 set. The port arcs of the top carry the ``clk_core`` insertion, which is
-why the view's setup arc of ``adc_sample[0]`` is -3.827 ns at the slow
+why the view's setup arc of ``adc_sample[0]`` is -3.709 ns at the slow
 corner.
 
 Constraints
@@ -1277,10 +1331,10 @@ uncertainties, derates, case analysis, drivers, loads, every port delay
 with its clock and reference register, and the exceptions, each with the
 reason that the project's constraints give it. The port delays count from
 the register nearest the clock's mean arrival at that corner, which the
-file's header names with its offset from that mean: within 0.02 ps for
-``clk_core`` and ``clk_ring``, and 0.9 to 5.8 ps for ``clk_scan`` in
+file's header names with its offset from that mean: within 0.04 ps for
+``clk_core`` and ``clk_ring``, and 2.6 to 8.1 ps for ``clk_scan`` in
 ``scan_shift``, whose registers lie in groups with none nearer the mean
-(layouts of run 53). In the top the mean of ``clk_core`` is taken
+(layouts of run 59). In the top the mean of ``clk_core`` is taken
 over the top's own registers, so its memories, its clock gates and the
 partitions are not counted.
 
@@ -1347,7 +1401,7 @@ of the 18 sessions that warning is the only such line. Two further
 warnings come after the reading, when the top's sessions time, so the
 check does not read them. In the six functional sessions of the top the
 timer warns that the partition's model cannot know that
-``u_eq3/scan_in[1]`` and ``u_eq3/tl_step[1]`` switch as one, and in all nine
+``u_eq3/scan_in[1]`` and ``u_eq3/sub_q[10]`` switch as one, and in all nine
 sessions of the top that the tied pins ``eq_index[0]`` and
 ``eq_index[1]`` of the four instances may make gates within the model
 switch as one. The partition's sessions give neither.
@@ -1355,11 +1409,10 @@ switch as one. The partition's sessions give neither.
 top's ``func_plc`` SDC at the slow corner with the ``func_tp`` budget of
 ``sym_ready`` (6.4 ns for 3.4 ns) failed on the worst setup and on that
 port, and the partition's ``func_plc`` SDC at the typical corner with the
-slow corner's reference register failed on all 244 port slacks (up to
-15.2 ps) and on the worst setup and hold (15.2 ps), on the layouts of runs
-47 and 50.
+slow corner's reference register failed on 243 of its 244 port slacks (up
+to 44.1 ps) and on the worst setup (1.4 ps), on the layouts of run 59.
 
-Results on the layouts of run 53 (``reports/sdc_check.txt``): all 18 SDCs
+Results on the layouts of run 59 (``reports/sdc_check.txt``): all 18 SDCs
 read without an unexpected message, and every worst slack and every port
 slack equals the flow's within 1 ps, 36 worst slacks and 4,866 port slacks
 in all. The report gives every difference as 0.0000 ns, and the slacks of
@@ -1374,58 +1427,58 @@ writes.
      - worst hold, slow / typ / fast (ns)
      - port slacks (setup and hold) compared at each corner
    * - ``fmtrx.func_plc``
-     - +0.469 / +2.152 / +2.726
-     - +0.165 / +0.084 / +0.036
+     - +0.790 / +2.144 / +2.732
+     - +0.203 / +0.091 / +0.030
      - 298
    * - ``fmtrx.func_tp``
-     - +0.987 / +2.864 / +3.073
-     - +0.165 / +0.084 / +0.036
+     - +1.365 / +2.853 / +3.067
+     - +0.203 / +0.091 / +0.030
      - 298
    * - ``fmtrx.scan_shift``
-     - +0.107 / +2.849 / +4.318
-     - +0.162 / +0.084 / +0.036
+     - +0.768 / +3.275 / +4.650
+     - +0.203 / +0.091 / +0.030
      - 294
    * - ``fmtrx_eq.func_plc``
-     - +0.377 / +1.912 / +2.433
-     - +0.234 / +0.156 / +0.080
+     - +0.375 / +1.909 / +2.447
+     - +0.265 / +0.153 / +0.064
      - 244
    * - ``fmtrx_eq.func_tp``
-     - +4.105 / +5.038 / +5.560
-     - +0.234 / +0.156 / +0.080
+     - +4.072 / +5.036 / +5.573
+     - +0.265 / +0.153 / +0.064
      - 244
    * - ``fmtrx_eq.scan_shift``
-     - +17.228 / +18.162 / +18.683
-     - +0.234 / +0.156 / +0.080
+     - +17.195 / +18.159 / +18.697
+     - +0.265 / +0.153 / +0.064
      - 244
 
 These are the flow's figures on the hand-off parasitics, which equal
 sign-off's extraction (see hand-off folder). Sign-off's own timing of the
-partition on the same parasitics reads higher setup slacks, +0.594 ns in
-``func_plc`` at the slow corner against the flow's +0.377 ns (see port
-timing, run 53). On the flow's worst path of the partition, from
-``u_farrow.slot_delay[7]`` to ``u_farrow.horner_q[21]``, the data arrives
-at 7.814 ns in the flow's report and at 7.523 ns in sign-off's, while the
-launching clock pin differs by 13 ps (1.427 and 1.414 ns). The difference
-lies in the cell library, not in the parasitics. Sign-off times the cells
-with the flow platform's copy of the kit's standard-cell Liberty, revision
-0.1.3, and the flow, the hand-off views and this table with the kit's own,
-revision 0.1.4, whose cells are slower on this path. Timed on the same
-parasitics in one session, the path arrives at 7.52 ns with the older
-library and at 7.81 ns with the kit's (run 53). A chip session that times
+partition on the same parasitics reads higher setup slacks, +0.539 ns in
+``func_plc`` at the slow corner against the flow's +0.375 ns (see port
+timing, run 59). On the flow's worst path of the partition, from
+``u_taps.tag[4][8]`` to ``u_taps.sum_im[23]``, the data arrives at
+8.268 ns in the flow's report and at 7.953 ns in sign-off's, and the
+launching clock pin differs by 23 ps (1.922 and 1.899 ns). Sign-off times
+the cells with the flow platform's copy of the kit's standard-cell
+Liberty, revision 0.1.3, and the flow, the hand-off views and this table
+with the kit's own, revision 0.1.4, whose cells are slower. In run 53 the
+same kind of difference was traced to the library, not to the parasitics:
+timed on the same parasitics in one session, that run's worst path
+arrived at 7.52 ns with the older library and at 7.81 ns with the kit's.
+This has not been repeated on run 59. A chip session that times
 the block with the hand-off files and the kit's library reads the figures
 of this table.
 
 What is signed off
 ==================
 
-Run 55 ran ``make signoff`` with the record and the release bars on a
-clean checkout of commit af74fa2 with an empty build folder: it rebuilt both
-levels from committed files (the layouts of run 53), wrote the hand-off
-folder, ran the project's checks beside the sign-off command on both levels
-with their figures recorded, then ``make flat-timing-signoff``, both levels
-under the release bars, and ``make flat-timing-compare``. Every check
-passed. The strict antenna deck, run after it on run 55's top GDS, gave
-no marker.
+Run 59 ran ``make signoff`` with the record and the release bars on a
+clean checkout of commit 02b7747 with an empty build folder. It built both
+levels from committed files, wrote the hand-off folder, ran the project's
+checks beside the sign-off command on both levels with their figures
+recorded, then ``make flat-timing-signoff``, both levels under the release
+bars, and ``make flat-timing-compare``. Every check passed.
+The strict antenna deck, run on the same top GDS, gave no marker.
 
 .. list-table::
    :header-rows: 1
@@ -1436,54 +1489,54 @@ no marker.
    * - partition, sign-off in all three modes at every corner
      - SIGNOFF PASS, 30 checks, figures recorded; SIGNOFF PASS under the
        release bars, 31 checks
-     - 55
+     - 59
    * - top, sign-off in all three modes at every corner, with the
        partition of the same run
      - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
        release bars, 32 checks
-     - 55
+     - 59
    * - clock targets on both extractions (``make flat-timing``,
        ``make flat-timing-signoff``)
      - pass in ``func_plc`` and ``func_tp``, the same figures on both
-     - 53
+     - 59
    * - flat timing of both levels on both extractions, setup and hold in
        every mode and in capture (``make flat-timing``,
        ``make flat-timing-signoff``)
-     - pass, setup +0.107 ns, hold +0.036 ns, the same figures on both
-     - 53
+     - pass, setup +0.375 ns, hold +0.030 ns, the same figures on both
+     - 59
    * - strict antenna deck on the top's GDS with the partitions in it
        (``make antenna-strict``)
      - no marker
-     - 50
+     - 59
    * - scan shift through every chain, reset from X (``make scan-shift``,
        ``make reset-xcheck``)
      - pass
-     - placed netlists of runs 47 and 50
+     - placed netlists of run 59
    * - band switch with the feed stopped, exact values
        (``make band-switch``)
      - pass
-     - routed netlists of runs 47 and 50
+     - routed netlists of run 59
    * - band switch in traffic at three corners
        (``make band-switch-traffic``)
-     - pass, 10,570 / 10,745 / 10,179 symbols equal to the replay
-     - 52
+     - pass, 10,561 / 10,671 / 10,161 symbols equal to the replay
+     - 59
    * - partition views, mode against mode (``make view-modes``)
      - pass
-     - 53
+     - 59
    * - PLL keep-out and strap corridors in the top's GDS
        (``make keepout-check``)
-     - pass, no cell and no wire inside, 460.53 um square free of every
-       layer, 91 corridors free of TopMetal2 and TopVia2
-     - 53
+     - pass, no cell and no wire inside, 453.33 um square free of every
+       layer, 89 corridors free of TopMetal2 and TopVia2
+     - 59
    * - hand-off SDCs against the flow (``make handoff-check``)
      - pass, 36 worst slacks and 4,866 port slacks within 1 ps
        (see constraints)
-     - 53
+     - 59
    * - drop of the mirrored partitions at their own feed points
        (``make ir-mirrored``)
-     - pass, ``VDD`` 0.0761% and ``VSS`` 0.0460% against 1.5% (see
+     - pass, ``VDD`` 0.0415% and ``VSS`` 0.0427% against 1.5% (see
        supply)
-     - 53
+     - 59
    * - 256-QAM in the model with every other subchannel idle
        (``make model-idle-neighbours``)
      - **fails**, a listed limit of the model (the specification, section
@@ -1492,12 +1545,16 @@ no marker.
 
 Not signed off or not checked:
 
-- The longest clock branch below the hub is 2.310 ns against the design
+- The longest clock branch below the hub is 2.536 ns against the design
   aim of 2.2 ns, read from the flow's clock report and judged by no script
-  (run 53).
-- DRC ran without the density rules, which are for a filled chip (runs 47
-  and 50).
-- Sign-off's ``rtl`` check rests 576 of the top's 20,196 compare points
-  (run 52) and 430 of the partition's 12,558 (run 53) on 20,000 random
-  cycles, not on a proof.
+  (run 59).
+- The partition's port registers are clocked 1.781 ns after its clock pin
+  on average at the slow corner (sign-off's mean, run 59), against the
+  plan's budget of 1.5 ns. The gated registers hang behind their clock
+  gates on subtrees of their own, and the tree builder balances the rest
+  of the tree to them. The flat clock limits that the budget serves pass.
+- DRC ran without the density rules, which are for a filled chip (run 59).
+- Sign-off's ``rtl`` check rests 578 of the top's 20,211 compare points
+  and 440 of the partition's 12,339 (run 59) on 20,000 random cycles, not
+  on a proof.
 - The capture cycle of scan is timed only by the project's flat timing.

@@ -440,10 +440,14 @@ Causes and changes
    * - The shift-mode reset path from ``rst_core_n`` through the
        synchronizers' test bypass ran through 56 buffers chained by the
        fanout repair (+0.107 ns flat, run 55).
-     - None kept. Trees built by place before the repair did not shorten
-       the path, whose delay is set by repeaters across the die (run 58).
-       The shift-mode repair now keeps its buffers.
-     - none (static in the workload)
+     - The top's place stage builds the core reset as a planned tree: a
+       feed buffer for each group of two region copies at a hub at the
+       central channel's mouth and a buffer at the group, and later repairs
+       leave it alone. Trees built by place for every reset net (run 58) had
+       not shortened the path, because the repair's repeaters across the
+       die set it.
+     - none (static in the workload); +0.768 ns flat in ``scan_shift``,
+       83 buffers, 14 deep at most (run 59)
      -
    * - The memories: 2.93 mW for each tap memory, 1.75 and 2.47 mW for the
        sample and tap stores.
@@ -468,33 +472,26 @@ Causes and changes
 Measured
 --------
 
-The gated partition draws 23.90 mW at the workload, 31% under release 1.2,
-with setup +0.335 ns and hold +0.097 ns in the flow (run 58). Its sequential
-power fell from 16.75 to 8.62 mW and its clock tree from 5.75 to 3.34 mW.
-On the one pair of layouts that routed to the end (two flow changes that
-are not in the flow yet), sign-off's power checks give 23.83 mW a partition
-and 60.54 mW for the top's own cells, 155.9 mW for the block, under the aim:
-95.3 mW in the partitions and 60.5 mW in the top.
+Release 1.3 draws 156.3 mW at the workload (run 59), 24.9% under release
+1.2 and under the aim: 24.03 mW in each partition (34.73) and 60.14 mW in
+the top's own cells (69.26). Sequential power fell from 16.75 to 8.64 mW a
+partition and from 30.21 to 21.25 mW in the top, and the partition's clock
+tree from 5.75 to 3.86 mW. The top's clock tree did not fall (15.13 to
+15.41 mW), because each gate's registers get a tree of their own below the
+gate, balanced to the rest. The partition draws 14.77 mW in ``func_tp``
+(20.06 mW). Both levels are signed off with the same timing targets, and
+every figure by unit and class is in run 59's record.
 
-This is not yet a release. Three faults stand between the gated RTL and
-sign-off, each listed in ``signoff/pending``:
+The partition's clock tree misses the 1.5 ns budget of its pin-to-sink
+delay (1.77 to 1.93 ns), because the builder balances the whole tree to
+the gated branches. The flat limits on insertion and skew pass, so the
+budget is listed as open rather than changed. The bench's twelve runs take
+74 s against their 40 s, because the simulator models every gate cell
+(design review, P2).
 
-- The partition's gated registers arrive 1.15 to 1.98 ns after its clock
-  pin, 0.83 ns apart, because each gate's registers hang five cells below
-  the trunk. The flat skew limit of 0.7 ns needs the gated branches built
-  as part of the tree, not beside it.
-- With the flow as it is, the top's route stage overflows at the mouth of
-  the central channel by the west column in every run of the gated RTL
-  (165 to 979 gcells), and the gated top has 710 to 1,133 hold cells there
-  against 132 in release 1.2. The run that routed had its latest
-  ``clk_core`` sink at 5.258 ns, over the 5.0 ns limit, because the sample
-  store's lane registers share one gate.
-- The top's mutant draw catches 25 of 30, under the 85% bar, and the bench
-  takes 76 s against its 40 s, because the simulator models every gate
-  cell.
-
-Glitches, which sign-off's power leaves out, add about a fifth to the power
-of the multipliers and adder trees (run 57).
+Glitches, which sign-off's power leaves out, added about a fifth to the
+power of the multipliers and adder trees of release 1.2 (run 57), and were
+not measured again.
 
 Implementation
 ==============

@@ -240,7 +240,11 @@ rest by connection:
   nearest to the pin that drives it, just past the memory's halo;
 - box edges lie on the row and site grid, because a cell across the border
   of two boxes of one region fails the placement check;
-- buffers that repair puts inside a fence join it before legalization.
+- buffers that repair puts inside a fence join it before legalization;
+- tie cells that the setup repair puts in for memory pins go beside their
+  pins and join the fence there. The repair stands them outside every
+  fence, and in run 59's first layouts 99 of them sat in the mouth of the
+  central channel, whose routes then ran 12 to 96 gcells over capacity.
 
 The fences outside the west column are sized at 55%, the launch box at
 half that for the strong buffers of the forward bus.
@@ -267,6 +271,24 @@ buffers at 0.5 ns each. The repair's closing pass, which sizes every cell
 for area at once, is left out, because in one run it took the top from
 +0.11 to -1.38 ns. The partition does neither step, and its placement is
 the same with and without them.
+
+The core reset (``core_rst_n``, the output of the core synchronizer's scan
+bypass) reaches 38 pins of the region copies around the partitions. Left to
+the repair, it became a chain that toured the strips, 39 buffers deep, and
+the scan_shift bound from ``rst_core_n`` fell to -0.553 ns in run 59's
+first layouts (+0.107 ns in release 1.2). The place stage therefore builds
+it as a tree after global placement (``flow/fmtrx/reset_tree.tcl``). The
+buffers that placement had put on it are removed, its pins are split by
+place into groups of at most four (two copies), and each group gets a feed
+buffer at a hub 20 um inside the west column at the central channel and a
+buffer at the group's middle. Every copy is then reached over nets of two
+pins, which the repair can only repeat along their own route. Once
+repaired, the tree's nets are held for every later stage. The multiplexer
+that drives the tree is also moved to the hub, but legalization takes it
+back into its fence (control, at the north end of the west column), so its
+net runs 800 um south to the feed buffers. In run 59 the tree has 110
+buffers, 14 deep at most (release 1.2: 76 buffers, 39 deep), and the
+scan_shift bound from ``rst_core_n`` is met by +1.085 ns flat.
 
 Power grid
 ----------
@@ -324,15 +346,24 @@ edge and VDDARRAY within 45.5 to 64.4 um. The VDD strap is placed a quarter
 into the VDD window, the VSS strap three quarters into it, and a second VDD
 strap in the middle of the VDDARRAY window.
 
+Where the partitions' grids leave the core's TopMetal1 straps apart in the
+central channel, the grid builder joins them with short TopMetal2 straps of
+its own. With the outline of release 1.3 three of these lay 4.4 um from the
+full VDD strap below them, where the kit's deck wants 5 um between lines
+this wide (TM2.bR), and sign-off's DRC failed them. The grid script moves
+a short strap that lies within 5 um of a full strap away from it, with its
+vias and its pin shape, here 0.59 um up (run 59). Two short straps of
+1,516 um in the channel's west half lie 2 um apart. The deck does not flag
+them, and they are left as built.
+
 The drop limit of 3% per rail is shared as 1.5% per level. The partition
 is analysed with its supplies fed where the top's TopMetal2 straps cross
 its TopMetal1 straps. The top's straps lie at y = 111.34 + 100 k um (VDD)
-and 61.34 + 100 k um (VSS), and ``u_eq0`` stands at y = 128.04 um, so the
-feed points are at y = 83.30 + 100 k um on the 17 VDD straps and
-33.30 + 100 k um on the 18 VSS straps, 170 and 180 points. At the typical
-corner the partition draws 34.7 mW, and the drop is 0.57 mV on VDD and
-0.50 mV on VSS (0.05%). For the mirrored copies in the north row the
-points lie 20.68 um lower, a case that has not been run.
+and 61.34 + 100 k um (VSS), and on the outline of release 1.3 ``u_eq0``
+stands at y = 126.15 um, so the feed points are at y = 85.19 + 100 k um on
+the 17 VDD straps and 35.19 + 100 k um on the 17 VSS straps
+(``scripts/power_sources.py``). The mirrored copies in the north row have
+feed points of their own (``make ir-mirrored``).
 
 Spare cells
 -----------
@@ -574,27 +605,31 @@ lifts a port group that still lands under 4.62 ns on the extracted wires
 The top balances its own sinks to the latency in the partition's timing
 view.
 
-In the partition the latest sinks are the 1,536 registers behind the 48
-clock gates of the input buffer, which sit by the data pins on the south
-edge, farthest from the clock pin. The tree builder reached these gates as
-ordinary leaves and hung three levels behind each ``sg13g2_slgcp_1``, and
-it balanced the rest of the tree to those branches, so the whole tree came
-out at 1.51 to 1.64 ns. The tree stage therefore builds the gated branches
-itself before the builder runs:
+In release 1.2 the partition's latest sinks were the 1,536 registers behind
+the 48 clock gates of the input buffer, and the tree stage built the gated
+branches itself (a leaf buffer for each eight registers, a driver beside
+each gate, feeds and one trunk) before the builder balanced the rest to
+them. That gave 1.28 to 1.43 ns from the pin on the routed partition. With
+the 92 gates of release 1.3 the same branch builder put the gated
+registers 1.15 to 1.98 ns from the pin (run 58), because the gates of the
+tap datapath hold up to 232 registers behind one driver. The branch builder
+is therefore left out (no trunk is set), and the tree builder takes the
+gates into its own tree and balances them. It reports 1.77 to 1.93 ns and
+0.375 ns between registers with the derates (run 59). That misses the
+1.5 ns row of the table above, which is listed as open. The flat rows
+above pass.
 
-- each gate's registers are split by place into groups of at most eight,
-  each with an ``sg13g2_buf_8`` leaf, driven by one ``sg13g2_buf_16``
-  beside the gate in the middle of its registers;
-- the gates are fed in groups of six by ``sg13g2_buf_8``, and one
-  ``sg13g2_buf_16`` trunk east of the memory stack, level with the gap
-  between the memories, drives the feeds.
-
-The builder then builds the rest of the ``clk_core`` tree and balances it
-to the trunk. On the routed and extracted partition the clock reaches the
-registers and memories 1.28 to 1.43 ns after the pin at the slow corner,
-with the 5% late derate, and 1.22 to 1.37 ns without it. The mean arrival
-that the top balances to is 1.37, 0.87 and 0.59 ns at the slow, typical
-and fast corners, and the skew is 0.14 ns.
+For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
+the gated branches land up to 0.3 ns after their unit's mean once routed,
+and the latest sink had come to 5.041 ns at 4.35 ns. The front and merge
+units come later by 0.21 and 0.26 ns, so that the port registers keep
+their window. The partitions come 0.15 ns later than the other units,
+since their own registers spread 0.25 ns about the view's latency, and
+their earliest registers against the port registers had set the flat skew
+to 0.781 ns with the derates (limit 0.7 ns). In run 59 flat timing gives
+the latest sink at 4.934 ns, ``adc_`` at 4.628 to 4.630 ns, ``sym_`` at
+4.655 to 4.664 ns and the skew at 0.634 ns with the derates (0.350 ns
+nominal).
 
 Placed timing
 -------------
@@ -746,9 +781,9 @@ counting with the clock tree path of the partition's view at the pin's
 slew. The spine gets the delay that brings the longest of these branches
 to the target, and every other one a pad of delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_2``) before its tap
-or gate up to the longest branch. The target is 4.35 ns from the mux output
-on the estimates, and the front and merge units are padded 0.11 and 0.16 ns
-past the others. Since run 53 the estimates take the kit's via resistance,
+or gate up to the longest branch. The target is 4.25 ns from the mux output
+on the estimates, and the front and merge units are padded 0.21 and 0.26 ns
+and the partitions 0.15 ns past the others (clock tree targets above). Since run 53 the estimates take the kit's via resistance,
 and on the extracted routes the sinks land 0.1 to 0.2 ns past them, so the
 target puts the latest sink at 4.92 ns (run 53). After three rounds of measuring,
 padding and legalizing, the 54 units lie within 0.1 ns of each other.
@@ -905,10 +940,14 @@ puts a repeater in the middle of every two-pin net longer than 1.8 mm
 (sign-off read 2.76 ns of slew on one 2.2 mm net in run 45), repairs loads
 and slews within 5% of their limits, because the new and rerouted nets are
 timed on estimates until the next extraction, sizes cells on any path
-below 0.1 ns of setup slack, repairs hold, repairs loads and slews once
+below 0.35 ns of setup slack, repairs hold, repairs loads and slews once
 more, because hold cells at the memories' shared data inputs left three of
 them over the memories' slew limit in run 53, and routes the touched nets
-again. The first times ``func_plc``, the second ``scan_shift``, where it
+again. While loads and slews are repaired, every net that meets its limits
+is held. The repair also buffers nets ahead of reset pins against
+switching neighbours, which no limit asks for, and on the estimates of
+rerouted nets it strung the core reset through 60 buffers across the die
+(recovery at -6.1 ns in run 59's first layouts). The first times ``func_plc``, the second ``scan_shift``, where it
 adds the delay after the early registers again for what extraction took
 back.
 
@@ -921,9 +960,11 @@ one step, which brought ``adc_`` to 4.640 ns and ``sym_`` to 4.628 ns,
 with the units' latest sinks at 4.919 and 4.920 ns. The same layout without
 the step had them at 4.613 and 4.590 ns.
 
-The setup margin of 0.1 ns on the extracted wires is what the flow keeps
-beyond sign-off's limit of 0. The two extractions are now the same, so the
-margin covers only the router's changes after repair. The 0.3 ns to which
+The setup margin of 0.35 ns on the extracted wires is the release's aim of
++0.3 ns flat in ``func_plc`` at the slow corner, with the router's changes
+after repair on top. At 0.1 ns the forward launch's path to the strip, a
+chain of ``sg13g2_buf_1`` repeaters, stayed at +0.160 ns (run 59); sizing
+took it to +0.409 ns. The 0.3 ns to which
 the route stage sizes paths on the global routes covers the change from
 global to detailed routes, which took 0.1 to 0.2 ns from the worst paths
 in run 53.

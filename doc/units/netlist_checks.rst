@@ -529,6 +529,42 @@ Nothing was unknown in them either, order and hold held, every window
 closed on edge 99 and ``FIFO_DROPS`` was 0. The 200-switch runs of
 ``make band-switch-traffic`` stay without wire delays.
 
+On the layouts of release 1.3 (run 59) the same three runs passed again,
+with ``BAND_TRAFFIC=build/checks/band_switch_traffic_wires``, beside the
+200-switch runs with the second seeds 21 to 23 (run 59 record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - typical, seed 31
+     - slow, seed 32
+     - fast, seed 33
+   * - input delays applied
+     - 316,479 on 135,277 cells
+     - 312,807 on 134,501 cells
+     - 320,152 on 136,110 cells
+   * - shortest high and low phase
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+     - 3.750 / 3.750 ns
+   * - longest low phase
+     - 42.665 ns
+     - 43.104 ns
+     - 42.332 ns
+   * - symbols, equal to the replay
+     - 2,685 of 2,685 in 51 streams
+     - 2,972 of 2,972
+     - 3,089 of 3,089
+   * - select changes, fewest ``clk_plc`` edges between two
+     - 50, 287
+     - 50, 254
+     - 50, 255
+   * - run time
+     - 2,719 s for 511 us simulated
+     - 2,801 s for 512 us
+     - 3,029 s for 527 us
+
 Bad inputs
 ^^^^^^^^^^
 
