@@ -507,3 +507,6 @@ Not run, and misses
   1.2's).
 - The model's idle-neighbour run fails as before; it is not part of
   ``make signoff``.
+
+CI (``.ci/run``) on a clean clone of commit b83b1da with an empty HOME: 11
+passed, 0 failed, in 17 minutes.
