@@ -246,4 +246,4 @@ Not run
 
 The top's power (no routed layout), flat timing, IR drop, the hand-off
 views, the netlist simulations and the band-switch runs of release 1.3,
-gate-level simulation of the gated netlists, and eqcheck on the top.
+gate-level simulation of the gated netlists, and the equivalence check of the top's netlist against its RTL.
