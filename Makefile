@@ -91,7 +91,7 @@ $(eval $(call pnr_stage,fmtrx_eq,floorplan,flow/fmtrx_eq/floorplan.tcl,$(EQ)/syn
 $(eval $(call pnr_stage,fmtrx_eq,pdn,flow/fmtrx_eq/pdn.tcl,$(EQ)/floorplan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,scan,flow/scan_swap.tcl,$(EQ)/pdn.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
 $(eval $(call pnr_stage,fmtrx_eq,place,flow/place.tcl,$(EQ)/scan.odb,constraints/fmtrx_eq.func_plc.sdc,$(EQ_MACROS),$(EQ_VIEWS)))
-$(EQ)/place.hash: flow/scan_stitch.tcl flow/spares.tcl flow/tie_cells.tcl
+$(EQ)/place.hash: flow/scan_stitch.tcl flow/spares.tcl flow/spare_flops.tcl flow/tie_cells.tcl
 $(EQ)/place.def $(EQ)/place.v: $(EQ)/place.odb
 	@touch -c $@
 	@touch -c $@
@@ -195,7 +195,7 @@ $(eval $(call pnr_stage,fmtrx,floorplan,flow/fmtrx/floorplan.tcl,$(TOP)/synth/ne
 $(eval $(call pnr_stage,fmtrx,pdn,flow/fmtrx/pdn.tcl,$(TOP)/floorplan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(eval $(call pnr_stage,fmtrx,scan,flow/scan_swap.tcl,$(TOP)/pdn.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
 $(eval $(call pnr_stage,fmtrx,place,flow/place.tcl,$(TOP)/scan.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))
-$(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl flow/spares.tcl flow/tie_cells.tcl flow/fmtrx/fences.tcl flow/fmtrx/reset_tree.tcl
+$(TOP)/place.hash: flow/scan_stitch.tcl flow/fmtrx/regions.tcl flow/spares.tcl flow/spare_flops.tcl flow/tie_cells.tcl flow/fmtrx/fences.tcl flow/fmtrx/reset_tree.tcl
 $(TOP)/place.def: $(TOP)/place.odb
 	@touch -c $@
 $(eval $(call pnr_stage,fmtrx,tree,flow/fmtrx/tree.tcl,$(TOP)/place.odb,constraints/fmtrx.func_plc.sdc,$(TOP_MACROS),$(TOP_VIEWS)))

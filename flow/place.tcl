@@ -24,6 +24,9 @@ if {[info exists tie_fanout]} {
   foreach net $tie_sources { $net setDoNotTouch 0 }
 }
 
+# SPARE FLOPS
+if {[info exists spare_flop_ratio]} { source flow/spare_flops.tcl }
+
 # SCAN CHAINS
 # Chains are stitched by location once the flops have a place.
 if {$stitch_chains} { source flow/scan_stitch.tcl }

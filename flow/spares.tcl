@@ -1,11 +1,11 @@
 # SPARE GROUPS
-# Each group is a tie cell and four gates whose eight inputs it holds low. Groups are spread over each
-# fence in proportion to its cells, or over the core outside the macros where a level has no fences. No
-# spare flop is placed, because a flop left off the clock tree cannot serve a metal-only change and one on
-# the tree would stop the tree builder.
+# Each group is a tie cell and the gates whose inputs it holds low, a tie-high cell among them. Groups are
+# spread over each fence in proportion to its cells, or over the core outside the macros where a level has
+# no fences. The spare flops are placed before the tree by flow/spare_flops.tcl.
 set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO
-set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2 sg13g2_inv_2}
+set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
+  sg13g2_buf_2 sg13g2_tiehi}
 
 set tie_master [[ord::get_db] findMaster $spare_tie]
 set gate_masters [lmap name $spare_gates { [ord::get_db] findMaster $name }]

@@ -53,7 +53,7 @@ proc tie_nets {} {
 proc split_ties {} {
   set kinds [dict create]
   foreach output [tie_outputs] {
-    if {[llength [[$output getNet] getBTerms]]} continue
+    if {[llength [[$output getNet] getBTerms]] || [[$output getNet] isDoNotTouch]} continue
     dict lappend kinds "[[[$output getInst] getMaster] getName] [[$output getMTerm] getName]" $output
   }
   set added 0

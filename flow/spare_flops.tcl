@@ -1,0 +1,112 @@
+# SPARE FLOPS
+# Each fence gets spare scan flops for every clock that clocks at least spare_flop_min_registers of its
+# registers, one for each spare_flop_ratio of those registers and at least one. A spare stands beside an
+# evenly chosen register of its clock, so the spares follow the registers' density. It hangs on the clock
+# before the first clock gate and on the reset net of most of its neighbours, so the tree builder and the
+# reset tree take it as an ordinary sink. Its data input has a tie cell of its own, and so has its reset
+# where its neighbours' resets are tied. Only the tie cells and their nets are don't-touch, because a
+# don't-touch flop stops the tree builder.
+set spare_flop_master [[ord::get_db] findMaster $spare_flop_cell]
+set spare_low_master [[ord::get_db] findMaster sg13g2_tielo]
+set spare_high_master [[ord::get_db] findMaster sg13g2_tiehi]
+if {"NULL" in [list $spare_flop_master $spare_low_master $spare_high_master]} { error "spare flops: a master is missing" }
+
+proc spare_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+
+# The clock net ahead of buffers and clock gates. Inverters end the walk, so a spare keeps its neighbours'
+# clock edge.
+proc spare_clock_net {net} {
+  while 1 {
+    set driver [spare_driver $net]
+    if {$driver eq ""} { return $net }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } else {
+      return $net
+    }
+  }
+}
+
+# The reset net ahead of buffers, or "tie" for a reset held by a tie cell.
+proc spare_reset_net {net} {
+  while 1 {
+    set driver [spare_driver $net]
+    if {$driver eq ""} { return $net }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return tie }
+    if {![string match sg13g2_buf_* $master]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc spare_tie {name master pin location group load} {
+  set tie [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType SIGNAL
+  [$tie findITerm $pin] connect $net
+  $load connect $net
+  $tie setLocation {*}$location
+  $tie setPlacementStatus PLACED
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+  if {$group ne "NULL"} { $group addInst $tie }
+}
+
+# REGISTERS BY FENCE AND CLOCK
+set spare_sets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set group [$inst getGroup]
+  set clock [spare_clock_net [[$inst findITerm CLK] getNet]]
+  dict lappend spare_sets [list $group $clock] $inst
+}
+
+# PLACEMENT
+set spare_count 0
+set spare_rows [[[lindex [$block getRows] 0] getBBox] dy]
+dict for {key registers} [dict filter $spare_sets script {key registers} { expr {[llength $registers] >= $spare_flop_min_registers} }] {
+  lassign $key group clock
+  set count [expr {max(1, round(double([llength $registers]) / $spare_flop_ratio))}]
+
+  set resets [dict create]
+  foreach inst $registers { dict incr resets [spare_reset_net [[$inst findITerm RESET_B] getNet]] }
+  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
+
+  # Registers in upright bands of one row's height, up one band and down the next, so that equal steps
+  # along the list are equal shares of the registers.
+  set band_width [expr {20 * $spare_rows}]
+  set ordered [lsort -integer -index 1 [lmap inst $registers {
+    lassign [$inst getLocation] x y
+    set band [expr {$x / $band_width}]
+    list $band [expr {$band % 2 ? -$y : $y}] $inst
+  }]]
+  set ordered [lmap item [lsort -integer -index 0 $ordered] { lindex $item 2 }]
+
+  for {set n 0} {$n < $count} {incr n} {
+    set beside [lindex $ordered [expr {int(($n + 0.5) * [llength $ordered] / $count)}]]
+    set location [$beside getLocation]
+    set name spare_flop_$spare_count
+    set flop [odb::dbInst_create $block $spare_flop_master $name]
+    $flop setLocation {*}$location
+    $flop setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $flop }
+    [$flop findITerm CLK] connect $clock
+    spare_tie ${name}_low $spare_low_master L_LO $location $group [$flop findITerm D]
+    [$flop findITerm SCE] connect [[$beside findITerm SCE] getNet]
+    if {$reset eq "tie"} {
+      spare_tie ${name}_high $spare_high_master L_HI $location $group [$flop findITerm RESET_B]
+    } else {
+      [$flop findITerm RESET_B] connect $reset
+    }
+    incr spare_count
+  }
+  puts "spare flops: $count for [llength $registers] registers on [$clock getName] in\
+    [expr {$group eq "NULL" ? "the core" : [$group getName]}]"
+}
+puts "spare flops: $spare_count in all"
