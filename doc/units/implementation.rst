@@ -368,46 +368,177 @@ feed points of their own (``make ir-mirrored``).
 Spare cells
 -----------
 
-Both levels carry spare gates for metal-only changes. They are placed
-after the first global placement, in groups of five cells: one
-``sg13g2_tielo`` and four gates whose eight inputs it holds low.
+Both levels carry spare flops and spare gates, so that a later fix can be
+made in the metal layers alone on the routed database.
+
+Spare flops
+~~~~~~~~~~~
+
+Each spare flop is an ``sg13g2_sdfrbpq_1``, the scan flop with a reset that
+every register of the design uses. The flops are placed after the first
+global placement and before scan stitching and the clock tree
+(``flow/spare_flops.tcl``):
+
+- Count. Each fence gets one spare flop for every 100 of its registers on
+  a clock, rounded, and at least one, for every clock that clocks 10 or
+  more of its registers. The partition, which has no fences, counts its
+  whole core as one. The clocks with fewer registers clock the clock
+  multiplexer's two select synchronizers (three registers each), which
+  take no new state.
+  One in a hundred gives a fix of a register field or a small state
+  machine its flops within its own fence, at about 1% of each level's
+  flops.
+- Place. A fence's registers on a clock are ordered in upright bands, and
+  each spare stands beside the register at the middle of its share of that
+  list, so the spares follow the registers' density.
+- Clock. The clock pin joins the clock net ahead of the first clock gate
+  (``clk_core`` in the partition and the core units, the ring clock in the
+  control unit's fence beside the ring's registers). The tree builder then
+  balances it as an ordinary sink, and a fix that needs an enable builds it
+  from a spare multiplexer.
+- Reset. In the top the reset pin joins the reset net of most of its
+  neighbours (the region copy of the core or ring reset). The partition's
+  registers are reset synchronously through ``rst_n``, so their reset pins
+  are tied high, and a spare's reset pin has a tie-high cell of its own.
+- Data and scan. The data input has a tie-low cell of its own. The scan
+  input and output are stitched into the chains like any register's, so
+  full scan stays whole and a spare's output drives only the next scan
+  input.
+
+Only the spare flops' tie cells and tie nets are marked don't-touch,
+because a don't-touch flop stops the tree builder. Repair may size a spare
+flop, but no step removes one.
+
+.. list-table:: Spare flops by fence and clock
+   :header-rows: 1
+
+   * - level
+     - fence
+     - clock
+     - registers
+     - spare flops
+   * - ``fmtrx_eq``
+     - core
+     - ``clk_core``
+     - 3,892
+     - 39
+   * - ``fmtrx``
+     - DFT (``dft``)
+     - ``clk_core``
+     - 1,522
+     - 15
+   * - ``fmtrx``
+     - control (``control``)
+     - ``clk_core``
+     - 1,006
+     - 10
+   * - ``fmtrx``
+     - control (``control``)
+     - ring clock
+     - 145
+     - 1
+   * - ``fmtrx``
+     - output (``output``)
+     - ``clk_core``
+     - 898
+     - 9
+   * - ``fmtrx``
+     - MAC array (``mac``, ``mac_south``)
+     - ``clk_core``
+     - 648 and 464
+     - 6 and 5
+   * - ``fmtrx``
+     - symbol merge (``merge``)
+     - ``clk_core``
+     - 636
+     - 6
+   * - ``fmtrx``
+     - sample and tap stores (``stores``)
+     - ``clk_core``
+     - 283
+     - 3
+   * - ``fmtrx``
+     - launch, front
+     - ``clk_core``
+     - 65 and 18
+     - 1 each
+   * - ``fmtrx``
+     - the input, symbol and error strips of each partition
+     - ``clk_core``
+     - 65, 29 and 19
+     - 1 each, 12 in all
+
+The partition has 39 spare flops (1.0% of 3,892 registers) and the top
+69 (1.1% of 6,143), so the block holds 225.
+
+Sign-off's checks treat the spare flops as follows:
+
+- Equivalence. With ``scan_en`` held at 0, a spare's output reaches no
+  port and no other register, so sign-off's proofs against the
+  synthesized netlist and against the RTL have no compare point on it.
+  They count the design's registers only (3,892 of 3,892 in the
+  partition).
+- Scan. The spares are links of the chains. The project's scan-shift
+  check shifts through them with the rest.
+- Timing. Each spare is a clock sink of the tree, counted in the clock
+  check's pins, and its scan input is timed in ``scan_shift`` like any
+  other. Its data input is constant, so it has no functional path.
+
+Spare gates
+~~~~~~~~~~~
+
+The spare gates are placed after the first repair, in groups of ten
+cells: one ``sg13g2_tielo`` that holds every input of the group low, eight
+gates, and one ``sg13g2_tiehi`` whose output is left open.
 
 .. list-table::
    :header-rows: 1
 
    * - cell
      - inputs
-     - per group
-   * - ``sg13g2_nand2_2``
+     - a late fix that takes it
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
      - 2
-     - 1
-   * - ``sg13g2_nor2_2``
-     - 2
-     - 1
+     - a decode term, or an inverter with both inputs joined
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 3
+     - a decode term of three inputs, or a set or clear term on a
+       register's data in one cell
    * - ``sg13g2_mux2_2``
      - 3
-     - 1
+     - a changed select, or a spare flop's enable as a hold loop
    * - ``sg13g2_inv_2``
      - 1
+     - an inverted polarity, or a changed reset value (the data and the
+       output of a register inverted)
+   * - ``sg13g2_xor2_1``
+     - 2
+     - a polarity that a register or a port selects
+   * - ``sg13g2_buf_2``
      - 1
+     - a long new connection, or a slew or hold repair on a changed net
+   * - ``sg13g2_tiehi``
+     - none
+     - a new constant 1, such as an enable or a reset value
    * - ``sg13g2_tielo``
-     - (drives the eight inputs)
-     - 1
+     - none
+     - holds the group's inputs low
 
-The partition has 46 groups (230 cells, 1.0% of 23,071) spread over its
-core outside the memories and their 10 um clearance. The top has 79
-groups (395 cells, 1.2% of its cells). They are shared among its fences
-in proportion to each fence's cells, with at least one group in every
-fence, so each strip beside a partition pin edge has its own. Within an
-area the groups stand on the points of a Halton sequence, which spreads
-any number of them evenly. Each spare cell and its tie net is marked
-don't-touch, so repair neither sizes nor removes them, and their outputs
-are left open.
+The gates of release 1.3 (two-input NAND and NOR, multiplexer, inverter)
+served a decode term or a select. A three-input term took two of them and
+a wire between them, a new constant 1 took a NAND with its inputs tied
+low, and a long connection had no buffer, so release 1.4 adds the
+AND-OR-invert and OR-AND-invert gates, an XOR, a buffer and a tie-high
+cell to each group.
 
-There is no spare flop. A flop marked don't-touch on the clock tree stops
-the tree builder, and one left off the tree could not serve a register
-change without a new clock connection, which a metal-only change would
-have to make in the tree anyway.
+The partition has 46 groups (460 cells) spread over its core outside the
+memories and their 10 um clearance. The top has 80 groups (800 cells).
+They are shared among its fences in proportion to each fence's cells,
+with at least one group in every fence, so each strip beside a partition
+pin edge has its own. Within an area the groups stand on the points of a
+Halton sequence, which spreads any number of them evenly. Each spare gate
+and its tie net is marked don't-touch, so repair neither sizes nor
+removes them, and their outputs are left open.
 
 Scan
 ----
