@@ -2,9 +2,9 @@
 # Each fence gets spare scan flops for every clock that clocks at least spare_flop_min_registers of its
 # registers, one for each spare_flop_ratio of those registers and at least one. A spare stands beside an
 # evenly chosen register of its clock, so the spares follow the registers' density. It hangs on the clock
-# before the first clock gate and on the reset net of most of its neighbours, so the tree builder and the
-# reset tree take it as an ordinary sink. Its data input has a tie cell of its own, and so has its reset
-# where its neighbours' resets are tied. Only the tie cells and their nets are don't-touch, because a
+# before the first clock gate and on the reset net of most of its neighbours that have one, so the tree
+# builder and the reset tree take it as an ordinary sink. Its data input has a tie cell of its own, and so
+# has its reset where no neighbour has a reset. Only the tie cells and their nets are don't-touch, because a
 # don't-touch flop stops the tree builder.
 set spare_flop_master [[ord::get_db] findMaster $spare_flop_cell]
 set spare_low_master [[ord::get_db] findMaster sg13g2_tielo]
@@ -67,16 +67,29 @@ foreach inst [$block getInsts] {
   dict lappend spare_sets [list $group $clock] $inst
 }
 
+# The clock's name for the list: its port, or the cell that drives it.
+proc spare_clock_name {net} {
+  set driver [spare_driver $net]
+  if {$driver eq ""} { return [[lindex [$net getBTerms] 0] getName] }
+  [$driver getInst] getName
+}
+
 # PLACEMENT
 set spare_count 0
+set spare_lines {}
 set spare_rows [[[lindex [$block getRows] 0] getBBox] dy]
 dict for {key registers} [dict filter $spare_sets script {key registers} { expr {[llength $registers] >= $spare_flop_min_registers} }] {
   lassign $key group clock
   set count [expr {max(1, round(double([llength $registers]) / $spare_flop_ratio))}]
 
+  # A fence whose datapath registers have tied resets still gives its spares the reset of its control
+  # registers, since new state in a fix mostly needs one.
   set resets [dict create]
-  foreach inst $registers { dict incr resets [spare_reset_net [[$inst findITerm RESET_B] getNet]] }
-  set reset [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0]
+  foreach inst $registers {
+    set net [spare_reset_net [[$inst findITerm RESET_B] getNet]]
+    if {$net ne "tie"} { dict incr resets $net }
+  }
+  set reset [expr {[dict size $resets] ? [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0] : "tie"}]
 
   # Registers in upright bands of one row's height, up one band and down the next, so that equal steps
   # along the list are equal shares of the registers.
@@ -104,9 +117,13 @@ dict for {key registers} [dict filter $spare_sets script {key registers} { expr 
     } else {
       [$flop findITerm RESET_B] connect $reset
     }
+    lappend spare_lines [list $name [expr {$group eq "NULL" ? "core" : [$group getName]}] [spare_clock_name $clock]]
     incr spare_count
   }
-  puts "spare flops: $count for [llength $registers] registers on [$clock getName] in\
+  puts "spare flops: $count for [llength $registers] registers on [spare_clock_name $clock] in\
     [expr {$group eq "NULL" ? "the core" : [$group getName]}]"
 }
 puts "spare flops: $spare_count in all"
+set spare_file [open [file dirname $stage_output]/spare_flops.txt w]
+puts $spare_file [join [lmap line $spare_lines { join $line " " }] "\n"]
+close $spare_file

@@ -396,8 +396,12 @@ global placement and before scan stitching and the clock tree
   control unit's fence beside the ring's registers). The tree builder then
   balances it as an ordinary sink, and a fix that needs an enable builds it
   from a spare multiplexer.
-- Reset. In the top the reset pin joins the reset net of most of its
-  neighbours (the region copy of the core or ring reset). The partition's
+- Reset. In the top the reset pin joins the reset net that most of its
+  neighbours with a reset use (the region copy of the core or ring
+  reset), also in fences whose datapath registers have none, because new
+  state in a fix mostly needs a reset. No register of the southern MAC
+  fence (``mac_south``) has a reset, so its five spares have tie-high
+  cells like the partition's. The partition's
   registers are reset synchronously through ``rst_n``, so their reset pins
   are tied high, and a spare's reset pin has a tie-high cell of its own.
 - Data and scan. The data input has a tie-low cell of its own. The scan
