@@ -2,9 +2,9 @@
 # Each fence gets spare scan flops for every clock that clocks at least spare_flop_min_registers of its
 # registers, one for each spare_flop_ratio of those registers and at least one. A spare stands beside an
 # evenly chosen register of its clock, so the spares follow the registers' density. It hangs on the clock
-# before the first clock gate and on the reset net of most of its neighbours that have one, so the tree
+# before the first clock gate and on the reset net of its nearest neighbours that have one, so the tree
 # builder and the reset tree take it as an ordinary sink. Its data input has a tie cell of its own, and so
-# has its reset where no neighbour has a reset. Only the tie cells and their nets are don't-touch, because a
+# has its reset where no register of its set has a reset. Only the tie cells and their nets are don't-touch, because a
 # don't-touch flop stops the tree builder.
 set spare_flop_master [[ord::get_db] findMaster $spare_flop_cell]
 set spare_low_master [[ord::get_db] findMaster sg13g2_tielo]
@@ -59,12 +59,15 @@ proc spare_tie {name master pin location group load} {
 }
 
 # REGISTERS BY FENCE AND CLOCK
+# A unit that spare_flop_units names is a set of its own with at least the count given there.
 set spare_sets [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   set group [$inst getGroup]
   set clock [spare_clock_net [[$inst findITerm CLK] getNet]]
-  dict lappend spare_sets [list $group $clock] $inst
+  set unit [lindex [split [$inst getName] .] 0]
+  if {![dict exists $spare_flop_units $unit]} { set unit "" }
+  dict lappend spare_sets [list $group $clock $unit] $inst
 }
 
 # The clock's name for the list: its port, or the cell that drives it.
@@ -79,17 +82,17 @@ set spare_count 0
 set spare_lines {}
 set spare_rows [[[lindex [$block getRows] 0] getBBox] dy]
 dict for {key registers} [dict filter $spare_sets script {key registers} { expr {[llength $registers] >= $spare_flop_min_registers} }] {
-  lassign $key group clock
+  lassign $key group clock unit
   set count [expr {max(1, round(double([llength $registers]) / $spare_flop_ratio))}]
+  if {$unit ne ""} { set count [expr {max($count, [dict get $spare_flop_units $unit])}] }
 
-  # A fence whose datapath registers have tied resets still gives its spares the reset of its control
-  # registers, since new state in a fix mostly needs one.
-  set resets [dict create]
+  # Resets of the set's registers that have one. Datapath registers with tied resets are passed over, since
+  # new state in a fix mostly needs a reset.
+  set reset_places {}
   foreach inst $registers {
     set net [spare_reset_net [[$inst findITerm RESET_B] getNet]]
-    if {$net ne "tie"} { dict incr resets $net }
+    if {$net ne "tie"} { lappend reset_places [list {*}[$inst getLocation] $net] }
   }
-  set reset [expr {[dict size $resets] ? [lindex [lsort -stride 2 -index 1 -integer -decreasing $resets] 0] : "tie"}]
 
   # Registers in upright bands of one row's height, up one band and down the next, so that equal steps
   # along the list are equal shares of the registers.
@@ -112,16 +115,25 @@ dict for {key registers} [dict filter $spare_sets script {key registers} { expr 
     [$flop findITerm CLK] connect $clock
     spare_tie ${name}_low $spare_low_master L_LO $location $group [$flop findITerm D]
     [$flop findITerm SCE] connect [[$beside findITerm SCE] getNet]
-    if {$reset eq "tie"} {
-      spare_tie ${name}_high $spare_high_master L_HI $location $group [$flop findITerm RESET_B]
+    # The reset of most of the nearest registers with one, so that a spare joins the region copy of the
+    # logic around it and not the copy of the fence's largest unit.
+    if {[llength $reset_places]} {
+      lassign $location x y
+      set nearest [lrange [lsort -integer -index 0 [lmap place $reset_places {
+        lassign $place place_x place_y net
+        list [expr {abs($place_x - $x) + abs($place_y - $y)}] $net
+      }]] 0 $spare_flop_reset_neighbours-1]
+      set votes [dict create]
+      foreach item $nearest { dict incr votes [lindex $item 1] }
+      [$flop findITerm RESET_B] connect [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
     } else {
-      [$flop findITerm RESET_B] connect $reset
+      spare_tie ${name}_high $spare_high_master L_HI $location $group [$flop findITerm RESET_B]
     }
     lappend spare_lines [list $name [expr {$group eq "NULL" ? "core" : [$group getName]}] [spare_clock_name $clock]]
     incr spare_count
   }
   puts "spare flops: $count for [llength $registers] registers on [spare_clock_name $clock] in\
-    [expr {$group eq "NULL" ? "the core" : [$group getName]}]"
+    [expr {$group eq "NULL" ? "the core" : [$group getName]}][expr {$unit eq "" ? "" : " ($unit)"}]"
 }
 puts "spare flops: $spare_count in all"
 set spare_file [open [file dirname $stage_output]/spare_flops.txt w]

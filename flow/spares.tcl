@@ -1,7 +1,7 @@
 # SPARE GROUPS
-# Each group is a tie cell and the gates whose inputs it holds low, a tie-high cell among them. Groups are
-# spread over each fence in proportion to its cells, or over the core outside the macros where a level has
-# no fences. The spare flops are placed before the tree by flow/spare_flops.tcl.
+# Each group is a tie cell and the gates whose inputs it holds low, a tie-high cell among them. One group
+# stands beside each spare flop, and spare_groups more are spread over each fence in proportion to its
+# cells, or over the core outside the macros where a level has no fences. Every fence gets at least one.
 set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO
 set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_2 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
@@ -52,16 +52,54 @@ proc inside_macro {x y} {
   return 0
 }
 
+proc spare_group {x y group} {
+  set name spare_$::placed
+  set net [odb::dbNet_create $::block ${name}_low]
+  $net setSigType SIGNAL
+  set cells_here [list [odb::dbInst_create $::block $::tie_master ${name}_tie]]
+  [[lindex $cells_here 0] findITerm $::spare_tie_pin] connect $net
+  foreach master $::gate_masters {
+    set inst [odb::dbInst_create $::block $master ${name}_[string range [$master getName] 7 end]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $net }
+    }
+    lappend cells_here $inst
+  }
+  foreach inst $cells_here {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    if {$group ne "NULL"} { $group addInst $inst }
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  $net setDoNotTouch 1
+  incr ::placed
+}
+
 # PLACEMENT
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getBBox] dy]
 set core [$block getCoreArea]
 set placed 0
+
+# A group stands beside each spare flop, so that a fix that takes a flop finds its gates at hand.
+set beside_flops 0
+set flop_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_flop_* [$inst getName]] || [[$inst getMaster] getName] ne $spare_flop_cell} continue
+  lassign [$inst getLocation] x y
+  spare_group [expr {$x + [[$inst getMaster] getWidth]}] $y [$inst getGroup]
+  dict incr flop_groups [$inst getGroup]
+  incr beside_flops
+}
+
 set index 0
 foreach area $areas {
   lassign $area group boxes cells
-  set count [expr {max(1, round(double($spare_groups) * $cells / $total_cells))}]
+  # A fence that has a group beside a spare flop needs no group of its own.
+  set least [expr {[dict exists $flop_groups $group] ? 0 : 1}]
+  set count [expr {max($least, round(double($spare_groups) * $cells / $total_cells))}]
   set box_areas [lmap box $boxes { lassign $box x0 y0 x1 y1; expr {double($x1 - $x0) * ($y1 - $y0)} }]
   set room [tcl::mathop::+ {*}$box_areas]
   for {set n 0} {$n < $count} {incr n} {
@@ -82,27 +120,7 @@ foreach area $areas {
     set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 
-    set name spare_$placed
-    set net [odb::dbNet_create $block ${name}_low]
-    $net setSigType SIGNAL
-    set cells_here [list [odb::dbInst_create $block $tie_master ${name}_tie]]
-    [[lindex $cells_here 0] findITerm $spare_tie_pin] connect $net
-    foreach master $gate_masters {
-      set inst [odb::dbInst_create $block $master ${name}_[string range [$master getName] 7 end]]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { $iterm connect $net }
-      }
-      lappend cells_here $inst
-    }
-    foreach inst $cells_here {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
-      if {$group ne "NULL"} { $group addInst $inst }
-      set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-    $net setDoNotTouch 1
-    incr placed
+    spare_group $x $y $group
   }
 }
-puts "spares: $placed groups of [llength $spare_gates] gates and a tie cell, [expr {$placed * (1 + [llength $spare_gates])}] cells, over [llength $areas] areas"
+puts "spares: $placed groups of [llength $spare_gates] gates and a tie cell, [expr {$placed * (1 + [llength $spare_gates])}] cells, $beside_flops beside spare flops and the rest over [llength $areas] areas"

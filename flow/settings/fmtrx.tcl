@@ -36,10 +36,12 @@ set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
 set mac_south_lanes {0 1 2 3}     ;# MAC lanes in the box east of the keep-out, the rest beside the memory row
 set place_repair_timing 1
-set spare_groups 67               ;# ten cells each, shared by cells, at least one a fence
+set spare_groups 67               ;# ten cells each, by cells, at least one a fence, and one a spare flop
 set spare_flop_cell sg13g2_sdfrbpq_1
 set spare_flop_ratio 100          ;# registers of a fence and clock for each spare flop
 set spare_flop_min_registers 10   ;# fewer are a synchronizer's, which takes no new state
+set spare_flop_units {u_core_ctrl 4} ;# the register fields, where a fix most often adds state
+set spare_flop_reset_neighbours 20
 set spare_macro_clearance 10.0    ;# um beyond a memory's or partition's edge
 set clock_mux_cells {u_clock_mux.u_output.* u_clock_mux.u_scan_bypass.* u_clock_mux.u_plc_buffer.*
                      u_clock_mux.u_tp_buffer.* u_clock_mux.u_scan_buffer.*}

@@ -25,10 +25,12 @@ set memory_strap_pitch 12.0
 # PLACEMENT
 set place_density 0.60
 set place_padding 1
-set spare_groups 46               ;# ten cells each, 1% of the cells
+set spare_groups 20               ;# ten cells each, beside those of the spare flops
 set spare_flop_cell sg13g2_sdfrbpq_1
 set spare_flop_ratio 100          ;# registers of a fence and clock for each spare flop
 set spare_flop_min_registers 10   ;# fewer are a synchronizer's, which takes no new state
+set spare_flop_units {}
+set spare_flop_reset_neighbours 20
 set spare_macro_clearance 10.0    ;# um beyond a memory's edge
 set tie_fanout 8                  ;# constant pins to a tie cell, the kit's fanout limit
 
