@@ -323,3 +323,162 @@ P5 and P6 were found when the gated RTL was first laid out (run 58).
      - serious
      - Each word or entry is a register of its own in its generate block.
      - Sign-off's ``rtl`` and ``mutants`` checks of the top (run 59).
+
+Metal-only changes through the spares
+=====================================
+
+The reader had the spare cells section of the specification, the RTL and
+the trial layout of the release 1.4 spares (both levels routed, before the
+release build), and had no part in the spare design. Two changes were
+planned on that layout as metal-only fixes and were not built. The first
+adds a 2-bit field in bits 4 and 3 of ``CTRL``, written and read over the
+ring like ``ctrl_adapt_en`` and used by one AND term for each bit in the
+control unit's ``clk_core`` logic. The second resets both step fields of
+the partition's ``round_config`` (``eq_control``) to 8, as the control
+unit's own step registers reset, so the register resets to ``10'h088`` in
+place of 0. Distances are Manhattan, between cell origins in the trial
+layout's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A spare flop takes the reset net of most registers of its fence and
+       clock, not of its neighbours. In the control fence 700 of the 1,006
+       ``clk_core`` registers (the timing loop) are on region reset copy 2,
+       so ``spare_flop_6`` and ``spare_flop_7`` at the control unit's
+       registers join copy 2 through ``load_slew9244``, from a multiplexer
+       500 to 600 um to the east. All 20 registers nearest each of them, and all
+       231 of ``u_core_ctrl``, are on copy 1. Both copies release on the
+       same edge, so the new field still resets with its neighbours, but the
+       fix netlist gives a control unit register another reset net than the
+       RTL does, and the proof against the RTL must show the two copies
+       equal.
+     - minor
+     - A spare takes the reset net of most of its 20 nearest registers on
+       its clock, as the specification states.
+     - A listing of each spare flop's reset source against its 20 nearest
+       registers on the release build, with every spare on its
+       neighbours' copy.
+   * - M2
+     - A spare flop hangs on the clock ahead of the gates, so each bit of a
+       written field needs a multiplexer as its hold loop, and its read
+       term needs a NAND2 and an OAI21 (ORed into the data of
+       ``bridge_rdata`` at the AOI output that is already there). A group
+       has one of each, so the 2-bit field takes two groups. Only
+       ``spare_55`` lies within 100 um of the ``CTRL`` logic (40 um from
+       the write enable, 42 um from ``spare_flop_7``). The second,
+       ``spare_59``, is 194 um from the write enable and 191 um from
+       ``spare_flop_6``, and the next, ``spare_63``, 315 um.
+     - minor
+     - One more group is placed beside each spare flop (69 at the top and
+       39 in the partition), and the Halton groups stay as they are.
+     - This walk-through on the release layout, with each bit's
+       multiplexer, NAND2 and OAI21 within 60 um of its flop.
+   * - M3
+     - The control fence's ten ``clk_core`` spares follow its registers,
+       most of which are the timing loop's. Only ``spare_flop_7`` (20 um
+       from the ``CTRL`` write enable) and ``spare_flop_6`` (171 um) stand
+       among the control unit's registers, and the 2-bit field takes both.
+       A third bit would take ``spare_flop_8`` at 394 um, and a new 16-bit
+       register like ``GUARD`` could not be added, because the fence has
+       ten spares in all.
+     - minor
+     - The control unit (``u_core_ctrl``) gets at least four spare flops of
+       its own among its registers, and the timing loop keeps the rest of
+       the fence's share.
+     - The release build's spare flop listing, with four or more
+       ``clk_core`` spares within 100 um of the ``CTRL`` write enable.
+   * - M4
+     - The specification gives the inverter for a changed reset value (data
+       and output of the register inverted) and the tie-high cell for a
+       reset value. In the partition the reset is synchronous and folded
+       into the data logic. The data of ``round_config[3]`` is the inverted
+       output of an AOI whose select terms are both low while ``rst_n`` is
+       low, so inverting the data and output leaves the reset value as it
+       was, and a constant does not serve. A bit that resets to 1 needs its
+       data ORed with the inverted ``rst_n``, which is one NAND2 on the AOI
+       output and ``rst_n`` (or an AOI21 or OAI21 with its third input left
+       on the tie net). ``rst_n`` and its inverted copies reach only
+       y = 11 to 673 um of the 988 um high partition, and a register lies up to
+       515 um from them (median 107 um).
+     - minor
+     - The specification's gate table names, for the partition, a NAND2 on
+       the data and ``rst_n`` (reset value 0 to 1) and a NOR2 on the
+       inverted data and inverted ``rst_n`` (1 to 0), with a spare buffer
+       for a long ``rst_n`` tap. The inverter pair stays for the top's
+       asynchronous resets.
+     - The specification's spare gate table, and an equivalence proof of
+       the ``round_config`` fix netlist against the RTL with reset value
+       ``10'h088``.
+   * - M5
+     - The specification's equivalence paragraph covers unused spares only
+       (no compare point, 3,892 of 3,892 registers). After the ``CTRL``
+       fix, ``spare_flop_6`` and ``spare_flop_7`` are registers of the
+       design, and nothing states how the proofs pair them with the RTL's
+       new field, whose name they do not carry.
+     - minor
+     - A fix renames each spare it uses to its RTL register's name before
+       the proofs run, and the specification says so, with the register
+       count raised by the spares used.
+     - An equivalence proof of a trial fix netlist with the 2-bit field
+       against the changed RTL, with the top's register count raised by
+       two.
+   * - M6
+     - The ring bridge's exceptions are set by clock (a 7.5 ns bound
+       without hold from ``clk_ring`` to ``clk_core`` and back), so they
+       cover every path between the two clocks. The ``CTRL`` field adds no
+       crossing, because its data and enable come from the bridge's held
+       fields on ``clk_core`` and its read value leaves through
+       ``bridge_rdata``. A fix that joined the ring clock's spare
+       (``spare_flop_68``, beside ``u_ring_port``) or another ring register
+       to ``clk_core`` logic directly would pass timing with no
+       synchronizer and no report.
+     - minor
+     - The bridge exceptions name the held registers (``u_ring_node``'s
+       ``bridge_`` fields into the core side, and the answer fields of
+       ``u_core_ctrl.u_bridge`` into the ring node), so a new crossing is
+       timed as an ordinary path and fails.
+     - Flat timing of the release build with the narrowed exceptions, with
+       no other path between ``clk_ring`` and ``clk_core``.
+
+Both changes can be made on the trial layout. The ``CTRL`` field takes
+``spare_flop_7`` (bit 3) and ``spare_flop_6`` (bit 4), and the multiplexer,
+NAND2, OAI21, AOI21 and inverter of ``spare_55`` and of ``spare_59``. The
+flops stand on leaves of the control fence's ``clk_core`` tree ahead of
+every gate, as the ``CTRL`` registers do, so a multiplexer on the write
+enable (output of ``_26100_``) holds them. They keep their places in the
+chains (``freeze[8]``, ``spare_flop_7``, ``freeze_count[5]`` and
+``guard_count[6]``, ``spare_flop_6``, ``guard_count[9]``) and their
+neighbours' ``scan_en`` nets, so the chains shift through them as before
+while their outputs also drive the new logic. The field resets to 0
+through the flops' own reset pins. In the trial parasitics at the slow
+corner the write enable arrives 3.25 ns after the clock, and the read path
+into ``bridge_rdata[3]`` has 3.34 ns of slack, so about 2.5 ns remain with
+the 190 um connections to ``spare_59``.
+
+The ``round_config`` change takes ``spare_3_nand2_2`` for bit 3 and
+``spare_3_a21oi_1`` for bit 7, in place of the inverters ``_33677_`` and
+``_33685_``, with ``rst_n`` from the output of ``_31915_``. It needs no flop
+and no clock change, because the register's clock gate opens while ``rst_n``
+is low. The two gates of ``spare_3`` are 72 and 86 um from their registers,
+113 and 145 um from the AOI outputs and 70 um from the ``rst_n`` copy. The
+slowest paths into these inputs start at the ``rst_n`` port and have 3.41
+and 3.38 ns of slack, so about 3 ns remain with 250 to 300 um of new wire
+for each bit. The change adds no crossing. It is made once in the partition
+for all four copies, and the top then needs the partition's new timing
+views.
+
+Nothing was built. The fix netlists were not written, routed or proved
+equal to changed RTL. The slacks come from a slow-corner analysis of the
+trial layout without sign-off's derates, and the new wires are estimated
+from distance. The write enable, address match and read qualifier that
+the ``CTRL`` fix taps were identified from the netlist's structure only.
+Hold, scan capture and the don't-touch marks, which the DEF does not
+carry, were not checked.
