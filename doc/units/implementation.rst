@@ -384,7 +384,9 @@ global placement and before scan stitching and the clock tree
   more of its registers. The partition, which has no fences, counts its
   whole core as one. The clocks with fewer registers clock the clock
   multiplexer's two select synchronizers (three registers each), which
-  take no new state.
+  take no new state. The control unit (``u_core_ctrl``) counts apart from
+  the rest of its fence and gets at least four, because its register
+  fields are where a fix most often adds state.
   One in a hundred gives a fix of a register field or a small state
   machine its flops within its own fence, at about 1% of each level's
   flops.
@@ -396,8 +398,8 @@ global placement and before scan stitching and the clock tree
   control unit's fence beside the ring's registers). The tree builder then
   balances it as an ordinary sink, and a fix that needs an enable builds it
   from a spare multiplexer.
-- Reset. In the top the reset pin joins the reset net that most of its
-  neighbours with a reset use (the region copy of the core or ring
+- Reset. In the top the reset pin joins the reset net that most of its 20
+  nearest registers with a reset use (the region copy of the core or ring
   reset), also in fences whose datapath registers have none, because new
   state in a fix mostly needs a reset. No register of the southern MAC
   fence (``mac_south``) has a reset, so its five spares have tie-high
@@ -432,10 +434,15 @@ flop, but no step removes one.
      - 1,522
      - 15
    * - ``fmtrx``
-     - control (``control``)
+     - control (``control``), the control unit
      - ``clk_core``
-     - 1,006
-     - 10
+     - 231
+     - 4
+   * - ``fmtrx``
+     - control (``control``), the timing loop and the rest
+     - ``clk_core``
+     - 775
+     - 8
    * - ``fmtrx``
      - control (``control``)
      - ring clock
@@ -473,7 +480,7 @@ flop, but no step removes one.
      - 1 each, 12 in all
 
 The partition has 39 spare flops (1.0% of 3,892 registers) and the top
-69 (1.1% of 6,143), so the block holds 225.
+71 (1.2% of 6,143), so the block holds 227.
 
 Sign-off's checks treat the spare flops as follows:
 
@@ -481,7 +488,9 @@ Sign-off's checks treat the spare flops as follows:
   port and no other register, so sign-off's proofs against the
   synthesized netlist and against the RTL have no compare point on it.
   They count the design's registers only (3,892 of 3,892 in the
-  partition).
+  partition). A fix renames each spare flop that it uses to the name of
+  its register in the changed RTL before the proofs run, so the register
+  count rises by the spares used.
 - Scan. The spares are links of the chains. The project's scan-shift
   check shifts through them with the rest.
 - Timing. Each spare is a clock sink of the tree, counted in the clock
@@ -493,7 +502,9 @@ Spare gates
 
 The spare gates are placed after the first repair, in groups of ten
 cells: one ``sg13g2_tielo`` that holds every input of the group low, eight
-gates, and one ``sg13g2_tiehi`` whose output is left open.
+gates, and one ``sg13g2_tiehi`` whose output is left open. A written bit
+in a fix takes a spare flop, a multiplexer as its hold loop and a read
+term, so one group stands beside every spare flop.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +524,8 @@ gates, and one ``sg13g2_tiehi`` whose output is left open.
      - a changed select, or a spare flop's enable as a hold loop
    * - ``sg13g2_inv_2``
      - 1
-     - an inverted polarity, or a changed reset value (the data and the
-       output of a register inverted)
+     - an inverted polarity, or a changed reset value of a top register
+       with an asynchronous reset (its data and output inverted)
    * - ``sg13g2_xor2_1``
      - 2
      - a polarity that a register or a port selects
@@ -528,6 +539,13 @@ gates, and one ``sg13g2_tiehi`` whose output is left open.
      - none
      - holds the group's inputs low
 
+The partition resets its registers synchronously, with the reset folded
+into each register's data logic, so inverting a register there does not
+change its reset value. A bit that must reset to 1 takes a NAND2 of its
+inverted data and ``rst_n``, and a bit that must reset to 0 a NOR2 of its
+inverted data and inverted ``rst_n``. The partition's ``rst_n`` copies
+reach only its southern two thirds, so a long tap takes a spare buffer.
+
 The gates of release 1.3 (two-input NAND and NOR, multiplexer, inverter)
 served a decode term or a select. A three-input term took two of them and
 a wire between them, a new constant 1 took a NAND with its inputs tied
@@ -535,11 +553,12 @@ low, and a long connection had no buffer, so release 1.4 adds the
 AND-OR-invert and OR-AND-invert gates, an XOR, a buffer and a tie-high
 cell to each group.
 
-The partition has 46 groups (460 cells) spread over its core outside the
-memories and their 10 um clearance. The top has 80 groups (800 cells).
-They are shared among its fences in proportion to each fence's cells,
-with at least one group in every fence, so each strip beside a partition
-pin edge has its own. Within an area the groups stand on the points of a
+Beside its 39 flop groups the partition has 20 groups spread over its
+core outside the memories and their 10 um clearance, 59 groups and 590
+cells in all. The top has 71 flop groups and 66 spread groups (137
+groups, 1,370 cells). The spread groups are shared among its fences in
+proportion to each fence's cells, and a fence without a spare flop gets
+at least one, so each strip beside a partition pin edge has a group. Within an area the groups stand on the points of a
 Halton sequence, which spreads any number of them evenly. Each spare gate
 and its tie net is marked don't-touch, so repair neither sizes nor
 removes them, and their outputs are left open.
