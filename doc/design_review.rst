@@ -361,8 +361,8 @@ layout's DEF.
        RTL does, and the proof against the RTL must show the two copies
        equal.
      - minor
-     - A spare takes the reset net of most of its 20 nearest registers on
-       its clock, as the specification states.
+     - A spare takes the reset net of most of its 20 nearest registers
+       with a reset on its clock (``spare_flop_reset_neighbours``).
      - A listing of each spare flop's reset source against its 20 nearest
        registers on the release build, with every spare on its
        neighbours' copy.
@@ -377,8 +377,11 @@ layout's DEF.
        ``spare_59``, is 194 um from the write enable and 191 um from
        ``spare_flop_6``, and the next, ``spare_63``, 315 um.
      - minor
-     - One more group is placed beside each spare flop (69 at the top and
-       39 in the partition), and the Halton groups stay as they are.
+     - A group is placed beside each spare flop (71 at the top and 39 in
+       the partition). The top keeps its spread groups except in fences
+       that now have a flop's group, and the partition's spread groups
+       fall from 46 to 20 to hold its utilization within a point of
+       52%.
      - This walk-through on the release layout, with each bit's
        multiplexer, NAND2 and OAI21 within 60 um of its flop.
    * - M3
@@ -390,9 +393,9 @@ layout's DEF.
        register like ``GUARD`` could not be added, because the fence has
        ten spares in all.
      - minor
-     - The control unit (``u_core_ctrl``) gets at least four spare flops of
-       its own among its registers, and the timing loop keeps the rest of
-       the fence's share.
+     - The control unit (``u_core_ctrl``) counts apart from its fence and
+       gets at least four spare flops among its registers
+       (``spare_flop_units``), and the rest of the fence keeps eight.
      - The release build's spare flop listing, with four or more
        ``clk_core`` spares within 100 um of the ``CTRL`` write enable.
    * - M4
@@ -409,10 +412,10 @@ layout's DEF.
        y = 11 to 673 um of the 988 um high partition, and a register lies up to
        515 um from them (median 107 um).
      - minor
-     - The specification's gate table names, for the partition, a NAND2 on
-       the data and ``rst_n`` (reset value 0 to 1) and a NOR2 on the
-       inverted data and inverted ``rst_n`` (1 to 0), with a spare buffer
-       for a long ``rst_n`` tap. The inverter pair stays for the top's
+     - The specification names, for the partition, a NAND2 on the inverted
+       data and ``rst_n`` (reset value 1) and a NOR2 on the inverted data
+       and inverted ``rst_n`` (reset value 0), with a spare buffer for a
+       long ``rst_n`` tap. The inverter pair stays for the top's
        asynchronous resets.
      - The specification's spare gate table, and an equivalence proof of
        the ``round_config`` fix netlist against the RTL with reset value
@@ -424,8 +427,8 @@ layout's DEF.
        design, and nothing states how the proofs pair them with the RTL's
        new field, whose name they do not carry.
      - minor
-     - A fix renames each spare it uses to its RTL register's name before
-       the proofs run, and the specification says so, with the register
+     - The specification states that a fix renames each spare it uses to
+       its RTL register's name before the proofs run, with the register
        count raised by the spares used.
      - An equivalence proof of a trial fix netlist with the 2-bit field
        against the changed RTL, with the top's register count raised by
@@ -441,12 +444,13 @@ layout's DEF.
        to ``clk_core`` logic directly would pass timing with no
        synchronizer and no report.
      - minor
-     - The bridge exceptions name the held registers (``u_ring_node``'s
-       ``bridge_`` fields into the core side, and the answer fields of
-       ``u_core_ctrl.u_bridge`` into the ring node), so a new crossing is
-       timed as an ordinary path and fails.
-     - Flat timing of the release build with the narrowed exceptions, with
-       no other path between ``clk_ring`` and ``clk_core``.
+     - Not taken. Sign-off's crossing check names each crossing by its
+       launching registers (``bridge_req``, ``bridge_ack``, the held
+       ``bridge_`` fields and the answer fields), so a path from any other
+       ring register into ``clk_core`` logic is a crossing without a
+       scheme and fails it, whatever the bound says. The clock-wide bound
+       stays.
+     - Sign-off's ``crossings`` check on every fix netlist.
 
 Both changes can be made on the trial layout. The ``CTRL`` field takes
 ``spare_flop_7`` (bit 3) and ``spare_flop_6`` (bit 4), and the multiplexer,
