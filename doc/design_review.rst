@@ -11,8 +11,10 @@ where the block would fail a requirement or a target.
 The first table holds the findings of the first review (R1 to R15). The
 second holds the cases of a second reading of the plan (S1 to S6), each
 worked through on the design as it then stood. The third holds the review
-of the power changes (P1 to P6) against the power section of the
-specification and the gated RTL.
+of the power changes (P1 to P8) against the power section of the
+specification and the gated RTL. The fourth holds two metal-only changes
+worked through the spare cells of release 1.4 before they were built (M1
+to M6).
 
 First review
 ============
