@@ -924,10 +924,17 @@ HANDOFF_TEXT = $(HANDOFF)/fmtrx_eq/fmtrx_eq.lef $(foreach corner,$(CORNERS),$(HA
   $(HANDOFF)/fmtrx/fmtrx.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),$(HANDOFF)/fmtrx/fmtrx_$(mode)_$(corner).lib)) \
   $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
     $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc))) \
-  $(HANDOFF)/fmtrx/fmtrx.pin_order.txt
+  $(HANDOFF)/fmtrx/fmtrx.pin_order.txt $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).spares.csv)
 HANDOFF_LARGE = $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).v \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef))
 HANDOFF_REPORTS = $(HANDOFF)/reports/sdc_check.txt $(HANDOFF)/reports/view_arcs.txt $(HANDOFF)/reports/view_modes.txt
+
+# Spare cells by fence and clock, from the final layout and the place stage's list of spare flops.
+SPARE_CLOCKS_fmtrx = --clock-names u_clock_mux.u_scan_bypass.u_or.u_join=clk_core,u_clock_mux.u_ring_clk.u_or.u_join=clk_ring
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/spares.csv: $(BUILD)/$(level)/final.def $(BUILD)/$(level)/place.odb \
+  scripts/spare_list.py ; python3 scripts/spare_list.py --def $(BUILD)/$(level)/final.def \
+    --flops $(BUILD)/$(level)/spare_flops.txt --level $(level) $$(SPARE_CLOCKS_$(level)) > $$@.new \
+    2> $(BUILD)/$(level)/spares_summary.txt && mv $$@.new $$@))
 
 # The top's LEF with the PLL keep-out open (see the PLL keep-out above).
 $(HANDOFF_WORK)/lef/fmtrx.lef: $(TOP)/views/fmtrx.lef $(KEEPOUT)/check.txt $(TOP)/final.def scripts/keepout.py \
@@ -939,6 +946,9 @@ $(HANDOFF)/fmtrx/fmtrx.lef: $(HANDOFF_WORK)/lef/fmtrx.lef
 $(HANDOFF)/fmtrx/fmtrx.pin_order.txt: $(TOP)/views/pin_order.txt
 handoff_text = mkdir -p $(@D) && { echo "$(1) $(HANDOFF_NOTE) $(2)" | sed 's/ *$$//'; sed '1{/generated-by:/d}' $^; } > $@
 $(HANDOFF)/%.lef:
+	$(call handoff_text,#)
+$(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/$(level).spares.csv: $(BUILD)/$(level)/spares.csv))
+$(HANDOFF)/%.csv:
 	$(call handoff_text,#)
 $(HANDOFF)/%.txt:
 	$(call handoff_text,#)
