@@ -9,10 +9,30 @@ proc fence_of {x y} {
   return NULL
 }
 
+# A cell that a repair adds for the memory pins alone, a tie or hold cell, can stand outside every fence,
+# and legalization then took it into the mouth of the central channel, whose routes overflowed with the
+# wires back to the memory row. Such a cell goes beside its pins first.
+proc memory_stray {inst} {
+  if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} { return 0 }
+  set box [$inst getBBox]
+  if {[fence_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ne "NULL"} { return 0 }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      if {[[[$load getInst] getMaster] getName] ne $::top_memory_master} { return 0 }
+      incr loads
+    }
+  }
+  expr {$loads > 0}
+}
+
 # Cells put in by hand or by the tree builder join the fence that they stand in, because legalization
 # moves a cell without a group out of every exclusive region, and the whole west column is fenced.
 proc join_fences {} {
-  set joined 0
+  set strays [lmap inst [$::block getInsts] { expr {[memory_stray $inst] ? $inst : [continue]} }]
+  set joined [expr {[llength $strays] ? [place_pass $strays] : 0}]
   foreach inst [$::block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
