@@ -71,17 +71,19 @@ add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# BAND STRAPS
-# The strap along the keep-out's north edge stops at the keep-out's east side, and the grid builder fills
-# the band between the keep-out and the memory row with two short straps of its own, 4.5 um apart, where
-# TM2.bR wants 5 um for lines this wide. The band needs both, so the upper one moves up, with its vias
-# onto the upright TopMetal1 straps below it and its pin shape.
-proc strap_boxes {net} {
+# ADDED STRAPS
+# The grid builder stacks the TopMetal2 straps that it adds where blocks cut the core's TopMetal1 straps
+# short on tracks at the technology LEF's 2 um spacing, while the kit wants 5 um beside a line wider than
+# 5 um over a run of 50 um (TM2.bR). Each added strap therefore moves up, lowest first, until it clears
+# every strap below it, and one that then crowds a strap above stops the stage.
+proc strap_boxes {} {
   set boxes {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
-      lappend boxes $box
+  foreach net {VDD VSS} {
+    foreach swire [[$::block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+        lappend boxes $box
+      }
     }
   }
   return $boxes
@@ -89,10 +91,45 @@ proc strap_boxes {net} {
 
 proc overlap {a0 a1 b0 b1} { expr {min($a1, $b1) - max($a0, $b0)} }
 
+# Straps of the grid's own pitch and width, at y = core + (k + 1) x half the pitch.
+proc grid_strap {box} {
+  set middle [expr {([$box yMin] + [$box yMax]) / 2 - [[$::block getCoreArea] yMin]}]
+  set half_pitch [expr {round($::top2_strap_pitch / 2 * $::dbu)}]
+  expr {[$box getDY] == round($::top2_strap_width * $::dbu) && $middle % $half_pitch == 0}
+}
+
+# The spacing that two parallel straps need, or "" where they do not face each other.
+proc needed_gap {a b} {
+  if {[overlap [$a xMin] [$a xMax] [$b xMin] [$b xMax]] <= round(50.0 * $::dbu)} { return "" }
+  expr {max([$a getDY], [$b getDY]) > round(5.0 * $::dbu) ? round(5.0 * $::dbu) : round(2.0 * $::dbu)}
+}
+
+proc net_of {box} { [[$box getSWire] getNet] getName }
+
 proc via_of {box} {
   set via [$box getTechVia]
   if {$via eq "NULL"} { set via [$box getBlockVia] }
   return $via
+}
+
+# A moved via can leave the end of the TopMetal1 strap under it, which then grows to cover it.
+proc cover_via {via_box} {
+  foreach part [$via_box getViaBoxes] {
+    if {[[$part getTechLayer] getName] ne "TopMetal1"} continue
+    foreach box [concat {*}[lmap swire [[[$via_box getSWire] getNet] getSWires] { $swire getWires }]] {
+      if {[$box isVia] || [$box getTechLayer] ne [$part getTechLayer]} continue
+      if {[$box xMin] > [$part xMin] || [$box xMax] < [$part xMax]} continue
+      if {[overlap [$box yMin] [$box yMax] [$part yMin] [$part yMax]] <= 0} continue
+      if {[$box yMin] <= [$part yMin] && [$box yMax] >= [$part yMax]} return
+      set y0 [expr {min([$box yMin], [$part yMin])}]
+      set y1 [expr {max([$box yMax], [$part yMax])}]
+      lassign [list [$box getSWire] [$box getTechLayer] [$box xMin] [$box xMax] [$box getWireShapeType]] swire layer x0 x1 shape
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      incr ::grown_straps
+      return
+    }
+  }
 }
 
 proc move_up {strap distance} {
@@ -134,41 +171,54 @@ proc move_up {strap distance} {
   odb::dbSBox_create $swire $layer $x0 [expr {$y0 + $distance}] $x1 [expr {$y1 + $distance}] $shape
   foreach entry $vias {
     lassign $entry via x y type
-    odb::dbSBox_create $swire $via $x [expr {$y + $distance}] $type
+    cover_via [odb::dbSBox_create $swire $via $x [expr {$y + $distance}] $type]
   }
   return [llength $vias]
 }
 
-set wide [expr {round(2.5 * $dbu)}]
-set spacing [expr {round(5.0 * $dbu)}]
-set run [expr {round(50.0 * $dbu)}]
-set band_strap_length [expr {round($pll_keepout_band * $dbu)}]
-set grid [expr {round(0.01 * $dbu)}]
-set moved_pins 0
-# The central channel gets short straps of the grid builder's too, where the partitions' grids leave the
-# core's TopMetal1 straps apart, and with the outline of release 1.3 three of them lay 4.4 um from a full
-# strap (TM2.bR in sign-off's DRC). A short strap that lies too near a full one moves away from it.
-foreach first [strap_boxes [$block findNet VDD]] {
-  foreach second [strap_boxes [$block findNet VSS]] {
-    if {[$first getDY] <= $wide && [$second getDY] <= $wide} continue
-    if {min([$first getDX], [$second getDX]) > $band_strap_length} continue
-    set gap [expr {-[overlap [$first yMin] [$first yMax] [$second yMin] [$second yMax]]}]
-    if {$gap < 0 || $gap >= $spacing || [overlap [$first xMin] [$first xMax] [$second xMin] [$second xMax]] <= $run} continue
-    set upper [expr {[$first yMin] > [$second yMin] ? $first : $second}]
-    set lower [expr {$upper eq $first ? $second : $first}]
-    set distance [expr {(($spacing - $gap + $grid - 1) / $grid) * $grid}]
-    set strap $upper
-    if {[$upper getDX] > $band_strap_length} {
-      set strap $lower
-      set distance [expr {-$distance}]
+# How far the lowest added strap that stands too near a strap below it must move, as {strap distance}.
+proc crowded_strap {} {
+  set boxes [strap_boxes]
+  set added [lmap box $boxes { expr {[grid_strap $box] ? [continue] : $box} }]
+  foreach strap [lsort -command {apply {{a b} { expr {[$a yMin] - [$b yMin]} }}} $added] {
+    set distance 0
+    foreach other $boxes {
+      if {$other eq $strap || [$other yMin] >= [$strap yMin]} continue
+      set gap [needed_gap $strap $other]
+      if {$gap eq "" || ([$other yMax] >= [$strap yMin] && [net_of $other] eq [net_of $strap])} continue
+      set distance [expr {max($distance, [$other yMax] + $gap - [$strap yMin])}]
     }
-    set name [[[$strap getSWire] getNet] getName]
-    set at [expr {([$strap yMin] + [$strap yMax]) / 2.0 / $dbu}]
-    set moved [move_up $strap $distance]
-    puts [format "pdn: %s short strap at y = %.2f um moved %.2f um with %d vias and %d pin, %.2f um from the next strap before" \
-      $name $at [expr {$distance / double($dbu)}] $moved $moved_pins [expr {$gap / double($dbu)}]]
-    if {$strap eq $first} break
+    if {$distance > 0} { return [list $strap $distance] }
+  }
+  return {}
+}
+
+set moved_pins 0
+set grown_straps 0
+while {[llength [set crowded [crowded_strap]]]} {
+  lassign $crowded strap distance
+  set name [net_of $strap]
+  set at [expr {([$strap yMin] + [$strap yMax]) / 2.0 / $dbu}]
+  set length [expr {[$strap getDX] / double($dbu)}]
+  set moved [move_up $strap $distance]
+  puts [format "pdn: %s strap of %.2f um at y = %.2f um moved up %.2f um with %d vias" \
+    $name $length $at [expr {$distance / double($dbu)}] $moved]
+}
+puts "pdn: $moved_pins pin shapes moved, $grown_straps TopMetal1 straps lengthened under moved vias"
+
+set crowding {}
+set boxes [strap_boxes]
+foreach first $boxes {
+  foreach second $boxes {
+    if {$first eq $second || [$first yMin] > [$second yMin]} continue
+    set gap [needed_gap $first $second]
+    set apart [expr {[$second yMin] - [$first yMax]}]
+    if {$gap eq "" || $apart >= $gap || ($apart <= 0 && [net_of $first] eq [net_of $second])} continue
+    lappend crowding [format "%s at y = %.2f and %s at y = %.2f um, %.2f um apart" [net_of $first] \
+      [expr {([$first yMin] + [$first yMax]) / 2.0 / $dbu}] [net_of $second] \
+      [expr {([$second yMin] + [$second yMax]) / 2.0 / $dbu}] [expr {$apart / double($dbu)}]]
   }
 }
+if {[llength $crowding]} { error "pdn: TopMetal2 straps too close: [join $crowding {; }]" }
 
 save_stage

@@ -26,7 +26,6 @@ set top1_strap_width 4.0
 set top1_strap_pitch 75.6
 set top2_strap_width 10.0
 set top2_strap_pitch 100.0
-set pll_keepout_band 600.0         ;# um, longest strap that the grid builder adds beside the keep-out
 set memory_top1_width 4.0
 
 # PLACEMENT
