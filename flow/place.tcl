@@ -46,6 +46,7 @@ if {[info exists tie_fanout]} {
 }
 repair_design
 if {[info exists place_regions]} { puts "place: [join_fences] new cells joined their fence" }
+if {[info exists place_reset_tree]} { hold_reset_tree }
 
 # SPARES
 if {[info exists spare_groups]} { source flow/spares.tcl }
@@ -73,9 +74,6 @@ if {[info exists place_repair_timing] && $place_repair_timing} {
   optimize_mirroring
   global_connect
 }
-
-# RESET TREE
-if {[info exists place_reset_tree]} { hold_reset_tree }
 
 # PLACED TIMING
 estimate_parasitics -placement

@@ -2,8 +2,9 @@
 # became a chain that tours the strips, 40 buffers deep, and shift mode's bound from rst_core_n failed by
 # 0.553 ns (run 59). Here each group of copies gets a feed buffer at a hub at the mouth of the central
 # channel and a buffer at its middle, so that every copy is reached over nets of two pins, which the repair
-# can only repeat along their own route. Once repaired, the tree's nets are held, since a later repair on
-# estimates strung them into chains again.
+# can only repeat along their own route. Once repaired for load and slew, the tree's nets are held. The
+# setup repair took their slack for room, and in the first layouts with the multiplexer at the hub it sized
+# their buffers down and put 78 more into them (shift bound +0.538 ns).
 source flow/tie_cells.tcl
 
 proc reset_is_buffer {inst} {
