@@ -325,7 +325,7 @@ supply pins are its TopMetal2 straps, which run east to west:
    * - ``VDD``
      - 1
      - 10
-     - 1,126.00
+     - 1,126.34
      - 688.48 to 2,204.48
    * - ``VDD``
      - 1
@@ -357,7 +357,7 @@ supply pins are its TopMetal2 straps, which run east to west:
    * - ``VSS``
      - 1
      - 10
-     - 1,138.00
+     - 1,141.34
      - 688.48 to 2,204.48
    * - ``VSS``
      - 1

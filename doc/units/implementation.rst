@@ -228,8 +228,8 @@ rest by connection:
 - a register joins the region of the first name pattern that it matches,
   a strip register the box of the partition pin on its output or input;
 - each regional reset copy, and the scan bypass behind it, joins the
-  region that holds most of its reset pins, and the synchronizer's bypass
-  stays with the synchronizer;
+  region that holds most of its reset pins (the core synchronizer's own
+  bypass is taken to the hub of the reset tree, below);
 - the mux output stage and source buffers feed only clock pins and are
   named in the settings, because in one placement they went with the
   control unit, 1.5 mm from the clock pins;
@@ -244,7 +244,12 @@ rest by connection:
 - tie cells that the setup repair puts in for memory pins go beside their
   pins and join the fence there. The repair stands them outside every
   fence, and in run 59's first layouts 99 of them sat in the mouth of the
-  central channel, whose routes then ran 12 to 96 gcells over capacity.
+  central channel, whose routes then ran 12 to 96 gcells over capacity;
+- tie and hold cells that any later repair adds for the top memories'
+  pins alone, and that stand outside every fence, also go beside their
+  pins before they join a fence. Without this a trial layout of the
+  release 1.4 candidate left 43 tie and 34 hold cells in the same mouth,
+  and the route stage ended 40 gcells over capacity.
 
 The fences outside the west column are sized at 55%, the launch box at
 half that for the strong buffers of the forward bus.
@@ -282,13 +287,67 @@ buffers that placement had put on it are removed, its pins are split by
 place into groups of at most four (two copies), and each group gets a feed
 buffer at a hub 20 um inside the west column at the central channel and a
 buffer at the group's middle. Every copy is then reached over nets of two
-pins, which the repair can only repeat along their own route. Once
-repaired, the tree's nets are held for every later stage. The multiplexer
-that drives the tree is also moved to the hub, but legalization takes it
-back into its fence (control, at the north end of the west column), so its
-net runs 800 um south to the feed buffers. In run 59 the tree has 110
-buffers, 14 deep at most (release 1.2: 76 buffers, 39 deep), and the
-scan_shift bound from ``rst_core_n`` is met by +1.085 ns flat.
+pins, which the repair can only repeat along their own route. Once the
+load and slew repair has buffered it, the tree's nets are held for every
+later stage.
+
+The bypass multiplexer that drives the tree is moved to the hub as well and
+joins the fence there (launch). Placement first gives it to the control
+unit's region, and in run 59 it kept that group, so legalization put it
+back at the edge of the control unit's fence, 810 um north of the hub.
+``rst_core_n`` then ran up the west edge to it, and its output ran back
+down to the feed buffers. Its two data inputs, ``rst_core_n`` and the
+synchronizer's output, also lose the buffers that the timing-driven
+placement had put on them toward its first place, so that the repair
+buffers them toward the hub. The select input (``scan_mode``) is constant
+in every mode and keeps its buffers.
+
+The tree is held ahead of the place stage's setup repair. With the
+multiplexer at the hub the tree has slack, and in a trial layout of the
+release 1.4 candidate that repair took it for room, sized the tree's
+buffers down and put 78 more into the feed nets (133 against 54 in run
+59), so that the ``scan_shift`` bound came to +0.538 ns. Flat timing, slow
+corner unless marked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 59
+     - release 1.4 candidate
+   * - multiplexer from the hub, final layout
+     - 810 um
+     - 28 um
+   * - routed wire of the multiplexer's output net
+     - 976 um
+     - 75 um
+   * - ``rst_core_n`` to the multiplexer: buffers, routed wire
+     - 17, 3,799 um
+     - 11, 1,566 um
+   * - synchronizer to the multiplexer: buffers, routed wire
+     - 4, 3,566 um
+     - 15, 2,507 um
+   * - ``scan_mode`` to the multiplexer: buffers, routed wire
+     - 1, 1,957 um
+     - 1, 2,876 um
+   * - ``rst_core_n`` to the multiplexer output, ``scan_shift``
+     - 2.877 ns
+     - 1.683 ns
+   * - ``scan_shift`` bound from ``rst_core_n``
+     - +0.768 ns
+     - +1.467 ns
+   * - reset recovery from the synchronizer, ``func_plc`` / ``func_tp``
+     - +1.359 / +7.812 ns
+     - +1.151 / +7.604 ns
+   * - reset removal from the synchronizer, fast corner
+     - +1.235 ns
+     - +1.276 ns
+
+The path of the bound reaches the region copy's bypass 1.2 ns earlier
+than in run 59, and still ends at ``u_ret_eq3``. The synchronizer's path to
+the copies is 0.21 ns slower in ``func_plc``, because its 1.3 mm to the hub
+is repeated by fifteen buffers that are not held. The ``scan_mode`` wire is
+0.9 mm longer, which no mode times, since ``scan_mode`` is constant in each.
 
 Power grid
 ----------
@@ -346,15 +405,75 @@ edge and VDDARRAY within 45.5 to 64.4 um. The VDD strap is placed a quarter
 into the VDD window, the VSS strap three quarters into it, and a second VDD
 strap in the middle of the VDDARRAY window.
 
-Where the partitions' grids leave the core's TopMetal1 straps apart in the
-central channel, the grid builder joins them with short TopMetal2 straps of
-its own. With the outline of release 1.3 three of these lay 4.4 um from the
-full VDD strap below them, where the kit's deck wants 5 um between lines
-this wide (TM2.bR), and sign-off's DRC failed them. The grid script moves
-a short strap that lies within 5 um of a full strap away from it, with its
-vias and its pin shape, here 0.59 um up (run 59). Two short straps of
-1,516 um in the channel's west half lie 2 um apart. The deck does not flag
-them, and they are left as built.
+Where blocks leave the core's TopMetal1 straps apart, in the central
+channel and in the band between the keep-out and the memory row, the grid
+builder joins them with TopMetal2 straps of its own. It stacks these on
+the TopMetal2 tracks at the technology LEF's spacing of 2 um, and the LEF
+does not carry the kit's rule of 5 um beside a line wider than 5 um over a
+run of more than 50 um (TM2.bR). The grid's own straps are those on its
+pitch and width (the table above). Every added strap moves up, lowest
+first, until it stands clear of each strap below it by that rule, with its
+vias, its pin shape and the end of the TopMetal1 strap under each via, and
+the stage stops if any two straps are still closer. In run 59 the script
+moved only added straps that lay near a full one, and took every strap
+longer than 600 um for a full one, so it left the two 1,516 um straps of the channel's
+west half 2 um apart, the lower one 4.66 um above the full VDD strap. The
+kit's deck did not flag them. On the outline of release 1.3 the channel's
+added straps now lie as follows, each 5 um or more from its neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - width (um)
+     - y (um)
+     - x (um)
+     - moved up (um)
+   * - ``VDD``
+     - 10
+     - 1,126.34
+     - 688.48 to 2,204.48
+     - 0.34
+   * - ``VSS``
+     - 10
+     - 1,141.34
+     - 688.48 to 2,204.48
+     - 3.34
+   * - ``VSS``
+     - 2.5
+     - 1,122.59
+     - 2,465.08 to 2,620.28, 2,773.48 to 2,922.68, 3,075.88 to 3,225.08
+     - 0.59
+
+The rest of the channel's added straps and the band's ``VDD`` strap at
+y = 486.00 already stand 5 um or more from their neighbours and stay. The
+``VSS`` strap's vias stand 0.24 um past the ends of 18 TopMetal1 straps
+below it, which are lengthened to cover them.
+
+The top's feed-point list (``scripts/power_sources.py``) is generated again
+from the routed layout. Its 89 points stay, and only its note of the strap
+ends inside the block changes. Sign-off's drop check alone (``--only ir``)
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - VDD drop
+     - VSS drop
+   * - run 59, straps as the builder left them
+     - 0.240% (2.88 mV)
+     - 0.224% (2.69 mV)
+   * - trial of the release 1.4 candidate, straps as the builder left them
+     - 0.244% (2.93 mV)
+     - 0.229% (2.75 mV)
+   * - release 1.4 candidate, straps moved
+     - 0.240% (2.87 mV)
+     - 0.224% (2.69 mV)
+
+The worst point stays at the clock taps in the channel's east half. Run
+59's whole sign-off read 0.328% and 0.324% on the same layout as the first
+row, so only figures of the same command are compared here.
 
 The drop limit of 3% per rail is shared as 1.5% per level. The partition
 is analysed with its supplies fed where the top's TopMetal2 straps cross
@@ -998,10 +1117,10 @@ block's supply pins. Metal1 rails rise to TopMetal1 straps in the top's
 own regions. The partitions bring their grid up to TopMetal1 pins, which
 the top joins from TopMetal2 by vias only. Each upright top memory gets
 TopMetal1 straps of its own inside the windows of its Metal4 supply pins.
-In the band between the keep-out and the memory row the grid builder adds
-two short TopMetal2 straps of its own, 4.5 um apart, where TM2.bR wants
-5 um for lines this wide. The stage moves the upper one up by 0.5 um with
-its vias and its pin shape. Removing either instead left cells of the band
+In the band between the keep-out and the memory row and in the central
+channel the grid builder adds TopMetal2 straps of its own, which the stage
+moves up until they keep TM2.bR's 5 um from the straps below them (see the
+power grid). Removing an added strap instead left cells of the band
 without a supply.
 
 Sign-off's IR drop feeds the top at the ends of its TopMetal2 straps that
