@@ -4,10 +4,14 @@ set reports [file dirname $stage_output]
 # CELLS
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sdf* sg13g2_df* sg13g2_dlh* sg13g2_dll*}
 
-# GATED BRANCHES
-# The builder reaches clock gates far from the clock pin late and hangs three levels behind each
-# sg13g2_slgcp_1, which drives little, so a level that gives a trunk place gets its gated branches built
-# here. The builder then takes the trunk as one sink with its insertion delay and balances the rest to it.
+# CLOCK TREE
+# Nearly every register sits behind a clock gate, and the registers of one gate lie scattered among those
+# of others (an input buffer entry spans 430 um). The tree builder hung three or four levels of small
+# buffers behind each gate's weak output and delayed the rest of the tree to match the slowest gate, so
+# the registers came 1.77 to 1.93 ns after the pin (run 59). The tree is therefore built here with the
+# same levels to every sink: a leaf buffer for each group of up to eight sinks, a driver for each eight
+# leaves with its gate beside it, a copy of the gate for each further eight leaves, eight-way trunk
+# levels above the gates and a root beside the pin. Ungated sinks get a buffer in the place of the gate.
 proc clock_buffer {name master location input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_clock]
@@ -20,7 +24,7 @@ proc clock_buffer {name master location input} {
 }
 
 proc place_of {iterm} {
-  [$iterm getInst] getLocation
+  lrange [$iterm getAvgXY] 1 2
 }
 
 proc middle {iterms} {
@@ -34,19 +38,35 @@ proc middle {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# Halves a set of pins across its wider side until no part holds more than size.
-proc split_by_place {iterms size} {
-  if {[llength $iterms] <= $size} { return [list $iterms] }
-  set xs [lmap iterm $iterms { lindex [place_of $iterm] 0 }]
-  set ys [lmap iterm $iterms { lindex [place_of $iterm] 1 }]
-  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$x_span >= $y_span ? 0 : 1}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [place_of $a] $axis] - [lindex [place_of $b] $axis]}
-  }} $axis] $iterms]
-  set half [expr {int(ceil([llength $sorted] / 2.0 / $size)) * $size}]
-  concat [split_by_place [lrange $sorted 0 $half-1] $size] [split_by_place [lrange $sorted $half end] $size]
+# Halves a set of pins until no part holds more than size pins, spans more than span microns or has a gap
+# wider than gap microns between its pins. A gap is cut first, so that no group reaches across a memory
+# or a channel, and otherwise the middle of the wider side.
+proc split_by_place {iterms size span gap} {
+  set places [lmap iterm $iterms { place_of $iterm }]
+  set widest 0
+  foreach axis {0 1} {
+    set sorted [lsort -real -index 1 [lmap iterm $iterms place $places { list $iterm [lindex $place $axis] }]]
+    set extent($axis) [expr {[lindex $sorted end 1] - [lindex $sorted 0 1]}]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set width [expr {[lindex $sorted $i 1] - [lindex $sorted $i-1 1]}]
+      if {$width > $widest} { lassign [list $width $axis $i] widest gap_axis gap_at }
+    }
+  }
+  set gapped [expr {$widest > $gap * $::dbu}]
+  if {!$gapped && [llength $iterms] <= $size && max($extent(0), $extent(1)) <= $span * $::dbu} { return [list $iterms] }
+  set axis [expr {$gapped ? $gap_axis : ($extent(0) >= $extent(1) ? 0 : 1)}]
+  set sorted [lmap pair [lsort -real -index 1 [lmap iterm $iterms place $places { list $iterm [lindex $place $axis] }]] {
+    lindex $pair 0
+  }]
+  if {$gapped} {
+    set half $gap_at
+  } elseif {[llength $sorted] > $size} {
+    set half [expr {int(ceil([llength $sorted] / 2.0 / $size)) * $size}]
+  } else {
+    set half [expr {int(ceil([llength $sorted] / 2.0))}]
+  }
+  concat [split_by_place [lrange $sorted 0 $half-1] $size $span $gap] \
+    [split_by_place [lrange $sorted $half end] $size $span $gap]
 }
 
 proc move_to {iterms net} {
@@ -56,51 +76,133 @@ proc move_to {iterms net} {
   }
 }
 
-set tree_nets {}
-if {[info exists tree_gate_trunk]} {
-  set root [[$block findBTerm $tree_gated_clock] getNet]
-  set gate_pins {}
-  set index 0
-  foreach gate [$block getInsts] {
-    if {![string match $tree_gate_cell [[$gate getMaster] getName]]} continue
-    set gated [[$gate findITerm GCLK] getNet]
-    set registers [lmap iterm [$gated getITerms] { if {[$iterm getInst] eq $gate} continue; set iterm }]
-    set groups [split_by_place $registers $tree_gated_leaf_size]
-    set leaves [lmap group $groups { middle $group }]
-    set x 0
-    set y 0
-    foreach leaf $leaves { incr x [lindex $leaf 0]; incr y [lindex $leaf 1] }
-    set driver_place [list [expr {$x / [llength $leaves]}] [expr {$y / [llength $leaves]}]]
-    set driven [clock_buffer gated_driver_$index $tree_gated_driver $driver_place $gated]
-    set part 0
-    foreach group $groups leaf $leaves {
-      move_to $group [clock_buffer gated_leaf_${index}_$part $tree_gated_leaf $leaf $driven]
-      incr part
-    }
-    # The gate goes beside its driver in the middle of its registers. Its enable has slack to spare for the
-    # longer wire.
-    $gate setLocation [expr {[lindex $driver_place 0] - round(5 * $dbu)}] [lindex $driver_place 1]
-    lappend gate_pins [$gate findITerm CLK]
-    incr index
-  }
-  set trunk [clock_buffer gate_trunk $tree_gate_trunk_cell \
-    [lmap value $tree_gate_trunk { expr {round($value * $dbu)} }] $root]
-  set feeds [split_by_place $gate_pins $tree_gate_feed_size]
-  set part 0
-  foreach group $feeds {
-    move_to $group [clock_buffer gate_feed_$part $tree_gate_feed [middle $group] $trunk]
-    incr part
-  }
-  detailed_placement
-  puts "tree: $index clock gates with their own branches, fed in [llength $feeds] groups"
-  set tree_nets [list -clk_nets [list [$root getName]]]
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
 
-# TREE
-# Leaves take at most eight sinks, the kit's fanout limit, which binds clock nets too.
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer -sink_clustering_size 8 \
-  -sink_clustering_max_diameter $tree_cluster_diameter -max_skew $tree_max_skew -apply_ndr none {*}$tree_nets
+# Hangs each group of loads on a buffer of its own in the group's middle, fed from net, and returns the
+# buffers' inputs.
+proc add_level {net loads master kind {span 1e6} {gap 1e6}} {
+  lmap group [split_by_place $loads $::tree_fanout $span $gap] {
+    set name clock_${kind}_[incr ::tree_cells]
+    move_to $group [clock_buffer $name $master [middle $group] $net]
+    [$::block findInst $name] findITerm A
+  }
+}
+
+set root [[$block findBTerm $tree_clock] getNet]
+set gate_master [[ord::get_db] findMaster $tree_gate_cell]
+set tree_cells 0
+set taps {}
+
+# GATES AND THEIR COPIES
+# A copy takes the gate's clock, enable and test enable, so its registers load in exactly the same cycles.
+set gates [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $gate_master ? $inst : [continue]} }]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {![llength [loads_of $gated]]} continue
+  set leaves [add_level $gated [loads_of $gated] $tree_leaf leaf $tree_leaf_span $tree_gap]
+  set part 0
+  foreach group [split_by_place $leaves $tree_fanout $tree_driver_span $tree_gap] {
+    set copy $gate
+    if {$part > 0} {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$part"]
+      foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+      set copy_net [odb::dbNet_create $block "[$gate getName]_copy${part}_clock"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      move_to $group $copy_net
+      incr copies
+    }
+    add_level [[$copy findITerm GCLK] getNet] $group $tree_driver driver
+    lassign [middle $group] x y
+    $copy setLocation [expr {$x - round(5 * $dbu)}] $y
+    $copy setPlacementStatus PLACED
+    lappend taps [$copy findITerm CLK]
+    incr part
+  }
+}
+
+# UNGATED SINKS
+set ungated [lmap iterm [loads_of $root] { expr {[[$iterm getInst] getMaster] eq $gate_master ? [continue] : $iterm} }]
+if {[llength $ungated]} {
+  set leaves [add_level $root $ungated $tree_leaf leaf $tree_leaf_span $tree_gap]
+  foreach group [split_by_place $leaves $tree_fanout $tree_driver_span $tree_gap] {
+    lappend taps {*}[add_level $root [add_level $root $group $tree_driver driver] $tree_gate_stand_in ungated]
+  }
+}
+
+# TRUNK
+set levels 0
+while {[llength $taps] > $tree_fanout} {
+  set span [lindex $tree_trunk_spans $levels]
+  set cell [lindex $tree_trunk [expr {min($levels, [llength $tree_trunk] - 1)}]]
+  set taps [add_level $root $taps $cell trunk {*}$span]
+  incr levels
+}
+
+# ROOT
+set root_input [add_level $root $taps $tree_root_buffer root]
+lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+[$root_input getInst] setLocation $pin_x $pin_y
+detailed_placement
 set_propagated_clock [all_clocks]
+
+# BALANCE
+# Branches with few or near loads come early, so each driver and then each leaf whose sinks come more than
+# the tolerance before the median is made one size smaller. That narrows the spread and saves power. No
+# cell goes below the smallest size listed, which keeps the registers' clock slew inside sign-off's limit
+# (a buf_1 leaf reached 162 ps at the typical corner).
+proc arrival {pin} {
+  set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene slow] : {}}]
+  with_output_to_variable text { report_arrival {*}$scene -digits 4 $pin }
+  if {![regexp "\\($::tree_clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "tree: no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set load [$iterm getInst]
+    if {[string match clock_* [$load getName]]} {
+      lappend sinks {*}[sinks_below [[$load findITerm X] getNet]]
+    } elseif {[$load getMaster] eq $::gate_master} {
+      lappend sinks {*}[sinks_below [[$load findITerm GCLK] getNet]]
+    } else {
+      lappend sinks "[$load getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+set downsized 0
+foreach kind {driver leaf} {
+  estimate_parasitics -placement
+  set buffers [lmap inst [$block getInsts] { expr {[string match clock_${kind}_* [$inst getName]] ? $inst : [continue]} }]
+  set times [lmap inst $buffers {
+    set sinks [sinks_below [[$inst findITerm X] getNet]]
+    expr {[tcl::mathop::+ {*}[lmap pin $sinks { arrival $pin }]] / [llength $sinks]}
+  }]
+  set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+  foreach inst $buffers time $times {
+    set size [lsearch $tree_sizes [[$inst getMaster] getName]]
+    if {$time < $median - $tree_balance_tolerance && $size > 0} {
+      replace_cell [get_cells [$inst getName]] [lindex $tree_sizes $size-1]
+      incr downsized
+    }
+  }
+}
+detailed_placement
+puts "tree: [llength $gates] clock gates and $copies copies, $levels trunk levels, $tree_cells buffers, $downsized made smaller"
+
+# LATENCY
+estimate_parasitics -placement
+set times [lsort -real [lmap pin [sinks_below $root] { arrival $pin }]]
+puts [format "tree: sinks %.3f to %.3f ns after the pin, mean %.3f ns (slow corner, mid of early and late)" \
+  [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 
 # PORT BUDGETS
 # The port delays count from the mean arrival of the registers, which exists only now.

@@ -29,6 +29,13 @@ if {[info exists route_port_diode]} {
   puts "route: $diodes port diodes"
 }
 
+# CLOCK TRUNK
+# The trunk's nets cross the partition, and on Metal4 and Metal5 a micron of wire has a quarter of the
+# resistance that it has on Metal2 and Metal3.
+if {[info exists route_trunk_layers]} {
+  set_net_routing -layers $route_trunk_layers [get_nets {clock_root_* clock_trunk_*}]
+}
+
 # GLOBAL ROUTE
 # Crowding on Metal2 beside the cells' pins is what slows detailed routing, so it keeps the most room.
 foreach {layer adjustment} $route_adjustments {

@@ -43,14 +43,20 @@ set placed_utilization_margin 4.0 ;# room left for tree, hold and repair buffers
 set memory_edge_room 20.0
 
 # CLOCK TREE
-set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_clock clk_core
+set tree_gate_cell sg13g2_slgcp_1
+set tree_fanout 8                 ;# the kit's fanout limit, which binds clock nets too
+set tree_leaf sg13g2_buf_2
+set tree_leaf_span 100.0          ;# um
+set tree_driver sg13g2_buf_8
+set tree_driver_span 300.0        ;# um, leaves of one gate or copy
+set tree_gap 160.0                ;# um, a cut between groups
+set tree_gate_stand_in sg13g2_buf_2
+set tree_trunk {sg13g2_buf_8 sg13g2_buf_16} ;# from the gates up, the last for every further level
+set tree_trunk_spans {250.0}      ;# um, the level above the gates; none above
 set tree_root_buffer sg13g2_buf_16
-set tree_cluster_diameter 60
-set tree_max_skew 0.15            ;# of the 0.45 ns nominal budget, the rest for the top's branches
-# The partition's clock gates stay in the tree builder's own tree: with no
-# gate trunk set, flow/cts.tcl builds no gated branches of its own. Run 58
-# measured its gated registers 1.52 to 1.97 ns after the pin (0.45 ns apart)
-# this way, against 1.15 to 1.98 ns with the branch builder.
+set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_balance_tolerance 0.04  ;# ns
 set hold_margin 0.1
 
 # ROUTE
@@ -58,6 +64,7 @@ set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.1 Metal5 0.1}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_cap_margin 10           ;# percent
 set route_port_diode sg13g2_antennanp
+set route_trunk_layers Metal4-Metal5
 
 # ECO
 set eco_hold_margin 0.03
