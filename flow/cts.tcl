@@ -125,9 +125,11 @@ foreach gate $gates {
 }
 
 # UNGATED SINKS
+# These are few and spread, such as spare flops, so their leaves may span as far as a driver's leaves do.
+# With leaves of the usual span, 40 flops spread over the core came up to 0.3 ns before the mean.
 set ungated [lmap iterm [loads_of $root] { expr {[[$iterm getInst] getMaster] eq $gate_master ? [continue] : $iterm} }]
 if {[llength $ungated]} {
-  set leaves [add_level $root $ungated $tree_leaf leaf $tree_leaf_span $tree_gap]
+  set leaves [add_level $root $ungated $tree_leaf leaf $tree_driver_span $tree_gap]
   foreach group [split_by_place $leaves $tree_fanout $tree_driver_span $tree_gap] {
     lappend taps {*}[add_level $root [add_level $root $group $tree_driver driver] $tree_gate_stand_in ungated]
   }
@@ -150,10 +152,11 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # BALANCE
-# Branches with few or near loads come early, so each driver and then each leaf whose sinks come more than
-# the tolerance before the median is made one size smaller. That narrows the spread and saves power. No
-# cell goes below the smallest size listed, which keeps the registers' clock slew inside sign-off's limit
-# (a buf_1 leaf reached 162 ps at the typical corner).
+# Branches with few or near loads come early and heavy ones late, so each trunk buffer and then each
+# driver whose sinks come more than the tolerance before the median is made one size smaller, and then
+# each leaf one size smaller or larger the same way, twice, since every change moves the median. No cell goes below the smallest size listed,
+# which keeps the registers' clock slew inside sign-off's limit (a buf_1 leaf reached 162 ps at the
+# typical corner).
 proc arrival {pin} {
   set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene slow] : {}}]
   with_output_to_variable text { report_arrival {*}$scene -digits 4 $pin }
@@ -178,12 +181,28 @@ proc sinks_below {net} {
   return $sinks
 }
 
-set downsized 0
-foreach kind {driver leaf} {
+# A trunk buffer is judged by the clock pins of the gates below it, since the branches behind them are
+# balanced next.
+proc taps_below {net} {
+  set taps {}
+  foreach iterm [loads_of $net] {
+    set load [$iterm getInst]
+    if {[string match clock_trunk_* [$load getName]]} {
+      lappend taps {*}[taps_below [[$load findITerm X] getNet]]
+    } else {
+      lappend taps "[$load getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $taps
+}
+
+set resized 0
+foreach kind {trunk driver leaf leaf} {
   estimate_parasitics -placement
   set buffers [lmap inst [$block getInsts] { expr {[string match clock_${kind}_* [$inst getName]] ? $inst : [continue]} }]
   set times [lmap inst $buffers {
-    set sinks [sinks_below [[$inst findITerm X] getNet]]
+    set net [[$inst findITerm X] getNet]
+    set sinks [expr {$kind eq "trunk" ? [taps_below $net] : [sinks_below $net]}]
     expr {[tcl::mathop::+ {*}[lmap pin $sinks { arrival $pin }]] / [llength $sinks]}
   }]
   set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
@@ -191,12 +210,15 @@ foreach kind {driver leaf} {
     set size [lsearch $tree_sizes [[$inst getMaster] getName]]
     if {$time < $median - $tree_balance_tolerance && $size > 0} {
       replace_cell [get_cells [$inst getName]] [lindex $tree_sizes $size-1]
-      incr downsized
+      incr resized
+    } elseif {$kind eq "leaf" && $time > $median + $tree_balance_tolerance && $size < [llength $tree_sizes] - 1} {
+      replace_cell [get_cells [$inst getName]] [lindex $tree_sizes $size+1]
+      incr resized
     }
   }
 }
 detailed_placement
-puts "tree: [llength $gates] clock gates and $copies copies, $levels trunk levels, $tree_cells buffers, $downsized made smaller"
+puts "tree: [llength $gates] clock gates and $copies copies, $levels trunk levels, $tree_cells buffers, $resized resized"
 
 # LATENCY
 estimate_parasitics -placement

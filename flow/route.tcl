@@ -30,8 +30,8 @@ if {[info exists route_port_diode]} {
 }
 
 # CLOCK TRUNK
-# The trunk's nets cross the partition, and on Metal4 and Metal5 a micron of wire has a quarter of the
-# resistance that it has on Metal2 and Metal3.
+# The trunk's nets cross the partition, and a micron of Metal4 or Metal5 has a quarter of the resistance
+# of Metal2 and two fifths of that of Metal3.
 if {[info exists route_trunk_layers]} {
   set_net_routing -layers $route_trunk_layers [get_nets {clock_root_* clock_trunk_*}]
 }
