@@ -29,11 +29,11 @@ if {[info exists route_port_diode]} {
   puts "route: $diodes port diodes"
 }
 
-# CLOCK TRUNK
-# The trunk's nets cross the partition, and a micron of Metal4 or Metal5 has a quarter of the resistance
-# of Metal2 and two fifths of that of Metal3.
-if {[info exists route_trunk_layers]} {
-  set_net_routing -layers $route_trunk_layers [get_nets {clock_root_* clock_trunk_*}]
+# CLOCK LAYERS
+# The clock nets above the leaves cross the partition, and a micron of Metal4 or Metal5 has a quarter of the
+# resistance of Metal2 and two fifths of that of Metal3.
+if {[info exists route_clock_layers]} {
+  set_routing_layers -signal $signal_layers -clock $route_clock_layers
 }
 
 # GLOBAL ROUTE

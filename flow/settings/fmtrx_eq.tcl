@@ -64,7 +64,7 @@ set route_adjustments {Metal2 0.6 Metal3 0.45 Metal4 0.1 Metal5 0.1}
 set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_cap_margin 10           ;# percent
 set route_port_diode sg13g2_antennanp
-set route_trunk_layers Metal4-Metal5
+set route_clock_layers Metal4-Metal5
 
 # ECO
 set eco_hold_margin 0.03
