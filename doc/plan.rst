@@ -412,9 +412,9 @@ Causes and changes
      - about 4 uW for each flop and each cycle share in which its clock
        stops, plus its share of the leaf buffers: about 8 mW a partition and
        11 mW in the top
-     - one gate and its own leaf buffers per enable; the enable must reach
-       the gate before the clock, which arrives 0.3 to 0.5 ns earlier there
-       than at the registers
+     - one gate per enable, copied for each eight leaf buffers, and its own
+       leaf buffers; the enable must reach the gate before the clock, which
+       arrives 0.4 to 0.6 ns earlier there than at the registers
    * - Operands and partial products toggle in cycles whose results
        nothing uses.
      - The Farrow pair's partial-product and sum registers load only in the
@@ -482,10 +482,12 @@ gate, balanced to the rest. The partition draws 14.77 mW in ``func_tp``
 (20.06 mW). Both levels are signed off with the same timing targets, and
 every figure by unit and class is in run 59's record.
 
-The partition's clock tree misses the 1.5 ns budget of its pin-to-sink
-delay (1.77 to 1.93 ns), because the builder balances the whole tree to
-the gated branches. The flat limits on insertion and skew pass, so the
-budget is listed as open rather than changed. The bench's twelve runs take
+In run 59 the partition's clock tree missed the 1.5 ns budget of its
+pin-to-sink delay (1.77 to 1.93 ns), because the builder balanced the
+whole tree to the gated branches. The tree stage now builds the tree with
+the same levels to every register and copies a gate for each eight leaf
+buffers, and sign-off's mean is 1.222 ns with the partition at 23.74 mW
+(Implementation, Partition clock tree). The bench's twelve runs take
 74 s against their 40 s, because the simulator models every gate cell
 (design review, P2).
 

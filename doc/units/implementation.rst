@@ -605,19 +605,124 @@ lifts a port group that still lands under 4.62 ns on the extracted wires
 The top balances its own sinks to the latency in the partition's timing
 view.
 
-In release 1.2 the partition's latest sinks were the 1,536 registers behind
-the 48 clock gates of the input buffer, and the tree stage built the gated
-branches itself (a leaf buffer for each eight registers, a driver beside
-each gate, feeds and one trunk) before the builder balanced the rest to
-them. That gave 1.28 to 1.43 ns from the pin on the routed partition. With
-the 92 gates of release 1.3 the same branch builder put the gated
-registers 1.15 to 1.98 ns from the pin (run 58), because the gates of the
-tap datapath hold up to 232 registers behind one driver. The branch builder
-is therefore left out (no trunk is set), and the tree builder takes the
-gates into its own tree and balances them. It reports 1.77 to 1.93 ns and
-0.375 ns between registers with the derates (run 59). That misses the
-1.5 ns row of the table above, which is listed as open. The flat rows
-above pass.
+Partition clock tree
+~~~~~~~~~~~~~~~~~~~~
+
+Nearly every register of the partition sits behind one of its 92 clock
+gates, and the registers of one gate lie scattered among those of other
+gates. An entry of the input buffer spans 430 um of the core, and one gate
+of the tap datapath holds 232 registers. In release 1.3 the tree builder
+took the gates into its own tree (run 59). It clustered each gate's
+registers apart from all others, which left 3.4 sinks on a leaf on
+average, hung up to four levels of buffers (mostly three) behind each
+gate's weak output and then delayed the rest of the tree to the slowest
+gate. Its report of run 59 shows this:
+
+.. code-block:: text
+
+   clk_core reaches a clock gate or divider 963.2 ps before its last register.
+   Fanout distribution for the current clock = 1:68, 2:175, 3:359, 4:325, 5:113, 6:64, 7:16, 8:5..
+   Path depth 8 - 10
+   Latency 1766.9 - 1930.1 ps, skew 163.2 ps
+
+On the routed partition of run 59 (the flow's extraction) the gates'
+clock pins lie 0.91 to 1.44 ns after the pin and their registers another
+0.36 to 0.95 ns behind them. Release 1.2, with 48 gates, all in the input buffer, had given 1.28
+to 1.43 ns with the flow's own gated branches.
+
+The tree stage now builds the whole tree itself, with as many cells from
+the pin to every register (six in this layout):
+
+- a leaf buffer for each group of up to eight sinks of one gate,
+- a driver for each group of up to eight leaves, with its gate beside it,
+- a copy of the gate for each further group of eight leaves, on the
+  gate's own clock, enable and test enable, so that every register still
+  loads in exactly the cycles of its enable,
+- eight-way trunk levels above the gates and a root buffer beside the
+  clock pin.
+
+Every clock net above the leaves is routed on Metal4 and Metal5, whose
+wire has a quarter of the resistance of Metal2 and two fifths of that of
+Metal3.
+
+A group is split until it spans at most 100 um (leaves) or 300 um
+(drivers), and wherever its pins lie more than 160 um apart, so that no
+group reaches across a memory. Ungated sinks get a buffer in the place of
+the gate, and their leaves may span 300 um, because they are few and
+spread. Forty flops added over the core in a trial of the tree stage, as
+the spare flops will be, came up to 0.3 ns before the mean on leaves of
+the usual span. The stage then balances on the placement estimates. Each
+trunk buffer and each driver whose sinks come more than 0.04 ns before
+the median is made one size smaller, and each leaf one size smaller or
+larger the same way, twice. No leaf goes below ``sg13g2_buf_2``, because
+``sg13g2_buf_1`` leaves gave 162 ps of clock slew at the typical corner
+against sign-off's 150 ps. No gate is removed or bypassed, and nothing in
+the settings depends on the number of sinks.
+
+On the layout of this tree the partition has 92 gates and 82 copies, two
+trunk levels and 878 tree buffers. The tree stage reports its sinks 1.158
+to 1.433 ns after the pin on the placement estimates (mean 1.330 ns, slow
+corner, mid of early and late). With the 40 trial flops it gave 1.121 to
+1.425 ns (mean 1.326 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 59 (tree builder)
+     - this tree
+   * - sinks after the pin, tree stage, estimates
+     - 1.767 to 1.930 ns (builder's report)
+     - 1.158 to 1.433 ns
+   * - sign-off's mean latency, slow corner
+     - 1.781 ns
+     - 1.222 ns
+   * - sign-off's clock skew / port skew
+     - 0.213 / 0.118 ns
+     - 0.235 / 0.148 ns
+   * - sign-off's clock slew, typical corner
+     - 67 ps
+     - 106 ps
+   * - clock tree cells and gates
+     - 1,581 buffers, 92 gates
+     - 878 buffers, 174 gates
+   * - partition power / of it clock
+     - 24.03 / 3.86 mW
+     - 23.74 / 3.62 mW
+   * - setup / hold slack, sign-off
+     - +0.539 / +0.087 ns
+     - +0.621 / +0.117 ns
+   * - utilization, routed
+     - 52.2%
+     - 51.9%
+
+The tree meets the 1.5 ns row of the table above, at the tree stage and
+at sign-off. Its spread is about the builder's, so the top's target and
+extras stay as they are. The top measures each partition tap through the
+view's clock tree path, which follows the shorter tree (1.27 ns at a sharp
+input slew, against 1.72 ns), and pads the partition taps to match.
+
+A first version of this tree, without the trunk balancing and with
+ungated leaves of the usual span (sign-off's mean 1.230 ns, skew
+0.337 ns), went through the whole top flow unchanged. Flat timing then
+passed, with the latest sink 4.961 ns late, ``adc_`` at 4.619 to 4.621 ns,
+``sym_`` at 4.634 to 4.639 ns and the skew 0.692 ns with the derates
+(0.405 ns nominal). Both ends of that skew and the latest sink were the
+partitions' own registers, which the balancing above brought 0.1 ns
+closer together. The longest branch below the hub was 2.511 ns against
+the aim of 2.2 ns, because it is set by the top's own units, not by the
+partitions.
+
+On the partition above, the top's route stage stops: its repair on the
+global routes leaves 57 gcells over capacity at the west end of the
+central channel, among the tap store memories' pins and the west
+junction, where repair and hold cells crowd (18 gcells on a partition
+between the two versions). The top's clock report on those global routes
+gives the latest sink 4.772 ns late, ``adc_`` at 4.445 ns and ``sym_`` at
+4.504 to 4.509 ns before the ECO stage lifts the port groups, the skew
+0.612 ns with the derates and the longest branch below the hub 2.519 ns.
+This mouth has failed before on small changes of the top (Top routing),
+and it is left open here.
 
 For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
 the gated branches land up to 0.3 ns after their unit's mean once routed,
