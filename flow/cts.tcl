@@ -154,9 +154,9 @@ set_propagated_clock [all_clocks]
 # BALANCE
 # Branches with few or near loads come early and heavy ones late, so each trunk buffer and then each
 # driver whose sinks come more than the tolerance before the median is made one size smaller, and then
-# each leaf one size smaller or larger the same way, twice, since every change moves the median. No cell goes below the smallest size listed,
-# which keeps the registers' clock slew inside sign-off's limit (a buf_1 leaf reached 162 ps at the
-# typical corner).
+# each leaf one size smaller or larger the same way, twice, since every change moves the median. No cell
+# goes below the smallest size listed, which keeps the registers' clock slew inside sign-off's limit (a
+# buf_1 leaf reached 162 ps at the typical corner).
 proc arrival {pin} {
   set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene slow] : {}}]
   with_output_to_variable text { report_arrival {*}$scene -digits 4 $pin }
