@@ -717,12 +717,36 @@ On the partition above, the top's route stage stops: its repair on the
 global routes leaves 57 gcells over capacity at the west end of the
 central channel, among the tap store memories' pins and the west
 junction, where repair and hold cells crowd (18 gcells on a partition
-between the two versions). The top's clock report on those global routes
-gives the latest sink 4.772 ns late, ``adc_`` at 4.445 ns and ``sym_`` at
-4.504 to 4.509 ns before the ECO stage lifts the port groups, the skew
-0.612 ns with the derates and the longest branch below the hub 2.519 ns.
-This mouth has failed before on small changes of the top (Top routing),
-and it is left open here.
+between the two versions). This mouth has failed before on small changes
+of the top (Top routing). The same stage run outside the flow with that
+check set aside routed without a violation, but its detailed routing
+took 16 minutes, against about one. The rest of the top's flow on that
+route and flat timing on the flow's extraction give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner, ``func_plc``)
+     - run 59
+     - this partition
+   * - latest ``clk_core`` sink, late
+     - 4.919 ns
+     - 4.918 ns
+   * - ``adc_`` / ``sym_`` port registers, mid
+     - 4.626-4.628 / 4.638-4.646 ns
+     - 4.626-4.627 / 4.643-4.651 ns
+   * - skew with the derates / nominal
+     - 0.612 / 0.352 ns
+     - 0.596 / 0.313 ns
+   * - longest branch below the hub (flow's report)
+     - 2.536 ns
+     - 2.574 ns
+   * - flat setup WNS / hold WNS at the fast corner
+     - +0.375 / +0.030 ns
+     - +0.481 / +0.031 ns
+
+The check stays as it is, and the top's route at this mouth is listed as
+open.
 
 For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
 the gated branches land up to 0.3 ns after their unit's mean once routed,
