@@ -696,8 +696,11 @@ corner, mid of early and late). With the 40 trial flops it gave 1.121 to
      - 52.2%
      - 51.9%
 
-The tree meets the 1.5 ns row of the table above, at the tree stage and
-at sign-off. Its spread is about the builder's, so the top's target and
+Sign-off's ``equiv`` and ``rtl`` checks pass with the copies, the latter
+with 441 of 12,339 compare points on random cycles (440 in run 59), and
+its ``electrical``, ``structure``, ``routing`` and ``antenna`` checks pass
+too. The tree meets the 1.5 ns row of the table above, at the tree stage
+and at sign-off. Its spread is about the builder's, so the top's target and
 extras stay as they are. The top measures each partition tap through the
 view's clock tree path, which follows the shorter tree (1.27 ns at a sharp
 input slew, against 1.72 ns), and pads the partition taps to match.
