@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -29,7 +30,14 @@ def main():
     parser.add_argument("--partition", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--port-delay", action="append", default=[], metavar="PORTS=NS",
+                        help="added to the wire from every top input port that matches PORTS")
+    parser.add_argument("--ports-only", action="store_true", help="write the wires from the matched ports alone")
     arguments = parser.parse_args()
+    port_delays = {}
+    for item in arguments.port_delay:
+        pattern, _, value = item.partition("=")
+        port_delays[pattern] = float(value)
 
     # CELL TYPES
     # The partition's cells appear once for each of its instances in the top.
@@ -48,8 +56,16 @@ def main():
         text = handle.read()
     entries = {}
     wires = unknown = skipped = 0
+    matched = dict.fromkeys(port_delays, 0)
     for source, load, rise, fall in INTERCONNECT.findall(text):
         wires += 1
+        port = "" if "/" in source else unescape(source)
+        pattern = next((pattern for pattern in port_delays if port and fnmatch.fnmatchcase(port, pattern)), None)
+        if pattern:
+            matched[pattern] += 1
+        elif arguments.ports_only:
+            continue
+        extra = port_delays.get(pattern, 0.0)
         instance, _, pin = unescape(load).rpartition("/")
         if not instance:
             skipped += 1
@@ -58,7 +74,7 @@ def main():
         if kind is None:
             unknown += 1
             continue
-        delays = (largest(rise), largest(fall))
+        delays = (largest(rise) + extra, largest(fall) + extra)
         if SKIPPED.fullmatch(kind) or max(delays) < 0.0005:
             skipped += 1
             continue
@@ -67,6 +83,8 @@ def main():
         sys.exit(f"no INTERCONNECT entry in {arguments.sdf}")
     if unknown:
         sys.exit(f"{unknown} of {wires} wires end at an instance that is in neither netlist")
+    if not all(matched.values()):
+        sys.exit(f"no wire from a port that matches {[pattern for pattern, count in matched.items() if not count]}")
 
     with open(arguments.output, "w") as handle:
         handle.write('(DELAYFILE\n (SDFVERSION "3.0")\n (DESIGN "fmtrx")\n (DIVIDER /)\n (TIMESCALE 1ns)\n')
@@ -81,6 +99,8 @@ def main():
     ports = sum(len(pins) for pins in entries.values())
     print(f"{wires} wires, {ports} input delays on {len(entries)} cells, {skipped} below 0.5 ps, on diodes or at output ports, "
           f"longest {longest:.3f} ns")
+    for pattern, value in port_delays.items():
+        print(f"ports {pattern}: {matched[pattern]} wires with {value:.3f} ns added")
 
 
 if __name__ == "__main__":
