@@ -487,36 +487,51 @@ GLITCH_SOURCES = tb/fmtrx_tb.sv tb/ring_master.sv tb/symbol_sink.sv tests/netlis
 glitch_window = python3 scripts/glitch_power.py activity --saif $(GLITCH)/$(1)/activity.saif \
   --window-ns $$(awk 'BEGIN { print $(GLITCH_TO_NS) - $(GLITCH_FROM_NS) }') --output $(GLITCH)/$(1)/activity.txt
 
-$(GLITCH)/wires.sdf: $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v $(GLITCH_EQ)/final.spef $(GLITCH_TOP)/final.spef \
-  scripts/band_switch_sdf.tcl scripts/band_switch_sdf.py
+# The bench changes adc_* and sym_ready at the falling edge of clk_plc at the port, 3.75 ns after the rising
+# edge, but the timed cell models reach the ADC port registers 3.85 to 4.13 ns after it, so with a short input
+# path the registers take each sample a cycle early. Every wire from those ports therefore takes a quarter
+# period more in both timed runs. The change then lands 5.625 ns after the edge, inside the SDC's window of
+# 0.5 to 3.0 ns after the mean clock arrival for any arrival from 2.625 to 5.125 ns.
+GLITCH_PORT_DELAYS = --port-delay 'adc_*=1.875' --port-delay 'sym_ready=1.875'
+
+$(GLITCH)/wires.sdf $(GLITCH)/ports.sdf &: $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v $(GLITCH_EQ)/final.spef \
+  $(GLITCH_TOP)/final.spef scripts/band_switch_sdf.tcl scripts/band_switch_sdf.py
 	@mkdir -p $(@D)
 	@SDF_EQ_NETLIST=$(GLITCH_EQ)/final.v SDF_EQ_SPEF=$(GLITCH_EQ)/final.spef SDF_TOP_NETLIST=$(GLITCH_TOP)/final.v \
 	  SDF_TOP_SPEF=$(GLITCH_TOP)/final.spef SDF_LIBS="$(BAND_TRAFFIC_LIBS_typ)" SDF_OUTPUT=$(@D)/timing.sdf \
 	  $(PNR_RUN) scripts/band_switch_sdf.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
 	@grep '^sdf: ' $(@D)/timing.log
 	python3 scripts/band_switch_sdf.py --sdf $(@D)/timing.sdf --partition $(GLITCH_EQ)/final.v --top $(GLITCH_TOP)/final.v \
-	  --output $@
+	  $(GLITCH_PORT_DELAYS) --output $(@D)/wires.sdf
+	python3 scripts/band_switch_sdf.py --sdf $(@D)/timing.sdf --partition $(GLITCH_EQ)/final.v --top $(GLITCH_TOP)/final.v \
+	  $(GLITCH_PORT_DELAYS) --ports-only --output $(@D)/ports.sdf
 	@rm -f $(@D)/timing.sdf
 
-# The two runs go side by side, one core each. The one with wire delays takes about five times as long.
-glitch-power: $(GLITCH)/wires.sdf $(GLITCH_SOURCES)
+# The three runs go side by side, one core each: without delays, with cell delays alone and with cell and
+# wire delays. The last takes about five times as long as the second.
+glitch-power: $(GLITCH)/wires.sdf $(GLITCH)/ports.sdf $(GLITCH_SOURCES)
 	@SIM_THREADS=1 $(PIN) scripts/glitch_power_sim.sh $(GLITCH)/zero netlist $(GLITCH_FROM_NS) $(GLITCH_TO_NS) \
 	  $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v > $(GLITCH)/zero.log 2>&1 & zero=$$!; \
+	GLITCH_SDF=$(GLITCH)/ports.sdf SIM_THREADS=1 $(PIN) scripts/glitch_power_sim.sh $(GLITCH)/cells timed \
+	  $(GLITCH_FROM_NS) $(GLITCH_TO_NS) $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v > $(GLITCH)/cells.log 2>&1 & cells=$$!; \
 	GLITCH_SDF=$(GLITCH)/wires.sdf SIM_THREADS=1 $(PIN) scripts/glitch_power_sim.sh $(GLITCH)/timed timed \
 	  $(GLITCH_FROM_NS) $(GLITCH_TO_NS) $(GLITCH_EQ)/final.v $(GLITCH_TOP)/final.v > $(GLITCH)/timed.log 2>&1; timed=$$?; \
-	wait $$zero; zero=$$?; tail -3 $(GLITCH)/zero.log $(GLITCH)/timed.log; [ $$zero = 0 ] && [ $$timed = 0 ]
+	wait $$zero; zero=$$?; wait $$cells; cells=$$?; tail -q -n 2 $(GLITCH)/zero.log $(GLITCH)/cells.log $(GLITCH)/timed.log; \
+	[ $$zero = 0 ] && [ $$cells = 0 ] && [ $$timed = 0 ]
 	python3 scripts/glitch_power_window.py --rounds-log $(GLITCH)/zero/sim.log --from-ns $(GLITCH_FROM_NS) \
 	  --to-ns $(GLITCH_TO_NS) --rounds $(GLITCH_ROUNDS) > $(GLITCH)/window.txt || { cat $(GLITCH)/window.txt; exit 1; }
 	@tail -1 $(GLITCH)/window.txt
 	$(call glitch_window,zero)
+	$(call glitch_window,cells)
 	$(call glitch_window,timed)
 	@GLITCH_EQ_NETLIST=$(GLITCH_EQ)/final.v GLITCH_EQ_SPEF=$(GLITCH_EQ)/final.spef GLITCH_TOP_NETLIST=$(GLITCH_TOP)/final.v \
 	  GLITCH_TOP_SPEF=$(GLITCH_TOP)/final.spef GLITCH_LIBS="$(GLITCH_LIBS)" \
-	  GLITCH_RUNS="zero $(GLITCH)/zero/activity.txt $(GLITCH)/zero/power.tsv timed $(GLITCH)/timed/activity.txt $(GLITCH)/timed/power.tsv" \
+	  GLITCH_RUNS="$(foreach run,zero cells timed,$(run) $(GLITCH)/$(run)/activity.txt $(GLITCH)/$(run)/power.tsv)" \
 	  $(PNR_RUN) scripts/glitch_power.tcl > $(GLITCH)/power.log 2>&1 || { tail -20 $(GLITCH)/power.log; exit 1; }
 	@grep '^power: ' $(GLITCH)/power.log
 	python3 scripts/glitch_power.py units --eq $(GLITCH_EQ)/final.v --top $(GLITCH_TOP)/final.v \
-	  --zero $(GLITCH)/zero/power.tsv --timed $(GLITCH)/timed/power.tsv --output $(GLITCH)/units.csv
+	  --zero $(GLITCH)/zero/power.tsv --cells $(GLITCH)/cells/power.tsv --timed $(GLITCH)/timed/power.tsv \
+	  --output $(GLITCH)/units.csv
 .PHONY: glitch-power
 
 netlist-checks: scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad band-switch band-switch-bad \

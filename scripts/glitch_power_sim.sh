@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: scripts/glitch_power_sim.sh WORK timed|netlist FROM_NS TO_NS EQ_NETLIST TOP_NETLIST
-# With GLITCH_SDF set, the timed run takes the wire delays of that file as well.
+# With GLITCH_SDF set, the timed run takes the input pin delays of that file as well.
 set -u -o pipefail
 
 work=$1
@@ -75,7 +75,7 @@ done
 wires=
 if [ -n "${GLITCH_SDF:-}" ]; then
   if [ "$mode" != timed ] || [ ! -s "$GLITCH_SDF" ]; then
-    echo "FAIL: wire delays need the timed mode and a file, not $mode and '$GLITCH_SDF'"
+    echo "FAIL: a delay file needs the timed mode and a file, not $mode and '$GLITCH_SDF'"
     exit 1
   fi
   wires="fmtrx_tb.dut=$GLITCH_SDF"
@@ -102,5 +102,5 @@ if [ ! -s "$work/activity.saif" ]; then
   echo "workload run: no activity written"
   verdict=FAIL
 fi
-echo "workload $mode${wires:+ with wire delays} from $from_ns to $to_ns ns: $verdict (${seconds} s, see $work/sim.log)"
+echo "workload $mode${wires:+ with ${GLITCH_SDF##*/}} from $from_ns to $to_ns ns: $verdict (${seconds} s, see $work/sim.log)"
 [ $verdict = PASS ]
