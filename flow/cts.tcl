@@ -217,8 +217,32 @@ foreach kind {trunk driver leaf leaf} {
     }
   }
 }
+
+# PADS
+# Sizing leaves the drivers of light or near branches up to 0.3 ns before the rest, so each driver whose
+# sinks come earlier than the latest tenth of the drivers gets delay cells ahead of it.
+estimate_parasitics -placement
+set drivers [lmap inst [$block getInsts] { expr {[string match clock_driver_* [$inst getName]] ? $inst : [continue]} }]
+set times [lmap inst $drivers {
+  set sinks [sinks_below [[$inst findITerm X] getNet]]
+  expr {[tcl::mathop::+ {*}[lmap pin $sinks { arrival $pin }]] / [llength $sinks]}
+}]
+set target [lindex [lsort -real $times] [expr {int(0.9 * [llength $times])}]]
+set pads 0
+foreach inst $drivers time $times {
+  set short [expr {$target - $time}]
+  set input [$inst findITerm A]
+  foreach {master step} $tree_pads {
+    while {$short > $step - $tree_balance_tolerance && $short > $tree_balance_tolerance} {
+      set net [$input getNet]
+      $input disconnect
+      $input connect [clock_buffer clock_pad_[incr pads] $master [$inst getLocation] $net]
+      set short [expr {$short - $step}]
+    }
+  }
+}
 detailed_placement
-puts "tree: [llength $gates] clock gates and $copies copies, $levels trunk levels, $tree_cells buffers, $resized resized"
+puts "tree: [llength $gates] clock gates and $copies copies, $levels trunk levels, $tree_cells buffers, $resized resized, $pads pads"
 
 # LATENCY
 estimate_parasitics -placement
