@@ -60,6 +60,29 @@ proc place_at_loads {before {masters *}} {
   return $moved
 }
 
+# A repair buffer that legalization or the fence votes left far from every pin of its nets, such as one
+# on the scan enable at the merge that stood in the control fence 2,700 um away (its input slew 2.98 ns
+# at sign-off), goes back to its loads.
+proc place_strays {before distance} {
+  set strays {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set near {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getInst] eq $inst} continue
+        lassign [load_xy $other] x y
+        lappend near [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+      }
+    }
+    if {[llength $near] && [tcl::mathfunc::min {*}$near] > $distance * $::dbu} { lappend strays $inst }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} { place_pass $strays }
+  llength $strays
+}
+
 # Where a load is a pin inside a memory or partition, legalization would move the cell to any free site
 # of the fence, in one run 600 um away, so the pin counts as standing just past the halo of the nearest edge.
 proc load_xy {load} {
