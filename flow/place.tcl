@@ -71,7 +71,7 @@ if {[info exists place_repair_timing] && $place_repair_timing} {
   # of the central channel, so they go back beside their pins.
   if {[info exists place_regions]} {
     puts "place: [place_at_loads $before_repair sg13g2_tie*] new tie cells moved beside their loads"
-    puts "place: [place_strays $before_repair $stray_distance] new buffers moved back to their nets"
+    puts "place: [place_strays $stray_distance] buffers moved back to their nets"
     puts "place: [join_fences] new cells joined their fence"
   }
   detailed_placement

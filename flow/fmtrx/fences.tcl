@@ -60,17 +60,18 @@ proc place_at_loads {before {masters *}} {
   return $moved
 }
 
-# A repair buffer that legalization or the fence votes left far from every pin of its nets, such as one
-# on the scan enable at the merge that stood in the control fence 2,700 um away (its input slew 2.98 ns
-# at sign-off), goes back to its loads.
-proc place_strays {before distance} {
+# A buffer of the placement or the repair that stands far from every pin of its nets, such as one on the
+# scan enable at the merge that the timing-driven placement put in the control fence 2,700 um away (its
+# input slew 2.98 ns at sign-off), goes back to its loads. Port buffers stay at their ports.
+proc place_strays {distance} {
   set strays {}
   foreach inst [$::block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     set near {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      if {[llength [[$iterm getNet] getBTerms]]} { set near {}; break }
       foreach other [[$iterm getNet] getITerms] {
         if {[$other getInst] eq $inst} continue
         lassign [load_xy $other] x y

@@ -35,7 +35,7 @@ set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
 set mac_south_lanes {0 1 2 3}     ;# MAC lanes in the box east of the keep-out, the rest beside the memory row
 set place_repair_timing 1
-set stray_distance 1000.0          ;# um from a new buffer to its nearest pin, beyond which it goes back
+set stray_distance 1000.0          ;# um from a buffer to its nearest pin, beyond which it goes back
 set spare_groups 67               ;# ten cells each, by cells, at least one a fence, and one a spare flop
 set spare_flop_cell sg13g2_sdfrbpq_1
 set spare_flop_ratio 100          ;# registers of a fence and clock for each spare flop
