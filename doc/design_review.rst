@@ -365,9 +365,9 @@ layout's DEF.
      - minor
      - A spare takes the reset net of most of its 20 nearest registers
        with a reset on its clock (``spare_flop_reset_neighbours``).
-     - A listing of each spare flop's reset source against its 20 nearest
-       registers on the release build, with every spare on its
-       neighbours' copy.
+     - On run 61's top, each of the 66 spare flops with a reset is on the
+       reset that most of the 20 nearest registers of its fence use (the
+       five of ``mac_south`` are tied high).
    * - M2
      - A spare flop hangs on the clock ahead of the gates, so each bit of a
        written field needs a multiplexer as its hold loop, and its read
@@ -384,8 +384,9 @@ layout's DEF.
        that now have a flop's group, and the partition's spread groups
        fall from 46 to 20 to hold its utilization within a point of
        52%.
-     - This walk-through on the release layout, with each bit's
-       multiplexer, NAND2 and OAI21 within 60 um of its flop.
+     - On run 61's layouts every spare flop has a spare multiplexer within
+       47.2 um (top) and 39.3 um (partition), 27.8 and 26.9 um at the
+       median. The walk-through was not repeated.
    * - M3
      - The control fence's ten ``clk_core`` spares follow its registers,
        most of which are the timing loop's. Only ``spare_flop_7`` (20 um
@@ -398,8 +399,9 @@ layout's DEF.
      - The control unit (``u_core_ctrl``) counts apart from its fence and
        gets at least four spare flops among its registers
        (``spare_flop_units``), and the rest of the fence keeps eight.
-     - The release build's spare flop listing, with four or more
-       ``clk_core`` spares within 100 um of the ``CTRL`` write enable.
+     - Run 61's top: ``spare_flop_24`` to ``spare_flop_27`` stand 4 to
+       10 um from control unit registers, and ``spare_flop_8`` 47 um. The
+       distance to the ``CTRL`` write enable itself was not measured.
    * - M4
      - The specification gives the inverter for a changed reset value (data
        and output of the register inverted) and the tie-high cell for a
@@ -419,9 +421,8 @@ layout's DEF.
        and inverted ``rst_n`` (reset value 0), with a spare buffer for a
        long ``rst_n`` tap. The inverter pair stays for the top's
        asynchronous resets.
-     - The specification's spare gate table, and an equivalence proof of
-       the ``round_config`` fix netlist against the RTL with reset value
-       ``10'h088``.
+     - The specification's spare cells section. No fix netlist was built
+       or proved.
    * - M5
      - The specification's equivalence paragraph covers unused spares only
        (no compare point, 3,892 of 3,892 registers). After the ``CTRL``
@@ -432,9 +433,8 @@ layout's DEF.
      - The specification states that a fix renames each spare it uses to
        its RTL register's name before the proofs run, with the register
        count raised by the spares used.
-     - An equivalence proof of a trial fix netlist with the 2-bit field
-       against the changed RTL, with the top's register count raised by
-       two.
+     - The specification's spare cells section. No fix netlist was built
+       or proved.
    * - M6
      - The ring bridge's exceptions are set by clock (a 7.5 ns bound
        without hold from ``clk_ring`` to ``clk_core`` and back), so they

@@ -895,120 +895,125 @@ holding ``scan_en`` at 0, so a chip that times capture can use
 Spare cells
 ===========
 
-Both levels carry spare gates for metal-only changes, placed after the
-first global placement in groups of five cells. Each group holds one
-``sg13g2_tielo`` and four gates whose eight inputs it holds low, and the
-gates' outputs are left open. Every spare cell and tie net is marked
-don't-touch, so no repair step sized or removed them. A metal-only change
-cuts a gate's inputs from its tie net and wires them to the new logic.
+Both levels carry spare flops and spare gates for a fix made in the metal
+layers alone on the routed database of release 1.4. Each level's file
+``LEVEL.spares.csv`` in the hand-off folder lists every spare cell with its
+name, cell, group, fence, clock and place (``scripts/spare_list.py``, from
+the final layout).
+
+Spare flops
+-----------
+
+A spare flop is an ``sg13g2_sdfrbpq_1``, the scan flop with a reset that
+every register uses. Its clock pin is on the clock tree ahead of every
+clock gate, so it takes an edge in every cycle, and its data input is
+held low by a tie cell of its own (``spare_flop_N_low``). Its scan input
+and output are links of a scan chain. In the top its reset pin is on the
+region copy of the core or ring reset that its nearest registers use. In
+the partition, and in the southern MAC fence, whose registers have no
+reset, the reset pin is held high by a tie cell of its own
+(``spare_flop_N_high``). Inside a partition the names carry the instance
+(``u_eq1/spare_flop_12``).
+
+.. list-table:: Spare flops by fence and clock (run 61)
+   :header-rows: 1
+
+   * - level
+     - fence
+     - clock
+     - spare flops
+   * - ``fmtrx_eq``
+     - core
+     - ``clk_core``
+     - 39 in each partition
+   * - ``fmtrx``
+     - DFT (``dft``)
+     - ``clk_core``
+     - 15
+   * - ``fmtrx``
+     - output (``output``)
+     - ``clk_core``
+     - 9
+   * - ``fmtrx``
+     - control (``control``), the timing loop and the rest
+     - ``clk_core``
+     - 8
+   * - ``fmtrx``
+     - control (``control``), the control unit
+     - ``clk_core``
+     - 4
+   * - ``fmtrx``
+     - control (``control``), the ring's registers
+     - ``clk_ring``
+     - 1
+   * - ``fmtrx``
+     - MAC array (``mac``, ``mac_south``)
+     - ``clk_core``
+     - 6 and 5
+   * - ``fmtrx``
+     - symbol merge (``merge``)
+     - ``clk_core``
+     - 6
+   * - ``fmtrx``
+     - sample and tap stores (``stores``)
+     - ``clk_core``
+     - 3
+   * - ``fmtrx``
+     - launch, front
+     - ``clk_core``
+     - 1 each
+   * - ``fmtrx``
+     - the input, symbol and error strips of each partition
+     - ``clk_core``
+     - 1 each, 12 in all
+
+The top has 71 spare flops and each partition 39, 227 in the block.
+
+Spare gates
+-----------
+
+The spare gates stand in groups of ten cells. One ``sg13g2_tielo``
+(``spare_N_tie``, net ``spare_N_low``) holds every input of the group
+low, and the outputs are left open:
 
 .. list-table::
    :header-rows: 1
 
    * - cell
-     - per group
-     - ``fmtrx_eq``, run 59
-     - ``fmtrx``, run 59
-   * - ``sg13g2_nand2_2``
-     - 1
-     - 46
-     - 80
-   * - ``sg13g2_nor2_2``
-     - 1
-     - 46
-     - 80
-   * - ``sg13g2_mux2_2``
-     - 1
-     - 46
-     - 80
-   * - ``sg13g2_inv_2``
-     - 1
-     - 46
-     - 80
-   * - ``sg13g2_tielo``
-     - 1
-     - 46
-     - 80
-   * - all
-     - 5
-     - 230
-     - 400
+     - name in group N
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - ``spare_N_nand2_2``, ``spare_N_nor2_2``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - ``spare_N_a21oi_1``, ``spare_N_o21ai_1``
+   * - ``sg13g2_mux2_2``, ``sg13g2_xor2_1``
+     - ``spare_N_mux2_2``, ``spare_N_xor2_1``
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - ``spare_N_inv_2``, ``spare_N_buf_2``
+   * - ``sg13g2_tiehi``
+     - ``spare_N_tiehi``
 
-Each partition instance has its own 230, so the block holds 1,320 spare
-cells in all. The cells of group N are ``spare_N_nand2_2``,
-``spare_N_nor2_2``, ``spare_N_mux2_2``, ``spare_N_inv_2`` and
-``spare_N_tie``, and its tie net is ``spare_N_low``. Inside a partition the
-names carry the instance (``u_eq2/spare_5_mux2_2``).
+One group stands beside each spare flop, and the rest are spread over the
+fences in proportion to their cells (the top, 66 groups) or over the
+partition's core outside the memories (20 groups). The top has 137
+groups and each partition 59, 1,370 and 590 cells.
 
-The partition's groups are spread over its core outside the memories. The
-top's are spread over its 22 fences with at least one in each, so every
-strip beside a partition's pin edge has its own:
+Using them
+----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - fences
-     - groups
-   * - MAC array (``mac``, ``mac_south``)
-     - 11 and 10
-   * - DFT (``dft``)
-     - 21
-   * - control (``control``)
-     - 13
-   * - output (``output``)
-     - 4
-   * - symbol merge (``merge``), sample and tap stores (``stores``)
-     - 3 each
-   * - clock mux, front, launch
-     - 1 each
-   * - the input, symbol and error strips of each partition
-       (``u_eqK_inputs``, ``u_eqK_symbols``, ``u_eqK_errors``)
-     - 1 each, 12 in all
-
-A few groups, by the lower left corner of their tie cell in the final
-layout of each level (the partition's in its own coordinates, before it is
-placed in the top):
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - group
-     - tie cell at (um)
-     - near
-   * - ``fmtrx``
-     - 0
-     - (20.16, 468.72)
-     - the clock mux, above the keep-out
-   * - ``fmtrx``
-     - 1
-     - (212.64, 483.84)
-     - the front unit, east of the ``adc_`` pins
-   * - ``fmtrx``
-     - 78
-     - (3,524.16, 1,175.58)
-     - the ``sym_`` pins, in the merge
-   * - ``fmtrx``
-     - 65
-     - (1,333.92, 45.36)
-     - the input strip of ``u_eq0``
-   * - ``fmtrx_eq``
-     - 6
-     - (738.24, 45.36)
-     - the south pin edge
-   * - ``fmtrx_eq``
-     - 18
-     - (535.68, 506.52)
-     - the band between the two memories
-   * - ``fmtrx_eq``
-     - 13
-     - (700.32, 899.64)
-     - the north pin edge
-
-Neither level has a spare flop. A flop marked don't-touch on the clock tree
-would stop the tree builder, and one left off the tree could not serve a
-register change without a new clock connection, which a metal-only change
-would have to make in the tree anyway.
+A metal-only change cuts a spare's inputs from its tie net and wires them
+to the new logic, and cuts the old connection that the fix replaces. A new
+register takes the nearest spare flop on the right clock and, for an
+enable, the multiplexer of the group beside it as a hold loop. Its scan
+input and output stay where they are, so the chain still shifts through
+it, and its output now drives the new logic as well. A changed reset value
+of a top register with an asynchronous reset inverts its data and output
+with two spare inverters. In the partition the reset is synchronous and
+folded into the data, so a bit that must reset to 1 takes a NAND2 of its
+inverted data and ``rst_n``, and one that must reset to 0 a NOR2 of its
+inverted data and inverted ``rst_n``. Before the proofs, each spare flop
+that a fix uses is renamed to its register's name in the changed RTL, and
+sign-off's crossing check must pass on the fix netlist. The design review's
+metal-only section works two such changes through the spares.
 
 Power
 =====

@@ -517,8 +517,8 @@ global placement and before scan stitching and the clock tree
   control unit's fence beside the ring's registers). The tree builder then
   balances it as an ordinary sink, and a fix that needs an enable builds it
   from a spare multiplexer.
-- Reset. In the top the reset pin joins the reset net that most of its 20
-  nearest registers with a reset use (the region copy of the core or ring
+- Reset. In the top the reset pin joins the reset net that most of the 20
+  nearest registers of its fence and clock with a reset use (the region copy of the core or ring
   reset), also in fences whose datapath registers have none, because new
   state in a fix mostly needs a reset. No register of the southern MAC
   fence (``mac_south``) has a reset, so its five spares have tie-high
