@@ -482,14 +482,21 @@ gate, balanced to the rest. The partition draws 14.77 mW in ``func_tp``
 (20.06 mW). Both levels are signed off with the same timing targets, and
 every figure by unit and class is in run 59's record.
 
+Release 1.4 adds spare flops and gates to both levels and draws 158.8 mW
+(run 61): 24.41 mW in each partition and 61.14 mW in the top's own cells,
+1.6% over release 1.3 and within the 2% allowed for the spare flops' clock
+pins. The partition's share includes its new clock tree and 53 delay
+cells that balance it.
+
 In run 59 the partition's clock tree missed the 1.5 ns budget of its
 pin-to-sink delay (1.77 to 1.93 ns), because the builder balanced the
 whole tree to the gated branches. The tree stage now builds the tree with
 the same levels to every register and copies a gate for each eight leaf
-buffers, and sign-off's mean is 1.222 ns with the partition at 23.74 mW
-(Implementation, Partition clock tree). The bench's twelve runs take
-74 s against their 40 s, because the simulator models every gate cell
-(design review, P2).
+buffers (Implementation, Partition clock tree). Sign-off's mean is
+1.300 ns, but the tree stage puts the latest 56 sinks up to 1.548 ns
+after the pin, so the budget is still missed by 0.05 ns and stays open.
+The bench's twelve runs take 74 s against their 40 s, because the
+simulator models every gate cell (design review, P2).
 
 Glitches, which sign-off's power leaves out, added about a fifth to the
 power of the multipliers and adder trees of release 1.2 (run 57), and were

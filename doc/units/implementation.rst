@@ -923,7 +923,7 @@ A group is split until it spans at most 100 um (leaves) or 300 um
 group reaches across a memory. Ungated sinks get a buffer in the place of
 the gate, and their leaves may span 300 um, because they are few and
 spread. Forty flops added over the core in a trial of the tree stage, as
-the spare flops will be, came up to 0.3 ns before the mean on leaves of
+the spare flops are, came up to 0.3 ns before the mean on leaves of
 the usual span. The stage then balances on the placement estimates. Each
 trunk buffer and each driver whose sinks come more than 0.04 ns before
 the median is made one size smaller, and each leaf one size smaller or
@@ -932,97 +932,63 @@ larger the same way, twice. No leaf goes below ``sg13g2_buf_2``, because
 against sign-off's 150 ps. No gate is removed or bypassed, and nothing in
 the settings depends on the number of sinks.
 
-On the layout of this tree the partition has 92 gates and 82 copies, two
-trunk levels and 878 tree buffers. The tree stage reports its sinks 1.158
-to 1.433 ns after the pin on the placement estimates (mean 1.330 ns, slow
-corner, mid of early and late). With the 40 trial flops it gave 1.121 to
-1.425 ns (mean 1.326 ns).
+The spare flops (39, on the ungated clock) and their groups moved the
+registers enough that the first version of this tree gave 1.11 to 1.55 ns
+at the tree stage, and flat timing of the top then failed its skew limit
+(0.740 ns with the derates, between two partitions' own registers). Two
+more steps hold the spread:
+
+- The trunk level above the gates' own spans at most 600 um. Without a
+  span, one trunk buffer gathered branches from across the core, and its
+  0.35 pF net held its registers 0.3 ns after the rest.
+- After the sizing, each driver whose sinks come earlier than the latest
+  tenth of the drivers gets delay cells ahead of it (``sg13g2_dlygate4sd1_1``
+  for 0.24 ns, ``sg13g2_buf_2`` for 0.10 ns), 53 cells in run 61.
+
+Sizing the drivers up or down by their lateness as well, and a second
+trunk pass, were tried and either made the latest sinks later (1.56 and
+1.64 ns) or raised the partition's power to 24.76 mW, over what the power
+limit of release 1.4 leaves it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 59 (tree builder)
-     - this tree
+     - run 61 (tree stage)
    * - sinks after the pin, tree stage, estimates
      - 1.767 to 1.930 ns (builder's report)
-     - 1.158 to 1.433 ns
+     - 1.292 to 1.548 ns (mean 1.416 ns)
    * - sign-off's mean latency, slow corner
      - 1.781 ns
-     - 1.222 ns
+     - 1.300 ns
    * - sign-off's clock skew / port skew
      - 0.213 / 0.118 ns
-     - 0.235 / 0.148 ns
+     - 0.291 / 0.116 ns
    * - sign-off's clock slew, typical corner
      - 67 ps
-     - 106 ps
+     - 142 ps (limit 150 ps)
    * - clock tree cells and gates
      - 1,581 buffers, 92 gates
-     - 878 buffers, 174 gates
+     - 917 buffers and 53 delay cells, 174 gates
    * - partition power / of it clock
      - 24.03 / 3.86 mW
-     - 23.74 / 3.62 mW
+     - 24.41 / 4.10 mW, with the spare cells
    * - setup / hold slack, sign-off
      - +0.539 / +0.087 ns
-     - +0.621 / +0.117 ns
-   * - utilization, routed
-     - 52.2%
-     - 51.9%
+     - +0.532 / +0.108 ns
 
-Sign-off's ``equiv`` and ``rtl`` checks pass with the copies, the latter
-with 441 of 12,339 compare points on random cycles (440 in run 59), and
-its ``electrical``, ``structure``, ``routing`` and ``antenna`` checks pass
-too. The tree meets the 1.5 ns row of the table above, at the tree stage
-and at sign-off. Its spread is about the builder's, so the top's target and
-extras stay as they are. The top measures each partition tap through the
-view's clock tree path, which follows the shorter tree (1.27 ns at a sharp
-input slew, against 1.72 ns), and pads the partition taps to match.
-
-A first version of this tree, without the trunk balancing and with
-ungated leaves of the usual span (sign-off's mean 1.230 ns, skew
-0.337 ns), went through the whole top flow unchanged. Flat timing then
-passed, with the latest sink 4.961 ns late, ``adc_`` at 4.619 to 4.621 ns,
-``sym_`` at 4.634 to 4.639 ns and the skew 0.692 ns with the derates
-(0.405 ns nominal). Both ends of that skew and the latest sink were the
-partitions' own registers, which the balancing above brought 0.1 ns
-closer together. The longest branch below the hub was 2.511 ns against
-the aim of 2.2 ns, because it is set by the top's own units, not by the
-partitions.
-
-On the partition above, the top's route stage stops: its repair on the
-global routes leaves 57 gcells over capacity at the west end of the
-central channel, among the tap store memories' pins and the west
-junction, where repair and hold cells crowd (18 gcells on a partition
-between the two versions). This mouth has failed before on small changes
-of the top (Top routing). The same stage run outside the flow with that
-check set aside routed without a violation, but its detailed routing
-took 16 minutes, against about one. The rest of the top's flow on that
-route and flat timing on the flow's extraction give:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (slow corner, ``func_plc``)
-     - run 59
-     - this partition
-   * - latest ``clk_core`` sink, late
-     - 4.919 ns
-     - 4.918 ns
-   * - ``adc_`` / ``sym_`` port registers, mid
-     - 4.626-4.628 / 4.638-4.646 ns
-     - 4.626-4.627 / 4.643-4.651 ns
-   * - skew with the derates / nominal
-     - 0.612 / 0.352 ns
-     - 0.596 / 0.313 ns
-   * - longest branch below the hub (flow's report)
-     - 2.536 ns
-     - 2.574 ns
-   * - flat setup WNS / hold WNS at the fast corner
-     - +0.375 / +0.030 ns
-     - +0.481 / +0.031 ns
-
-The check stays as it is, and the top's route at this mouth is listed as
-open.
+Sign-off's mean meets the 1.5 ns row of the table above, but the latest
+56 sinks, all under one driver, come up to 1.548 ns at the tree stage, so
+the row is still missed by 0.05 ns and stays open. The top measures each
+partition tap through the view's clock tree path and pads the partition
+taps to match, so its target and extras stay as they were. With this
+partition the top routes with no gcell over capacity and flat timing
+passes (run 61). The mouth of the central channel stays the top's most
+crowded place. Before the release build, one partition version left 57
+gcells over capacity there and another 12, and both routed without a
+violation when the check was set aside for a trial. The check was not
+changed.
 
 For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
 the gated branches land up to 0.3 ns after their unit's mean once routed,
