@@ -14,10 +14,13 @@ instantiates them (``u_eq0`` to ``u_eq3``) and holds no module for
 ``fmtrx_eq.v`` with ``fmtrx_eq_CORNER.spef`` read on each instance.
 
 These notes are for the chip team and assume only the hand-off folder.
-The layouts of both levels are those of run 59 (release 1.3), and each
-figure names the run or the check that measured it. A figure that names an
-earlier run was measured on the layouts of release 1.2 and has not been
-repeated on those of run 59.
+The layouts of both levels are those of run 61 (release 1.4), and each
+figure names the run or the check that measured it. A figure that names
+run 59 was measured on the layouts of release 1.3, which release 1.4 keeps
+but for its spare cells, the partition's clock tree, the core reset's
+multiplexer and two grid straps, and has not been repeated on those of
+run 61. A figure that names an earlier run was measured on the layouts of
+release 1.2.
 
 Hand-off folder
 ===============
@@ -1018,61 +1021,65 @@ metal-only section works two such changes through the spares.
 Power
 =====
 
-At the workload of the testbench, at the typical corner, release 1.3 draws
-156.3 mW (run 59): 24.03 mW in each partition and 60.14 mW in the top's own
-cells and its five memories, against 208.2 mW for release 1.2 (run 55). The
-registers are clocked through clock gates at their pipelines' enables. The
-activity comes from sign-off's simulation of the routed netlists without
-cell delays, over the bench's workload.
+At the workload of the testbench, at the typical corner, release 1.4 draws
+158.8 mW (run 61): 24.41 mW in each partition and 61.14 mW in the top's own
+cells and its five memories, against 156.3 mW for release 1.3 (run 59) and
+208.2 mW for release 1.2 (run 55). The registers are clocked through clock
+gates at their pipelines' enables. The spare cells draw 0.23 mW a
+partition and 0.42 mW in the top, mostly at the spare flops' clock pins.
+The activity comes from sign-off's simulation of the routed netlists
+without cell delays, over the bench's workload.
 
-.. list-table:: Power by cell class, mW (release 1.2 from run 56, release 1.3 from run 59)
+.. list-table:: Power by cell class, mW (release 1.3 from run 59, release 1.4 from run 61)
    :header-rows: 1
 
    * - class
-     - partition, 1.2
      - partition, 1.3
-     - top's own, 1.2
+     - partition, 1.4
      - top's own, 1.3
+     - top's own, 1.4
    * - registers (clock pins)
-     - 16.74 (9.66)
      - 8.64 (4.42)
-     - 30.21 (16.07)
+     - 8.60 (4.54)
      - 21.25 (9.78)
+     - 21.19 (9.90)
    * - clock tree cells and gates
-     - 5.75
      - 3.86
-     - 15.13
+     - 4.10
      - 15.41
+     - 16.29
    * - memories
-     - 5.86
      - 5.85
-     - 10.19
+     - 5.85
+     - 10.06
      - 10.06
    * - other logic
-     - 4.78
      - 4.42
-     - 8.50
+     - 4.40
      - 8.29
+     - 8.19
    * - repair and hold buffers
-     - 1.60
      - 1.25
-     - 5.24
+     - 1.23
      - 5.13
+     - 4.98
+   * - spare cells
+     - 0.00
+     - 0.23
+     - 0.00
+     - 0.42
    * - leakage
      - 0.006
      - 0.006
      - 0.011
      - 0.011
 
-The partition draws 14.77 mW with ``clk_core`` at the twisted-pair period
-(14.153 ns; release 1.2: 20.06 mW). The top has no figure there, because
+The partition draws 14.95 mW with ``clk_core`` at the twisted-pair period
+(14.153 ns; release 1.3: 14.77 mW). The top has no figure there, because
 its workload runs the power-line band. The activity leaves out glitches,
-which added about a fifth in a settled window of release 1.2's workload
-(run 57, typical cell delays), almost all of it in the Farrow interpolator,
-the equalizer's multipliers, the MAC array and the DFT. Release 1.3 was
-not measured for glitches. Leave 20% above the figures for them. It also
-leaves out the band switch and reset, and the ring's register traffic
-beyond the bench's.
+which the glitch power section of the verification notes measures on
+release 1.4's layouts (run 61). It also leaves out the band switch and
+reset, and the ring's register traffic beyond the bench's.
 
 Timing views
 ============

@@ -63,3 +63,6 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 58,fmtrx,final (gated RTL; partition gates in the flow's own tree and hold margin 0.05 ns outside main; latest sink 5.258 ns; top's own power 60.54 mW; not signed off),31293,0.182,0.000,0.031,0,not run,,8102552,77.6,58_power_gating.rst
 59,fmtrx_eq,final (release 1.3; SIGNOFF PASS with record and release bars; sign-off figures),21150,0.539,0.000,0.087,0,0,465622,1259393,52.3,59_release_1_3.rst
 59,fmtrx,final (release 1.3; SIGNOFF PASS with record and release bars; sign-off figures; block power 156.26 mW),31562,0.808,0.000,0.054,0,0,787069,8102552,77.5,59_release_1_3.rst
+60,both,final (release 1.2 and 1.3 layouts; the workload with wire delays traced to the bench's ADC drive against the timed clock tree; no layout change),,,,,,,,,,60_wire_delays.rst
+61,fmtrx_eq,final (release 1.4; spare cells and the tree stage's own clock tree; SIGNOFF PASS with record and release bars; sign-off figures),21150,0.532,0.000,0.108,0,0,469434,1259393,52.6,61_release_1_4.rst
+61,fmtrx,final (release 1.4; spare cells; reset multiplexer at its hub; channel straps apart; SIGNOFF PASS with record and release bars; sign-off figures; block power 158.79 mW),31562,0.659,0.000,0.055,0,0,796581,8102552,77.6,61_release_1_4.rst
