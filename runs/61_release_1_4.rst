@@ -206,7 +206,30 @@ chain 0 and a merge register, 0.021 ns inside the limit.
 Band switch
 -----------
 
-{BAND}
+``make signoff`` ran the exact-value band-switch run and the 200-switch runs
+in traffic with seeds 11 to 13 (netlist checks, passed). On the same
+layouts, in the build folder where the candidate was closed, the runs in
+traffic ran again with seeds of their own (``make band-switch-traffic
+BAND_TRAFFIC_SEEDS="typ:21 slow:22 fast:23"``, about 45 minutes side by
+side), and 50 switches ran with wire delays at each corner (seeds 31 to
+33, ``BAND_TRAFFIC_WIRES=1 BAND_SWITCH_PLUSARGS=+switches=50``, about 75
+minutes side by side on shared cores). Every run passed, with every
+phase of ``clk_core`` at 3.750 ns or longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - symbols equal to the replay
+   * - typical / slow / fast, seeds 11 / 12 / 13, 200 switches
+     - 10,590 / 10,726 / 10,155
+   * - typical / slow / fast, seeds 21 / 22 / 23, 200 switches
+     - 9,786 / 10,185 / 10,104
+   * - typical / slow / fast, seeds 31 / 32 / 33, wire delays, 50 switches
+     - 2,691 / 2,972 / 3,089
+
+The wire-delay runs applied 320,445, 316,875 and 323,980 input delays
+(longest 0.552, 0.652 and 0.457 ns).
 
 Power and glitches
 ------------------
