@@ -9,7 +9,11 @@ checks on cores 8 to 14 beside the sign-off command on cores 0 to 7, then
 ``make flat-timing-compare``. The function is that of release 1.3: the RTL
 and the testbench did not change, and ``signoff lock`` passes.
 
-{VERDICT}
+Both levels give **SIGNOFF PASS** with ``--record`` and again under the
+release bars, every project check of ``make signoff`` passes, and the flat
+timing on sign-off's parasitics equals the flow's in all 28 figures. The
+run took 84 minutes, of which the layouts of both levels took about 10.
+The committed views equal the rebuilt ones (sign-off's ``rebuilt``).
 
 The final DEF of each level in the clone equals, byte for byte, the one in
 the build folder where the candidate was closed, so the runs below that
@@ -78,7 +82,24 @@ What changed since run 59
 Sign-off
 --------
 
-{SIGNOFF_LINES}
+::
+
+   SIGNOFF PASS fmtrx_eq: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS fmtrx: 31 passed; not applicable: frozen, faults, record
+
+and under the release bars on the same build::
+
+   SIGNOFF PASS fmtrx_eq: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS fmtrx: 32 passed; not applicable: frozen, faults
+
+Both release runs passed the ``record`` check (17 and 18 items), and the
+run ended with ``make signoff: every check passed``. The project checks
+gave: scan shift through the 4 partition chains and 16 top chains, no
+output unknown after reset on the RTL and the placed netlists of both
+levels (seeds 1 to 3), the bench's twelve runs in 69.8 s, the hand-off SDC
+check with 36 worst slacks and 4,866 port slacks within 1 ps (largest
+difference 0.0000 ns), the mirrored partitions' IR drop (VDD 0.0587%, VSS
+0.0408%), the keep-out free on every layer, and each bad input rejected.
 
 Sign-off's own figures, each level timed alone with its views, against
 release 1.3 (run 59):
