@@ -138,7 +138,7 @@ The partitions' lower left corners are placed at (745.28, 126.15) for
 ``u_eq0``, (2,112.00, 126.15) for ``u_eq1``, (745.28, 1,153.99) for
 ``u_eq2`` and (2,112.00, 1,153.99) for ``u_eq3``. The partition's core is
 1,306.56 x 963.90 um. Utilization, with the memories and the partitions
-counted, is 77.5% in the top and 52.3% in the partition (run 59).
+counted, is 77.6% in the top and 52.6% in the partition (run 61).
 
 The block must be placed upright, because its pin edges face fixed
 neighbours: the front end and the PLL on the west, the demapper on the
@@ -148,10 +148,10 @@ The south-west corner of the block is a keep-out for the PLL, a square of
 453.60 um from (0, 0) to (453.60, 453.60), which the layout blocks for
 cells and on every routing layer. The block has no cell and no wire there,
 its supply included. The standard cells along its east and north edges
-reach 0.27 um into it with their wells and implants, so the square from
-(0, 0) to (453.33, 453.33) holds no shape of the block on any layer
+reach 0.24 um into it with their wells and implants, so the square from
+(0, 0) to (453.36, 453.36) holds no shape of the block on any layer
 (``make keepout-check`` on the top's GDS with the partitions and memories,
-layout of run 59). The top's LEF leaves that square open on every layer
+layout of run 61). The top's LEF leaves that square open on every layer
 and gives the block's L-shaped footprint on the ``OVERLAP`` layer, so the
 chip's PLL can be placed and routed there. The PLL clocks enter on the
 west edge 10 um north of the keep-out, at the foot of the clock mux, which
@@ -401,9 +401,12 @@ The LEF leaves TopMetal2 open in front of each of these 89 ends (45 of
 ``VDD``, 44 of ``VSS``), in a corridor of the strap's width that runs from
 the end to the die's edge or to the keep-out, and ``make keepout-check``
 found no TopMetal2 or TopVia2 of the block in any of them on the routed
-GDS of run 59. The straps of the central channel (y = 1,122.59 to
+GDS of run 61. The straps of the central channel (y = 1,122.59 to
 1,146.00) and the east end of the short strap lie inside the block and are
-fed through its grid.
+fed through its grid. In release 1.4 the channel's full-length ``VDD`` and
+``VSS`` straps were moved to y = 1,126.34 and 1,141.34 um, 5 um apart and
+5 um clear of the strap below, where release 1.3 had them 2 um apart at
+1,126 and 1,138 um. The top's drop fell with them.
 
 Sign-off's drop analysis of the top feeds the block at exactly these 89
 points, and that of the partition at the 153 (``VDD``) and 170 (``VSS``)
@@ -420,20 +423,20 @@ each level. The two levels' drops add.
      - limit
      - run
    * - ``fmtrx``, partitions at their own power
-     - 0.328% (3.93 mV)
-     - 0.324% (3.89 mV)
+     - 0.303% (3.64 mV)
+     - 0.304% (3.64 mV)
      - 1.5%
-     - 59
+     - 61
    * - ``fmtrx_eq``, upright feed points
-     - 0.0408% (0.489 mV)
-     - 0.0419% (0.503 mV)
+     - 0.0615% (0.738 mV)
+     - 0.0414% (0.497 mV)
      - 1.5%
-     - 59
+     - 61
    * - ``fmtrx_eq``, mirrored feed points
-     - 0.0415% (0.498 mV)
-     - 0.0427% (0.512 mV)
+     - 0.0587% (0.705 mV)
+     - 0.0408% (0.490 mV)
      - 1.5%
-     - 59
+     - 61
 
 The mirrored partitions of the north row (``u_eq2`` and ``u_eq3``) see the
 top's straps cross their own 54.70 um lower, in the partition's own
@@ -441,7 +444,10 @@ coordinates, than the upright copies do, at 170 points of each rail.
 ``make ir-mirrored`` runs sign-off's drop analysis of the partition with a
 copy of its sign-off configuration that feeds it at those crossings in
 place of the upright ones, and fails when a rail's drop is missing or over
-the limit. Every row is on the layouts of run 59.
+the limit. Every row is on the layouts of run 61. The partition's ``VDD``
+drop rose from 0.0408% in run 59, because the root buffer of its new clock
+tree stands at the clock pin on the north edge, where the worst point now
+lies.
 
 Clocks
 ======
@@ -504,14 +510,17 @@ The clock is judged on both extractions, the flow's
 ``func_plc`` and ``func_tp`` at the slow corner, and both runs report it
 in every mode at the slow and fast corners. The flow extracts as sign-off
 does, so the two give the same figures. ``make flat-timing-compare`` lists
-28 figures from both runs, and each is equal on the two (run 59).
+28 figures from both runs, and each is equal on the two (run 61).
 
 The mean arrival over the top's own registers, the port registers among
-them, is 4.433 ns in ``func_plc`` at the slow corner, where the slow SDCs'
-reference register
-(``u_filter_bank.u_output_stage.g_bank[3].bank_value[2][7]``) also lies.
-The 48 ``adc_`` and ``sym_`` port registers lie at 4.626 to 4.646 ns,
-4.638 ns on average, so 0.19 to 0.21 ns after the reference (run 59).
+them, was 4.433 ns in ``func_plc`` at the slow corner in run 59, where the
+slow SDCs' reference register
+(``u_filter_bank.u_output_stage.g_bank[3].bank_value[2][7]``) also lay.
+The 48 ``adc_`` and ``sym_`` port registers lay at 4.626 to 4.646 ns,
+4.638 ns on average, so 0.19 to 0.21 ns after the reference (run 59). No
+run 61 report gives that mean. In run 61 the slow SDCs name
+``u_filter_bank.u_mac_array.tap_stage[97]`` as the reference, and the port
+registers lie at 4.638 to 4.673 ns.
 
 A front end clocked at 5.0 ns therefore launches about 0.57 ns after the
 block's reference edge, which its share of the input budget must absorb.
@@ -520,12 +529,13 @@ which its share of the output budget gains. These figures count from the
 mux output, like the table below. A chip session counts the reference
 edge from the block's clock pin, since the SDCs generate ``clk_core`` at
 the mux output from the pin, and so places it later by the mux's own delay
-(0.296 ns early and 0.368 ns late in ``func_plc`` at the slow corner,
-0.323 and 0.399 ns from ``clk_tp`` in ``func_tp``). A chip that feeds the
+(0.298 ns early and 0.369 ns late in ``func_plc`` at the slow corner,
+0.324 and 0.400 ns from ``clk_tp`` in ``func_tp``, run 61). A chip that feeds the
 pin straight from the PLL takes that delay off both figures.
 
-The table gives the insertion delay of run 59 to the ``clk_core`` sinks,
-every register and memory of both levels (21,583 sinks), with the 5%
+The table gives the insertion delay of run 61 to the ``clk_core`` sinks,
+every register and memory of both levels, spare flops included (21,809
+sinks), with the 5%
 derates. Both extractions give the same figures. The table counts
 from the mux output, where ``clk_core`` is defined. Mid is the mean of the
 early and the late arrival of a sink, and the skew with derates is the one
@@ -541,67 +551,70 @@ bounded above.
      - ``sym_`` registers, mid (ns)
      - skew, nominal / with derates (ns)
    * - ``func_plc``, slow
-     - 4.041 to 4.919
-     - 4.297 to 4.650
-     - 4.626 to 4.628
+     - 4.038 to 4.961
+     - 4.294 to 4.686
+     - 4.672 to 4.673
      - 4.638 to 4.646
-     - 0.352 / 0.612
+     - 0.392 / 0.679
    * - ``func_plc``, fast
-     - 1.747 to 2.151
-     - 1.867 to 2.026
-     - 2.005 to 2.006
-     - 2.021 to 2.026
-     - 0.158 / 0.292
+     - 1.753 to 2.165
+     - 1.874 to 2.038
+     - 2.031 to 2.032
+     - 2.033 to 2.035
+     - 0.164 / 0.298
    * - ``func_tp``, slow
-     - 4.041 to 4.919
-     - 4.298 to 4.650
-     - 4.626 to 4.628
+     - 4.038 to 4.961
+     - 4.294 to 4.686
+     - 4.672 to 4.673
      - 4.638 to 4.646
-     - 0.352 / 0.612
+     - 0.392 / 0.679
    * - ``func_tp``, fast
-     - 1.747 to 2.151
-     - 1.867 to 2.026
-     - 2.005 to 2.006
-     - 2.021 to 2.026
-     - 0.159 / 0.292
+     - 1.753 to 2.165
+     - 1.874 to 2.038
+     - 2.031 to 2.032
+     - 2.033 to 2.035
+     - 0.164 / 0.298
    * - ``scan_shift``, slow (reported)
-     - 4.044 to 4.921
-     - 4.300 to 4.652
-     - 4.629 to 4.631
-     - 4.641 to 4.649
-     - 0.352 / 0.612
+     - 4.041 to 4.963
+     - 4.296 to 4.689
+     - 4.675 to 4.675
+     - 4.640 to 4.649
+     - 0.392 / 0.679
    * - ``scan_shift``, fast (reported)
-     - 1.748 to 2.152
-     - 1.868 to 2.027
-     - 2.006 to 2.007
-     - 2.022 to 2.027
-     - 0.159 / 0.292
+     - 1.754 to 2.166
+     - 1.875 to 2.039
+     - 2.032 to 2.033
+     - 2.034 to 2.036
+     - 0.164 / 0.298
 
-At the slow corner the latest sink leaves 81 ps of the 5.0 ns limit in
+At the slow corner the latest sink leaves 39 ps of the 5.0 ns limit in
 both functional modes, both port groups lie inside 4.6 to 4.9 ns, and the
-skew with derates is 0.612 ns against 0.7 ns. All three pass in both
-functional modes on both extractions. In ``scan_shift`` the figures are
+skew with derates is 0.679 ns against 0.7 ns, with the lockup latch of
+chain 0 (``scan_lockup_0_1``) at its late end and a symbol merge register
+at its early end. All three pass in both functional modes on both
+extractions. In ``scan_shift`` the figures are
 those of ``clk_scan`` through the mux's scan bypass, reported only.
 
 The top's ECO holds each port group inside its window. Where a group
 lands below 4.62 ns on the extracted wires, the ECO makes the root buffer
 of that unit's tree weaker a size at a time, while the unit's latest sink
-stays inside the late limit. In run 59 it changed the root of the front
-unit (``adc_``, ``clkbuf_0_tap_front_clock``) from ``sg13g2_buf_16`` to
-``sg13g2_buf_4`` in two steps, and that of the merge unit (``sym_``,
-``clkbuf_0_tap_merge_clock``) from ``sg13g2_buf_16`` to ``sg13g2_buf_8``.
+stays inside the late limit. In run 61 only the ``adc_`` group was short
+of its window, and the ECO made the root of the front unit
+(``clkbuf_0_tap_front_clock``) weaker in two steps, to ``sg13g2_buf_8`` and
+then ``sg13g2_buf_4``, which put the ``adc_`` registers from 4.671 ns
+and the latest sink at 4.960 ns in its own timing.
 
-``clk_core`` leaves the mux in ``func_plc`` high for 3.737 ns and low for
-3.763 ns of the 7.5 ns period at the slow corner, 3.743 and 3.757 ns at
-the typical corner and 3.745 and 3.755 ns at the fast corner (run 59).
+``clk_core`` leaves the mux in ``func_plc`` high for 3.733 ns and low for
+3.767 ns of the 7.5 ns period at the slow corner, 3.741 and 3.759 ns at
+the typical corner and 3.744 and 3.756 ns at the fast corner (run 61).
 
-The longest branch below the clock hub is 2.536 ns in the flow's clock
-report of run 59. The design aims at 2.2 ns there, and the figure is
+The longest branch below the clock hub is 2.558 ns in the flow's clock
+report of run 61. The design aims at 2.2 ns there, and the figure is
 reported, not judged.
 
 Each view also carries the clock tree delay from its clock pins, the
 shortest and the longest to a register on the rising edge, at a pin slew
-of 0 (hand-off views of run 59):
+of 0 (hand-off views of run 61):
 
 .. list-table::
    :header-rows: 1
@@ -613,37 +626,37 @@ of 0 (hand-off views of run 59):
      - fast (ns)
    * - ``fmtrx_func_plc_*``
      - ``clk_plc``
-     - 0.238 to 4.992
-     - 0.149 to 3.181
-     - 0.104 to 2.190
+     - 0.224 to 5.035
+     - 0.143 to 3.203
+     - 0.100 to 2.203
    * - ``fmtrx_func_tp_*``
      - ``clk_tp``
-     - 0.229 to 5.025
-     - 0.145 to 3.201
-     - 0.102 to 2.201
+     - 0.225 to 5.065
+     - 0.143 to 3.221
+     - 0.100 to 2.213
    * - ``fmtrx_func_plc_*``, ``fmtrx_func_tp_*``
      - ``clk_ring``
-     - 0.536 to 0.574
-     - 0.339 to 0.366
-     - 0.230 to 0.251
+     - 0.558 to 0.603
+     - 0.351 to 0.381
+     - 0.237 to 0.259
    * - ``fmtrx_scan_shift_*``
      - ``clk_scan``
-     - 0.250 to 4.893
-     - 0.161 to 3.121
-     - 0.113 to 2.148
+     - 0.248 to 4.926
+     - 0.160 to 3.139
+     - 0.113 to 2.159
    * - ``fmtrx_eq_*``
      - ``clk_core``
-     - 1.472 to 1.721
-     - 0.936 to 1.091
-     - 0.625 to 0.733
+     - 1.111 to 1.436
+     - 0.718 to 0.916
+     - 0.497 to 0.618
 
 The shortest path of each PLL clock and of ``clk_scan`` ends at the mux's
 own synchronizers by the pins, and the longest at the latest ``clk_core``
 sink with the late derate. The falling-edge paths of the views end at
 the mux's falling-edge registers only: 0.256 to 0.305 ns in the
 functional views and 0.275 to 0.322 ns in the ``scan_shift`` views at the
-slow corner, at a pin slew of 0. A chip tree that balanced to the longest
-arc would balance to the latest register. The neighbours are to be
+slow corner, at a pin slew of 0 (views of run 59). A chip tree that
+balanced to the longest arc would balance to the latest register. The neighbours are to be
 balanced against the reference edge above, from which the port budgets
 count.
 
@@ -712,7 +725,7 @@ names the register that stands for each mean, with its offset from it.
 ``scan_mode`` and ``scan_en`` are held at 0 in both functional modes and
 at 1 in ``scan_shift``. In the functional modes no tester drives the scan
 ports, so the outside keeps a nominal 1 ns. The worst slacks with these
-budgets, as sign-off measured them on the layouts of run 59:
+budgets, as sign-off measured them on the layouts of run 61:
 
 .. list-table::
    :header-rows: 1
@@ -722,37 +735,39 @@ budgets, as sign-off measured them on the layouts of run 59:
      - hold, slow / typical / fast (ns)
      - run
    * - ``fmtrx``, ``func_plc``
-     - +0.877 / +2.297 / +2.851
-     - +0.240 / +0.121 / +0.054
-     - 59
+     - +0.659 / +2.308 / +2.864
+     - +0.168 / +0.093 / +0.055
+     - 61
    * - ``fmtrx``, ``func_tp``
-     - +1.377 / +2.867 / +3.078
-     - +0.240 / +0.121 / +0.054
-     - 59
+     - +1.259 / +2.877 / +3.084
+     - +0.168 / +0.093 / +0.055
+     - 61
    * - ``fmtrx``, ``scan_shift``
-     - +0.808 / +3.305 / +4.676
-     - +0.240 / +0.121 / +0.054
-     - 59
+     - +1.521 / +3.785 / +5.022
+     - +0.168 / +0.092 / +0.055
+     - 61
    * - ``fmtrx_eq``, ``func_plc``
-     - +0.539 / +1.971 / +2.498
-     - +0.292 / +0.174 / +0.087
-     - 59
+     - +0.532 / +1.959 / +2.503
+     - +0.310 / +0.190 / +0.108
+     - 61
    * - ``fmtrx_eq``, ``func_tp``
-     - +4.152 / +5.098 / +5.624
-     - +0.292 / +0.174 / +0.087
-     - 59
+     - +4.090 / +5.086 / +5.629
+     - +0.310 / +0.190 / +0.108
+     - 61
    * - ``fmtrx_eq``, ``scan_shift``
-     - +17.276 / +18.221 / +18.748
-     - +0.292 / +0.174 / +0.087
-     - 59
+     - +17.214 / +18.209 / +18.753
+     - +0.310 / +0.190 / +0.108
+     - 61
 
 The flow's figures for both levels on the same layouts are given with the
 hand-off SDC check (see constraints). In run 59 the top's worst setup path
-in ``func_plc`` at the slow corner runs from
+in ``func_plc`` at the slow corner ran from
 ``u_fwd_launch_data.stage[0][9]`` to ``u_fwd_data_eq1.stage[0][9]``, and
-at the typical and fast corners it is the ``sym_ready`` input into the
+at the typical and fast corners it was the ``sym_ready`` input into the
 symbol merge. In ``scan_shift`` the worst is the reset bound from
-``rst_core_n`` to the reset pin of ``u_ret_eq3.stage[0][0]``.
+``rst_core_n`` to the reset pin of ``u_ret_eq3.stage[0][0]``. In the flat
+timing it rose from +0.768 ns (run 59) to +1.488 ns (run 61) once the core
+reset's multiplexer was placed at its hub.
 
 Resets
 ======
@@ -816,14 +831,14 @@ since ``adc_valid`` is ignored until it ends.
 Two simulations run the switch on the routed netlists of both levels (see
 what is signed off). ``make band-switch`` makes 200 switches at
 random phase with the feed stopped, and every symbol must equal the RTL's
-exact value. On the routed netlists of run 59 it passed, with no
+exact value. On the routed netlists of run 61 it passed, with no
 ``clk_core`` phase under 3.750 ns, the longest low phase 42.907 ns and all
 7,797 symbols equal.
 
 ``make band-switch-traffic`` makes 200 switches at random phase under
 traffic at the typical, slow and fast corners, and every symbol must equal
 an RTL replay of the inputs that the netlist saw. The shortest phase at the
-mux output is judged against 3.75 ns. On the layouts of run 59 it
+mux output is judged against 3.75 ns. On the layouts of run 61 it
 passed at all three corners, with cell delays and no wire delays:
 
 .. list-table::
@@ -833,13 +848,13 @@ passed at all three corners, with cell delays and no wire delays:
      - symbols, equal to the replay
      - shortest high / low phase (ns)
    * - typical, 11
-     - 10,561 of 10,561
+     - 10,590 of 10,590
      - 3.750 / 3.750
    * - slow, 12
-     - 10,671 of 10,671
+     - 10,726 of 10,726
      - 3.750 / 3.750
    * - fast, 13
-     - 10,161 of 10,161
+     - 10,155 of 10,155
      - 3.750 / 3.750
 
 Scan
@@ -851,11 +866,11 @@ Scan
    * - item
      - value
    * - chains
-     - 16, from ``scan_in[k]`` to ``scan_out[k]``, 1,356 to 1,357 flops
-       each (run 59)
+     - 16, from ``scan_in[k]`` to ``scan_out[k]``, 1,361 to 1,372 links
+       each, spare flops and lockup latches included (run 61)
    * - chain route
-     - half of its top flops, the chain of partition ``u_eq(k/4)`` (973
-       flops, run 59), then the other half
+     - half of its top flops, the chain of partition ``u_eq(k/4)`` (982 or
+       983 flops, run 61), then the other half
    * - shift clock
      - ``clk_scan``, 40 ns (25 MHz), on the west edge
    * - shift
@@ -880,14 +895,15 @@ chain ends on the first stage of a synchronizer, so a tester never
 strobes a value that may be metastable.
 
 ``make scan-shift`` shifted every chain exactly on the placed netlists of
-run 59, with the lengths above (2,802 shift cycles through the top, 1,998
-through the partition alone). On the same netlists
+run 61, with the lengths above. The shift cycle counts were last reported
+in run 59 (2,802 through the top, 1,998 through the partition alone), on
+chains without the spare flops. On the same netlists of run 61
 ``make reset-xcheck`` brought both levels out of reset from unknown values
 at three sets of clock phases each, with no unknown value on a data output.
 
 The capture cycle has constraints of its own in the repository, which the
-project's flat timing checks on the routed layouts of run 59 (setup
-+0.768 ns slow and +4.650 ns fast, hold +0.203 ns slow and +0.030 ns
+project's flat timing checks on the routed layouts of run 61 (setup
++1.488 ns slow and +5.000 ns fast, hold +0.134 ns slow and +0.032 ns
 fast). At both corners the worst setup path is the reset bound of 7.5 ns
 from ``rst_core_n`` to the reset pin of ``u_ret_eq3.stage[0][0]``.
 Sign-off has no capture mode, and the folder has no capture SDC.
@@ -1089,11 +1105,11 @@ parasitics, in one session for each mode and corner. One view a corner
 serves the partition in ``func_plc``, ``func_tp`` and ``scan_shift``,
 because the partition has a single clock pin and its test controls only
 steer muxes whose arcs the view keeps in every mode. Written in each mode
-and compared arc by arc (``reports/view_modes.txt``, run 59), the views
+and compared arc by arc (``reports/view_modes.txt``, run 61), the views
 have the same 492 arcs at every corner and their values differ by at most
-0.17 ps. Only the minimum period differs, because it includes the mode's
-setup uncertainty: 7.125 ns in ``func_plc`` and ``scan_shift`` and
-7.325 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
+0.33 ps. Only the minimum period differs, because it includes the mode's
+setup uncertainty: 7.031 ns in ``func_plc``, 7.032 ns in ``scan_shift`` and
+7.231 ns in ``func_tp`` at the slow corner. The ``clk_core`` period is
 7.5 ns in ``func_plc``, 14.153 ns in ``func_tp`` and 40 ns in
 ``scan_shift``.
 
@@ -1116,7 +1132,7 @@ Each view was timed alone in a wrapper with the block's ports, and the
 routed netlist with its parasitics and the mode's constraints less their
 drivers, port delays and path exceptions, at the same corner
 (``make view-arcs``, ``reports/view_arcs.txt``, on the layouts of
-run 59). Both sessions time the port with a zero delay
+run 61). Both sessions time the port with a zero delay
 against the port's own clock, with propagated clocks and no uncertainty.
 The crossing bounds are left out because the views do not have them, and
 in ``func_plc`` they would bound the ``sym_`` paths against ``clk_plc``
@@ -1136,202 +1152,202 @@ from the netlist at each corner.
      - view with derates less netlist, slow / typical / fast (ps)
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, setup, ``clk_core``
-     - -0.537
-     - -0.537
+     - -0.215
+     - -0.215
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``round_start``, hold, ``clk_core``
-     - 1.040
-     - 1.040
+     - 0.727
+     - 0.727
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, max, ``clk_core``
-     - 2.543
-     - 2.668
-     - -125
-     - +1.7 / +0.2 / +0.4
+     - 2.132
+     - 2.238
+     - -106
+     - +0.5 / +0.5 / +0.6
    * - ``fmtrx_eq``, ``func_plc``
      - ``eq_sym_valid``, clock to output, min, ``clk_core``
-     - 2.455
-     - 2.333
-     - +123
+     - 2.043
+     - 1.941
+     - +102
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, setup, ``clk_core``
-     - -0.456
-     - -0.456
+     - -0.055
+     - -0.055
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_in[0]``, hold, ``clk_core``
-     - 0.894
-     - 0.894
+     - 0.450
+     - 0.450
      - 0
      - 0 / 0 / 0
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, max, ``clk_core``
-     - 3.071
-     - 3.223
-     - -152
-     - +1.7 / +1.8 / +0.1
+     - 2.247
+     - 2.359
+     - -112
+     - +0.3 / +0.4 / +0.5
    * - ``fmtrx_eq``, ``func_plc``
      - ``scan_out[0]``, clock to output, min, ``clk_core``
-     - 2.893
-     - 2.748
-     - +144
-     - -0.2 / 0 / 0
+     - 2.151
+     - 2.043
+     - +108
+     - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, setup, ``clk_plc``
-     - -3.709
-     - -3.709
+     - -3.959
+     - -3.959
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``adc_sample[0]``, hold, ``clk_plc``
-     - 4.488
-     - 4.488
+     - 4.721
+     - 4.721
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, max, ``clk_plc``
-     - 5.681
-     - 5.959
-     - -278
-     - +6.0 / +3.4 / +2.6
+     - 5.754
+     - 6.036
+     - -282
+     - +6.1 / +3.5 / +2.7
    * - ``fmtrx``, ``func_plc``
      - ``sym_valid``, clock to output, min, ``clk_plc``
-     - 5.530
-     - 5.257
-     - +273
-     - -3.2 / -2.7 / -1.4
+     - 5.592
+     - 5.316
+     - +276
+     - -3.4 / -2.6 / -1.5
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.083
-     - -0.083
+     - -0.084
+     - -0.084
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.288
-     - 0.288
+     - 0.293
+     - 0.293
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.178
-     - 1.236
-     - -58
+     - 1.163
+     - 1.221
+     - -57
      - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_plc``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.126
-     - 1.069
+     - 1.114
+     - 1.058
      - +56
-     - 0 / -0.3 / 0
+     - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, setup, ``clk_tp``
-     - -3.738
-     - -3.738
+     - -3.984
+     - -3.984
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``adc_sample[0]``, hold, ``clk_tp``
-     - 4.523
-     - 4.523
+     - 4.752
+     - 4.752
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, max, ``clk_tp``
-     - 5.712
-     - 5.993
-     - -281
-     - +4.2 / +3.9 / +0.2
+     - 5.782
+     - 6.067
+     - -285
+     - +4.3 / +4.1 / +0.3
    * - ``fmtrx``, ``func_tp``
      - ``sym_valid``, clock to output, min, ``clk_tp``
-     - 5.560
-     - 5.285
-     - +275
-     - -3.2 / -2.7 / -1.4
+     - 5.618
+     - 5.341
+     - +277
+     - -3.4 / -2.6 / -1.5
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, setup, ``clk_ring``
-     - -0.083
-     - -0.083
+     - -0.084
+     - -0.084
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_in_valid``, hold, ``clk_ring``
-     - 0.288
-     - 0.288
+     - 0.293
+     - 0.293
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, max, ``clk_ring``
-     - 1.178
-     - 1.236
-     - -58
+     - 1.163
+     - 1.221
+     - -57
      - +0.7 / +0.3 / +0.3
    * - ``fmtrx``, ``func_tp``
      - ``ring_out_valid``, clock to output, min, ``clk_ring``
-     - 1.126
-     - 1.069
+     - 1.114
+     - 1.058
      - +56
-     - 0 / -0.3 / 0
+     - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, setup, ``clk_scan``
-     - -1.697
-     - -1.697
+     - -1.931
+     - -1.931
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_in[0]``, hold, ``clk_scan``
-     - 2.861
-     - 2.861
+     - 3.075
+     - 3.075
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, max, ``clk_scan``
-     - 6.179
-     - 6.483
-     - -303
-     - +5.7 / +2.7 / +2.3
+     - 6.116
+     - 6.413
+     - -297
+     - +8.6 / +4.4 / +3.0
    * - ``fmtrx``, ``scan_shift``
      - ``scan_out[0]``, clock to output, min, ``clk_scan``
-     - 5.911
-     - 5.615
-     - +295
-     - -0.3 / 0 / +0.1
+     - 5.858
+     - 5.567
+     - +291
+     - -2.2 / -0.6 / -1.5
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, setup, ``clk_scan``
-     - -0.240
-     - -0.240
+     - -0.179
+     - -0.179
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_in_valid``, hold, ``clk_scan``
-     - 0.461
-     - 0.461
+     - 0.396
+     - 0.396
      - 0
      - 0 / 0 / 0
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, max, ``clk_scan``
-     - 1.343
-     - 1.408
-     - -66
-     - +1.5 / +1.1 / +0.4
+     - 1.262
+     - 1.323
+     - -61
+     - +1.9 / +0.3 / +0.2
    * - ``fmtrx``, ``scan_shift``
      - ``ring_out_valid``, clock to output, min, ``clk_scan``
-     - 1.292
-     - 1.227
-     - +65
-     - 0 / -0.3 / 0
+     - 1.214
+     - 1.153
+     - +61
+     - 0 / 0 / 0
 
 Setup and hold of the inputs agree within 0.1 ps at every corner. The
 clock-to-output arcs are short by the late derate and long by the early one
-as written, 5% of the path, and agree within 6.0 ps once the derates are
+as written, 5% of the path, and agree within 8.6 ps once the derates are
 set. The port arcs of the top carry the ``clk_core`` insertion, which is
-why the view's setup arc of ``adc_sample[0]`` is -3.709 ns at the slow
+why the view's setup arc of ``adc_sample[0]`` is -3.959 ns at the slow
 corner.
 
 Constraints
@@ -1344,9 +1360,9 @@ with its clock and reference register, and the exceptions, each with the
 reason that the project's constraints give it. The port delays count from
 the register nearest the clock's mean arrival at that corner, which the
 file's header names with its offset from that mean: within 0.04 ps for
-``clk_core`` and ``clk_ring``, and 2.6 to 8.1 ps for ``clk_scan`` in
+``clk_core`` and ``clk_ring``, and 3.0 to 5.2 ps for ``clk_scan`` in
 ``scan_shift``, whose registers lie in groups with none nearer the mean
-(layouts of run 59). In the top the mean of ``clk_core`` is taken
+(layouts of run 61). In the top the mean of ``clk_core`` is taken
 over the top's own registers, so its memories, its clock gates and the
 partitions are not counted.
 
@@ -1422,9 +1438,9 @@ top's ``func_plc`` SDC at the slow corner with the ``func_tp`` budget of
 ``sym_ready`` (6.4 ns for 3.4 ns) failed on the worst setup and on that
 port, and the partition's ``func_plc`` SDC at the typical corner with the
 slow corner's reference register failed on 243 of its 244 port slacks (up
-to 44.1 ps) and on the worst setup (1.4 ps), on the layouts of run 59.
+to 11.5 ps) and on the worst setup (11.5 ps), on the layouts of run 61.
 
-Results on the layouts of run 59 (``reports/sdc_check.txt``): all 18 SDCs
+Results on the layouts of run 61 (``reports/sdc_check.txt``): all 18 SDCs
 read without an unexpected message, and every worst slack and every port
 slack equals the flow's within 1 ps, 36 worst slacks and 4,866 port slacks
 in all. The report gives every difference as 0.0000 ns, and the slacks of
@@ -1439,35 +1455,36 @@ writes.
      - worst hold, slow / typ / fast (ns)
      - port slacks (setup and hold) compared at each corner
    * - ``fmtrx.func_plc``
-     - +0.790 / +2.144 / +2.732
-     - +0.203 / +0.091 / +0.030
+     - +0.616 / +2.159 / +2.747
+     - +0.134 / +0.067 / +0.032
      - 298
    * - ``fmtrx.func_tp``
-     - +1.365 / +2.853 / +3.067
-     - +0.203 / +0.091 / +0.030
+     - +1.239 / +2.864 / +3.073
+     - +0.134 / +0.067 / +0.032
      - 298
    * - ``fmtrx.scan_shift``
-     - +0.768 / +3.275 / +4.650
-     - +0.203 / +0.091 / +0.030
+     - +1.488 / +3.758 / +5.000
+     - +0.134 / +0.067 / +0.032
      - 294
    * - ``fmtrx_eq.func_plc``
-     - +0.375 / +1.909 / +2.447
-     - +0.265 / +0.153 / +0.064
+     - +0.469 / +1.880 / +2.442
+     - +0.271 / +0.158 / +0.078
      - 244
    * - ``fmtrx_eq.func_tp``
-     - +4.072 / +5.036 / +5.573
-     - +0.265 / +0.153 / +0.064
+     - +3.974 / +5.007 / +5.569
+     - +0.271 / +0.158 / +0.078
      - 244
    * - ``fmtrx_eq.scan_shift``
-     - +17.195 / +18.159 / +18.697
-     - +0.265 / +0.153 / +0.064
+     - +17.098 / +18.130 / +18.692
+     - +0.271 / +0.158 / +0.078
      - 244
 
 These are the flow's figures on the hand-off parasitics, which equal
 sign-off's extraction (see hand-off folder). Sign-off's own timing of the
-partition on the same parasitics reads higher setup slacks, +0.539 ns in
-``func_plc`` at the slow corner against the flow's +0.375 ns (see port
-timing, run 59). On the flow's worst path of the partition, from
+partition on the same parasitics reads higher setup slacks, +0.532 ns in
+``func_plc`` at the slow corner against the flow's +0.469 ns (see port
+timing, run 61). In run 59 the gap was larger (+0.539 ns against
++0.375 ns). On the flow's worst path of the partition in run 59, from
 ``u_taps.tag[4][8]`` to ``u_taps.sum_im[23]``, the data arrives at
 8.268 ns in the flow's report and at 7.953 ns in sign-off's, and the
 launching clock pin differs by 23 ps (1.922 and 1.899 ns). Sign-off times
@@ -1477,20 +1494,21 @@ with the kit's own, revision 0.1.4, whose cells are slower. In run 53 the
 same kind of difference was traced to the library, not to the parasitics:
 timed on the same parasitics in one session, that run's worst path
 arrived at 7.52 ns with the older library and at 7.81 ns with the kit's.
-This has not been repeated on run 59. A chip session that times
+This has not been repeated on run 59 or run 61. A chip session that times
 the block with the hand-off files and the kit's library reads the figures
 of this table.
 
 What is signed off
 ==================
 
-Run 59 ran ``make signoff`` with the record and the release bars on a
-clean checkout of commit 02b7747 with an empty build folder. It built both
+Run 61 ran ``make signoff`` with the record and the release bars on a
+clean clone of commit 5630335 with an empty build folder. It built both
 levels from committed files, wrote the hand-off folder, ran the project's
 checks beside the sign-off command on both levels with their figures
 recorded, then ``make flat-timing-signoff``, both levels under the release
-bars, and ``make flat-timing-compare``. Every check passed.
-The strict antenna deck, run on the same top GDS, gave no marker.
+bars, and ``make flat-timing-compare``. Every check passed. The strict
+antenna deck was not run on release 1.4's GDS, and its row below is that
+of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -1501,21 +1519,21 @@ The strict antenna deck, run on the same top GDS, gave no marker.
    * - partition, sign-off in all three modes at every corner
      - SIGNOFF PASS, 30 checks, figures recorded; SIGNOFF PASS under the
        release bars, 31 checks
-     - 59
+     - 61
    * - top, sign-off in all three modes at every corner, with the
        partition of the same run
      - SIGNOFF PASS, 31 checks, figures recorded; SIGNOFF PASS under the
        release bars, 32 checks
-     - 59
+     - 61
    * - clock targets on both extractions (``make flat-timing``,
        ``make flat-timing-signoff``)
      - pass in ``func_plc`` and ``func_tp``, the same figures on both
-     - 59
+     - 61
    * - flat timing of both levels on both extractions, setup and hold in
        every mode and in capture (``make flat-timing``,
        ``make flat-timing-signoff``)
-     - pass, setup +0.375 ns, hold +0.030 ns, the same figures on both
-     - 59
+     - pass, setup +0.469 ns, hold +0.032 ns, the same figures on both
+     - 61
    * - strict antenna deck on the top's GDS with the partitions in it
        (``make antenna-strict``)
      - no marker
@@ -1523,32 +1541,32 @@ The strict antenna deck, run on the same top GDS, gave no marker.
    * - scan shift through every chain, reset from X (``make scan-shift``,
        ``make reset-xcheck``)
      - pass
-     - placed netlists of run 59
+     - placed netlists of run 61
    * - band switch with the feed stopped, exact values
        (``make band-switch``)
      - pass
-     - routed netlists of run 59
+     - routed netlists of run 61
    * - band switch in traffic at three corners
        (``make band-switch-traffic``)
-     - pass, 10,561 / 10,671 / 10,161 symbols equal to the replay
-     - 59
+     - pass, 10,590 / 10,726 / 10,155 symbols equal to the replay
+     - 61
    * - partition views, mode against mode (``make view-modes``)
      - pass
-     - 59
+     - 61
    * - PLL keep-out and strap corridors in the top's GDS
        (``make keepout-check``)
-     - pass, no cell and no wire inside, 453.33 um square free of every
+     - pass, no cell and no wire inside, 453.36 um square free of every
        layer, 89 corridors free of TopMetal2 and TopVia2
-     - 59
+     - 61
    * - hand-off SDCs against the flow (``make handoff-check``)
      - pass, 36 worst slacks and 4,866 port slacks within 1 ps
        (see constraints)
-     - 59
+     - 61
    * - drop of the mirrored partitions at their own feed points
        (``make ir-mirrored``)
-     - pass, ``VDD`` 0.0415% and ``VSS`` 0.0427% against 1.5% (see
+     - pass, ``VDD`` 0.0587% and ``VSS`` 0.0408% against 1.5% (see
        supply)
-     - 59
+     - 61
    * - 256-QAM in the model with every other subchannel idle
        (``make model-idle-neighbours``)
      - **fails**, a listed limit of the model (the specification, section
@@ -1557,16 +1575,20 @@ The strict antenna deck, run on the same top GDS, gave no marker.
 
 Not signed off or not checked:
 
-- The longest clock branch below the hub is 2.536 ns against the design
+- The longest clock branch below the hub is 2.558 ns against the design
   aim of 2.2 ns, read from the flow's clock report and judged by no script
-  (run 59).
-- The partition's port registers are clocked 1.781 ns after its clock pin
-  on average at the slow corner (sign-off's mean, run 59), against the
-  plan's budget of 1.5 ns. The gated registers hang behind their clock
-  gates on subtrees of their own, and the tree builder balances the rest
-  of the tree to them. The flat clock limits that the budget serves pass.
-- DRC ran without the density rules, which are for a filled chip (run 59).
-- Sign-off's ``rtl`` check rests 578 of the top's 20,211 compare points
-  and 440 of the partition's 12,339 (run 59) on 20,000 random cycles, not
+  (run 61).
+- The partition's clock tree is now built by the flow's own tree stage,
+  with the same number of levels to every register. Its port registers
+  are clocked 1.300 ns after its clock pin on average at the slow corner
+  (sign-off's mean, run 61), inside the plan's budget of 1.5 ns, but its
+  latest sinks arrive at up to 1.548 ns at the tree stage, so the budget
+  is still missed at those sinks. The flat clock limits that the budget
+  serves pass.
+- DRC ran without the density rules, which are for a filled chip (run 61).
+- Sign-off's ``rtl`` check rests 574 of the top's 20,211 compare points
+  and 439 of the partition's 12,339 (run 61) on 20,000 random cycles, not
   on a proof.
+- The strict antenna deck was not run on release 1.4's GDS. Its last
+  clean result is on release 1.3's (run 59).
 - The capture cycle of scan is timed only by the project's flat timing.
