@@ -522,22 +522,21 @@ run 61 report gives that mean. In run 61 the slow SDCs name
 ``u_filter_bank.u_mac_array.tap_stage[97]`` as the reference, and the port
 registers lie at 4.638 to 4.673 ns.
 
-A front end clocked at 5.0 ns therefore launches about 0.57 ns after the
-block's reference edge, which its share of the input budget must absorb.
+A front end clocked at 5.0 ns therefore launched about 0.57 ns after the
+block's reference edge in run 59, which its share of the input budget must absorb.
 A demapper clocked at 5.0 ns captures the same 0.57 ns after that edge,
 which its share of the output budget gains. These figures count from the
 mux output, like the table below. A chip session counts the reference
 edge from the block's clock pin, since the SDCs generate ``clk_core`` at
 the mux output from the pin, and so places it later by the mux's own delay
 (0.298 ns early and 0.369 ns late in ``func_plc`` at the slow corner,
-0.324 and 0.400 ns from ``clk_tp`` in ``func_tp``, run 61). A chip that feeds the
-pin straight from the PLL takes that delay off both figures.
+0.324 and 0.400 ns from ``clk_tp`` in ``func_tp``, run 61). A chip that
+feeds the pin straight from the PLL takes that delay off both figures.
 
 The table gives the insertion delay of run 61 to the ``clk_core`` sinks,
 every register and memory of both levels, spare flops included (21,809
-sinks), with the 5%
-derates. Both extractions give the same figures. The table counts
-from the mux output, where ``clk_core`` is defined. Mid is the mean of the
+sinks), with the 5% derates. Both extractions give the same figures. The
+table counts from the mux output, where ``clk_core`` is defined. Mid is the mean of the
 early and the late arrival of a sink, and the skew with derates is the one
 bounded above.
 
