@@ -1092,8 +1092,11 @@ without cell delays, over the bench's workload.
 The partition draws 14.95 mW with ``clk_core`` at the twisted-pair period
 (14.153 ns; release 1.3: 14.77 mW). The top has no figure there, because
 its workload runs the power-line band. The activity leaves out glitches,
-which the glitch power section of the verification notes measures on
-release 1.4's layouts (run 61). It also leaves out the band switch and
+which add 21.6% in a settled window of the workload with typical cell and
+wire delays (run 61's layouts, the glitch power section of the netlist
+simulation checks), almost all of it in the Farrow interpolator, the
+equalizer's multipliers, the MAC array and the DFT. Leave 20% to 25% above
+the figures for them. The activity also leaves out the band switch and
 reset, and the ring's register traffic beyond the bench's.
 
 Timing views

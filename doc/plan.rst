@@ -498,9 +498,11 @@ after the pin, so the budget is still missed by 0.05 ns and stays open.
 The bench's twelve runs take 74 s against their 40 s, because the
 simulator models every gate cell (design review, P2).
 
-Glitches, which sign-off's power leaves out, added about a fifth to the
-power of the multipliers and adder trees of release 1.2 (run 57), and were
-not measured again.
+Glitches, which sign-off's power leaves out, add about a fifth in a
+settled window of the workload: 21.6% for the block with cell and wire
+delays on release 1.4's layouts (run 61), as on release 1.2's (run 57),
+almost all of it in the Farrow interpolator, the equalizer's multipliers,
+the MAC array and the DFT.
 
 Implementation
 ==============

@@ -77,7 +77,7 @@ What changed since run 59
      - The timed runs of ``make glitch-power`` delay ``adc_*`` and
        ``sym_ready`` by a quarter period.
      - ``make glitch-power`` failed on release 1.2's layouts
-     - {GLITCH_RESULT}
+     - passes on run 61's layouts, every symbol equal to the model's
 
 Sign-off
 --------
@@ -306,7 +306,15 @@ The block draws 158.79 mW, 1.6% over release 1.3 and under the 159.4 mW
 that the issue allows for the spare flops' clock pins. The partition draws
 14.95 mW in ``func_tp`` (14.77 mW in run 59).
 
-{GLITCH}
+``make glitch-power`` ran on the same layouts (92 minutes on shared cores):
+the three runs of the workload without delays, with cell delays and with
+cell and wire delays checked all 3,735 symbols against the model and
+passed, each ending on the bench's watchdog at the window's end as the
+target expects. In the settled window (3,072 cycles) the block draws
+218.66 mW without delays, 267.48 mW with cell delays (+22.3%) and
+265.82 mW with cell and wire delays (+21.6%): the partition 34.97, 43.45
+and 43.16 mW a copy, the top's own cells 78.79, 93.67 and 93.19 mW. Run 57
+gave +20.1% with cell delays on release 1.2's layouts.
 
 What failed or was not checked
 ------------------------------

@@ -248,7 +248,7 @@ rest by connection:
 - tie and hold cells that any later repair adds for the top memories'
   pins alone, and that stand outside every fence, also go beside their
   pins before they join a fence. Without this a trial layout of the
-  release 1.4 candidate left 43 tie and 34 hold cells in the same mouth,
+  reset fix below left 43 tie and 34 hold cells in the same mouth,
   and the route stage ended 40 gcells over capacity.
 
 The fences outside the west column are sized at 55%, the launch box at
@@ -303,18 +303,19 @@ buffers them toward the hub. The select input (``scan_mode``) is constant
 in every mode and keeps its buffers.
 
 The tree is held ahead of the place stage's setup repair. With the
-multiplexer at the hub the tree has slack, and in a trial layout of the
-release 1.4 candidate that repair took it for room, sized the tree's
+multiplexer at the hub the tree has slack, and in a trial layout of this
+fix that repair took it for room, sized the tree's
 buffers down and put 78 more into the feed nets (133 against 54 in run
 59), so that the ``scan_shift`` bound came to +0.538 ns. Flat timing, slow
-corner unless marked:
+corner unless marked, on the trial build of this fix with release 1.3's
+partition and no spare cells:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - run 59
-     - release 1.4 candidate
+     - trial build
    * - multiplexer from the hub, final layout
      - 810 um
      - 28 um
@@ -344,7 +345,8 @@ corner unless marked:
      - +1.276 ns
 
 The path of the bound reaches the region copy's bypass 1.2 ns earlier
-than in run 59, and still ends at ``u_ret_eq3``. The synchronizer's path to
+than in run 59, and still ends at ``u_ret_eq3``. In run 61, with the spare
+cells and the partition's new tree, the bound is +1.488 ns. The synchronizer's path to
 the copies is 0.21 ns slower in ``func_plc``, because its 1.3 mm to the hub
 is repeated by fifteen buffers that are not held. The ``scan_mode`` wire is
 0.9 mm longer, which no mode times, since ``scan_mode`` is constant in each.
@@ -464,16 +466,17 @@ gives:
    * - run 59, straps as the builder left them
      - 0.240% (2.88 mV)
      - 0.224% (2.69 mV)
-   * - trial of the release 1.4 candidate, straps as the builder left them
+   * - trial build of the reset fix, straps as the builder left them
      - 0.244% (2.93 mV)
      - 0.229% (2.75 mV)
-   * - release 1.4 candidate, straps moved
+   * - trial build of both fixes, straps moved
      - 0.240% (2.87 mV)
      - 0.224% (2.69 mV)
 
 The worst point stays at the clock taps in the channel's east half. Run
 59's whole sign-off read 0.328% and 0.324% on the same layout as the first
-row, so only figures of the same command are compared here.
+row, so only figures of the same command are compared here. Run 61's whole
+sign-off reads 0.303% and 0.304%.
 
 The drop limit of 3% per rail is shared as 1.5% per level. The partition
 is analysed with its supplies fed where the top's TopMetal2 straps cross

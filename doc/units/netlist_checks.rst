@@ -619,6 +619,55 @@ which took 7 min 13 s on four cores. The mux and select faults end their
 runs with other checks failing too, and the replay of the mux fault does
 not complete.
 
+Glitch power
+^^^^^^^^^^^^
+
+``make glitch-power`` runs the bench's workload on the routed netlists of
+both levels three times: without delays, with cell delays alone, and with
+cell and wire delays from a timing session of both levels with their
+parasitics at the typical corner. In both timed runs ``adc_*`` and
+``sym_ready`` are delayed by a quarter period (1.875 ns). The timed cell
+models carry one delay for each output, which makes the clock tree 0.57 to
+0.77 ns slower than static timing does, and without that delay the ADC
+port registers of release 1.2 took each sample one edge early (run 60).
+Each run must give every symbol equal to the model's, and the power is
+taken over 3,072 settled cycles (rounds 192 to 239).
+
+On run 61's layouts all three runs passed, with 3,735 symbols checked each.
+Each run ends on the bench's watchdog at the end of the window, which the
+target expects. The run with cell and wire delays applied 320,452 input
+delays.
+
+.. list-table:: Power in the settled window, mW (run 61's layouts)
+   :header-rows: 1
+
+   * - level
+     - no delays
+     - cell delays
+     - cell and wire delays
+     - wires against none
+   * - partition, mean of the four copies
+     - 34.97
+     - 43.45
+     - 43.16
+     - +8.19 (+23.4%)
+   * - top's own cells
+     - 78.79
+     - 93.67
+     - 93.19
+     - +14.39 (+18.3%)
+   * - top with four partitions
+     - 218.66
+     - 267.48
+     - 265.82
+     - +47.15 (+21.6%)
+
+The glitches sit in the arithmetic: the Farrow interpolator (+53.7%), the
+taps (+32.4%) and the derotator (+46.7%) in the partition, and the MAC
+array (+38.1%) and the DFT (+40.5%) in the top. The window's power is
+higher than sign-off's average over the whole workload (158.8 mW), because
+every unit is busy in it. The run took 92 minutes on shared cores.
+
 What is left out
 ^^^^^^^^^^^^^^^^
 
