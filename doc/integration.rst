@@ -1078,10 +1078,10 @@ without cell delays, over the bench's workload.
      - 1.23
      - 5.13
      - 4.98
-   * - spare cells
-     - 0.00
+   * - spare cells (gates only in release 1.3, not listed apart)
+     -
      - 0.23
-     - 0.00
+     -
      - 0.42
    * - leakage
      - 0.006

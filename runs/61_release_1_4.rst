@@ -181,9 +181,9 @@ How sign-off treats the spare flops
   the design's registers alone: 3,892 of 3,892 in the partition and
   6,143 of 6,143 in the top, as in run 59.
 - ``clocks`` counts each spare as a clock pin of the tree: 3,935 in the
-  partition (3,896 in run 59, 39 spares).
+  partition (3,896 in run 59, 39 spares) and 6,228 in the top.
 - The project's scan-shift check shifts through them with the rest: four
-  partition chains of 983 and 982 flops (974 and 973 in run 59) and
+  partition chains of 983 and 982 flops (973 in run 59) and
   16 top chains of 1,361 to 1,372 links, each passing a partition's chain.
 - ``slack`` times their scan inputs in ``scan_shift``. Their data inputs are
   constant.
@@ -291,10 +291,10 @@ layouts (mW):
      - 1.23
      - 5.13
      - 4.98
-   * - spare cells
-     - 0
+   * - spare cells (gates only in run 59, not listed apart)
+     -
      - 0.23 (707 cells)
-     - 0
+     -
      - 0.42 (1,517 cells)
    * - all
      - 24.03
@@ -302,8 +302,9 @@ layouts (mW):
      - 60.14
      - 61.14
 
-The block draws 158.79 mW, 1.6% over release 1.3 and under the 159.4 mW
-that the issue allows for the spare flops' clock pins. The partition draws
+The block draws 158.79 mW, 1.6% over release 1.3 and under release 1.4's
+limit of 159.4 mW (release 1.3's 156.3 mW and 2% for the spare flops'
+clock pins). The partition draws
 14.95 mW in ``func_tp`` (14.77 mW in run 59).
 
 ``make glitch-power`` ran on the same layouts (92 minutes on shared cores):
