@@ -13,7 +13,9 @@ Both levels give **SIGNOFF PASS** with ``--record`` and again under the
 release bars, every project check of ``make signoff`` passes, and the flat
 timing on sign-off's parasitics equals the flow's in all 28 figures. The
 run took 84 minutes, of which the layouts of both levels took about 10.
-The committed views equal the rebuilt ones (sign-off's ``rebuilt``).
+The committed views equal the rebuilt ones (sign-off's ``rebuilt``). CI
+(``.ci/run``, empty HOME) passed on a clean clone of commit c308c97: 11
+passed, 0 failed, 16 minutes.
 
 The final DEF of each level in the clone equals, byte for byte, the one in
 the build folder where the candidate was closed, so the runs below that
