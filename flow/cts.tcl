@@ -152,11 +152,18 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # BALANCE
-# Branches with few or near loads come early and heavy ones late, so each trunk buffer and then each
-# driver whose sinks come more than the tolerance before the median is made one size smaller, and then
-# each leaf one size smaller or larger the same way, twice, since every change moves the median. No cell
-# goes below the smallest size listed, which keeps the registers' clock slew inside sign-off's limit (a
-# buf_1 leaf reached 162 ps at the typical corner).
+# Branches with few or near loads come early and heavy ones late. Each trunk buffer whose registers come
+# more than the tolerance before the median of the trunk buffers is made one size smaller and each one
+# whose registers come as much after it one size larger; then each driver whose registers come early is
+# made one size smaller, and each leaf one size smaller or larger the same way, twice, since every change
+# moves the median; then the trunk once more. Below a clock gate a larger cell does not make its branch
+# earlier: the gate's weak output slows by more than the larger cell gains (a larger driver, its leaves
+# at buf_16 or its leaves split over a second driver each made the latest branch of release 1.4 later),
+# so a late branch is drawn in at the trunk above its gate. The trunk is judged by its registers, not by
+# the clock pins of its gates: in release 1.4 a trunk buffer whose gates came early was made smaller, the
+# branches behind those gates came late, and its 56 registers came 1.50 to 1.55 ns after the pin, over
+# the budget of 1.5 ns. No cell goes below the smallest size listed, which keeps the registers' clock slew
+# inside sign-off's limit (a buf_1 leaf reached 162 ps at the typical corner).
 proc arrival {pin} {
   set scene [expr {[llength [sta::scenes]] > 1 ? [list -scene slow] : {}}]
   with_output_to_variable text { report_arrival {*}$scene -digits 4 $pin }
@@ -181,28 +188,13 @@ proc sinks_below {net} {
   return $sinks
 }
 
-# A trunk buffer is judged by the clock pins of the gates below it, since the branches behind them are
-# balanced next.
-proc taps_below {net} {
-  set taps {}
-  foreach iterm [loads_of $net] {
-    set load [$iterm getInst]
-    if {[string match clock_trunk_* [$load getName]]} {
-      lappend taps {*}[taps_below [[$load findITerm X] getNet]]
-    } else {
-      lappend taps "[$load getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $taps
-}
-
 set resized 0
-foreach kind {trunk driver leaf leaf} {
+foreach kind {trunk driver leaf leaf trunk} {
   estimate_parasitics -placement
   set buffers [lmap inst [$block getInsts] { expr {[string match clock_${kind}_* [$inst getName]] ? $inst : [continue]} }]
   set times [lmap inst $buffers {
     set net [[$inst findITerm X] getNet]
-    set sinks [expr {$kind eq "trunk" ? [taps_below $net] : [sinks_below $net]}]
+    set sinks [sinks_below $net]
     expr {[tcl::mathop::+ {*}[lmap pin $sinks { arrival $pin }]] / [llength $sinks]}
   }]
   set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
@@ -211,7 +203,7 @@ foreach kind {trunk driver leaf leaf} {
     if {$time < $median - $tree_balance_tolerance && $size > 0} {
       replace_cell [get_cells [$inst getName]] [lindex $tree_sizes $size-1]
       incr resized
-    } elseif {$kind eq "leaf" && $time > $median + $tree_balance_tolerance && $size < [llength $tree_sizes] - 1} {
+    } elseif {$kind ne "driver" && $time > $median + $tree_balance_tolerance && $size < [llength $tree_sizes] - 1} {
       replace_cell [get_cells [$inst getName]] [lindex $tree_sizes $size+1]
       incr resized
     }
