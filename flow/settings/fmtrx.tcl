@@ -78,8 +78,13 @@ set tree_target 4.25              ;# ns from the mux output to every unit's mean
 # The adc_ and sym_ port registers must lie within 4.6 to 4.9 ns, the late end of the tree's spread, so the
 # front and merge units, which hold them, come later than the rest by these extras. The partitions' own
 # registers spread 0.25 ns about the view's latency, so the partitions come later too, to keep the flat skew
-# between their earliest registers and the port registers inside its limit.
-set tree_unit_extra {front 0.21 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
+# between their earliest registers and the port registers inside its limit. With the front at 0.21 ns the
+# adc_ port registers came 4.604 ns (run 61) and 4.576 ns (the build with the partition's new trunk sizing)
+# after the source once routed, under the window's edge and its margin, and the ECO's one size step on the
+# front's root, from buf_8 to buf_4, took the front's latest register to 4.960 and 4.969 ns and the flat
+# skew with derates to 0.679 and 0.708 ns (limit 0.7 ns). With 0.05 ns more the ECO's step is from buf_16 to
+# buf_8: port registers from 4.616 ns, latest register 4.934 ns, skew 0.649 ns.
+set tree_unit_extra {front 0.26 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
@@ -115,7 +120,11 @@ set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # ECO
 set route_cap_margin 5            ;# percent, for the new and rerouted nets, which repair times on estimates
-set eco_hold_margin 0.03
+# The port budgets count from the clock's mean arrival, which the flat session takes over the registers of
+# both levels, so a port path's hold reads up to 10 ps less there than in the top's own session: with margins
+# of 0.03 and 0.035 ns flat hold came to +0.028 and +0.026 ns (a scan_in port path), under release 1.3's
+# +0.030 ns.
+set eco_hold_margin 0.04
 set eco_setup_margin 0.35         ;# ns, kept on the extracted wires, for the release aim of +0.3 ns flat in func_plc at the slow corner
 set eco_ring_hold_margin 0.08       ;# ns, on the ring crossings in shift
 set eco_cell_limit 200            ;# more cells than a few misses ask for means the repair buffers long nets at large
