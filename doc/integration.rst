@@ -22,6 +22,12 @@ multiplexer and two grid straps, and has not been repeated on those of
 run 61. A figure that names an earlier run was measured on the layouts of
 release 1.2.
 
+The text views under ``views/`` and a build of the commits after release
+1.4 give the layouts of a later candidate (run 62), whose partition clock
+tree and top clock tree differ from release 1.4's. That candidate is not
+released, because the project's timed netlist runs fail on it (the run
+record of run 62), and these notes do not describe it.
+
 Hand-off folder
 ===============
 

@@ -66,3 +66,5 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 60,both,final (release 1.2 and 1.3 layouts; the workload with wire delays traced to the bench's ADC drive against the timed clock tree; no layout change),,,,,,,,,,60_wire_delays.rst
 61,fmtrx_eq,final (release 1.4; spare cells and the tree stage's own clock tree; SIGNOFF PASS with record and release bars; sign-off figures),21150,0.532,0.000,0.108,0,0,469434,1259393,52.6,61_release_1_4.rst
 61,fmtrx,final (release 1.4; spare cells; reset multiplexer at its hub; channel straps apart; SIGNOFF PASS with record and release bars; sign-off figures; block power 158.79 mW),31562,0.659,0.000,0.055,0,0,796581,8102552,77.6,61_release_1_4.rst
+62,fmtrx_eq,final (release 1.4 candidate; trunk judged by its registers; tree stage 1.288 to 1.488 ns; SIGNOFF PASS with record and release bars; sign-off figures; not released),21150,0.460,0.000,0.103,0,0,468748,1259393,52.5,62_release_1_4_tree.rst
+62,fmtrx,final (release 1.4 candidate; SIGNOFF PASS with record and release bars; make signoff failed on the timed band-switch runs; block power 158.61 mW; not released),31586,0.411,0.000,0.064,0,0,806372,8102552,77.7,62_release_1_4_tree.rst

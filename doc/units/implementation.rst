@@ -938,20 +938,36 @@ the settings depends on the number of sinks.
 The spare flops (39, on the ungated clock) and their groups moved the
 registers enough that the first version of this tree gave 1.11 to 1.55 ns
 at the tree stage, and flat timing of the top then failed its skew limit
-(0.740 ns with the derates, between two partitions' own registers). Two
+(0.740 ns with the derates, between two partitions' own registers). Three
 more steps hold the spread:
 
 - The trunk level above the gates' own spans at most 600 um. Without a
   span, one trunk buffer gathered branches from across the core, and its
   0.35 pF net held its registers 0.3 ns after the rest.
+- Each trunk buffer is judged by the registers below it, made one size
+  smaller when they come early and one size larger when they come late,
+  and the trunk is judged once more after the leaves are sized.
 - After the sizing, each driver whose sinks come earlier than the latest
   tenth of the drivers gets delay cells ahead of it (``sg13g2_dlygate4sd1_1``
-  for 0.24 ns, ``sg13g2_buf_2`` for 0.10 ns), 53 cells in run 61.
+  for 0.24 ns, ``sg13g2_buf_2`` for 0.10 ns), 41 cells in run 62.
 
-Sizing the drivers up or down by their lateness as well, and a second
-trunk pass, were tried and either made the latest sinks later (1.56 and
-1.64 ns) or raised the partition's power to 24.76 mW, over what the power
-limit of release 1.4 leaves it.
+The trunk step is what release 1.4's first candidate (run 61) lacked.
+There the trunk was judged by the clock pins of the gates below it and
+could only be made smaller. One trunk buffer whose gates came early was
+made ``sg13g2_buf_4``, the branches behind those gates came late, and its
+56 registers came 1.50 to 1.55 ns after the pin. Probes on run 61's tree
+stage showed that such a branch is not drawn in below its gate, because
+the gate's weak output slows by more than a larger cell gains: its leaves
+split over a second driver gave 1.680 ns, the leaves at
+``sg13g2_buf_16`` 1.597 ns, the driver at ``sg13g2_buf_16`` 1.562 ns, the
+leaves at ``sg13g2_buf_4`` 1.566 ns, and leaves and driver at
+``sg13g2_buf_4`` 1.633 ns. That trunk buffer at ``sg13g2_buf_8`` alone
+brought the branch to 1.429 ns. In trial builds, judging the trunk by its
+registers without making it larger, or making it larger without the last
+trunk pass, still left the latest sinks at 1.548 ns. Drivers are only
+made smaller: sizing them both ways by their lateness, tried for the first
+candidate, made the latest sinks later (1.56 and 1.64 ns) or raised the
+partition's power to 24.76 mW.
 
 .. list-table::
    :header-rows: 1
@@ -959,45 +975,63 @@ limit of release 1.4 leaves it.
    * - figure
      - run 59 (tree builder)
      - run 61 (tree stage)
+     - run 62 (tree stage)
    * - sinks after the pin, tree stage, estimates
      - 1.767 to 1.930 ns (builder's report)
      - 1.292 to 1.548 ns (mean 1.416 ns)
+     - 1.288 to 1.488 ns (mean 1.402 ns)
    * - sign-off's mean latency, slow corner
      - 1.781 ns
      - 1.300 ns
+     - 1.296 ns
    * - sign-off's clock skew / port skew
      - 0.213 / 0.118 ns
      - 0.291 / 0.116 ns
+     - 0.232 / 0.118 ns
    * - sign-off's clock slew, typical corner
      - 67 ps
      - 142 ps (limit 150 ps)
+     - 146 ps (limit 150 ps)
    * - clock tree cells and gates
      - 1,581 buffers, 92 gates
      - 917 buffers and 53 delay cells, 174 gates
+     - 917 buffers and 41 delay cells, 174 gates (256 resized)
    * - partition power / of it clock
      - 24.03 / 3.86 mW
      - 24.41 / 4.10 mW, with the spare cells
+     - 24.42 mW (the clock share was not measured)
    * - setup / hold slack, sign-off
      - +0.539 / +0.087 ns
      - +0.532 / +0.108 ns
+     - +0.460 / +0.103 ns
 
-Sign-off's mean meets the 1.5 ns row of the table above, but the latest
-56 sinks, all under one driver, come up to 1.548 ns at the tree stage, so
-the row is still missed by 0.05 ns and stays open. The top measures each
+Every sink now meets the 1.5 ns row of the table above at the tree stage,
+and sign-off's mean meets it too (run 62). Run 62 is not released: the
+project's timed netlist runs fail on its layouts at a crossing from the
+partition into the top that static timing holds by +0.464 ns at the
+typical corner (netlist checks, timed cell models). The top measures each
 partition tap through the view's clock tree path and pads the partition
 taps to match, so its target and extras stay as they were. With this
 partition the top routes with no gcell over capacity and flat timing
-passes (run 61). The mouth of the central channel stays the top's most
-crowded place. Before the release build, one partition version left 57
-gcells over capacity there and another 12, and both routed without a
-violation when the check was set aside for a trial. The check was not
-changed.
+passes (run 62). The mouth of the central channel stays the top's most
+crowded place. Before release 1.4's first candidate, one partition version
+left 57 gcells over capacity there and another 12, and both routed
+without a violation when the check was set aside for a trial. The check
+was not changed.
 
 For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
 the gated branches land up to 0.3 ns after their unit's mean once routed,
 and the latest sink had come to 5.041 ns at 4.35 ns. The front and merge
-units come later by 0.21 and 0.26 ns, so that the port registers keep
-their window. The partitions come 0.15 ns later than the other units,
+units come later by 0.26 ns each, so that the port registers keep
+their window. The front came 0.21 ns later up to run 61. There its
+``adc_`` port registers landed at 4.604 ns once routed, and 4.576 ns in the
+build with the partition's new trunk sizing, under the window's edge with
+its margin, and the ECO's one size step on the front's root
+(``sg13g2_buf_8`` to ``sg13g2_buf_4``) took the front's latest register to
+4.969 ns and the flat skew with the derates to 0.708 ns, over its limit.
+At 0.26 ns the ECO's step is from ``sg13g2_buf_16`` to ``sg13g2_buf_8``
+(run 62: ``adc_`` at 4.616 to 4.618 ns, latest sink 4.934 ns, skew 0.649 ns
+with the derates). The partitions come 0.15 ns later than the other units,
 since their own registers spread 0.25 ns about the view's latency, and
 their earliest registers against the port registers had set the flat skew
 to 0.781 ns with the derates (limit 0.7 ns). In run 59 flat timing gives
@@ -1156,7 +1190,7 @@ slew. The spine gets the delay that brings the longest of these branches
 to the target, and every other one a pad of delay cells
 (``sg13g2_dlygate4sd1_1`` to ``sd3_1`` and ``sg13g2_buf_2``) before its tap
 or gate up to the longest branch. The target is 4.25 ns from the mux output
-on the estimates, and the front and merge units are padded 0.21 and 0.26 ns
+on the estimates, and the front and merge units are padded 0.26 ns
 and the partitions 0.15 ns past the others (clock tree targets above). Since run 53 the estimates take the kit's via resistance,
 and on the extracted routes the sinks land 0.1 to 0.2 ns past them, so the
 target puts the latest sink at 4.92 ns (run 53). After three rounds of measuring,
@@ -1342,6 +1376,13 @@ took it to +0.409 ns. The 0.3 ns to which
 the route stage sizes paths on the global routes covers the change from
 global to detailed routes, which took 0.1 to 0.2 ns from the worst paths
 in run 53.
+
+The ECO repairs hold to 0.04 ns in the top's own session. The port
+budgets count from the clock's mean arrival, which the flat session takes
+over the registers of both levels, so a port path's hold reads up to
+10 ps less there than in the top's session: with margins of 0.03 and
+0.035 ns the flat hold came to +0.028 and +0.026 ns on a ``scan_in`` port
+path, under release 1.3's +0.030 ns. With 0.04 ns it is +0.040 ns (run 62).
 
 Parasitics
 ----------

@@ -80,6 +80,19 @@ that the filter bank reads before its delay line has filled keep the
 partitions' symbols unknown for the whole netlist run. The scan shift and
 reset runs use the models as they are.
 
+These models give no flop a hold window: a flop takes whatever its D input
+holds at its clock edge, where the library lets D change up to 0.162 ns
+before the edge of an ``sg13g2_sdfrbpq_1`` and keeps the old value. With
+one delay per output and no wires they also shorten heavily loaded clock
+nets. On the release 1.4 candidate of run 62 this takes the partition's
+``eq_sym_valid`` into the top's ``u_ret_eq0.stage[0][0]`` a cycle early (D
+0.006 ns before the clock in the models, +0.464 ns of hold in static timing
+at the typical corner), and the band-switch runs and the run with cell
+delays alone of ``make glitch-power`` fail on those layouts (run 62's
+record, ``signoff/pending``, ``timed-model-hold``). Release 1.4's layouts
+(run 61) pass, with D 0.024 ns after the clock at the same crossing. The
+models were not changed after the failure.
+
 Scan shift
 ~~~~~~~~~~
 
