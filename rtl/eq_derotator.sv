@@ -145,28 +145,14 @@ module eq_derotator (
 
   // OPERANDS FOR THE SHARED MULTIPLIER PAIR
   // The pair sits in the Farrow unit, which leaves it free in these cycles of the slot.
-  logic               ted_issue;
-  logic               imaginary_issue;
-  logic signed [11:0] previous_i [4];
-  logic signed [11:0] previous_q [4];
+  logic imaginary_issue;
 
-  assign ted_issue = slot_delay[24];
   assign imaginary_issue = slot_delay[19] || slot_delay[21];
-  assign shared_issue = slot_delay[18] || slot_delay[19] || slot_delay[20] || slot_delay[21] || ted_issue;
-
-  always_comb begin
-    if (ted_issue) begin
-      shared_a1 = 17'(late_coarse_i) - 17'(previous_i[stage_slot]);
-      shared_a2 = 17'(late_coarse_q) - 17'(previous_q[stage_slot]);
-      shared_b1 = 16'(early_coarse_i);
-      shared_b2 = 16'(early_coarse_q);
-    end else begin
-      shared_a1 = turned_i;
-      shared_a2 = turned_q;
-      shared_b1 = imaginary_issue ? $signed(stage_sine) : $signed(stage_cosine);
-      shared_b2 = imaginary_issue ? $signed(stage_cosine) : $signed(stage_sine);
-    end
-  end
+  assign shared_issue = slot_delay[18] || slot_delay[19] || slot_delay[20] || slot_delay[21];
+  assign shared_a1 = turned_i;
+  assign shared_a2 = turned_q;
+  assign shared_b1 = imaginary_issue ? $signed(stage_sine) : $signed(stage_cosine);
+  assign shared_b2 = imaginary_issue ? $signed(stage_cosine) : $signed(stage_sine);
 
   // ROTATED SAMPLES
   logic signed [24:0] part_1;
@@ -210,12 +196,58 @@ module eq_derotator (
   assign late_rotated_q = rotated_stored[3];
 
   // GARDNER DETECTOR
+  // The detector has a multiplier pair of its own. Issued on the Farrow pair in cycle 24 of
+  // slot 3, it would meet the next round's first Horner steps at round spacings of 65 and 66.
+  logic               ted_issue;
+  logic signed [11:0] previous_i [4];
+  logic signed [11:0] previous_q [4];
+  logic signed [12:0] difference_i;
+  logic signed [12:0] difference_q;
+  logic signed [24:0] ted_product_i;
+  logic signed [24:0] ted_product_q;
+  logic               ted_partial_clock;
+  logic               ted_sum_clock;
+
+  assign ted_issue = slot_delay[24];
+  assign difference_i = 13'(late_coarse_i) - 13'(previous_i[stage_slot]);
+  assign difference_q = 13'(late_coarse_q) - 13'(previous_q[stage_slot]);
+
+  clock_gate u_ted_partial_gate (
+    .clk         (clk),
+    .enable      (ted_issue),
+    .test_enable (test_enable),
+    .gated_clk   (ted_partial_clock)
+  );
+
+  clock_gate u_ted_sum_gate (
+    .clk         (clk),
+    .enable      (slot_delay[25]),
+    .test_enable (test_enable),
+    .gated_clk   (ted_sum_clock)
+  );
+
+  eq_mult #(.A_WIDTH(13), .B_WIDTH(12)) u_ted_multiplier_i (
+    .partial_clk (ted_partial_clock),
+    .sum_clk     (ted_sum_clock),
+    .a           (difference_i),
+    .b           (early_coarse_i),
+    .product     (ted_product_i)
+  );
+
+  eq_mult #(.A_WIDTH(13), .B_WIDTH(12)) u_ted_multiplier_q (
+    .partial_clk (ted_partial_clock),
+    .sum_clk     (ted_sum_clock),
+    .a           (difference_q),
+    .b           (early_coarse_q),
+    .product     (ted_product_q)
+  );
+
   logic signed [25:0] ted_product;
   logic signed [15:0] ted_term;
   logic signed [17:0] ted_accumulator;
   logic signed [17:0] ted_total;
 
-  assign ted_product = 26'(product_1) + 26'(product_2);
+  assign ted_product = 26'(ted_product_i) + 26'(ted_product_q);
   assign ted_term = 16'((ted_product + 26'sd512) >>> 10);
   assign ted_total = ted_accumulator + 18'(ted_term);
 
