@@ -11,7 +11,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_sd
 # the registers came 1.77 to 1.93 ns after the pin (run 59). The tree is therefore built here with the
 # same levels to every sink: a leaf buffer for each group of up to eight sinks, a driver for each eight
 # leaves with its gate beside it, a copy of the gate for each further eight leaves, eight-way trunk
-# levels above the gates and a root beside the pin. Ungated sinks get a buffer in the place of the gate.
+# levels above the gates and two roots beside the pin. Ungated sinks get a buffer in the place of the gate.
 proc clock_buffer {name master location input} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block ${name}_clock]
@@ -144,10 +144,14 @@ while {[llength $taps] > $tree_fanout} {
   incr levels
 }
 
-# ROOT
-set root_input [add_level $root $taps $tree_root_buffer root]
+# ROOTS
+# The top trunk level is shared among several buffers beside the pin. A single root drove it over 0.36 pF,
+# three quarters of it wire across the core, so the far trunk buffers got the clock up to 0.18 ns after
+# the near ones, and being the largest size already, their branches could not be drawn in.
 lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found pin_x pin_y
-[$root_input getInst] setLocation $pin_x $pin_y
+foreach group [split_by_place $taps [expr {int(ceil([llength $taps] / double($tree_roots)))}] 1e6 1e6] {
+  move_to $group [clock_buffer clock_root_[incr tree_cells] $tree_root_buffer [list $pin_x $pin_y] $root]
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 
@@ -212,17 +216,23 @@ foreach kind {trunk driver leaf leaf trunk} {
 
 # PADS
 # Sizing leaves the drivers of light or near branches up to 0.3 ns before the rest, so each driver whose
-# sinks come earlier than the latest tenth of the drivers gets delay cells ahead of it.
+# sinks come earlier than the latest tenth of the drivers gets delay cells ahead of it. A driver is never
+# padded past the latest register of the tree. Judged by their mean alone, the pads took a driver whose
+# sinks spread over 0.14 ns from 1.40 to 1.50 ns.
 estimate_parasitics -placement
 set drivers [lmap inst [$block getInsts] { expr {[string match clock_driver_* [$inst getName]] ? $inst : [continue]} }]
-set times [lmap inst $drivers {
-  set sinks [sinks_below [[$inst findITerm X] getNet]]
-  expr {[tcl::mathop::+ {*}[lmap pin $sinks { arrival $pin }]] / [llength $sinks]}
-}]
+set times {}
+set lasts {}
+foreach inst $drivers {
+  set arrivals [lmap pin [sinks_below [[$inst findITerm X] getNet]] { arrival $pin }]
+  lappend times [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend lasts [tcl::mathfunc::max {*}$arrivals]
+}
 set target [lindex [lsort -real $times] [expr {int(0.9 * [llength $times])}]]
+set latest [tcl::mathfunc::max {*}$lasts]
 set pads 0
-foreach inst $drivers time $times {
-  set short [expr {$target - $time}]
+foreach inst $drivers time $times last $lasts {
+  set short [expr {min($target - $time, $latest - $last)}]
   set input [$inst findITerm A]
   foreach {master step} $tree_pads {
     while {$short > $step - $tree_balance_tolerance && $short > $tree_balance_tolerance} {

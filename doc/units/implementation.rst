@@ -914,8 +914,8 @@ the pin to every register (six in this layout):
 - a copy of the gate for each further group of eight leaves, on the
   gate's own clock, enable and test enable, so that every register still
   loads in exactly the cycles of its enable,
-- eight-way trunk levels above the gates and a root buffer beside the
-  clock pin.
+- eight-way trunk levels above the gates and two root buffers beside the
+  clock pin, each driving part of the top trunk level.
 
 Every clock net above the leaves is routed on Metal4 and Metal5, whose
 wire has a quarter of the resistance of Metal2 and two fifths of that of
@@ -949,7 +949,8 @@ more steps hold the spread:
   and the trunk is judged once more after the leaves are sized.
 - After the sizing, each driver whose sinks come earlier than the latest
   tenth of the drivers gets delay cells ahead of it (``sg13g2_dlygate4sd1_1``
-  for 0.24 ns, ``sg13g2_buf_2`` for 0.10 ns), 41 cells in run 62.
+  for 0.24 ns, ``sg13g2_buf_2`` for 0.10 ns), 41 cells in run 62. No
+  driver is padded past the latest register of the tree.
 
 The trunk step is what release 1.4's first candidate (run 61) lacked.
 There the trunk was judged by the clock pins of the gates below it and

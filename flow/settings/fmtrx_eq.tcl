@@ -62,6 +62,7 @@ set tree_trunk {sg13g2_buf_8 sg13g2_buf_16} ;# from the gates up, the last for e
 # 0.35 pF net held its registers 0.3 ns after the rest.
 set tree_trunk_spans {250.0 600.0} ;# um, the level above the gates and the one above it
 set tree_root_buffer sg13g2_buf_16
+set tree_roots 2                  ;# buffers beside the pin, each driving part of the top trunk level
 set tree_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_balance_tolerance 0.04  ;# ns
 set tree_pads {sg13g2_dlygate4sd1_1 0.24 sg13g2_buf_2 0.10} ;# ns each at a light load, slow corner
