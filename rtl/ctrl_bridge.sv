@@ -100,7 +100,9 @@ module ctrl_bridge (
 
   // HELD FIELDS
   // The access fields load only when a request is taken and the answer only
-  // when it is acknowledged, so both stand on gated clocks.
+  // when it is acknowledged, so both stand on gated clocks. The answer has no
+  // reset, because the ring side can take it on the edge after a core reset
+  // has cleared the acknowledge.
   logic take;
   logic answer;
   logic take_clock;
@@ -118,7 +120,7 @@ module ctrl_bridge (
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (answer || !rst_n),
+    .enable      (answer),
     .test_enable (test_enable),
     .gated_clk   (answer_clock)
   );
@@ -135,14 +137,9 @@ module ctrl_bridge (
     end
   end
 
-  always_ff @(posedge answer_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      bridge_rdata  <= '0;
-      bridge_status <= '0;
-    end else begin
-      bridge_rdata  <= access_rdata;
-      bridge_status <= access_status;
-    end
+  always_ff @(posedge answer_clock) begin
+    bridge_rdata  <= access_rdata;
+    bridge_status <= access_status;
   end
 
 endmodule

@@ -33,8 +33,9 @@ module ring_node (
   localparam logic [1:0] IN_RESET  = 2'd2;
   localparam logic [1:0] TIMED_OUT = 2'd3;
 
+  logic       core_released;          // low from a core reset until the next edge
   logic       core_up_synced;
-  logic [1:0] core_up_delay;
+  logic       core_up_delay;
   logic       core_up;
   logic       ack_seen;
   logic       active;                 // an access owns the bridge
@@ -56,24 +57,36 @@ module ring_node (
   logic       time_out;
 
   // CORE RESET FLAG
-  // Asserted at once by the pin and released four edges after it rises,
-  // to leave the core side time to come out of reset and see the request low.
-  cdc_sync u_core_up_sync (
-    .clk      (clk),
-    .rst_n    (core_rst_n_raw),
-    .async_in (1'b1),
-    .sync_out (core_up_synced)
-  );
-
+  // The pin clears core_released at once, so a reset shorter than a ring
+  // cycle is still caught, and the node's logic sees it only through the
+  // synchronizer behind it. The flag falls two edges after the pin and rises
+  // four edges after it, which leaves the core side time to come out of reset.
   always_ff @(posedge clk or negedge core_rst_n_raw) begin
     if (!core_rst_n_raw) begin
-      core_up_delay <= '0;
+      core_released <= 1'b0;
     end else begin
-      core_up_delay <= {core_up_delay[0], core_up_synced};
+      core_released <= 1'b1;
     end
   end
 
-  assign core_up = core_up_delay[1];
+  cdc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_core_up_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (core_released),
+    .sync_out (core_up_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_up_delay <= 1'b1;
+    end else begin
+      core_up_delay <= core_up_synced;
+    end
+  end
+
+  assign core_up = core_up_synced & core_up_delay;
 
   // ACKNOWLEDGE
   // Resets to high so that after a ring reset no request is raised before
@@ -142,9 +155,6 @@ module ring_node (
       draining        <= 1'b0;
       timer           <= '0;
       bridge_req      <= 1'b0;
-      bridge_write    <= 1'b0;
-      bridge_addr     <= '0;
-      bridge_wdata    <= '0;
       response_valid  <= 1'b0;
       response_write  <= 1'b0;
       response_addr   <= '0;
@@ -164,11 +174,8 @@ module ring_node (
       end
 
       if (accept) begin
-        active       <= 1'b1;
-        timer        <= '0;
-        bridge_write <= ring_in_write;
-        bridge_addr  <= ring_in_addr;
-        bridge_wdata <= ring_in_data;
+        active <= 1'b1;
+        timer  <= '0;
       end
 
       if (~core_up) begin
@@ -213,6 +220,18 @@ module ring_node (
       end else if (active & ~bridge_req & ~answered & ~ack_seen) begin
         bridge_req <= 1'b1;
       end
+    end
+  end
+
+  // REQUEST FIELDS
+  // No reset. The core side takes these on a clk_core edge while its copy of
+  // the request is high, which can be after a ring reset has cleared the
+  // request.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      bridge_write <= ring_in_write;
+      bridge_addr  <= ring_in_addr;
+      bridge_wdata <= ring_in_data;
     end
   end
 

@@ -114,12 +114,12 @@ reason = "request and acknowledge of the ring bridge's four-phase handshake, eac
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.bridge_addr", "u_ring_node.bridge_wdata", "u_ring_node.bridge_write"]
-reason = "held by the ring node from the request's rise until the acknowledge has fallen; clk_core takes them only on the synchronized request"
+reason = "loaded by the ring node only when it accepts a request and not reset, so they hold from the request's rise until the acknowledge has fallen, also through a ring reset; clk_core takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_ctrl.u_bridge.bridge_rdata", "u_core_ctrl.u_bridge.bridge_status"]
-reason = "held by the bridge while the acknowledge is high; clk_ring takes them only on the synchronized acknowledge"
+reason = "loaded by the bridge only as the acknowledge rises and not reset, so they hold while the acknowledge is high and through a core reset; clk_ring takes them only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,7 +130,7 @@ reason = "glitch-free clock mux: each source's two-stage synchronizer takes the 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-reason = "asserted at once and released through the two-stage reset synchronizers of each domain; rst_core_n also forces the clock mux to clk_plc and holds the ring's core-up flag low"
+reason = "asserted at once and released through the two-stage reset synchronizers of each domain; rst_core_n also forces the clock mux to clk_plc and clears u_ring_node.core_released, a clk_ring flop that reaches the ring node's logic only through the two-stage synchronizer u_ring_node.u_core_up_sync, reset by the ring reset"
 
 # HAND-OFF VIEWS
 # The committed copies under views/ are the hand-off folder's files, which make handoff writes.

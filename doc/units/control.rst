@@ -111,17 +111,34 @@ sees the real acknowledge low. The response data and status are taken from
 the core side in the cycle in which the synchronized acknowledge is first
 high. They have been held for two edges by then.
 
+``bridge_write``, ``bridge_addr`` and ``bridge_wdata`` have no reset. The
+core side can take them on a ``clk_core`` edge after a ring reset has
+cleared the request, while its synchronizer still shows the request high,
+so a reset that cleared them could turn the access into another one. They
+load only when a request is accepted.
+
 Core in reset
 ^^^^^^^^^^^^^
 
-The flag is a chain of four flops cleared at once by ``rst_core_n`` and
-filled with ones on ``clk_ring``. While it is clear the node answers
-requests with status 2, aborts an access that has not been acknowledged,
-and drops its request. It releases on the fourth edge after the pin rises,
-at least 150 ns later. The core side is ready at most 75 ns after the pin
-rises in the unit bench (this includes a reset that hits while ``clk_tp``
-is selected, after which the mux first returns to ``clk_plc``), which
-leaves at least 75 ns of margin.
+The pin clears one flop (``core_released``) at once, and that flop is set
+again on the next ``clk_ring`` edge with the pin high, so a reset shorter
+than a ring cycle is still caught. The node's logic sees it only through a
+two-stage synchronizer and one more flop, which the ring reset sets to
+"core up". The flag ``core_up`` is the AND of the last two, so it falls on
+the second edge after the pin falls and rises on the fourth edge after the
+pin rises, at least 150 ns later.
+
+While the flag is low the node answers requests with status 2, aborts an
+access that has not been acknowledged, and drops its request. A request
+taken in the two edges before the flag falls is accepted and then aborted,
+so it is answered once, with status 2, in the first empty slot.
+
+The core side leaves ``DISARMED`` once it has seen the request low. After
+a reset shorter than a ring cycle that takes until the node has dropped the
+request, on the third edge after the pin fell, so in the unit bench the
+core side was ready at most 170 ns after the pin rose. The node raises its
+first request after a core reset on the sixth edge after the pin rose at
+the earliest, which is later in either case.
 
 Time-out
 ^^^^^^^^
@@ -172,7 +189,10 @@ taps. The three status counters are ``ctrl_counter`` instances that stop at
 
 The bridge's captured write, address and data (27 flops) are clocked only
 when a request is taken, and its read data and status (18 flops) only when
-the acknowledge rises. A status counter is clocked only on an event below
+the acknowledge rises. The read data and status have no reset. The ring
+side can take them on the edge after a core reset has cleared the
+acknowledge, because the acknowledge reaches it through two flops, and the
+flag that tells it of the reset is two edges late as well. A status counter is clocked only on an event below
 0xFFFF and the sequencer's two 16-bit counts only when they load or step.
 Each group has its own clock gate (``clock_gate``) with ``scan_en`` on its
 test input. GUARD, FREEZE, LOOP_KP and LOOP_KI stay on the free clock,
