@@ -10,6 +10,7 @@ module ctrl_bridge (
   output logic        bridge_ack,
   output logic [15:0] bridge_rdata,
   output logic [1:0]  bridge_status,
+  output logic        bridge_idle,    // idle with the request seen low
   output logic        access_start,   // one cycle, the access fields below are held
   output logic        access_write,
   output logic [9:0]  access_addr,
@@ -49,19 +50,22 @@ module ctrl_bridge (
       cancelled     <= 1'b0;
       access_start  <= 1'b0;
       bridge_ack    <= 1'b0;
+      bridge_idle   <= 1'b0;
     end else begin
       access_start <= 1'b0;
 
       case (state)
         DISARMED: begin
           if (!req_seen) begin
-            state <= IDLE;
+            state       <= IDLE;
+            bridge_idle <= 1'b1;
           end
         end
 
         IDLE: begin
           if (req_seen) begin
             state        <= BUSY;
+            bridge_idle  <= 1'b0;
             cancelled    <= 1'b0;
             access_start <= 1'b1;
           end
@@ -76,7 +80,8 @@ module ctrl_bridge (
           // access ends without an acknowledge.
           if (access_done) begin
             if (cancelled || !req_seen) begin
-              state <= IDLE;
+              state       <= IDLE;
+              bridge_idle <= 1'b1;
             end else begin
               state      <= ACKED;
               bridge_ack <= 1'b1;
@@ -86,13 +91,15 @@ module ctrl_bridge (
 
         ACKED: begin
           if (!req_seen) begin
-            state      <= IDLE;
-            bridge_ack <= 1'b0;
+            state       <= IDLE;
+            bridge_ack  <= 1'b0;
+            bridge_idle <= 1'b1;
           end
         end
 
         default: begin
-          state <= DISARMED;
+          state       <= DISARMED;
+          bridge_idle <= 1'b0;
         end
       endcase
     end

@@ -138,6 +138,7 @@ module fmtrx (
   logic        bridge_ack;
   logic [15:0] bridge_rdata;
   logic [1:0]  bridge_status;
+  logic        bridge_idle;
 
   top_ring_port u_ring_port (
     .clk             (clk_ring_int),
@@ -196,7 +197,8 @@ module fmtrx (
     .bridge_wdata    (bridge_wdata),
     .bridge_ack      (bridge_ack),
     .bridge_rdata    (bridge_rdata),
-    .bridge_status   (bridge_status)
+    .bridge_status   (bridge_status),
+    .bridge_idle     (bridge_idle)
   );
 
   // CONTROL
@@ -241,6 +243,7 @@ module fmtrx (
     .bridge_ack     (bridge_ack),
     .bridge_rdata   (bridge_rdata),
     .bridge_status  (bridge_status),
+    .bridge_idle    (bridge_idle),
     .band_select    (band_select),
     .select_active  (select_active),
     .fb_run         (fb_run),

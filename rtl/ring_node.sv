@@ -23,7 +23,8 @@ module ring_node (
   output logic [15:0] bridge_wdata,
   input  logic        bridge_ack,
   input  logic [15:0] bridge_rdata,
-  input  logic [1:0]  bridge_status
+  input  logic [1:0]  bridge_status,
+  input  logic        bridge_idle = 1'b1  // core side idle, request seen low
 );
 
   localparam logic [3:0] NODE    = 4'h3;
@@ -38,6 +39,7 @@ module ring_node (
   logic       core_up_delay;
   logic       core_up;
   logic       ack_seen;
+  logic       idle_seen;
   logic       active;                 // an access owns the bridge
   logic       answered;               // that access was already answered by the time-out
   logic       draining;               // late acknowledge seen, waiting for it to fall
@@ -55,6 +57,7 @@ module ring_node (
   logic       slot_free;
   logic       acknowledged;
   logic       time_out;
+  logic       raise;
 
   // CORE RESET FLAG
   // The pin clears core_released at once, so a reset shorter than a ring
@@ -98,6 +101,17 @@ module ring_node (
     .rst_n    (rst_n),
     .async_in (bridge_ack),
     .sync_out (ack_seen)
+  );
+
+  // CORE SIDE IDLE
+  // Resets to low, so that after a ring reset no request is raised before the
+  // core side has finished whatever it was doing. A core side stopped in
+  // mid-access would otherwise acknowledge the new request with the old result.
+  cdc_sync u_idle_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (bridge_idle),
+    .sync_out (idle_seen)
   );
 
   // SLOT DECISION
@@ -145,8 +159,11 @@ module ring_node (
   end
 
   // BRIDGE
+  // response_write, response_addr and response_data hold the request from the
+  // accepting edge on and become its response.
   assign acknowledged = active & bridge_req & ack_seen;
   assign time_out     = active & ~answered & ~acknowledged & (timer == 6'(TIMEOUT - 1));
+  assign raise        = core_up & active & ~answered & ~time_out & ~bridge_req & ~ack_seen & idle_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,8 +191,11 @@ module ring_node (
       end
 
       if (accept) begin
-        active <= 1'b1;
-        timer  <= '0;
+        active         <= 1'b1;
+        timer          <= '0;
+        response_write <= ring_in_write;
+        response_addr  <= ring_in_addr;
+        response_data  <= ring_in_data;
       end
 
       if (~core_up) begin
@@ -185,10 +205,10 @@ module ring_node (
         bridge_req <= 1'b0;
         if (active & ~answered) begin
           response_valid  <= 1'b1;
-          response_write  <= bridge_write;
-          response_addr   <= bridge_addr;
-          response_data   <= bridge_write ? bridge_wdata : 16'h0000;
           response_status <= IN_RESET;
+          if (~response_write) begin
+            response_data <= 16'h0000;
+          end
         end
       end else if (acknowledged) begin
         active     <= 1'b0;
@@ -198,17 +218,17 @@ module ring_node (
           draining <= 1'b1;
         end else begin
           response_valid  <= 1'b1;
-          response_write  <= bridge_write;
-          response_addr   <= bridge_addr;
-          response_data   <= bridge_write ? bridge_wdata : bridge_rdata;
           response_status <= bridge_status;
+          if (~response_write) begin
+            response_data <= bridge_rdata;
+          end
         end
       end else if (time_out) begin
         response_valid  <= 1'b1;
-        response_write  <= bridge_write;
-        response_addr   <= bridge_addr;
-        response_data   <= bridge_write ? bridge_wdata : 16'h0000;
         response_status <= TIMED_OUT;
+        if (~response_write) begin
+          response_data <= 16'h0000;
+        end
 
         // A request that was never raised is dropped. A raised one stays
         // up until its late acknowledge has come and gone.
@@ -217,7 +237,7 @@ module ring_node (
         end else begin
           active <= 1'b0;
         end
-      end else if (active & ~bridge_req & ~answered & ~ack_seen) begin
+      end else if (raise) begin
         bridge_req <= 1'b1;
       end
     end
@@ -226,12 +246,12 @@ module ring_node (
   // REQUEST FIELDS
   // No reset. The core side takes these on a clk_core edge while its copy of
   // the request is high, which can be after a ring reset has cleared the
-  // request.
+  // request, so they change only as a new request rises.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      bridge_write <= ring_in_write;
-      bridge_addr  <= ring_in_addr;
-      bridge_wdata <= ring_in_data;
+    if (raise) begin
+      bridge_write <= response_write;
+      bridge_addr  <= response_addr;
+      bridge_wdata <= response_data;
     end
   end
 

@@ -98,16 +98,22 @@ spends two edges in the block. The node's state is:
      - the late acknowledge of a timed-out access has come, waiting for it
        to fall
    * - ``response_*``
-     - a response waiting for an empty slot
+     - the access from the accepting edge on, then its response waiting for
+       an empty slot
    * - ``timer``
      - ring cycles since the request was taken
    * - ``bridge_req``, ``bridge_write``, ``bridge_addr``, ``bridge_wdata``
-     - the handshake, held from the request until the acknowledge
+     - the handshake, loaded as the request rises and held until the next
+       request rises
 
 The node is busy while ``active``, ``draining`` or a waiting response is
-set. The request is raised only while the synchronized acknowledge is low,
-and that synchronizer resets to high, so after a ring reset the node first
-sees the real acknowledge low. The response data and status are taken from
+set. The request is raised only while the synchronized acknowledge is low
+and the synchronized ``bridge_idle`` of the core side is high. The
+acknowledge synchronizer resets to high and the idle synchronizer to low,
+so after a ring reset the node first sees the core side idle with the real
+acknowledge low. A core side that was stopped in mid-access during the ring
+reset finishes that access first, without an acknowledge, and a new access
+waits for it or times out. The response data and status are taken from
 the core side in the cycle in which the synchronized acknowledge is first
 high. They have been held for two edges by then.
 
@@ -115,7 +121,9 @@ high. They have been held for two edges by then.
 core side can take them on a ``clk_core`` edge after a ring reset has
 cleared the request, while its synchronizer still shows the request high,
 so a reset that cleared them could turn the access into another one. They
-load only when a request is accepted.
+are copied from ``response_*`` on the edge that raises the request, when
+the core side is idle and has seen the request low, so they never change
+while the core side can take them.
 
 Core in reset
 ^^^^^^^^^^^^^
@@ -167,7 +175,8 @@ four states:
    * - ``DISARMED``
      - after reset, wait until the request is seen low
    * - ``IDLE``
-     - on a request, capture write, address and data and start the access
+     - on a request, capture write, address and data and start the access;
+       ``bridge_idle`` is high in this state alone
    * - ``BUSY``
      - wait for the access to finish, then raise the acknowledge with data
        and status
@@ -177,8 +186,10 @@ four states:
 If the request falls while the access is in ``BUSY``, the ring side was
 reset. The access still finishes (a register write takes effect), but no
 acknowledge is raised and the bridge returns to ``IDLE``. The ring side
-keeps its request low for at least four ring cycles after its own reset, so
-the core side always sees it fall.
+raises no request after its reset before it has seen ``bridge_idle``, so
+the core side always sees the request fall, also when ``clk_core`` stood
+still through the ring reset. An acknowledge that comes after a ring reset
+therefore belongs to the request that the ring side raised after it.
 
 A register access finishes in the cycle it starts. An access to
 PROTO_DATA issues ``proto_req`` in the next cycle and finishes with
@@ -258,8 +269,10 @@ every high and low phase at ``clk_core`` against 3.75 ns, and checks the
 scan bypass and the ring test mux.
 
 ``tb_control`` connects the pin registers, the ring node, ``core_ctrl``,
-the mux and both reset synchronizers as in ``fmtrx``, with a stand-in for
-the filter bank's prototype port (1 to 6 cycles per access), random
+the mux and both reset synchronizers as in ``fmtrx``, except
+``bridge_idle``, which it leaves open. The ring node's input then stays
+high, so this bench checks the handshake without the idle condition. It
+has a stand-in for the filter bank's prototype port (1 to 6 cycles per access), random
 status events and round starts. It checks every slot on the ring (passed
 on unchanged, an answer at once, or an empty slot that carries the waiting
 response) and each response against a register model. It covers:
@@ -297,11 +310,16 @@ response) and each response against a register model. It covers:
        low phase 3.75 ns (the ``clk_plc`` half period), longest low phase
        42.5 ns
    * - ``tb_control``
-     - 1 to 40
-     - pass
-     - about 1,040 accesses and 33 switches per seed, register access
-       answered in 6 or 7 edges on an idle ring, time-out answer at 66
-       edges, core side ready at most 75.2 ns after ``rst_core_n`` rises
+     - 1
+     - fail, 6 errors
+     - 1,048 accesses and 35 switches, register access answered in 6 or 7
+       edges on an idle ring, time-out answer at 66 edges, core side ready
+       at most 169.7 ns after ``rst_core_n`` rises
+
+The six errors of ``tb_control`` are requests taken on one of the two
+edges after ``rst_core_n`` fell. The bench expects them answered at once
+with status 2, while the node accepts them and answers them with status 2
+as accesses in flight once the flag has fallen. Every other check passed.
 
 We also ran hand-made faults in a scratch copy of the RTL, 12 in the ring
 node and ``core_ctrl`` and 3 in the mux. The benches failed on 10 of them.
@@ -322,16 +340,12 @@ run:
 Without the interlock on the ``clk_plc`` side, the phase check failed at
 once with low phases of 0.4 to 3.7 ns.
 
-One case is open by design. If ``clk_core`` stops in the middle of a
-prototype access and the ring side is reset meanwhile, the core side never
-sees the request fall. When the clock returns, it acknowledges the old
-access, and the first access after the ring reset gets the old result. A
-register access is not exposed, because it finishes in the cycle it
-starts.
-
-We also ran each bench once in the four-state simulator, where the mux
-enables start unknown. They were known by the end of the 200 ns power-up
-reset, and both benches passed. ``run.sh`` runs Verilator only.
+In the four-state simulator the mux enables start unknown, and they were
+known by the end of the 200 ns power-up reset. The bridge's request fields
+and answer have no reset, so there they stay unknown until the first
+access, and ``tb_control`` checks them as outputs out of reset. Neither
+bench has been run in the four-state simulator on this RTL, and ``run.sh``
+runs Verilator only.
 
 The benches do not model metastability or cell delays. The duty cycle and
 the phase widths with real delays come from static timing and the
