@@ -10,6 +10,7 @@ module ctrl_bridge (
   output logic        bridge_ack,
   output logic [15:0] bridge_rdata,
   output logic [1:0]  bridge_status,
+  output logic        bridge_idle,    // idle with the request seen low
   output logic        access_start,   // one cycle, the access fields below are held
   output logic        access_write,
   output logic [9:0]  access_addr,
@@ -49,19 +50,22 @@ module ctrl_bridge (
       cancelled     <= 1'b0;
       access_start  <= 1'b0;
       bridge_ack    <= 1'b0;
+      bridge_idle   <= 1'b0;
     end else begin
       access_start <= 1'b0;
 
       case (state)
         DISARMED: begin
           if (!req_seen) begin
-            state <= IDLE;
+            state       <= IDLE;
+            bridge_idle <= 1'b1;
           end
         end
 
         IDLE: begin
           if (req_seen) begin
             state        <= BUSY;
+            bridge_idle  <= 1'b0;
             cancelled    <= 1'b0;
             access_start <= 1'b1;
           end
@@ -76,7 +80,8 @@ module ctrl_bridge (
           // access ends without an acknowledge.
           if (access_done) begin
             if (cancelled || !req_seen) begin
-              state <= IDLE;
+              state       <= IDLE;
+              bridge_idle <= 1'b1;
             end else begin
               state      <= ACKED;
               bridge_ack <= 1'b1;
@@ -86,13 +91,15 @@ module ctrl_bridge (
 
         ACKED: begin
           if (!req_seen) begin
-            state      <= IDLE;
-            bridge_ack <= 1'b0;
+            state       <= IDLE;
+            bridge_ack  <= 1'b0;
+            bridge_idle <= 1'b1;
           end
         end
 
         default: begin
-          state <= DISARMED;
+          state       <= DISARMED;
+          bridge_idle <= 1'b0;
         end
       endcase
     end
@@ -100,7 +107,9 @@ module ctrl_bridge (
 
   // HELD FIELDS
   // The access fields load only when a request is taken and the answer only
-  // when it is acknowledged, so both stand on gated clocks.
+  // when it is acknowledged, so both stand on gated clocks. The answer has no
+  // reset, because the ring side can take it on the edge after a core reset
+  // has cleared the acknowledge.
   logic take;
   logic answer;
   logic take_clock;
@@ -118,7 +127,7 @@ module ctrl_bridge (
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (answer || !rst_n),
+    .enable      (answer),
     .test_enable (test_enable),
     .gated_clk   (answer_clock)
   );
@@ -135,14 +144,9 @@ module ctrl_bridge (
     end
   end
 
-  always_ff @(posedge answer_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      bridge_rdata  <= '0;
-      bridge_status <= '0;
-    end else begin
-      bridge_rdata  <= access_rdata;
-      bridge_status <= access_status;
-    end
+  always_ff @(posedge answer_clock) begin
+    bridge_rdata  <= access_rdata;
+    bridge_status <= access_status;
   end
 
 endmodule
