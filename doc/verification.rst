@@ -384,15 +384,15 @@ Every partition's four subchannels are compared in every run.
 Band write in traffic
 ---------------------
 
-The equalizers take the band of a round at its start, and each slot keeps
-it for all its taps. A band write in traffic leaves a round that started
-with the old band and the next one, 64 cycles later, with the new band; the
-last slot of the first still reads and writes its taps when the second
-round's band reaches the tap unit. The interface specification lets the
-window discard every symbol of both rounds and freezes the adaptation from
-the write on, so the new band's taps must leave the window as they entered
-it. The rounds in flight may write only their samples into the new band's
-delay line, which the rounds after the window overwrite.
+The top takes the band of a round with its delivery, the equalizers take it
+with its round start, and each slot keeps it for all its taps. A band write
+in traffic leaves a round that started with the old band and the next one,
+64 cycles later, with the new band; the last slot of the first still reads
+and writes its taps when the second round's band reaches the tap unit. The
+window discards every symbol of both rounds, and every round delivered after
+the write is frozen, so the new band's taps must leave the window as they
+entered it. The rounds in flight may write only their samples into the new
+band's delay line, which the rounds after the window overwrite.
 
 The model cannot place a write on a cycle, so ``band_traffic`` compares two
 passes of the same samples. They differ, on the correct RTL, only in state

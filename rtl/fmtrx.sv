@@ -328,6 +328,25 @@ module fmtrx (
 
   assign delivery = fb_out_valid & (fb_out_index == 4'd15) & fb_out_frame_odd;
 
+  // ROUND SETTINGS
+  // The band and the adaptation enable of a round are taken with its
+  // delivery, in the cycle in which the loop samples the enable, and reach
+  // the partitions with that round's round_start. A write in the five cycles
+  // between them would otherwise give the loop and the partitions different
+  // values, and let a round of the old band adapt the new band's taps.
+  logic round_band;
+  logic round_adapt;
+
+  always_ff @(posedge clk_core or negedge launch_rst_n) begin
+    if (!launch_rst_n) begin
+      round_band  <= 1'b0;
+      round_adapt <= 1'b0;
+    end else if (delivery) begin
+      round_band  <= cfg_band;
+      round_adapt <= cfg_adapt;
+    end
+  end
+
   timing_loop u_timing_loop (
     .clk         (clk_core),
     .rst_n       (loop_rst_n),
@@ -361,7 +380,7 @@ module fmtrx (
     .clk   (clk_core),
     .rst_n (launch_rst_n),
     .d     ({1'b1, round_start, fb_out_valid,
-             cfg_band, cfg_adapt, cfg_step_ff, cfg_step_fb, cfg_clear, cfg_clear_band}),
+             round_band, round_adapt, cfg_step_ff, cfg_step_fb, cfg_clear, cfg_clear_band}),
     .q     (forward_launch)
   );
 

@@ -217,10 +217,17 @@ the next switch. With ``w`` the cycle of the write:
      - ``cfg_adapt`` returns to CTRL.adapt_en
 
 ``cfg_adapt`` is low through the window and the freeze. Round starts during
-the window are not counted. A second band write during the window is
-rejected (status 1), because it would move the mux select before the mux
-has settled. A band write during the freeze starts a new switch. Every
-other register access is served as usual during a switch.
+the window are not counted. The loop and the partitions take ``cfg_adapt``
+once a round, in the cycle in which the round's delivery completes (see the
+round schedule). A round whose delivery completes after the band write is
+therefore frozen in the loop and in every partition, and so is every round
+up to the FREEZE-th round start after the window. The next round adapts
+again if ``adapt_en`` is set. A round delivered before the write keeps the
+old band and its own enable, even when its ``round_start`` comes after the
+write. A second band write during the window is rejected (status 1), because
+it would move the mux select before the mux has settled. A band write during
+the freeze starts a new switch. Every other register access is served as
+usual during a switch.
 
 Verification
 ~~~~~~~~~~~~

@@ -16,6 +16,16 @@ Round ``r`` is the round that starts after the delivery of frames ``2r`` and
 buffers before its ``round_start``, so the write count of every subchannel
 is ``W = 2r + 2`` at that point.
 
+The band and the adaptation enable of a round are taken once, in the cycle
+in which its delivery completes. The timing loop samples ``cfg_adapt`` in
+that cycle, and ``round_band`` and ``round_adapt`` beside the forward launch
+load ``cfg_band`` and ``cfg_adapt`` in the same cycle and hold them for the
+partitions, which read them with the round's ``round_start``. The loop and
+all 16 subchannels therefore see one value of the enable in every round. A
+CTRL write or band write that changes either after that cycle acts from the
+next round on, also when it lands before the round's ``round_start``. The
+step sizes and the tap clear go to the forward launch directly.
+
 Cycle table
 ~~~~~~~~~~~
 
@@ -30,6 +40,8 @@ the timing error columns that of partition ``j``.
      - cycle
    * - last sample of the delivery at the ``adc_sample`` pins
      - -100
+   * - the round's band and adaptation enable taken
+     - 0
    * - last subchannel sample at the partitions' pins
      - 2
    * - ``round_start`` leaves the timing loop
@@ -75,7 +87,8 @@ depths are equal for all four partitions.
    * - ``sub_*``, ``round_start``, ``tl_step``, ``tl_mu``, ``cfg_*``, ``rst_n``
      - 2
      - ``u_fwd_launch`` in the west column, ``u_fwd_eq0`` to ``u_fwd_eq3``
-       beside each partition's pin edge
+       beside each partition's pin edge (``cfg_band`` and ``cfg_adapt``
+       from ``round_band`` and ``round_adapt``)
    * - ``clear_busy``, ``ted_valid``, ``ted_sum``
      - 2
      - ``u_ret_eq0`` to ``u_ret_eq3`` beside the partition, ``u_ted_land`` in

@@ -187,6 +187,11 @@ its value and ``v = I``. The phase accumulator keeps running at the
 integrator's rate, so a settled frequency offset is still followed, and the
 backlog rules apply as usual.
 
+The partitions get the value of ``cfg_adapt`` from the same cycle with the
+round's ``round_start`` (see the round schedule), so the loop and the taps
+are frozen in the same rounds. ``clear_busy`` acts on the loop alone,
+because a partition processes no round while it clears its taps.
+
 Gains
 ~~~~~
 
