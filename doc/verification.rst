@@ -824,12 +824,14 @@ These are not checked by the bench:
   stopped and ``sym_ready`` low before each write, and once in traffic at
   three corners, where the RTL replays the inputs that the netlist saw.
   Both take the RTL as reference, not the model, and both keep GUARD at 96
-  with adaptation off. With GUARD below the pipeline's depth (about 230 cycles
-  from the last sample of a round to its last symbol), a round whose
-  samples were taken before the write can start after the window, and its
-  symbols are then delivered. We saw this with GUARD = 16 while setting up
-  the sweep. The interface specification gives no lower limit for GUARD,
-  and the sweep accepts such a round as long as it is in order.
+  with adaptation off.
+- A round that took a sample before a band write and starts after the
+  window, which comes with a GUARD below about 100 cycles or with a feed
+  that stops inside a delivery. The control discards such rounds, but no
+  run of the bench has one. Every feed stops at a round boundary before a
+  band write, in the flush sweep (GUARD 32) the last round of each attempt
+  starts before the write or inside the window, and every other band write
+  keeps GUARD at 1,024.
 - The reset of the timing detector's previous late sample with the cases'
   prototypes. After a core reset the first processed round takes its early
   sample from the filter bank's start-up frames, which is 0 at the

@@ -34,6 +34,8 @@ module core_ctrl (
   output logic [15:0] loop_kp,
   output logic [15:0] loop_ki,
   input  logic        round_start,
+  input  logic        sample_valid = 1'b0,  // ADC sample offered to the filter bank
+  input  logic        delivery = 1'b0,      // last subchannel sample of a round's delivery
   output logic        merge_flush,    // sym_flush, sym_enable and round_start one cycle later,
   output logic        merge_enable,   // launched towards the merge in the east strip
   output logic        merge_round_start,
@@ -304,6 +306,56 @@ module core_ctrl (
     .flush         (sym_flush)
   );
 
+  // ROUNDS IN FLIGHT
+  // A band write discards every round that has taken a sample by then. Such
+  // a round can start after the window, with a short GUARD or when the first
+  // samples after the window complete it, so the rounds still open at the
+  // write are counted, each is marked stale at its delivery, and the merge
+  // sees its enable low with their round_start. The partitions and the loop
+  // process them as usual.
+  logic       round_begin;
+  logic [4:0] round_samples;          // samples of the open delivery taken so far
+  logic [1:0] rounds_open;            // rounds begun and not yet delivered
+  logic [1:0] rounds_open_next;
+  logic [1:0] stale_count;            // rounds open at the last band write, still to deliver
+  logic       stale_round;            // the round delivered last is discarded
+
+  assign round_begin      = sample_valid && round_samples == 5'd0;
+  assign rounds_open_next = rounds_open + 2'(round_begin) - 2'(delivery);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_samples <= '0;
+      rounds_open   <= '0;
+      stale_count   <= '0;
+      stale_round   <= 1'b0;
+    end else begin
+      if (!ctrl_fb_run) begin
+        round_samples <= '0;
+        rounds_open   <= '0;
+        stale_count   <= '0;
+      end else begin
+        if (sample_valid) begin
+          round_samples <= round_samples + 5'd1;
+        end
+        rounds_open <= rounds_open_next;
+        if (switch_start) begin
+          stale_count <= rounds_open_next;
+        end else if (delivery && stale_count != 2'd0) begin
+          stale_count <= stale_count - 2'd1;
+        end
+      end
+
+      // The write also marks a round delivered in its own cycle, or one
+      // delivered earlier whose round_start has not come yet.
+      if (switch_start) begin
+        stale_round <= 1'b1;
+      end else if (delivery) begin
+        stale_round <= stale_count != 2'd0;
+      end
+    end
+  end
+
   assign adc_enable = !window;
   assign sym_enable = !window;
   assign cfg_adapt  = ctrl_adapt_en && !window && !freezing;
@@ -314,7 +366,9 @@ module core_ctrl (
   // MERGE STRIP
   // The merge sits in the east strip, 3.7 mm away. Its controls leave from
   // registers that drive nothing else, and its drop pulse lands in a register
-  // here before it reaches the counter.
+  // here before it reaches the counter. The enable falls for one cycle with
+  // the round_start of a stale round. No symbol can wait at the output then,
+  // because every earlier round is stale or flushed.
   logic fifo_drop_landed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,7 +379,7 @@ module core_ctrl (
       fifo_drop_landed  <= 1'b0;
     end else begin
       merge_flush       <= sym_flush;
-      merge_enable      <= sym_enable;
+      merge_enable      <= sym_enable && !(round_start && stale_round);
       merge_round_start <= round_start;
       fifo_drop_landed  <= fifo_drop;
     end
@@ -355,5 +409,11 @@ module core_ctrl (
     .event_pulse (idle_round),
     .count       (idle_rounds)
   );
+
+  // CHECKS
+  // Up to three rounds are open at full rate, because a delivery completes
+  // about 100 cycles after its last sample.
+  rounds_open_room : assert property (@(posedge clk) disable iff (!rst_n)
+    round_begin && !delivery |-> rounds_open != 2'd3);
 
 endmodule

@@ -229,6 +229,8 @@ module fmtrx (
   logic        fifo_drop;
   logic        slip_drop;
   logic        idle_round;
+  logic        sample_valid;
+  logic        delivery;
 
   core_ctrl u_core_ctrl (
     .clk            (clk_core),
@@ -265,6 +267,8 @@ module fmtrx (
     .loop_kp        (loop_kp),
     .loop_ki        (loop_ki),
     .round_start    (round_start),
+    .sample_valid   (sample_valid),
+    .delivery       (delivery),
     .merge_flush    (merge_flush),
     .merge_enable   (merge_enable),
     .merge_round_start (merge_round_start),
@@ -276,7 +280,6 @@ module fmtrx (
   assign unused_controls = sym_enable ^ sym_flush;
 
   // ADC PORT AND FILTER BANK
-  logic        sample_valid;
   logic [11:0] sample;
   logic        fb_out_valid;
   logic [3:0]  fb_out_index;
@@ -320,7 +323,6 @@ module fmtrx (
   // TIMING LOOP
   // A round is delivered with the last subchannel of an odd frame. The loop
   // answers with round_start a fixed five cycles later, behind that sample.
-  logic        delivery;
   logic [2:0]  tl_step;
   logic [9:0]  tl_mu;
   logic [3:0]  ted_valid;

@@ -183,10 +183,12 @@ and the testbench starts with the reset already low.
 The merge sits in the east strip, 3.7 mm away, so its controls leave
 ``core_ctrl`` from launch registers that drive nothing else:
 ``merge_flush``, ``merge_enable`` and ``merge_round_start`` repeat
-``sym_flush``, ``sym_enable`` and ``round_start`` one cycle later. The
-merge's ``fifo_drop`` lands in ``fifo_drop_landed`` before it reaches the
-counter, so FIFO_DROPS counts a drop one cycle later than the pulse at the
-port. ``sym_flush`` and ``sym_enable`` keep their timing at the port.
+``sym_flush``, ``sym_enable`` and ``round_start`` one cycle later, except
+that ``merge_enable`` is also low with the ``round_start`` of a stale round
+(see the band-switch sequencer). The merge's ``fifo_drop`` lands in
+``fifo_drop_landed`` before it reaches the counter, so FIFO_DROPS counts a
+drop one cycle later than the pulse at the port. ``sym_flush`` and
+``sym_enable`` keep their timing at the port.
 
 Band-switch sequencer
 ^^^^^^^^^^^^^^^^^^^^^
@@ -228,6 +230,44 @@ write. A second band write during the window is rejected (status 1), because
 it would move the mux select before the mux has settled. A band write during
 the freeze starts a new switch. Every other register access is served as
 usual during a switch.
+
+A band write also discards every round that has taken a sample by the
+cycle of the write. The window covers such a round when its ``round_start``
+comes while the window lasts. A delivery completes about 100 cycles after
+its last sample, so with a GUARD below about 100 cycles a whole round of
+old samples can start after the window, and a round that the first samples
+after the window complete always does. ``core_ctrl`` therefore follows the
+rounds in flight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - flops
+     - meaning
+   * - ``round_samples``
+     - 5
+     - samples that the filter bank has taken of the open delivery
+   * - ``rounds_open``
+     - 2
+     - rounds begun and not yet delivered, at most 3 at full rate
+   * - ``stale_count``
+     - 2
+     - rounds open at the last band write that are still to be delivered
+   * - ``stale_round``
+     - 1
+     - the round delivered last is stale
+
+At the write ``stale_count`` takes ``rounds_open``, and each of these
+rounds is marked stale at its delivery. The write itself marks a round
+delivered in its own cycle or one that waits for its ``round_start``.
+``merge_enable`` is low with the ``round_start`` of a stale round, so the
+merge drops the round as one that opened with the output disabled. No
+symbol waits at the output then, because every earlier round is stale or
+flushed, and every later one starts after it. The partitions and the loop
+process a stale round as usual, so the write counts, the backlog and the
+freeze count do not change. ``fb_run`` low clears the counts, because the
+filter bank then drops the frames it holds.
 
 Verification
 ~~~~~~~~~~~~

@@ -238,14 +238,16 @@ subchannel order, one every 4 cycles.
 Band switch and tap clear
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sym_flush`` discards the output register and the FIFO, and every symbol
-of a round whose ``round_start`` came before the flush or while
-``sym_enable`` was low. The merge knows the round of an arriving symbol
-from its age. Subchannel ``s`` arrives ``59 + 4s`` cycles after its
-``round_start`` as the merge sees it, and rounds are at least 64 cycles
-apart, so a symbol belongs to the last round when at least that many cycles
-have passed since it started, and to the round before otherwise
-(``FIRST_AGE`` = 59).
+``sym_flush`` discards the output register and the FIFO, and every symbol of
+a round whose ``round_start`` came before the flush or while the merge's
+enable was low. The enable is low through the window and with the
+``round_start`` of every round that took a sample before the band write (see
+the band-switch sequencer), so no such round reaches the demapper, whatever
+GUARD is. The merge knows the round of an arriving symbol from its age.
+Subchannel ``s`` arrives ``59 + 4s`` cycles after its ``round_start`` as the
+merge sees it, and rounds are at least 64 cycles apart, so a symbol belongs
+to the last round when at least that many cycles have passed since it
+started, and to the round before otherwise (``FIRST_AGE`` = 59).
 
 The flush, ``sym_enable`` and ``round_start`` reach the merge through the
 same two strip registers, so their order there is the one that control
