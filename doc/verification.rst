@@ -384,15 +384,15 @@ Every partition's four subchannels are compared in every run.
 Band write in traffic
 ---------------------
 
-The equalizers take the band of a round at its start, and each slot keeps
-it for all its taps. A band write in traffic leaves a round that started
-with the old band and the next one, 64 cycles later, with the new band; the
-last slot of the first still reads and writes its taps when the second
-round's band reaches the tap unit. The interface specification lets the
-window discard every symbol of both rounds and freezes the adaptation from
-the write on, so the new band's taps must leave the window as they entered
-it. The rounds in flight may write only their samples into the new band's
-delay line, which the rounds after the window overwrite.
+The top takes the band of a round with its delivery, the equalizers take it
+with its round start, and each slot keeps it for all its taps. A band write
+in traffic leaves a round that started with the old band and the next one,
+64 cycles later, with the new band; the last slot of the first still reads
+and writes its taps when the second round's band reaches the tap unit. The
+window discards every symbol of both rounds, and every round delivered after
+the write is frozen, so the new band's taps must leave the window as they
+entered it. The rounds in flight may write only their samples into the new
+band's delay line, which the rounds after the window overwrite.
 
 The model cannot place a write on a cycle, so ``band_traffic`` compares two
 passes of the same samples. They differ, on the correct RTL, only in state
@@ -824,12 +824,14 @@ These are not checked by the bench:
   stopped and ``sym_ready`` low before each write, and once in traffic at
   three corners, where the RTL replays the inputs that the netlist saw.
   Both take the RTL as reference, not the model, and both keep GUARD at 96
-  with adaptation off. With GUARD below the pipeline's depth (about 230 cycles
-  from the last sample of a round to its last symbol), a round whose
-  samples were taken before the write can start after the window, and its
-  symbols are then delivered. We saw this with GUARD = 16 while setting up
-  the sweep. The interface specification gives no lower limit for GUARD,
-  and the sweep accepts such a round as long as it is in order.
+  with adaptation off.
+- A round that took a sample before a band write and starts after the
+  window, which comes with a GUARD below about 100 cycles or with a feed
+  that stops inside a delivery. The control discards such rounds, but no
+  run of the bench has one. Every feed stops at a round boundary before a
+  band write, in the flush sweep (GUARD 32) the last round of each attempt
+  starts before the write or inside the window, and every other band write
+  keeps GUARD at 1,024.
 - The reset of the timing detector's previous late sample with the cases'
   prototypes. After a core reset the first processed round takes its early
   sample from the filter bank's start-up frames, which is 0 at the

@@ -231,6 +231,8 @@ module fmtrx (
   logic        fifo_drop;
   logic        slip_drop;
   logic        idle_round;
+  logic        sample_valid;
+  logic        delivery;
 
   core_ctrl u_core_ctrl (
     .clk            (clk_core),
@@ -268,6 +270,8 @@ module fmtrx (
     .loop_kp        (loop_kp),
     .loop_ki        (loop_ki),
     .round_start    (round_start),
+    .sample_valid   (sample_valid),
+    .delivery       (delivery),
     .merge_flush    (merge_flush),
     .merge_enable   (merge_enable),
     .merge_round_start (merge_round_start),
@@ -279,7 +283,6 @@ module fmtrx (
   assign unused_controls = sym_enable ^ sym_flush;
 
   // ADC PORT AND FILTER BANK
-  logic        sample_valid;
   logic [11:0] sample;
   logic        fb_out_valid;
   logic [3:0]  fb_out_index;
@@ -323,13 +326,31 @@ module fmtrx (
   // TIMING LOOP
   // A round is delivered with the last subchannel of an odd frame. The loop
   // answers with round_start a fixed five cycles later, behind that sample.
-  logic        delivery;
   logic [2:0]  tl_step;
   logic [9:0]  tl_mu;
   logic [3:0]  ted_valid;
   logic [63:0] ted_sum;
 
   assign delivery = fb_out_valid & (fb_out_index == 4'd15) & fb_out_frame_odd;
+
+  // ROUND SETTINGS
+  // The band and the adaptation enable of a round are taken with its
+  // delivery, in the cycle in which the loop samples the enable, and reach
+  // the partitions with that round's round_start. A write in the five cycles
+  // between them would otherwise give the loop and the partitions different
+  // values, and let a round of the old band adapt the new band's taps.
+  logic round_band;
+  logic round_adapt;
+
+  always_ff @(posedge clk_core or negedge launch_rst_n) begin
+    if (!launch_rst_n) begin
+      round_band  <= 1'b0;
+      round_adapt <= 1'b0;
+    end else if (delivery) begin
+      round_band  <= cfg_band;
+      round_adapt <= cfg_adapt;
+    end
+  end
 
   timing_loop u_timing_loop (
     .clk         (clk_core),
@@ -364,7 +385,7 @@ module fmtrx (
     .clk   (clk_core),
     .rst_n (launch_rst_n),
     .d     ({1'b1, round_start, fb_out_valid,
-             cfg_band, cfg_adapt, cfg_step_ff, cfg_step_fb, cfg_clear, cfg_clear_band}),
+             round_band, round_adapt, cfg_step_ff, cfg_step_fb, cfg_clear, cfg_clear_band}),
     .q     (forward_launch)
   );
 
