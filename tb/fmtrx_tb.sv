@@ -409,6 +409,8 @@ module fmtrx_tb;
   bit  adc_phase = '0;
   int  burst_delay = '0;   // cycles before a burst of random samples starts
   int  burst_left = '0;    // cycles of the burst, a sample on every odd count
+  int  round_gap = '0;     // idle cycles added after sample 15 of every delivery
+  int  adc_pause = '0;
 
   initial begin
     adc_valid  = 1'b0;
@@ -425,10 +427,17 @@ module fmtrx_tb;
       adc_valid  = burst_left[0];
       adc_sample = 12'($urandom);
       burst_left--;
+    end else if (adc_phase && adc_next < adc_stop && adc_pause > 0) begin
+      adc_valid  = 1'b0;
+      adc_sample = 12'($urandom);
+      adc_phase  = 1'b0;
+      adc_pause--;
     end else if (adc_phase && adc_next < adc_stop) begin
       adc_valid  = 1'b1;
       adc_sample = adc_mem[adc_next][11:0];
       adc_next++;
+      if (adc_next % 32 == 16)
+        adc_pause = round_gap;
     end else if (adc_phase && adc_garbage) begin
       adc_valid  = 1'b1;
       adc_sample = 12'($urandom);
@@ -1293,6 +1302,535 @@ module fmtrx_tb;
     check_counters();
   endtask
 
+  // RTL PROBES OF THE ROUND AND BRIDGE RULES
+  // These checks look inside the design, so they are built only with
+  // BENCH_RTL_PROBES, as the band select check is. Every name they use
+  // stands in the defines below. Without the define the runs that need them
+  // fail at once.
+`ifdef BENCH_RTL_PROBES
+  localparam bit RTL_PROBES = 1'b1;
+`define PROBE_CORE_CLOCK     dut.clk_core
+`define PROBE_DELIVERY       dut.u_timing_loop.delivery
+`define PROBE_LOOP_FREEZE    dut.u_timing_loop.freeze
+`define PROBE_CTRL_ADAPT     dut.u_core_ctrl.ctrl_adapt_en
+`define PROBE_CTRL_BAND      dut.u_core_ctrl.ctrl_band
+`define PROBE_RING_RESET_N   dut.ring_rst_n
+`define PROBE_CORE_UP        dut.u_ring_node.core_up
+`define PROBE_ACK_SEEN       dut.u_ring_node.ack_seen
+`define PROBE_BRIDGE_RESET_N dut.u_core_ctrl.u_bridge.rst_n
+`define PROBE_REQ_SEEN       dut.u_core_ctrl.u_bridge.req_seen
+`define PROBE_TAKE           dut.u_core_ctrl.u_bridge.take
+`define PROBE_PROTO_WAIT     dut.u_core_ctrl.proto_wait
+`define PROBE_BRIDGE_REQ     dut.bridge_req
+`else
+  localparam bit RTL_PROBES = 1'b0;
+`define PROBE_ACK_SEEN       1'b0
+`define PROBE_TAKE           1'b0
+`define PROBE_PROTO_WAIT     1'b0
+`define PROBE_BRIDGE_REQ     1'b0
+`endif
+
+  function automatic bit probes_built();
+    if (!RTL_PROBES)
+      error({"run ", test_name, " needs a bench built with BENCH_RTL_PROBES"});
+    return RTL_PROBES;
+  endfunction
+
+  // Rising edges of clk_ring, as the ring master counts them.
+  realtime ring_edge_time = -1.0;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  // Call between two edges only.
+  function automatic realtime ring_edge_at(input longint edge_number);
+    return ring_edge_time + real'(edge_number - u_ring.edges) * ring_period;
+  endfunction
+
+  // ADAPTATION ENABLE PROBE
+  // The timing loop samples its freeze with the delivery that completes a
+  // round, and each partition takes cfg_adapt with that round's start a few
+  // cycles later. Rounds are at least 64 cycles apart, so each round start
+  // belongs to the latest delivery. Cycle 0 is the cycle of the delivery.
+  bit      adapt_probe = '0;
+  longint  core_edges = '0;
+  longint  delivery_edge = -1;
+  realtime delivery_time = -1.0;
+  int      deliveries = '0;
+  bit      loop_enable = '0;
+  int      ctrl_cycle = -1;         // round cycle of the last change of CTRL.adapt_en or CTRL.band
+  realtime ctrl_time = -1.0;
+  int      enable_rounds = '0;
+  int      enable_splits = '0;
+
+  function automatic void check_partition_enable(input int index, input logic start, input logic enable);
+    if (start === 1'b1 && enable !== loop_enable) begin
+      enable_splits++;
+      error({$sformatf("adaptation enable split in the round delivered at %0.1f ns: ", delivery_time),
+             $sformatf("the timing loop took %0b with the delivery, partition %0d took %b with its round_start ",
+                       loop_enable, index, enable),
+             $sformatf("(CTRL changed in cycle %0d of the round)", ctrl_cycle)});
+    end
+  endfunction
+
+`ifdef BENCH_RTL_PROBES
+  always @(posedge `PROBE_CORE_CLOCK) begin
+    core_edges++;
+    if (`PROBE_DELIVERY === 1'b1) begin
+      delivery_edge = core_edges;
+      delivery_time = $realtime;
+      deliveries++;
+      loop_enable = !`PROBE_LOOP_FREEZE;
+    end
+    if (adapt_probe) begin
+      if (dut.u_eq0.round_start === 1'b1)
+        enable_rounds++;
+      check_partition_enable(0, dut.u_eq0.round_start, dut.u_eq0.cfg_adapt);
+      check_partition_enable(1, dut.u_eq1.round_start, dut.u_eq1.cfg_adapt);
+      check_partition_enable(2, dut.u_eq2.round_start, dut.u_eq2.cfg_adapt);
+      check_partition_enable(3, dut.u_eq3.round_start, dut.u_eq3.cfg_adapt);
+    end
+  end
+
+  always @(`PROBE_CTRL_ADAPT or `PROBE_CTRL_BAND) begin
+    ctrl_time  = $realtime;
+    ctrl_cycle = int'(core_edges - delivery_edge) + 1;
+  end
+`endif
+
+  // BRIDGE PROBES
+  // A field that one domain holds for the other must not move while the
+  // other side may capture it, also when the holder's own reset falls. The
+  // ring node's core-up flag, a clk_ring register, may move only on a clk_ring
+  // edge or with the ring reset.
+  bit bridge_probe = '0;
+  int bridge_faults = '0;
+
+  function automatic void bridge_fault(input string text);
+    bridge_faults++;
+    error(text);
+  endfunction
+
+`ifdef BENCH_RTL_PROBES
+  // from the rise of the synchronized request until the acknowledge falls
+  function automatic bit core_may_capture();
+    return `PROBE_BRIDGE_RESET_N === 1'b1 && (`PROBE_REQ_SEEN === 1'b1 || dut.bridge_ack === 1'b1);
+  endfunction
+
+  // the ring node takes the answer on its next edge
+  function automatic bit ring_may_capture();
+    return `PROBE_BRIDGE_REQ === 1'b1 && `PROBE_ACK_SEEN === 1'b1;
+  endfunction
+
+  always @(dut.bridge_write or dut.bridge_addr or dut.bridge_wdata) begin
+    if (bridge_probe && core_may_capture())
+      bridge_fault({$sformatf("the ring node's request fields changed to write %b, address 0x%03h, data 0x%04h ",
+                              dut.bridge_write, dut.bridge_addr, dut.bridge_wdata),
+                    $sformatf("while the core side may capture them (rst_ring_n %b)", rst_ring_n)});
+  end
+
+  always @(dut.bridge_rdata or dut.bridge_status) begin
+    if (bridge_probe && ring_may_capture())
+      bridge_fault({$sformatf("the bridge's read data and status changed to 0x%04h, %0d ", dut.bridge_rdata,
+                              dut.bridge_status),
+                    $sformatf("while the ring node's synchronized acknowledge was high (rst_core_n %b)", rst_core_n)});
+  end
+
+  always @(`PROBE_CORE_UP) begin
+    if (bridge_probe && $realtime != ring_edge_time && `PROBE_RING_RESET_N !== 1'b0)
+      bridge_fault({$sformatf("the ring node's core-up flag changed to %b %0.1f ns after a clk_ring edge, ",
+                              `PROBE_CORE_UP, $realtime - ring_edge_time),
+                    $sformatf("not on an edge or by the ring reset (rst_core_n %b)", rst_core_n)});
+  end
+`endif
+
+  // ROUND SPACING
+  // Every delivery gets round_gap idle cycles after its sample 15, so its
+  // round starts 64 + round_gap cycles after the one before. The filter
+  // bank's latency does not depend on the spacing of the samples, so the
+  // case's symbols stand.
+  localparam int SPACING_ROUNDS = 40;
+
+  task automatic spacing_pass(input int gap);
+    int wrong;
+
+    round_gap = gap;
+    start_traffic();
+    wrong = u_sink.errors;
+    feed_until(32 * SPACING_ROUNDS);
+    core_cycles(DRAIN_CYCLES);
+    round_gap = 0;
+    wrong = u_sink.errors - wrong;
+    $display("rounds %0d cycles apart: %0d symbols compared, %0d differ from the model", 64 + gap,
+             u_sink.next, wrong);
+    if (wrong > 0)
+      error($sformatf("rounds %0d cycles apart: %0d of %0d symbols differ from the model", 64 + gap, wrong,
+                      u_sink.next));
+    if (u_sink.next < 16 * (SPACING_ROUNDS - 8))
+      error($sformatf("only %0d symbols from %0d rounds %0d cycles apart", u_sink.next, SPACING_ROUNDS, 64 + gap));
+  endtask
+
+  task automatic test_round_spacing();
+    logic [15:0] data;
+
+    accept_events("");
+    spacing_pass(1);
+    core_reset_begin();
+    ring_cycles(4);
+    core_reset_end();
+    configure();
+    spacing_pass(2);
+    reg_read(REG_FIFO_DROPS, data);
+    expect_equal("FIFO_DROPS", data, 0);
+  endtask
+
+  // ADAPTATION ENABLE
+  // CTRL toggles adapt_en every 4 to 7 rounds. Half of the writes, in pairs
+  // so that both directions are covered, are aimed at cycle 3 of a round,
+  // between the delivery and its round start, and the others go out on a
+  // random ring edge. A band write aimed the same way ends the run. The probe
+  // compares the enable of the loop and of every partition in each round.
+  localparam int ENABLE_WRITES = 12;
+  localparam int ENABLE_FILL   = 12;   // rounds before the first write
+  localparam int ENABLE_AIM    = 3;    // round cycle aimed at
+
+  real write_latency = -1.0;           // ns from the ring edge that takes a CTRL write to the register's change
+
+  task automatic wait_deliveries(input int count);
+    int target;
+    target = deliveries + count;
+    while (deliveries < target)
+      @(negedge core_clk);
+  endtask
+
+  // First ring edge from first_edge on whose CTRL write should change the
+  // register in cycle ENABLE_AIM of a round. Ring edges fall on 48 phases of
+  // a round, 10 ns apart, so one lands within 5.25 ns of the aim.
+  function automatic longint window_edge(input longint first_edge);
+    real round_ns;
+    real offset;
+    round_ns = 64.0 * plc_period;
+    for (longint n = first_edge; n < first_edge + 96; n++) begin
+      offset = ring_edge_at(n) + write_latency - delivery_time - real'(ENABLE_AIM - 1) * plc_period;
+      offset = offset - round_ns * $floor(offset / round_ns + 0.5);
+      if (offset > -0.7 * plc_period && offset < 0.7 * plc_period)
+        return n;
+    end
+    return first_edge;
+  endfunction
+
+  task automatic ctrl_write_at(input bit aimed, input logic [15:0] value, output int cycle);
+    logic [15:0] data;
+    logic [1:0]  status;
+    longint      at;
+
+    at = u_ring.edges + 2;
+    if (aimed && write_latency > 0.0)
+      at = window_edge(at);
+    else
+      at += $urandom_range(9);
+    u_ring.send(1'b1, REG_CTRL, value, at);
+    u_ring.wait_response(1'b1, REG_CTRL, data, status);
+    expect_equal("status of a CTRL write in traffic", status, RING_OK);
+    if (status === RING_OK)
+      note_ctrl_write(value);
+    write_latency = ctrl_time - ring_edge_at(at);
+    cycle = ctrl_cycle;
+  endtask
+
+  task automatic test_adapt_enable();
+    int cycle;
+    int hits;
+    int band_cycle;
+
+    accept_events("");
+    if (!probes_built())
+      return;
+    reg_write(REG_LOOP_KP, 16'd2000);
+    start_traffic();
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+    adc_stop = case_samples;
+    wait_deliveries(ENABLE_FILL);
+    adapt_probe = 1'b1;
+
+    hits = 0;
+    for (int n = 0; n < ENABLE_WRITES; n++) begin
+      wait_deliveries($urandom_range(7, 4));
+      ctrl_value ^= CTRL_ADAPT;
+      ctrl_write_at(n % 4 == 1 || n % 4 == 2, ctrl_value, cycle);
+      $display("%t CTRL write %0d sets adapt_en %0b in cycle %0d of a round", $realtime, n, ctrl_value[2], cycle);
+      if (cycle >= 1 && cycle <= 5)
+        hits++;
+    end
+
+    // band write with adaptation on
+    if (!ctrl_value[2]) begin
+      ctrl_value |= CTRL_ADAPT;
+      ctrl_write_at(1'b0, ctrl_value, cycle);
+    end
+    wait_deliveries(4);
+    ctrl_value ^= CTRL_BAND;
+    ctrl_write_at(1'b1, ctrl_value, band_cycle);
+    $display("%t band write to band %0d in cycle %0d of a round", $realtime, ctrl_value[0], band_cycle);
+    adc_stop = adc_next;
+    u_sink.order_restart = 1'b1;
+    wait_status(STATUS_SELECT, {15'd0, ctrl_value[0]}, "the new source selected");
+    core_band = ctrl_value[0];
+    core_cycles(256);
+    adapt_probe = 1'b0;
+
+    $display("adaptation enable: %0d rounds compared, %0d of %0d CTRL writes in cycles 1 to 5, %0d splits",
+             enable_rounds, hits, ENABLE_WRITES, enable_splits);
+    if (hits < ENABLE_WRITES / 4)
+      error($sformatf("only %0d of %0d CTRL writes changed adapt_en in cycles 1 to 5 of a round", hits,
+                      ENABLE_WRITES));
+    if (band_cycle < 1 || band_cycle > 5)
+      error($sformatf("the band write changed CTRL in cycle %0d of a round, not in cycles 1 to 5", band_cycle));
+  endtask
+
+  // SHORT GUARD
+  // Each pass feeds GUARD_ROUNDS deliveries of random samples and stops after
+  // the last sample of a delivery. The band write is taken so that its
+  // request rises at the ring node with that last sample, which puts the
+  // write a few cycles after it. From the answer on sym_valid must stay low
+  // for QUIET_CYCLES cycles of the new clock, since no sample follows.
+  localparam int GUARD_ROUNDS = 8;
+  localparam int QUIET_CYCLES = 2000;
+
+  bit      quiet_watch = '0;
+  realtime quiet_from = 0.0;
+  realtime quiet_first = -1.0;      // first and last sym_valid seen high, from quiet_from
+  realtime quiet_last = -1.0;
+  string   quiet_write = "";
+
+  always @(negedge core_clk) begin
+    if (quiet_watch && sym_valid === 1'b1) begin
+      if (quiet_first < 0.0) begin
+        quiet_first = $realtime - quiet_from;
+        error($sformatf("sym_valid high %0.1f ns after the answer to %s, with no sample since the write",
+                        quiet_first, quiet_write));
+      end
+      quiet_last = $realtime - quiet_from;
+    end
+  end
+
+  task automatic short_guard_pass(input logic [15:0] guard);
+    logic [15:0] data;
+    logic [1:0]  status;
+    longint      write_edge;
+    realtime     target;
+    realtime     last_sample;
+    real         period;
+    int          samples;
+    int          delay;
+    bit          band;
+
+    band    = !ctrl_value[0];
+    period  = ctrl_value[0] ? tp_period : plc_period;
+    samples = 32 * GUARD_ROUNDS;
+    reg_write(REG_GUARD, guard);
+
+    @(negedge ring_clk);
+    write_edge = u_ring.edges + 4 + longint'($ceil(2.0 * samples * period / ring_period));
+    target     = ring_edge_at(write_edge + 2);
+    @(posedge core_clk);
+    delay       = int'($floor((target - $realtime) / period)) - 2 * samples;
+    last_sample = $realtime + real'(delay + 2 * samples) * period;
+    burst_delay = delay;
+    burst_left  = 2 * samples;
+
+    ctrl_value = band ? (ctrl_value | CTRL_BAND) : (ctrl_value & ~CTRL_BAND);
+    quiet_write = $sformatf("the band write to band %0d with GUARD %0d", band, guard);
+    u_ring.send(1'b1, REG_CTRL, ctrl_value, write_edge);
+    u_ring.wait_response(1'b1, REG_CTRL, data, status);
+    quiet_from  = $realtime;
+    quiet_first = -1.0;
+    quiet_last  = -1.0;
+    quiet_watch = 1'b1;
+    expect_equal("status of a band write after the last sample", status, RING_OK);
+    if (status === RING_OK)
+      note_ctrl_write(ctrl_value);
+    if (burst_left > 0)
+      error("the band write was answered before its samples were fed");
+    if (RTL_PROBES) begin
+      $display("%t band write to band %0d with GUARD %0d, %0.1f cycles after the last sample", $realtime, band,
+               guard, (ctrl_time - last_sample) / period);
+      if (ctrl_time <= last_sample)
+        error($sformatf("the band write took effect %0.1f ns before the last sample of the delivery",
+                        last_sample - ctrl_time));
+    end
+
+    u_sink.order_restart = 1'b1;
+    wait_status(STATUS_SELECT, {15'd0, band}, "the new source selected");
+    core_band = band;
+    core_cycles(QUIET_CYCLES);
+    quiet_watch = 1'b0;
+    if (quiet_first < 0.0)
+      $display("GUARD %0d, band %0d to %0d: sym_valid low after the answer", guard, !band, band);
+    else
+      $display("GUARD %0d, band %0d to %0d: sym_valid high from %0.1f to %0.1f ns after the answer", guard, !band,
+               band, quiet_first, quiet_last);
+  endtask
+
+  task automatic test_short_guard();
+    logic [15:0] guards [3] = '{16'd16, 16'd40, 16'd0};
+
+    accept_events("");
+    start_traffic();
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+    foreach (guards[k]) begin
+      short_guard_pass(guards[k]);
+      short_guard_pass(guards[k]);
+    end
+  endtask
+
+  // BRIDGE RESETS
+  // A ring reset falls in the cycle in which the core side takes a
+  // PROTO_DATA write, whose data would start a band switch and the filter
+  // bank if it were taken as a CTRL write. A core reset falls while the ring
+  // node's acknowledge of a read is high, and another one between two ring
+  // edges while a request to node 3 waits in the pin registers.
+  localparam logic [15:0] TAP_BEFORE  = 16'h1234;
+  localparam logic [15:0] TAP_WRITTEN = 16'hA5B3;
+  localparam logic [15:0] GUARD_WORD  = 16'h0155;
+
+  task automatic test_bridge_resets();
+    logic [15:0] data;
+    logic [1:0]  status;
+    int          waited;
+
+    accept_events("");
+    if (!probes_built())
+      return;
+    bridge_probe = 1'b1;
+
+    // ring reset against the core side
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+    reg_write(REG_PROTO_DATA, TAP_BEFORE);
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+    u_ring.send(1'b1, REG_PROTO_DATA, TAP_WRITTEN);
+    waited = 0;
+    while (`PROBE_TAKE !== 1'b1 && waited < 400) begin
+      @(negedge clk_plc);
+      waited++;
+    end
+    if (waited >= 400)
+      error("the core side never took the PROTO_DATA write");
+    $display("%t rst_ring_n falls as the core side takes a PROTO_DATA write", $realtime);
+    rst_ring_n = 1'b0;
+    ring_quiet = 1'b1;
+    u_ring.forget();
+    ring_cycles(4);
+    @(posedge clk_ring);
+    #1;
+    rst_ring_n = 1'b1;
+    ring_quiet = 1'b0;
+    ring_cycles(3);
+    reg_check(REG_CTRL, 16'h0000, "CTRL after a ring reset cut a PROTO_DATA write");
+    reg_check(REG_STATUS, 16'h0000, "STATUS after a ring reset cut a PROTO_DATA write");
+    reg_read(REG_PROTO_ADDR, data);
+    if (data != 16'h0005 && data != 16'h0006)
+      error($sformatf("PROTO_ADDR is 0x%04h after a ring reset cut a PROTO_DATA write at 0x0005", data));
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+    reg_check(REG_PROTO_DATA, data == 16'h0005 ? TAP_BEFORE : TAP_WRITTEN,
+              "h[5] after a ring reset cut its write");
+
+    // core reset while the ring node holds the acknowledge of a read
+    reg_write(REG_GUARD, GUARD_WORD);
+    u_ring.send(1'b0, REG_GUARD, '0);
+    waited = 0;
+    do begin
+      @(posedge clk_ring);
+      #10;
+      waited++;
+    end while (!(`PROBE_BRIDGE_REQ === 1'b1 && `PROBE_ACK_SEEN === 1'b1) && waited < 20);
+    if (waited >= 20)
+      error("the ring node never saw the acknowledge of the GUARD read");
+    $display("%t rst_core_n falls while the ring node's acknowledge of a GUARD read is high", $realtime);
+    core_reset_begin();
+    u_ring.wait_response(1'b0, REG_GUARD, data, status);
+    if (!(status === RING_IN_RESET || (status === RING_OK && data === GUARD_WORD)))
+      error($sformatf("read of GUARD cut by a core reset answered status %0d with 0x%04h", status, data));
+    ring_cycles(4);
+    core_reset_end();
+
+    // core reset between two ring edges with a request in the pin registers
+    u_ring.send(1'b0, REG_ID, '0);
+    $display("%t rst_core_n falls while a read of ID waits in the ring node's pin registers", $realtime);
+    core_reset_begin();
+    u_ring.wait_response(1'b0, REG_ID, data, status);
+    if (!(status === RING_IN_RESET || (status === RING_OK && data === ID_VALUE)))
+      error($sformatf("read of ID at a core reset answered status %0d with 0x%04h", status, data));
+    ring_cycles(8);
+    core_reset_end();
+
+    bridge_probe = 1'b0;
+    $display("bridge resets: %0d probe faults", bridge_faults);
+  endtask
+
+  // CLOCK STOP IN A PROTOTYPE ACCESS
+  // clk_plc stops while the core side waits for the prototype memory, a ring
+  // reset follows, and a read of GUARD is sent before the clock runs again.
+  localparam logic [15:0] TAP_WORD = 16'hC3A6;
+
+  task automatic test_proto_clock_stop();
+    logic [15:0] data;
+    logic [1:0]  status;
+    longint      release_edge;
+    int          waited;
+    int          restart_ns;
+
+    accept_events("");
+    if (!probes_built())
+      return;
+    reg_write(REG_GUARD, GUARD_WORD);
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+    reg_write(REG_PROTO_DATA, TAP_WORD);
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+    reg_check(REG_PROTO_DATA, TAP_WORD, "h[5] before the clock stop");
+    reg_write(REG_PROTO_ADDR, 16'h0005);
+
+    // The clock stops in the wait for the memory, found by the probe.
+    u_ring.send(1'b0, REG_PROTO_DATA, '0);
+    waited = 0;
+    while (`PROBE_PROTO_WAIT !== 1'b1 && waited < 400) begin
+      @(negedge clk_plc);
+      waited++;
+    end
+    if (waited >= 400)
+      error("the core side never started the PROTO_DATA read");
+    plc_stopped = 1'b1;
+    $display("%t clk_plc stops while the core side waits for the prototype memory", $realtime);
+
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    ring_quiet = 1'b1;
+    u_ring.forget();
+    #200;
+    rst_ring_n   = 1'b1;
+    ring_quiet   = 1'b0;
+    release_edge = u_ring.edges;
+    u_ring.send(1'b0, REG_GUARD, '0, release_edge + 3);
+    restart_ns = $urandom_range(800, 300);
+    #(restart_ns * 1.0);
+    plc_stopped = 1'b0;
+    $display("%t clk_plc runs again, %0d ns after the read of GUARD was sent", $realtime, restart_ns);
+
+    u_ring.wait_response(1'b0, REG_GUARD, data, status);
+    $display("%t read of GUARD answered status %0d with 0x%04h", $realtime, status, data);
+    if (status === RING_OK && data === TAP_WORD)
+      error("the read of GUARD after the ring reset was answered with the prototype word of the cut access");
+    else if (status === RING_OK)
+      expect_equal("GUARD read after the ring reset", data, GUARD_WORD);
+    else
+      expect_equal("status of the GUARD read after the ring reset", status, RING_TIMEOUT);
+
+    wait_served("the clock stop in a prototype access", 200);
+    reg_check(REG_GUARD, GUARD_WORD, "GUARD after the clock stop in a prototype access");
+  endtask
+
   task automatic test_registers();
     logic [15:0] data;
     logic [1:0]  status;
@@ -1434,22 +1972,29 @@ module fmtrx_tb;
       finish();
     end
 
-    if (test_name != "band_traffic")
-      configure(1'b0, test_name == "band_switch");
     case (test_name)
-      "workload":     test_workload();
-      "ready_random": test_ready_random();
-      "band_switch":  test_band_switch();
-      "slip_slow":    test_slip();
-      "slip_fast":    test_slip();
-      "tones":        test_plain();
-      "scan_capture": test_plain();
-      "tap_clear":    test_tap_clear();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "ring_timeout": test_ring_timeout();
-      "band_traffic": test_band_traffic();
-      default:        error({"unknown run ", test_name});
+      "band_traffic", "bridge_resets", "proto_clock_stop": ;
+      default: configure(1'b0, test_name == "band_switch" || test_name == "short_guard");
+    endcase
+    case (test_name)
+      "workload":         test_workload();
+      "ready_random":     test_ready_random();
+      "band_switch":      test_band_switch();
+      "slip_slow":        test_slip();
+      "slip_fast":        test_slip();
+      "tones":            test_plain();
+      "scan_capture":     test_plain();
+      "tap_clear":        test_tap_clear();
+      "core_reset":       test_core_reset();
+      "ring_reset":       test_ring_reset();
+      "ring_timeout":     test_ring_timeout();
+      "band_traffic":     test_band_traffic();
+      "round_spacing":    test_round_spacing();
+      "adapt_enable":     test_adapt_enable();
+      "short_guard":      test_short_guard();
+      "bridge_resets":    test_bridge_resets();
+      "proto_clock_stop": test_proto_clock_stop();
+      default:            error({"unknown run ", test_name});
     endcase
     finish();
   end

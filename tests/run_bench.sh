@@ -25,6 +25,11 @@ runs=(
   "+test=tap_clear"
   "+test=ring_timeout +case=tones"
   "+test=band_traffic +case=workload"
+  "+test=round_spacing +case=workload"
+  "+test=adapt_enable +case=workload"
+  "+test=short_guard +case=tones"
+  "+test=bridge_resets +case=tones"
+  "+test=proto_clock_stop +case=tones"
 )
 
 mkdir -p "$build"
