@@ -40,8 +40,10 @@ Clocks and resets
      - resets the ring node, active low
 
 All four clocks are asynchronous to each other. ``clk_plc`` must run
-during and after a core reset, and both PLL outputs must run during a band
-switch, because the mux synchronizes its select in each source's domain.
+during a core reset and when it ends, and both PLL outputs must run during
+a band switch, because the mux synchronizes its select in each source's
+domain. At other times the output that does not drive ``clk_core`` may
+stop.
 ``clk_core`` itself is not a port. It stops for a gap of at most 45 ns at
 each band switch (see below).
 
@@ -231,9 +233,11 @@ with ``valid`` low is empty and its other fields are ignored.
 
 This block is node 3 (``4'h3``). Each slot is handled as follows:
 
-- A request (``resp`` = 0) to node 3 is taken off the ring. It is answered
-  later by a response in an empty slot, or at once in its own slot when it
-  cannot be served (status 1 or 2 below).
+- A request (``resp`` = 0) to node 3 is taken off the ring. Only the
+  node's own refusals are answered at once in the request's slot: another
+  access in flight or a late handshake still open (status 1) and a core in
+  reset (status 2). Every other request is answered as an access, by a
+  response in an empty slot.
 - Every other valid packet, including responses with ``node`` = 3, is
   passed on unchanged.
 - A response that waits is put into the first empty slot. Traffic that
@@ -272,8 +276,10 @@ request to node 3 taken before that edge is answered at once with status 1,
 and one taken on that edge or later is served.
 
 On a ring with empty slots, the response to a register access leaves 6 or 7
-edges after the request was taken, in either band. A prototype access takes
-longer by the filter bank's memory latency. An access that meets the clock
+edges after the request was taken, in either band. An accepted access to
+PROTO_DATA waits for the prototype memory, and its response leaves 7 edges
+after the request while ``clk_core`` runs on ``clk_plc`` and 8 edges after
+it while ``clk_core`` runs on ``clk_tp``. An access that meets the clock
 gap of a band switch can take one edge more. On a busy ring the response
 waits for the first empty slot.
 
@@ -326,12 +332,12 @@ table is rejected with status 1, for reads and writes.
      - GUARD
      - RW
      - 0x0400
-     - guard length in ``clk_core`` cycles
+     - [15:0] guard length in ``clk_core`` cycles
    * - 0x004
      - FREEZE
      - RW
      - 0x0018
-     - adaptation freeze after a band switch, in rounds
+     - [15:0] adaptation freeze after a band switch, in rounds
    * - 0x005
      - STEP_FF
      - RW
@@ -346,12 +352,12 @@ table is rejected with status 1, for reads and writes.
      - LOOP_KP
      - RW
      - 0x003C
-     - proportional gain of the timing loop
+     - [15:0] proportional gain of the timing loop
    * - 0x008
      - LOOP_KI
      - RW
      - 0x0008
-     - integral gain of the timing loop
+     - [15:0] integral gain of the timing loop
    * - 0x009
      - TAP_CLEAR
      - WO
@@ -419,7 +425,8 @@ Band switch
 
 A write of CTRL with a new value of ``band`` starts a band switch. We call
 the time from that write until GUARD cycles of the new clock after the
-mux output resumes the window. The steps below give its exact ends.
+mux output resumes the window. The steps below give its exact ends, with
+``w`` the ``clk_core`` cycle in which the write is accepted.
 
 1. In the clock cycle after the write, the block stops taking ADC samples.
    The equalizers and the filter bank switch to the new band's taps and
@@ -437,16 +444,17 @@ mux output resumes the window. The steps below give its exact ends.
    three of the new clock's cycles. ``clk_core`` is stopped in between.
 4. ``STATUS.select_active`` shows the new source from the second rising
    edge of the new clock at ``clk_core``.
-5. The window ends GUARD + 1 cycles later. ``adc_valid`` is honoured again
-   from the (GUARD + 3)-th rising edge of the new clock at ``clk_core``, and
-   symbols are delivered again from then on.
-6. Adaptation of the equalizers and the timing loop stays frozen for the
-   rounds that start on the 1st to the FREEZE-th round start after the
-   window. The round after them adapts again (if ``adapt_en`` is set), and
-   ``STATUS.switching`` falls in the cycle after the FREEZE-th round start.
-   The internal adaptation enable changes only in the cycle after a round
-   start, so every unit that samples it with the round start sees one value
-   for the whole round.
+5. The window ends GUARD + 1 cycles later. Counted in rising edges of the
+   new PLL output after the edge that starts cycle ``w + 4`` (in which
+   ``sym_valid`` falls), ``adc_valid`` is honoured again from edge
+   GUARD + 6 or GUARD + 7 when the new clock is ``clk_tp`` and GUARD + 9 or
+   GUARD + 10 when it is ``clk_plc``, one edge later where a synchronizer
+   resolves late. Symbols are delivered again from then on.
+6. A round whose delivery completes after the band write is frozen in the
+   timing loop and in every partition. The freeze ends, and
+   ``STATUS.switching`` falls, in the cycle after the FREEZE-th round start
+   after the window, or when the window ends with FREEZE = 0. Rounds
+   delivered after that adapt again (if ``adapt_en`` is set).
 
 The response to the CTRL write is sent as for any write, before the window
 has ended. Its handshake can meet the clock gap, which delays it by at
@@ -529,6 +537,8 @@ Where requests meet
      - the clear wins, see tap clear
    * - symbol arrives at a full FIFO
      - dropped and counted, a take in the same cycle does not make room
+   * - symbol at a full FIFO in the cycle of a band-switch flush
+     - discarded by the flush, not counted
    * - band switch while a symbol waits on ``sym_*``
      - ``sym_valid`` falls without a transfer
    * - counter event in the cycle of a read of that counter
