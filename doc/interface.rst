@@ -296,7 +296,9 @@ answered with status 3 may yet take effect.
 Until that late handshake has completed (the core side's acknowledge has
 risen and fallen), or a core reset has cleared it, every new request to
 node 3 is answered at once with status 1. A late acknowledge therefore
-never completes a later access.
+never completes a later access. After a ring reset the node raises a
+request only once the core side is idle, so the acknowledge of an access
+cut by that reset completes no later access either.
 
 Register map
 ============
@@ -396,7 +398,8 @@ Side effects:
 
 - A write of CTRL that changes ``band`` starts a band switch.
 - ``adapt_en`` lets the equalizers and the timing loop adapt, except during
-  a band switch and its freeze.
+  a band switch and its freeze. A write of it acts from the first round
+  whose delivery completes after the write.
 - A write of TAP_CLEAR starts a clear of the taps of band ``data[0]``. A
   read of it returns 0 with status 0.
 - The three counters count up by one for each event and stop at 0xFFFF.
@@ -428,15 +431,18 @@ the time from that write until GUARD cycles of the new clock after the
 mux output resumes the window. The steps below give its exact ends, with
 ``w`` the ``clk_core`` cycle in which the write is accepted.
 
-1. In the clock cycle after the write, the block stops taking ADC samples.
-   The equalizers and the filter bank switch to the new band's taps and
-   prototype.
+1. In the clock cycle after the write, the block stops taking ADC samples,
+   and the filter bank switches to the new band's prototype. The equalizers
+   use the new band's taps from the first round whose delivery completes
+   after the write.
 2. From the fourth cycle after the write, the block holds ``sym_valid`` low
    and discards its output register, its FIFO and every symbol still in the
    equalizers' pipelines. A symbol shown on ``sym_*`` then leaves without a
    transfer. Symbols taken in the three cycles before are ordinary
    transfers on the old clock. The discard reaches the east strip through
-   two register stages, which is why it comes later than the rest.
+   two register stages, which is why it comes later than the rest. The
+   block also discards every round that took an ADC sample in or before the
+   cycle of the write, also one that starts after the window.
 3. The mux select changes in the same fourth cycle, after the discard has
    reached the merge, so no symbol can be transferred on the new clock
    before it. The mux stops the old clock
@@ -449,8 +455,12 @@ mux output resumes the window. The steps below give its exact ends, with
    ``sym_valid`` falls), ``adc_valid`` is honoured again from edge
    GUARD + 6 or GUARD + 7 when the new clock is ``clk_tp`` and GUARD + 9 or
    GUARD + 10 when it is ``clk_plc``, one edge later where a synchronizer
-   resolves late. Symbols are delivered again from then on.
-6. A round whose delivery completes after the band write is frozen in the
+   resolves late. Symbols of rounds whose samples were all taken after the
+   window are delivered from then on. GUARD may have any value, 0 included.
+6. The timing loop and the equalizers take the adaptation enable once a
+   round, in the cycle in which the round's delivery completes, and that
+   value holds for the loop and all 16 subchannels for the whole round. A
+   round whose delivery completes after the band write is frozen in the
    timing loop and in every partition. The freeze ends, and
    ``STATUS.switching`` falls, in the cycle after the FREEZE-th round start
    after the window, or when the window ends with FREEZE = 0. Rounds
@@ -481,8 +491,10 @@ and are switched by their own ring writes. Software does this:
 
 The front end may send samples with the old clock or none at all during
 the window, because the block ignores ``adc_valid`` until the window ends.
-The demapper sees ``sym_valid`` low during the whole window and receives
-no symbol of the old band after the CTRL write. It must have switched to
+A delivery left incomplete at the write is completed by the first samples
+after the window, and that round is discarded. The demapper sees
+``sym_valid`` low during the whole window and receives no symbol of the
+old band after the CTRL write, for any GUARD. It must have switched to
 the new clock before the window ends. At the reset value of GUARD (1,024
 cycles) this leaves 7.7 us after our mux resumes on ``clk_plc`` and 14.5 us
 on ``clk_tp``, and GUARD must be raised if the two ring writes and the
@@ -510,7 +522,9 @@ Where requests meet
    * - request to node 3 while another access is in flight
      - answered at once, status 1
    * - request to node 3 during a core reset
-     - answered at once, status 2
+     - answered at once, status 2, or, when taken on the first or second
+       rising edge of ``clk_ring`` after ``rst_core_n`` falls, as an access
+       in flight with status 2
    * - core reset while an access is in flight
      - answered with status 2 in the first empty slot; a register write is
        undone by the reset, a prototype write may have reached the memory
@@ -592,7 +606,10 @@ Counting the rising edges of ``clk_ring`` after ``rst_core_n`` rises, a request
 taken on edge 1, 2 or 3 is answered with status 2, and one taken on edge 4
 or later is served as usual. Because ``rst_core_n`` is asynchronous, the
 count can be one edge longer when it rises within a flop's setup or hold
-window of a ``clk_ring`` edge.
+window of a ``clk_ring`` edge. The node learns of a core reset through a
+two-stage synchronizer on ``clk_ring``, so a request taken on the first or
+second rising edge of ``clk_ring`` after ``rst_core_n`` falls is taken as
+an access and answered with status 2 in the first empty slot.
 
 Note that ``clk_plc`` must run when ``rst_core_n`` rises. If the core side
 is still in reset when it gets its first request, it waits for that
@@ -603,8 +620,10 @@ After ``rst_ring_n`` rises, the reset ends on the second rising edge of
 ``clk_ring``. ``ring_in_*`` is taken from the third rising edge on, and a
 request taken there is served as usual. A packet presented for an earlier
 edge is lost. If the core side was still finishing an access from before
-the ring reset, the new access waits for its acknowledge to fall, inside
-the time-out.
+the ring reset, the new access waits until the core side has finished it
+and is idle. If that does not happen within the time-out, for example
+because ``clk_core`` has stopped, the new access is answered with status
+3.
 
 After a core reset, ``fb_run`` is 0 and ADC samples are ignored until
 software sets it. The first sample counted is the first one taken after

@@ -247,7 +247,7 @@ the next switch. With ``w`` the cycle of the write:
    * - ``m + GUARD + 1``
      - window closes: ``adc_enable`` and ``sym_enable`` high
    * - after the FREEZE-th ``round_start``
-     - ``cfg_adapt`` returns to CTRL.adapt_en
+     - freeze ends, rounds delivered from then on adapt with CTRL.adapt_en
 
 ``cfg_adapt`` is low through the window and the freeze. Round starts during
 the window are not counted. The loop and the partitions take ``cfg_adapt``

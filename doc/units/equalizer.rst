@@ -51,7 +51,7 @@ the 16-bit scale of a unit-gain channel.
      - 12 bits, ``(2m + 1) x 64``
      - 64
    * - error ``e``
-     - 10 bits, ``(decision - y) / 16`` rounded
+     - 10 bits, ``(decision - y) / 16`` rounded and saturated to 10 bits
      - 64
    * - tap
      - 20 bits, Q2.17 (1.0 is ``2^17``)
@@ -159,8 +159,9 @@ Both samples of the slot are multiplied by ``exp(+j theta)`` with::
 
 The top two bits of ``index`` turn the sample by whole quarter turns before
 the multiplication (17 bits, so that the negation cannot overflow) and the low
-seven bits address a 128-entry quarter-wave table of cosine and sine. The
-result is ``saturate12(round((floor(I c / 256) - floor(Q s / 256)) / 1024))``
+seven bits address a 128-entry quarter-wave table of cosine and sine.
+Entry ``k`` holds ``round(16384 cos(k pi / 256))`` and ``round(16384 sin(k
+pi / 256))``, ``k`` = 0 to 127. The result is ``saturate12(round((floor(I c / 256) - floor(Q s / 256)) / 1024))``
 for the real part and the same with ``I s + Q c`` for the imaginary part.
 
 The sign assumes that the filter bank demodulates with ``exp(-j 2 pi f t)``,
@@ -244,7 +245,7 @@ The decision of a symbol is registered 55 cycles after its slot starts and is
 needed by the feedback tap of the next symbol 64 cycles after the previous
 read of that tap, so the recursion closes within the round. The decision
 history resets to level ``+1`` (``d = 64``), because it is stored as a level
-index.
+index. The error history resets to 0.
 
 Slicer
 ------
@@ -293,7 +294,9 @@ samples included. One band takes 64 cycles and both take 128.
   two cycles later is not processed, while the buffer still stores samples
   and the base point and ``D`` still advance.
 - The first clear write is made 120 cycles after the last processed
-  ``round_start``, or at once if there was none. By then every slot that was
+  ``round_start``. With no round in flight, it is made in the fourth cycle
+  after ``cfg_clear`` at the pins, and after reset in the second cycle after
+  ``rst_n`` rises. By then every slot that was
   in flight has written its taps, and the four partitions write in the same
   cycles.
 - ``clear_busy`` falls in the cycle after the last clear write.
@@ -303,9 +306,12 @@ started before it complete, including their symbols, timing error and tap
 updates (these can appear while ``clear_busy`` is high), then the band is
 cleared, and processing resumes with the first ``round_start`` after
 ``clear_busy`` falls. At 64 cycles per round a clear of one band in traffic
-skips two rounds, idle ones included. The error and decision history are kept. A request that
-arrives while the clear is still waiting joins it, and one that arrives while
-it writes is served by a second pass.
+skips two rounds, idle ones included. The error and decision history are kept.
+
+A request joins a waiting clear if it comes more than three cycles before
+that clear's first write. A later one is served by a second pass whose first
+write comes two cycles after the first pass's last write, or in the fourth
+cycle after the request if that is later.
 
 Clocking
 --------

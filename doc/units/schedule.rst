@@ -225,11 +225,12 @@ Start-up and backlog
 After reset the backlog ``W - B`` is 0. The first rounds are idle (step 0)
 until a step of 2 leaves a backlog of 6, so rounds 0, 1 and 2 are idle and
 round 3 is the first to deliver symbols, with ``B = 2`` and its late sample
-at position 3. These start-up rounds are not counted in IDLE_ROUNDS. A fall
-of ``fb_run`` restarts the fill in the same way. The filter bank restarts
-its frame count, so ``fb_run`` must only fall with the sample stream stopped
-after a whole delivery, or the partitions' write counts part from the
-loop's.
+at position 3. These start-up rounds are not counted in IDLE_ROUNDS. A rise
+of ``fb_run`` re-arms the start-up fill rule with the backlog kept, so
+rounds are idle only while ``P < 8``. The filter bank restarts its frame
+count, so ``fb_run`` must only fall once the round of the last delivery has
+started, at least 110 cycles after its last sample at the pins, or the
+partitions' write counts part from the loop's.
 
 After the fill every round keeps the backlog between 4 and 8, as the
 timing loop section describes. Each processed round delivers 16 symbols in
@@ -253,10 +254,10 @@ The flush, ``sym_enable`` and ``round_start`` reach the merge through the
 same two strip registers, so their order there is the one that control
 produced. With the band write accepted in cycle ``w``, the merge sees the
 flush in cycle ``w + 3`` and ``sym_valid`` is low from cycle ``w + 4``. The
-old clock still gives that edge. ``band_select`` moves in cycle ``w + 2``,
+old clock still gives that edge. ``band_select`` moves in cycle ``w + 4``,
 and the mux needs two rising edges of the old clock and a falling edge
-after it before it stops, so the edge that starts ``w + 4`` is the earliest
-last edge. A symbol can therefore still be taken in cycles ``w + 1`` to
+after it before it stops, so the edge that starts ``w + 6`` is the old
+clock's earliest last edge. A symbol can therefore still be taken in cycles ``w + 1`` to
 ``w + 3``, but never on the new clock, and the FIFO and the symbols in
 flight are discarded as before.
 
