@@ -73,9 +73,9 @@ set top_supply_layer TopMetal2    ;# specification
 # target is set from the limits alone: every sink's late arrival at least 30 ps inside 5.0 ns from the
 # source, with the tree's spread of unit means about it. The gated branches come 0.1 to 0.3 ns after their
 # unit's mean once routed, so the target lies 0.1 ns lower than for the ungated RTL (run 59: latest sink
-# 5.041 ns at 4.35). With the partition's two-root tree and the detector's own multipliers, 4.25 with the
-# partitions 0.15 ns later gave a latest partition register 5.009 ns and a latest top register 4.985 ns after
-# the source once routed (first build of run 63), so both come 0.03 ns earlier.
+# 5.041 ns at 4.35). With the partition's two-root tree and the detector's own multipliers, 4.25 gave a
+# latest partition register 5.009 ns and a latest top register 4.985 ns after the source once routed (first
+# build of run 63), so the target is 0.03 ns earlier.
 set tree_target 4.22              ;# ns from the mux output to every unit's mean sink, mid of early and late, slow corner
 # The adc_ and sym_ port registers must lie within 4.6 to 4.9 ns, the late end of the tree's spread, so the
 # front and merge units, which hold them, come later than the rest by these extras. The partitions' own
@@ -86,7 +86,12 @@ set tree_target 4.22              ;# ns from the mux output to every unit's mean
 # front's root, from buf_8 to buf_4, took the front's latest register to 4.960 and 4.969 ns and the flat
 # skew with derates to 0.679 and 0.708 ns (limit 0.7 ns). With 0.05 ns more the ECO's step is from buf_16 to
 # buf_8: port registers from 4.616 ns, latest register 4.934 ns, skew 0.649 ns.
-set tree_unit_extra {front 0.26 merge 0.26 u_eq0 0.12 u_eq1 0.12 u_eq2 0.12 u_eq3 0.12}
+# With the target 0.03 ns earlier, the front at 0.26 ns and the partitions at 0.12 ns, the flat skew came
+# 0.731 ns with derates (0.451 ns nominal), between a scan lockup latch of the front and the earliest
+# partition registers (build of run 63 with the band-switch and bridge mends), so the front comes 0.03 ns
+# earlier and the partitions 0.03 ns later. The ECO still weakens the front's root where the port registers
+# fall short of 4.6 ns.
+set tree_unit_extra {front 0.23 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
