@@ -103,10 +103,11 @@ PROTO_DATA, writes CTRL with ``fb_run`` and ``adapt_en``, waits for
 cycles. Until CTRL is written, ``adc_valid`` pulses with random data, which
 the halted filter bank must ignore.
 
-Band 1 gets the prototype only in the runs that use band 1
-(``band_switch`` and ``registers``). Elsewhere its memory stays empty, so a
+Band 1 gets the prototype only in ``band_switch``, ``registers``,
+``band_traffic`` and ``short_guard``. Elsewhere its memory stays empty, so a
 filter bank that reads the wrong band gives wrong symbols instead of the
-same ones.
+same ones. ``bridge_resets`` and ``proto_clock_stop`` need no traffic and
+skip the configuration.
 
 A band switch or a tap clear is applied as the model assumes. The feed
 stops at the round boundary that ``meta.txt`` gives, and the bench waits
@@ -125,14 +126,14 @@ round, which gives the same taps as long as the partitions keep the rule.
 The clear is of band 1, which the case does not use, so that every tap
 write of band 0 that it would drop shows in the symbols.
 
-Inside a band-switch window the bench keeps ``adc_valid`` pulsing with
-random data and drives ``sym_ready`` at random. The window ends GUARD
-cycles of the new clock after ``select_active`` rises. That is no earlier
-than the answer to the band write, less the path of that answer, and no
-later than the STATUS poll that first shows the new source. The garbage
-stops 64 new-clock cycles before the first bound, and the feed starts 16
-cycles after the second, so a guard that is too short or too long shows as
-wrong symbols.
+Inside the windows of ``band_switch`` and ``band_traffic`` the bench keeps
+``adc_valid`` pulsing with random data and drives ``sym_ready`` at random.
+The window ends GUARD cycles of the new clock after ``select_active``
+rises. That is no earlier than the answer to the band write, less the path
+of that answer, and no later than the STATUS poll that first shows the new
+source. The garbage stops 64 new-clock cycles before the first bound, and
+the feed starts 16 cycles after the second, so a guard that is too short or
+too long shows as wrong symbols.
 
 Checks
 ======
@@ -206,9 +207,10 @@ module on the select's net; its ports are ``clk``, ``rst_n`` and
 With the checker in, every run passes. ``band_switch`` shows 130 changes
 (the two switches of the case and the 128 band writes of the flush sweep)
 with at least 185 edges between two, ``band_traffic`` 2 and ``core_reset``
-1 (each with one more in reset), and the other runs none. The module gave
-the same counts and verdicts in Verilator and in the project's simulator
-(``tools/simulate.sh rtl``).
+1 (each with one more in reset), ``short_guard`` 6, ``adapt_enable`` 1 and
+the other runs none. The module gave the same counts and verdicts in
+Verilator and in the project's simulator (``tools/simulate.sh rtl``) for
+the first twelve runs.
 
 Bad input: ``+bad_band_select`` makes the first band write of ``band_switch``
 force the select back two ``clk_plc`` edges after it changed, for 8 edges.
@@ -365,14 +367,61 @@ Runs
        give the same symbols as the first. The window's checks of
        ``band_switch`` apply to both writes, and the symbols before the
        window are checked for order.
+   * - ``round_spacing``
+     - ``workload``
+     - Rounds further apart than 64 cycles, which the equalizer schedule
+       must allow. The feed leaves one idle cycle after sample 15 of every
+       delivery for 40 rounds (rounds 65 cycles apart), and after a core
+       reset two idle cycles (66). Every symbol is compared with the case's.
+   * - ``adapt_enable``
+     - ``workload``
+     - LOOP_KP = 2000, and CTRL toggles ``adapt_en`` 12 times, every 4 to 7
+       rounds. Half of the writes are aimed at cycle 3 of a round, between
+       the delivery and the round start, and a band write aimed the same way
+       ends the run. In every round a probe checks that the timing loop and
+       all four partitions took one enable value. The run fails if fewer
+       than 3 of the 12 writes land in cycles 1 to 5, or the band write
+       lands outside them. Symbols are checked for order only.
+   * - ``short_guard``
+     - ``tones``
+     - Six passes, GUARD 16, 40 and 0, each in both band directions. A pass
+       feeds 8 deliveries of random samples, one every two cycles, and CTRL
+       is written with the other band 4 cycles after the last sample.
+       Nothing is fed after it. ``sym_valid`` must stay low at the port for
+       2,000 cycles of the new clock from the write's answer. The probe
+       only confirms that the write took effect after the last sample.
+   * - ``bridge_resets``
+     - ``tones``
+     - Resets in the middle of a bridge handshake. ``rst_ring_n`` is pulsed
+       as the core side takes a PROTO_DATA write whose data (0xA5B3) would
+       start a band switch if it were taken as a CTRL write. ``rst_core_n``
+       is pulsed 10 ns after the ring node sees the acknowledge of a GUARD
+       read, and falls again 25 ns after a read of ID was taken. Probes
+       check that the ring node's request fields hold while the core side
+       may capture them, that the bridge's read data and status hold while
+       the ring node's synchronized acknowledge is high, and that the ring
+       node's core-up flag changes only on a ``clk_ring`` edge or with the
+       ring reset. Without delays these faults do not show at the ports,
+       where CTRL and STATUS must be unchanged, PROTO_ADDR and h[5]
+       consistent, and each read answered exactly once.
+   * - ``proto_clock_stop``
+     - ``tones``
+     - h[5] = 0xC3A6 and GUARD = 0x0155, then a read of PROTO_DATA.
+       ``clk_plc`` stops while the core side waits for the prototype memory
+       (a probe places the stop), ``rst_ring_n`` is low for 200 ns, a read of
+       GUARD goes out on the third ring edge after the release, and the
+       clock runs again 300 to 800 ns later (random). The read must return
+       GUARD with status 0, or status 3, and not the prototype word.
 
 The design review's findings are covered as follows:
 
 - ``band_switch``: R7, R15, S3 and S4, and ``band_traffic`` the band of
-  the rounds in flight at a band write.
+  the rounds in flight at a band write. ``short_guard`` covers R7 and S4
+  at short GUARD values.
 - ``ready_random``: R3.
-- ``core_reset`` and ``ring_reset``: R5.
-- ``ring_timeout`` and ``core_reset``: S5.
+- ``core_reset``, ``ring_reset``, ``bridge_resets`` and
+  ``proto_clock_stop``: R5.
+- ``ring_timeout``, ``core_reset`` and ``proto_clock_stop``: S5.
 - ``slip_slow``: R2, R14, S1 and S2, and ``slip_fast`` the other half of R2.
 - ``scan_capture``: R1.
 - Every run: R4 and R10, because every symbol of every subchannel is
@@ -387,12 +436,13 @@ Band write in traffic
 The top takes the band of a round with its delivery, the equalizers take it
 with its round start, and each slot keeps it for all its taps. A band write
 in traffic leaves a round that started with the old band and the next one,
-64 cycles later, with the new band; the last slot of the first still reads
-and writes its taps when the second round's band reaches the tap unit. The
-window discards every symbol of both rounds, and every round delivered after
-the write is frozen, so the new band's taps must leave the window as they
-entered it. The rounds in flight may write only their samples into the new
-band's delay line, which the rounds after the window overwrite.
+64 or more cycles later, with the new band; the last slot of the first
+still reads and writes its taps when the second round's band reaches the
+tap unit. The window discards every symbol of both rounds, and every round
+delivered after the write is frozen, so the new band's taps must leave the
+window as they entered it. The rounds in flight may write only their
+samples into the new band's delay line, which the rounds after the window
+overwrite.
 
 The model cannot place a write on a cycle, so ``band_traffic`` compares two
 passes of the same samples. They differ, on the correct RTL, only in state
@@ -465,8 +515,18 @@ count. An RTL folder other than ``rtl`` can be given as its argument. The
 build takes about a minute. ``BUILD_DIR`` moves the build folder,
 ``BENCH_ONLY=NAME`` runs only the runs whose name starts with NAME and
 ``BENCH_BUILD_ONLY=1`` builds and runs nothing. The script builds with
-``BENCH_RTL_PROBES``, so its runs have the band select check and the round
-probe of ``band_traffic``; sign-off's runs have neither.
+``BENCH_RTL_PROBES``, so its runs have the band select check and the
+probes of ``band_traffic`` and of the last four runs. Sign-off's runs have
+none of them.
+
+The script's list holds 17 runs, in the order of the table of runs.
+Sign-off runs only the first twelve, which is its limit, so
+``round_spacing``, ``adapt_enable``, ``short_guard``, ``bridge_resets`` and
+``proto_clock_stop`` run only in the project's bench (``make bench``).
+Four of them look inside the RTL. ``adapt_enable``, ``bridge_resets`` and
+``proto_clock_stop`` fail at once without ``BENCH_RTL_PROBES``, and
+``short_guard`` then runs without the check of its write's timing. All 17
+runs pass on the present RTL.
 
 ``make bench-assert-bad`` (the Makefile's bench checks) builds the bench the
 same way in ``$(BUILD)/bench`` and runs ``band_switch`` with
@@ -551,7 +611,7 @@ partition's bench, two sign-off runs sharing the core).
      - (new)
      - (new)
      - 1.4 / 1.3
-   * - all
+   * - all twelve of sign-off
      - 7,262 (6,361 before)
      - 35.3
      - 19.0
@@ -568,6 +628,35 @@ of about 10 on the machine. With the present ``tap_clear`` case the total
 was 25.7 s at a load of about 5, and 31.9 s and 47.9 s at loads of 10 to
 20. ``scan_capture`` has the tones case's cycle count at 40 ns, so
 its simulated time is three times that of a tones run.
+
+The five runs that only the project's bench has were timed by
+``tests/run_bench.sh`` on a shared machine. Their CPU time was not
+measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated time (us)
+     - wall time (s)
+   * - ``round_spacing``
+     - 281
+     - 2.7 to 2.9
+   * - ``adapt_enable``
+     - 165
+     - 1.6 to 1.9
+   * - ``short_guard``
+     - 380
+     - 3.6 to 3.9
+   * - ``bridge_resets``
+     - 9.6
+     - 0.1 to 0.2
+   * - ``proto_clock_stop``
+     - 5.8
+     - 0.1
+
+All 17 runs of ``make bench`` took 83.2 s of wall time on a shared
+machine, and so miss the 40 s budget by more than a factor of two.
 
 ``slip_slow`` takes about a quarter of the budget. With its first slip
 placed early by the far end's start phase, about 1,800 rounds would hold
@@ -797,9 +886,11 @@ These are not checked by the bench:
 - A prototype write cut by a core reset, which the specification leaves
   open ("may have reached the memory").
 - The symbols after a band write during the freeze after a window, and
-  GUARD or FREEZE written during a switch. The flush sweep makes band
-  writes during the freeze but checks only their status and the order of
-  the symbols. Every case keeps GUARD and FREEZE at their reset values.
+  GUARD or FREEZE written during a switch. The flush sweep and
+  ``short_guard`` make band writes during the freeze, and ``short_guard``
+  writes GUARD during it, but they check only the status, the order of the
+  symbols and, in ``short_guard``, that no symbol follows the write. Every
+  case keeps GUARD and FREEZE at their reset values.
 - A tap clear of the band that adapts while symbols flow. Every clear
   comes with the feed stopped, as the model assumes, and the clear in
   flight is of the band that is not in use.
@@ -818,20 +909,19 @@ These are not checked by the bench:
   status is checked.
 - Symbol values after a band write in traffic, against the model.
   ``band_traffic`` compares them with a pass whose write waits for the
-  drain, from the 9th round after the window on. The flush sweep checks
-  only the order. The netlist band-switch runs compare
-  every symbol with the RTL across 200 switches, once with the feed
+  drain, from the 9th round after the window on. The flush sweep and the
+  band write at the end of ``adapt_enable`` check only the order. The
+  netlist band-switch runs compare every symbol with the RTL across 200
+  switches, once with the feed
   stopped and ``sym_ready`` low before each write, and once in traffic at
   three corners, where the RTL replays the inputs that the netlist saw.
   Both take the RTL as reference, not the model, and both keep GUARD at 96
   with adaptation off.
-- A round that took a sample before a band write and starts after the
-  window, which comes with a GUARD below about 100 cycles or with a feed
-  that stops inside a delivery. The control discards such rounds, but no
-  run of the bench has one. Every feed stops at a round boundary before a
-  band write, in the flush sweep (GUARD 32) the last round of each attempt
-  starts before the write or inside the window, and every other band write
-  keeps GUARD at 1,024.
+- A delivery left incomplete at a band write, which the first samples
+  after the window complete and whose round the control must discard. No
+  run feeds samples after the window into such a delivery. ``short_guard``
+  covers the rounds in flight at a short GUARD (0, 16 and 40) only for a
+  feed that stops at the end of a delivery.
 - The reset of the timing detector's previous late sample with the cases'
   prototypes. After a core reset the first processed round takes its early
   sample from the filter bank's start-up frames, which is 0 at the
@@ -839,8 +929,8 @@ These are not checked by the bench:
   model for the workload case), so a value left from before the reset is
   multiplied by 0. The last passes of ``core_reset`` check the reset with a
   flat prototype instead.
-- The band select check in sign-off's runs. It looks inside the RTL, so
-  only the project's own builds (``BENCH_RTL_PROBES``) have it.
+- The band select check and the last five runs in sign-off, which builds
+  the bench without ``BENCH_RTL_PROBES`` and runs only the first twelve.
 - Scan shifting (``scan_en`` high) and the 200 band switches at random
   phase, which belong to the netlist runs.
 - Hold in scan capture between the ring domain and ``clk_core``. The
