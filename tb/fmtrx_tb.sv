@@ -902,6 +902,50 @@ module fmtrx_tb;
   localparam int TRAFFIC_WRITE_EDGE = 237; // ring edges from the feed's start to the write
   int traffic_write_edge = TRAFFIC_WRITE_EDGE;
 
+  // ADAPTATION ENABLE IN BAND 0
+  // Each pass also turns adapt_en off and on again in band 0. One of the two
+  // writes lands between a delivery and its round start, the other one just
+  // after a round start, and the second pass swaps them. Every write acts
+  // from the next delivery, so the first BAND0_COMPARED symbols of the two
+  // passes must be equal. A partition that took adapt_en at its round start
+  // instead of with the delivery would adapt one round more or less.
+  localparam int ADAPT_OFF_EARLY = 109;   // ring edges from the feed's start
+  localparam int ADAPT_OFF_LATE  = 111;
+  localparam int ADAPT_ON_EARLY  = 138;
+  localparam int ADAPT_ON_LATE   = 140;
+  localparam int BAND0_COMPARED  = 16 * 18;
+
+  logic [27:0] band0_word [BAND0_COMPARED];
+  int          band0_mode = '0;          // 0 off, 1 record, 2 compare
+  int          band0_seen = '0;
+  int          band0_differ = '0;
+
+  always @(u_sink.accepted) begin
+    if (band0_mode != 0 && u_sink.accepted > 0 && band0_seen < BAND0_COMPARED) begin
+      if (band0_mode == 1) begin
+        band0_word[band0_seen] = u_sink.pending_word;
+      end else if (u_sink.pending_word !== band0_word[band0_seen]) begin
+        band0_differ++;
+        if (band0_differ <= 4)
+          error($sformatf("band 0 symbol %0d is %07h, the pass with the other adapt_en timing had %07h",
+                          band0_seen, u_sink.pending_word, band0_word[band0_seen]));
+      end
+      band0_seen++;
+    end
+  end
+
+  task automatic adapt_write(input longint at, input bit enable, input bit early);
+    logic [15:0] data;
+    logic [1:0]  status;
+    ctrl_value = enable ? (ctrl_value | CTRL_ADAPT) : (ctrl_value & ~CTRL_ADAPT);
+    u_ring.send(1'b1, REG_CTRL, ctrl_value, at);
+    u_ring.wait_response(1'b1, REG_CTRL, data, status);
+    expect_equal("status of an adapt_en write in band 0", status, RING_OK);
+    if (status === RING_OK)
+      note_ctrl_write(ctrl_value);
+    check_adapt_landing(early);
+  endtask
+
   task automatic band_traffic_pass(input bit in_traffic);
     longint aligned;
     int     taken;
@@ -922,6 +966,11 @@ module fmtrx_tb;
     while (u_ring.edges % 3 != 0);
     aligned  = u_ring.edges;
     adc_stop = 32 * TRAFFIC_BEFORE;
+    band0_seen   = 0;
+    band0_differ = 0;
+    band0_mode   = in_traffic ? 2 : 1;
+    adapt_write(aligned + (in_traffic ? ADAPT_OFF_LATE : ADAPT_OFF_EARLY), 1'b0, !in_traffic);
+    adapt_write(aligned + (in_traffic ? ADAPT_ON_EARLY : ADAPT_ON_LATE), 1'b1, in_traffic);
     if (in_traffic) begin
       band_switch(1'b0, -1, aligned + traffic_write_edge);
       if (adc_at_write != 32 * TRAFFIC_BEFORE)
@@ -932,6 +981,12 @@ module fmtrx_tb;
       band_switch(1'b0, -1);
     end
     taken = u_sink.accepted;
+    band0_mode = 0;
+    if (band0_seen < BAND0_COMPARED)
+      error($sformatf("only %0d band 0 symbols before the band write, %0d compared", band0_seen, BAND0_COMPARED));
+    if (band0_differ > 0)
+      error($sformatf("%0d of the first %0d band 0 symbols differ between the adapt_en timings", band0_differ,
+                      BAND0_COMPARED));
     u_sink.start_capture(in_traffic ? 2 : 1, 16 * TRAFFIC_SKIP);
     feed_until(32 * (TRAFFIC_BEFORE + TRAFFIC_AFTER));
     core_cycles(DRAIN_CYCLES);
@@ -1072,6 +1127,59 @@ module fmtrx_tb;
     drain(case_symbols);
     core_cycles(512);
     check_counters();
+  endtask
+
+  // DROPS CUT BY A CORE RESET
+  // In scan mode the region resets follow rst_core_n without a clock edge,
+  // so a pulse between two clk_scan edges must also clear a FIFO drop that
+  // has landed in the control block and not yet reached its counter. Each
+  // pass holds sym_ready low, so that from 17 symbols on the FIFO drops one
+  // symbol every 4 cycles. The pulse follows the rising edge DROP_CYCLES + 1
+  // cycles after sym_valid first rose, and the passes step it over the 4
+  // phases of the drops. Every counter must read 0 afterwards.
+  localparam int DROP_PASSES = 4;
+  localparam int DROP_CYCLES = 99;
+
+  task automatic drop_reset_pass(input int cycles);
+    ctrl_value = CTRL_RUN;
+    reg_write(REG_CTRL, ctrl_value);
+    wait_status(STATUS_RUNNING, STATUS_RUNNING, "the filter bank running");
+    u_sink.order_only    = 1'b1;
+    u_sink.order_restart = 1'b1;
+    u_sink.ready_percent = 0;
+    adc_next = 0;
+    adc_stop = case_samples;
+    for (int k = 0; k < DRAIN_CYCLES && sym_valid !== 1'b1; k++)
+      @(negedge core_clk);
+    if (sym_valid !== 1'b1)
+      error("no symbol within DRAIN_CYCLES cycles of the feed's start after a core reset");
+    core_cycles(cycles);
+
+    @(posedge clk_scan);
+    #2;
+    u_sink.hold_exempt = 1'b1;
+    rst_core_n = 1'b0;
+    #5;
+    rst_core_n = 1'b1;
+    adc_stop = adc_next;
+    core_cycles(4);
+    u_sink.hold_exempt   = 1'b0;
+    u_sink.ready_percent = ready_percent_run;
+    band_written = 1'b0;
+    ctrl_value   = '0;
+
+    wait_core();
+    wait_status(STATUS_CLEARING, '0, "the taps' reset clear finish");
+    reg_check(REG_CTRL, 16'h0000, "CTRL after a core reset in drops");
+    reg_check(REG_FIFO_DROPS, 16'h0000, "FIFO_DROPS after a core reset in drops");
+    reg_check(REG_SLIP_DROPS, 16'h0000, "SLIP_DROPS after a core reset in drops");
+    reg_check(REG_IDLE_ROUNDS, 16'h0000, "IDLE_ROUNDS after a core reset in drops");
+  endtask
+
+  task automatic test_scan_capture();
+    test_plain();
+    for (int k = 0; k < DROP_PASSES; k++)
+      drop_reset_pass(DROP_CYCLES + k);
   endtask
 
   // A core reset in mid-traffic and mid-access, then the whole case again
@@ -1396,6 +1504,42 @@ module fmtrx_tb;
     ctrl_time  = $realtime;
     ctrl_cycle = int'(core_edges - delivery_edge) + 1;
   end
+`endif
+
+  // With the RTL probes, band_traffic also checks where its adapt_en writes
+  // landed, counted in clk_core edges.
+`ifdef BENCH_RTL_PROBES
+  longint landing_edges = 0;
+  longint landing_delivery = -1;
+  longint landing_start = -1;
+  int     landing_after_delivery = -1;
+  int     landing_after_start = -1;
+
+  always @(posedge `PROBE_CORE_CLOCK) begin
+    landing_edges++;
+    if (`PROBE_DELIVERY === 1'b1)
+      landing_delivery = landing_edges;
+    if (dut.round_start === 1'b1)
+      landing_start = landing_edges;
+  end
+
+  always @(`PROBE_CTRL_ADAPT) begin
+    landing_after_delivery = int'(landing_edges - landing_delivery);
+    landing_after_start    = landing_start >= landing_delivery ? int'(landing_edges - landing_start) : -1;
+  end
+
+  // The new value is first taken on the edge after the change.
+  function automatic void check_adapt_landing(input bit early);
+    $display("%t adapt_en changed %0d clk_core edges after a delivery, %0d after its round start",
+             $realtime, landing_after_delivery, landing_after_start);
+    if (early && (landing_after_delivery < 0 || landing_after_delivery > 4 || landing_after_start >= 0))
+      error("an adapt_en write aimed between a delivery and its round start landed elsewhere");
+    if (!early && (landing_after_start < 1 || landing_after_delivery > 40))
+      error("an adapt_en write aimed just after a round start landed elsewhere");
+  endfunction
+`else
+  function automatic void check_adapt_landing(input bit early);
+  endfunction
 `endif
 
   // BRIDGE PROBES
@@ -1983,7 +2127,7 @@ module fmtrx_tb;
       "slip_slow":        test_slip();
       "slip_fast":        test_slip();
       "tones":            test_plain();
-      "scan_capture":     test_plain();
+      "scan_capture":     test_scan_capture();
       "tap_clear":        test_tap_clear();
       "core_reset":       test_core_reset();
       "ring_reset":       test_ring_reset();
