@@ -522,9 +522,9 @@ Where requests meet
    * - request to node 3 while another access is in flight
      - answered at once, status 1
    * - request to node 3 during a core reset
-     - answered at once, status 2, or, when taken on the first or second
-       rising edge of ``clk_ring`` after ``rst_core_n`` falls, as an access
-       in flight with status 2
+     - answered at once, status 2, or, when taken on the first rising edge
+       of ``clk_ring`` after ``rst_core_n`` falls (the second where the
+       synchronizer resolves late), as an access in flight with status 2
    * - core reset while an access is in flight
      - answered with status 2 in the first empty slot; a register write is
        undone by the reset, a prototype write may have reached the memory
@@ -607,9 +607,11 @@ taken on edge 1, 2 or 3 is answered with status 2, and one taken on edge 4
 or later is served as usual. Because ``rst_core_n`` is asynchronous, the
 count can be one edge longer when it rises within a flop's setup or hold
 window of a ``clk_ring`` edge. The node learns of a core reset through a
-two-stage synchronizer on ``clk_ring``, so a request taken on the first or
-second rising edge of ``clk_ring`` after ``rst_core_n`` falls is taken as
-an access and answered with status 2 in the first empty slot.
+two-stage synchronizer on ``clk_ring``, so a request taken on the first
+rising edge of ``clk_ring`` after ``rst_core_n`` falls (the second where the
+synchronizer resolves late) is taken as an access and answered with status
+2 in the first empty slot. The same holds for the first request after a
+ring reset that ends while ``rst_core_n`` is still low.
 
 Note that ``clk_plc`` must run when ``rst_core_n`` rises. If the core side
 is still in reset when it gets its first request, it waits for that

@@ -360,7 +360,9 @@ module core_ctrl (
 
   assign adc_enable = !window;
   assign sym_enable = !window;
-  assign cfg_adapt  = ctrl_adapt_en && !window && !freezing;
+  // A stale round is frozen too, because with a short window or FREEZE = 0
+  // it is delivered after the window with old samples and the new band.
+  assign cfg_adapt  = ctrl_adapt_en && !window && !freezing && stale_count == 2'd0;
   assign cfg_band   = ctrl_band;
   assign fb_band    = ctrl_band;
   assign fb_run     = ctrl_fb_run;
