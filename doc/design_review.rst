@@ -14,7 +14,10 @@ worked through on the design as it then stood. The third holds the review
 of the power changes (P1 to P8) against the power section of the
 specification and the gated RTL. The fourth holds two metal-only changes
 worked through the spare cells of release 1.4 before they were built (M1
-to M6).
+to M6). The fifth holds a reading of the design mends of the round
+spacing, the adaptation enable, the band switch at a short GUARD and the
+ring bridge's resets (D1 to D5), worked through small simulations of the
+control and ring units with a stand-in for the filter bank.
 
 First review
 ============
@@ -488,3 +491,87 @@ from distance. The write enable, address match and read qualifier that
 the ``CTRL`` fix taps were identified from the netlist's structure only.
 Hold, scan capture and the don't-touch marks, which the DEF does not
 carry, were not checked.
+
+Design mends
+============
+
+The reader had the specification, the RTL and the commits of the four
+mends, and had no part in them. The cases ran in small benches of the ring
+port, ring node, control unit, bridge and reset synchronizers, with a
+stand-in that delivers a round 99 cycles after its last sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A write of GUARD is taken, and ``rst_core_n`` falls 10 ns before the
+       node's next ``clk_ring`` edge and rises 15 ns later. The node still
+       sees the core up on the next two edges, accepts the request and
+       raises it. The core side leaves reset, sees the request low, leaves
+       ``DISARMED``, then sees it rise and makes the write. The node then
+       sees the reset and answers status 2, but GUARD reads the written
+       value, not its reset value. The interface's table says that a
+       register write in flight at a core reset is undone by it.
+     - serious
+     - None yet. Open: the core side must stay ``DISARMED`` until the node
+       has seen the reset, or the node must stop raising at once, without
+       an asynchronous path into its logic.
+     - No run; listed under Open in the README.
+   * - D2
+     - ``clk_core`` stops right after the first stage of the core side's
+       request synchronizer has caught a request A, before the core side
+       takes it, so ``bridge_idle`` stays high. A times out, the ring is
+       reset, and a request B is raised because the node sees the core
+       idle. When the clock returns, the stale stage passes A's request on
+       and the core side takes B's fields, cancels, and then serves B
+       again: a PROTO_DATA write lands in two words. The time-out section
+       says that a new access waits until the core side is idle and that a
+       late acknowledge never completes a later access.
+     - serious
+     - None yet. Open: ``bridge_idle`` must fall while either synchronizer
+       stage holds a request, or the request must carry a sequence bit that
+       the acknowledge returns.
+     - No run; listed under Open in the README.
+   * - D3
+     - With FREEZE = 0, or a short GUARD and a small FREEZE, a round that
+       took samples before a band write is delivered after the window with
+       the new band and the enable on, so the loop and the 16 subchannels
+       adapt on old samples while the merge discards its symbols. Band
+       switch step 6 says that such a round is frozen.
+     - serious
+     - The control unit's enable is also low while a stale round is
+       delivered.
+     - The bench's short-GUARD checks.
+   * - D4
+     - Both resets are low and ``rst_ring_n`` is released first. The node's
+       core-up flags start from their ring-reset value, so the first
+       request served is accepted and answered with status 2 four edges
+       later, not at once.
+     - minor
+     - The interface states this case.
+     - Reading only.
+   * - D5
+     - With ``rst_core_n`` falling 1 ns before a ring edge, a request on
+       the first edge after the fall becomes an access answered with status
+       2, and one on the second edge is answered at once. The documents said
+       the first or second edge.
+     - minor
+     - The interface gives the first edge, or the second where the
+       synchronizer resolves late.
+     - Reading only.
+
+The other cases held: round spacings of 64 to 66 cycles on the Farrow pair,
+the detector's products and widths, its clock gates in scan mode, a write of
+``adapt_en`` in the cycle of a delivery, a band write in the cycle of a
+delivery and with three rounds open, a second band write during the
+freeze, the round count at the fastest sample rate and when ``fb_run``
+falls, the merge's enable dip with symbols in the FIFO, the bridge's
+fields without reset in a four-state run, the time-out with the core never
+idle, a ring reset while the acknowledge is high, and the register access
+latency.
