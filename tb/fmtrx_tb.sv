@@ -1739,8 +1739,15 @@ module fmtrx_tb;
   // request rises at the ring node with that last sample, which puts the
   // write a few cycles after it. From the answer on sym_valid must stay low
   // for QUIET_CYCLES cycles of the new clock, since no sample follows.
+  //
+  // The later passes run with adaptation on and a FREEZE of 0 or 1. Some stop
+  // half-way through a round, and all feed again once the window is over.
+  // sym_valid must then stay low until a round of the new samples is fed,
+  // and only the rounds made of new samples may come out.
   localparam int GUARD_ROUNDS = 8;
   localparam int QUIET_CYCLES = 2000;
+  localparam int RESUME_ROUNDS = 2;    // rounds fed after the window
+  localparam int RESUME_DRAIN = 500;   // from the last sample after the window to its last symbol
 
   bit      quiet_watch = '0;
   realtime quiet_from = 0.0;
@@ -1752,14 +1759,105 @@ module fmtrx_tb;
     if (quiet_watch && sym_valid === 1'b1) begin
       if (quiet_first < 0.0) begin
         quiet_first = $realtime - quiet_from;
-        error($sformatf("sym_valid high %0.1f ns after the answer to %s, with no sample since the write",
+        error($sformatf("sym_valid high %0.1f ns after the answer to %s, before a round of samples fed after the window",
                         quiet_first, quiet_write));
       end
       quiet_last = $realtime - quiet_from;
     end
   end
 
-  task automatic short_guard_pass(input logic [15:0] guard);
+  // STALE ROUNDS
+  // A round that took a sample at or before the band write is discarded, and
+  // if its delivery completes after the write the loop and every partition
+  // must also leave it out of the adaptation. The bench counts its own
+  // samples at the pins from the start of each pass, which starts on a round
+  // boundary, so round n of a pass holds its samples 32n to 32n + 31 and
+  // completes with the pass's delivery n. The partitions take the enable with
+  // the round_start that follows each delivery.
+  bit         stale_probe = '0;
+  string      stale_setting = "";
+  longint     stale_edges = '0;
+  int         stale_fed = '0;           // samples of this pass at the pins
+  int         stale_limit = -1;         // samples fed by the band write, -1 before it
+  longint     stale_write_edge = '0;
+  int         stale_delivered = '0;     // deliveries in this pass
+  int         stale_checked = '0;       // stale rounds delivered after the write
+  int         stale_adapted = '0;
+  int         stale_round = -1;         // stale round awaiting its round_starts
+  longint     stale_after = '0;         // its delivery, in cycles after the write
+  realtime    stale_time = 0.0;
+  bit         stale_loop = '0;          // the loop adapts on it
+  logic [3:0] stale_parts = '0;         // cfg_adapt of each partition
+  logic [3:0] stale_seen = '0;
+
+  function automatic void stale_judge();
+    int taken;
+    taken = stale_limit - 32 * stale_round;
+    if (taken > 32)
+      taken = 32;
+    stale_checked++;
+    if (stale_seen != 4'hF) begin
+      error($sformatf("stale round %0d (%s) delivered at %0.1f ns saw round_start in partitions %b only",
+                      stale_round, stale_setting, stale_time, stale_seen));
+    end else if (stale_loop || stale_parts != 4'h0) begin
+      stale_adapted++;
+      error({$sformatf("stale round %0d of the pass (samples %0d to %0d, %0d of them fed by the band write, %s) ",
+                       stale_round, 32 * stale_round, 32 * stale_round + 31, taken, stale_setting),
+             $sformatf("delivered %0d cycles after the write at %0.1f ns was not frozen: ", stale_after, stale_time),
+             $sformatf("the timing loop took freeze %0b with the delivery, partitions 3 to 0 took cfg_adapt %b ",
+                       !stale_loop, stale_parts),
+             "with its round_start"});
+    end
+    stale_round = -1;
+  endfunction
+
+  function automatic void stale_partition(input int index, input logic start, input logic enable);
+    if (start === 1'b1 && stale_round >= 0 && !stale_seen[index]) begin
+      stale_seen[index]  = 1'b1;
+      stale_parts[index] = enable !== 1'b0;
+      if (stale_seen == 4'hF)
+        stale_judge();
+    end
+  endfunction
+
+`ifdef BENCH_RTL_PROBES
+  always @(posedge `PROBE_CORE_CLOCK) begin
+    if (stale_probe) begin
+      stale_edges++;
+      if (adc_valid === 1'b1)
+        stale_fed++;
+      if (`PROBE_DELIVERY === 1'b1) begin
+        if (stale_round >= 0)
+          stale_judge();
+        if (stale_limit >= 0 && 32 * stale_delivered < stale_limit) begin
+          stale_round = stale_delivered;
+          stale_after = stale_edges - stale_write_edge;
+          stale_time  = $realtime;
+          stale_loop  = `PROBE_LOOP_FREEZE !== 1'b1;
+          stale_parts = '0;
+          stale_seen  = '0;
+        end
+        stale_delivered++;
+      end
+      stale_partition(0, dut.u_eq0.round_start, dut.u_eq0.cfg_adapt);
+      stale_partition(1, dut.u_eq1.round_start, dut.u_eq1.cfg_adapt);
+      stale_partition(2, dut.u_eq2.round_start, dut.u_eq2.cfg_adapt);
+      stale_partition(3, dut.u_eq3.round_start, dut.u_eq3.cfg_adapt);
+    end
+  end
+
+  // Runs after the clock edge that changed the band, so a sample taken on
+  // that edge is counted as taken by the write.
+  always @(`PROBE_CTRL_BAND) begin
+    if (stale_probe && stale_limit < 0) begin
+      stale_limit      = stale_fed;
+      stale_write_edge = stale_edges;
+    end
+  end
+`endif
+
+  task automatic short_guard_pass(input logic [15:0] guard, input logic [15:0] freeze = 16'd24,
+                                  input bit resume = 1'b0, input bit half = 1'b0);
     logic [15:0] data;
     logic [1:0]  status;
     longint      write_edge;
@@ -1767,13 +1865,27 @@ module fmtrx_tb;
     realtime     last_sample;
     real         period;
     int          samples;
+    int          completing;    // samples after the window that complete the round open at the write
+    int          fresh;         // samples after the window in rounds of their own
+    int          symbols;
     int          delay;
     bit          band;
 
-    band    = !ctrl_value[0];
-    period  = ctrl_value[0] ? tp_period : plc_period;
-    samples = 32 * GUARD_ROUNDS;
+    band       = !ctrl_value[0];
+    period     = ctrl_value[0] ? tp_period : plc_period;
+    completing = half ? 16 : 0;
+    samples    = 32 * GUARD_ROUNDS + completing;
+    fresh      = resume ? 32 * RESUME_ROUNDS : 0;
     reg_write(REG_GUARD, guard);
+    reg_write(REG_FREEZE, freeze);
+    stale_setting = $sformatf("band write to band %0d with GUARD %0d, FREEZE %0d", band, guard, freeze);
+    stale_fed       = 0;
+    stale_limit     = -1;
+    stale_delivered = 0;
+    stale_checked   = 0;
+    stale_adapted   = 0;
+    stale_round     = -1;
+    stale_probe     = RTL_PROBES;
 
     @(negedge ring_clk);
     write_edge = u_ring.edges + 4 + longint'($ceil(2.0 * samples * period / ring_period));
@@ -1792,6 +1904,7 @@ module fmtrx_tb;
     quiet_first = -1.0;
     quiet_last  = -1.0;
     quiet_watch = 1'b1;
+    symbols     = u_sink.accepted;
     expect_equal("status of a band write after the last sample", status, RING_OK);
     if (status === RING_OK)
       note_ctrl_write(ctrl_value);
@@ -1808,13 +1921,43 @@ module fmtrx_tb;
     u_sink.order_restart = 1'b1;
     wait_status(STATUS_SELECT, {15'd0, band}, "the new source selected");
     core_band = band;
-    core_cycles(QUIET_CYCLES);
+
+    // The window is over GUARD cycles after the poll that saw the new source.
+    if (resume) begin
+      core_cycles(int'(guard) + 16);
+      burst_left = 2 * (completing + fresh);
+      while (burst_left > 2 * (fresh - 32))
+        @(negedge core_clk);
+      quiet_watch = 1'b0;
+      while (burst_left > 0)
+        @(negedge core_clk);
+      core_cycles(RESUME_DRAIN);
+    end else begin
+      core_cycles(QUIET_CYCLES);
+    end
     quiet_watch = 1'b0;
+    stale_probe = 1'b0;
+
     if (quiet_first < 0.0)
-      $display("GUARD %0d, band %0d to %0d: sym_valid low after the answer", guard, !band, band);
+      $display("GUARD %0d, band %0d to %0d: sym_valid low after the answer%s", guard, !band, band,
+               resume ? " until a round of new samples was fed" : "");
     else
       $display("GUARD %0d, band %0d to %0d: sym_valid high from %0.1f to %0.1f ns after the answer", guard, !band,
                band, quiet_first, quiet_last);
+    expect_equal($sformatf("symbols after the %s", stale_setting), u_sink.accepted - symbols, fresh / 2);
+
+    if (RTL_PROBES) begin
+      if (stale_round >= 0)
+        stale_judge();
+      $display("%s: %0d of %0d stale rounds delivered after the write adapted", stale_setting, stale_adapted,
+               stale_checked);
+      expect_equal($sformatf("deliveries in the pass with the %s", stale_setting), stale_delivered,
+                   (samples + completing + fresh) / 32);
+      expect_equal($sformatf("samples at the pins in the pass with the %s", stale_setting), stale_fed,
+                   samples + completing + fresh);
+      if (stale_checked == 0)
+        error($sformatf("no stale round was delivered after the %s", stale_setting));
+    end
   endtask
 
   task automatic test_short_guard();
@@ -1828,6 +1971,16 @@ module fmtrx_tb;
       short_guard_pass(guards[k]);
       short_guard_pass(guards[k]);
     end
+
+    // stale rounds with adaptation on
+    if (!probes_built())
+      return;
+    if (!ctrl_value[2])
+      error("the stale round passes need adapt_en set");
+    short_guard_pass(16'd16, 16'd0, 1'b1);
+    short_guard_pass(16'd0, 16'd0, 1'b1);
+    short_guard_pass(16'd16, 16'd0, 1'b1, 1'b1);
+    short_guard_pass(16'd0, 16'd1, 1'b1);
   endtask
 
   // BRIDGE RESETS
