@@ -129,7 +129,7 @@ foreach gate $gates {
 # With leaves of the usual span, 40 flops spread over the core came up to 0.3 ns before the mean.
 set ungated [lmap iterm [loads_of $root] { expr {[[$iterm getInst] getMaster] eq $gate_master ? [continue] : $iterm} }]
 if {[llength $ungated]} {
-  set leaves [add_level $root $ungated $tree_leaf leaf $tree_driver_span $tree_gap]
+  set leaves [add_level $root $ungated $tree_leaf leaf $tree_leaf_span $tree_gap]
   foreach group [split_by_place $leaves $tree_fanout $tree_driver_span $tree_gap] {
     lappend taps {*}[add_level $root [add_level $root $group $tree_driver driver] $tree_gate_stand_in ungated]
   }
