@@ -88,10 +88,11 @@ set tree_target 4.22              ;# ns from the mux output to every unit's mean
 # buf_8: port registers from 4.616 ns, latest register 4.934 ns, skew 0.649 ns.
 # With the target 0.03 ns earlier, the front at 0.26 ns and the partitions at 0.12 ns, the flat skew came
 # 0.731 ns with derates (0.451 ns nominal), between a scan lockup latch of the front and the earliest
-# partition registers (build of run 63 with the band-switch and bridge mends), so the front comes 0.03 ns
-# earlier and the partitions 0.03 ns later. The ECO still weakens the front's root where the port registers
-# fall short of 4.6 ns.
-set tree_unit_extra {front 0.23 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
+# partition registers (build of run 63 with the band-switch and bridge mends), so the partitions come
+# 0.03 ns later. A front 0.03 ns earlier put the port registers at 4.585 ns before the ECO, whose step on the
+# front's root (sg13g2_buf_8 to sg13g2_buf_4) then took them to 4.674 ns and the flat skew with derates to
+# 0.702 ns, so the front stays at 0.26 ns.
+set tree_unit_extra {front 0.26 merge 0.26 u_eq0 0.15 u_eq1 0.15 u_eq2 0.15 u_eq3 0.15}
 set spine_buffer sg13g2_buf_16
 set spine_step 400.0              ;# um between spine and trunk buffers
 set spine_inset 30.0              ;# um from the west column's east edge to the spine's upright run
