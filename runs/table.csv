@@ -68,3 +68,5 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 61,fmtrx,final (release 1.4; spare cells; reset multiplexer at its hub; channel straps apart; SIGNOFF PASS with record and release bars; sign-off figures; block power 158.79 mW),31562,0.659,0.000,0.055,0,0,796581,8102552,77.6,61_release_1_4.rst
 62,fmtrx_eq,final (release 1.4 candidate; trunk judged by its registers; tree stage 1.288 to 1.488 ns; SIGNOFF PASS with record and release bars; sign-off figures; not released),21150,0.460,0.000,0.103,0,0,468748,1259393,52.5,62_release_1_4_tree.rst
 62,fmtrx,final (release 1.4 candidate; SIGNOFF PASS with record and release bars; make signoff failed on the timed band-switch runs; block power 158.61 mW; not released),31586,0.411,0.000,0.064,0,0,806372,8102552,77.7,62_release_1_4_tree.rst
+63,fmtrx_eq,final (design mends: the detector's own multipliers; two-root tree with bounded leaves; tree stage 1.174 to 1.428 ns; SIGNOFF PASS with record; sign-off figures),22788,0.784,0.000,0.107,0,0,493230,1304994,52.5,63_design_mends.rst
+63,fmtrx,final (design mends: one adaptation enable a round; stale rounds discarded and frozen; bridge resets and idle handshake; SIGNOFF PASS with record; every project check of make signoff passed; block power 159.14 mW),31554,0.444,0.000,0.065,0,0,798463,8321996,77.9,63_design_mends.rst
