@@ -495,12 +495,12 @@ the same levels to every register and copies a gate for each eight leaf
 buffers (Implementation, Partition clock tree). Sign-off's mean is
 1.300 ns, but the tree stage puts the latest 56 sinks up to 1.548 ns
 after the pin, so the budget is still missed by 0.05 ns and stays open.
-Judging each trunk buffer by its registers and sizing it both ways puts
-every register 1.288 to 1.488 ns after the pin (run 62, sign-off's mean
-1.296 ns), but that candidate is not released, because the project's
-timed netlist runs fail on it at a crossing where static timing has
-+0.464 ns of hold (Implementation, Partition clock tree).
-The bench's twelve runs take 74 s against their 40 s, because the
+Judging each trunk buffer by its registers and sizing it both ways, with
+two roots at the pin and leaves of the ungated registers kept to the leaf
+span, puts every register 1.174 to 1.428 ns after the pin on the design of
+run 63 (sign-off's mean 1.213 ns), which is not a release
+(Implementation, Partition clock tree).
+The bench's seventeen runs take 104 s against their 40 s, because the
 simulator models every gate cell (design review, P2).
 
 Glitches, which sign-off's power leaves out, add about a fifth in a

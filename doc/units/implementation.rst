@@ -77,8 +77,11 @@ design with its tree 51.7%.
 
 The gated RTL of release 1.3 has 415,102 um2 of scan cells, which gives a
 core of 1.264 mm2 by the same rule, 1,306.56 x 967.68 um in a die of
-1,326.72 x 987.84 um, filled 52.5% when routed (run 58). The top's outline
-follows from the partition's, and its channels keep their widths.
+1,326.72 x 987.84 um, filled 52.5% when routed (run 58). With the timing
+error detector's own multipliers the same rule gives a core of 1,332.96 x
+979.02 um in a die of 1,353.12 x 1,002.96 um, filled 52.5% when routed
+(run 63). The top's outline follows from the partition's, and its channels
+keep their widths.
 
 The two tap memories (702.83 x 136.97 um, all pins on one long edge) are
 stacked in the middle of the core with 150 um between them. The lower one is
@@ -1012,7 +1015,19 @@ project's timed netlist runs fail on its layouts at a crossing from the
 partition into the top that static timing holds by +0.464 ns at the
 typical corner (netlist checks, timed cell models). The top measures each
 partition tap through the view's clock tree path and pads the partition
-taps to match, so its target and extras stay as they were. With this
+taps to match.
+
+The timing error detector's own multipliers of run 63 put 40% of the
+registers below one of the five top trunk buffers, and the single root
+buffer's net across the core gave the far trunk buffers their clock up to
+0.18 ns after the near one, so the latest sinks came 1.598 ns after the
+pin. Two roots beside the pin, each driving part of the top trunk level,
+bring them to 1.174 to 1.428 ns. The leaves of the ungated registers
+(spare flops among them) keep to the leaf span of 100 um as the gated
+ones do, because a leaf ``sg13g2_buf_2`` that drove registers 200 um apart
+gave a typical clock slew of 162 ps, over sign-off's 150 ps. Sign-off's
+mean is 1.213 ns and its clock slew 119 ps (run 63). The top's target is
+4.22 ns with the partitions 0.15 ns and the front and merge 0.26 ns later. With this
 partition the top routes with no gcell over capacity and flat timing
 passes (run 62). The mouth of the central channel stays the top's most
 crowded place. Before release 1.4's first candidate, one partition version

@@ -89,9 +89,9 @@ nets. On the release 1.4 candidate of run 62 this takes the partition's
 0.006 ns before the clock in the models, +0.464 ns of hold in static timing
 at the typical corner), and the band-switch runs and the run with cell
 delays alone of ``make glitch-power`` fail on those layouts (run 62's
-record, ``signoff/pending``, ``timed-model-hold``). Release 1.4's layouts
-(run 61) pass, with D 0.024 ns after the clock at the same crossing. The
-models were not changed after the failure.
+record). Release 1.4's layouts (run 61) pass, with D 0.024 ns after the
+clock at the same crossing, and so do run 63's, where the margin at that
+crossing was not measured. The models were not changed after the failure.
 
 Scan shift
 ~~~~~~~~~~
