@@ -10,7 +10,8 @@ module ctrl_bridge (
   output logic        bridge_ack,
   output logic [15:0] bridge_rdata,
   output logic [1:0]  bridge_status,
-  output logic        bridge_idle,    // idle with the request seen low
+  input  logic        bridge_open,    // ring node's link open
+  output logic        bridge_idle,    // armed and idle with the request seen low
   output logic        access_start,   // one cycle, the access fields below are held
   output logic        access_write,
   output logic [9:0]  access_addr,
@@ -29,6 +30,9 @@ module ctrl_bridge (
 
   state_t state;
   logic   req_seen;
+  logic   open_seen;
+  logic   closed_seen;                // link seen closed since last armed
+  logic   disarm;
   logic   cancelled;                  // request fell before the access finished
 
   // REQUEST
@@ -43,10 +47,26 @@ module ctrl_bridge (
     .sync_out (req_seen)
   );
 
+  // LINK
+  // Resets to high, so that after a core reset the link counts as seen closed
+  // only once the ring node has really closed it. Until then a request may
+  // still come from before the reset.
+  cdc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_open_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (bridge_open),
+    .sync_out (open_seen)
+  );
+
+  assign disarm = closed_seen || !open_seen;
+
   // HANDSHAKE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= DISARMED;
+      closed_seen   <= 1'b0;
       cancelled     <= 1'b0;
       access_start  <= 1'b0;
       bridge_ack    <= 1'b0;
@@ -54,16 +74,24 @@ module ctrl_bridge (
     end else begin
       access_start <= 1'b0;
 
+      if (!open_seen) begin
+        closed_seen <= 1'b1;
+      end
+
       case (state)
         DISARMED: begin
-          if (!req_seen) begin
+          if (closed_seen && open_seen && !req_seen) begin
             state       <= IDLE;
+            closed_seen <= 1'b0;
             bridge_idle <= 1'b1;
           end
         end
 
         IDLE: begin
-          if (req_seen) begin
+          if (!open_seen) begin
+            state       <= DISARMED;
+            bridge_idle <= 1'b0;
+          end else if (req_seen) begin
             state        <= BUSY;
             bridge_idle  <= 1'b0;
             cancelled    <= 1'b0;
@@ -80,8 +108,8 @@ module ctrl_bridge (
           // access ends without an acknowledge.
           if (access_done) begin
             if (cancelled || !req_seen) begin
-              state       <= IDLE;
-              bridge_idle <= 1'b1;
+              state       <= disarm ? DISARMED : IDLE;
+              bridge_idle <= !disarm;
             end else begin
               state      <= ACKED;
               bridge_ack <= 1'b1;
@@ -91,9 +119,9 @@ module ctrl_bridge (
 
         ACKED: begin
           if (!req_seen) begin
-            state       <= IDLE;
+            state       <= disarm ? DISARMED : IDLE;
             bridge_ack  <= 1'b0;
-            bridge_idle <= 1'b1;
+            bridge_idle <= !disarm;
           end
         end
 
@@ -115,7 +143,7 @@ module ctrl_bridge (
   logic take_clock;
   logic answer_clock;
 
-  assign take   = (state == IDLE) && req_seen;
+  assign take   = (state == IDLE) && open_seen && req_seen;
   assign answer = (state == BUSY) && access_done && !cancelled && req_seen;
 
   clock_gate u_take_gate (

@@ -138,6 +138,7 @@ module fmtrx (
   logic        bridge_ack;
   logic [15:0] bridge_rdata;
   logic [1:0]  bridge_status;
+  logic        bridge_open;
   logic        bridge_idle;
 
   top_ring_port u_ring_port (
@@ -198,6 +199,7 @@ module fmtrx (
     .bridge_ack      (bridge_ack),
     .bridge_rdata    (bridge_rdata),
     .bridge_status   (bridge_status),
+    .bridge_open     (bridge_open),
     .bridge_idle     (bridge_idle)
   );
 
@@ -245,6 +247,7 @@ module fmtrx (
     .bridge_ack     (bridge_ack),
     .bridge_rdata   (bridge_rdata),
     .bridge_status  (bridge_status),
+    .bridge_open    (bridge_open),
     .bridge_idle    (bridge_idle),
     .band_select    (band_select),
     .select_active  (select_active),

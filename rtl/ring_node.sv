@@ -24,7 +24,8 @@ module ring_node (
   input  logic        bridge_ack,
   input  logic [15:0] bridge_rdata,
   input  logic [1:0]  bridge_status,
-  input  logic        bridge_idle = 1'b1  // core side idle, request seen low
+  output logic        bridge_open,    // link to the core side open
+  input  logic        bridge_idle = 1'b1  // core side armed and idle, request seen low
 );
 
   localparam logic [3:0] NODE    = 4'h3;
@@ -104,15 +105,34 @@ module ring_node (
   );
 
   // CORE SIDE IDLE
-  // Resets to low, so that after a ring reset no request is raised before the
-  // core side has finished whatever it was doing. A core side stopped in
-  // mid-access would otherwise acknowledge the new request with the old result.
-  cdc_sync u_idle_sync (
+  // Resets to high, so that only a low that the core side really drives can
+  // open the link below.
+  cdc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_idle_sync (
     .clk      (clk),
     .rst_n    (rst_n),
     .async_in (bridge_idle),
     .sync_out (idle_seen)
   );
+
+  // LINK
+  // The link closes on a ring reset and while the node sees the core in
+  // reset, and opens again once the core side shows itself not idle. The
+  // core side disarms when it sees the link closed and arms only after it has
+  // seen it open again, so it never takes a request from before a reset on
+  // either side. A core side whose clock stopped in its idle state keeps the
+  // link closed, because a request caught in its synchronizer would otherwise
+  // start an access with the fields of the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bridge_open <= 1'b0;
+    end else if (~core_up) begin
+      bridge_open <= 1'b0;
+    end else if (~idle_seen) begin
+      bridge_open <= 1'b1;
+    end
+  end
 
   // SLOT DECISION
   assign for_us        = ring_in_valid & ~ring_in_resp & (ring_in_node == NODE);
@@ -163,7 +183,7 @@ module ring_node (
   // accepting edge on and become its response.
   assign acknowledged = active & bridge_req & ack_seen;
   assign time_out     = active & ~answered & ~acknowledged & (timer == 6'(TIMEOUT - 1));
-  assign raise        = core_up & active & ~answered & ~time_out & ~bridge_req & ~ack_seen & idle_seen;
+  assign raise        = core_up & bridge_open & active & ~answered & ~time_out & ~bridge_req & ~ack_seen & idle_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +266,7 @@ module ring_node (
   // REQUEST FIELDS
   // No reset. The core side takes these on a clk_core edge while its copy of
   // the request is high, which can be after a ring reset has cleared the
-  // request, so they change only as a new request rises.
+  // request, so they change only as a new request rises on an open link.
   always_ff @(posedge clk) begin
     if (raise) begin
       bridge_write <= response_write;

@@ -108,13 +108,13 @@ reason = "lockup latches where a scan chain leaves the ring-domain registers or 
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.bridge_req", "u_core_ctrl.u_bridge.bridge_ack", "u_core_ctrl.u_bridge.bridge_idle"]
-reason = "request and acknowledge of the ring bridge's four-phase handshake and the core side's idle state, each into a two-stage synchronizer of the other domain"
+from = ["u_ring_node.bridge_req", "u_core_ctrl.u_bridge.bridge_ack", "u_core_ctrl.u_bridge.bridge_idle", "u_ring_node.bridge_open"]
+reason = "request and acknowledge of the ring bridge's four-phase handshake, the core side's idle state and the ring node's open link, each into a two-stage synchronizer of the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.bridge_addr", "u_ring_node.bridge_wdata", "u_ring_node.bridge_write"]
-reason = "loaded by the ring node only on the edge that raises the request, while its synchronized copy of bridge_idle shows the core side idle with the request seen low, and not reset, so they hold until the next request rises, also through a ring reset; clk_core takes them only on the synchronized request"
+reason = "loaded by the ring node only on the edge that raises the request, on an open link while its synchronized copy of bridge_idle shows the core side armed and idle with the request seen low, and not reset, so they hold until the next request rises, also through a ring reset; the link opens only after the core side has left its idle state since the last reset of either side, so no request from before that reset is still in the core side's synchronizer; clk_core takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
