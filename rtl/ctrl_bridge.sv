@@ -11,7 +11,7 @@ module ctrl_bridge (
   output logic [15:0] bridge_rdata,
   output logic [1:0]  bridge_status,
   input  logic        bridge_open,    // ring node's link open
-  output logic        bridge_idle,    // armed and idle with the request seen low
+  output logic        bridge_idle,    // low once the link was seen closed, high again when armed
   output logic        access_start,   // one cycle, the access fields below are held
   output logic        access_write,
   output logic [9:0]  access_addr,
@@ -63,6 +63,9 @@ module ctrl_bridge (
   assign disarm = closed_seen || !open_seen;
 
   // HANDSHAKE
+  // bridge_idle is high from a reset until the link is seen closed, so that
+  // the node opens the link only after the core side has seen it closed. It
+  // is low while an access runs and high again once the bridge is armed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= DISARMED;
@@ -70,7 +73,7 @@ module ctrl_bridge (
       cancelled     <= 1'b0;
       access_start  <= 1'b0;
       bridge_ack    <= 1'b0;
-      bridge_idle   <= 1'b0;
+      bridge_idle   <= 1'b1;
     end else begin
       access_start <= 1'b0;
 
@@ -80,7 +83,9 @@ module ctrl_bridge (
 
       case (state)
         DISARMED: begin
-          if (closed_seen && open_seen && !req_seen) begin
+          if (!open_seen) begin
+            bridge_idle <= 1'b0;
+          end else if (closed_seen && !req_seen) begin
             state       <= IDLE;
             closed_seen <= 1'b0;
             bridge_idle <= 1'b1;

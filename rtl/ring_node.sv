@@ -25,7 +25,7 @@ module ring_node (
   input  logic [15:0] bridge_rdata,
   input  logic [1:0]  bridge_status,
   output logic        bridge_open,    // link to the core side open
-  input  logic        bridge_idle = 1'b1  // core side armed and idle, request seen low
+  input  logic        bridge_idle = 1'b1  // core side armed and idle, or not yet seen the link closed
 );
 
   localparam logic [3:0] NODE    = 4'h3;
@@ -118,12 +118,13 @@ module ring_node (
 
   // LINK
   // The link closes on a ring reset and while the node sees the core in
-  // reset, and opens again once the core side shows itself not idle. The
-  // core side disarms when it sees the link closed and arms only after it has
-  // seen it open again, so it never takes a request from before a reset on
-  // either side. A core side whose clock stopped in its idle state keeps the
-  // link closed, because a request caught in its synchronizer would otherwise
-  // start an access with the fields of the next one.
+  // reset, and opens again once bridge_idle is low, which the core side
+  // drives after it has seen the link closed or while it runs an access. The
+  // core side arms only after it has seen the link closed and open again, so
+  // it never takes a request from before a reset on either side. A core side
+  // whose clock stopped, idle or just out of reset, keeps the link closed,
+  // because a request caught in its synchronizer would otherwise start an
+  // access with the fields of the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bridge_open <= 1'b0;
