@@ -51,11 +51,17 @@ module fmtrx_tb;
   logic clk_ring = 1'b0;
   logic clk_scan = 1'b0;
   bit   plc_stopped = '0;
+  bit   plc_any_phase = '0;
 
+  // A stopped clk_plc normally rises again on its old half-period grid. With
+  // plc_any_phase set it stays low for half a period after plc_stopped
+  // clears and then runs from there, so a test can place the restart freely.
   initial begin
     void'($value$plusargs("period_ns=%f", plc_period));
     #0.9;
     forever begin
+      if (plc_any_phase && plc_stopped && !clk_plc)
+        wait (!plc_stopped);
       #(plc_period / 2.0);
       if (!plc_stopped || clk_plc)
         clk_plc = !clk_plc;
@@ -2128,6 +2134,245 @@ module fmtrx_tb;
     reg_check(REG_GUARD, GUARD_WORD, "GUARD after the clock stop in a prototype access");
   endtask
 
+  // SHORT CORE RESET
+  // A write of GUARD is taken on ring edge n and rst_core_n pulses low just
+  // after it, so that the pulse can end before the ring node has seen it.
+  // Each placement gives the fall after edge n, the low time and the phase
+  // of clk_plc (edge n modulo 3, because three ring cycles are exactly 20
+  // clk_plc cycles). A write answered with status 2 must not take effect.
+  localparam logic [15:0] GUARD_RESET = 16'h0400;
+  localparam logic [15:0] GUARD_SHORT = 16'h3000;
+
+  int short_faults = '0;
+  int short_refused = '0;
+
+  task automatic short_reset_pass(input real fall, input real low, input int phase);
+    logic [15:0] data;
+    logic [1:0]  status;
+    logic [1:0]  read_status;
+    longint      write_edge;
+    longint      read_edge;
+    realtime     edge_time;
+    int          latency;
+
+    @(negedge clk_ring);
+    write_edge = u_ring.edges + 2;
+    while (write_edge % 3 != phase)
+      write_edge++;
+    edge_time = ring_edge_at(write_edge);
+    fork
+      u_ring.send(1'b1, REG_GUARD, GUARD_SHORT, write_edge);
+      begin
+        #(edge_time + fall - $realtime);
+        rst_core_n = 1'b0;
+        #(low);
+        rst_core_n = 1'b1;
+      end
+    join
+    u_ring.wait_response(1'b1, REG_GUARD, data, status);
+    latency = u_ring.latency;
+
+    // The node serves again from the fourth ring edge after the pulse.
+    read_edge = write_edge + 8;
+    if (read_edge < u_ring.edges + 2)
+      read_edge = u_ring.edges + 2;
+    u_ring.send(1'b0, REG_GUARD, '0, read_edge);
+    u_ring.wait_response(1'b0, REG_GUARD, data, read_status);
+
+    $display({$sformatf("%t GUARD write on edge %0d (phase %0d), rst_core_n low %0.1f ns after it for %0.1f ns: ",
+                        $realtime, write_edge, phase, fall, low),
+              $sformatf("status %0d after %0d edges, read on edge %0d gives 0x%04h with status %0d", status, latency,
+                        read_edge, data, read_status)});
+    expect_equal("status of the GUARD read after a short core reset", read_status, RING_OK);
+    if (status === RING_IN_RESET) begin
+      short_refused++;
+      if (data !== GUARD_RESET) begin
+        short_faults++;
+        error({$sformatf("GUARD reads 0x%04h after its write of 0x%04h was answered with status 2 ", data, GUARD_SHORT),
+               $sformatf("(rst_core_n low %0.1f ns after edge n for %0.1f ns, phase %0d)", fall, low, phase)});
+      end
+    end else if (status === RING_OK) begin
+      if (data !== GUARD_RESET && data !== GUARD_SHORT)
+        error($sformatf("GUARD reads 0x%04h after a write of 0x%04h done before or after a core reset", data,
+                        GUARD_SHORT));
+    end else begin
+      error($sformatf("GUARD write cut by a short core reset answered status %0d", status));
+    end
+
+    if (data !== GUARD_RESET)
+      reg_write(REG_GUARD, GUARD_RESET);
+  endtask
+
+  task automatic test_core_reset_short();
+    real falls [6] = '{0.3, 12.0, 24.0, 36.0, 48.0, 58.6};
+    real lows  [5] = '{3.7, 18.0, 33.0, 48.0, 57.8};
+    int  placements;
+
+    accept_events("");
+    reg_check(REG_GUARD, GUARD_RESET, "GUARD before the short core resets");
+
+    for (int phase = 0; phase < 3; phase++)
+      short_reset_pass(4.9, 53.6, phase);
+    placements = 3;
+
+    // The pulse ends at most 77 ns after edge n.
+    foreach (falls[f])
+      foreach (lows[l])
+        if (falls[f] + lows[l] <= 77.0) begin
+          short_reset_pass(falls[f], lows[l], placements % 3);
+          placements++;
+        end
+
+    $display("short core resets: %0d placements, %0d writes answered with status 2, %0d of them took effect",
+             placements, short_refused, short_faults);
+    if (short_refused == 0)
+      error("no GUARD write was answered with status 2, so the short core resets missed the write");
+  endtask
+
+  // DOUBLE PROTOTYPE WRITE
+  // A write A of PROTO_DATA is raised to the core side and clk_plc stops
+  // right after the first stage of the bridge's request synchronizer has
+  // taken it, so A times out. A ring reset follows, then a write B of
+  // PROTO_DATA on the third ring edge after it, and clk_plc runs again
+  // shortly before the node raises B. A may land at most once and B exactly
+  // once, and PROTO_ADDR must move on by the words written.
+  localparam logic [15:0] PROTO_BASE = 16'h00B0;
+  localparam logic [15:0] WORD_A     = 16'hA01C;
+  localparam logic [15:0] WORD_B     = 16'hB01C;
+  localparam int          DOUBLE_PASSES = 4;
+
+  task automatic double_write_pass(input int pass);
+    logic [15:0] known [4];
+    logic [15:0] words [4];
+    logic [15:0] data;
+    logic [15:0] address;
+    logic [1:0]  status;
+    logic [1:0]  status_b;
+    longint      write_edge;
+    longint      release_edge;
+    realtime     stop_time;
+    realtime     reset_fall;
+    realtime     restart_time;
+    realtime     first_edge;
+    real         reset_delay;
+    real         reset_low;
+    real         restart_lead;
+    int          latency_b;
+    int          count_a;
+    int          count_b;
+    int          changed;
+
+    // known words
+    reg_write(REG_PROTO_ADDR, PROTO_BASE);
+    foreach (known[k]) begin
+      known[k] = 16'h5000 | 16'(pass << 8) | 16'(k);
+      reg_write(REG_PROTO_DATA, known[k]);
+    end
+    reg_write(REG_PROTO_ADDR, PROTO_BASE);
+
+    // write A and the clock stop
+    @(negedge clk_ring);
+    write_edge = u_ring.edges + 2 + $urandom_range(2);
+    fork
+      u_ring.send(1'b1, REG_PROTO_DATA, WORD_A, write_edge);
+      begin
+        wait (u_ring.edges == write_edge + 2);
+        @(posedge clk_plc);
+        plc_stopped = 1'b1;
+        stop_time   = $realtime;
+      end
+    join
+    $display("%t pass %0d: write A of 0x%04h taken on edge %0d, clk_plc stops after rising %0.2f ns after edge %0d",
+             $realtime, pass, WORD_A, write_edge, stop_time - ring_edge_at(write_edge + 2), write_edge + 2);
+    u_ring.wait_response(1'b1, REG_PROTO_DATA, data, status);
+    $display("%t pass %0d: write A answered status %0d after %0d edges", $realtime, pass, status, u_ring.latency);
+    expect_equal("status of write A with clk_plc stopped", status, RING_TIMEOUT);
+    if (u_ring.latency < 64 || u_ring.latency > 67)
+      error($sformatf("write A timed out after %0d ring edges, not 66", u_ring.latency));
+
+    // ring reset
+    reset_delay = real'($urandom_range(3000, 1000)) / 10.0;
+    reset_low   = real'($urandom_range(3000, 2000)) / 10.0;
+    #(reset_delay);
+    rst_ring_n = 1'b0;
+    reset_fall = $realtime;
+    ring_quiet = 1'b1;
+    u_ring.forget();
+    #(reset_low);
+
+    // The rise is kept 1 ns clear of a ring edge, so that edge R is plain.
+    while ($realtime - ring_edge_time < 1.0 || ring_edge_time + ring_period - $realtime < 1.0)
+      #1;
+    rst_ring_n   = 1'b1;
+    ring_quiet   = 1'b0;
+    release_edge = u_ring.edges;
+    $display("%t pass %0d: rst_ring_n low for %0.1f ns from %0.1f ns after the answer was seen, edge R is %0d",
+             $realtime, pass, $realtime - reset_fall, reset_delay, release_edge);
+
+    // write B and the clock restart
+    // clk_plc rises half a period after it is let go, less than one period
+    // before edge R + 5, when the node loads the fields of B.
+    restart_lead = real'($urandom_range(112, 95)) / 10.0;
+    restart_time = ring_edge_at(release_edge + 5) - restart_lead;
+    u_ring.send(1'b1, REG_PROTO_DATA, WORD_B, release_edge + 3);
+    #(restart_time - $realtime);
+    plc_stopped = 1'b0;
+    @(posedge clk_plc);
+    first_edge = $realtime;
+    $display({$sformatf("%t pass %0d: write B of 0x%04h taken on edge R + 3, ", $realtime, pass, WORD_B),
+              $sformatf("clk_plc let go %0.2f ns and rising %0.2f ns before edge R + 5", restart_lead,
+                        ring_edge_at(release_edge + 5) - first_edge)});
+    u_ring.wait_response(1'b1, REG_PROTO_DATA, data, status_b);
+    latency_b = u_ring.latency;
+
+    // read back
+    wait_served("a ring reset with clk_plc stopped", 200);
+    reg_read(REG_PROTO_ADDR, address);
+    reg_write(REG_PROTO_ADDR, PROTO_BASE);
+    foreach (words[k])
+      reg_read(REG_PROTO_DATA, words[k]);
+    $display("%t pass %0d: write B answered status %0d after %0d edges, PROTO_ADDR 0x%04h, words %h %h %h %h",
+             $realtime, pass, status_b, latency_b, address, words[0], words[1], words[2], words[3]);
+
+    count_a = 0;
+    count_b = 0;
+    changed = 0;
+    foreach (words[k]) begin
+      if (words[k] === WORD_A)
+        count_a++;
+      if (words[k] === WORD_B)
+        count_b++;
+      if (words[k] !== known[k]) begin
+        changed++;
+        if (words[k] !== WORD_A && words[k] !== WORD_B)
+          error($sformatf("h[0x%03h] is 0x%04h, neither its old value 0x%04h nor write A or B", PROTO_BASE + k,
+                          words[k], known[k]));
+        if (k >= changed)
+          error($sformatf("h[0x%03h] changed although a word before it did not", PROTO_BASE + k));
+      end
+    end
+
+    if (status_b === RING_OK) begin
+      if (count_b != 1)
+        error($sformatf("write B answered with status 0 landed in %0d words", count_b));
+    end else if (status_b === RING_TIMEOUT) begin
+      if (count_b > 1)
+        error($sformatf("write B answered with status 3 landed in %0d words", count_b));
+    end else begin
+      error($sformatf("write B after the ring reset answered status %0d", status_b));
+    end
+    if (count_a > 1)
+      error($sformatf("write A landed in %0d words", count_a));
+    expect_equal("PROTO_ADDR after writes A and B", address, PROTO_BASE + 16'(changed));
+  endtask
+
+  task automatic test_proto_double_write();
+    accept_events("");
+    plc_any_phase = 1'b1;
+    for (int pass = 0; pass < DOUBLE_PASSES; pass++)
+      double_write_pass(pass);
+  endtask
+
   task automatic test_registers();
     logic [15:0] data;
     logic [1:0]  status;
@@ -2270,7 +2515,7 @@ module fmtrx_tb;
     end
 
     case (test_name)
-      "band_traffic", "bridge_resets", "proto_clock_stop": ;
+      "band_traffic", "bridge_resets", "proto_clock_stop", "core_reset_short", "proto_double_write": ;
       default: configure(1'b0, test_name == "band_switch" || test_name == "short_guard");
     endcase
     case (test_name)
@@ -2291,6 +2536,8 @@ module fmtrx_tb;
       "short_guard":      test_short_guard();
       "bridge_resets":    test_bridge_resets();
       "proto_clock_stop": test_proto_clock_stop();
+      "core_reset_short": test_core_reset_short();
+      "proto_double_write": test_proto_double_write();
       default:            error({"unknown run ", test_name});
     endcase
     finish();

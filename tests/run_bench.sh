@@ -30,6 +30,8 @@ runs=(
   "+test=short_guard +case=tones"
   "+test=bridge_resets +case=tones"
   "+test=proto_clock_stop +case=tones"
+  "+test=core_reset_short +case=tones"
+  "+test=proto_double_write +case=tones"
 )
 
 mkdir -p "$build"
