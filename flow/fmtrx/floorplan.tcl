@@ -95,6 +95,13 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# CHANNEL MOUTH
+# The forward strip's nets to the two west partitions and the spine enter the central channel at its west
+# end. Repair buffers there take the tracks that those nets need, so no cell is placed in the mouth.
+set mouth_dbu [expr {round($channel_mouth_length * $dbu)}]
+odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round(($south_y + $partition_height) * $dbu)}] \
+  [expr {round($west_x * $dbu) + $mouth_dbu}] [expr {round($north_y * $dbu)}]
+
 # PINS
 proc ports_matching {patterns} {
   set found {}

@@ -33,6 +33,9 @@ set place_density 0.55
 set place_padding 1
 set place_regions flow/fmtrx/regions.tcl
 set region_density 0.55           ;# sizes the fences outside the west column's shares
+# The placement repair put 141 buffers into the central channel's first 160 um (first build of run 64; 47 in
+# run 63), and global routing left 98 gcells there over capacity.
+set channel_mouth_length 160.0     ;# um of the central channel east of the west column kept free of cells
 set mac_south_lanes {0 1 2 3}     ;# MAC lanes in the box east of the keep-out, the rest beside the memory row
 set place_repair_timing 1
 set stray_distance 1000.0          ;# um from a buffer to its nearest pin, beyond which it goes back
