@@ -519,10 +519,11 @@ stand-in that delivers a round 99 cycles after its last sample.
        value, not its reset value. The interface's table says that a
        register write in flight at a core reset is undone by it.
      - serious
-     - None yet. Open: the core side must stay ``DISARMED`` until the node
-       has seen the reset, or the node must stop raising at once, without
-       an asynchronous path into its logic.
-     - No run; listed under Open in the README.
+     - The node and the core side keep a link that the node closes while it
+       sees the core in reset. The core side stays in ``DISARMED`` until it
+       has seen the link closed and open again with the request low, so a
+       request raised before the node saw the reset is never taken.
+     - ``core_reset_short``.
    * - D2
      - ``clk_core`` stops right after the first stage of the core side's
        request synchronizer has caught a request A, before the core side
@@ -534,10 +535,12 @@ stand-in that delivers a round 99 cycles after its last sample.
        says that a new access waits until the core side is idle and that a
        late acknowledge never completes a later access.
      - serious
-     - None yet. Open: ``bridge_idle`` must fall while either synchronizer
-       stage holds a request, or the request must carry a sequence bit that
-       the acknowledge returns.
-     - No run; listed under Open in the README.
+     - The link also closes on a ring reset and opens only once the core
+       side has answered the closure by a low ``bridge_idle``, which a core
+       side with a stopped clock cannot give. B is raised only after that,
+       so a stale synchronizer stage can start only the access whose fields
+       still stand (A, once).
+     - ``proto_double_write``.
    * - D3
      - With FREEZE = 0, or a short GUARD and a small FREEZE, a round that
        took samples before a band write is delivered after the window with

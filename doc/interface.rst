@@ -276,7 +276,8 @@ request to node 3 taken before that edge is answered at once with status 1,
 and one taken on that edge or later is served.
 
 On a ring with empty slots, the response to a register access leaves 6 or 7
-edges after the request was taken, in either band. An accepted access to
+edges after the request was taken, in either band, except for the first
+access after a reset (see reset of one domain). An accepted access to
 PROTO_DATA waits for the prototype memory, and its response leaves 7 edges
 after the request while ``clk_core`` runs on ``clk_plc`` and 8 edges after
 it while ``clk_core`` runs on ``clk_tp``. An access that meets the clock
@@ -297,8 +298,10 @@ Until that late handshake has completed (the core side's acknowledge has
 risen and fallen), or a core reset has cleared it, every new request to
 node 3 is answered at once with status 1. A late acknowledge therefore
 never completes a later access. After a ring reset the node raises a
-request only once the core side is idle, so the acknowledge of an access
-cut by that reset completes no later access either.
+request only once the core side has shown, after the reset, that it has
+seen the request fall and is idle (see reset of one domain), so neither
+the acknowledge of an access cut by that reset nor a request that the core
+side caught before it acts on a later access.
 
 Register map
 ============
@@ -526,8 +529,9 @@ Where requests meet
        of ``clk_ring`` after ``rst_core_n`` falls (the second where the
        synchronizer resolves late), as an access in flight with status 2
    * - core reset while an access is in flight
-     - answered with status 2 in the first empty slot; a register write is
-       undone by the reset, a prototype write may have reached the memory
+     - answered with status 2 in the first empty slot; a register write
+       made before the reset is undone by it, none is made after it, and a
+       prototype write may have reached the memory
    * - core reset after the acknowledge was seen, response not yet out
      - the response keeps status 0; the reset came after the access and
        undoes a register write
@@ -613,19 +617,34 @@ synchronizer resolves late) is taken as an access and answered with status
 2 in the first empty slot. The same holds for the first request after a
 ring reset that ends while ``rst_core_n`` is still low.
 
-Note that ``clk_plc`` must run when ``rst_core_n`` rises. If the core side
-is still in reset when it gets its first request, it waits for that
-request to fall, the access times out, and the bridge stays blocked
-(status 1) until the next core reset.
+The ring node and the core side of the bridge keep a link between them.
+The node closes it on a ring reset and while it sees the core in reset.
+The core side takes no request after its own reset, or after it has seen
+the link closed, before it has seen the link closed and open again, and
+the node opens the link only after the core side has answered the closure.
+A request that the node took or raised before it saw a core reset is
+therefore never carried out after that reset, however short the reset, and
+a write answered with status 2 never takes effect after it. The first
+access after either reset waits for the link. Counting rising edges of
+``clk_ring`` after the reset pin rises, a register access taken on edge 3
+to 6 after a ring reset, or on edge 4 to 6 after a core reset, is answered
+after edge 12 (9, 8, 7 or 6 edges after it was taken). Later accesses take
+their usual time.
+
+Note that ``clk_plc`` must run when ``rst_core_n`` rises. If it does not,
+the core side stays in reset and the link stays closed, so every access
+times out with status 3 until the clock runs.
 
 After ``rst_ring_n`` rises, the reset ends on the second rising edge of
 ``clk_ring``. ``ring_in_*`` is taken from the third rising edge on, and a
-request taken there is served as usual. A packet presented for an earlier
-edge is lost. If the core side was still finishing an access from before
-the ring reset, the new access waits until the core side has finished it
-and is idle. If that does not happen within the time-out, for example
-because ``clk_core`` has stopped, the new access is answered with status
-3.
+request taken there is served once the link is open. A packet presented
+for an earlier edge is lost. If the core side was still finishing an
+access from before the ring reset, the new access waits until the core
+side has finished it and is idle. If that does not happen within the
+time-out, for example because ``clk_core`` has stopped, the new access is
+answered with status 3. The same holds when ``clk_core`` stopped while the
+core side was idle, because the link then stays closed until the clock
+runs again.
 
 After a core reset, ``fb_run`` is 0 and ADC samples are ignored until
 software sets it. The first sample counted is the first one taken after

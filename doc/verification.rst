@@ -412,6 +412,27 @@ Runs
        GUARD goes out on the third ring edge after the release, and the
        clock runs again 300 to 800 ns later (random). The read must return
        GUARD with status 0, or status 3, and not the prototype word.
+   * - ``core_reset_short``
+     - ``tones``
+     - 24 short core resets, each just after a write of GUARD (0x3000) is
+       taken on ring edge n. Three fall 4.9 ns after edge n and stay low
+       for 53.6 ns, one at each phase of ``clk_plc`` against the ring. The
+       rest fall 0.3 to 58.6 ns after edge n and stay low 3.7 to 57.8 ns,
+       each over within 77 ns of edge n. GUARD is read on edge n + 8 or
+       later and must answer with status 0. A write answered with status 2
+       must leave GUARD at 0x0400, and the run fails if no write was
+       answered with status 2. Ports only.
+   * - ``proto_double_write``
+     - ``tones``
+     - Four passes with ``fb_run`` 0. Write A of PROTO_DATA (0xA01C) is
+       taken on edge n, ``clk_plc`` stops after its first rising edge after
+       edge n + 2, and A must time out with status 3. 100 to 300 ns later
+       ``rst_ring_n`` is low for 200 to 300 ns, write B (0xB01C) is taken
+       on edge R + 3, and ``clk_plc`` runs again 9.5 to 11.2 ns before edge
+       R + 5, its first rising edge half a period later. B must land in
+       exactly one word, or at most one if it timed out, A in at most one,
+       no other word may change, and PROTO_ADDR must have moved on by the
+       number of words written. Ports only.
 
 The design review's findings are covered as follows:
 
@@ -419,8 +440,9 @@ The design review's findings are covered as follows:
   the rounds in flight at a band write. ``short_guard`` covers R7 and S4
   at short GUARD values.
 - ``ready_random``: R3.
-- ``core_reset``, ``ring_reset``, ``bridge_resets`` and
-  ``proto_clock_stop``: R5.
+- ``core_reset``, ``ring_reset``, ``bridge_resets``,
+  ``proto_clock_stop``, ``core_reset_short`` and ``proto_double_write``:
+  R5, and the last two D1 and D2.
 - ``ring_timeout``, ``core_reset`` and ``proto_clock_stop``: S5.
 - ``slip_slow``: R2, R14, S1 and S2, and ``slip_fast`` the other half of R2.
 - ``scan_capture``: R1.
@@ -519,14 +541,24 @@ build takes about a minute. ``BUILD_DIR`` moves the build folder,
 probes of ``band_traffic`` and of the last four runs. Sign-off's runs have
 none of them.
 
-The script's list holds 17 runs, in the order of the table of runs.
+The script's list holds 19 runs, in the order of the table of runs.
 Sign-off runs only the first twelve, which is its limit, so
-``round_spacing``, ``adapt_enable``, ``short_guard``, ``bridge_resets`` and
-``proto_clock_stop`` run only in the project's bench (``make bench``).
-Four of them look inside the RTL. ``adapt_enable``, ``bridge_resets`` and
-``proto_clock_stop`` fail at once without ``BENCH_RTL_PROBES``, and
-``short_guard`` then runs without the check of its write's timing. All 17
-runs pass on the present RTL.
+``round_spacing``, ``adapt_enable``, ``short_guard``, ``bridge_resets``,
+``proto_clock_stop``, ``core_reset_short`` and ``proto_double_write`` run
+only in the project's bench (``make bench``). Four of them look inside the
+RTL. ``adapt_enable``, ``bridge_resets`` and ``proto_clock_stop`` fail at
+once without ``BENCH_RTL_PROBES``, and ``short_guard`` then runs without
+the check of its write's timing. All 19 runs pass on the present RTL.
+
+``core_reset_short`` and ``proto_double_write`` failed on the RTL before
+the bridge's link handshake (23 of 24 writes answered with status 2 took
+effect, and B landed in two words in each of four passes), and pass on
+the present RTL. ``proto_double_write`` places the second ``clk_plc`` edge
+after the restart 0.05 to 1.75 ns after edge R + 5, because the fault
+needs the access to start after the node has loaded B's fields. The
+margin holds only in a simulation without delays, and on the present RTL
+every pass takes the path where A lands late and B once, so the check of
+a B that times out has not been exercised.
 
 ``make bench-assert-bad`` (the Makefile's bench checks) builds the bench the
 same way in ``$(BUILD)/bench`` and runs ``band_switch`` with
@@ -629,7 +661,7 @@ was 25.7 s at a load of about 5, and 31.9 s and 47.9 s at loads of 10 to
 20. ``scan_capture`` has the tones case's cycle count at 40 ns, so
 its simulated time is three times that of a tones run.
 
-The five runs that only the project's bench has were timed by
+The seven runs that only the project's bench has were timed by
 ``tests/run_bench.sh`` on a shared machine. Their CPU time was not
 measured.
 
@@ -654,8 +686,14 @@ measured.
    * - ``proto_clock_stop``
      - 5.8
      - 0.1
+   * - ``core_reset_short``
+     - 24.8
+     - 0.3 to 0.4
+   * - ``proto_double_write``
+     - 40.6
+     - 0.3 to 0.4
 
-All 17 runs of ``make bench`` took 83.2 s of wall time on a shared
+All 19 runs of ``make bench`` took 94.2 s of wall time on a shared
 machine, and so miss the 40 s budget by more than a factor of two.
 
 ``slip_slow`` takes about a quarter of the budget. With its first slip

@@ -114,7 +114,7 @@ reason = "request and acknowledge of the ring bridge's four-phase handshake, the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.bridge_addr", "u_ring_node.bridge_wdata", "u_ring_node.bridge_write"]
-reason = "loaded by the ring node only on the edge that raises the request, on an open link while its synchronized copy of bridge_idle shows the core side armed and idle with the request seen low, and not reset, so they hold until the next request rises, also through a ring reset; the link opens only after the core side has left its idle state since the last reset of either side, so no request from before that reset is still in the core side's synchronizer; clk_core takes them only on the synchronized request"
+reason = "loaded by the ring node only on the edge that raises the request, on an open link while its synchronized copy of bridge_idle shows the core side armed and idle with the request seen low, and not reset, so they hold until the next request rises, also through a ring reset; after a reset of either side the link opens only once the core side has answered its closure with bridge_idle low, which a core side with a stopped clock cannot give, so no request from before that reset is still in the core side's synchronizer; clk_core takes them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -105,25 +105,40 @@ spends two edges in the block. The node's state is:
    * - ``bridge_req``, ``bridge_write``, ``bridge_addr``, ``bridge_wdata``
      - the handshake, loaded as the request rises and held until the next
        request rises
+   * - ``bridge_open``
+     - the link to the core side is open
 
 The node is busy while ``active``, ``draining`` or a waiting response is
-set. The request is raised only while the synchronized acknowledge is low
-and the synchronized ``bridge_idle`` of the core side is high. The
-acknowledge synchronizer resets to high and the idle synchronizer to low,
-so after a ring reset the node first sees the core side idle with the real
-acknowledge low. A core side that was stopped in mid-access during the ring
-reset finishes that access first, without an acknowledge, and a new access
-waits for it or times out. The response data and status are taken from
-the core side in the cycle in which the synchronized acknowledge is first
-high. They have been held for two edges by then.
+set. The request is raised only on an open link, while the synchronized
+acknowledge is low and the synchronized ``bridge_idle`` of the core side
+is high. The response data and status are taken from the core side in the
+cycle in which the synchronized acknowledge is first high. They have been
+held for two edges by then.
+
+The link closes on a ring reset and while the node sees the core in reset.
+It opens again once the synchronized ``bridge_idle`` is low. The core side
+drives ``bridge_idle`` high from its reset until it has seen the link
+closed, low from then until it is armed again, and low while it runs an
+access, so the node opens the link only after the core side has answered
+the closure, or while it finishes an access. Both synchronizers reset to
+high, so only a low that the core side drives opens the link, and a request
+is raised only once the real acknowledge has been seen low. A core side
+whose clock stopped in its idle state, or just after its reset, keeps the
+link closed until its clock runs again. A new access then waits, or times
+out with status 3. A core side that was stopped in mid-access finishes that
+access first, without an acknowledge.
 
 ``bridge_write``, ``bridge_addr`` and ``bridge_wdata`` have no reset. The
 core side can take them on a ``clk_core`` edge after a ring reset has
 cleared the request, while its synchronizer still shows the request high,
 so a reset that cleared them could turn the access into another one. They
-are copied from ``response_*`` on the edge that raises the request, when
-the core side is idle and has seen the request low, so they never change
-while the core side can take them.
+are copied from ``response_*`` on the edge that raises the request, on
+an open link while the core side is armed and idle with the request seen
+low, so they never change while the core side can take them. The link
+matters for a core side whose clock stopped just after its synchronizer
+caught a request. Its ``bridge_idle`` stays high, and without the link the
+node would raise the next request after a ring reset, so that the stale
+synchronizer stage would start an access with the new request's fields.
 
 Core in reset
 ^^^^^^^^^^^^^
@@ -137,16 +152,14 @@ the second edge after the pin falls and rises on the fourth edge after the
 pin rises, at least 150 ns later.
 
 While the flag is low the node answers requests with status 2, aborts an
-access that has not been acknowledged, and drops its request. A request
-taken in the two edges before the flag falls is accepted and then aborted,
-so it is answered once, with status 2, in the first empty slot.
-
-The core side leaves ``DISARMED`` once it has seen the request low. After
-a reset shorter than a ring cycle that takes until the node has dropped the
-request, on the third edge after the pin fell, so in the unit bench the
-core side was ready at most 170 ns after the pin rose. The node raises its
-first request after a core reset on the sixth edge after the pin rose at
-the earliest, which is later in either case.
+access that has not been acknowledged, drops its request and closes the
+link. A request taken in the two edges before the flag falls is accepted
+and then aborted, so it is answered once, with status 2, in the first
+empty slot. The node may even raise that request before it sees the
+reset, after the core side has left a reset shorter than a ring cycle.
+The core side never takes it, because it stays in ``DISARMED`` until it
+has seen the link closed, which happens only as the node drops the
+request.
 
 Time-out
 ^^^^^^^^
@@ -164,8 +177,8 @@ risen and fallen.
 Core side
 ~~~~~~~~~
 
-``ctrl_bridge`` synchronizes ``bridge_req`` (reset value high) and runs
-four states:
+``ctrl_bridge`` synchronizes ``bridge_req`` and ``bridge_open``, both
+with reset value high, and runs four states:
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +186,28 @@ four states:
    * - state
      - action
    * - ``DISARMED``
-     - after reset, wait until the request is seen low
+     - after a reset, or when the link was seen closed; wait until the
+       link has been seen closed and then open, with the request low
    * - ``IDLE``
-     - on a request, capture write, address and data and start the access;
-       ``bridge_idle`` is high in this state alone
+     - on a closed link, go to ``DISARMED``; on a request, capture write,
+       address and data and start the access
    * - ``BUSY``
      - wait for the access to finish, then raise the acknowledge with data
        and status
    * - ``ACKED``
      - hold the acknowledge until the request falls
 
-If the request falls while the access is in ``BUSY``, the ring side was
-reset. The access still finishes (a register write takes effect), but no
-acknowledge is raised and the bridge returns to ``IDLE``. The ring side
-raises no request after its reset before it has seen ``bridge_idle``, so
-the core side always sees the request fall, also when ``clk_core`` stood
-still through the ring reset. An acknowledge that comes after a ring reset
-therefore belongs to the request that the ring side raised after it.
+``bridge_idle`` is high in ``IDLE`` and in ``DISARMED`` until the link has
+been seen closed since the reset, and low otherwise. If the request falls
+while the access is in ``BUSY``, the ring side was reset. The access still
+finishes (a register write takes effect), but no acknowledge is raised.
+When the access ends, or the acknowledge falls, the bridge goes to
+``DISARMED`` if it has seen the link closed meanwhile, and to ``IDLE``
+otherwise. The node opens the link after its reset only once
+``bridge_idle`` is low, and raises a request only once it is high again,
+so the core side always sees the request fall, also when ``clk_core``
+stood still through the ring reset. An acknowledge that comes after a ring
+reset therefore belongs to the request that the node raised after it.
 
 A register access finishes in the cycle it starts. An access to
 PROTO_DATA issues ``proto_req`` in the next cycle and finishes with
@@ -317,8 +335,8 @@ scan bypass and the ring test mux.
 
 ``tb_control`` connects the pin registers, the ring node, ``core_ctrl``,
 the mux and both reset synchronizers as in ``fmtrx``, except
-``bridge_idle``, which it leaves open. The ring node's input then stays
-high, so this bench checks the handshake without the idle condition. It
+``bridge_idle`` and ``bridge_open``, which it leaves open, so on the
+present RTL the link never opens (see below). It
 has a stand-in for the filter bank's prototype port (1 to 6 cycles per access), random
 status events and round starts. It checks every slot on the ring (passed
 on unchanged, an answer at once, or an empty slot that carries the waiting
@@ -358,15 +376,19 @@ response) and each response against a register model. It covers:
        42.5 ns
    * - ``tb_control``
      - 1
-     - fail, 6 errors
-     - 1,048 accesses and 35 switches, register access answered in 6 or 7
-       edges on an idle ring, time-out answer at 66 edges, core side ready
-       at most 169.7 ns after ``rst_core_n`` rises
+     - fail, did not finish
+     - stopped after 20 minutes
 
-The six errors of ``tb_control`` are requests taken on one of the two
-edges after ``rst_core_n`` fell. The bench expects them answered at once
-with status 2, while the node accepts them and answers them with status 2
-as accesses in flight once the flag has fallen. Every other check passed.
+On the RTL before the link handshake, ``tb_control`` seed 1 failed with 6
+errors: requests taken on one of the two edges after ``rst_core_n`` fell,
+which the bench expects answered at once with status 2, while the node
+accepts them and answers them with status 2 as accesses in flight once the
+flag has fallen. It then counted 1,048 accesses and 35 switches, register
+accesses answered in 6 or 7 edges on an idle ring, the time-out answer at
+66 edges and the core side ready at most 169.7 ns after ``rst_core_n``
+rose. On the present RTL it does not finish, because the open
+``bridge_idle`` and ``bridge_open`` keep the link closed and the core side
+disarmed. Seeds 2 and 3 were not run. The bench stays as it is.
 
 We also ran hand-made faults in a scratch copy of the RTL, 12 in the ring
 node and ``core_ctrl`` and 3 in the mux. The benches failed on 10 of them.
