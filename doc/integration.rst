@@ -23,8 +23,8 @@ run 61. A figure that names an earlier run was measured on the layouts of
 release 1.2.
 
 The text views under ``views/`` and a build of the commits after release
-1.4 give the layouts of run 63, which carry the design mends at the ports
-(the run record of run 63). Their partition is larger (a die of 1,353.12 x
+1.4 give the layouts of run 64, which carry the design mends at the ports
+and the bridge's link (the run records of runs 63 and 64). Their partition is larger (a die of 1,353.12 x
 1,002.96 um, the top's 3,677.28 x 2,298.24 um), their clock trees and the
 bridge differ from release 1.4's, and these notes do not describe them.
 

@@ -498,10 +498,10 @@ after the pin, so the budget is still missed by 0.05 ns and stays open.
 Judging each trunk buffer by its registers and sizing it both ways, with
 two roots at the pin and leaves of the ungated registers kept to the leaf
 span, puts every register 1.174 to 1.428 ns after the pin on the design of
-run 63 (sign-off's mean 1.213 ns), which is not a release
+runs 63 and 64 (sign-off's mean 1.213 ns), which are not releases
 (Implementation, Partition clock tree).
-The bench's seventeen runs take 104 s against their 40 s, because the
-simulator models every gate cell (design review, P2).
+The bench's nineteen runs take 85 s against their 40 s (run 64), because
+the simulator models every gate cell (design review, P2).
 
 Glitches, which sign-off's power leaves out, add about a fifth in a
 settled window of the workload: 21.6% for the block with cell and wire

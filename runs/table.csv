@@ -70,3 +70,5 @@ run,level,stage reached,cells,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC
 62,fmtrx,final (release 1.4 candidate; SIGNOFF PASS with record and release bars; make signoff failed on the timed band-switch runs; block power 158.61 mW; not released),31586,0.411,0.000,0.064,0,0,806372,8102552,77.7,62_release_1_4_tree.rst
 63,fmtrx_eq,final (design mends: the detector's own multipliers; two-root tree with bounded leaves; tree stage 1.174 to 1.428 ns; SIGNOFF PASS with record; sign-off figures),22788,0.784,0.000,0.107,0,0,493230,1304994,52.5,63_design_mends.rst
 63,fmtrx,final (design mends: one adaptation enable a round; stale rounds discarded and frozen; bridge resets and idle handshake; SIGNOFF PASS with record; every project check of make signoff passed; block power 159.14 mW),31554,0.444,0.000,0.065,0,0,798463,8321996,77.9,63_design_mends.rst
+64,fmtrx_eq,final (ring bridge link; partition unchanged from run 63; SIGNOFF PASS with record; sign-off figures),22788,0.784,0.000,0.107,0,0,493230,1304994,52.5,64_bridge_link.rst
+64,fmtrx,final (ring bridge link after either reset; no cell in the central channel's mouth; SIGNOFF PASS with record; every project check of make signoff passed; block power 159.56 mW),31638,0.573,0.000,0.063,1,0,797975,8321996,77.9,64_bridge_link.rst

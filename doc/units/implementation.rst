@@ -257,6 +257,14 @@ rest by connection:
 The fences outside the west column are sized at 55%, the launch box at
 half that for the strong buffers of the forward bus.
 
+No cell is placed in the first 160 um of the central channel east of the
+west column. The forward bus to the two west partitions and the spine
+enter the channel there, and with the bridge's link in the RTL the place
+stage's repair put 141 buffers into that stretch (47 in run 63), after
+which global routing left 98 gcells there over capacity. With the
+blockage the same build routed globally with none, and run 64 with 1 after
+repair.
+
 Each MAC lane goes whole into one of the two MAC regions. Up to run 52 the
 MAC array was one region of four boxes, and the placer split lanes between
 the box east of the keep-out and the boxes beside the memory row, so that a
@@ -1030,10 +1038,8 @@ mean is 1.213 ns and its clock slew 119 ps (run 63). The top's target is
 4.22 ns with the partitions 0.15 ns and the front and merge 0.26 ns later. With this
 partition the top routes with no gcell over capacity and flat timing
 passes (run 62). The mouth of the central channel stays the top's most
-crowded place. Before release 1.4's first candidate, one partition version
-left 57 gcells over capacity there and another 12, and both routed
-without a violation when the check was set aside for a trial. The check
-was not changed.
+crowded place, and is kept free of cells since run 64 (see the fences
+above).
 
 For the gated RTL the units aim 0.1 ns lower than before (4.25 ns), because
 the gated branches land up to 0.3 ns after their unit's mean once routed,
