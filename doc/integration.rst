@@ -795,7 +795,8 @@ its own domain alone, so the release order is free, with these rules:
 - After either reset the bridge first reopens its link to the core side,
   so the first register access is answered after the twelfth rising edge
   of ``clk_ring`` from the release at the earliest, up to 9 edges after it
-  was taken (interface specification, reset of one domain).
+  was taken, or 10 while ``clk_core`` runs on ``clk_tp`` (interface
+  specification, reset of one domain).
 - After a core reset the filter bank is stopped (``CTRL.fb_run`` = 0), and
   ADC samples are ignored until software sets it.
 

@@ -608,7 +608,7 @@ while ``clk_tp`` was selected. The ring node keeps answering status 2 for
 at least 150 ns, so that the core side is ready before it gets a request.
 Counting the rising edges of ``clk_ring`` after ``rst_core_n`` rises, a request
 taken on edge 1, 2 or 3 is answered with status 2, and one taken on edge 4
-or later is served as usual. Because ``rst_core_n`` is asynchronous, the
+or later is served. Because ``rst_core_n`` is asynchronous, the
 count can be one edge longer when it rises within a flop's setup or hold
 window of a ``clk_ring`` edge. The node learns of a core reset through a
 two-stage synchronizer on ``clk_ring``, so a request taken on the first
@@ -628,8 +628,9 @@ a write answered with status 2 never takes effect after it. The first
 access after either reset waits for the link. Counting rising edges of
 ``clk_ring`` after the reset pin rises, a register access taken on edge 3
 to 6 after a ring reset, or on edge 4 to 6 after a core reset, is answered
-after edge 12 (9, 8, 7 or 6 edges after it was taken). Later accesses take
-their usual time.
+after edge 12 (9, 8, 7 or 6 edges after it was taken) while ``clk_core``
+runs on ``clk_plc``, and after edge 12 or 13 while it runs on ``clk_tp``.
+Later accesses take their usual time.
 
 Note that ``clk_plc`` must run when ``rst_core_n`` rises. If it does not,
 the core side stays in reset and the link stays closed, so every access
